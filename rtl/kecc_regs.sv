@@ -125,8 +125,7 @@ module kecc_regs (
   logic            commit_start;
   logic            commit_end;
   logic [31:0]     read_value;
-  logic            read_mapped;
-  logic            write_mapped;
+  logic            mapped;
 
   logic [6:0]      irq_status;
   logic [6:0]      irq_enable;
@@ -136,10 +135,10 @@ module kecc_regs (
   logic [1:0]      counter_step [8];
   logic [32:0]     counter_sum [8];
 
-  logic                   record_valid [RECORDS];
-  logic [1:0]             record_status [RECORDS];
-  logic [2:0]             record_source [RECORDS];
-  logic [30:0]            record_entry [RECORDS];
+  logic            record_valid [RECORDS];
+  logic [1:0]      record_status [RECORDS];
+  logic [2:0]      record_source [RECORDS];
+  logic [30:0]     record_entry [RECORDS];
 
   logic [30:0]     log_entry [2][LOG_DEPTH];
   logic [2:0]      log_head [2];
@@ -206,14 +205,15 @@ module kecc_regs (
       ack_error <= 1'b0;
     end else if (access_start) begin
       ack_rdata <= req_write ? 32'h0 : read_value;
-      ack_error <= req_write ? !write_mapped : !read_mapped;
+      ack_error <= !mapped;
     end
   end
 
-  // Read decode
+  // Address decode
+  // A write to a read-only register is ignored and answered OKAY
   always_comb begin
     read_value = 32'h0;
-    read_mapped = 1'b1;
+    mapped = 1'b1;
     case (word_addr)
       A_ID:           read_value = ID_VALUE;
       A_CONFIG:       read_value = {23'h0, tables_valid, mark_dev, 3'h0, mark_en};
@@ -243,12 +243,9 @@ module kecc_regs (
       A_TBL_CONTRIB0 + 14'd1,
       A_TBL_CONTRIB0 + 14'd2,
       A_TBL_CONTRIB0 + 14'd3: read_value = tbl_contrib[32 * contrib_select +: 32];
-      default:        read_mapped = 1'b0;
+      default:        mapped = 1'b0;
     endcase
   end
-
-  // Every mapped address takes a write; read-only ones ignore it
-  assign write_mapped = read_mapped;
 
   // Configuration
   always_ff @(posedge clk) begin

@@ -1,4 +1,4 @@
-// Two-flop synchronizer for signals that cross into the clk domain
+// Two-flop synchronizer for a level entering the domain of clk
 
 module kecc_sync #(
   parameter int WIDTH = 1
