@@ -1,0 +1,14 @@
+# Slow-corner Liberty for synthesis and equivalence
+
+# The first file sets the units (ps, fF), and the macros come last
+set nldm $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries {}
+foreach vt {RVT LVT SLVT} {
+    lappend libraries $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend libraries [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+}
+foreach memory {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
+    lappend libraries $nldm/$memory.lib
+}

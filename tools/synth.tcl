@@ -1,0 +1,49 @@
+# Synthesis of kloten_ecc at the slow corner, run from the project's root
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set out [setting SYNTH_DIR build/synth]
+file mkdir $out
+
+set_thread_count 8
+
+# Libraries
+source tools/libraries.tcl
+foreach library $libraries {
+    read_liberty $library
+}
+
+# Cells
+# DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to the QN flops
+# that layout swaps for SDFH and SDFL. Scan flops and clock gates come only
+# from layout and from the RTL's own instances.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
+
+# Registers
+# We keep every register of the RTL under its own name and polarity, so that
+# the equivalence checks can pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+set sources [setting RTL_FILES [lsort [glob rtl/*.sv]]]
+read_rtl -top kloten_ecc -parameter LANES=[setting LANES 4] {*}$sources
+
+# Constraints of the functional mode
+set timing_mode func
+foreach sdc {func clocks ports exceptions} {
+    read_sdc -read_dir /opt/signoff constraints/$sdc.sdc
+}
+
+synthesize -stages $out/stages
+
+# Results
+write_netlist $out/kloten_ecc.v
+report_results > $out/results.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_design_area > $out/area.rpt
+report_checks -path_count 20 > $out/timing.rpt

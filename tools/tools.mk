@@ -1,0 +1,15 @@
+# Team tools and their options; see tools/README.rst
+
+# Synthesis: $(SYNTH) $(SYNTH_SCRIPT), with SYNTH_DIR, LANES and RTL_FILES in the environment
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Place and route: $(PNR) SCRIPT runs a layout Tcl script and exits
+PNR = laypnr -no_splash -exit
+PNR_ENV =
+
+# Simulation: $(SIM) -f FILES.f --top TOP
+SIM = poppy sim
+
+# Equivalence: $(EQUIV) NETLIST FOLDER proves a layout netlist equal to the RTL
+EQUIV = tclsh tools/equiv.tcl
