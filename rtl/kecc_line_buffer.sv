@@ -113,6 +113,7 @@ module kecc_line_buffer
   output logic [3:0]           ev_inline_device,
   output logic [15:0]          ev_inline_info,
   output logic                 ev_pending_set,
+  output logic                 ev_search_start,
   output logic [6:0]           entries_used
 );
 
@@ -680,13 +681,17 @@ module kecc_line_buffer
   end
 
   // Trial job
-  // trial_abort also withdraws a request that the bank has not taken.
+  // trial_abort also withdraws a request that the bank has not taken, in the abort cycle itself.
+  logic trial_request;
+
+  assign trial_req_valid = trial_request && running;
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       trial_busy <= 1'b0;
-      trial_req_valid <= 1'b0;
+      trial_request <= 1'b0;
     end else if (!running) begin
-      trial_req_valid <= 1'b0;
+      trial_request <= 1'b0;
       if (flush_clear) begin
         trial_busy <= 1'b0;
       end
@@ -697,10 +702,19 @@ module kecc_line_buffer
         trial_busy <= 1'b0;
       end
       if (trial_read_q) begin
-        trial_req_valid <= 1'b1;
+        trial_request <= 1'b1;
       end else if (trial_req_ready) begin
-        trial_req_valid <= 1'b0;
+        trial_request <= 1'b0;
       end
+    end
+  end
+
+  // Every job the bank accepts is one search of the whole table
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      ev_search_start <= 1'b0;
+    end else begin
+      ev_search_start <= trial_req_valid && trial_req_ready;
     end
   end
 
