@@ -26,17 +26,18 @@ package kecc_pkg;
 
   // Field operations
 
-  // Product modulo x^8 + x^4 + x^3 + x^2 + 1, for variables and constants alike
+  // Product modulo x^8 + x^4 + x^3 + x^2 + 1, for variables and constants alike. The multiples
+  // of a are reduced before b selects them, so b should be the later operand.
   function automatic gf_t gf_mul(gf_t a, gf_t b);
-    logic [14:0] wide;
-    wide = '0;
+    gf_t multiple;
+    gf_t product;
+    multiple = a;
+    product = '0;
     for (int k = 0; k < 8; k++) begin
-      wide = wide ^ ({7'd0, a & {8{b[k]}}} << k);
+      product = product ^ (multiple & {8{b[k]}});
+      multiple = {multiple[6:0], 1'b0} ^ (multiple[7] ? 8'h1d : 8'h00);
     end
-    for (int k = 14; k >= 8; k--) begin
-      wide = wide ^ ((wide[k] ? 15'h011d : 15'h0000) << (k - 8));
-    end
-    return wide[7:0];
+    return product;
   endfunction
 
   function automatic gf_t gf_square(gf_t a);
@@ -68,6 +69,15 @@ package kecc_pkg;
       base = gf_mul(base, base);
     end
     return value;
+  endfunction
+
+  // Inverses of all 256 values, for a lookup of variables (zero maps to zero)
+  function automatic gf_t [255:0] gf_inv_table();
+    gf_t [255:0] table_values;
+    for (int k = 0; k < 256; k++) begin
+      table_values[k] = gf_inv(gf_t'(k));
+    end
+    return table_values;
   endfunction
 
   // Constant multipliers as XOR networks
@@ -238,20 +248,109 @@ package kecc_pkg;
     return gf_mat4_product(device_vandermonde(device, 4), erasure_matrix(device));
   endfunction
 
-  // Coefficients of prod (1 + X_q z) over the device's locators, lowest first
-  function automatic gf_t [4:0] erasure_locator(int device);
+  // Coefficients of prod (z + X_q) over the device's locators, lowest first
+  function automatic gf_t [4:0] erasure_polynomial(int device);
     gf_t [4:0] poly;
     gf_t [4:0] next;
     poly = '0;
     poly[0] = 8'h01;
     for (int q = 0; q < 4; q++) begin
-      next = poly;
+      next[0] = gf_mul(poly[0], locator(4 * device + q));
       for (int k = 1; k < 5; k++) begin
-        next[k] = poly[k] ^ gf_mul(poly[k - 1], locator(4 * device + q));
+        next[k] = poly[k - 1] ^ gf_mul(poly[k], locator(4 * device + q));
       end
       poly = next;
     end
     return poly;
+  endfunction
+
+  // Coefficients of prod (1 + X_q z), lowest first: the erasure polynomial reversed
+  function automatic gf_t [4:0] erasure_locator(int device);
+    gf_t [4:0] poly;
+    gf_t [4:0] reversed;
+    poly = erasure_polynomial(device);
+    for (int k = 0; k < 5; k++) begin
+      reversed[k] = poly[4 - k];
+    end
+    return reversed;
+  endfunction
+
+  // In-line corrector constants
+
+  // Every device's check matrix, for the single-device fit
+  function automatic bit_mat32_t [NUM_DEVICES-1:0] device_check_set();
+    bit_mat32_t [NUM_DEVICES-1:0] set;
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      set[d] = gf_mat4_bits(device_check_matrix(d));
+    end
+    return set;
+  endfunction
+
+  // alpha^(-4dj) moves device d onto the locators of device 0 in S_j
+  function automatic gf_t [NUM_DEVICES-1:0][7:0] device_scale_table();
+    gf_t [NUM_DEVICES-1:0][7:0] scale;
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      for (int j = 0; j < 8; j++) begin
+        scale[d][j] = gf_alpha_pow(-4 * d * j);
+      end
+    end
+    return scale;
+  endfunction
+
+  // Offset k stands for an extra symbol at r = k - 36 from the first symbol of device 0
+  localparam int EXTRA_OFFSETS = 76;
+  localparam int EXTRA_FIRST = -36;
+
+  // p0..p3 of every device's erasure polynomial (p4 is 1)
+  function automatic gf_t [NUM_DEVICES-1:0][3:0] erasure_polynomial_table();
+    gf_t [NUM_DEVICES-1:0][3:0] table_values;
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      table_values[d] = erasure_polynomial(d)[3:0];
+    end
+    return table_values;
+  endfunction
+
+  // alpha^i for the 40 symbols
+  function automatic gf_t [NUM_SYMBOLS-1:0] locator_table();
+    gf_t [NUM_SYMBOLS-1:0] locators;
+    for (int i = 0; i < NUM_SYMBOLS; i++) begin
+      locators[i] = locator(i);
+    end
+    return locators;
+  endfunction
+
+  // The extra symbol's value is T0 times 1 / prod (Y + alpha^q), Y = alpha^r
+  function automatic gf_t [EXTRA_OFFSETS-1:0] extra_value_table();
+    gf_t [EXTRA_OFFSETS-1:0] factors;
+    gf_t product;
+    for (int k = 0; k < EXTRA_OFFSETS; k++) begin
+      product = 8'h01;
+      for (int q = 0; q < 4; q++) begin
+        product = gf_mul(product, gf_alpha_pow(k + EXTRA_FIRST) ^ gf_alpha_pow(q));
+      end
+      factors[k] = gf_inv(product);
+    end
+    return factors;
+  endfunction
+
+  // Removing the extra symbol adds T0 times these to device 0's erasure values
+  function automatic gf_t [EXTRA_OFFSETS-1:0][3:0] extra_erasure_table();
+    gf_t [EXTRA_OFFSETS-1:0][3:0] factors;
+    gf_t [EXTRA_OFFSETS-1:0] values;
+    gf_mat4_t inverse;
+    gf_t sum;
+    values = extra_value_table();
+    inverse = erasure_matrix(0);
+    for (int k = 0; k < EXTRA_OFFSETS; k++) begin
+      for (int q = 0; q < 4; q++) begin
+        sum = '0;
+        for (int j = 0; j < 4; j++) begin
+          sum = sum ^ gf_mul(inverse[q][j], gf_alpha_pow((k + EXTRA_FIRST) * j));
+        end
+        factors[k][q] = gf_mul(sum, values[k]);
+      end
+    end
+    return factors;
   endfunction
 
 endpackage

@@ -1,0 +1,360 @@
+// In-line corrector for an error within one device, or the marked device plus one symbol.
+// The first stage tests the syndromes against all ten devices at once and forms the marked
+// device's modified syndromes T0..T3. The second stage gives the verdict, finds a single extra
+// symbol i as the locator with T1 = alpha^i T0, and solves the erasure values of the fitting (or
+// marked) device. The third stage adds the extra symbol's share to those values and corrects the
+// data beat. Its constants are indexed by the offset r = i - 4m of the extra symbol from the
+// marked device m, which is why T0 is also moved onto device 0 (T0' = T0 alpha^(-16m)).
+
+module kecc_inline_fix
+  import kecc_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_sync_n,
+  input  logic                 in_valid,
+  input  logic                 in_half,
+  input  logic                 in_error,
+  input  logic [7:0]           in_tag,
+  input  logic [HALF_BITS-1:0] in_data,
+  input  logic [63:0]          in_syndrome,
+  input  logic                 in_zero,
+  input  logic                 mark_en,
+  input  logic [3:0]           mark_dev,
+  output logic                 verdict_valid,
+  output logic                 verdict_half,
+  output logic [7:0]           verdict_tag,
+  output logic                 verdict_error,
+  output logic [1:0]           verdict_kind,
+  output logic [3:0]           verdict_device,
+  output logic                 fix_valid,
+  output logic                 fix_half,
+  output logic [7:0]           fix_tag,
+  output logic [BEAT_BITS-1:0] fix_data,
+  output logic [HALF_BITS-1:0] raw_data,
+  output logic [63:0]          raw_syndrome,
+  output logic [1:0]           fix_kind,
+  output logic                 fix_mark_en,
+  output logic [3:0]           fix_mark_dev
+);
+
+  localparam int OFFSETS = EXTRA_OFFSETS;
+
+  localparam bit_mat32_t SOLVE = gf_mat4_bits(erasure_matrix(0));
+  localparam bit_mat32_t [NUM_DEVICES-1:0] CHECK = device_check_set();
+  localparam gf_t [NUM_DEVICES-1:0][3:0] POLY = erasure_polynomial_table();
+  localparam gf_t [NUM_DEVICES-1:0][7:0] SCALE = device_scale_table();
+  localparam gf_t [NUM_SYMBOLS-1:0] LOCATOR = locator_table();
+  localparam gf_t [OFFSETS-1:0] VALUE_FACTOR = extra_value_table();
+  localparam gf_t [OFFSETS-1:0][3:0] ERASURE_FACTOR = extra_erasure_table();
+
+  localparam logic [1:0] KIND_CLEAN = 2'd0;
+  localparam logic [1:0] KIND_DEVICE = 2'd1;
+  localparam logic [1:0] KIND_MARKED = 2'd2;
+  localparam logic [1:0] KIND_NONE = 2'd3;
+
+  // Offset of symbol i from the first symbol of device d
+  function automatic int offset_index(int symbol, int device);
+    return symbol - 4 * device - EXTRA_FIRST;
+  endfunction
+
+  // Mark for the line
+  logic                  mark_live_en;
+  gf_t [3:0]             mark_poly;
+  gf_t [4:1]             mark_scale;
+  logic                  mark_en_q;
+  logic [3:0]            mark_dev_q;
+  gf_t [3:0]             mark_poly_q;
+  gf_t [4:1]             mark_scale_q;
+
+  assign mark_live_en = mark_en && (mark_dev < 4'(NUM_DEVICES));
+
+  always_comb begin
+    mark_poly = '0;
+    mark_scale = '0;
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      mark_poly = mark_poly | ((mark_dev == 4'(d)) ? POLY[d] : 32'h0);
+      for (int j = 1; j < 5; j++) begin
+        mark_scale[j] = mark_scale[j] | ((mark_dev == 4'(d)) ? SCALE[d][j] : 8'h00);
+      end
+    end
+  end
+
+  // The mark is sampled a cycle ahead and held while a first codeword enters, so that both
+  // codewords of a line are judged with the same mark and the tables stay off the path.
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      mark_en_q <= 1'b0;
+      mark_dev_q <= '0;
+      mark_poly_q <= '0;
+      mark_scale_q <= '0;
+    end else if (!(in_valid && !in_half)) begin
+      mark_en_q <= mark_live_en;
+      mark_dev_q <= mark_dev;
+      mark_poly_q <= mark_poly;
+      mark_scale_q <= mark_scale;
+    end
+  end
+
+  // Stage 1: single-device fits
+  logic [NUM_DEVICES-1:0] fit;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      fit[d] = (bit_mat32_apply(CHECK[d], in_syndrome[31:0]) == in_syndrome[63:32]);
+    end
+  end
+
+  // Stage 1: modified syndromes of the marked device
+  gf_t [3:0] modified;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      modified[k] = in_syndrome[8*(k+4) +: 8];
+      for (int j = 0; j < 4; j++) begin
+        modified[k] = modified[k] ^ gf_mul(in_syndrome[8*(k+j) +: 8], mark_poly_q[j]);
+      end
+    end
+  end
+
+  // Stage 1 registers
+  logic                   valid_s1;
+  logic                   half_s1;
+  logic                   error_s1;
+  logic [7:0]             tag_s1;
+  logic                   zero_s1;
+  logic                   mark_en_s1;
+  logic [3:0]             mark_dev_s1;
+  gf_t [4:1]              mark_scale_s1;
+  logic [NUM_DEVICES-1:0] fit_s1;
+  gf_t [3:0]              modified_s1;
+  logic [63:0]            syndrome_s1;
+  logic [HALF_BITS-1:0]   data_s1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      valid_s1 <= 1'b0;
+      half_s1 <= 1'b0;
+      error_s1 <= 1'b0;
+      tag_s1 <= '0;
+      zero_s1 <= 1'b0;
+      mark_en_s1 <= 1'b0;
+      mark_dev_s1 <= '0;
+    end else begin
+      valid_s1 <= in_valid;
+      half_s1 <= in_half;
+      error_s1 <= in_error;
+      tag_s1 <= in_tag;
+      zero_s1 <= in_zero;
+      mark_en_s1 <= mark_en_q;
+      mark_dev_s1 <= mark_dev_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_scale_s1 <= mark_scale_q;
+    fit_s1 <= fit;
+    modified_s1 <= modified;
+    syndrome_s1 <= in_syndrome;
+    data_s1 <= in_data;
+  end
+
+  // Stage 2: one extra symbol outside the marked device
+  logic                   single_extra;
+  logic [NUM_SYMBOLS-1:0] symbol_hot;
+  logic [3:0]             extra_device;
+  logic                   position_ok;
+
+  always_comb begin
+    single_extra = (modified_s1[0] != 8'h00)
+        && (gf_square(modified_s1[1]) == gf_mul(modified_s1[0], modified_s1[2]))
+        && (gf_square(modified_s1[2]) == gf_mul(modified_s1[1], modified_s1[3]));
+    extra_device = '0;
+    for (int i = 0; i < NUM_SYMBOLS; i++) begin
+      symbol_hot[i] = (modified_s1[1] == gf_mul_const(modified_s1[0], LOCATOR[i])) && (mark_dev_s1 != 4'(i / 4));
+      extra_device = extra_device | (symbol_hot[i] ? 4'(i / 4) : 4'd0);
+    end
+    position_ok = |symbol_hot;
+  end
+
+  // Stage 2: the same symbol as an offset from the marked device
+  logic [OFFSETS-1:0] offset_hot;
+
+  always_comb begin
+    offset_hot = '0;
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      for (int i = 0; i < NUM_SYMBOLS; i++) begin
+        offset_hot[offset_index(i, d)] = offset_hot[offset_index(i, d)] | ((mark_dev_s1 == 4'(d)) && symbol_hot[i]);
+      end
+    end
+  end
+
+  // Stage 2: verdict
+  logic       any_fit;
+  logic [3:0] fit_device;
+  logic       marked_fix;
+  logic [1:0] kind;
+  logic [3:0] device;
+
+  always_comb begin
+    any_fit = |fit_s1;
+    fit_device = '0;
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      fit_device = fit_device | (fit_s1[d] ? 4'(d) : 4'd0);
+    end
+    marked_fix = mark_en_s1 && single_extra && position_ok;
+    if (zero_s1) begin
+      kind = KIND_CLEAN;
+      device = '0;
+    end else if (any_fit) begin
+      kind = KIND_DEVICE;
+      device = fit_device;
+    end else if (marked_fix) begin
+      kind = KIND_MARKED;
+      device = extra_device;
+    end else begin
+      kind = KIND_NONE;
+      device = '0;
+    end
+  end
+
+  // Stage 2: erasure values of the fitting device, else of the marked one
+  gf_t [3:0]   solve_factor;
+  logic [31:0] solve_input;
+  logic [31:0] erasure;
+  logic [3:0]  solve_device;
+  gf_t         moved_modified;
+
+  always_comb begin
+    solve_factor = '0;
+    for (int d = 0; d < NUM_DEVICES; d++) begin
+      for (int j = 1; j < 4; j++) begin
+        solve_factor[j] = solve_factor[j] | (fit_s1[d] ? SCALE[d][j] : 8'h00);
+      end
+    end
+    solve_input[7:0] = syndrome_s1[7:0];
+    for (int j = 1; j < 4; j++) begin
+      solve_input[8*j +: 8] = gf_mul(syndrome_s1[8*j +: 8], any_fit ? solve_factor[j] : mark_scale_s1[j]);
+    end
+    erasure = bit_mat32_apply(SOLVE, solve_input);
+    solve_device = any_fit ? fit_device : mark_dev_s1;
+    moved_modified = gf_mul(modified_s1[0], mark_scale_s1[4]);
+  end
+
+  // Stage 2 registers
+  logic                    valid_s2;
+  logic                    half_s2;
+  logic [7:0]              tag_s2;
+  logic [1:0]              kind_s2;
+  logic                    mark_en_s2;
+  logic [3:0]              mark_dev_s2;
+  logic [3:0]              solve_device_s2;
+  logic [31:0]             erasure_s2;
+  gf_t                     moved_modified_s2;
+  logic [OFFSETS-1:0]      offset_hot_s2;
+  logic [DATA_SYMBOLS-1:0] extra_hot_s2;
+  logic [63:0]             syndrome_s2;
+  logic [HALF_BITS-1:0]    data_s2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      valid_s2 <= 1'b0;
+      half_s2 <= 1'b0;
+      tag_s2 <= '0;
+      kind_s2 <= KIND_CLEAN;
+      mark_en_s2 <= 1'b0;
+      mark_dev_s2 <= '0;
+      verdict_valid <= 1'b0;
+      verdict_half <= 1'b0;
+      verdict_tag <= '0;
+      verdict_error <= 1'b0;
+      verdict_kind <= KIND_CLEAN;
+      verdict_device <= '0;
+    end else begin
+      valid_s2 <= valid_s1;
+      half_s2 <= half_s1;
+      tag_s2 <= tag_s1;
+      kind_s2 <= kind;
+      mark_en_s2 <= mark_en_s1;
+      mark_dev_s2 <= mark_dev_s1;
+      verdict_valid <= valid_s1;
+      verdict_half <= half_s1;
+      verdict_tag <= tag_s1;
+      verdict_error <= error_s1;
+      verdict_kind <= kind;
+      verdict_device <= device;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    solve_device_s2 <= solve_device;
+    erasure_s2 <= erasure;
+    moved_modified_s2 <= moved_modified;
+    offset_hot_s2 <= offset_hot;
+    extra_hot_s2 <= symbol_hot[DATA_SYMBOLS-1:0];
+    syndrome_s2 <= syndrome_s1;
+    data_s2 <= data_s1;
+  end
+
+  // Stage 3: share of the extra symbol
+  gf_t         value_factor;
+  gf_t [3:0]   erasure_factor;
+  logic        marked_s2;
+  gf_t         extra_value;
+  logic [31:0] device_value;
+
+  always_comb begin
+    value_factor = '0;
+    erasure_factor = '0;
+    for (int k = 0; k < OFFSETS; k++) begin
+      value_factor = value_factor | (offset_hot_s2[k] ? VALUE_FACTOR[k] : 8'h00);
+      erasure_factor = erasure_factor | (offset_hot_s2[k] ? ERASURE_FACTOR[k] : 32'h0);
+    end
+    marked_s2 = (kind_s2 == KIND_MARKED);
+    extra_value = marked_s2 ? gf_mul(moved_modified_s2, value_factor) : 8'h00;
+    for (int q = 0; q < 4; q++) begin
+      device_value[8*q +: 8] = erasure_s2[8*q +: 8] ^ (marked_s2 ? gf_mul(moved_modified_s2, erasure_factor[q]) : 8'h00);
+    end
+  end
+
+  // Stage 3: corrected data beat
+  logic                 fix_enable;
+  gf_t                  correction;
+  logic [BEAT_BITS-1:0] corrected;
+
+  always_comb begin
+    fix_enable = (kind_s2 == KIND_DEVICE) || marked_s2;
+    for (int i = 0; i < DATA_SYMBOLS; i++) begin
+      correction = (fix_enable && solve_device_s2 == 4'(i / 4)) ? device_value[8 * (i % 4) +: 8] : 8'h00;
+      correction = correction ^ (extra_hot_s2[i] ? extra_value : 8'h00);
+      for (int t = 0; t < BEATS; t++) begin
+        corrected[DATA_SYMBOLS * t + i] = data_s2[NUM_SYMBOLS * t + i] ^ correction[t];
+      end
+    end
+  end
+
+  // Stage 3 registers
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      fix_valid <= 1'b0;
+      fix_half <= 1'b0;
+      fix_tag <= '0;
+      fix_kind <= KIND_CLEAN;
+      fix_mark_en <= 1'b0;
+      fix_mark_dev <= '0;
+    end else begin
+      fix_valid <= valid_s2;
+      fix_half <= half_s2;
+      fix_tag <= tag_s2;
+      fix_kind <= kind_s2;
+      fix_mark_en <= mark_en_s2;
+      fix_mark_dev <= mark_dev_s2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fix_data <= corrected;
+    raw_data <= data_s2;
+    raw_syndrome <= syndrome_s2;
+  end
+
+endmodule
