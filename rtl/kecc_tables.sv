@@ -44,7 +44,7 @@ module kecc_tables (
   // The registers drop tbl_commit only after they see tbl_done, so we remember the write until
   // then to avoid writing the entry twice.
   assign tbl_write_waiting = tbl_commit & ~written;
-  assign write_go = tbl_write_waiting & ~search_active;
+  assign write_go = rst_sync_n & tbl_write_waiting & ~search_active;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin

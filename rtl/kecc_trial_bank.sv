@@ -110,6 +110,8 @@ module kecc_trial_bank
   logic [4:0]    hit_sum;
   logic [3:0]    hit_device;
   logic          hit_single;
+  logic [9:0]    result_pattern;
+  logic [3:0]    result_device;
 
   logic [127:0]  shifted;
   logic [63:0]   check_target;
@@ -125,7 +127,7 @@ module kecc_trial_bank
   logic          lane_clk;
 
   // Request and state
-  assign trial_req_ready = (state == IDLE) & ~tbl_write_waiting & ~trial_abort;
+  assign trial_req_ready = rst_sync_n & (state == IDLE) & ~tbl_write_waiting & ~trial_abort;
   assign accept = trial_req_valid & trial_req_ready;
   assign search_active = (state != IDLE);
 
@@ -358,6 +360,16 @@ module kecc_trial_bank
   assign hit_device = (hit_sum >= 5'd10) ? 4'(hit_sum - 5'd10) : 4'(hit_sum);
   assign hit_single = hit_seen & ~hit_multi;
 
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      result_pattern <= '0;
+      result_device <= '0;
+    end else if (fetch_read) begin
+      result_pattern <= hit_seen ? hit_pattern : '0;
+      result_device <= hit_seen ? hit_device : '0;
+    end
+  end
+
   // Line syndromes moved to the marked device
   // Moving by one device back per cycle takes at most nine cycles and only constant multipliers.
   always_ff @(posedge clk) begin
@@ -379,8 +391,8 @@ module kecc_trial_bank
   // Erasure values of the hit
   // The hit's contribution is read back and moved from the marked device to the hit device,
   // one device per cycle, then added to the moved line syndromes S0..S3 of each codeword.
-  assign fetched_low = {rd_contrib[hit_pattern[1:0]][95:64], rd_contrib[hit_pattern[1:0]][31:0]};
-  assign fetched_fields = rd_pos[hit_pattern[1:0]][20:0];
+  assign fetched_low = {rd_contrib[result_pattern[1:0]][95:64], rd_contrib[result_pattern[1:0]][31:0]};
+  assign fetched_fields = rd_pos[result_pattern[1:0]][20:0];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -398,7 +410,7 @@ module kecc_trial_bank
       remainder <= fetched_low;
       hit_pos <= fetched_fields;
       cursor <= mark;
-    end else if ((state == SOLVE) && (cursor != hit_device)) begin
+    end else if ((state == SOLVE) && (cursor != result_device)) begin
       remainder <= remainder_next;
       cursor <= (cursor == 4'd9) ? 4'd0 : cursor + 4'd1;
     end else if (state == FINISH) begin
@@ -411,8 +423,8 @@ module kecc_trial_bank
   assign trial_done_entry = entry;
   assign trial_done_hit = hit_single;
   assign trial_done_multi = hit_multi;
-  assign trial_done_pattern = hit_seen ? hit_pattern : '0;
-  assign trial_done_device = hit_seen ? hit_device : '0;
+  assign trial_done_pattern = result_pattern;
+  assign trial_done_device = result_device;
 
   // Correction list
   // Entries 0 to 3 of a codeword erase the marked device and entries 4 to 6 flip the pattern bits.
@@ -429,7 +441,7 @@ module kecc_trial_bank
         field = hit_pos[7*f +: 7];
         value = 8'h01 << field[4:2];
         trial_done_corr[(8*c + 4 + f)*15 +: 15] = {hit_single & field[6] & (field[5] == 1'(c)),
-                                                   hit_device, field[1:0], value};
+                                                   result_device, field[1:0], value};
       end
     end
   end
