@@ -223,6 +223,8 @@ module kecc_trial_bank
   end
 
   // Lane control
+  // The lanes register these, so they are decoded one cycle ahead. A move wraps when it passes
+  // device 9, and a load wraps when the lane's first device lies below the marked one.
   assign load_early = (state == WALK) & (position == 4'(BLOCK_CYCLES - 1));
 
   always_comb begin
