@@ -163,21 +163,25 @@ module kecc_line_buffer
     return beat;
   endfunction
 
-  // Data symbols that the in-line corrector changed
-  function automatic logic [5:0] symbols_changed(logic [BEAT_BITS-1:0] original, logic [BEAT_BITS-1:0] repaired);
+  // Which of a data device's four symbols the in-line corrector changed
+  function automatic logic [3:0] device_changes(logic [BEAT_BITS-1:0] original, logic [BEAT_BITS-1:0] repaired,
+                                                logic [3:0] device);
     logic [BEAT_BITS-1:0] diff;
-    logic [5:0] count;
+    logic [3:0] changed;
     diff = original ^ repaired;
-    count = '0;
-    for (int i = 0; i < 32; i++) begin
-      logic changed;
-      changed = 1'b0;
-      for (int t = 0; t < 8; t++) begin
-        changed = changed | diff[32*t + i];
+    changed = '0;
+    for (int d = 0; d < 8; d++) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int t = 0; t < 8; t++) begin
+          changed[k] = changed[k] | ((device == 4'(d)) & diff[32*t + 4*d + k]);
+        end
       end
-      count = count + {5'd0, changed};
     end
-    return count;
+    return changed;
+  endfunction
+
+  function automatic logic [2:0] ones4(logic [3:0] flags);
+    return {2'd0, flags[0]} + {2'd0, flags[1]} + {2'd0, flags[2]} + {2'd0, flags[3]};
   endfunction
 
   // Correction mask of one codeword from its eight list entries {en, sym[5:0], val[7:0]}
@@ -254,18 +258,30 @@ module kecc_line_buffer
   end
 
   // In-line outcome
-  // Codeword 1's changed symbols are counted a cycle later, when its beats are at the inputs.
-  logic       note_q;
+  // A line corrected within one device reports how many data symbols changed. We collect the
+  // changed symbols of the corrected device in each codeword as its beat passes, and count them
+  // two cycles after the decision, so the report and the outcome write of a held line come then.
+  logic       note_go_q;
+  logic       note_held_q;
   logic [7:0] note_tag_q;
   logic [1:0] note_status_q;
   logic [2:0] note_source_q;
   logic [3:0] note_device_q;
-  logic [5:0] note_count_q;
-  logic [5:0] count_now;
+  logic [3:0] note_device1_q;
+  logic [3:0] note_changes0_q;
+  logic [5:0] note_entry_q;
   logic [3:0] note_device;
-  logic [15:0] note_info;
 
-  assign count_now = symbols_changed(data_beat(raw_data), fix_data);
+  logic       outcome_go_q;
+  logic       outcome_write_q;
+  logic [7:0] outcome_tag_q;
+  logic [1:0] outcome_status_q;
+  logic [2:0] outcome_source_q;
+  logic [3:0] outcome_device_q;
+  logic [3:0] outcome_changes0_q;
+  logic [3:0] outcome_changes1_q;
+  logic [5:0] outcome_entry_q;
+  logic [15:0] outcome_info;
 
   always_comb begin
     if (kind0_q != 2'd0) begin
@@ -277,12 +293,17 @@ module kecc_line_buffer
     end
   end
 
-  // A held line reports from the egress when it leaves, so only lines sent now report here
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      note_q <= 1'b0;
+      note_go_q <= 1'b0;
+      note_held_q <= 1'b0;
+      outcome_go_q <= 1'b0;
+      outcome_write_q <= 1'b0;
     end else begin
-      note_q <= inline_go;
+      note_go_q <= inline_go;
+      note_held_q <= store && !needs_engine;
+      outcome_go_q <= note_go_q;
+      outcome_write_q <= note_held_q;
     end
   end
 
@@ -291,11 +312,21 @@ module kecc_line_buffer
     note_status_q <= inline_status;
     note_source_q <= marked_plus_one ? SRC_INLINE_MARK : SRC_INLINE;
     note_device_q <= note_device;
-    note_count_q <= count_now;
+    note_device1_q <= verdict_device;
+    note_changes0_q <= device_changes(data_beat(raw_data), fix_data, device0_q);
+    note_entry_q <= free_entry;
+    outcome_tag_q <= note_tag_q;
+    outcome_status_q <= note_status_q;
+    outcome_source_q <= note_source_q;
+    outcome_device_q <= note_device_q;
+    outcome_changes0_q <= note_changes0_q;
+    outcome_changes1_q <= device_changes(data_beat(raw_data), fix_data, note_device1_q);
+    outcome_entry_q <= note_entry_q;
   end
 
-  assign note_info = (note_source_q == SRC_INLINE) ? {10'd0, note_count_q + count_now} : 16'd0;
+  assign outcome_info = (outcome_source_q == SRC_INLINE) ? {12'd0, {1'b0, ones4(outcome_changes0_q)} + {1'b0, ones4(outcome_changes1_q)}} : 16'd0;
 
+  // A held line reports from the egress when it leaves, so only lines sent now report here
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ev_inline_valid <= 1'b0;
@@ -305,17 +336,18 @@ module kecc_line_buffer
       ev_inline_device <= '0;
       ev_inline_info <= '0;
     end else begin
-      ev_inline_valid <= note_q;
-      ev_inline_status <= note_status_q;
-      ev_inline_source <= note_source_q;
-      ev_inline_tag <= note_tag_q;
-      ev_inline_device <= note_device_q;
-      ev_inline_info <= note_info;
+      ev_inline_valid <= outcome_go_q;
+      ev_inline_status <= outcome_status_q;
+      ev_inline_source <= outcome_source_q;
+      ev_inline_tag <= outcome_tag_q;
+      ev_inline_device <= outcome_device_q;
+      ev_inline_info <= outcome_info;
     end
   end
 
   // Codeword 0 held for the line write
   logic                 write_q;
+  logic                 line_busy;
   logic                 write_engine_q;
   logic                 write_marked_q;
   logic [3:0]           write_mark_dev_q;
@@ -332,6 +364,9 @@ module kecc_line_buffer
       store_q <= store;
     end
   end
+
+  // The line write and, for a line corrected in line, its outcome write a cycle later
+  assign line_busy = write_q || outcome_write_q;
 
   always_ff @(posedge clk) begin
     write_engine_q <= needs_engine;
@@ -585,9 +620,9 @@ module kecc_line_buffer
   assign engine_outcome = engine_trial ? trial_slot_outcome : decoder_slot_outcome;
   assign engine_entry = engine_trial ? trial_slot_entry : decoder_slot_entry;
 
-  assign engine_write = (engine == ENGINE_WRITE) && !write_q;
-  assign engine_grant = ((engine == ENGINE_READ) || (engine == ENGINE_OUTCOME)) && !write_q;
-  assign engine_done = engine_write || ((engine == ENGINE_OUTCOME) && !write_q);
+  assign engine_write = (engine == ENGINE_WRITE) && !line_busy;
+  assign engine_grant = ((engine == ENGINE_READ) || (engine == ENGINE_OUTCOME)) && !line_busy;
+  assign engine_done = engine_write || ((engine == ENGINE_OUTCOME) && !line_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || !running) begin
@@ -610,7 +645,7 @@ module kecc_line_buffer
           end
         end
         ENGINE_WRITE: begin
-          engine <= write_q ? ENGINE_READ : ENGINE_IDLE;
+          engine <= line_busy ? ENGINE_READ : ENGINE_IDLE;
         end
         default: begin
           if (engine_grant) begin
@@ -627,10 +662,10 @@ module kecc_line_buffer
 
   logic engine_uses;
 
-  assign engine_uses = engine_write || ((engine == ENGINE_READ) && !write_q) || ((engine == ENGINE_OUTCOME) && !write_q);
+  assign engine_uses = engine_write || engine_grant;
   assign dispatch_tables_missing = !tables_valid;
-  assign dispatch_decoder = running && !decoder_busy && !decoder_empty && !write_q && !engine_uses;
-  assign dispatch_trial = running && !trial_busy && !trial_empty && !write_q && !engine_uses && !dispatch_decoder;
+  assign dispatch_decoder = running && !decoder_busy && !decoder_empty && !line_busy && !engine_uses;
+  assign dispatch_trial = running && !trial_busy && !trial_empty && !line_busy && !engine_uses && !dispatch_decoder;
   assign decoder_pop = dispatch_decoder;
   assign trial_pop = dispatch_trial;
 
@@ -743,7 +778,7 @@ module kecc_line_buffer
 
   assign stage_open = stage_free && !fetch_q;
   assign fetch_wanted = running && stage_open && !ready_empty;
-  assign fetch_possible = fetch_wanted && !write_q && !engine_uses && !dispatch_decoder && !dispatch_trial;
+  assign fetch_possible = fetch_wanted && !line_busy && !engine_uses && !dispatch_decoder && !dispatch_trial;
   assign poison_take = stage_open && poison_pick_valid && (!last_poison || !fetch_possible);
   assign fetch = fetch_possible && !poison_take;
   assign ready_pop = fetch;
@@ -799,7 +834,7 @@ module kecc_line_buffer
   logic       walk_done;
 
   assign walk_done = (walk == 7'd65);
-  assign flush_clear = (mode == MODE_FLUSH) && walk_done && !dec_req_valid && !decoder_running && !write_q;
+  assign flush_clear = (mode == MODE_FLUSH) && walk_done && !dec_req_valid && !decoder_running && !line_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -896,18 +931,20 @@ module kecc_line_buffer
   logic [BEAT_BITS-1:0] wdata2;
   logic [OUTCOME_BITS-1:0] write_outcome;
 
-  assign engine_read = (engine == ENGINE_READ) && !write_q;
-  assign engine_outcome_write = (engine == ENGINE_OUTCOME) && !write_q;
+  assign engine_read = (engine == ENGINE_READ) && !line_busy;
+  assign engine_outcome_write = (engine == ENGINE_OUTCOME) && !line_busy;
   assign dispatch_read = dispatch_decoder || (dispatch_trial && !dispatch_tables_missing);
 
   assign data_ce = write_q || engine_read || engine_write || fetch;
   assign data_we = write_q || engine_write;
-  assign side_ce = write_q || engine_write || engine_outcome_write || dispatch_read || fetch;
-  assign side_we = write_q || engine_write || engine_outcome_write;
+  assign side_ce = (write_q && write_engine_q) || outcome_write_q || engine_write || engine_outcome_write || dispatch_read || fetch;
+  assign side_we = (write_q && write_engine_q) || outcome_write_q || engine_write || engine_outcome_write;
 
   always_comb begin
     if (write_q) begin
       address = write_entry_q;
+    end else if (outcome_write_q) begin
+      address = outcome_entry_q;
     end else if (engine_uses) begin
       address = engine_entry;
     end else if (dispatch_decoder) begin
@@ -919,17 +956,17 @@ module kecc_line_buffer
     end
   end
 
-  assign write_outcome = {note_info, note_device_q, note_source_q, note_status_q};
+  assign write_outcome = {outcome_info, outcome_device_q, outcome_source_q, outcome_status_q};
 
   always_comb begin
     if (write_q) begin
       wdata0 = hold_beat0_q;
       wdata1 = write_engine_q ? data_beat(raw_data) : fix_data;
-      wdata2 = {99'd0, write_outcome, write_mark_dev_q, raw_syndrome, hold_syndrome0_q};
+      wdata2 = {124'd0, write_mark_dev_q, raw_syndrome, hold_syndrome0_q};
     end else begin
       wdata0 = rdata0 ^ correction_mask(engine_corr[119:0]);
       wdata1 = rdata1 ^ correction_mask(engine_corr[239:120]);
-      wdata2 = {99'd0, engine_outcome, 132'd0};
+      wdata2 = {99'd0, outcome_write_q ? write_outcome : engine_outcome, 132'd0};
     end
   end
 

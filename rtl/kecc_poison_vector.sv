@@ -1,5 +1,5 @@
 // Pending-poison vector: one bit and a two-bit cause for each tag, lowest tag picked first.
-// Tags arrive on four set ports. The pick runs in two register stages (lowest tag in each group
+// Tags arrive on four set ports, registered before they are decoded. The pick runs in two register stages (lowest tag in each group
 // of 16, then the lowest group). The cycle after a take still sees the taken bit in stage 1, so
 // we hold the candidate invalid for that cycle as well.
 
@@ -22,6 +22,24 @@ module kecc_poison_vector #(
   logic [255:0]      pending;
   logic [255:0][1:0] cause;
 
+  // Set ports, registered
+  logic [PORTS-1:0]      set_valid_q;
+  logic [PORTS-1:0][7:0] set_tag_q;
+  logic [PORTS-1:0][1:0] set_cause_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      set_valid_q <= '0;
+    end else begin
+      set_valid_q <= set_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    set_tag_q <= set_tag;
+    set_cause_q <= set_cause;
+  end
+
   // Set and clear
   logic [255:0]      set_hit;
   logic [255:0][1:0] set_value;
@@ -31,9 +49,9 @@ module kecc_poison_vector #(
     set_value = cause;
     for (int p = PORTS - 1; p >= 0; p--) begin
       for (int t = 0; t < 256; t++) begin
-        if (set_valid[p] && (set_tag[p] == 8'(t))) begin
+        if (set_valid_q[p] && (set_tag_q[p] == 8'(t))) begin
           set_hit[t] = 1'b1;
-          set_value[t] = set_cause[p];
+          set_value[t] = set_cause_q[p];
         end
       end
     end
