@@ -11,8 +11,8 @@
 //   memory 2  [63:0] codeword 0 syndromes, [127:64] codeword 1 syndromes, [131:128] marked
 //             device, [156:132] outcome {info, device, source, status}, [255:157] zero
 // The check symbols are not kept because nothing reads them once the syndromes are known. The
-// outcome field is written with the line when it was already corrected in line, and otherwise
-// together with the correction.
+// outcome field is written one cycle after the line when the line was corrected in line, and
+// otherwise together with the correction.
 
 module kecc_line_buffer
   import kecc_pkg::HALF_BITS;
@@ -471,37 +471,17 @@ module kecc_line_buffer
   assign decoder_push = write_q && write_engine_q && !write_marked_q;
   assign trial_push = write_q && write_engine_q && write_marked_q;
 
-  kecc_index_fifo u_decoder_queue (
+  kecc_entry_lists #(
+    .LISTS (3)
+  ) u_queues (
     .clk        (clk),
     .rst_sync_n (rst_sync_n),
     .clear      (flush_clear),
-    .push       (decoder_push),
-    .push_value (write_entry_q),
-    .pop        (decoder_pop),
-    .empty      (decoder_empty),
-    .head       (decoder_head)
-  );
-
-  kecc_index_fifo u_trial_queue (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .clear      (flush_clear),
-    .push       (trial_push),
-    .push_value (write_entry_q),
-    .pop        (trial_pop),
-    .empty      (trial_empty),
-    .head       (trial_head)
-  );
-
-  kecc_index_fifo u_ready_queue (
-    .clk        (clk),
-    .rst_sync_n (rst_sync_n),
-    .clear      (flush_clear),
-    .push       (ready_push),
-    .push_value (ready_push_entry),
-    .pop        (ready_pop),
-    .empty      (ready_empty),
-    .head       (ready_head)
+    .push       ({ready_push, trial_push, decoder_push}),
+    .push_entry ({ready_push_entry, write_entry_q, write_entry_q}),
+    .pop        ({ready_pop, trial_pop, decoder_pop}),
+    .empty      ({ready_empty, trial_empty, decoder_empty}),
+    .head       ({ready_head, trial_head, decoder_head})
   );
 
   // ---------------------------------------------------------------------------------------
@@ -612,25 +592,31 @@ module kecc_line_buffer
   end
 
   // Engine
-  // A correction reads the two data beats, then writes them back corrected together with the
-  // outcome. The read is not issued while a line write is due, and if a line write takes the
+  // A correction reads codeword 0's beat and writes it back corrected, then does the same for
+  // codeword 1 and writes the outcome with it. The mask of the codeword is registered while its
+  // beat is read. A read is not issued while a line write is due, and if a line write takes the
   // next cycle after all, the read is repeated. A line that leaves poisoned only has its outcome
   // written.
+  logic                 engine_second;
+  logic [BEAT_BITS-1:0] mask_q;
+
   assign engine_corr = engine_trial ? trial_slot_corr : decoder_slot_corr;
   assign engine_outcome = engine_trial ? trial_slot_outcome : decoder_slot_outcome;
   assign engine_entry = engine_trial ? trial_slot_entry : decoder_slot_entry;
 
   assign engine_write = (engine == ENGINE_WRITE) && !line_busy;
   assign engine_grant = ((engine == ENGINE_READ) || (engine == ENGINE_OUTCOME)) && !line_busy;
-  assign engine_done = engine_write || ((engine == ENGINE_OUTCOME) && !line_busy);
+  assign engine_done = (engine_write && engine_second) || ((engine == ENGINE_OUTCOME) && !line_busy);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || !running) begin
       engine <= ENGINE_IDLE;
       engine_trial <= 1'b0;
+      engine_second <= 1'b0;
     end else begin
       case (engine)
         ENGINE_IDLE: begin
+          engine_second <= 1'b0;
           if (decoder_slot) begin
             engine <= decoder_slot_fix ? ENGINE_READ : ENGINE_OUTCOME;
             engine_trial <= 1'b0;
@@ -645,7 +631,14 @@ module kecc_line_buffer
           end
         end
         ENGINE_WRITE: begin
-          engine <= line_busy ? ENGINE_READ : ENGINE_IDLE;
+          if (line_busy) begin
+            engine <= ENGINE_READ;
+          end else if (!engine_second) begin
+            engine <= ENGINE_READ;
+            engine_second <= 1'b1;
+          end else begin
+            engine <= ENGINE_IDLE;
+          end
         end
         default: begin
           if (engine_grant) begin
@@ -654,6 +647,10 @@ module kecc_line_buffer
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    mask_q <= correction_mask(engine_second ? engine_corr[239:120] : engine_corr[119:0]);
   end
 
   // ---------------------------------------------------------------------------------------
@@ -902,29 +899,23 @@ module kecc_line_buffer
     .pick_valid (poison_pick_valid),
     .pick_tag   (poison_pick_tag),
     .pick_cause (poison_pick_cause),
-    .take       (poison_take)
+    .take       (poison_take),
+    .set_seen   (ev_pending_set)
   );
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      ev_pending_set <= 1'b0;
-    end else begin
-      ev_pending_set <= |poison_set_valid;
-    end
-  end
 
   // ---------------------------------------------------------------------------------------
   // Memories
   // ---------------------------------------------------------------------------------------
 
-  // One operation a cycle, in this order: line write, engine, dispatch read, fetch
+  // One operation a cycle, in this order: line write, outcome write, engine, dispatch read, fetch
   logic                 engine_read;
-  logic                 engine_outcome_write;
   logic                 dispatch_read;
-  logic                 data_ce;
-  logic                 data_we;
-  logic                 side_ce;
-  logic                 side_we;
+  logic                 mem0_ce;
+  logic                 mem0_we;
+  logic                 mem1_ce;
+  logic                 mem1_we;
+  logic                 mem2_ce;
+  logic                 mem2_we;
   logic [5:0]           address;
   logic [BEAT_BITS-1:0] wdata0;
   logic [BEAT_BITS-1:0] wdata1;
@@ -932,13 +923,14 @@ module kecc_line_buffer
   logic [OUTCOME_BITS-1:0] write_outcome;
 
   assign engine_read = (engine == ENGINE_READ) && !line_busy;
-  assign engine_outcome_write = (engine == ENGINE_OUTCOME) && !line_busy;
   assign dispatch_read = dispatch_decoder || (dispatch_trial && !dispatch_tables_missing);
 
-  assign data_ce = write_q || engine_read || engine_write || fetch;
-  assign data_we = write_q || engine_write;
-  assign side_ce = (write_q && write_engine_q) || outcome_write_q || engine_write || engine_outcome_write || dispatch_read || fetch;
-  assign side_we = (write_q && write_engine_q) || outcome_write_q || engine_write || engine_outcome_write;
+  assign mem0_ce = write_q || ((engine_read || engine_write) && !engine_second) || fetch;
+  assign mem0_we = write_q || (engine_write && !engine_second);
+  assign mem1_ce = write_q || ((engine_read || engine_write) && engine_second) || fetch;
+  assign mem1_we = write_q || (engine_write && engine_second);
+  assign mem2_ce = (write_q && write_engine_q) || outcome_write_q || engine_done || dispatch_read || fetch;
+  assign mem2_we = (write_q && write_engine_q) || outcome_write_q || engine_done;
 
   always_comb begin
     if (write_q) begin
@@ -964,8 +956,8 @@ module kecc_line_buffer
       wdata1 = write_engine_q ? data_beat(raw_data) : fix_data;
       wdata2 = {124'd0, write_mark_dev_q, raw_syndrome, hold_syndrome0_q};
     end else begin
-      wdata0 = rdata0 ^ correction_mask(engine_corr[119:0]);
-      wdata1 = rdata1 ^ correction_mask(engine_corr[239:120]);
+      wdata0 = rdata0 ^ mask_q;
+      wdata1 = rdata1 ^ mask_q;
       wdata2 = {99'd0, outcome_write_q ? write_outcome : engine_outcome, 132'd0};
     end
   end
@@ -975,8 +967,8 @@ module kecc_line_buffer
 
   kecc_sram_64x256 u_mem0 (
     .clk          (clk),
-    .ce           (data_ce),
-    .we           (data_we),
+    .ce           (mem0_ce),
+    .we           (mem0_we),
     .addr         (address),
     .wdata        (wdata0),
     .rdata        (rdata0),
@@ -992,8 +984,8 @@ module kecc_line_buffer
 
   kecc_sram_64x256 u_mem1 (
     .clk          (clk),
-    .ce           (data_ce),
-    .we           (data_we),
+    .ce           (mem1_ce),
+    .we           (mem1_we),
     .addr         (address),
     .wdata        (wdata1),
     .rdata        (rdata1),
@@ -1009,8 +1001,8 @@ module kecc_line_buffer
 
   kecc_sram_64x256 u_mem2 (
     .clk          (clk),
-    .ce           (side_ce),
-    .we           (side_we),
+    .ce           (mem2_ce),
+    .we           (mem2_we),
     .addr         (address),
     .wdata        (wdata2),
     .rdata        (rdata2),

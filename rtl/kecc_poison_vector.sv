@@ -16,7 +16,8 @@ module kecc_poison_vector #(
   output logic                  pick_valid,
   output logic [7:0]            pick_tag,
   output logic [1:0]            pick_cause,
-  input  logic                  take
+  input  logic                  take,
+  output logic                  set_seen
 );
 
   logic [255:0]      pending;
@@ -39,6 +40,8 @@ module kecc_poison_vector #(
     set_tag_q <= set_tag;
     set_cause_q <= set_cause;
   end
+
+  assign set_seen = |set_valid_q;
 
   // Set and clear
   logic [255:0]      set_hit;
