@@ -1,9 +1,7 @@
 // Errors-only decoder for up to four symbol errors in each codeword of a buffered line.
-// One reformulated inversionless Berlekamp-Massey array (3t+1 cells) runs the eight iterations
-// of codeword 0 and then of codeword 1, and hands each result to a Chien search that tests five
-// locators a cycle and keeps up to four roots with their Forney numerator and denominator. A
-// shared divider then turns each root into an error value. A line is done 31 cycles after it
-// is accepted, and the registers take no clock while no line is held.
+// One reformulated inversionless Berlekamp-Massey array (3t+1 cells) runs codeword 0 and then
+// codeword 1, and hands each locator to a five-lane Chien search that keeps up to four roots
+// with their Forney terms. A shared divider finishes the values 31 cycles after the accept.
 
 module kecc_decoder
   import kecc_pkg::*;

@@ -1,10 +1,9 @@
 // In-line corrector for an error within one device, or the marked device plus one symbol.
-// The first stage tests the syndromes against all ten devices at once and forms the marked
-// device's modified syndromes T0..T3. The second stage gives the verdict, finds a single extra
-// symbol i as the locator with T1 = alpha^i T0, and solves the erasure values of the fitting (or
-// marked) device. The third stage adds the extra symbol's share to those values and corrects the
-// data beat. Its constants are indexed by the offset r = i - 4m of the extra symbol from the
-// marked device m, which is why T0 is also moved onto device 0 (T0' = T0 alpha^(-16m)).
+// Stage 1 tests the syndromes against all ten devices and forms the marked device's modified
+// syndromes T0..T3. Stage 2 gives the verdict, finds the extra symbol i where T1 = alpha^i T0
+// and solves the erasure values, and stage 3 adds the extra symbol's share and fixes the beat.
+// The stage 3 constants depend only on the offset of i from the marked device, so we move T0
+// onto device 0 (T0 alpha^(-16m)) before it is used there.
 
 module kecc_inline_fix
   import kecc_pkg::*;
