@@ -34,7 +34,8 @@ foreach library $libraries {
 
 # Reference
 # Layout drives scan_out, which the RTL ties low, so the reference leaves it out
-set sources [setting RTL_FILES [lsort [glob rtl/*.sv]]]
+set files [lsort [glob rtl/*.sv]]
+set sources [setting RTL_FILES [concat [lsearch -all -inline $files *_pkg.sv] [lsearch -all -inline -not $files *_pkg.sv]]]
 run gatesyn ref --top kloten_ecc -G LANES=[setting LANES 4] {*}$library_words \
     --remove-port scan_out --findings $work/in/reference.found -o $work/in/reference.v {*}$sources
 

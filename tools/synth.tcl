@@ -30,7 +30,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-set sources [setting RTL_FILES [lsort [glob rtl/*.sv]]]
+# Packages come first, so that every use finds them already read
+set files [lsort [glob rtl/*.sv]]
+set sources [setting RTL_FILES [concat [lsearch -all -inline $files *_pkg.sv] [lsearch -all -inline -not $files *_pkg.sv]]]
 read_rtl -top kloten_ecc -parameter LANES=[setting LANES 4] {*}$sources
 
 # Constraints of the functional mode
@@ -38,6 +40,10 @@ set timing_mode func
 foreach sdc {func clocks ports exceptions} {
     read_sdc -read_dir /opt/signoff constraints/$sdc.sdc
 }
+
+# Sign-off counts port budgets from the registers' clock edge, so the clocks
+# arrive here with no tree in front of the registers
+set_clock_latency 0 [all_clocks]
 
 synthesize -stages $out/stages
 
