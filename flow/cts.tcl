@@ -1,0 +1,144 @@
+# Clock trees for clk, clk_ctrl and tck, then timing repair at both corners
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage $layout_dir/2_place.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+
+# Memory clock pins
+# The tree builder puts macros on a tree of their own, which clocks the SRAMs
+# well ahead of their registers. Their clock pins come off before the tree and
+# go onto the register tree after it.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend memory_clocks $pin [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# Trees
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
+clock_tree_synthesis {*}$cts(options) -buf_list $cts(buffers) -root_buf $cts(root_buffer) \
+    -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
+
+# Memories onto the register tree
+# Each SRAM gets a copy of the register leaf buffer, in the same phase and on
+# the ungated tree of its own clock, that stands nearest to its clock pin. The
+# copy hangs on that buffer's input net and stands beside the pin, so the SRAM
+# sees the registers' latency without a long leaf wire.
+proc tree_nets {root} {
+    set found {}
+    set queue [list $root 0]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net inverted]
+        lappend found $net $inverted
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(BUF|INV|CKINV)} $master]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne ""} {
+                    lappend queue [$output getNet] [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc feeds_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+            [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc signal_pin {inst direction} {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getIoType] eq $direction} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set memory_index 0
+foreach {pin root} $memory_clocks {
+    set macro [$pin getInst]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf ""
+    set best_distance 0
+    foreach {net inverted} [tree_nets $root] {
+        if {$inverted || ![feeds_registers $net]} {
+            continue
+        }
+        set driver [net_driver $net]
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$leaf eq "" || $distance < $best_distance} {
+            set leaf $driver
+            set best_distance $distance
+        }
+    }
+    if {$leaf eq ""} {
+        error "no register tree found for [$macro getName]"
+    }
+
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_memory_$memory_index"]
+    set leaf_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
+    $leaf_net setSigType CLOCK
+    [signal_pin $buffer INPUT] connect [[signal_pin $leaf INPUT] getNet]
+    [signal_pin $buffer OUTPUT] connect $leaf_net
+    $pin connect $leaf_net
+    set macro_box [$macro getBBox]
+    set offset [expr {2 * [[$leaf getMaster] getWidth]}]
+    if {$pin_x <= ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+        set x [expr {[$macro_box xMin] - $offset}]
+    } else {
+        set x [expr {[$macro_box xMax] + $offset / 2}]
+    }
+    $buffer setLocation $x [expr {min($pin_y, [[$block getCoreArea] yMax] - 1000)}]
+    $buffer setPlacementStatus PLACED
+    incr memory_index
+}
+global_connect
+
+# Constraints behind the tree, then timing repair at both corners
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_clock_nets
+repair_timing -setup -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_stage 3_cts
+report_clock_skew > $layout_dir/reports/3_cts_skew.rpt
+
+save_stage 3_cts

@@ -1,0 +1,303 @@
+# Floorplan: outline, macros, pins, M7 keep-outs, scan flops, taps and power grid
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_corners
+read_verilog $netlist
+link_design $design
+read_constraints
+set_wire_values
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Outline
+# Cell area counts standard cells only; the macros are added on their own.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set synthesized_cell_area $cell_area
+if {$floorplan(cell_area) ne ""} {
+    set cell_area $floorplan(cell_area)
+}
+
+# Solve (aspect * H - 2m)(H - 2m) = core area for the die height H, then round
+# H up to a step that keeps both sides on the site and row grid.
+set core_target [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
+set margin $floorplan(core_margin)
+set aspect $floorplan(aspect)
+set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+set c [expr {4.0 * $margin * $margin - $core_target}]
+set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+set step $floorplan(outline_step)
+set die_height [expr {ceil($die_height / $step - 1e-9) * $step}]
+set die_width [expr {$aspect * $die_height}]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+file mkdir $layout_dir
+set outline [open $layout_dir/outline.txt w]
+puts $outline "synthesized_cell_area_um2 [format %.1f $synthesized_cell_area]"
+puts $outline "sizing_cell_area_um2 [format %.1f $cell_area]"
+puts $outline "macro_area_um2 [format %.1f $macro_area]"
+puts $outline "die_um [format %.3f $die_width] [format %.3f $die_height]"
+puts $outline "core_um [format %.3f $core_x0] [format %.3f $core_y0] [format %.3f $core_x1] [format %.3f $core_y1]"
+puts $outline "starting_utilization [format %.3f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]"
+close $outline
+puts "outline [format %.3f $die_width] x [format %.3f $die_height] um for [format %.0f $cell_area] um2 of cells"
+
+# Macros
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [$inst getName]
+        }
+    }
+    return [lsort -dictionary $found]
+}
+
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-9) * $grid}]
+}
+
+set syndrome_tables [macros_of fakeram_256x128]
+set position_tables [macros_of fakeram7_256x32]
+set line_buffers [macros_of fakeram7_64x256]
+if {[llength $syndrome_tables] != 4 || [llength $position_tables] != 4 || [llength $line_buffers] != 3} {
+    error "expected 4, 4 and 3 memories, found [llength $syndrome_tables], [llength $position_tables] and [llength $line_buffers]"
+}
+
+proc master_size {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+lassign [master_size fakeram_256x128] syndrome_width syndrome_height
+lassign [master_size fakeram7_256x32] position_width position_height
+lassign [master_size fakeram7_64x256] buffer_width buffer_height
+
+# Widths across the die, west to east: line buffer pair with its channel,
+# the central channel, then the two trial-bank slices with a gap of rows
+# between them. Every channel beside a macro holds at least the minimum row
+# width plus the halos; the lane channels take what is left, and space beyond
+# their target goes half to the lanes and half to the central channel.
+set site_width 0.054
+set row_channel [expr {$floorplan(min_row_width) + 2.0 * $floorplan(halo)}]
+set fixed_width [expr {2.0 * $buffer_width + 4.0 * $syndrome_width + 3.0 * $row_channel}]
+set spare [expr {$core_width - $fixed_width - 2.0 * $floorplan(lane_channel)}]
+if {$spare >= 0} {
+    set lane_channel [snap [expr {$floorplan(lane_channel) + $spare / 4.0}] $site_width]
+} else {
+    set lane_channel [snap [expr {$floorplan(lane_channel) + $spare / 2.0}] $site_width]
+}
+if {$lane_channel < $floorplan(min_lane_channel)} {
+    error "core width [format %.2f $core_width] um leaves lane channels of [format %.2f $lane_channel] um"
+}
+set buffer_channel [expr {ceil($row_channel / $site_width) * $site_width}]
+set slice_gap $buffer_channel
+
+# Heights: the bank stands on the south band and reaches the north edge.
+# Macro origins are rounded down to the M4 pitch, so that the macros' M4
+# pins lie on tracks.
+set track_step [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
+set syndrome_y [snap [expr {$core_y1 - $syndrome_height}] $track_step]
+set bank_y [expr {$syndrome_y - $position_height}]
+set south_band [expr {$bank_y - $core_y0}]
+if {$south_band < $floorplan(min_south_band)} {
+    error "core height [format %.2f $core_height] um leaves a south band of [format %.2f $south_band] um"
+}
+
+# Trial bank, from the east edge: slice 1 then slice 0. Each slice is a
+# mirrored pair of syndrome tables whose pins face the lane channel, and each
+# position table stands under its syndrome table with its back edge aligned,
+# so the bank's outer edges stay straight and no short rows are left.
+set x [expr {$core_x1 - $syndrome_width}]
+set bank_places {}
+foreach {east west} {3 2 1 0} {
+    lappend bank_places $east R0 $x
+    set x [expr {$x - $lane_channel - $syndrome_width}]
+    lappend bank_places $west MY $x
+    set bank_west $x
+    set x [expr {$x - $slice_gap - $syndrome_width}]
+}
+set macro_plan {}
+foreach {index orientation syndrome_x} $bank_places {
+    lappend macro_plan [lindex $syndrome_tables $index] $syndrome_x $syndrome_y $orientation
+    if {$orientation eq "R0"} {
+        set position_x [expr {$syndrome_x + $syndrome_width - $position_width}]
+    } else {
+        set position_x $syndrome_x
+    }
+    lappend macro_plan [lindex $position_tables $index] $position_x $bank_y $orientation
+}
+set central_channel [expr {$bank_west - $core_x0 - 2.0 * $buffer_width - $buffer_channel}]
+
+# Line buffer: two over one at the west edge. The upper pair faces its own
+# channel, which runs up to the egress, and the lower one faces east toward
+# the decoder.
+lassign $line_buffers buffer_upper_west buffer_upper_east buffer_lower
+set upper_y [expr {$bank_y + $buffer_height}]
+lappend macro_plan $buffer_lower $core_x0 $bank_y MY
+lappend macro_plan $buffer_upper_west $core_x0 $upper_y MY
+lappend macro_plan $buffer_upper_east [expr {$core_x0 + $buffer_width + $buffer_channel}] $upper_y R0
+
+foreach {name x y orientation} $macro_plan {
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    [$block findInst $name] setPlacementStatus FIRM
+}
+
+set plan [open $layout_dir/macro_plan.txt w]
+puts $plan "lane_channel_um [format %.3f $lane_channel]"
+puts $plan "slice_gap_um [format %.3f $slice_gap]"
+puts $plan "buffer_channel_um [format %.3f $buffer_channel]"
+puts $plan "central_channel_um [format %.3f $central_channel]"
+puts $plan "south_band_um [format %.3f $south_band]"
+foreach {name x y orientation} $macro_plan {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    puts $plan [format "%-32s %-16s %-3s %9.3f %9.3f %9.3f %9.3f" $name [[$inst getMaster] getName] \
+        [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $plan
+
+# Pins
+# Each group keeps its bits in order, spread evenly over its own stretch of
+# an edge. South: read return. North, west to east: interrupt and AXI4-Lite,
+# then read data out and credit. West: clocks, resets, TAP and scan, below and
+# above the line-buffer macros that stand flush with that edge.
+proc ports_matching {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach port [get_ports $pattern] {
+            lappend found [get_full_name $port]
+        }
+        lappend names {*}[lsort -dictionary $found]
+    }
+    return $names
+}
+
+# Pins on M5 keep clear of the M5 supply straps, whose pairs repeat from the
+# core's corner, so that every pin can run straight into the core.
+proc clear_of_straps {x} {
+    global power core_x0
+    set first [expr {$core_x0 + $power(m5_offset) - $power(m5_width) / 2.0 - 0.1}]
+    set span [expr {2.0 * $power(m5_width) + $power(m5_spacing) + 0.2}]
+    set into [expr {fmod($x - $first + 100.0 * $power(m5_pitch), $power(m5_pitch))}]
+    return [expr {$into > $span}]
+}
+
+proc place_edge_pins {edge begin end patterns} {
+    global pins block dbu die_width die_height pin_table
+    set names [ports_matching $patterns]
+    if {$edge in {bottom top}} {
+        set layer_name [lindex $pins(vertical_layers) 0]
+    } else {
+        set layer_name [lindex $pins(horizontal_layers) 0]
+    }
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$edge in {bottom top}} {
+        set tracks [lmap t [$grid getGridX] {expr {$t / double($dbu)}}]
+    } else {
+        set tracks [lmap t [$grid getGridY] {expr {$t / double($dbu)}}]
+    }
+    set step [expr {($end - $begin) / double([llength $names])}]
+    set index 0
+    set last -1.0
+    foreach name $names {
+        set target [expr {$begin + ($index + 0.5) * $step}]
+        foreach track $tracks {
+            if {$track >= $target && $track > $last + 0.1 && ($edge ni {bottom top} || [clear_of_straps $track])} {
+                break
+            }
+        }
+        set last $track
+        switch $edge {
+            bottom { set location [list $track 0] }
+            top { set location [list $track $die_height] }
+            left { set location [list 0 $track] }
+        }
+        place_pin -pin_name $name -layer $layer_name -location $location -force_to_die_boundary
+        lappend pin_table [list $name $edge $layer_name {*}$location]
+        incr index
+    }
+}
+
+set pin_table {}
+set keepout $pins(corner_keepout)
+place_edge_pins bottom $keepout [expr {$die_width - $keepout}] {rd_valid rd_half rd_tag[*] rd_data[*]}
+
+set axi_end [expr {$core_x0 + $buffer_width}]
+place_edge_pins top $keepout $axi_end {irq s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+place_edge_pins top [expr {$axi_end + 1.0}] [expr {$bank_west + $syndrome_width}] \
+    {rdo_ready rdo_credit rdo_valid rdo_last rdo_status[*] rdo_tag[*] rdo_data[*]}
+
+place_edge_pins left $keepout [expr {$bank_y - 1.0}] {scan_in[*] scan_en scan_mode rst_n clk}
+place_edge_pins left [expr {$upper_y + $buffer_height + 1.0}] [expr {$die_height - $keepout}] \
+    {clk_ctrl ctrl_rst_n trst_n tck tms tdi tdo scan_out[*]}
+
+set missing [expr {[llength [get_ports *]] - [llength $pin_table]}]
+if {$missing != 0} {
+    error "$missing ports have no place on the plan"
+}
+set listing [open $layout_dir/pin_order.txt w]
+puts $listing "# port edge layer x_um y_um, written by flow/floorplan.tcl"
+foreach row $pin_table {
+    puts $listing [join $row " "]
+}
+close $listing
+
+# Reserved M7 tracks
+# One routing blockage a band covers its reserved tracks and both guards,
+# from the west edge of the first guard wire to the east edge of the last.
+set m7_layer [[ord::get_db_tech] findLayer M7]
+set half_wire [expr {[$m7_layer getWidth] / 2.0 / $dbu}]
+set band_count [expr {int(ceil(($die_width - $m7(offset)) / ($m7(pitch) * $m7(period))))}]
+for {set n 0} {$n < $band_count} {incr n} {
+    set first [expr {$n * $m7(period) - $m7(guard)}]
+    set last [expr {$n * $m7(period) + $m7(reserved) - 1 + $m7(guard)}]
+    set x0 [expr {max(0.0, $m7(offset) + $first * $m7(pitch) - $half_wire)}]
+    set x1 [expr {min($die_width, $m7(offset) + $last * $m7(pitch) + $half_wire)}]
+    if {$x0 >= $x1} {
+        continue
+    }
+    odb::dbObstruction_create $block $m7_layer \
+        [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
+# Scan flops
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# Taps
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $floorplan(tap_distance) \
+    -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo) -row_min_width $floorplan(min_row_width)
+
+# Power grid
+source [file join [file dirname [info script]] pdn.tcl]
+
+save_stage 1_floorplan

@@ -1,0 +1,34 @@
+# Layout picture from a stage's DEF
+source [file join [file dirname [info script]] settings.tcl]
+
+set def_file [setting PICTURE_DEF $layout_dir/2_place.def]
+set image [setting PICTURE_PNG $layout_dir/kloten_ecc.png]
+set resolution [setting PICTURE_RESOLUTION 0.25]
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $def_file
+
+# The display controls need the full GUI, which cannot write images here, so
+# the supply wiring, its pins and the M7 keep-outs are dropped from this
+# session to let the cells show.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach wire [$net getSWires] {
+            odb::dbSWire_destroy $wire
+        }
+        foreach bterm [$net getBTerms] {
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+        }
+    }
+}
+foreach obstruction [$block getObstructions] {
+    odb::dbObstruction_destroy $obstruction
+}
+
+save_image -resolution $resolution $image

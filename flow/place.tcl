@@ -1,0 +1,82 @@
+# Placement: global placement, scan stitching, port buffers, repair, legalization
+source [file join [file dirname [info script]] settings.tcl]
+
+open_stage $layout_dir/1_floorplan.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+
+# First global placement
+global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+
+# Scan chains
+source [file join [file dirname [info script]] scan_stitch.tcl]
+global_placement -incremental -timing_driven -density $place(density) -random_seed $place(seed)
+
+# Port buffers and electrical repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell $place(port_buffer)
+repair_design
+global_connect
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Timing at placement
+estimate_parasitics -placement
+report_stage 2_place
+
+# Checks that the flow stops on
+# Every endpoint must be constrained, every macro must stand legally in the
+# core, and every supply pin must sit on its net.
+file mkdir $layout_dir/reports
+check_setup -unconstrained_endpoints > $layout_dir/reports/2_place_unconstrained.rpt
+set text [read [open $layout_dir/reports/2_place_unconstrained.rpt]]
+if {[regexp {([0-9]+) unconstrained endpoint} $text -> count] && $count > 0} {
+    error "$count unconstrained endpoints (reports/2_place_unconstrained.rpt)"
+}
+
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "macro [$inst getName] is unplaced or outside the core"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+            [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            error "macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+    lappend macros $inst
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND}} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq "" || [$net getSigType] ne $type} {
+                incr open_supplies
+            }
+        }
+    }
+}
+if {$open_supplies > 0} {
+    error "$open_supplies supply pins are not on their supply net"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+save_stage 2_place
+write_verilog $layout_dir/2_place.v

@@ -1,0 +1,55 @@
+# Routing: global route, repair on its wires, decap, detailed route, antenna check
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_stage $layout_dir/3_cts.odb
+set block [ord::get_db_block]
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+foreach {layer adjustment} $route(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Global route, judged for congestion before anything else
+# The router stops with an error where overflow is left. Edges that only
+# exceed the adjusted capacity still have tracks; their count is recorded.
+file mkdir $layout_dir/reports
+set congestion_report $layout_dir/reports/4_route_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+    error "global route ends with overflow: $message"
+}
+set crowded 0
+if {[file exists $congestion_report]} {
+    set crowded [regexp -all -line {^violation type} [read [open $congestion_report]]]
+}
+puts "global route: no overflow, $crowded gcell edges over the adjusted capacity"
+
+# Repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $route(hold_margin)
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage 4_groute
+
+# Detailed routing goes ahead only with timing nearly met
+set worst_setup [worst_slack max]
+if {$worst_setup < $route(least_setup_slack)} {
+    error "setup misses by [format %.1f [expr {-$worst_setup}]] ps after global routing"
+}
+save_stage 4_groute
+
+# Decap where the grid drops most, fed at the bumps
+analyze_power_grid -net VDD -corner slow -vsrc [write_bump_sources VDD $layout_dir/reports/vdd_bumps.vsrc]
+insert_decap -target_cap $route(decap_target) -cells $route(decap_cells)
+global_connect
+
+# Detailed route
+detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
+    -output_drc $layout_dir/reports/4_route_drc.rpt -verbose 1
+check_antennas -report_file $layout_dir/reports/4_route_antenna.rpt
+
+save_stage 4_route

@@ -1,0 +1,294 @@
+# Layout settings for kloten_ecc, by stage
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design and kit
+set design kloten_ecc
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set layout_dir [setting LAYOUT_DIR build/layout]
+set netlist [setting NETLIST build/synth/kloten_ecc.v]
+set sdc_files {
+    constraints/layout.sdc
+    constraints/clocks.sdc
+    constraints/ports.sdc
+    constraints/exceptions.sdc
+}
+set thread_count 8
+
+# Views
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs {}
+foreach vt $vt_tags {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set memory_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+set macro_lefs [lmap memory $memory_masters {string cat $platform/lef/$memory.lef}]
+
+# Corners
+# The memories have one (typical) view, which both corners take.
+set corner_process {slow SS fast FF}
+proc corner_libraries {process} {
+    global lib_dir memory_masters
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+        foreach group {AO INVBUF OA SIMPLE} {
+            lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib.gz]] 0]
+        }
+    }
+    foreach memory $memory_masters {
+        lappend files $lib_dir/$memory.lib
+    }
+    return $files
+}
+
+# Cells that no step may add
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* ICG*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+set tap_cell TAPCELL_ASAP7_75t_R
+set site asap7sc7p5t
+
+# Floorplan
+# The outline is a 3:2 rectangle whose core holds the synthesized cells and
+# the macros at 50%. Once the RTL is frozen, FLOORPLAN_CELL_AREA pins the cell
+# area so that the outline no longer follows the netlist.
+set floorplan(utilization) 0.50
+set floorplan(aspect) 1.5
+set floorplan(cell_area) [setting FLOORPLAN_CELL_AREA ""]
+set floorplan(core_margin) 1.08
+set floorplan(outline_step) 0.54
+set floorplan(tap_distance) 25
+set floorplan(halo) 0.27
+set floorplan(min_row_width) 14.0
+set floorplan(lane_channel) 34.0
+set floorplan(min_lane_channel) 30.0
+set floorplan(min_south_band) 30.0
+
+# Pins
+set pins(horizontal_layers) {M4}
+set pins(vertical_layers) {M5}
+set pins(corner_keepout) 2.0
+
+# Reserved M7 tracks
+# Track k (x = 0.016 + 0.064k from the die's west edge) belongs to the top when
+# k mod 192 < 64. One guard track on each side of each band stays free too.
+set m7(offset) 0.016
+set m7(pitch) 0.064
+set m7(period) 192
+set m7(reserved) 64
+set m7(guard) 1
+
+# Power grid
+# Bumps sit at (25 + 50i, 25 + 50j) um, VDD where i + j is even.
+set power(bump_pitch) 50.0
+set power(bump_offset) 25.0
+set power(bump_square) 16.0
+set power(m89_pitch) 10.0
+set power(m89_width) 1.6
+set power(m7_width) 0.544
+set power(m7_vdd_track) 96
+set power(m7_vss_track) 160
+set power(m5_width) 0.12
+set power(m5_spacing) 0.072
+set power(m5_pitch) 5.4
+set power(m5_offset) 0.300
+set power(m6_width) 0.288
+set power(m6_spacing) 0.096
+set power(m6_pitch) 5.4
+set power(m6_offset) 0.513
+
+# Placement
+set place(density) 0.62
+set place(seed) 1
+set place(port_buffer) BUFx4f_ASAP7_75t_L
+
+# Scan
+# The TAP, the reset synchronizers and every crossing synchronizer stay out
+# of the chains. Patterns are regular expressions on instance names; a
+# synchronizer's second stage is found from its first (scan_swap.tcl).
+set scan(chains) 16
+set scan(exclude) {
+    {^u_tap[./]}
+    {^u_rst_sync_(core|ctrl)[./]}
+    {[./]meta[^./]*$}
+}
+set scan(band_height) 10.0
+
+# Clock tree
+# CTS_ARGS carries the tree builder's own options (the skew bound), which
+# the tool include sets.
+set cts(options) [setting CTS_ARGS ""]
+set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts(root_buffer) BUFx12f_ASAP7_75t_R
+set cts(cluster_size) 20
+set cts(cluster_diameter) 40
+set cts(wire_layer) M5
+set cts(setup_margin) 0
+set cts(hold_margin) 10
+
+# Routing
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(bottom_layer) M2
+set route(top_layer) M7
+set route(adjustment) 0.25
+set route(layer_adjustments) {}
+set route(setup_margin) 0
+set route(hold_margin) 5
+set route(least_setup_slack) -25
+
+# Decap before detailed routing
+# Values are relative (the cell's width in sites), and the target asks for
+# about 2,000 sites of them where the grid drops most.
+set route(decap_cells) {DECAPx10_ASAP7_75t_R 10 DECAPx6_ASAP7_75t_R 6 DECAPx4_ASAP7_75t_R 4 DECAPx2_ASAP7_75t_R 2}
+set route(decap_target) 2000
+
+# Finish
+# Every Vt needs its own filler, since the implant follows the neighbours.
+set finish(fill_cells) {}
+foreach vt $vt_tags {
+    lappend finish(fill_cells) FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+
+# ECO
+set eco(setup_margin) 0
+set eco(hold_margin) 5
+
+# Session helpers, used by every stage
+
+proc read_corners {} {
+    global corner_process
+    define_corners {*}[dict keys $corner_process]
+    dict for {corner process} $corner_process {
+        foreach file [corner_libraries $process] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+# A constraint that names nothing is an error here, not a warning, so that
+# the flow stops where a netlist change has left the SDC behind.
+proc read_constraints {} {
+    global sdc_files layout_dir
+    sta::redirect_string_begin
+    set failed [catch {
+        foreach file $sdc_files {
+            read_sdc $file
+        }
+    } message]
+    set text [sta::redirect_string_end]
+    puts $text
+    if {$failed} {
+        error "constraints: $message"
+    }
+    set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $text]
+    if {[llength $unmatched] > 0} {
+        error "constraints name objects that do not exist:\n[join $unmatched \n]"
+    }
+}
+
+proc set_wire_values {} {
+    global platform
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops the grid analysis
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc open_stage {checkpoint} {
+    global thread_count dont_use_cells
+    set_thread_count $thread_count
+    read_corners
+    read_db $checkpoint
+    read_constraints
+    set_wire_values
+    set_dont_use $dont_use_cells
+}
+
+proc worst_slack {kind} {
+    sta::redirect_string_begin
+    report_worst_slack -$kind -digits 3
+    set text [sta::redirect_string_end]
+    if {![regexp {(-?[0-9.]+(e[-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
+        error "no worst slack in: $text"
+    }
+    return $value
+}
+
+# Bump feeds for the grid analysis: the straps of the net under each of its
+# bumps, at the bump's centre line, one point a strap
+proc write_bump_sources {net file} {
+    global power die_width die_height
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set width [expr {[$die xMax] / double($dbu)}]
+    set height [expr {[$die yMax] / double($dbu)}]
+    set volts [expr {$net eq "VDD" ? 0.63 : 0.0}]
+    set half [expr {$power(bump_square) / 2.0}]
+    set sources [open $file w]
+    for {set i 0} {$power(bump_offset) + $i * $power(bump_pitch) < $width} {incr i} {
+        for {set j 0} {$power(bump_offset) + $j * $power(bump_pitch) < $height} {incr j} {
+            if {(($i + $j) % 2 == 0) != ($net eq "VDD")} {
+                continue
+            }
+            set x [expr {$power(bump_offset) + $i * $power(bump_pitch)}]
+            set y [expr {$power(bump_offset) + $j * $power(bump_pitch)}]
+            foreach strap [m9_straps $net] {
+                if {abs($strap - $x) <= $half} {
+                    puts $sources "$strap, $y, $power(m89_width), $volts"
+                }
+            }
+        }
+    }
+    close $sources
+    return $file
+}
+
+proc m9_straps {net} {
+    global power
+    set block [ord::get_db_block]
+    set centers {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend centers [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDefUnits]}]
+            }
+        }
+    }
+    return [lsort -real -unique $centers]
+}
+
+proc report_stage {name} {
+    global layout_dir corner_process
+    file mkdir $layout_dir/reports
+    report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $layout_dir/reports/${name}_setup.rpt
+    report_checks -path_delay min -group_path_count 10 > $layout_dir/reports/${name}_hold.rpt
+    sta::redirect_file_begin $layout_dir/reports/${name}_summary.txt
+    foreach corner [dict keys $corner_process] {
+        puts "corner $corner"
+        report_checks -path_delay max -scenes $corner -group_path_count 1 -format slack_only
+        report_checks -path_delay min -scenes $corner -group_path_count 1 -format slack_only
+    }
+    report_worst_slack -max -digits 1
+    report_tns -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    sta::redirect_file_end
+    set summary [open $layout_dir/reports/${name}_summary.txt]
+    puts [read $summary]
+    close $summary
+}
+
+proc save_stage {name} {
+    global layout_dir
+    file mkdir $layout_dir
+    write_db $layout_dir/$name.odb
+    write_def $layout_dir/$name.def
+}
