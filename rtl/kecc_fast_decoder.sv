@@ -1,0 +1,210 @@
+// Direct decoder for up to two symbol errors a codeword, one codeword a cycle in two stages.
+// Stage 1 forms Peterson's determinant D and the locator D x^2 + A x + B from S0..S3, searches
+// the 40 locators for its roots, checks that it also generates S4..S7, and tests for a single
+// error at X = S1 / S0. Stage 2 takes the lower root X and the values Y_high = (S1 + S0 X) D / A
+// and Y_low = Y_high + S0, which hold because X_low + X_high = A / D.
+
+module kecc_fast_decoder
+  import kecc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_sync_n,
+  input  logic        in_valid,
+  input  logic        in_half,
+  input  logic [7:0]  in_tag,
+  input  logic [63:0] in_syndrome,
+  output logic        out_valid,
+  output logic        out_half,
+  output logic [7:0]  out_tag,
+  output logic [63:0] out_syndrome,
+  output logic        out_ok,
+  output logic [1:0]  out_count,
+  output logic [29:0] out_corr
+);
+
+  // alpha^(2i) for the 40 symbols
+  function automatic gf_t [NUM_SYMBOLS-1:0] locator_square_table();
+    gf_t [NUM_SYMBOLS-1:0] squares;
+    for (int i = 0; i < NUM_SYMBOLS; i++) begin
+      squares[i] = locator(2 * i);
+    end
+    return squares;
+  endfunction
+
+  localparam gf_t [NUM_SYMBOLS-1:0] LOCATOR = locator_table();
+  localparam gf_t [NUM_SYMBOLS-1:0] LOCATOR_SQUARE = locator_square_table();
+  localparam gf_t [255:0] INVERSE = gf_inv_table();
+
+  gf_t [7:0] syndrome;
+
+  assign syndrome = in_syndrome;
+
+  // Determinant and locator terms
+  gf_t determinant;
+  gf_t term_a;
+  gf_t term_b;
+
+  always_comb begin
+    determinant = gf_mul(syndrome[0], syndrome[2]) ^ gf_square(syndrome[1]);
+    term_a = gf_mul(syndrome[0], syndrome[3]) ^ gf_mul(syndrome[1], syndrome[2]);
+    term_b = gf_mul(syndrome[1], syndrome[3]) ^ gf_square(syndrome[2]);
+  end
+
+  // Roots of D x^2 + A x + B among the 40 locators
+  logic [NUM_SYMBOLS-1:0] root;
+
+  always_comb begin
+    for (int i = 0; i < NUM_SYMBOLS; i++) begin
+      root[i] = ((gf_mul_const(determinant, LOCATOR_SQUARE[i]) ^ gf_mul_const(term_a, LOCATOR[i]) ^ term_b) == 8'h00);
+    end
+  end
+
+  // D S_(j+2) + A S_(j+1) + B S_j for j = 2..5, since j = 0, 1 hold by construction
+  gf_t [5:2] residual;
+
+  always_comb begin
+    for (int j = 2; j < 6; j++) begin
+      residual[j] = gf_mul(determinant, syndrome[j + 2]) ^ gf_mul(term_a, syndrome[j + 1]) ^ gf_mul(term_b, syndrome[j]);
+    end
+  end
+
+  // Single error: S0 S_(j+1) = S1 S_j for j = 3..6 (j = 1, 2 are D = 0 and A = 0)
+  logic [6:3] ratio_zero;
+  logic       single_found;
+  logic [5:0] single_symbol;
+
+  always_comb begin
+    for (int j = 3; j < 7; j++) begin
+      ratio_zero[j] = ((gf_mul(syndrome[0], syndrome[j + 1]) ^ gf_mul(syndrome[1], syndrome[j])) == 8'h00);
+    end
+    single_found = 1'b0;
+    single_symbol = '0;
+    for (int i = 0; i < NUM_SYMBOLS; i++) begin
+      if (syndrome[1] == gf_mul_const(syndrome[0], LOCATOR[i])) begin
+        single_found = 1'b1;
+        single_symbol = single_symbol | 6'(i);
+      end
+    end
+  end
+
+  // Stage 1 registers
+  logic                   valid_s1;
+  logic                   half_s1;
+  logic [7:0]             tag_s1;
+  gf_t [7:0]              syndrome_s1;
+  gf_t                    determinant_s1;
+  gf_t                    inverse_a_s1;
+  logic                   zero_s1;
+  logic                   term_a_zero_s1;
+  logic [6:3]             ratio_zero_s1;
+  logic                   single_found_s1;
+  logic [5:0]             single_symbol_s1;
+  gf_t [5:2]              residual_s1;
+  logic [NUM_SYMBOLS-1:0] root_s1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      valid_s1 <= 1'b0;
+    end else begin
+      valid_s1 <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    half_s1 <= in_half;
+    tag_s1 <= in_tag;
+    syndrome_s1 <= syndrome;
+    determinant_s1 <= determinant;
+    inverse_a_s1 <= INVERSE[term_a];
+    zero_s1 <= (in_syndrome == 64'h0);
+    term_a_zero_s1 <= (term_a == 8'h00);
+    ratio_zero_s1 <= ratio_zero;
+    single_found_s1 <= single_found && (syndrome[0] != 8'h00);
+    single_symbol_s1 <= single_symbol;
+    residual_s1 <= residual;
+    root_s1 <= root;
+  end
+
+  // Lower and upper root
+  logic [NUM_SYMBOLS-1:0] lower_hot;
+  logic [NUM_SYMBOLS-1:0] upper_hot;
+  logic                   below;
+  logic                   above;
+  gf_t                    lower_locator;
+  logic [5:0]             lower_symbol;
+  logic [5:0]             upper_symbol;
+
+  always_comb begin
+    below = 1'b0;
+    above = 1'b0;
+    for (int i = 0; i < NUM_SYMBOLS; i++) begin
+      lower_hot[i] = root_s1[i] && !below;
+      below = below || root_s1[i];
+      upper_hot[NUM_SYMBOLS - 1 - i] = root_s1[NUM_SYMBOLS - 1 - i] && !above;
+      above = above || root_s1[NUM_SYMBOLS - 1 - i];
+    end
+    lower_locator = '0;
+    lower_symbol = '0;
+    upper_symbol = '0;
+    for (int i = 0; i < NUM_SYMBOLS; i++) begin
+      lower_locator = lower_locator | (lower_hot[i] ? LOCATOR[i] : 8'h00);
+      lower_symbol = lower_symbol | (lower_hot[i] ? 6'(i) : 6'd0);
+      upper_symbol = upper_symbol | (upper_hot[i] ? 6'(i) : 6'd0);
+    end
+  end
+
+  // Verdict
+  logic       single_ok;
+  logic       double_ok;
+  logic       ok;
+  logic [1:0] count;
+
+  always_comb begin
+    single_ok = single_found_s1 && (determinant_s1 == 8'h00) && term_a_zero_s1 && (&ratio_zero_s1);
+    double_ok = (determinant_s1 != 8'h00) && (residual_s1 == 32'h0) && (lower_hot != upper_hot);
+    ok = zero_s1 || single_ok || double_ok;
+    if (double_ok) begin
+      count = 2'd2;
+    end else if (single_ok) begin
+      count = 2'd1;
+    end else begin
+      count = 2'd0;
+    end
+  end
+
+  // Values
+  // We clear the partial term of a single error to leave S0 as its value.
+  gf_t        partial;
+  gf_t        reciprocal;
+  gf_t        upper_value;
+  gf_t        lower_value;
+  logic [5:0] first_symbol;
+
+  always_comb begin
+    partial = double_ok ? (gf_mul(syndrome_s1[0], lower_locator) ^ syndrome_s1[1]) : 8'h00;
+    reciprocal = gf_mul(determinant_s1, inverse_a_s1);
+    upper_value = gf_mul(partial, reciprocal);
+    lower_value = upper_value ^ syndrome_s1[0];
+    first_symbol = double_ok ? lower_symbol : single_symbol_s1;
+  end
+
+  // Stage 2 registers
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= valid_s1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_half <= half_s1;
+    out_tag <= tag_s1;
+    out_syndrome <= syndrome_s1;
+    out_ok <= ok;
+    out_count <= count;
+    out_corr[14:0] <= (count != 2'd0) ? {1'b1, first_symbol, lower_value} : 15'h0;
+    out_corr[29:15] <= double_ok ? {1'b1, upper_symbol, upper_value} : 15'h0;
+  end
+
+endmodule
