@@ -101,8 +101,13 @@ What is corrected
 With no device marked:
 
 * An error confined to one device (up to four symbols) is corrected in line.
+* Up to two symbol errors anywhere in a codeword are also corrected in line. Two devices with one
+  bad DQ each therefore cost no throughput.
 * Otherwise the line goes to the decoder, which corrects up to four symbol errors in each
   codeword over several devices. A codeword it cannot decode makes the line poisoned.
+
+The two codewords of a line are judged separately, and the line is corrected in line when both
+codewords are.
 
 With a device marked (``CONFIG.mark_en``):
 
@@ -256,7 +261,8 @@ bits     field
 source  log           event                                               info
 ======  ============  ==================================================  ===================
 0       corrected     in line, error within one device                    symbols corrected
-1       corrected     in line, marked device plus one symbol              0
+1       corrected     in line, beyond one device (marked device plus one  symbols corrected
+                      symbol, or two symbols with no mark)
 2       corrected     decoder                                             symbols corrected
 3       corrected     trial bank, one hit                                 pattern index
 4       uncorrectable decoder failure                                     0

@@ -1,0 +1,252 @@
+Kloten-ECC plan
+===============
+
+Kloten-ECC is the chipkill correction engine for one DDR5 subchannel. The processor has 24
+subchannels and places one copy of this block beside each subchannel's PHY. Every line read from
+memory passes through it: a syndrome unit checks both codewords, clean and simply damaged lines
+are corrected in line at a fixed latency, and the rare lines that need more work wait in a line
+buffer for the decoder or the trial bank. The block is one flat level, ``kloten_ecc``, signed off
+in ASAP7 at 1.125 GHz. What is seen at the ports and registers is specified in
+``doc/interface.rst``.
+
+The code
+--------
+
+Each half-burst is one RS(40,32) codeword over GF(2^8) (primitive polynomial
+x^8 + x^4 + x^3 + x^2 + 1, generator roots alpha^0 to alpha^7). Device d owns symbols 4d to
+4d + 3, one for each of its DQ pins over the eight beats, so a dead x4 device is four symbol
+errors. With eight check symbols the code corrects any four symbol errors, any error confined to
+one device, or four erasures plus two errors. We use less than the last case on purpose (see the
+trial bank below).
+
+The DDR5 devices run their own 128+8 single-error code. A double-bit cell error that this code
+miscorrects leaves a third bit flipped, so one bad device can show two or three wrong bits that
+look like random symbol errors to the outer code. When a device is already marked failed, such a
+line carries four erasures and up to three errors, which is beyond the outer code. The trial bank
+handles it by trying the known aliasing patterns of the inner code.
+
+Units and pipeline
+------------------
+
+========================  ====================================================================
+unit                      function
+========================  ====================================================================
+``kecc_ingress``          input flops on every ``rd_*`` pin, half-burst pairing, protocol check,
+                          fault injection
+``kecc_syndrome``         eight syndrome bytes of each codeword in two stages, clean flag
+``kecc_inline_fix``       single-device correction, and marked device plus one symbol, at a
+                          fixed latency
+``kecc_line_buffer``      line decision, 64 entries in three 64x256 SRAMs, queues, correction
+                          read-modify-write, pending-poison vector
+``kecc_decoder``          up to four symbol errors over several devices, no device marked
+``kecc_trial_bank``       search control and ``LANES`` lanes (``kecc_trial_lane``) in two slices
+``kecc_tables``           the eight table SRAMs, their load path and read schedule
+``kecc_egress``           output flops, credits, ``rdo_ready``, beat arbitration
+``kecc_axi_slave``        AXI4-Lite slave on ``clk_ctrl``
+``kecc_regs``             configuration, marks, injection, counters and the two logs on ``clk``
+``kecc_mbist``            March C- sequencer for all 11 memories
+``kecc_tap``              IEEE 1149.1 TAP with IDCODE, BYPASS and MBIST
+========================  ====================================================================
+
+The SRAMs, clock gates, clock muxes and synchronizers sit behind wrappers (``kecc_sram_*``,
+``kecc_clk_gate``, ``kecc_clk_mux``, ``kecc_sync``, ``kecc_rst_sync``). The memory wrappers also
+hold the BIST mux and comparator. Field arithmetic and the constant matrices live in
+``kecc_pkg``.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A line's second half-burst is on the pins in cycle 0. Cycle n ends at edge n.
+
+=====  ==========================================================================
+edge   what is registered
+=====  ==========================================================================
+-1     first half-burst in the input flops
+0      second half-burst in the input flops
+1, 2   syndrome stages (injection is applied ahead of stage 1)
+3, 4   in-line corrector; the second codeword's verdict is registered at edge 4
+5      corrected data; the line decision in cycle 5 loads beat 0 into the output flops
+6      beat 1 into the output flops
+7      the controller captures beat 1
+=====  ==========================================================================
+
+The first codeword runs one cycle ahead and waits one cycle for the second codeword's verdict,
+because both beats must carry the same status. ``clean_latency_cycles`` is therefore 7, the
+specification's limit, with no spare cycle. Every in-line line takes exactly this path, clean or
+not, so two in-line lines never meet at the output (design review R3).
+
+Throughput
+~~~~~~~~~~
+
+The in-line path takes one codeword per cycle, 32 data bytes at 1.125 GHz or 36 GB/s. The
+subchannel peaks at 25.6 GB/s, which is a 64-byte line every 2.5 ns or 2.8 cycles. In-line beats
+therefore leave about 0.8 cycles free per line on average, and held lines use those cycles.
+
+Line buffer
+~~~~~~~~~~~
+
+A line that the corrector cannot fix, or that finds fewer than two credits, is written whole into
+one entry. Memory 0 holds codeword 0's data beat, memory 1 codeword 1's, and memory 2 the 128
+syndrome bits, the mark that was in effect when the line entered, and the line's outcome. The check
+symbols are not kept because nothing reads them once the syndromes are known. Corrections are
+applied by read-modify-write of memories 0 and 1. The egress copies both beats of a held line
+into two staging registers before it sends the first one, so a line whose first beat has left
+never needs the memories again.
+
+Lines that need the buffer when it is full, lines held or arriving when MBIST starts, and lines
+with a protocol error have their tag set in a 256-bit pending-poison vector. The egress sends two
+poisoned beats for each such tag in free cycles, so no tag is ever lost (design review R2).
+
+Decoder
+~~~~~~~
+
+With no device marked, the decoder takes held lines in arrival order and decodes each codeword
+with Berlekamp-Massey, a Chien search over the 40 locators and Forney's algorithm. It fails when
+the length of the error locator is above four or differs from the number of roots found among
+the 40 locators, which our model showed to be the safe test (89 of 20,000 random syndromes beyond
+the code's reach had a locator whose degree was below its length). With a device marked, the
+decoder is not used.
+
+Trial bank
+~~~~~~~~~~
+
+Each table read gives four patterns, one from each 256x128 memory, with their bit positions from
+the four 256x32 memories. A lane adds a pattern's contribution, scaled to device d by
+alpha^(4dj) for syndrome j, to the line's syndromes, applies the marked device's erasure locator
+(four modified syndromes a codeword), and hits when all eight are zero. The bank is two slices,
+each with two table pairs and ``LANES``/2 lanes. The 18 trials of one read in a slice are shared by
+its lanes, and the bank holds the current and the next read so that a lane can run on into the
+next one. A full walk therefore takes exactly 9 x 1024 / ``LANES`` cycles (design review R9).
+
+Exactly one hit is corrected: the pattern's bits are flipped and the marked device's erasure
+values are written. No hit or several hits are poisoned and logged. With a device marked we never
+accept two extra symbols beside the erasures, because that would return wrong data as corrected
+for about 1.4% of the lines with three flipped bits (design review R1; our model's sweep gives
+2,746 of 200,000). The in-line corrector's own marked-plus-one test returned no wrong data in the
+same sweep, because a false fit there needs a codeword of weight eight or less and the code's
+minimum distance is nine.
+
+The search budget is 9 x 1024 / ``LANES`` + 150 cycles from capture to the last beat. The walk
+takes 2,304 cycles at four lanes, and the rest (buffer write, syndrome read, lane pipeline fill,
+erasure solve, correction and egress) is budgeted at 100.
+
+Tables
+~~~~~~
+
+The on-die code we use for the tables is our own stand-in: the cyclic Hamming code of
+x^8 + x^6 + x^5 + x^4 + 1 shortened to 136 bits, with the line's 64 bits of a device as its first
+64 data bits. It has 1,620 distinct two- and three-bit patterns that can show up within a
+device's 64 line bits. The 710 of them that put two or more symbol errors into one codeword come
+first in the table, and the rest of the 1,024 entries are filled with other patterns in a fixed
+order. A vendor's matrix would give other patterns, and firmware loads whatever the real matrix
+gives.
+
+A table entry is the 128-bit contribution and its 32-bit position word. Both are staged in
+registers and written in the same cycle, between searches, so a search never sees a new
+contribution with an old position word.
+
+Clocks, resets and modes
+------------------------
+
+=============  ============  =========  ==========================================================
+clock          source port   period     what it clocks
+=============  ============  =========  ==========================================================
+``clk``        ``clk``       0.889 ns   datapath, line buffer, decoder, trial bank, tables, MBIST,
+                                        configuration, counters and logs
+``clk_ctrl``   ``clk_ctrl``  1.778 ns   AXI4-Lite slave and ``irq``
+``tck``        ``tck``       20 ns      TAP, and every scan flop during shift
+=============  ============  =========  ==========================================================
+
+The clock generator divides ``clk_ctrl`` from ``clk`` outside the block and delivers both with
+rising edges aligned at our pins. Both clocks are created on their ports, so the timer relates
+them through their common period and every path between them gets one core cycle. The top must
+keep the two pins' arrivals within the skew that our port budgets assume (see the integration
+notes). ``tck`` is asynchronous to both. Each of the two functional clock roots has a clock mux
+(``kecc_clk_mux``) that selects ``tck`` when ``scan_mode`` is high. ASAP7 has no mux cell, so the
+wrapper builds it from an inverter and an AO22, and ``scan_mode`` must be static.
+
+The AXI slave and the registers talk through a four-phase handshake of levels. The core answers
+every accepted access, and it holds a busy level through its own reset and until it has seen the
+request fall, so a control reset alone can never let an old completion answer a new access.
+
+Each domain has its own reset. ``rst_n`` and ``ctrl_rst_n`` pass through a reset synchronizer
+in their domain, and the domain's flops take a synchronous reset from it, because no ASAP7 scan
+flop has an asynchronous reset. The TAP is not scanned, so its flops reset asynchronously from
+``trst_n`` as IEEE 1149.1 requires, even with ``tck`` stopped (design review R8).
+
+==========  ============  ==========  ====================================================
+mode        scan_mode     scan_en     timed
+==========  ============  ==========  ====================================================
+``func``    0             0           every functional path at ``clk`` and ``clk_ctrl``,
+                                      the TAP at ``tck``
+``shift``   1             1           scan shift at ``tck`` through every chain, and the
+                                      scan ports
+``mbist``   0             0           as ``func``
+==========  ============  ==========  ====================================================
+
+The MBIST select is a register and is left free in every mode, so its paths through the memory
+muxes are timed at ``clk`` together with the sequencer, the memory pins and the comparators.
+
+Memories
+--------
+
+============================  ===================  ======  ===================================
+purpose                       macro                copies  size (um)
+============================  ===================  ======  ===================================
+syndrome table                fakeram_256x128      4       16.72 x 84.00
+position table                fakeram7_256x32      4       8.36 x 42.00
+line buffer                   fakeram7_64x256      3       33.25 x 46.80
+============================  ===================  ======  ===================================
+
+The macros add up to 11,690.7 um2. The kit ships no model for fakeram7_64x256, so
+``rtl/models/fakeram7_64x256.sv`` is our own. The kit's macros have typical timing views only, so
+their timing carries a 10% derate, and figures that rest on them are estimates.
+
+Memory BIST runs March C- on all 11 memories in parallel at ``clk``. The sequencer walks
+addresses 0 to 255, and the 64-deep memories take part only below address 64. Before it takes the
+memories, the line buffer stops the trial bank, lets a half-sent line finish from its staging
+flops and moves every other held tag to the pending-poison vector (design review R7).
+
+Test
+----
+
+The design has full scan with 16 chains, stitched by location after the first global placement.
+Flops are swapped for scan flops after the floorplan. A chain stays in one clock domain or has a
+lockup latch where it leaves it, and no chain ends on a synchronizer's first stage. The TAP,
+reset synchronizers and crossing synchronizers are not scanned. Clock gates take ``scan_en`` as
+their test enable. The only asynchronous crossings are the TAP's MBIST run bit into the core
+clock and the MBIST status back, each through a two-flop synchronizer. The status bits are static
+once ``done`` is set.
+
+Floorplan
+---------
+
+Data flows from south to north. The read-return pins sit on the south edge, and a full-width band
+along that edge holds the ingress, the syndrome unit and the in-line corrector. The trial bank
+sits above it on the east: each slice has its lanes in a channel between a mirrored pair of
+256x128 macros, with the 256x32 macros below them on the same pin edge. The line-buffer macros sit
+on the west, two over one, with their pin edges toward the decoder and the egress. The egress
+flops line the north edge beside the output pins, the registers sit near the AXI pins, and the
+TAP, scan, clock muxes and MBIST sequencer sit at the west edge. A macro is placed flush with the
+core edge or has at least 14 um of rows beside it, because shorter rows get no taps.
+
+Signals route on M1 to M7. M7 is vertical with a 64 nm pitch, and track k (x = 0.016 + 0.064k um
+from the die's west edge) is reserved for the top when k mod 192 is below 64: bands of 4.096 um
+every 12.288 um. A copy of the block moved by one bump pitch (50 um, or 781.25 M7 pitches) shifts
+its tracks by a quarter pitch against the top's, so we also keep one guard track free on each side
+of every band (66 of every 192 tracks, design review R11). Each band with its guards carries a
+routing blockage, and the LEF abstract leaves them open.
+
+Power grid
+----------
+
+M1 and M2 follow the rows. M5 and M6 form a mesh that also crosses the SRAMs' M4 supply pins, M7
+straps use only the block's own tracks, and M8 and M9 form the top mesh. Supply enters only at
+C4 bumps at block coordinates (25 + 50i, 25 + 50j) um, VDD where i + j is even and VSS where it is
+odd, and every copy of the block is placed at that phase of the bump grid. A bump feeds the M9
+straps inside a 16 um square around its centre, and nothing else is a feed point.
+
+The IR limit is 3% per rail at 1.25 times the peak workload's power, so the analysis at the
+workload's power must show at most 2.4% (16.8 mV of the 0.7 V typical supply). We split it as
+6 mV for M9 and M8 from the bumps, 6 mV for the M7 to M5 mesh and 4.8 mV for the M2 and M1 rails.
+The SRAMs are counted at 4.0, 1.5 and 3.0 mW each, 26.0 mW in all.
