@@ -24,10 +24,17 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*
 
 # Registers
 # We keep every register of the RTL under its own name and polarity, so that
-# the equivalence checks can pair them one to one.
+# the checks against the RTL can pair them one to one.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Reset bypass
+# The reset synchronizer is built as a module of its own, so that its
+# scan_mode mux stays one cell. Merged into the logic behind it, the reset pin
+# would seem to reach every register through gates that case analysis cannot
+# cut, and the crossings check would fail.
+set_keep_hierarchy -in_place kecc_rst_sync
 
 # Design
 # Packages come first, so that every use finds them already read
@@ -48,7 +55,7 @@ set_clock_latency 0 [all_clocks]
 synthesize -stages $out/stages
 
 # Results
-write_netlist $out/kloten_ecc.v
+write_netlist -flat $out/kloten_ecc.v
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
 report_design_area > $out/area.rpt
