@@ -13,3 +13,6 @@ SIM = poppy sim
 
 # Equivalence: $(EQUIV) NETLIST FOLDER proves a layout netlist equal to the RTL
 EQUIV = tclsh tools/equiv.tcl
+
+# Clock tree: skew bound in ps, passed to the tree builder by the layout flow
+CTS_ARGS = -max_skew 30
