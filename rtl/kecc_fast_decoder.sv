@@ -8,16 +8,9 @@ module kecc_fast_decoder
   import kecc_pkg::*;
 (
   input  logic        clk,
-  input  logic        rst_sync_n,
-  input  logic        in_valid,
-  input  logic        in_half,
-  input  logic [7:0]  in_tag,
   input  logic [63:0] in_syndrome,
-  output logic        out_valid,
-  output logic        out_half,
-  output logic [7:0]  out_tag,
-  output logic [63:0] out_syndrome,
-  output logic        out_ok,
+  output logic        found,
+  output logic [3:0]  found_device,
   output logic [1:0]  out_count,
   output logic [29:0] out_corr
 );
@@ -88,13 +81,9 @@ module kecc_fast_decoder
   end
 
   // Stage 1 registers
-  logic                   valid_s1;
-  logic                   half_s1;
-  logic [7:0]             tag_s1;
-  gf_t [7:0]              syndrome_s1;
+  gf_t [1:0]              syndrome_s1;
   gf_t                    determinant_s1;
   gf_t                    inverse_a_s1;
-  logic                   zero_s1;
   logic                   term_a_zero_s1;
   logic [6:3]             ratio_zero_s1;
   logic                   single_found_s1;
@@ -103,20 +92,9 @@ module kecc_fast_decoder
   logic [NUM_SYMBOLS-1:0] root_s1;
 
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      valid_s1 <= 1'b0;
-    end else begin
-      valid_s1 <= in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    half_s1 <= in_half;
-    tag_s1 <= in_tag;
-    syndrome_s1 <= syndrome;
+    syndrome_s1 <= syndrome[1:0];
     determinant_s1 <= determinant;
     inverse_a_s1 <= INVERSE[term_a];
-    zero_s1 <= (in_syndrome == 64'h0);
     term_a_zero_s1 <= (term_a == 8'h00);
     ratio_zero_s1 <= ratio_zero;
     single_found_s1 <= single_found && (syndrome[0] != 8'h00);
@@ -154,15 +132,16 @@ module kecc_fast_decoder
   end
 
   // Verdict
+  // We leave the verdict unregistered so that the caller can register it with its own verdict.
+  // A zero syndrome gives found = 0, because the caller treats clean codewords itself.
   logic       single_ok;
   logic       double_ok;
-  logic       ok;
   logic [1:0] count;
 
   always_comb begin
     single_ok = single_found_s1 && (determinant_s1 == 8'h00) && term_a_zero_s1 && (&ratio_zero_s1);
     double_ok = (determinant_s1 != 8'h00) && (residual_s1 == 32'h0) && (lower_hot != upper_hot);
-    ok = zero_s1 || single_ok || double_ok;
+    found = single_ok || double_ok;
     if (double_ok) begin
       count = 2'd2;
     end else if (single_ok) begin
@@ -186,22 +165,11 @@ module kecc_fast_decoder
     upper_value = gf_mul(partial, reciprocal);
     lower_value = upper_value ^ syndrome_s1[0];
     first_symbol = double_ok ? lower_symbol : single_symbol_s1;
+    found_device = first_symbol[5:2];
   end
 
   // Stage 2 registers
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= valid_s1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    out_half <= half_s1;
-    out_tag <= tag_s1;
-    out_syndrome <= syndrome_s1;
-    out_ok <= ok;
     out_count <= count;
     out_corr[14:0] <= (count != 2'd0) ? {1'b1, first_symbol, lower_value} : 15'h0;
     out_corr[29:15] <= double_ok ? {1'b1, upper_symbol, upper_value} : 15'h0;

@@ -1,9 +1,10 @@
-// In-line corrector for an error within one device, or the marked device plus one symbol.
-// Stage 1 tests the syndromes against all ten devices and forms the marked device's modified
-// syndromes T0..T3. Stage 2 gives the verdict, finds the extra symbol i where T1 = alpha^i T0
-// and solves the erasure values, and stage 3 adds the extra symbol's share and fixes the beat.
-// The stage 3 constants depend only on the offset of i from the marked device, so we move T0
-// onto device 0 (T0 alpha^(-16m)) before it is used there.
+// In-line corrector for an error within one device, else the marked device plus one symbol,
+// else (with no mark) up to two symbol errors found by the fast decoder beside it. Stage 1 tests
+// the syndromes against all ten devices and forms the marked device's modified syndromes T0..T3.
+// Stage 2 gives the verdict, finds the extra symbol i where T1 = alpha^i T0 and solves the
+// erasure values, and stage 3 adds the extra symbol's share or the two decoded symbols to the
+// beat. The stage 3 constants depend only on the offset of i from the marked device, so we move
+// T0 onto device 0 (T0 alpha^(-16m)) before it is used there.
 
 module kecc_inline_fix
   import kecc_pkg::*;
@@ -32,6 +33,7 @@ module kecc_inline_fix
   output logic [HALF_BITS-1:0] raw_data,
   output logic [63:0]          raw_syndrome,
   output logic [1:0]           fix_kind,
+  output logic [3:0]           fix_count,
   output logic                 fix_mark_en,
   output logic [3:0]           fix_mark_dev
 );
@@ -48,7 +50,7 @@ module kecc_inline_fix
 
   localparam logic [1:0] KIND_CLEAN = 2'd0;
   localparam logic [1:0] KIND_DEVICE = 2'd1;
-  localparam logic [1:0] KIND_MARKED = 2'd2;
+  localparam logic [1:0] KIND_BEYOND = 2'd2;
   localparam logic [1:0] KIND_NONE = 2'd3;
 
   // Offset of symbol i from the first symbol of device d
@@ -114,6 +116,21 @@ module kecc_inline_fix
       end
     end
   end
+
+  // Two symbol errors, for a codeword judged with no mark
+  logic        pair_found;
+  logic [3:0]  pair_device;
+  logic [1:0]  pair_count_s2;
+  logic [29:0] pair_corr_s2;
+
+  kecc_fast_decoder u_fast_decoder (
+    .clk          (clk),
+    .in_syndrome  (in_syndrome),
+    .found        (pair_found),
+    .found_device (pair_device),
+    .out_count    (pair_count_s2),
+    .out_corr     (pair_corr_s2)
+  );
 
   // Stage 1 registers
   logic                   valid_s1;
@@ -191,6 +208,7 @@ module kecc_inline_fix
   logic       any_fit;
   logic [3:0] fit_device;
   logic       marked_fix;
+  logic       pair_fix;
   logic [1:0] kind;
   logic [3:0] device;
 
@@ -201,6 +219,7 @@ module kecc_inline_fix
       fit_device = fit_device | (fit_s1[d] ? 4'(d) : 4'd0);
     end
     marked_fix = mark_en_s1 && single_extra && position_ok;
+    pair_fix = !mark_en_s1 && pair_found;
     if (zero_s1) begin
       kind = KIND_CLEAN;
       device = '0;
@@ -208,8 +227,11 @@ module kecc_inline_fix
       kind = KIND_DEVICE;
       device = fit_device;
     end else if (marked_fix) begin
-      kind = KIND_MARKED;
+      kind = KIND_BEYOND;
       device = extra_device;
+    end else if (pair_fix) begin
+      kind = KIND_BEYOND;
+      device = pair_device;
     end else begin
       kind = KIND_NONE;
       device = '0;
@@ -298,6 +320,7 @@ module kecc_inline_fix
   gf_t         value_factor;
   gf_t [3:0]   erasure_factor;
   logic        marked_s2;
+  logic        pair_s2;
   gf_t         extra_value;
   logic [31:0] device_value;
 
@@ -308,7 +331,8 @@ module kecc_inline_fix
       value_factor = value_factor | (offset_hot_s2[k] ? VALUE_FACTOR[k] : 8'h00);
       erasure_factor = erasure_factor | (offset_hot_s2[k] ? ERASURE_FACTOR[k] : 32'h0);
     end
-    marked_s2 = (kind_s2 == KIND_MARKED);
+    marked_s2 = (kind_s2 == KIND_BEYOND) && mark_en_s2;
+    pair_s2 = (kind_s2 == KIND_BEYOND) && !mark_en_s2;
     extra_value = marked_s2 ? gf_mul(moved_modified_s2, value_factor) : 8'h00;
     for (int q = 0; q < 4; q++) begin
       device_value[8*q +: 8] = erasure_s2[8*q +: 8] ^ (marked_s2 ? gf_mul(moved_modified_s2, erasure_factor[q]) : 8'h00);
@@ -317,17 +341,39 @@ module kecc_inline_fix
 
   // Stage 3: corrected data beat
   logic                 fix_enable;
+  logic [1:0]           pair_enable;
   gf_t                  correction;
   logic [BEAT_BITS-1:0] corrected;
 
   always_comb begin
     fix_enable = (kind_s2 == KIND_DEVICE) || marked_s2;
+    for (int n = 0; n < 2; n++) begin
+      pair_enable[n] = pair_s2 && pair_corr_s2[15 * n + 14];
+    end
     for (int i = 0; i < DATA_SYMBOLS; i++) begin
       correction = (fix_enable && solve_device_s2 == 4'(i / 4)) ? device_value[8 * (i % 4) +: 8] : 8'h00;
       correction = correction ^ (extra_hot_s2[i] ? extra_value : 8'h00);
+      for (int n = 0; n < 2; n++) begin
+        correction = correction ^ ((pair_enable[n] && pair_corr_s2[15 * n + 8 +: 6] == 6'(i)) ? pair_corr_s2[15 * n +: 8] : 8'h00);
+      end
       for (int t = 0; t < BEATS; t++) begin
         corrected[DATA_SYMBOLS * t + i] = data_s2[NUM_SYMBOLS * t + i] ^ correction[t];
       end
+    end
+  end
+
+  // Stage 3: symbols corrected, check symbols included
+  logic [3:0] count;
+
+  always_comb begin
+    count = '0;
+    if (fix_enable) begin
+      for (int q = 0; q < 4; q++) begin
+        count = count + 4'(device_value[8*q +: 8] != 8'h00);
+      end
+      count = count + 4'(marked_s2);
+    end else if (pair_s2) begin
+      count = 4'(pair_count_s2);
     end
   end
 
@@ -338,6 +384,7 @@ module kecc_inline_fix
       fix_half <= 1'b0;
       fix_tag <= '0;
       fix_kind <= KIND_CLEAN;
+      fix_count <= '0;
       fix_mark_en <= 1'b0;
       fix_mark_dev <= '0;
     end else begin
@@ -345,6 +392,7 @@ module kecc_inline_fix
       fix_half <= half_s2;
       fix_tag <= tag_s2;
       fix_kind <= kind_s2;
+      fix_count <= count;
       fix_mark_en <= mark_en_s2;
       fix_mark_dev <= mark_dev_s2;
     end
