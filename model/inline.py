@@ -1,12 +1,15 @@
-"""In-line corrector: one device alone, or the marked device plus one symbol."""
+"""In-line corrector: one device alone, else the marked device plus one symbol, else two symbols."""
 
+import decoder
 import gf
 import rs
 
 CLEAN = 0
 ONE_DEVICE = 1
-MARKED_PLUS_ONE = 2
+BEYOND_ONE_DEVICE = 2
 NOT_FIXABLE = 3
+
+PAIR_ERRORS = 2
 
 
 def fit_device(syndrome, device):
@@ -38,11 +41,34 @@ def fit_marked_plus_one(syndrome, mark):
     return symbol, value, rs.erasure_values(remainder, mark)
 
 
+def fit_two_symbols(syndrome):
+    """{symbol: value} of one or two symbol errors that explain the syndromes, else None.
+
+    Bounded-distance decoding with t = 2: the shortest register that generates all eight
+    syndromes must have length 1 or 2 and exactly that many roots among the 40 locators.
+    """
+    locator, length = decoder.berlekamp_massey(syndrome)
+    if not 1 <= length <= PAIR_ERRORS:
+        return None
+    positions = [i for i in range(rs.SYMBOLS) if rs.poly_eval(locator, gf.alpha_pow(-i)) == 0]
+    if len(positions) != length:
+        return None
+    matrix = [[gf.alpha_pow(i * j) for i in positions] for j in range(length)]
+    errors = dict(zip(positions, gf.solve(matrix, syndrome[:length])))
+    if rs.error_syndromes(errors) != list(syndrome) or not all(errors.values()):
+        return None
+    return errors
+
+
 def correct(codeword, mark=None):
     """Return (kind, device, corrected codeword).
 
-    A fit to one device alone is tried before the marked device plus one symbol. Both can hold at
-    once only when the two errors differ by a weight-9 codeword, and then the device alone wins.
+    A fit to one device alone is tried first. Both it and a second rule can hold at once only
+    when the two errors differ by a codeword of weight 9 or more, and then the device alone wins.
+    With a mark the second rule is the marked device plus one symbol. With no mark it is up to
+    two symbol errors anywhere, reported with the device of the lower symbol. Two symbols beside
+    a mark are never taken, because beside four erasures that rule returns wrong data for some
+    lines with three errors.
     """
     syndrome = rs.syndromes(codeword)
     if not any(syndrome):
@@ -64,6 +90,17 @@ def correct(codeword, mark=None):
             corrected[symbol] ^= value
             for k, erased in enumerate(values):
                 corrected[4 * mark + k] ^= erased
-            return MARKED_PLUS_ONE, symbol // 4, corrected
+            return BEYOND_ONE_DEVICE, symbol // 4, corrected
+    else:
+        errors = fit_two_symbols(syndrome)
+        if errors is not None:
+            corrected = list(codeword)
+            for symbol, value in errors.items():
+                corrected[symbol] ^= value
+            return BEYOND_ONE_DEVICE, min(errors) // 4, corrected
 
     return NOT_FIXABLE, 0, list(codeword)
+
+
+def symbols_changed(codeword, corrected):
+    return sum(a != b for a, b in zip(codeword, corrected))

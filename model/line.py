@@ -27,6 +27,7 @@ class LineResult:
     devices: list
     decoder_count: int = 0
     hits: list = field(default_factory=list)
+    inline_counts: list = field(default_factory=lambda: [0, 0])
 
 
 def expected(halves, mark=None, table=None, tables_valid=True):
@@ -40,10 +41,12 @@ def expected(halves, mark=None, table=None, tables_valid=True):
     kinds = [v[0] for v in verdicts]
     devices = [v[1] for v in verdicts]
     raw_beats = [rs.data_beat(c) for c in raw]
+    counts = [inline.symbols_changed(c, v[2]) for c, v in zip(raw, verdicts)]
 
     if inline.NOT_FIXABLE not in kinds:
         status = CLEAN if kinds == [inline.CLEAN, inline.CLEAN] else CORRECTED
-        return LineResult(PATH_INLINE, status, [rs.data_beat(v[2]) for v in verdicts], kinds, devices)
+        return LineResult(PATH_INLINE, status, [rs.data_beat(v[2]) for v in verdicts], kinds, devices,
+                          inline_counts=counts)
 
     if mark is None:
         results = [decoder.decode(c) for c in raw]

@@ -79,8 +79,34 @@ def check_inline():
         symbol = rng.choice([i for i in range(40) if i // 4 != mark])
         received[symbol] ^= rng.randrange(1, 256)
         kind, found, corrected = inline.correct(received, mark)
-        assert (kind, found, corrected) == (inline.MARKED_PLUS_ONE, symbol // 4, codeword)
+        assert (kind, found, corrected) == (inline.BEYOND_ONE_DEVICE, symbol // 4, codeword)
+        if sum(a != b for a, b in zip(received, codeword)) > 2:
+            assert inline.correct(received, None)[0] == inline.NOT_FIXABLE
+
+    # two symbols in two devices: in line without a mark, never beside one
+    for _ in range(300):
+        codeword = random_codeword()
+        received = list(codeword)
+        symbols = rng.sample(range(40), 2)
+        while symbols[0] // 4 == symbols[1] // 4:
+            symbols = rng.sample(range(40), 2)
+        for i in symbols:
+            received[i] ^= rng.randrange(1, 256)
+        kind, found, corrected = inline.correct(received, None)
+        assert (kind, found, corrected) == (inline.BEYOND_ONE_DEVICE, min(symbols) // 4, codeword)
+        mark = rng.choice([d for d in range(rs.DEVICES) if d not in (symbols[0] // 4, symbols[1] // 4)])
+        assert inline.correct(received, mark)[0] == inline.NOT_FIXABLE
+
+    # three to six symbols over several devices are left to the decoder
+    for _ in range(300):
+        received = random_codeword()
+        symbols = rng.sample(range(40), rng.randint(3, 6))
+        while len({i // 4 for i in symbols}) < 2:
+            symbols = rng.sample(range(40), len(symbols))
+        for i in symbols:
+            received[i] ^= rng.randrange(1, 256)
         assert inline.correct(received, None)[0] == inline.NOT_FIXABLE
+        assert inline.fit_two_symbols(rs.syndromes(received)) is None
 
     # two devices with two symbols each are never fixed in line
     for _ in range(100):
@@ -186,12 +212,20 @@ def check_line(table):
     beats = [rs.data_beat(c) for c in codewords]
     assert line.expected(halves).status == line.CLEAN
 
+    # one bad DQ in each of two devices stays in line
     received = [list(c) for c in codewords]
     received[0][3] ^= 0x40
     received[0][22] ^= 0x11
     received[1][39] ^= 0x80
     result = line.expected([rs.symbols_to_half(c) for c in received])
-    assert (result.path, result.status, result.beats, result.decoder_count) == (line.PATH_DECODER, line.CORRECTED, beats, 3)
+    assert (result.path, result.status, result.beats) == (line.PATH_INLINE, line.CORRECTED, beats)
+    assert (result.kinds, result.devices, result.inline_counts) == ([inline.BEYOND_ONE_DEVICE, inline.ONE_DEVICE], [0, 9], [2, 1])
+
+    # a third symbol sends the line to the decoder
+    received[0][30] ^= 0x05
+    result = line.expected([rs.symbols_to_half(c) for c in received])
+    assert (result.path, result.status, result.beats, result.decoder_count) == (line.PATH_DECODER, line.CORRECTED, beats, 4)
+    assert result.inline_counts == [0, 0]
 
     # with a mark the same line goes to the trial bank and misses
     result = line.expected([rs.symbols_to_half(c) for c in received], 7, table)
