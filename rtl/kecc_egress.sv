@@ -39,7 +39,7 @@ module kecc_egress
   input  logic                 stage_drop,
   output logic                 stage_free,
   output logic                 stage_unsent,
-  output logic [7:0]           stage_tag,
+  output logic                 stage_first_sent,
 
   output logic [7:0]           credit_count,
 
@@ -139,7 +139,7 @@ module kecc_egress
 
   assign stage_free = !cur_valid;
   assign stage_unsent = cur_valid && cur_held && !cur_second;
-  assign stage_tag = cur_tag;
+  assign stage_first_sent = send_staged && cur_held && !cur_second;
 
   // Output flops
   logic [BEAT_BITS-1:0] staged_beat;

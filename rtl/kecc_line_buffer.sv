@@ -42,6 +42,7 @@ module kecc_line_buffer
   input  logic [BEAT_BITS-1:0] fix_data,
   input  logic [HALF_BITS-1:0] raw_data,
   input  logic [63:0]          raw_syndrome,
+  input  logic [3:0]           fix_count,
   input  logic                 fix_mark_en,
   input  logic [3:0]           fix_mark_dev,
 
@@ -64,7 +65,7 @@ module kecc_line_buffer
   output logic                 stage_drop,
   input  logic                 stage_free,
   input  logic                 stage_unsent,
-  input  logic [7:0]           stage_tag,
+  input  logic                 stage_first_sent,
 
   // decoder
   output logic                 dec_req_valid,
@@ -163,27 +164,6 @@ module kecc_line_buffer
     return beat;
   endfunction
 
-  // Which of a data device's four symbols the in-line corrector changed
-  function automatic logic [3:0] device_changes(logic [BEAT_BITS-1:0] original, logic [BEAT_BITS-1:0] repaired,
-                                                logic [3:0] device);
-    logic [BEAT_BITS-1:0] diff;
-    logic [3:0] changed;
-    diff = original ^ repaired;
-    changed = '0;
-    for (int d = 0; d < 8; d++) begin
-      for (int k = 0; k < 4; k++) begin
-        for (int t = 0; t < 8; t++) begin
-          changed[k] = changed[k] | ((device == 4'(d)) & diff[32*t + 4*d + k]);
-        end
-      end
-    end
-    return changed;
-  endfunction
-
-  function automatic logic [2:0] ones4(logic [3:0] flags);
-    return {2'd0, flags[0]} + {2'd0, flags[1]} + {2'd0, flags[2]} + {2'd0, flags[3]};
-  endfunction
-
   // Correction mask of one codeword from its eight list entries {en, sym[5:0], val[7:0]}
   function automatic logic [BEAT_BITS-1:0] correction_mask(logic [119:0] list);
     logic [BEAT_BITS-1:0] mask;
@@ -258,17 +238,16 @@ module kecc_line_buffer
   end
 
   // In-line outcome
-  // A line corrected within one device reports how many data symbols changed. We collect the
-  // changed symbols of the corrected device in each codeword as its beat passes, and count them
-  // two cycles after the decision, so the report and the outcome write of a held line come then.
+  // A line corrected in line reports the symbols corrected in both codewords. Codeword 1's count
+  // comes with its beat a cycle after the decision, so the report and the outcome write of a held
+  // line follow one cycle later still.
   logic       note_go_q;
   logic       note_held_q;
   logic [7:0] note_tag_q;
   logic [1:0] note_status_q;
   logic [2:0] note_source_q;
   logic [3:0] note_device_q;
-  logic [3:0] note_device1_q;
-  logic [3:0] note_changes0_q;
+  logic [3:0] note_count0_q;
   logic [5:0] note_entry_q;
   logic [3:0] note_device;
 
@@ -278,8 +257,8 @@ module kecc_line_buffer
   logic [1:0] outcome_status_q;
   logic [2:0] outcome_source_q;
   logic [3:0] outcome_device_q;
-  logic [3:0] outcome_changes0_q;
-  logic [3:0] outcome_changes1_q;
+  logic [3:0] outcome_count0_q;
+  logic [3:0] outcome_count1_q;
   logic [5:0] outcome_entry_q;
   logic [15:0] outcome_info;
 
@@ -312,19 +291,18 @@ module kecc_line_buffer
     note_status_q <= inline_status;
     note_source_q <= marked_plus_one ? SRC_INLINE_MARK : SRC_INLINE;
     note_device_q <= note_device;
-    note_device1_q <= verdict_device;
-    note_changes0_q <= device_changes(data_beat(raw_data), fix_data, device0_q);
+    note_count0_q <= fix_count;
     note_entry_q <= free_entry;
     outcome_tag_q <= note_tag_q;
     outcome_status_q <= note_status_q;
     outcome_source_q <= note_source_q;
     outcome_device_q <= note_device_q;
-    outcome_changes0_q <= note_changes0_q;
-    outcome_changes1_q <= device_changes(data_beat(raw_data), fix_data, note_device1_q);
+    outcome_count0_q <= note_count0_q;
+    outcome_count1_q <= fix_count;
     outcome_entry_q <= note_entry_q;
   end
 
-  assign outcome_info = (outcome_source_q == SRC_INLINE) ? {12'd0, {1'b0, ones4(outcome_changes0_q)} + {1'b0, ones4(outcome_changes1_q)}} : 16'd0;
+  assign outcome_info = {11'd0, {1'b0, outcome_count0_q} + {1'b0, outcome_count1_q}};
 
   // A held line reports from the egress when it leaves, so only lines sent now report here
   always_ff @(posedge clk) begin
@@ -800,13 +778,21 @@ module kecc_line_buffer
     end
   end
 
-  // A fetch in flight when MBIST entry starts is dropped here, and its entry, still held, is
-  // poisoned by the walk below
-  logic fetch_arrives;
+  // A staged held line keeps its entry until its first beat leaves, so the buffer holds exactly
+  // 64 lines and the MBIST walk below also finds a staged line that has not started. A fetch in
+  // flight when MBIST entry starts is dropped here, and its entry is poisoned by the walk.
+  logic       fetch_arrives;
+  logic [5:0] staged_entry_q;
 
   assign fetch_arrives = fetch_q && running;
-  assign release_entry = fetch_arrives;
-  assign release_index = fetch_entry_q;
+  assign release_entry = stage_first_sent;
+  assign release_index = staged_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (fetch_arrives) begin
+      staged_entry_q <= fetch_entry_q;
+    end
+  end
 
   assign stage_load = fetch_arrives || poison_take;
   assign stage_load_held = fetch_arrives;
@@ -823,7 +809,7 @@ module kecc_line_buffer
   // ---------------------------------------------------------------------------------------
 
   // Step 0 aborts the trial bank and drops a staged line that has not started. Steps 1 to 64
-  // move the tag of each held entry to the pending-poison vector. The grant then waits for a
+  // move the tag of each held entry, the dropped line's too, to the pending-poison vector. The grant then waits for a
   // decoder job still out and for a line write still due.
   logic [6:0] walk;
   logic       walk_set;
@@ -865,15 +851,8 @@ module kecc_line_buffer
   assign trial_abort = (mode == MODE_FLUSH) && (walk == 7'd0);
   assign stage_drop = trial_abort && stage_unsent;
 
-  always_comb begin
-    if (walk == 7'd0) begin
-      walk_set = stage_drop;
-      walk_tag = stage_tag;
-    end else begin
-      walk_set = (mode == MODE_FLUSH) && !walk_done && held[walk[5:0] - 6'd1];
-      walk_tag = entry_tag[walk[5:0] - 6'd1];
-    end
-  end
+  assign walk_set = (mode == MODE_FLUSH) && (walk != 7'd0) && !walk_done && held[walk[5:0] - 6'd1];
+  assign walk_tag = entry_tag[walk[5:0] - 6'd1];
 
   assign mbist_grant = (mode == MODE_GRANT);
   assign mbist_hold = !running;

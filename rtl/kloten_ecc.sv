@@ -181,6 +181,7 @@ module kloten_ecc #(
   logic [255:0] fix_data;
   logic [319:0] raw_data;
   logic [63:0]  raw_syndrome;
+  logic [3:0]   fix_count;
   logic         fix_mark_en;
   logic [3:0]   fix_mark_dev;
 
@@ -217,6 +218,7 @@ module kloten_ecc #(
     .raw_data       (raw_data),
     .raw_syndrome   (raw_syndrome),
     .fix_kind       (fix_kind),
+    .fix_count      (fix_count),
     .fix_mark_en    (fix_mark_en),
     .fix_mark_dev   (fix_mark_dev)
   );
@@ -238,7 +240,7 @@ module kloten_ecc #(
   logic         stage_drop;
   logic         stage_free;
   logic         stage_unsent;
-  logic [7:0]   stage_tag;
+  logic         stage_first_sent;
 
   logic         dec_req_valid;
   logic         dec_req_ready;
@@ -311,6 +313,7 @@ module kloten_ecc #(
     .fix_data           (fix_data),
     .raw_data           (raw_data),
     .raw_syndrome       (raw_syndrome),
+    .fix_count          (fix_count),
     .fix_mark_en        (fix_mark_en),
     .fix_mark_dev       (fix_mark_dev),
     .tables_valid       (tables_valid),
@@ -330,7 +333,7 @@ module kloten_ecc #(
     .stage_drop         (stage_drop),
     .stage_free         (stage_free),
     .stage_unsent       (stage_unsent),
-    .stage_tag          (stage_tag),
+    .stage_first_sent   (stage_first_sent),
     .dec_req_valid      (dec_req_valid),
     .dec_req_ready      (dec_req_ready),
     .dec_req_entry      (dec_req_entry),
@@ -402,7 +405,7 @@ module kloten_ecc #(
     .stage_drop         (stage_drop),
     .stage_free         (stage_free),
     .stage_unsent       (stage_unsent),
-    .stage_tag          (stage_tag),
+    .stage_first_sent   (stage_first_sent),
     .credit_count       (credit_count),
     .ev_buffer_valid    (ev_buffer_valid),
     .ev_buffer_status   (ev_buffer_status),
