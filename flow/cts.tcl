@@ -126,10 +126,45 @@ foreach {pin root} $memory_clocks {
 }
 global_connect
 
-# Constraints behind the tree, then timing repair at both corners
+# Constraints behind the tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Related trees
+# clk_ctrl has its rising edges aligned to clk's at the pins, but its tree is
+# far smaller and ends earlier, so every crossing would need hold cells. Its
+# root, behind its clock mux, is delayed one buffer at a time until its
+# registers see the core's mean latency at the slow corner.
+proc delay_root {driver index} {
+    global block cts
+    set output [signal_pin $driver OUTPUT]
+    set loads [$output getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(delay_cell)] "clkdelay_$index"]
+    set net [odb::dbNet_create $block "clkdelay_net_$index"]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    [signal_pin $buffer INPUT] connect $net
+    [signal_pin $buffer OUTPUT] connect $loads
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+}
+
+foreach {clock mux reference} $cts(balance) {
+    set driver [$block findInst $mux]
+    set target [expr {[mean_clock_arrival $reference slow] - $cts(balance_tolerance)}]
+    set added 0
+    while {[mean_clock_arrival $clock slow] < $target && $added < $cts(max_delay_cells)} {
+        delay_root $driver $added
+        global_connect
+        estimate_parasitics -placement
+        incr added
+    }
+    puts "balance: $clock behind $added delay cells, [format %.1f [mean_clock_arrival $clock slow]] ps against [format %.1f [expr {$target + $cts(balance_tolerance)}]] ps for $reference"
+}
+
+# Timing repair at both corners
 repair_clock_nets
 repair_timing -setup -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin)

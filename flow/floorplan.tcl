@@ -158,9 +158,11 @@ set central_channel [expr {$bank_west - $core_x0 - 2.0 * $buffer_width - $buffer
 
 # Line buffer: two over one at the west edge. The upper pair faces its own
 # channel, which runs up to the egress, and the lower one faces east toward
-# the decoder.
+# the decoder. The stacked pair is kept 0.48 um apart, too little for a row,
+# because the upper macro's lowest pins sit right at its bottom edge and a
+# wire to them would touch the lower macro's obstruction.
 lassign $line_buffers buffer_upper_west buffer_upper_east buffer_lower
-set upper_y [expr {$bank_y + $buffer_height}]
+set upper_y [expr {$bank_y + $buffer_height + $floorplan(stack_gap)}]
 lappend macro_plan $buffer_lower $core_x0 $bank_y MY
 lappend macro_plan $buffer_upper_west $core_x0 $upper_y MY
 lappend macro_plan $buffer_upper_east [expr {$core_x0 + $buffer_width + $buffer_channel}] $upper_y R0

@@ -5,9 +5,9 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Offsets count from the core's corner to a strap's centre
-proc strap_offset {center} {
-    return [format %.4f [expr {$center - $::core_x0}]]
+# Offsets count from the core's edge to a strap's centre
+proc strap_offset {center origin} {
+    return [format %.4f [expr {$center - $origin}]]
 }
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
@@ -25,16 +25,16 @@ add_pdn_stripe -grid core -layer M6 -width $power(m6_width) -spacing $power(m6_s
 set m7_vdd [expr {$m7(offset) + $power(m7_vdd_track) * $m7(pitch)}]
 set m7_vss [expr {$m7(offset) + $power(m7_vss_track) * $m7(pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $power(m7_width) -pitch [expr {$m7(period) * $m7(pitch)}] \
-    -offset [strap_offset $m7_vdd] -spacing [expr {$m7_vss - $m7_vdd - $power(m7_width)}]
+    -offset [strap_offset $m7_vdd $core_x0] -spacing [expr {$m7_vss - $m7_vdd - $power(m7_width)}]
 
 # M8 and M9: a VDD and a VSS strap every 10 um, set so that every bump's 16 um
 # square holds two straps of its own net, whichever net the bump carries
 set vdd_center [expr {$power(bump_offset) - $power(m89_pitch) / 4.0}]
 set vdd_center [expr {$vdd_center - floor($vdd_center / $power(m89_pitch)) * $power(m89_pitch)}]
 set m89_spacing [expr {$power(m89_pitch) / 2.0 - $power(m89_width)}]
-foreach layer {M8 M9} {
+foreach {layer origin} [list M8 $core_y0 M9 $core_x0] {
     add_pdn_stripe -grid core -layer $layer -width $power(m89_width) -pitch $power(m89_pitch) \
-        -offset [strap_offset $vdd_center] -spacing $m89_spacing
+        -offset [strap_offset $vdd_center $origin] -spacing $m89_spacing
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set def_file [setting PICTURE_DEF $layout_dir/2_place.def]
 set image [setting PICTURE_PNG $layout_dir/kloten_ecc.png]
-set resolution [setting PICTURE_RESOLUTION 0.25]
+set resolution [setting PICTURE_RESOLUTION 0.5]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

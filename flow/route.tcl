@@ -25,14 +25,22 @@ if {[file exists $congestion_report]} {
 puts "global route: no overflow, $crowded gcell edges over the adjusted capacity"
 
 # Repair on the global routes
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $route(hold_margin)
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# Hold cells and legalization move wires about, and the routes that follow
+# can be longer than those the first round saw, so a second round repairs
+# on the updated routes.
+proc repair_on_routes {} {
+    global route
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route(setup_margin)
+    repair_timing -hold -hold_margin $route(hold_margin)
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+repair_on_routes
+repair_on_routes
 report_stage 4_groute
 
 # Detailed routing goes ahead only with timing nearly met

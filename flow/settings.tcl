@@ -69,6 +69,7 @@ set floorplan(min_row_width) 14.0
 set floorplan(lane_channel) 34.0
 set floorplan(min_lane_channel) 30.0
 set floorplan(min_south_band) 30.0
+set floorplan(stack_gap) 0.48
 
 # Pins
 set pins(horizontal_layers) {M4}
@@ -96,7 +97,7 @@ set power(m7_vdd_track) 96
 set power(m7_vss_track) 160
 set power(m5_width) 0.12
 set power(m5_spacing) 0.072
-set power(m5_pitch) 5.4
+set power(m5_pitch) 2.7
 set power(m5_offset) 0.300
 set power(m6_width) 0.288
 set power(m6_spacing) 0.096
@@ -104,7 +105,7 @@ set power(m6_pitch) 5.4
 set power(m6_offset) 0.513
 
 # Placement
-set place(density) 0.62
+set place(density) 0.50
 set place(seed) 1
 set place(port_buffer) BUFx4f_ASAP7_75t_L
 
@@ -124,11 +125,15 @@ set scan(band_height) 10.0
 # CTS_ARGS carries the tree builder's own options (the skew bound), which
 # the tool include sets.
 set cts(options) [setting CTS_ARGS ""]
-set cts(buffers) {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
-set cts(root_buffer) BUFx12f_ASAP7_75t_R
+set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(cluster_size) 20
 set cts(cluster_diameter) 40
 set cts(wire_layer) M5
+set cts(balance) {clk_ctrl u_clk_mux_ctrl.u_mux clk}
+set cts(balance_tolerance) 10
+set cts(delay_cell) BUFx2_ASAP7_75t_R
+set cts(max_delay_cells) 24
 set cts(setup_margin) 0
 set cts(hold_margin) 10
 

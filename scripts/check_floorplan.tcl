@@ -151,8 +151,9 @@ set orientations [lsort -unique [lmap inst $line_buffers {$inst getOrient}]]
 check "line buffers: R0 and MY" {$orientations eq {MY R0}} $orientations
 
 # Keep-outs
-# Beside a macro there is either no room at all or a full tap-holding row
-# width, toward the core edge and toward the next macro.
+# Beside a macro there is either no row at all (a gap under 1 um, which the
+# halos leave empty) or a full tap-holding row width, toward the core edge
+# and toward the next macro.
 proc spans_overlap {a0 a1 b0 b1} {
     return [expr {$a0 < $b1 && $b0 < $a1}]
 }
@@ -182,7 +183,7 @@ foreach inst $macros {
             }
         }
     }
-    set short [lmap gap $gaps {expr {[um $gap] > 0.1 && [um $gap] < $target(min_row_width) ? [format %.2f [um $gap]] : [continue]}}]
+    set short [lmap gap $gaps {expr {[um $gap] >= 1.0 && [um $gap] < $target(min_row_width) ? [format %.2f [um $gap]] : [continue]}}]
     check "macro [$inst getName]: flush or 14 um of rows on each side" {[llength $short] == 0} "gaps $short um"
 }
 
