@@ -55,4 +55,7 @@ write_verilog $eco_dir/final.v
 write_sdc $eco_dir/final.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_dir/final.spef
+foreach corner [dict keys $corner_process] {
+    read_spef -corner $corner $eco_dir/final.spef
+}
 report_stage 6_eco

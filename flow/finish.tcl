@@ -18,6 +18,11 @@ write_verilog $layout_dir/final.v
 write_sdc $layout_dir/final.sdc
 
 # Parasitics and timing on them
+# The extracted file is read back for each corner, so that both corners are
+# timed on the same wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $layout_dir/final.spef
+foreach corner [dict keys $corner_process] {
+    read_spef -corner $corner $layout_dir/final.spef
+}
 report_stage 5_final
