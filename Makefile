@@ -90,9 +90,12 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/2_place.odb scripts/check_floorp
 	grep -c "^FAIL" $(LAYOUT_DIR)/floorplan_broken_check.log
 	touch $@
 
-doc/images/kloten_ecc.png: $(LAYOUT_DIR)/2_place.odb flow/picture.tcl
+# The picture is drawn at full scale and halved for the documents
+doc/images/kloten_ecc.png: $(LAYOUT_DIR)/2_place.odb flow/picture.tcl flow/picture_scale.py
 	@mkdir -p doc/images
-	PICTURE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE_PNG=$(LAYOUT_DIR)/picture_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl
+	python3 flow/picture_scale.py $(LAYOUT_DIR)/picture_full.png $@
 
 .PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-flow clean-layout
 

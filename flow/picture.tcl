@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set def_file [setting PICTURE_DEF $layout_dir/2_place.def]
 set image [setting PICTURE_PNG $layout_dir/kloten_ecc.png]
-set resolution [setting PICTURE_RESOLUTION 0.5]
+# The viewer draws standard cells only at a quarter micron a pixel or finer
+set resolution [setting PICTURE_RESOLUTION 0.25]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -31,4 +32,5 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
 
-save_image -resolution $resolution $image
+save_image -resolution $resolution -display_option {Misc/Instances/* false} \
+    -display_option {Instances/Physical/* false} $image
