@@ -1,24 +1,76 @@
 # Equivalence of a layout netlist with the RTL in functional mode, run from the project's root
 #
 # tclsh tools/equiv.tcl NETLIST FOLDER
+#
+# We prove it in two steps: the synthesized netlist against the RTL, then the
+# layout netlist against the synthesized one, register by register. The
+# direct proof took over half an hour without an answer at 69,000 cells.
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
 
+proc fail {message {code 1}} {
+    puts stderr "equivalence: $message"
+    exit $code
+}
+
 proc run {args} {
     if {[catch {exec {*}$args >@ stdout 2>@ stderr} message options]} {
         set code [lindex [dict get $options -errorcode] end]
-        puts stderr "equivalence: [lindex $args 0] ended with $code"
-        exit [expr {[string is integer -strict $code] && $code > 0 ? $code : 1}]
+        fail "[lindex $args 0] ended with $code" [expr {[string is integer -strict $code] && $code > 0 ? $code : 1}]
     }
 }
 
+# Copy a netlist without the scan_out port, which only layout drives
+proc without_scan_out {source target} {
+    set channel [open $source]
+    set text [read $channel]
+    close $channel
+    if {![regexp -indices {module\s+kloten_ecc\s*\(([^;]*)\);} $text -> ports]} {
+        fail "no module kloten_ecc in $source"
+    }
+    set header [string range $text {*}$ports]
+    set header [join [lsearch -all -inline -not -regexp [split $header ,] {^\s*scan_out\s*$}] ,]
+    set text [string replace $text {*}$ports $header]
+    if {[regsub {output\s*\[15:0\]\s*scan_out\s*;} $text {wire [15:0] scan_out;} text] != 1} {
+        fail "scan_out is not declared as expected in $source"
+    }
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
+
+# One job: the golden and candidate files, and the lines that differ between the two steps
+proc write_job {file golden candidate lines} {
+    global libraries
+    set quoted [join [lmap library $libraries { string cat ' $library ' }] {, }]
+    set channel [open $file w]
+    puts $channel "input_paths:"
+    puts $channel "  - \[[join [lmap path $golden { string cat ' $path ' }] {, }]\]"
+    puts $channel "  - \[[join [lmap path $candidate { string cat ' $path ' }] {, }]\]"
+    puts $channel "verilog_design1_top: 'kloten_ecc'"
+    puts $channel "verilog_design2_top: 'kloten_ecc'"
+    puts $channel "liberty_files: \[$quoted\]"
+    puts $channel "clock: \['clk', 'clk_ctrl', 'tck'\]"
+    puts $channel "constants: {scan_mode: 0, scan_en: 0}"
+    puts $channel "control_rule: off"
+    foreach line $lines {
+        puts $channel $line
+    }
+    puts $channel "threads: 4"
+    puts $channel "budget_wall_s: 1800"
+    close $channel
+}
+
 lassign $argv netlist folder
-if {$netlist eq "" || ![file exists $netlist]} {
-    puts stderr "equivalence: no netlist '$netlist'"
-    exit 1
+set synth_dir [setting SYNTH_DIR build/synth]
+set synthesized $synth_dir/kloten_ecc.v
+foreach file [list $netlist $synthesized] {
+    if {$file eq "" || ![file exists $file]} {
+        fail "no netlist '$file'"
+    }
 }
 
 # The checker refuses paths through links and inputs in its own folder
@@ -32,58 +84,30 @@ foreach library $libraries {
     lappend library_words --lib $library
 }
 
-# Reference
-# Layout drives scan_out, which the RTL ties low, so the reference leaves it out
+# Reference of the RTL
 set files [lsort [glob rtl/*.sv]]
 set sources [setting RTL_FILES [concat [lsearch -all -inline $files *_pkg.sv] [lsearch -all -inline -not $files *_pkg.sv]]]
 run gatesyn ref --top kloten_ecc -G LANES=[setting LANES 4] {*}$library_words \
-    --remove-port scan_out --findings $work/in/reference.found -o $work/in/reference.v {*}$sources
+    --findings $work/in/reference.found -o $work/in/reference.v {*}$sources
 
-# Netlist without scan_out
-set text [read [set channel [open $netlist]]][close $channel]
-if {![regexp -indices {module\s+kloten_ecc\s*\(([^;]*)\);} $text -> ports]} {
-    puts stderr "equivalence: no module kloten_ecc in $netlist"
-    exit 1
-}
-set header [string range $text {*}$ports]
-set header [join [lsearch -all -inline -not -regexp [split $header ,] {^\s*scan_out\s*$}] ,]
-set text [string replace $text {*}$ports $header]
-set count [regsub {output\s*\[15:0\]\s*scan_out\s*;} $text {wire [15:0] scan_out;} text]
-if {$count != 1} {
-    puts stderr "equivalence: scan_out is not declared as expected in $netlist"
-    exit 1
-}
-set channel [open $work/in/netlist.v w]
-puts -nonewline $channel $text
-close $channel
+# Netlists
+file copy $synthesized $work/in/synthesized.v
+without_scan_out $synthesized $work/in/synthesized_core.v
+without_scan_out $netlist $work/in/layout_core.v
 
-# Job
-# Scan is held off, and with three clocks the glitch rule is left to the
-# crossings check of sign-off.
-set quoted [join [lmap library $libraries { string cat ' $library ' }] {, }]
-set hints [file normalize [setting SYNTH_DIR build/synth]/stages]
-set channel [open $work/job.yaml w]
-puts $channel "input_paths:"
-puts $channel "  - \['in/reference.v', 'in/reference.v.boxes'\]"
-puts $channel "  - \['in/netlist.v', 'in/reference.v.boxes'\]"
-puts $channel "verilog_design1_top: 'kloten_ecc'"
-puts $channel "verilog_design2_top: 'kloten_ecc'"
-puts $channel "liberty_files: \[$quoted\]"
-puts $channel "mode: replace"
-puts $channel "golden_x: free"
-puts $channel "coarse_cells: true"
-puts $channel "clock: \['clk', 'clk_ctrl', 'tck'\]"
-puts $channel "constants: {scan_mode: 0, scan_en: 0}"
-puts $channel "control_rule: off"
-if {[file isdirectory $hints]} {
-    puts $channel "hints: \['$hints'\]"
+# Jobs
+# Synthesis keeps the RTL's registers, but they pair only through the hints
+# of its stages, so the first step lets registers go free.
+set hints [file normalize $synth_dir/stages]
+if {![file isdirectory $hints]} {
+    fail "no stages of synthesis in $hints"
 }
-puts $channel "report_json: 'report.json'"
-puts $channel "log_file: 'equiv.log'"
-puts $channel "threads: 4"
-puts $channel "budget_wall_s: 1800"
-close $channel
+write_job $work/synthesis.yaml {in/reference.v in/reference.v.boxes} {in/synthesized.v in/reference.v.boxes} \
+    [list "mode: replace" "golden_x: free" "coarse_cells: true" "hints: \['$hints'\]" "log_file: 'synthesis.log'"]
+write_job $work/layout.yaml in/synthesized_core.v in/layout_core.v [list "log_file: 'layout.log'"]
 
 cd $work
-run eqcheck --config job.yaml
-puts "equivalence: [file tail $netlist] equals the RTL"
+run eqcheck --config synthesis.yaml
+puts "equivalence: the synthesized netlist equals the RTL"
+run eqcheck --config layout.yaml
+puts "equivalence: [file tail $netlist] equals the synthesized netlist, register by register"
