@@ -275,19 +275,11 @@ foreach row $pin_table {
 close $listing
 
 # Reserved M7 tracks
-# One routing blockage a band covers its reserved tracks and both guards,
-# from the west edge of the first guard wire to the east edge of the last.
+# One routing blockage a band covers its reserved tracks and both guards.
 set m7_layer [[ord::get_db_tech] findLayer M7]
 set half_wire [expr {[$m7_layer getWidth] / 2.0 / $dbu}]
-set band_count [expr {int(ceil(($die_width - $m7(offset)) / ($m7(pitch) * $m7(period))))}]
-for {set n 0} {$n < $band_count} {incr n} {
-    set first [expr {$n * $m7(period) - $m7(guard)}]
-    set last [expr {$n * $m7(period) + $m7(reserved) - 1 + $m7(guard)}]
-    set x0 [expr {max(0.0, $m7(offset) + $first * $m7(pitch) - $half_wire)}]
-    set x1 [expr {min($die_width, $m7(offset) + $last * $m7(pitch) + $half_wire)}]
-    if {$x0 >= $x1} {
-        continue
-    }
+foreach band [m7_bands $die_width $half_wire] {
+    lassign $band x0 x1
     odb::dbObstruction_create $block $m7_layer \
         [expr {round($x0 * $dbu)}] 0 [expr {round($x1 * $dbu)}] [expr {round($die_height * $dbu)}]
 }

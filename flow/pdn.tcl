@@ -27,8 +27,9 @@ set m7_vss [expr {$m7(offset) + $power(m7_vss_track) * $m7(pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $power(m7_width) -pitch [expr {$m7(period) * $m7(pitch)}] \
     -offset [strap_offset $m7_vdd $core_x0] -spacing [expr {$m7_vss - $m7_vdd - $power(m7_width)}]
 
-# M8 and M9: a VDD and a VSS strap every 10 um, set so that every bump's 16 um
-# square holds two straps of its own net, whichever net the bump carries
+# M8 and M9: a VDD and a VSS strap every 6.25 um, an eighth of the bump
+# pitch, set so that every bump's 16 um square holds three straps of its own
+# net, whichever net the bump carries
 set vdd_center [expr {$power(bump_offset) - $power(m89_pitch) / 4.0}]
 set vdd_center [expr {$vdd_center - floor($vdd_center / $power(m89_pitch)) * $power(m89_pitch)}]
 set m89_spacing [expr {$power(m89_pitch) / 2.0 - $power(m89_width)}]

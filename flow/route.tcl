@@ -51,6 +51,10 @@ if {$worst_setup < $route(least_setup_slack)} {
 save_stage 4_groute
 
 # Decap where the grid drops most, fed at the bumps
+# Activity propagated without vectors multiplies through the syndrome's XOR
+# trees to toggle rates far beyond one a cycle, so a flat activity stands in
+# for the workload here.
+set_power_activity -global -activity $route(power_activity) -duty 0.5
 analyze_power_grid -net VDD -corner slow -vsrc [write_bump_sources VDD $layout_dir/reports/vdd_bumps.vsrc]
 insert_decap -target_cap $route(decap_target) -cells $route(decap_cells)
 global_connect

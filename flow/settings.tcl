@@ -90,7 +90,7 @@ set m7(guard) 1
 set power(bump_pitch) 50.0
 set power(bump_offset) 25.0
 set power(bump_square) 16.0
-set power(m89_pitch) 10.0
+set power(m89_pitch) 6.25
 set power(m89_width) 1.6
 set power(m7_width) 0.544
 set power(m7_vdd_track) 96
@@ -153,6 +153,7 @@ set route(least_setup_slack) -25
 # about 2,000 sites of them where the grid drops most.
 set route(decap_cells) {DECAPx10_ASAP7_75t_R 10 DECAPx6_ASAP7_75t_R 6 DECAPx4_ASAP7_75t_R 4 DECAPx2_ASAP7_75t_R 2}
 set route(decap_target) 2000
+set route(power_activity) 0.2
 
 # Finish
 # Every Vt needs its own filler, since the implant follows the neighbours.
@@ -268,6 +269,21 @@ proc m9_straps {net} {
         }
     }
     return [lsort -real -unique $centers]
+}
+
+# Reserved M7 bands with their guard tracks, as {x0 x1} in microns: from the
+# west edge of the first guard wire to the east edge of the last
+proc m7_bands {die_width half_wire} {
+    global m7
+    set bands {}
+    for {set n 0} {$m7(offset) + ($n * $m7(period) - $m7(guard)) * $m7(pitch) < $die_width} {incr n} {
+        set first [expr {$n * $m7(period) - $m7(guard)}]
+        set last [expr {$n * $m7(period) + $m7(reserved) - 1 + $m7(guard)}]
+        set x0 [expr {max(0.0, $m7(offset) + $first * $m7(pitch) - $half_wire)}]
+        set x1 [expr {min($die_width, $m7(offset) + $last * $m7(pitch) + $half_wire)}]
+        lappend bands [list $x0 $x1]
+    }
+    return $bands
 }
 
 proc report_stage {name} {
