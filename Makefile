@@ -97,7 +97,14 @@ doc/images/kloten_ecc.png: $(LAYOUT_DIR)/2_place.odb flow/picture.tcl flow/pictu
 	    openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/picture_full.png $@
 
-.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-flow clean-layout
+# The macro plan to scale, from the floorplan, with the instance names
+doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/picture_scale.py
+	@mkdir -p doc/images
+	PICTURE_DEF=$(LAYOUT_DIR)/1_floorplan.def PICTURE_PNG=$(LAYOUT_DIR)/macro_plan_full.png PICTURE_RESOLUTION=0.2 \
+	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
+
+.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-flow ci clean-layout
 
 all: finish eco
 
@@ -109,7 +116,7 @@ route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_final.odb
 eco: $(LAYOUT_DIR)/eco/final.def
 check-floorplan: $(LAYOUT_DIR)/floorplan_check.ok
-picture: doc/images/kloten_ecc.png
+picture: doc/images/kloten_ecc.png doc/images/macro_plan.png
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/kloten_ecc.toml --early $(LAYOUT_DIR)/2_place.def
@@ -117,6 +124,15 @@ early: $(LAYOUT_DIR)/2_place.odb
 # The flow through global placement, as CI runs it
 ci-flow: place check-floorplan early
 	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(BUILD)/equiv/place
+
+# CI runs every step, and each prints PASS or FAIL with its name
+CI_STEPS ?= ci-flow
+ci:
+	@status=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else echo "FAIL $$step"; status=1; fi; \
+	done; \
+	exit $$status
 
 signoff: finish eco
 	signoff run signoff/kloten_ecc.toml

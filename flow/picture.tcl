@@ -32,5 +32,7 @@ foreach obstruction [$block getObstructions] {
     odb::dbObstruction_destroy $obstruction
 }
 
-save_image -resolution $resolution -display_option {Misc/Instances/* false} \
+# Instance names only where no standard cells crowd them, as on the floorplan
+set labels [setting PICTURE_LABELS 0]
+save_image -resolution $resolution -display_option [list Misc/Instances/Names $labels] \
     -display_option {Instances/Physical/* false} $image
