@@ -76,43 +76,59 @@ reason = "scan chains are stitched after the first global placement, and the RTL
 
 # Workload activity and the bumps that feed the grid
 # Each C4 bump feeds the M9 straps of its net inside a 16 um square around its
-# centre at (25 + 50i, 25 + 50j) um, VDD where i + j is even. We give four
-# points on each of its two straps.
+# centre at (25 + 50i, 25 + 50j) um, VDD where i + j is even. With straps every
+# 6.25 um, three of its own net lie in that square, and we give four points on
+# each.
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-    ["M9", 22.5, 19.0], ["M9", 22.5, 23.0], ["M9", 22.5, 27.0], ["M9", 22.5, 31.0],
-    ["M9", 32.5, 19.0], ["M9", 32.5, 23.0], ["M9", 32.5, 27.0], ["M9", 32.5, 31.0],
-    ["M9", 22.5, 119.0], ["M9", 22.5, 123.0], ["M9", 22.5, 127.0], ["M9", 22.5, 131.0],
-    ["M9", 32.5, 119.0], ["M9", 32.5, 123.0], ["M9", 32.5, 127.0], ["M9", 32.5, 131.0],
-    ["M9", 72.5, 69.0], ["M9", 72.5, 73.0], ["M9", 72.5, 77.0], ["M9", 72.5, 81.0],
-    ["M9", 82.5, 69.0], ["M9", 82.5, 73.0], ["M9", 82.5, 77.0], ["M9", 82.5, 81.0],
-    ["M9", 122.5, 19.0], ["M9", 122.5, 23.0], ["M9", 122.5, 27.0], ["M9", 122.5, 31.0],
-    ["M9", 132.5, 19.0], ["M9", 132.5, 23.0], ["M9", 132.5, 27.0], ["M9", 132.5, 31.0],
-    ["M9", 122.5, 119.0], ["M9", 122.5, 123.0], ["M9", 122.5, 127.0], ["M9", 122.5, 131.0],
-    ["M9", 132.5, 119.0], ["M9", 132.5, 123.0], ["M9", 132.5, 127.0], ["M9", 132.5, 131.0],
-    ["M9", 172.5, 69.0], ["M9", 172.5, 73.0], ["M9", 172.5, 77.0], ["M9", 172.5, 81.0],
-    ["M9", 182.5, 69.0], ["M9", 182.5, 73.0], ["M9", 182.5, 77.0], ["M9", 182.5, 81.0],
-    ["M9", 222.5, 19.0], ["M9", 222.5, 23.0], ["M9", 222.5, 27.0], ["M9", 222.5, 31.0],
-    ["M9", 232.5, 19.0], ["M9", 232.5, 23.0], ["M9", 232.5, 27.0], ["M9", 232.5, 31.0],
-    ["M9", 222.5, 119.0], ["M9", 222.5, 123.0], ["M9", 222.5, 127.0], ["M9", 222.5, 131.0],
-    ["M9", 232.5, 119.0], ["M9", 232.5, 123.0], ["M9", 232.5, 127.0], ["M9", 232.5, 131.0],
+    ["M9", 17.1875, 19], ["M9", 17.1875, 23], ["M9", 17.1875, 27], ["M9", 17.1875, 31],
+    ["M9", 23.4375, 19], ["M9", 23.4375, 23], ["M9", 23.4375, 27], ["M9", 23.4375, 31],
+    ["M9", 29.6875, 19], ["M9", 29.6875, 23], ["M9", 29.6875, 27], ["M9", 29.6875, 31],
+    ["M9", 17.1875, 119], ["M9", 17.1875, 123], ["M9", 17.1875, 127], ["M9", 17.1875, 131],
+    ["M9", 23.4375, 119], ["M9", 23.4375, 123], ["M9", 23.4375, 127], ["M9", 23.4375, 131],
+    ["M9", 29.6875, 119], ["M9", 29.6875, 123], ["M9", 29.6875, 127], ["M9", 29.6875, 131],
+    ["M9", 67.1875, 69], ["M9", 67.1875, 73], ["M9", 67.1875, 77], ["M9", 67.1875, 81],
+    ["M9", 73.4375, 69], ["M9", 73.4375, 73], ["M9", 73.4375, 77], ["M9", 73.4375, 81],
+    ["M9", 79.6875, 69], ["M9", 79.6875, 73], ["M9", 79.6875, 77], ["M9", 79.6875, 81],
+    ["M9", 117.188, 19], ["M9", 117.188, 23], ["M9", 117.188, 27], ["M9", 117.188, 31],
+    ["M9", 123.438, 19], ["M9", 123.438, 23], ["M9", 123.438, 27], ["M9", 123.438, 31],
+    ["M9", 129.688, 19], ["M9", 129.688, 23], ["M9", 129.688, 27], ["M9", 129.688, 31],
+    ["M9", 117.188, 119], ["M9", 117.188, 123], ["M9", 117.188, 127], ["M9", 117.188, 131],
+    ["M9", 123.438, 119], ["M9", 123.438, 123], ["M9", 123.438, 127], ["M9", 123.438, 131],
+    ["M9", 129.688, 119], ["M9", 129.688, 123], ["M9", 129.688, 127], ["M9", 129.688, 131],
+    ["M9", 167.188, 69], ["M9", 167.188, 73], ["M9", 167.188, 77], ["M9", 167.188, 81],
+    ["M9", 173.438, 69], ["M9", 173.438, 73], ["M9", 173.438, 77], ["M9", 173.438, 81],
+    ["M9", 179.688, 69], ["M9", 179.688, 73], ["M9", 179.688, 77], ["M9", 179.688, 81],
+    ["M9", 217.188, 19], ["M9", 217.188, 23], ["M9", 217.188, 27], ["M9", 217.188, 31],
+    ["M9", 223.438, 19], ["M9", 223.438, 23], ["M9", 223.438, 27], ["M9", 223.438, 31],
+    ["M9", 229.688, 19], ["M9", 229.688, 23], ["M9", 229.688, 27], ["M9", 229.688, 31],
+    ["M9", 217.188, 119], ["M9", 217.188, 123], ["M9", 217.188, 127], ["M9", 217.188, 131],
+    ["M9", 223.438, 119], ["M9", 223.438, 123], ["M9", 223.438, 127], ["M9", 223.438, 131],
+    ["M9", 229.688, 119], ["M9", 229.688, 123], ["M9", 229.688, 127], ["M9", 229.688, 131],
 ]
 sources.VSS = [
-    ["M9", 17.5, 69.0], ["M9", 17.5, 73.0], ["M9", 17.5, 77.0], ["M9", 17.5, 81.0],
-    ["M9", 27.5, 69.0], ["M9", 27.5, 73.0], ["M9", 27.5, 77.0], ["M9", 27.5, 81.0],
-    ["M9", 67.5, 19.0], ["M9", 67.5, 23.0], ["M9", 67.5, 27.0], ["M9", 67.5, 31.0],
-    ["M9", 77.5, 19.0], ["M9", 77.5, 23.0], ["M9", 77.5, 27.0], ["M9", 77.5, 31.0],
-    ["M9", 67.5, 119.0], ["M9", 67.5, 123.0], ["M9", 67.5, 127.0], ["M9", 67.5, 131.0],
-    ["M9", 77.5, 119.0], ["M9", 77.5, 123.0], ["M9", 77.5, 127.0], ["M9", 77.5, 131.0],
-    ["M9", 117.5, 69.0], ["M9", 117.5, 73.0], ["M9", 117.5, 77.0], ["M9", 117.5, 81.0],
-    ["M9", 127.5, 69.0], ["M9", 127.5, 73.0], ["M9", 127.5, 77.0], ["M9", 127.5, 81.0],
-    ["M9", 167.5, 19.0], ["M9", 167.5, 23.0], ["M9", 167.5, 27.0], ["M9", 167.5, 31.0],
-    ["M9", 177.5, 19.0], ["M9", 177.5, 23.0], ["M9", 177.5, 27.0], ["M9", 177.5, 31.0],
-    ["M9", 167.5, 119.0], ["M9", 167.5, 123.0], ["M9", 167.5, 127.0], ["M9", 167.5, 131.0],
-    ["M9", 177.5, 119.0], ["M9", 177.5, 123.0], ["M9", 177.5, 127.0], ["M9", 177.5, 131.0],
-    ["M9", 217.5, 69.0], ["M9", 217.5, 73.0], ["M9", 217.5, 77.0], ["M9", 217.5, 81.0],
-    ["M9", 227.5, 69.0], ["M9", 227.5, 73.0], ["M9", 227.5, 77.0], ["M9", 227.5, 81.0],
+    ["M9", 20.3125, 69], ["M9", 20.3125, 73], ["M9", 20.3125, 77], ["M9", 20.3125, 81],
+    ["M9", 26.5625, 69], ["M9", 26.5625, 73], ["M9", 26.5625, 77], ["M9", 26.5625, 81],
+    ["M9", 32.8125, 69], ["M9", 32.8125, 73], ["M9", 32.8125, 77], ["M9", 32.8125, 81],
+    ["M9", 70.3125, 19], ["M9", 70.3125, 23], ["M9", 70.3125, 27], ["M9", 70.3125, 31],
+    ["M9", 76.5625, 19], ["M9", 76.5625, 23], ["M9", 76.5625, 27], ["M9", 76.5625, 31],
+    ["M9", 82.8125, 19], ["M9", 82.8125, 23], ["M9", 82.8125, 27], ["M9", 82.8125, 31],
+    ["M9", 70.3125, 119], ["M9", 70.3125, 123], ["M9", 70.3125, 127], ["M9", 70.3125, 131],
+    ["M9", 76.5625, 119], ["M9", 76.5625, 123], ["M9", 76.5625, 127], ["M9", 76.5625, 131],
+    ["M9", 82.8125, 119], ["M9", 82.8125, 123], ["M9", 82.8125, 127], ["M9", 82.8125, 131],
+    ["M9", 120.312, 69], ["M9", 120.312, 73], ["M9", 120.312, 77], ["M9", 120.312, 81],
+    ["M9", 126.562, 69], ["M9", 126.562, 73], ["M9", 126.562, 77], ["M9", 126.562, 81],
+    ["M9", 132.812, 69], ["M9", 132.812, 73], ["M9", 132.812, 77], ["M9", 132.812, 81],
+    ["M9", 170.312, 19], ["M9", 170.312, 23], ["M9", 170.312, 27], ["M9", 170.312, 31],
+    ["M9", 176.562, 19], ["M9", 176.562, 23], ["M9", 176.562, 27], ["M9", 176.562, 31],
+    ["M9", 182.812, 19], ["M9", 182.812, 23], ["M9", 182.812, 27], ["M9", 182.812, 31],
+    ["M9", 170.312, 119], ["M9", 170.312, 123], ["M9", 170.312, 127], ["M9", 170.312, 131],
+    ["M9", 176.562, 119], ["M9", 176.562, 123], ["M9", 176.562, 127], ["M9", 176.562, 131],
+    ["M9", 182.812, 119], ["M9", 182.812, 123], ["M9", 182.812, 127], ["M9", 182.812, 131],
+    ["M9", 220.312, 69], ["M9", 220.312, 73], ["M9", 220.312, 77], ["M9", 220.312, 81],
+    ["M9", 226.562, 69], ["M9", 226.562, 73], ["M9", 226.562, 77], ["M9", 226.562, 81],
+    ["M9", 232.812, 69], ["M9", 232.812, 73], ["M9", 232.812, 77], ["M9", 232.812, 81],
 ]
