@@ -1,10 +1,4 @@
-# Equivalence of a layout netlist with the RTL in functional mode, run from the project's root
-#
-# tclsh tools/equiv.tcl NETLIST FOLDER
-#
-# We prove it in two steps: the synthesized netlist against the RTL, then the
-# layout netlist against the synthesized one, register by register. The
-# direct proof took over half an hour without an answer at 69,000 cells.
+# Equivalence of a layout netlist with the RTL: tclsh tools/equiv.tcl NETLIST FOLDER
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -96,8 +90,10 @@ without_scan_out $synthesized $work/in/synthesized_core.v
 without_scan_out $netlist $work/in/layout_core.v
 
 # Jobs
-# Synthesis keeps the RTL's registers, but they pair only through the hints
-# of its stages, so the first step lets registers go free.
+# We go through the synthesized netlist, because a direct proof of a placed
+# netlist against the RTL had no answer after half an hour. The first step
+# lets registers go free, since they pair with the RTL's only through the
+# hints of the synthesis stages. The second pairs them by name.
 set hints [file normalize $synth_dir/stages]
 if {![file isdirectory $hints]} {
     fail "no stages of synthesis in $hints"

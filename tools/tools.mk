@@ -1,4 +1,4 @@
-# Team tools and their options; see tools/README.rst
+# Team tools and their options, with versions in tools/README.rst
 
 # Synthesis: $(SYNTH) $(SYNTH_SCRIPT), with SYNTH_DIR, LANES and RTL_FILES in the environment
 SYNTH = gatesyn
