@@ -1,8 +1,4 @@
 # Kloten-ECC build: synthesis, layout stage by stage, sign-off
-#
-# A stage runs again when the content of its inputs changes, not their dates.
-# Each stage keeps a stamp with the checksum of its inputs, and the stamp is
-# rewritten only when that checksum changes, so make's date test follows content.
 
 include tools/tools.mk
 
@@ -37,6 +33,9 @@ route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
 finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
 eco_inputs := $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.spef flow/eco.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
 
+# A stage runs again when the content of its inputs changes, not their dates.
+# Each stage keeps a stamp with the checksum of its inputs, and the stamp is
+# rewritten only when that checksum changes, so make's date test follows content.
 $(STAMP_DIR)/%.sum: FORCE
 	@mkdir -p $(STAMP_DIR)
 	@{ sha256sum $($*_inputs); echo "$($*_values)"; } | sha256sum > $@.new

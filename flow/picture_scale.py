@@ -1,7 +1,4 @@
 # Layout picture halved in each direction by averaging: python3 flow/picture_scale.py IN.png OUT.png
-#
-# The viewer draws standard cells only at a quarter micron a pixel or finer, and at that
-# scale their outlines make a texture that compresses badly.
 
 import struct
 import sys
@@ -74,10 +71,12 @@ def write_png(path, image):
         out.write(chunk(b"IEND", b""))
 
 
+# The viewer draws standard cells only at a quarter micron a pixel or finer, and
+# at that scale their outlines make a texture that compresses badly, so the
+# picture is halved and its levels rounded.
 source, target = sys.argv[1:3]
 image = read_png(source)
 height, width = (image.shape[0] // 2) * 2, (image.shape[1] // 2) * 2
 image = image[:height, :width].reshape(height // 2, 2, width // 2, 2, 3).mean(axis=(1, 3))
-# Fewer grey levels let the compressor find the repeats
 image = (numpy.round(image / 16.0) * 16.0).clip(0, 255).astype(numpy.uint8)
 write_png(target, image)

@@ -1,10 +1,4 @@
 # Scan chains, stitched by location
-#
-# Every chain stays in one clock domain, so no chain needs a lockup latch.
-# The chains are shared out to the domains by their flop counts, and each
-# domain's flops are cut into strips of equal count from west to east. A
-# chain runs through its strip in bands, east and west in turn, from south to
-# north.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -59,6 +53,7 @@ foreach inst [$block getInsts] {
 }
 
 # Chains for each domain, in proportion to its flops, at least one each
+# Every chain stays in one clock domain, so no chain needs a lockup latch.
 set total 0
 dict for {domain flops} $domains {
     incr total [llength $flops]
@@ -87,6 +82,9 @@ while {$given < $scan(chains)} {
 }
 
 # Order within chains
+# A domain's flops are cut into strips of equal count from west to east, and
+# a chain runs through its strip in 10 um bands from south to north, east and
+# west in turn.
 proc strip_order {flops band} {
     set ordered {}
     foreach flop $flops {

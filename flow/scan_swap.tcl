@@ -1,8 +1,4 @@
 # Scan flops: each mapped DFFHQN/DFFLQN becomes the SDFH/SDFL of the same drive and Vt
-#
-# Both kinds give QN as the inverse of the captured bit, so the swap keeps the
-# function; in shift, QN is the inverse of SI, so every chain inverts. SI stays
-# open until the chains are stitched after the first global placement.
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -56,6 +52,9 @@ foreach inst [$block getInsts] {
 }
 
 # Swap
+# Both kinds give QN as the inverse of the captured bit, so the swap keeps the
+# function. In shift QN is the inverse of SI, so every chain inverts. SI stays
+# open until the chains are stitched after the first global placement.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {

@@ -1,10 +1,5 @@
-# GDS of the final layout: the DEF's wiring and pins with the kit's cell layouts merged in
-#
-# Run as: klayout -zz -rd def_file=DEF -rd gds_file=GDS -r flow/stream.py
-# The platform's technology gives the LEF/DEF layer map; its own LEF paths
-# count from the DEF's folder, so the LEF files are named here in full.
+# GDS of the final layout: klayout -zz -rd def_file=DEF -rd gds_file=GDS -r flow/stream.py
 
-import glob
 import os
 import sys
 
@@ -14,6 +9,8 @@ platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 vt_tags = ["R", "L", "SL"]
 memories = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
 
+# The platform's technology gives the LEF/DEF layer map. Its own LEF paths
+# count from the DEF's folder, so the LEF files are named here in full.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options

@@ -1,10 +1,7 @@
 # Floorplan and scan targets, checked on a placed database and the flow's settings
-#
-# Run with the layout tool from the project's root; CHECK_ODB names the
-# database (default build/layout/2_place.odb). Every failed item prints a
-# FAIL line, and any failure, or anything that stops the check, ends it with
-# an error.
 
+# Every failed item prints a FAIL line, and any failure, or anything that
+# stops the check, ends it with an error. CHECK_ODB names the database.
 source flow/settings.tcl
 set database [setting CHECK_ODB $layout_dir/2_place.odb]
 if {![file exists $database]} {
