@@ -153,6 +153,9 @@ proc delay_root {driver index} {
 
 foreach {clock mux reference} $cts(balance) {
     set driver [$block findInst $mux]
+    if {$driver eq "NULL"} {
+        error "no clock mux $mux in front of $clock"
+    }
     set target [expr {[mean_clock_arrival $reference slow] - $cts(balance_tolerance)}]
     set added 0
     while {[mean_clock_arrival $clock slow] < $target && $added < $cts(max_delay_cells)} {
