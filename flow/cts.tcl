@@ -134,32 +134,34 @@ estimate_parasitics -placement
 # Related trees
 # clk_ctrl has its rising edges aligned to clk's at the pins, but its tree is
 # far smaller and ends earlier, so every crossing would need hold cells. Its
-# root, behind its clock mux, is delayed one buffer at a time until its
-# registers see the core's mean latency at the slow corner.
-proc delay_root {driver index} {
+# functional input to the clock mux is delayed one buffer at a time until its
+# registers see the core's mean latency at the slow corner. The delay stands
+# ahead of the mux, so the test clock's way through the mux, which the tree
+# has balanced already, keeps its own latency.
+proc delay_input {mux pin_name index} {
     global block cts
-    set output [signal_pin $driver OUTPUT]
-    set loads [$output getNet]
+    set pin [$mux findITerm $pin_name]
+    set source [$pin getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(delay_cell)] "clkdelay_$index"]
     set net [odb::dbNet_create $block "clkdelay_net_$index"]
     $net setSigType CLOCK
-    $output disconnect
-    $output connect $net
-    [signal_pin $buffer INPUT] connect $net
-    [signal_pin $buffer OUTPUT] connect $loads
-    $buffer setLocation {*}[$driver getLocation]
+    $pin disconnect
+    $pin connect $net
+    [signal_pin $buffer INPUT] connect $source
+    [signal_pin $buffer OUTPUT] connect $net
+    $buffer setLocation {*}[$mux getLocation]
     $buffer setPlacementStatus PLACED
 }
 
-foreach {clock mux reference} $cts(balance) {
-    set driver [$block findInst $mux]
-    if {$driver eq "NULL"} {
-        error "no clock mux $mux in front of $clock"
+foreach {clock mux_name pin_name reference} $cts(balance) {
+    set mux [$block findInst $mux_name]
+    if {$mux eq "NULL"} {
+        error "no clock mux $mux_name in front of $clock"
     }
     set target [expr {[mean_clock_arrival $reference slow] - $cts(balance_tolerance)}]
     set added 0
     while {[mean_clock_arrival $clock slow] < $target && $added < $cts(max_delay_cells)} {
-        delay_root $driver $added
+        delay_input $mux $pin_name $added
         global_connect
         estimate_parasitics -placement
         incr added

@@ -130,7 +130,7 @@ set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(cluster_size) 20
 set cts(cluster_diameter) 40
 set cts(wire_layer) M5
-set cts(balance) {clk_ctrl u_clk_mux_ctrl.u_mux clk}
+set cts(balance) {clk_ctrl u_clk_mux_ctrl.u_mux A1 clk}
 set cts(balance_tolerance) 10
 set cts(delay_cell) BUFx2_ASAP7_75t_R
 set cts(max_delay_cells) 24
