@@ -215,7 +215,8 @@ addr     name            access  fields
 0x0114   TBL_POS         RW      staged position word; a write commits the entry
 =======  ==============  ======  ======================================================
 
-An access to any other address is answered SLVERR, and a read returns 0.
+An access to any other address is answered SLVERR, and a read returns 0. An access whose address
+is not a multiple of 4 is answered SLVERR.
 
 ``CONFIG.mark_dev`` names the failed device (0 to 9). A write with ``mark_en`` = 1 and
 ``mark_dev`` above 9 leaves ``mark_en`` at 0. ``tables_valid`` is set by firmware after it has

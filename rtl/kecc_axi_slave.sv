@@ -3,7 +3,8 @@
 // A channel's ready is raised only after its valid has been seen, so a write
 // takes its address and data at the same edge and only one access is open at
 // a time. The access goes to kecc_regs over the four-phase level handshake,
-// and a core reset seen while it is open answers it with SLVERR.
+// and a core reset seen while it is open answers it with SLVERR. An address
+// that is not word-aligned is answered SLVERR here and never reaches the core.
 
 module kecc_axi_slave (
   input  logic        clk_ctrl,
@@ -105,7 +106,7 @@ module kecc_axi_slave (
           req_write <= 1'b1;
           req_addr <= s_axi_awaddr;
           req_wdata <= s_axi_wdata;
-          if (core_reset_active) begin
+          if (core_reset_active || (s_axi_awaddr[1:0] != 2'b00)) begin
             s_axi_bvalid <= 1'b1;
             s_axi_bresp <= RESP_SLVERR;
             state <= S_RESPOND;
@@ -120,7 +121,7 @@ module kecc_axi_slave (
           prefer_write <= 1'b1;
           req_write <= 1'b0;
           req_addr <= s_axi_araddr;
-          if (core_reset_active) begin
+          if (core_reset_active || (s_axi_araddr[1:0] != 2'b00)) begin
             s_axi_rvalid <= 1'b1;
             s_axi_rdata <= '0;
             s_axi_rresp <= RESP_SLVERR;
