@@ -110,6 +110,9 @@ module kecc_trial_bank
   logic [4:0]    hit_sum;
   logic [3:0]    hit_device;
   logic          hit_single;
+  logic [3:0]    cycle_hits;
+  logic [10:0]   hit_total;
+  logic [9:0]    hit_count;
   logic [9:0]    result_pattern;
   logic [3:0]    result_device;
 
@@ -299,6 +302,18 @@ module kecc_trial_bank
   assign any_hit = |lane_hits;
   assign many_hits = |(lane_hits & (lane_hits - 1'b1));
 
+  // Hit count, saturating at 1023
+  always_comb begin
+    cycle_hits = '0;
+    for (int s = 0; s < 2; s++) begin
+      for (int l = 0; l < SLICE_LANES; l++) begin
+        cycle_hits = cycle_hits + 4'(lane_hits[s][l]);
+      end
+    end
+  end
+
+  assign hit_total = {1'b0, hit_count} + 11'(cycle_hits);
+
   // Of hits in the same cycle we keep the lowest lane, since the line is poisoned anyway
   always_comb begin
     hit_code_slice = 1'b0;
@@ -320,6 +335,7 @@ module kecc_trial_bank
       check_block <= '0;
       hit_seen <= 1'b0;
       hit_multi <= 1'b0;
+      hit_count <= '0;
       hit_slice <= 1'b0;
       hit_lane <= '0;
       hit_block <= '0;
@@ -333,6 +349,7 @@ module kecc_trial_bank
         check_block <= '0;
         hit_seen <= 1'b0;
         hit_multi <= 1'b0;
+        hit_count <= '0;
       end else if (check_valid) begin
         if (check_position == 4'(BLOCK_CYCLES - 1)) begin
           check_position <= '0;
@@ -343,6 +360,7 @@ module kecc_trial_bank
         if (any_hit) begin
           hit_seen <= 1'b1;
           hit_multi <= hit_multi | hit_seen | many_hits;
+          hit_count <= hit_total[10] ? 10'h3FF : hit_total[9:0];
         end
         if (any_hit && !hit_seen) begin
           hit_slice <= hit_code_slice;
@@ -425,7 +443,8 @@ module kecc_trial_bank
   assign trial_done_entry = entry;
   assign trial_done_hit = hit_single;
   assign trial_done_multi = hit_multi;
-  assign trial_done_pattern = result_pattern;
+  // With several hits the pattern field carries the hit count instead, for the line's log entry
+  assign trial_done_pattern = hit_multi ? hit_count : result_pattern;
   assign trial_done_device = result_device;
 
   // Correction list
