@@ -1,7 +1,7 @@
 // Kloten-ECC top level: one flat level of the units, clock muxes and reset synchronizers
 
 module kloten_ecc #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // clocks and resets
   input  logic         clk,
