@@ -81,7 +81,11 @@ foreach library $libraries {
 # Reference of the RTL
 set files [lsort [glob rtl/*.sv]]
 set sources [setting RTL_FILES [concat [lsearch -all -inline $files *_pkg.sv] [lsearch -all -inline -not $files *_pkg.sv]]]
-run gatesyn ref --top kloten_ecc -G LANES=[setting LANES 4] {*}$library_words \
+set parameters {}
+if {[setting LANES ""] ne ""} {
+    lappend parameters -G LANES=[setting LANES ""]
+}
+run gatesyn ref --top kloten_ecc {*}$parameters {*}$library_words \
     --findings $work/in/reference.found -o $work/in/reference.v {*}$sources
 
 # Netlists

@@ -40,7 +40,13 @@ set_keep_hierarchy -in_place kecc_rst_sync
 # Packages come first, so that every use finds them already read
 set files [lsort [glob rtl/*.sv]]
 set sources [setting RTL_FILES [concat [lsearch -all -inline $files *_pkg.sv] [lsearch -all -inline -not $files *_pkg.sv]]]
-read_rtl -top kloten_ecc -parameter LANES=[setting LANES 2] {*}$sources
+
+# LANES from the environment, else the RTL's own default
+set parameters {}
+if {[setting LANES ""] ne ""} {
+    lappend parameters -parameter LANES=[setting LANES ""]
+}
+read_rtl -top kloten_ecc {*}$parameters {*}$sources
 
 # Constraints of the functional mode
 set timing_mode func
