@@ -124,7 +124,8 @@ A line is judged with the mark that was in effect when its second half-burst ent
 Read-data output and credits
 ----------------------------
 
-The block sends a beat only with credit. The credit count starts at zero after ``rst_n``.
+The block sends a beat only with credit. Each cycle in which ``rdo_credit`` is high returns one
+beat of credit. The credit count starts at zero after ``rst_n``.
 ``rdo_ready`` is low while the core is in reset and rises in the first cycle after the reset
 ends. The controller then returns its whole credit, one ``rdo_credit`` pulse per beat. Pulses
 while ``rdo_ready`` is low are ignored. The count holds up to 255 beats, and a pulse that would
@@ -169,7 +170,7 @@ full trial search       the same, uncontended               at most 9 * 1024 / L
 decoder                 the same, uncontended               at most 60
 ======================  ==================================  ==========================
 
-``LANES`` is 4 in this release, so a search takes at most 2,454 cycles.
+``LANES`` is 2 in this release, so a search takes at most 4,758 cycles.
 
 Registers
 ---------
@@ -268,7 +269,8 @@ source  log           event                                               info
 3       corrected     trial bank, one hit                                 pattern index
 4       uncorrectable decoder failure                                     0
 5       uncorrectable trial bank, no hit                                  0
-6       uncorrectable trial bank, several hits                            hit count
+6       uncorrectable trial bank, several hits                            hit count, at
+                                                                          most 1,023
 7       uncorrectable pending poison                                      cause: 0 buffer full,
                                                                           1 MBIST, 2 protocol,
                                                                           3 tables not valid
@@ -288,7 +290,7 @@ is a 128-bit syndrome contribution and a 32-bit position word:
 Firmware writes ``TBL_INDEX``, the four ``TBL_CONTRIBn`` words and then ``TBL_POS``. The write to
 ``TBL_POS`` commits the staged entry: both memories are written in the same cycle, at the next gap
 between searches, and the write response comes after that. A commit therefore waits for a running
-search to end (up to 2,404 cycles). ``TBL_INDEX`` then steps by one, so a table loads as
+search to end (up to 4,708 cycles). ``TBL_INDEX`` then steps by one, so a table loads as
 six writes an entry after one write of ``TBL_INDEX``.
 
 TAP and memory BIST
