@@ -103,7 +103,7 @@ doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/p
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
 
-.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-flow ci clean-layout
+.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-model ci-signoff ci-flow ci clean-layout
 
 all: finish eco
 
@@ -124,8 +124,16 @@ early: $(LAYOUT_DIR)/2_place.odb
 ci-flow: place check-floorplan early
 	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(BUILD)/equiv/place
 
+# The specification's checks that need only the sources
+ci-signoff:
+	signoff run signoff/kloten_ecc.toml --only lock,design,bench --out $(BUILD)/signoff_ci
+
+# The reference model's own test
+ci-model:
+	python3 model/selftest.py
+
 # CI runs every step, and each prints PASS or FAIL with its name
-CI_STEPS ?= ci-flow
+CI_STEPS ?= ci-model ci-signoff ci-flow
 ci:
 	@status=0; \
 	for step in $(CI_STEPS); do \
