@@ -751,10 +751,13 @@ module kecc_line_buffer
   logic       last_poison;
   logic       stage_open;
 
+  // After a pending-poison line we hold the next one back until a ready held line has been
+  // fetched, even while the memories are busy, so the two kinds strictly alternate. The wait is
+  // bounded because line writes stop once the buffer is full and every correction ends.
   assign stage_open = stage_free && !fetch_q;
   assign fetch_wanted = running && stage_open && !ready_empty;
   assign fetch_possible = fetch_wanted && !line_busy && !engine_uses && !dispatch_decoder && !dispatch_trial;
-  assign poison_take = stage_open && poison_pick_valid && (!last_poison || !fetch_possible);
+  assign poison_take = stage_open && poison_pick_valid && (!last_poison || !fetch_wanted);
   assign fetch = fetch_possible && !poison_take;
   assign ready_pop = fetch;
 
