@@ -359,11 +359,15 @@ package kecc_bench_pkg;
       -> tick;
     endfunction
 
+    int tck_falls = 0;
     function void tck_fall();
+      tck_falls++;
       -> tck_fell;
     endfunction
 
+    int tck_rises = 0;
     function void tck_rise();
+      tck_rises++;
       -> tck_rose;
     endfunction
 
@@ -727,10 +731,18 @@ package kecc_bench_pkg;
 
     // IEEE 1149.1 access: drive on the falling edge of tck, sample on the rising
     task tap_clock(input bit tms_value, input bit tdi_value, output bit tdo_value);
-      @(tck_fell);
+      begin
+        int falls;
+        falls = tck_falls;
+        wait (tck_falls != falls);
+      end
       pins.tms = tms_value;
       pins.tdi = tdi_value;
-      @(tck_rose);
+      begin
+        int rises;
+        rises = tck_rises;
+        wait (tck_rises != rises);
+      end
       tdo_value = pins.tdo;
     endtask
 
@@ -1357,7 +1369,7 @@ package kecc_bench_pkg;
           reg_expect(REG_CONFIG, 32'h1F1, {23'd0, 1'b0, 4'(mark), 3'd0, 1'b1}, "tables invalid after MBIST");
           background = 1'b0;
           wait_queue(0);
-          push_line(model.decoder_line(1'b1));
+          push_line(model.marked_line(mark, 1'b1));
           for (int n = 0; n < 6; n++)
             push_line(model.single_device_line(n));
           line = model.trial_line_model(mark, device, index);

@@ -1,0 +1,100 @@
+Runs
+====
+
+Every run that decided something, newest last. Slack is at the slow corner in ps from the flow's
+own timer (ideal clocks before the tree, propagated after it, extracted parasitics at the
+finish) unless the row says sign-off. Area is standard-cell area from synthesis in um2; the
+macros add 11,690.7 um2 in every run.
+
+=====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
+run    stage reached               LANES   WNS      TNS     hold    overflow     DRC    area    record
+=====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
+1      synthesis                   4       n/a      n/a     n/a     n/a          n/a    10,243  `first synthesis`_
+2      placement                   4       -46.8    -329    +7.0    none         n/a    10,243  `first layout`_
+3      finish                      4       +21.0    0       +11.5   none         0      10,243  `first layout`_
+4      sign-off, whole run         4       +29      0       -132    none         0      10,243  `first sign-off run`_
+5      placement                   2       -7.8     -7.8    +7.1    none         n/a    9,800   `two lanes`_
+6      clock tree                  2       +25.0    0       +10.1   n/a          n/a    9,800   `two lanes`_
+7      global route                2       -21.3    -103.5  +11.2   none         n/a    9,800   `two lanes`_
+8      finish                      2       +12.4    0       +11.7   none         0      9,800   `two lanes`_
+=====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
+
+The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
++10.4 ps (slow) and +8.5 ps (fast).
+
+First synthesis
+---------------
+
+The first synthesis of the whole RTL at four lanes gave 68,929 cells and 9,523 um2. Adding the
+two-symbol decoder to the in-line corrector (design review S2) brought it to 74,464 cells and
+10,243 um2. The units compare with the plan's estimates as follows (unit syntheses at the slow
+corner):
+
+==================  ========  ===========
+unit                plan      synthesized
+==================  ========  ===========
+syndrome            6k        4.5k
+in-line corrector   12k       18.8k (with the two-symbol decoder)
+decoder             5k        6.9k
+trial lane          4.5k      1.7k
+line buffer         3.5k      22.0k
+==================  ========  ===========
+
+A lane is a third of the estimate because the bank moves the marked device to device 0 first, so
+every multiplier in a lane becomes a constant. The line buffer is six times the estimate. About
+6,900 of its cells are the pending-poison vector with a 2-bit cause per tag, and most of the rest
+are the correction slots, the correction mask and the data muxes. The plan asks for ``LANES`` to
+bring placed cells nearest 50,000. At two lanes synthesis gives 71,928 cells, and two is the
+smallest count allowed, so ``LANES`` is 2. The search then takes 4,608 cycles.
+
+First layout
+------------
+
+The first layout at four lanes (die 260.01 x 173.34 um, 49.7% starting utilization) placed with
+-46.8 ps of setup slack and no overflow, and routed with no violation. After the tree and two
+repairs on the global routes the finish had +21.0 ps of setup and +11.5 ps of hold. The stacked
+line-buffer macros first abutted, which left an M4 spacing fault at the upper macro's lowest pins,
+so they now stand 0.48 um apart.
+
+First sign-off run
+------------------
+
+The first whole sign-off run read the four-lane layout while the flow was rebuilding it, so its
+layout checks may mix two builds. Its results:
+
+==============  =======  ==============================================================
+check           result   cause and next step
+==============  =======  ==============================================================
+lock, size      pass
+placement       pass
+grid, macros    pass
+routing, lvs    pass
+drc             pass     98 of 486 windows, as sign-off draws them
+crossings       pass
+equiv           pass
+electrical      pass
+structure       fail     ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` unread; now an
+                         unaligned access is answered SLVERR
+rtl, mutants    error    the reader's constant evaluation hit its step limit in the
+                         package's tables; the tables now take few steps
+bench, gatesim  error    the testbench was being rewritten and did not build
+power, ir
+slack           fail     hold in scan shift, -132 ps at SS on ``s_axi_wdata`` into
+                         ``u_axi_slave``
+==============  =======  ==============================================================
+
+The shift hold came from the clock tree. In shift ``tck`` reaches every flop through both clock
+muxes, and the delay cells that line ``clk_ctrl`` up with ``clk`` sat after the ``clk_ctrl`` mux,
+so the control flops saw ``tck`` about 220 ps after the core flops. The delay now sits on the
+mux's functional input, and the flow's own check of shift on the next layout gives +4.9 ps of hold.
+
+Two lanes
+---------
+
+At two lanes the die is 256.77 x 171.18 um. Placement had -7.8 ps before repair, the tree gave
++25.0 ps with a clock skew of 18.9 ps and latencies of 315 to 334 ps. Global routing had no
+overflow, and setup read -21.3 ps there. Detailed routing ended with no violation and the finish
+with +12.4 ps of setup and +11.7 ps of hold on the flow's extraction, at 54.9% utilization and
+87,122 placed cells (SLVT 4.7%, LVT 12.4%). The global router's congestion map shows the north
+edge crowded where the ``rdo_data`` pins meet the corner of the westmost syndrome-table macro,
+but detailed routing cleared it.
