@@ -250,3 +250,37 @@ The IR limit is 3% per rail at 1.25 times the peak workload's power, so the anal
 workload's power must show at most 2.4% (16.8 mV of the 0.7 V typical supply). We split it as
 6 mV for M9 and M8 from the bumps, 6 mV for the M7 to M5 mesh and 4.8 mV for the M2 and M1 rails.
 The SRAMs are counted at 4.0, 1.5 and 3.0 mW each, 26.0 mW in all.
+
+Timing exceptions
+-----------------
+
+The constraints (``constraints/``) hold three kinds of exception. Each has its reason beside it
+in the SDC.
+
+===============================  ==================================================================
+exception                        reason
+===============================  ==================================================================
+``set_max_delay`` from           The resets are asynchronous at the pin. Each pin is bounded to one
+``rst_n``, ``ctrl_rst_n``,       period of the clock that its flops run on (``tck`` in shift), and
+``trst_n``, with hold false      its release is timed at the synchronizer (``trst_n`` is released
+                                 only with ``tck`` stopped or TMS high).
+``set_max_delay`` to the first   The MBIST run bit and the MBIST status cross between ``tck`` and
+stages of ``u_mbist.u_run_sync`` ``clk`` through two-flop synchronizers. Each crossing is bounded to
+and ``u_tap.u_status_sync``,     one core period, and the first stage may capture either value, so
+with hold false                  it has no hold check.
+===============================  ==================================================================
+
+In ``func`` and ``mbist`` the synchronizer paths join unrelated clocks. In ``shift`` both ends run
+on ``tck``, so the hold exception there is a false path inside one clock, which needs a proof:
+
+* ``u_mbist.u_run_sync`` feeds only the sequencer's edge detector. In shift that register is a scan
+  flop with ``scan_en`` high, so it loads its scan input and ignores the synchronizer.
+* ``u_tap.u_status_sync`` feeds only the TAP's MBIST register, which captures it in Capture-DR of
+  an MBIST instruction. Scan shift does not use the TAP, and the value it would capture is the
+  scan data that the sequencer's flops hold while they shift.
+* Neither synchronizer is in a chain, so a wrong value in either is never shifted out. When
+  ``scan_mode`` falls, ``rst_n`` clears the sequencer, and both synchronizers refill from
+  functional values within two cycles of their clock.
+
+So a hold miss on these paths in shift can change no value that shift or the following reset
+uses.
