@@ -80,7 +80,7 @@ reason = "scan chains are stitched after the first global placement, and the RTL
 # 6.25 um, three of its own net lie in that square, and we give four points on
 # each.
 [power]
-workload = "test=workload"
+workload = "test=workload,lanes=2"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
