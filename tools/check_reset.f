@@ -34,3 +34,5 @@ rtl/kecc_trial_lane.sv
 rtl/kloten_ecc.sv
 scripts/check_reset.sv
 --top check_reset
+--threads 1
+--build-threads 1

@@ -1,0 +1,11 @@
+-nospecify
+-timescale 1ps/1ps
+-v ${CHECK_MODELS}/cells.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/fakeram_256x128.v
+-v ${FLOW_HOME}/platforms/asap7/verilog/fakeram7_256x32.v
+-v rtl/models/fakeram7_64x256.sv
+${CHECK_NETLIST}
+scripts/check_reset.sv
+--top check_reset
+--threads 1
+--build-threads 1
