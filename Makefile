@@ -103,7 +103,7 @@ doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/p
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
 
-.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-model ci-signoff ci-flow ci clean-layout
+.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-model ci-signoff ci-flow equiv-final ci clean-layout
 
 all: finish eco
 
@@ -123,6 +123,10 @@ early: $(LAYOUT_DIR)/2_place.odb
 # The flow through global placement, as CI runs it
 ci-flow: place check-floorplan early
 	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(BUILD)/equiv/place
+
+# The final netlist against the RTL
+equiv-final: $(LAYOUT_DIR)/5_final.odb
+	$(EQUIV) $(LAYOUT_DIR)/final.v $(BUILD)/equiv/final
 
 # The specification's checks that need only the sources
 ci-signoff:
