@@ -63,10 +63,11 @@ S1    high      Pattern P in entry 5 is replaced by Q during The contribution an
                 back-to-back searches. With separate         word are one staged entry,       between searches, then a line
                 memory writes, search B sees Q's syndromes   written to both memories in one  with Q's error)
                 and P's positions and flips the wrong bits.  cycle between searches.
-S2    high      Two devices with one bad DQ each and no      See the status in the closing    ``decoder`` run
-                mark: every line needs the decoder, which    section.
-                takes 40 cycles while lines arrive every
-                2.8, so about 93% return poisoned.
+S2    high      Two devices with one bad DQ each and no      With no mark the in-line         ``inline`` run (two stuck DQs
+                mark: every line needs the decoder, which    corrector also corrects up to    in two devices at full rate);
+                takes 40 cycles while lines arrive every     two symbols a codeword, at the   ``workload`` burst
+                2.8, so about 93% return poisoned.           same latency, through a two-
+                                                             stage decoder beside it.
 S3    high      An accepted table write waits for a search   Core reset answers an accepted   ``resets`` run
                 and ``rst_n`` alone clears it: the slave     access with SLVERR. After a
                 never answers. After ``ctrl_rst_n`` alone an control reset the slave accepts
