@@ -145,6 +145,66 @@ ci:
 	done; \
 	exit $$status
 
+# Checks that sign-off does not make, each with a broken input that it must refuse.
+# They read the layout as it stands and never start a stage.
+CHECK_DIR := $(BUILD)/checks
+RESET_CASES := bvalid_removed tap_synchronous
+
+.PHONY: check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken check-targets check-targets-broken
+
+check-scan:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_scan.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+	    --work $(CHECK_DIR)/scan 2>&1 | tee $(CHECK_DIR)/scan.log
+
+check-scan-broken:
+	python3 tests/cases/scan_broken.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(CHECK_DIR)/scan_broken/final.v
+	if python3 scripts/check_scan.py --netlist $(CHECK_DIR)/scan_broken/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
+	    --work $(CHECK_DIR)/scan_broken > $(CHECK_DIR)/scan_broken.log 2>&1; then \
+	    echo "scan check passed a broken chain"; exit 1; fi
+	grep "^FAIL chain 7:" $(CHECK_DIR)/scan_broken.log
+
+check-reset:
+	@mkdir -p $(CHECK_DIR)/reset
+	$(SIM) -f tools/check_reset.f 2>&1 | tee $(CHECK_DIR)/reset/running.log
+	grep -q "^PASS reset" $(CHECK_DIR)/reset/running.log
+	$(SIM) -f tools/check_reset.f +tck_stopped 2>&1 | tee $(CHECK_DIR)/reset/stopped.log
+	grep -q "^PASS reset" $(CHECK_DIR)/reset/stopped.log
+
+# The same bench on the layout netlist, with cell models from the Liberty
+check-reset-netlist:
+	@mkdir -p $(CHECK_DIR)/reset
+	python3 scripts/check_scan.py --models-only --work $(CHECK_DIR)/models
+	for run in running stopped; do \
+	    CHECK_MODELS=$(CHECK_DIR)/models CHECK_NETLIST=$(LAYOUT_DIR)/final.v \
+	        $(SIM) -f tools/check_reset_netlist.f $$( [ $$run = stopped ] && echo +tck_stopped ) \
+	        2>&1 | tee $(CHECK_DIR)/reset/netlist_$$run.log; \
+	    grep -q "^PASS reset" $(CHECK_DIR)/reset/netlist_$$run.log; \
+	done
+
+# Each case patches a copy of the RTL and must fail with tck stopped
+check-reset-broken:
+	for case in $(RESET_CASES); do \
+	    copy=$(CHECK_DIR)/reset_$$case; rm -rf $$copy; mkdir -p $$copy/scripts $$copy/tools; \
+	    cp -r rtl $$copy/; cp scripts/check_reset.sv $$copy/scripts/; cp tools/check_reset.f $$copy/tools/; \
+	    patch -s -p1 -d $$copy < tests/cases/reset_$$case.patch; \
+	    if (cd $$copy && $(SIM) -f tools/check_reset.f +tck_stopped) > $$copy/stopped.log 2>&1; then \
+	        echo "reset check passed $$case"; exit 1; fi; \
+	    grep "^FAIL reset: .* is x" $$copy/stopped.log; \
+	done
+
+check-targets:
+	@mkdir -p $(CHECK_DIR)
+	LAYOUT_DIR=$(LAYOUT_DIR) openroad -no_splash -threads 3 -exit scripts/check_targets.tcl 2>&1 | tee $(CHECK_DIR)/targets.log
+	grep -q "^PASS targets" $(CHECK_DIR)/targets.log
+
+check-targets-broken:
+	rm -rf $(CHECK_DIR)/targets_broken; mkdir -p $(CHECK_DIR)/targets_broken
+	python3 tests/cases/targets_broken.py $(LAYOUT_DIR) $(CHECK_DIR)/targets_broken
+	if LAYOUT_DIR=$(CHECK_DIR)/targets_broken openroad -no_splash -threads 3 -exit scripts/check_targets.tcl \
+	    > $(CHECK_DIR)/targets_broken.log 2>&1; then echo "target check passed a broken layout"; exit 1; fi
+	grep "^FAIL SLVT share" $(CHECK_DIR)/targets_broken.log
+
 signoff: finish eco
 	signoff run signoff/kloten_ecc.toml
 
