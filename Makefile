@@ -137,7 +137,7 @@ ci-model:
 	python3 model/selftest.py
 
 # CI runs every step, and each prints PASS or FAIL with its name
-CI_STEPS ?= ci-model ci-signoff ci-flow
+CI_STEPS ?= ci-model ci-signoff check-reset check-reset-broken ci-flow
 ci:
 	@status=0; \
 	for step in $(CI_STEPS); do \
