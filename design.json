@@ -81,6 +81,7 @@
       "+test=inline +lanes=2",
       "+test=decoder +lanes=2",
       "+test=search +lanes=2",
+      "+test=tables +lanes=2",
       "+test=starve +lanes=2",
       "+test=resets +lanes=2",
       "+test=mbist +lanes=2",

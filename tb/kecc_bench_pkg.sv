@@ -143,6 +143,8 @@ package kecc_bench_pkg;
     int credit_release = 0;
     int credit_extra = 0;
     bit credit_in_reset = 1'b0;
+    int cut_after_tag = -1;
+    int cut_lines = 0;
     longint credits_given = 0;
     longint beats_taken = 0;
 
@@ -152,6 +154,9 @@ package kecc_bench_pkg;
     bit axi_expect_r = 1'b0;
     bit ctrl_reset = 1'b0;
     int ctrl_reset_age = 0;
+
+    // Set by a configuration write that runs beside the stimulus
+    int mark_stage = 0;
 
     // Read-return link, one slot a cycle
     typedef struct packed {
@@ -213,6 +218,11 @@ package kecc_bench_pkg;
           fail($sformatf("tag %0d: first beat carries rdo_last", tag));
         line_first_status[tag] = pins.rdo_status;
         line_in_line[tag] = (cycle == line_sent[tag] + 6);
+        if (tag == cut_after_tag) begin
+          credit_hold = 1'b1;
+          credit_release = 0;
+          credit_extra = int'((credits_given - beats_taken) & 1);
+        end
         if (!line_in_line[tag]) begin
           if (held_sending >= 0)
             fail($sformatf("held tag %0d starts while held tag %0d is half sent", tag, held_sending));
@@ -236,7 +246,7 @@ package kecc_bench_pkg;
 
       if (pins.rdo_status == ST_POISON) begin
         if (wanted.status != ST_POISON && !line_may_poison[tag])
-          fail($sformatf("tag %0d beat %0d: poisoned, expected status %0d (path %0d)", tag, line_beats[tag], wanted.status, wanted.path));
+          fail($sformatf("tag %0d beat %0d: poisoned, expected status %0d (path %0d), second half sent in cycle %0d, now %0d", tag, line_beats[tag], wanted.status, wanted.path, line_sent[tag], cycle));
         if (pins.rdo_data !== '0)
           fail($sformatf("tag %0d beat %0d: poisoned beat with data %h", tag, line_beats[tag], pins.rdo_data));
       end else if (wanted.status == ST_POISON) begin
@@ -321,7 +331,7 @@ package kecc_bench_pkg;
           if (pins.s_axi_bvalid === 1'b1 && !axi_expect_b)
             fail("write response with no write outstanding");
           if (pins.s_axi_rvalid === 1'b1 && !axi_expect_r)
-            fail("read response with no read outstanding");
+            fail($sformatf("read response with no read outstanding (%h, %b)", pins.s_axi_rdata, pins.s_axi_rresp));
         end
       end
     endfunction
@@ -494,12 +504,18 @@ package kecc_bench_pkg;
       done = aw_done && w_done;
     endtask
 
+    // Two-state simulation turns x into a value, so a missing response is
+    // flagged in axi_answered and given as DECERR, which this slave never sends
+    bit axi_answered = 1'b0;
+
     task axi_write_response(input int limit, output logic [1:0] resp);
-      resp = 2'bxx;
+      resp = 2'b11;
+      axi_answered = 1'b0;
       for (int waited = 0; waited < limit; waited++) begin
         ctrl_sample();
         if (pins.s_axi_bvalid === 1'b1) begin
           resp = pins.s_axi_bresp;
+          axi_answered = 1'b1;
           break;
         end
       end
@@ -528,12 +544,12 @@ package kecc_bench_pkg;
       axi_write_handshake(limit, done);
       if (!done) begin
         fail($sformatf("AXI write to %h not accepted", addr));
-        resp = 2'bxx;
+        resp = 2'b11;
         pins.s_axi_bready = 1'b0;
         axi_expect_b = 1'b0;
       end else begin
         axi_write_response(limit, resp);
-        if ($isunknown(resp))
+        if (!axi_answered)
           fail($sformatf("no response to the AXI write to %h", addr));
       end
       axi_busy = 1'b0;
@@ -543,7 +559,8 @@ package kecc_bench_pkg;
     task axi_read_finish(input int limit, output logic [31:0] data, output logic [1:0] resp);
       bit accepted = 1'b0;
       data = 'x;
-      resp = 2'bxx;
+      resp = 2'b11;
+      axi_answered = 1'b0;
       for (int waited = 0; waited < limit && !accepted; waited++) begin
         ctrl_sample();
         accepted = (pins.s_axi_arready === 1'b1);
@@ -556,6 +573,7 @@ package kecc_bench_pkg;
           if (pins.s_axi_rvalid === 1'b1) begin
             data = pins.s_axi_rdata;
             resp = pins.s_axi_rresp;
+            axi_answered = 1'b1;
             break;
           end
         end
@@ -563,7 +581,7 @@ package kecc_bench_pkg;
       end
       pins.s_axi_rready = 1'b0;
       axi_expect_r = 1'b0;
-      if ($isunknown(resp))
+      if (!axi_answered)
         fail($sformatf("AXI read of %h not answered", pins.s_axi_araddr));
     endtask
 
@@ -582,6 +600,83 @@ package kecc_bench_pkg;
       ctrl_drive();
       axi_read_begin(addr);
       axi_read_finish(limit, data, resp);
+      axi_busy = 1'b0;
+    endtask
+
+    // Write and read with the response channel held off for some cycles
+    task axi_write_late(input logic [15:0] addr, input logic [31:0] data, input int hold,
+                                  output logic [1:0] resp);
+      bit done;
+      bit seen = 1'b0;
+      logic [1:0] first;
+      axi_write_begin(addr, data);
+      pins.s_axi_bready = 1'b0;
+      axi_write_handshake(50, done);
+      if (!done)
+        fail($sformatf("AXI write to %h not accepted", addr));
+      repeat (hold) begin
+        ctrl_sample();
+        if (seen && pins.s_axi_bvalid !== 1'b1)
+          fail("write response dropped before bready");
+        if (seen && pins.s_axi_bresp !== first)
+          fail("write response changed before bready");
+        if (pins.s_axi_bvalid === 1'b1 && !seen) begin
+          seen = 1'b1;
+          first = pins.s_axi_bresp;
+        end
+        ctrl_drive();
+      end
+      if (!seen)
+        fail($sformatf("no write response within %0d cycles", hold));
+      pins.s_axi_bready = 1'b1;
+      axi_write_response(50, resp);
+      ctrl_sample();
+      if (pins.s_axi_bvalid !== 1'b0)
+        fail("write response stays up after its handshake");
+      ctrl_drive();
+      axi_busy = 1'b0;
+    endtask
+
+    task axi_read_late(input logic [15:0] addr, input int hold, output logic [31:0] data,
+                                 output logic [1:0] resp);
+      bit accepted = 1'b0;
+      bit seen = 1'b0;
+      logic [31:0] first;
+      while (axi_busy)
+        @(tick);
+      axi_busy = 1'b1;
+      ctrl_drive();
+      axi_read_begin(addr);
+      pins.s_axi_rready = 1'b0;
+      for (int waited = 0; waited < 50 && !accepted; waited++) begin
+        ctrl_sample();
+        accepted = (pins.s_axi_arready === 1'b1);
+      end
+      ctrl_drive();
+      pins.s_axi_arvalid = 1'b0;
+      repeat (hold) begin
+        ctrl_sample();
+        if (seen && (pins.s_axi_rvalid !== 1'b1 || pins.s_axi_rdata !== first))
+          fail("read response dropped or changed before rready");
+        if (pins.s_axi_rvalid === 1'b1 && !seen) begin
+          seen = 1'b1;
+          first = pins.s_axi_rdata;
+        end
+        ctrl_drive();
+      end
+      if (!seen)
+        fail($sformatf("no read response within %0d cycles", hold));
+      pins.s_axi_rready = 1'b1;
+      data = first;
+      resp = pins.s_axi_rresp;
+      ctrl_sample();
+      ctrl_drive();
+      pins.s_axi_rready = 1'b0;
+      axi_expect_r = 1'b0;
+      ctrl_sample();
+      if (pins.s_axi_rvalid !== 1'b0)
+        fail("read response stays up after its handshake");
+      ctrl_drive();
       axi_busy = 1'b0;
     endtask
 
@@ -789,6 +884,49 @@ package kecc_bench_pkg;
       tap_shift(data, length, captured);
     endtask
 
+    // IR and IDCODE through Pause-IR and Pause-DR, with a DR scan that skips
+    // Shift-DR on its way in
+    task tap_paused(output logic [3:0] ir_captured, output logic [31:0] idcode);
+      bit bit_out;
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      for (int n = 0; n < 4; n++) begin
+        tap_clock(n == 3, IR_IDCODE[n], bit_out);
+        ir_captured[n] = bit_out;
+      end
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+      for (int n = 0; n < 32; n++) begin
+        tap_clock(n == 15 || n == 31, 1'b0, bit_out);
+        idcode[n] = bit_out;
+        if (n == 15) begin
+          tap_clock(1'b0, 1'b0, bit_out);
+          tap_clock(1'b1, 1'b0, bit_out);
+          tap_clock(1'b0, 1'b0, bit_out);
+        end
+      end
+      tap_clock(1'b0, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b1, 1'b0, bit_out);
+      tap_clock(1'b0, 1'b0, bit_out);
+    endtask
+
     task read_idcode(output logic [31:0] idcode);
       logic [63:0] value;
       tap_dr(64'd0, 32, value);
@@ -974,6 +1112,34 @@ package kecc_bench_pkg;
           fail($sformatf("tag %0d left after %0d cycles with a marked dead device, %0d uncontended", tags[n], latency(tags[n]), fixed_latency));
       if (status_done[ST_POISON] != 0)
         fail($sformatf("%0d lines poisoned at full rate", status_done[ST_POISON]));
+      tags.delete();
+
+      // No mark, DQ1 of device 3 and DQ2 of device 6 stuck (design review S2)
+      set_config(1'b0, 0, 1'b0);
+      wait_queue(0);
+      cycles(20);
+      beat_first_cycle = -1;
+      beats_seen = 0;
+      for (int n = 0; n < 400; n++) begin
+        line = model.stuck_pair_line();
+        v = model.judge(line);
+        if (v.path != PATH_INLINE && v.path != PATH_CLEAN)
+          fail($sformatf("model: two stuck DQs in two devices go down path %0d", v.path));
+        wait_queue(8);
+        push_tagged(line, tag);
+        tags.push_back(tag);
+      end
+      drain();
+      foreach (tags[n]) begin
+        if (latency(tags[n]) != fixed_latency)
+          fail($sformatf("tag %0d with two stuck DQs left after %0d cycles, %0d uncontended", tags[n], latency(tags[n]), fixed_latency));
+        if (line_got_status[tags[n]] != line_expect[tags[n]].status)
+          fail($sformatf("tag %0d with two stuck DQs returned status %0d", tags[n], line_got_status[tags[n]]));
+      end
+      if (beats_seen != 800 || beat_last_cycle - beat_first_cycle + 1 > 800)
+        fail($sformatf("%0d beats over %0d cycles for 400 lines with two stuck DQs", beats_seen, beat_last_cycle - beat_first_cycle + 1));
+      if (status_done[ST_POISON] != 0)
+        fail($sformatf("%0d lines poisoned with two stuck DQs", status_done[ST_POISON]));
       check_counters("inline");
     endtask
 
@@ -1113,6 +1279,178 @@ package kecc_bench_pkg;
       check_counters("search");
     endtask
 
+    // A hit line for the search traffic that neither the old nor the new
+    // pattern of the replaced entry can change
+    task bank_line(input int mark, input int entry, input logic [63:0] new_mask, output line_t line);
+      logic [63:0] old_mask = model.table_mask[entry];
+      logic [127:0] old_contrib = model.table_contrib[entry];
+      int device;
+      int index;
+      verdict_t old_verdict;
+      verdict_t new_verdict;
+      do begin
+        line = model.trial_line(mark, 1'b1, device, index);
+        old_verdict = model.judge(line);
+        model.table_mask[entry] = new_mask;
+        model.table_contrib[entry] = kecc_code::contribution(new_mask);
+        model.hits_dirty = 1'b1;
+        new_verdict = model.judge(line);
+        model.table_mask[entry] = old_mask;
+        model.table_contrib[entry] = old_contrib;
+        model.hits_dirty = 1'b1;
+      end while (index == entry || new_verdict.path != old_verdict.path || new_verdict.info != old_verdict.info);
+    endtask
+
+    // Table entry replaced between back-to-back searches (design review S1)
+    task run_tables();
+      int mark = 2;
+      int entry = 5;
+      int spare = 600;
+      int tag;
+      int q_tag;
+      int p_tag;
+      int queued_tag;
+      int device;
+      int index;
+      int held;
+      bit overflow;
+      bit done;
+      bit found;
+      longint accepted;
+      logic [63:0] old_mask;
+      logic [63:0] new_mask;
+      logic [127:0] contrib;
+      logic [31:0] entry_log [$];
+      logic [31:0] data;
+      logic [1:0] resp;
+      line_t line;
+      verdict_t v;
+
+      power_on(1'b0);
+      model.load_patterns("tests/cases/tables.hex");
+      load_tables(16);
+      set_config(1'b1, mark, 1'b1);
+      clear_logs();
+      old_mask = model.table_mask[entry];
+      if (old_mask == '0)
+        fail("model: entry 5 holds no pattern");
+      while (!model.needs_bank(model.pattern[spare]))
+        spare++;
+      new_mask = model.pattern[spare];
+      for (int k = 0; k < 1024; k++)
+        if (model.table_mask[k] == new_mask)
+          fail($sformatf("model: pattern %0d is already in entry %0d", spare, k));
+
+      // Three searches queued back to back, then the entry is replaced
+      for (int n = 0; n < 3; n++) begin
+        bank_line(mark, entry, new_mask, line);
+        push_line(line);
+      end
+      wait_status(32'h100, 32'h100, "search before the entry is replaced");
+      reg_write(REG_TBL_INDEX, 32'(entry));
+      contrib = kecc_code::contribution(new_mask);
+      for (int n = 0; n < 4; n++)
+        reg_write(REG_TBL_CONTRIB0 + 16'(4*n), contrib[32*n +: 32]);
+      axi_write_begin(REG_TBL_POS, model.pattern_position[spare]);
+      axi_write_handshake(50, done);
+      accepted = cycle;
+      if (!done)
+        fail("table write not accepted during a search");
+
+      axi_write_response(9216 / lanes + 400, resp);
+      axi_busy = 1'b0;
+      if (!axi_answered || resp !== RESP_OKAY)
+        fail($sformatf("table write during a search answered %b", resp));
+      if (cycle - accepted < 1000)
+        fail($sformatf("table write answered %0d cycles after it was accepted, inside the search", cycle - accepted));
+      model.table_mask[entry] = new_mask;
+      model.table_contrib[entry] = kecc_code::contribution(new_mask);
+      model.hits_dirty = 1'b1;
+      reg_expect(REG_TBL_INDEX, 32'h3FF, 32'(entry + 1), "index after the replacement");
+
+      // Q's error is fixed by entry 5, and P's error no longer is
+      device = model.other_device(mark);
+      line = model.alias_line(mark, device, new_mask);
+      v = model.judge(line);
+      if (v.path != PATH_TRIAL || v.info != entry || v.wrong)
+        fail($sformatf("model: the new pattern gives path %0d, entry %0d", v.path, v.info));
+      push_tagged(line, q_tag);
+      line = model.alias_line(mark, model.other_device(mark), old_mask);
+      v = model.judge(line);
+      if (v.path == PATH_TRIAL && v.info == entry)
+        fail("model: the old pattern still hits entry 5");
+      push_tagged(line, p_tag);
+      wait_line(q_tag, 6 * (9216 / lanes + 200));
+      wait_line(p_tag, 2 * (9216 / lanes + 200));
+      if (line_got_status[q_tag] != ST_TRIAL)
+        fail($sformatf("tag %0d with the new pattern of entry 5 returned status %0d", q_tag, line_got_status[q_tag]));
+      if (line_got_status[p_tag] == ST_TRIAL && line_expect[p_tag].path != PATH_TRIAL)
+        fail($sformatf("tag %0d with the old pattern of entry 5 returned corrected", p_tag));
+      read_log(REG_CLOG_STATUS, held, overflow, entry_log);
+      found = 1'b0;
+      foreach (entry_log[n]) begin
+        if (int'(entry_log[n][23:16]) == q_tag) begin
+          check_entry(entry_log[n], 3, device, q_tag, entry, 1'b1, "new pattern of entry 5");
+          found = 1'b1;
+        end
+        if (int'(entry_log[n][23:16]) == p_tag && int'(entry_log[n][15:0]) == entry)
+          fail($sformatf("old pattern corrected through entry 5: log entry %h", entry_log[n]));
+      end
+      if (!found)
+        fail($sformatf("no corrected-log entry for tag %0d", q_tag));
+      read_log(REG_ULOG_STATUS, held, overflow, entry_log);
+
+      // Tables marked invalid while a line waits for the bank: the waiting
+      // line is poisoned, and the spec leaves the running search open
+      line = model.trial_line(mark, 1'b1, device, index);
+      push_tagged(line, tag);
+      line = model.trial_line(mark, 1'b1, device, index);
+      push_tagged(line, queued_tag);
+      wait_status(32'h100, 32'h100, "search before the tables are marked invalid");
+      set_config(1'b1, mark, 1'b0);
+      line_may_poison[tag] = 1'b1;
+      line_expect[queued_tag].status = ST_POISON;
+      line_expect[queued_tag].path = PATH_PENDING;
+      wait_line(queued_tag, 3 * (9216 / lanes + 200));
+      wait_line(tag, 2 * (9216 / lanes + 200));
+      read_log(REG_ULOG_STATUS, held, overflow, entry_log);
+      found = 1'b0;
+      foreach (entry_log[n])
+        if (int'(entry_log[n][23:16]) == queued_tag) begin
+          check_entry(entry_log[n], 7, -1, queued_tag, 3, 1'b1, "waiting line with the tables invalid");
+          found = 1'b1;
+        end
+      if (!found)
+        fail($sformatf("no uncorrectable-log entry for tag %0d, poisoned with the tables invalid", queued_tag));
+      read_log(REG_CLOG_STATUS, held, overflow, entry_log);
+
+      // One pattern in every entry: 1,024 hits on one device, logged as 1,023
+      reg_write(REG_TBL_INDEX, 32'd0);
+      contrib = kecc_code::contribution(old_mask);
+      for (int n = 0; n < 4; n++)
+        reg_write(REG_TBL_CONTRIB0 + 16'(4*n), contrib[32*n +: 32]);
+      for (int k = 0; k < 1024; k++) begin
+        reg_write(REG_TBL_POS, model.pattern_position[entry]);
+        model.table_mask[k] = old_mask;
+        model.table_contrib[k] = kecc_code::contribution(old_mask);
+      end
+      model.hits_dirty = 1'b1;
+      set_config(1'b1, mark, 1'b1);
+      line = model.alias_line(mark, model.other_device(mark), old_mask);
+      v = model.judge(line);
+      if (v.path != PATH_TRIAL_MULTI || v.info != 1023)
+        fail($sformatf("model: one pattern in every entry gives path %0d with %0d hits", v.path, v.info));
+      push_tagged(line, tag);
+      wait_line(tag, 2 * (9216 / lanes + 200));
+      read_log(REG_ULOG_STATUS, held, overflow, entry_log);
+      if (held != 1)
+        fail($sformatf("%0d uncorrectable-log entries after 1,024 hits", held));
+      else
+        check_entry(entry_log[0], 6, -1, tag, 1023, 1'b1, "1,024 hits");
+      drain();
+      check_counters("tables");
+    endtask
+
     // Credit starvation with a full buffer (design review R2, R4)
     task run_starve();
       int tags [$];
@@ -1192,6 +1530,19 @@ package kecc_bench_pkg;
         if (int'(entry[n][30:28]) == 7 && entry[n][1:0] !== 2'd0)
           fail($sformatf("pending-poison entry %h with cause %0d, expected buffer full", entry[n], entry[n][1:0]));
       reg_expect(REG_STATUS, 32'h00FF_007F, {8'd0, 8'(credit_budget), 16'd0}, "credits after starvation");
+
+      // A decoder failure ends while held lines are written every cycle
+      credit_hold = 1'b1;
+      for (int n = 0; n < 4; n++)
+        push_line(model.clean_line());
+      push_line(model.decoder_line(1'b0), 4);
+      for (int n = 0; n < 40; n++)
+        push_line((n % 3 == 1) ? model.single_device_line($urandom_range(0, 9)) : model.clean_line(), (n == 0) ? 3 : 0);
+      wait_queue(0);
+      cycles(60);
+      credit_hold = 1'b0;
+      drain();
+      check_counters("decoder failure beside line writes");
     endtask
 
     task core_reset_now();
@@ -1231,6 +1582,7 @@ package kecc_bench_pkg;
       logic [31:0] idcode;
       logic [31:0] idcode_after;
       logic [1:0] resp;
+      longint accepted;
       line_t line;
 
       power_on(1'b1);
@@ -1288,6 +1640,41 @@ package kecc_bench_pkg;
             fail("irq did not return after ctrl_rst_n");
           wait_line(bank_tag, 12000);
 
+          // ctrl_rst_n alone while a read is in the core, at several points
+          // of its way; the next read must return its own register
+        note("ctrl_rst_n during reads");
+          for (int k = 0; k < 8; k++) begin
+            logic [15:0] next_addr = (k % 2 == 0) ? REG_CONFIG : REG_IRQ_ENABLE;
+            logic [31:0] next_value = (k % 2 == 0) ? {23'd0, 1'b1, 4'(mark), 3'd0, 1'b1} : 32'h1;
+            bit accepted_read = 1'b0;
+            axi_busy = 1'b1;
+            ctrl_drive();
+            axi_read_begin(REG_ID);
+            for (int waited = 0; waited < 50 && !accepted_read; waited++) begin
+              ctrl_sample();
+              accepted_read = (pins.s_axi_arready === 1'b1);
+            end
+            if (!accepted_read)
+              fail("read of ID not accepted");
+            ctrl_drive();
+            pins.s_axi_arvalid = 1'b0;
+            cycles(k);
+            pins.s_axi_rready = 1'b0;
+            pins.ctrl_rst_n = 1'b0;
+            ctrl_reset = 1'b1;
+            ctrl_reset_age = 0;
+            axi_expect_r = 1'b0;
+            repeat (6)
+              ctrl_drive();
+            pins.ctrl_rst_n = 1'b1;
+            ctrl_reset = 1'b0;
+            axi_read_begin(next_addr);
+            axi_read_finish(10000, data, resp);
+            axi_busy = 1'b0;
+            if (data !== next_value || resp !== RESP_OKAY)
+              fail($sformatf("read of %h after ctrl_rst_n %0d cycles into a read of ID: %h, response %b, expected %h", next_addr, k, data, resp, next_value));
+          end
+
           // rst_n alone in mid-traffic, with a table write waiting for a search
         note("rst_n in mid-traffic");
           line = model.trial_line(mark, 1'b1, device, index);
@@ -1298,12 +1685,24 @@ package kecc_bench_pkg;
           axi_write_handshake(50, done);
           if (!done)
             fail("table write not accepted during a search");
-          cycles(30);
+
+          // The write still waits well into the search
+          accepted = cycle;
+          pins.s_axi_bready = 1'b0;
+          while (cycle < accepted + 2000)
+            @(tick);
+          ctrl_sample();
+          if (pins.s_axi_bvalid !== 1'b0)
+            fail("table write answered while its search runs");
+          ctrl_drive();
+          pins.s_axi_bready = 1'b1;
           background = 1'b0;
           core_reset_now();
           axi_write_response(200, resp);
           axi_busy = 1'b0;
-          if (resp !== RESP_SLVERR)
+          if (!axi_answered)
+            fail("table write lost to rst_n never answered");
+          else if (resp !== RESP_SLVERR)
             fail($sformatf("table write lost to rst_n answered %b, expected SLVERR", resp));
 
           // Inputs during reset are ignored, and the AXI port takes nothing
@@ -1378,11 +1777,87 @@ package kecc_bench_pkg;
         end
       join
       drain();
+
+      // rst_n alone while a read is on its way: it is answered, with the
+      // register or with SLVERR and zero
+      note("rst_n during reads");
+      for (int k = 0; k < 8; k++) begin
+        bit accepted_read = 1'b0;
+        axi_busy = 1'b1;
+        ctrl_drive();
+        axi_read_begin(REG_ID);
+        for (int waited = 0; waited < 50 && !accepted_read; waited++) begin
+          ctrl_sample();
+          accepted_read = (pins.s_axi_arready === 1'b1);
+        end
+        if (!accepted_read)
+          fail("read of ID not accepted");
+        axi_answered = 1'b0;
+        ctrl_drive();
+        pins.s_axi_arvalid = 1'b0;
+        repeat (k) begin
+          @(tick);
+          if (pins.clk_ctrl == 1'b0 && pins.s_axi_rvalid === 1'b1 && !axi_answered) begin
+            data = pins.s_axi_rdata;
+            resp = pins.s_axi_rresp;
+            axi_answered = 1'b1;
+          end
+        end
+        core_reset_now();
+        for (int waited = 0; waited < 40 && !axi_answered; waited++) begin
+          ctrl_sample();
+          if (pins.s_axi_rvalid === 1'b1) begin
+            data = pins.s_axi_rdata;
+            resp = pins.s_axi_rresp;
+            axi_answered = 1'b1;
+          end
+        end
+        ctrl_drive();
+        pins.s_axi_rready = 1'b0;
+        axi_expect_r = 1'b0;
+        axi_busy = 1'b0;
+        if (!axi_answered)
+          fail($sformatf("read of ID not answered, rst_n %0d cycles after acceptance", k));
+        else if (!((resp === RESP_OKAY && data === ID_VALUE) || (resp === RESP_SLVERR && data === 32'd0)))
+          fail($sformatf("read of ID with rst_n %0d cycles after acceptance: %h, response %b", k, data, resp));
+        cycles(6);
+        pins.rst_n = 1'b1;
+        core_reset = 1'b0;
+        while (!ready_seen)
+          @(tick);
+      end
+
+      // Scan mode with every domain in reset, then mission mode again
+      note("scan mode in reset");
+      core_reset_now();
+      pins.ctrl_rst_n = 1'b0;
+      ctrl_reset = 1'b1;
+      ctrl_reset_age = 0;
+      cycles(4);
+      pins.scan_mode = 1'b1;
+      cycles(120);
+      pins.scan_mode = 1'b0;
+      cycles(8);
+      pins.rst_n = 1'b1;
+      pins.ctrl_rst_n = 1'b1;
+      core_reset = 1'b0;
+      ctrl_reset = 1'b0;
+      while (!ready_seen)
+        @(tick);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after scan mode");
+      for (int n = 0; n < 6; n++)
+        push_line((n % 2 == 0) ? model.clean_line() : model.single_device_line(n));
+      push_line(model.decoder_line(1'b1));
+      drain();
+      check_counters("after scan mode");
     endtask
 
     // MBIST through the TAP (design review R7, R8)
     task run_mbist();
       logic [31:0] idcode;
+      logic [31:0] paused_idcode;
+      int half_tag;
+      bit gap_due;
       logic [63:0] value;
       logic [3:0] captured;
       logic [15:0] result;
@@ -1410,6 +1885,12 @@ package kecc_bench_pkg;
       tap_dr(64'd0, 32, value);
       if (value[31:0] !== idcode)
         fail($sformatf("IDCODE instruction reads %h, reset value %h", value, idcode));
+      tap_ir(IR_BYPASS, captured);
+      tap_paused(captured, paused_idcode);
+      if (captured[1:0] !== 2'b01)
+        fail($sformatf("IR captures %b through Pause-IR", captured));
+      if (paused_idcode !== IDCODE_VALUE)
+        fail($sformatf("IDCODE reads %h through Pause-DR", paused_idcode));
 
       // A clean MBIST, with lines arriving during it
       reg_write(REG_CONFIG, 32'h100);
@@ -1460,15 +1941,9 @@ package kecc_bench_pkg;
       wait_queue(0);
       cycles(100);
       reg_expect(REG_STATUS, 32'h7F, 32'd5, "five lines held");
-      credit_release = 1;
-      cycles(60);
       foreach (tags[n]) begin
-        if (line_beats[tags[n]] == 0) begin
-          line_expect[tags[n]].status = ST_POISON;
-          line_expect[tags[n]].path = PATH_PENDING;
-        end else begin
-          $display("tag %0d had its first beat out before MBIST", tags[n]);
-        end
+        line_expect[tags[n]].status = ST_POISON;
+        line_expect[tags[n]].path = PATH_PENDING;
       end
       mbist_start();
       cycles(300);
@@ -1479,6 +1954,55 @@ package kecc_bench_pkg;
       mbist_stop();
       wait_status(32'h200, 32'h0, "second MBIST end");
       drain();
+
+      // MBIST with a held line half sent (design review S5). A decoder line
+      // waits while in-line lines fill every output cycle, takes the one
+      // free cycle of a gap for its first beat, and from then on no credit
+      // is returned. The in-line lines use up the credit in pairs, so the
+      // second beat has none.
+      cycles(100);
+      check_credits("before the half-sent line");
+      credit_extra = 24;
+      cycles(40);
+      push_tagged(model.decoder_line(1'b1), half_tag);
+      cut_after_tag = half_tag;
+      gap_due = 1'b0;
+      for (int n = 0; n < 400 && (line_beats[half_tag] == 0 || n < cut_lines); n++) begin
+        if (line_beats[half_tag] == 0 && n >= 60 && n % 12 == 0)
+          gap_due = 1'b1;
+        wait_queue(8);
+        push_line(model.clean_line(), gap_due ? 1 : 0);
+        if (gap_due)
+          cut_lines = n + 24;
+        gap_due = 1'b0;
+      end
+      wait_queue(0);
+      cycles(40);
+      if (line_beats[half_tag] != 1)
+        fail($sformatf("tag %0d: %0d beats before MBIST, the test wants one", half_tag, line_beats[half_tag]));
+      reg_expect(REG_STATUS, 32'h00FF_0000, 32'h0, "no credit with a line half sent");
+      tags.delete();
+      for (int t = 0; t < 256; t++)
+        if (line_open[t] && line_beats[t] == 0) begin
+          line_expect[t].status = ST_POISON;
+          line_expect[t].path = PATH_PENDING;
+          tags.push_back(t);
+        end
+      if (tags.size() < 2)
+        fail($sformatf("%0d lines held beside the half-sent line", tags.size()));
+      mbist_start();
+      wait_status(32'h200, 32'h200, "MBIST start with a line half sent");
+      cut_after_tag = -1;
+      credit_hold = 1'b0;
+      mbist_wait_done(result);
+      if (result[4] !== 1'b1 || result[15:5] !== 11'd0)
+        fail($sformatf("third MBIST fails, status %h", result));
+      mbist_stop();
+      wait_status(32'h200, 32'h0, "third MBIST end");
+      drain();
+      if (line_beats[half_tag] != 2 || line_got_status[half_tag] != line_expect[half_tag].status)
+        fail($sformatf("half-sent tag %0d: %0d beats, status %0d", half_tag, line_beats[half_tag], line_got_status[half_tag]));
+      cycles(200);
 
       // Lines that need the bank are poisoned until the tables are reloaded
       clear_logs();
@@ -1537,6 +2061,22 @@ package kecc_bench_pkg;
       axi_write(16'h0204, 32'h1234, resp);
       if (resp !== RESP_SLVERR)
         fail($sformatf("unmapped write answered %b", resp));
+      axi_write(REG_CONFIG + 16'd2, 32'h51, resp);
+      if (resp !== RESP_SLVERR)
+        fail($sformatf("write to a misaligned address answered %b", resp));
+      reg_expect(REG_CONFIG, 32'h1F1, 32'h0, "CONFIG after a misaligned write");
+      axi_read(REG_ID + 16'd1, data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'd0)
+        fail($sformatf("read of a misaligned address answered %b with %h", resp, data));
+
+      // Responses held by a slow master stay up and unchanged
+      axi_write_late(REG_IRQ_ENABLE, 32'h12, 6, resp);
+      if (resp !== RESP_OKAY)
+        fail($sformatf("write with a late bready answered %b", resp));
+      axi_read_late(REG_IRQ_ENABLE, 6, data, resp);
+      if (resp !== RESP_OKAY || data !== 32'h12)
+        fail($sformatf("read with a late rready answered %b with %h", resp, data));
+      reg_write(REG_IRQ_ENABLE, 32'h0);
 
       // Read-write fields
       reg_write(REG_CONFIG, 32'h51);
@@ -1725,6 +2265,18 @@ package kecc_bench_pkg;
       for (int n = 0; n < 4; n++)
         push_line(model.clean_line());
       drain();
+
+      // A write of any value clears a counter
+      for (int n = 0; n < 8; n++) begin
+        reg_write(REG_CNT_CLEAN + 16'(4*n), 32'hA5A5_0000 + 32'(n));
+        reg_expect(REG_CNT_CLEAN + 16'(4*n), 32'hFFFF_FFFF, 32'd0, "counter after a write");
+      end
+      for (int n = 0; n < 3; n++)
+        push_line(model.clean_line());
+      push_line(model.single_device_line(2));
+      drain();
+      reg_expect(REG_CNT_CLEAN, 32'hFFFF_FFFF, 32'd3, "clean lines after the counter was cleared");
+      reg_expect(REG_CNT_INLINE, 32'hFFFF_FFFF, 32'd1, "in-line lines after the counter was cleared");
     endtask
 
     // Throughput burst, then the sustained window that gives power activity
@@ -1735,6 +2287,9 @@ package kecc_bench_pkg;
       int trial_done = 0;
       int bank_tags [$];
       int gaps [5] = '{1, 1, 1, 1, 0};
+      int settled = 0;
+      int reference_tag;
+      int stuck_tags [$];
       longint first;
       longint last;
       longint window_end;
@@ -1746,26 +2301,60 @@ package kecc_bench_pkg;
       power_on(1'b0);
       model.load_patterns("tests/cases/tables.hex");
       load_tables(1024);
-      set_config(1'b1, mark, 1'b1);
+      set_config(1'b0, 0, 1'b1);
 
-      // 4096 codewords back to back, all corrected in line
+      // 4096 codewords back to back, all corrected in line. The burst opens
+      // with no mark and two stuck DQs in two devices, and the mark is set
+      // while it runs. Lines that every mark fixes alike are sent from eight
+      // lines before the write, which covers the queue, until 16 lines after.
       wait_queue(0);
       cycles(20);
       beat_first_cycle = -1;
       beats_seen = 0;
+      mark_stage = 0;
       for (int n = 0; n < 2048; n++) begin
-        case (n % 4)
-          0: line = model.clean_line();
-          1: line = model.single_device_line(model.other_device(mark));
-          2: line = model.marked_line(mark, 1'b1);
-          default: line = model.marked_line(mark, 1'b0);
-        endcase
+        int tag;
+        if (n == 264)
+          fork
+            begin
+              mark_stage = 1;
+              set_config(1'b1, mark, 1'b1);
+              mark_stage = 2;
+            end
+          join_none
+        if (n < 256) begin
+          case (n % 4)
+            0: line = model.clean_line();
+            2: line = model.single_device_line($urandom_range(0, 9));
+            default: line = model.stuck_pair_line();
+          endcase
+        end else if (mark_stage < 2 || settled < 16) begin
+          line = (n % 2 == 0) ? model.clean_line() : model.single_device_line($urandom_range(0, 9));
+          if (mark_stage == 2)
+            settled++;
+        end else begin
+          case (n % 4)
+            0: line = model.clean_line();
+            1: line = model.single_device_line(model.other_device(mark));
+            2: line = model.marked_line(mark, 1'b1);
+            default: line = model.marked_line(mark, 1'b0);
+          endcase
+        end
         wait_queue(8);
-        push_line(line);
+        push_tagged(line, tag);
+        if (n == 0)
+          reference_tag = tag;
+        if (n < 256 && n % 2 == 1)
+          stuck_tags.push_back(tag);
       end
       drain();
       if (beats_seen != 4096)
         fail($sformatf("%0d beats for 4096 codewords", beats_seen));
+      if (mark_stage != 2 || settled < 16)
+        fail("mark not set during the burst");
+      foreach (stuck_tags[n])
+        if (latency(stuck_tags[n]) != latency(reference_tag) || line_got_status[stuck_tags[n]] != line_expect[stuck_tags[n]].status)
+          fail($sformatf("tag %0d with two stuck DQs: status %0d after %0d cycles, clean lines after %0d", stuck_tags[n], line_got_status[stuck_tags[n]], latency(stuck_tags[n]), latency(reference_tag)));
       rate = int'(64'd4096 * 64'd1000 / longint'(beat_last_cycle - beat_first_cycle + 1));
       $display("FIGURE codewords_per_kcycle %0d", rate);
       if (rate < 1000)
@@ -1833,6 +2422,7 @@ package kecc_bench_pkg;
         "inline": run_inline();
         "decoder": run_decoder();
         "search": run_search();
+        "tables": run_tables();
         "starve": run_starve();
         "resets": run_resets();
         "mbist": run_mbist();

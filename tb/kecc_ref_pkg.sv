@@ -513,7 +513,7 @@ package kecc_ref_pkg;
           v.status = ST_POISON;
           v.path = (hits == 0) ? PATH_TRIAL_MISS : PATH_TRIAL_MULTI;
           v.source = (hits == 0) ? 5 : 6;
-          v.info = hits;
+          v.info = (hits > 1023) ? 1023 : hits;
         end
       end
 
@@ -579,6 +579,16 @@ package kecc_ref_pkg;
         line.got0 = device_error(line.sent0, device, $urandom_range(1, 4));
       if (which != 0)
         line.got1 = device_error(line.sent1, device, $urandom_range(1, 4));
+      return line;
+    endfunction
+
+    // DQ1 of device 3 stuck at one and DQ2 of device 6 stuck at zero, no mark
+    function line_t stuck_pair_line();
+      line_t line = clean_line();
+      line.got0[13] = 8'hFF;
+      line.got1[13] = 8'hFF;
+      line.got0[26] = 8'h00;
+      line.got1[26] = 8'h00;
       return line;
     endfunction
 
