@@ -26,7 +26,7 @@ R3    high      A clean line left in cycles 4 and 5 and a    Every in-line line 
 R4    medium    At 25.6 GB/s the idle cycles come singly,    Beats of different lines may     ``workload`` sustained window
                 so a held line whose beats had to be         interleave, each with its tag.   with back-to-back searches
                 adjacent could never leave.
-R5    medium    A marked dead device and a stuck DQ in       The in-line corrector also       ``devices`` run (marked dead
+R5    medium    A marked dead device and a stuck DQ in       The in-line corrector also       ``inline`` run (marked dead
                 another device make nearly every codeword    corrects the marked device plus  device plus a stuck DQ at full
                 four erasures and one error, and a 40-cycle  one symbol at full rate.         rate: no poison)
                 decoder fills the buffer in 200 cycles.
@@ -34,7 +34,7 @@ R6    high      After ``rst_n`` alone the credit count was   ``rdo_ready`` shows
                 zero while the controller believed the       core reset; the controller       mid-traffic, a credit in the
                 block held its credit, so the egress         returns its whole credit after   first cycle ``rdo_ready`` is
                 stalled for good.                            it rises.                        high)
-R7    high      MBIST started while lines waited for credit  Entering MBIST stops the trial   ``mbist_held`` run
+R7    high      MBIST started while lines waited for credit  Entering MBIST stops the trial   ``mbist`` run
                 left them as March background, sent as       bank and moves every held tag
                 clean zeros. The tables were left undefined. to the pending-poison vector.
                                                              MBIST clears tables_valid.
@@ -75,7 +75,7 @@ S3    high      An accepted table write waits for a search   Core reset answers 
 S4    medium    The MBIST select is held constant in every   The select is left free in       timing in ``mbist`` mode
                 timed mode, so its paths into about 1,500    every mode.
                 memory muxes are never timed.
-S5    high      A held line has sent its first beat when     The egress copies both beats     ``mbist_held`` run (a half-sent
+S5    high      A held line has sent its first beat when     The egress copies both beats     ``mbist`` run (a half-sent
                 MBIST starts; the plan poisons its tag and   into staging flops before the    line)
                 the controller sees three beats.             first leaves; only lines that
                                                              have sent nothing are poisoned.
