@@ -84,14 +84,14 @@ half-burst leaves as the beat with ``rdo_last`` = 0 and the second with ``rdo_la
 Status codes
 ------------
 
-==========  ==========================  ===================================================
-code        name                        meaning
-==========  ==========================  ===================================================
-0           clean                       both codewords had zero syndromes
-1           corrected                   corrected in line or by the decoder
-2           corrected by the trial bank an aliasing pattern of the on-die code was removed
-3           poisoned                    not correctable, or lost (the data is all zeros)
-==========  ==========================  ===================================================
+==========  ============================  ===================================================
+code        name                          meaning
+==========  ============================  ===================================================
+0           clean                         both codewords had zero syndromes
+1           corrected                     corrected in line or by the decoder
+2           corrected by the trial bank   an aliasing pattern of the on-die code was removed
+3           poisoned                      not correctable, or lost (the data is all zeros)
+==========  ============================  ===================================================
 
 Both beats of a line carry the same status and tag.
 
@@ -259,22 +259,22 @@ bits     field
 [15:0]   info
 =======  ======================================================
 
-======  ============  ==================================================  ===================
-source  log           event                                               info
-======  ============  ==================================================  ===================
-0       corrected     in line, error within one device                    symbols corrected
-1       corrected     in line, beyond one device (marked device plus one  symbols corrected
-                      symbol, or two symbols with no mark)
-2       corrected     decoder                                             symbols corrected
-3       corrected     trial bank, one hit                                 pattern index
-4       uncorrectable decoder failure                                     0
-5       uncorrectable trial bank, no hit                                  0
-6       uncorrectable trial bank, several hits                            hit count, at
-                                                                          most 1,023
-7       uncorrectable pending poison                                      cause: 0 buffer full,
-                                                                          1 MBIST, 2 protocol,
-                                                                          3 tables not valid
-======  ============  ==================================================  ===================
+======  ==============  ==================================================  ===================
+source  log             event                                               info
+======  ==============  ==================================================  ===================
+0       corrected       in line, error within one device                    symbols corrected
+1       corrected       in line, beyond one device (marked device plus one  symbols corrected
+                        symbol, or two symbols with no mark)
+2       corrected       decoder                                             symbols corrected
+3       corrected       trial bank, one hit                                 pattern index
+4       uncorrectable   decoder failure                                     0
+5       uncorrectable   trial bank, no hit                                  0
+6       uncorrectable   trial bank, several hits                            hit count, at
+                                                                            most 1,023
+7       uncorrectable   pending poison                                      cause: 0 buffer full,
+                                                                            1 MBIST, 2 protocol,
+                                                                            3 tables not valid
+======  ==============  ==================================================  ===================
 
 Trial tables
 ------------

@@ -257,18 +257,18 @@ Timing exceptions
 The constraints (``constraints/``) hold three kinds of exception. Each has its reason beside it
 in the SDC.
 
-===============================  ==================================================================
-exception                        reason
-===============================  ==================================================================
-``set_max_delay`` from           The resets are asynchronous at the pin. Each pin is bounded to one
-``rst_n``, ``ctrl_rst_n``,       period of the clock that its flops run on (``tck`` in shift), and
-``trst_n``, with hold false      its release is timed at the synchronizer (``trst_n`` is released
-                                 only with ``tck`` stopped or TMS high).
-``set_max_delay`` to the first   The MBIST run bit and the MBIST status cross between ``tck`` and
-stages of ``u_mbist.u_run_sync`` ``clk`` through two-flop synchronizers. Each crossing is bounded to
-and ``u_tap.u_status_sync``,     one core period, and the first stage may capture either value, so
-with hold false                  it has no hold check.
-===============================  ==================================================================
+=================================  ==================================================================
+exception                          reason
+=================================  ==================================================================
+``set_max_delay`` from             The resets are asynchronous at the pin. Each pin is bounded to one
+``rst_n``, ``ctrl_rst_n``,         period of the clock that its flops run on (``tck`` in shift), and
+``trst_n``, with hold false        its release is timed at the synchronizer (``trst_n`` is released
+                                   only with ``tck`` stopped or TMS high).
+``set_max_delay`` to the first     The MBIST run bit and the MBIST status cross between ``tck`` and
+stages of ``u_mbist.u_run_sync``   ``clk`` through two-flop synchronizers. Each crossing is bounded to
+and ``u_tap.u_status_sync``,       one core period, and the first stage may capture either value, so
+with hold false                    it has no hold check.
+=================================  ==================================================================
 
 In ``func`` and ``mbist`` the synchronizer paths join unrelated clocks. In ``shift`` both ends run
 on ``tck``, so the hold exception there is a false path inside one clock, which needs a proof:
