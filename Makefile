@@ -13,7 +13,9 @@ LAYOUT_DIR := $(BUILD)/layout
 STAMP_DIR := $(BUILD)/stamps
 NETLIST := $(SYNTH_DIR)/kloten_ecc.v
 LANES ?= 2
-FLOORPLAN_CELL_AREA ?=
+# Outline frozen with the RTL: the synthesized cell area of run 9, which gives
+# a die of 256.77 x 171.18 um (43,954 um2)
+FLOORPLAN_CELL_AREA ?= 9759.5
 
 export SYNTH_DIR LAYOUT_DIR NETLIST LANES FLOORPLAN_CELL_AREA CTS_ARGS
 
