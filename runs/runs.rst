@@ -17,6 +17,8 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 6      clock tree                  2       +25.0    0       +10.1   n/a          n/a    9,800   `two lanes`_
 7      global route                2       -21.3    -103.5  +11.2   none         n/a    9,800   `two lanes`_
 8      finish                      2       +12.4    0       +11.7   none         0      9,800   `two lanes`_
+9      finish                      2       +18.7    0       +10.5   none         0      9,760   `frozen layout`_
+10     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `frozen layout`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -98,3 +100,49 @@ with +12.4 ps of setup and +11.7 ps of hold on the flow's extraction, at 54.9% u
 87,122 placed cells (SLVT 4.7%, LVT 12.4%). The global router's congestion map shows the north
 edge crowded where the ``rdo_data`` pins meet the corner of the westmost syndrome-table macro,
 but detailed routing cleared it.
+
+Frozen layout
+-------------
+
+Run 9 is the layout of the frozen RTL (the last RTL change is the egress alternation fix) at two
+lanes, built by ``make finish`` from a clean ``build/layout``. Placement read -10.4 ps before
+repair, the tree +17.9 ps, global routing +16.0 ps with no overflow, and the finish +18.7 ps of
+setup and +10.5 ps of hold on the flow's extraction. Detailed routing ended with no violation.
+The final netlist is proved equal to the RTL (``make equiv-final``).
+
+Run 10 is the whole sign-off run on that layout, recorded into ``runs/signoff.csv`` by
+``signoff run --record``. Its report's verdict lines are in ``runs/signoff_run10.txt``. Every
+check passed but mutants:
+
+================================  =================  ==========================================
+figure                            result             limit
+================================  =================  ==========================================
+setup slack, worst                +26.3 ps (SS)      0
+hold slack, worst                 +10.2 ps (FF)      0
+scan shift hold, SS               +13.8 ps           0
+clock skew                        39.7 ps            port registers within 30 ps of the mean
+clock slew at TT                  24.3 ps            60 ps
+static IR drop                    1.83% (12.8 mV)    2.4% at the workload's power
+power on the workload             103.3 mW           (65.9 mW of it the SRAM figures)
+placed cells                      85,508             (planned about 50,000)
+utilization                       54.4%
+DRC                               0 beyond stock     98 windows checked
+line and branch coverage          97.9% and 95.3%    90% each
+mutants, all                      21 of 30           26
+mutants, control                  16 of 20           14
+search overhead                   48 cycles          150
+================================  =================  ==========================================
+
+The mutant check failed in the draw over all modules. Of the nine survivors, five can be reached
+from the ports and are getting better tests: two bits of the two-symbol decoder's root test and
+determinant, one symbol of the marked-device-plus-one path, one injection site, and the
+pending-poison cause of one tag. The other four cannot be reached without a memory fault or are
+redundant: the BIST comparator of one position table and the BIST clear (no memory fails in
+simulation), one line-buffer address bit inverted on every functional access (the same wrong
+address for the write and the read), and the fast decoder's single-symbol branch (a single symbol
+always fits one device first). The run's bench predates the directed tests of the second review,
+which lifted coverage to 99.4% of lines and 99.3% of branches.
+
+The clock-skew figure is sign-off's spread over all registers; the port registers it judges were
+within its window, and the project's own check (``make check-targets``) reads 25.4 ps between the
+``clk`` and ``clk_ctrl`` registers.
