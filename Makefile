@@ -132,7 +132,7 @@ equiv-final: $(LAYOUT_DIR)/5_final.odb
 
 # The specification's checks that need only the sources
 ci-signoff:
-	signoff run signoff/kloten_ecc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci
+	signoff run signoff/kloten_ecc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 12
 
 # The reference model's own test
 ci-model:
