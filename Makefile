@@ -207,6 +207,54 @@ check-targets-broken:
 	    > $(CHECK_DIR)/targets_broken.log 2>&1; then echo "target check passed a broken layout"; exit 1; fi
 	grep "^FAIL SLVT share" $(CHECK_DIR)/targets_broken.log
 
+# Hand-off views
+# They are taken from the finished layout as it stands, like the checks
+# above, so run make finish first. Each corner's model is written in a
+# session of its own, so make -j 4 handoff runs the three and the
+# constraints session side by side.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kloten_ecc_$(corner).lib)
+
+.PHONY: handoff handoff-views handoff-copies check-handoff-broken $(HANDOFF_MODELS)
+
+handoff: handoff-copies handoff-views $(HANDOFF_MODELS)
+	sta -no_splash -exit scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/check.log
+	grep -q "^PASS handoff" $(HANDOFF_DIR)/work/check.log
+
+# The abstract is the one finish wrote and checked for open M7 bands
+handoff-copies:
+	@mkdir -p $(HANDOFF_DIR)
+	grep "reserved M7 bands open" $(LAYOUT_DIR)/finish.log
+	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/kloten_ecc.gds
+	cp $(LAYOUT_DIR)/kloten_ecc.lef $(HANDOFF_DIR)/kloten_ecc.lef
+	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/kloten_ecc.v
+	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/kloten_ecc.spef
+	cp $(LAYOUT_DIR)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
+
+handoff-views:
+	@mkdir -p $(HANDOFF_DIR)/work
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_ENV) $(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/work/views.log
+
+# The check must refuse a renamed abstract pin and an output without arcs
+check-handoff-broken:
+	rm -rf $(CHECK_DIR)/handoff_broken
+	python3 tests/cases/handoff_broken.py $(HANDOFF_DIR) $(CHECK_DIR)/handoff_broken
+	if HANDOFF_DIR=$(CHECK_DIR)/handoff_broken sta -no_splash -exit scripts/check_handoff.tcl \
+	    > $(CHECK_DIR)/handoff_broken.log 2>&1; then echo "hand-off check passed broken views"; exit 1; fi
+	grep "^FAIL abstract: no pin rd_valid$$" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL fast: irq has no Reg Clk to Q arc" $(CHECK_DIR)/handoff_broken.log
+
+# The models read the func constraints without set_driving_cell, whose cell
+# on the clock port would be counted into every arc.
+$(HANDOFF_DIR)/work/model.sdc: $(SYNTH_SDC)
+	@mkdir -p $(HANDOFF_DIR)/work
+	grep -q "^ *set_driving_cell" $(SYNTH_SDC)
+	sed "/^ *set_driving_cell/d" $(SYNTH_SDC) > $@
+
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model.sdc
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
+
 signoff: finish eco
 	signoff run signoff/kloten_ecc.toml
 
