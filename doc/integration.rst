@@ -94,6 +94,14 @@ fast corners, the final netlist, the SPEF of the flow's extraction, the SDC of t
 and the pin order. The SRAM views are typical only, so every figure that passes through an SRAM
 is an estimate.
 
+The timing models are written in the functional mode, one corner per session, from the routed
+layout with the flow's extraction and without driving cells on the ports. They time each port
+against the clock pin, with the block's own tree latency inside the arcs, so the top balances its
+clocks to the latency that the models give. For example ``rd_valid`` needs 121 ps of hold at the
+slow corner, which is the 30 ps that the block's constraints allow at the registers plus the tree.
+The models leave out the two internal exceptions on the synchronizers' first stages, which are
+paths inside the block.
+
 Test
 ----
 
