@@ -255,8 +255,11 @@ $(HANDOFF_DIR)/work/model.sdc: $(SYNTH_SDC)
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model.sdc
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
 
+# The whole sign-off, then the project's own checks of what it does not measure
 signoff: finish eco
 	signoff run signoff/kloten_ecc.toml
+	$(MAKE) --no-print-directory equiv-final check-scan check-scan-broken check-reset check-reset-netlist \
+	    check-reset-broken check-targets check-targets-broken handoff
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMP_DIR)/floorplan.sum $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum \
