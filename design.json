@@ -86,6 +86,7 @@
       "+test=resets +lanes=2",
       "+test=mbist +lanes=2",
       "+test=regs +lanes=2",
+      "+test=poison +lanes=2",
       "+test=workload +lanes=2"
     ]
   },

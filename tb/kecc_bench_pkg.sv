@@ -121,6 +121,7 @@ package kecc_bench_pkg;
     int held_sending = -1;
     int done_order [$];
     int next_tag = 0;
+    bit tag_reserved [256];
     int lines_open = 0;
     int lines_done = 0;
     int path_done [9];
@@ -173,6 +174,7 @@ package kecc_bench_pkg;
     function void start_line_checks();
       for (int t = 0; t < 256; t++) begin
         line_open[t] = 1'b0;
+        tag_reserved[t] = 1'b0;
         line_may_poison[t] = 1'b0;
         line_beats[t] = 0;
         line_sent[t] = 0;
@@ -388,7 +390,7 @@ package kecc_bench_pkg;
     function int free_tag();
       for (int n = 0; n < 256; n++) begin
         int tag = (next_tag + n) % 256;
-        if (!line_open[tag]) begin
+        if (!line_open[tag] && !tag_reserved[tag]) begin
           next_tag = (tag + 1) % 256;
           return tag;
         end
@@ -431,6 +433,35 @@ package kecc_bench_pkg;
     task push_tagged(input line_t line, output int tag, input int gap = 0,
                                input bit may_poison = 1'b0, input int force_path = -1);
       push_driven(line, kecc_code::to_half(line.got0), kecc_code::to_half(line.got1), gap, may_poison, force_path, tag);
+    endtask
+
+    // Queues a line under the tag given, which must be free
+    task push_as(input line_t line, input int wanted, input int force_path = -1);
+      int tag;
+      tag_reserved[wanted] = 1'b0;
+      if (line_open[wanted])
+        fail($sformatf("tag %0d is still outstanding", wanted));
+      next_tag = wanted;
+      push_tagged(line, tag, 0, 1'b0, force_path);
+      if (tag != wanted)
+        fail($sformatf("line queued under tag %0d, not %0d", tag, wanted));
+    endtask
+
+    // A half-burst with no partner, followed by an idle cycle, which is a
+    // protocol error whichever half it is
+    task push_lone(input int tag, input bit half);
+      if (line_open[tag])
+        fail($sformatf("tag %0d is still outstanding", tag));
+      line_expect[tag].status = ST_POISON;
+      line_expect[tag].path = PATH_PENDING;
+      line_expect[tag].source = 7;
+      line_may_poison[tag] = 1'b0;
+      line_beats[tag] = 0;
+      line_sent[tag] = 0;
+      line_open[tag] = 1'b1;
+      lines_open++;
+      rd_queue.push_back({1'b1, half, 8'(tag), kecc_code::to_half(kecc_code::random_codeword())});
+      rd_queue.push_back('0);
     endtask
 
     // Keeps the link busy without running far ahead of the design
@@ -1140,6 +1171,53 @@ package kecc_bench_pkg;
         fail($sformatf("%0d beats over %0d cycles for 400 lines with two stuck DQs", beats_seen, beat_last_cycle - beat_first_cycle + 1));
       if (status_done[ST_POISON] != 0)
         fail($sformatf("%0d lines poisoned with two stuck DQs", status_done[ST_POISON]));
+      tags.delete();
+
+      // No mark, two symbol errors in two devices of every codeword, at
+      // random places and values
+      for (int n = 0; n < 400; n++) begin
+        line = model.pair_line();
+        v = model.judge(line);
+        if (v.path != PATH_INLINE || v.wrong)
+          fail($sformatf("model: two symbol errors go down path %0d", v.path));
+        wait_queue(8);
+        push_tagged(line, tag);
+        tags.push_back(tag);
+      end
+      drain();
+      foreach (tags[n])
+        if (latency(tags[n]) != fixed_latency)
+          fail($sformatf("tag %0d with two symbol errors left after %0d cycles, %0d uncontended", tags[n], latency(tags[n]), fixed_latency));
+      tags.delete();
+
+      // Every mark, the marked device dead and one more symbol error at
+      // each place outside it, in both codewords
+      for (int mark = 0; mark < 10; mark++) begin
+        int places [$];
+        set_config(1'b1, mark, 1'b0);
+        places.delete();
+        for (int i = 0; i < 40; i++)
+          if (i / 4 != mark)
+            places.push_back(i);
+        places.shuffle();
+        foreach (places[n]) begin
+          line = model.marked_line(mark, 1'b0);
+          line.got0[places[n]] ^= model.nonzero();
+          line.got1[places[35 - n]] ^= model.nonzero();
+          v = model.judge(line);
+          if (v.path != PATH_INLINE || v.wrong)
+            fail($sformatf("model: marked device %0d plus one symbol goes down path %0d", mark, v.path));
+          wait_queue(8);
+          push_tagged(line, tag);
+          tags.push_back(tag);
+        end
+        drain();
+      end
+      foreach (tags[n])
+        if (latency(tags[n]) != fixed_latency)
+          fail($sformatf("tag %0d with a marked device plus one symbol left after %0d cycles, %0d uncontended", tags[n], latency(tags[n]), fixed_latency));
+      if (status_done[ST_POISON] != 0)
+        fail($sformatf("%0d lines poisoned with a marked device plus one symbol", status_done[ST_POISON]));
       check_counters("inline");
     endtask
 
@@ -2040,6 +2118,211 @@ package kecc_bench_pkg;
       end
     endtask
 
+    // Every entry of the uncorrectable log against the tags poisoned since
+    // it was last read, each exactly once and with its cause
+    task check_pending_log(input int tags [$], input int cause, input string what);
+      int held;
+      bit overflow;
+      bit seen [256];
+      logic [31:0] entry [$];
+      read_log(REG_ULOG_STATUS, held, overflow, entry);
+      if (held != tags.size() || overflow)
+        fail($sformatf("%s: uncorrectable log holds %0d, overflow %b, after %0d lines", what, held, overflow, tags.size()));
+      for (int t = 0; t < 256; t++)
+        seen[t] = 1'b1;
+      foreach (tags[n])
+        seen[tags[n]] = 1'b0;
+      foreach (entry[n]) begin
+        int tag = int'(entry[n][23:16]);
+        if (seen[tag])
+          fail($sformatf("%s: log entry %h for a tag that was not poisoned, or twice", what, entry[n]));
+        seen[tag] = 1'b1;
+        check_entry(entry[n], 7, 15, tag, cause, 1'b1, what);
+      end
+    endtask
+
+    // Pending poison under many tags, for each cause
+    task run_poison();
+      int mark = 6;
+      int protocol = 0;
+      int tags [$];
+      int tag;
+      int staged_tag;
+      int held;
+      bit overflow;
+      bit streaming;
+      bit in_mbist = 1'b0;
+      logic [31:0] entry [$];
+      logic [15:0] result;
+      line_t line;
+      verdict_t v;
+
+      power_on(1'b1);
+      tap_reset();
+      clear_logs();
+
+      // rst_n empties both logs, which then fill from the start
+      for (int n = 0; n < 3; n++) begin
+        push_line(model.single_device_line(n));
+        push_line(model.decoder_line(1'b0));
+      end
+      drain();
+      reg_expect(REG_CLOG_STATUS, 32'h10F, 32'h3, "corrected log before rst_n");
+      reg_expect(REG_ULOG_STATUS, 32'h10F, 32'h3, "uncorrectable log before rst_n");
+      core_reset_now();
+      cycles(12);
+      pins.rst_n = 1'b1;
+      core_reset = 1'b0;
+      while (!ready_seen)
+        @(tick);
+      reg_expect(REG_CLOG_STATUS, 32'h10F, 32'h0, "corrected log after rst_n");
+      reg_expect(REG_ULOG_STATUS, 32'h10F, 32'h0, "uncorrectable log after rst_n");
+      reg_expect(REG_CLOG_DATA, 32'hFFFF_FFFF, 32'h0, "corrected log read after rst_n");
+      reg_expect(REG_ULOG_DATA, 32'hFFFF_FFFF, 32'h0, "uncorrectable log read after rst_n");
+      tags.delete();
+      for (int n = 0; n < 5; n++) begin
+        push_tagged(model.single_device_line(n + 3), tag);
+        tags.push_back(tag);
+      end
+      drain();
+      read_log(REG_CLOG_STATUS, held, overflow, entry);
+      if (held != 5 || overflow)
+        fail($sformatf("corrected log holds %0d, overflow %b, for 5 lines after rst_n", held, overflow));
+      else
+        foreach (entry[n])
+          check_entry(entry[n], 0, n + 3, tags[n], line_expect[tags[n]].info, 1'b1, "logged after rst_n");
+      read_log(REG_ULOG_STATUS, held, overflow, entry);
+      if (held != 0)
+        fail($sformatf("uncorrectable log holds %0d after rst_n and only corrected lines", held));
+
+      // Protocol errors under every tag, as lone first and lone second halves
+      for (int half = 0; half < 2; half++) begin
+        for (int first = 0; first < 256; first += 8) begin
+          tags.delete();
+          for (int t = first; t < first + 8; t++) begin
+            push_lone(t, 1'(half));
+            tags.push_back(t);
+            protocol++;
+          end
+          drain();
+          check_pending_log(tags, 2, half ? "lone second half" : "lone first half");
+        end
+      end
+
+      // Lines that need the trial bank with the tables not valid, every tag
+      set_config(1'b1, mark, 1'b0);
+      for (int first = 0; first < 256; first += 8) begin
+        tags.delete();
+        for (int t = first; t < first + 8; t++) begin
+          do begin
+            line = model.marked_line(mark, 1'b0);
+            line.got0 = model.symbol_errors(line.got0, 2, mark);
+            v = model.judge(line);
+          end while (v.path != PATH_PENDING);
+          push_as(line, t);
+          tags.push_back(t);
+        end
+        drain();
+        check_pending_log(tags, 3, "tables not valid");
+      end
+      set_config(1'b0, 0, 1'b0);
+
+      // Buffer full, eight tags a round. No credit is returned, so the
+      // credit held lets a few lines out, 64 fill the buffer and the next
+      // eight are poisoned.
+      for (int round = 0; round < 8; round++) begin
+        int free_credits;
+        tags.delete();
+        for (int k = 0; k < 8; k++) begin
+          tags.push_back((177 + round + 32 * k) % 256);
+          tag_reserved[tags[k]] = 1'b1;
+        end
+        cycles(credit_delay + 4);
+        free_credits = int'(credits_given - beats_taken);
+        credit_hold = 1'b1;
+        for (int n = 0; n < free_credits / 2 + 64; n++)
+          push_line(model.clean_line());
+        foreach (tags[k])
+          push_as(model.clean_line(), tags[k], PATH_PENDING);
+        wait_queue(0);
+        cycles(20);
+        credit_hold = 1'b0;
+        drain();
+        check_pending_log(tags, 0, "buffer full");
+      end
+
+      // A held line in the output stage whose first beat has not left is
+      // poisoned when MBIST starts. In-line lines take every output cycle,
+      // so the decoder line waits there.
+      push_tagged(model.decoder_line(1'b1), staged_tag);
+      line_expect[staged_tag].status = ST_POISON;
+      line_expect[staged_tag].path = PATH_PENDING;
+      streaming = 1'b1;
+      fork
+        while (streaming) begin
+          wait_queue(8);
+          push_line(model.clean_line(), 0, in_mbist);
+        end
+        begin
+          cycles(200);
+          if (line_beats[staged_tag] != 0)
+            fail($sformatf("decoder line %0d left beside in-line lines at full rate", staged_tag));
+          in_mbist = 1'b1;
+          mbist_start();
+          wait_status(32'h200, 32'h200, "MBIST start with a line staged");
+          streaming = 1'b0;
+        end
+      join
+      drain();
+      clear_logs();
+
+      // Lines that arrive during MBIST
+      for (int round = 0; round < 4; round++) begin
+        tags.delete();
+        for (int k = 0; k < 8; k++) begin
+          tags.push_back((177 + 32 * k + 8 * round) % 256);
+          push_as(model.clean_line(), tags[k], PATH_PENDING);
+        end
+        drain();
+        check_pending_log(tags, 1, "line during MBIST");
+      end
+      reg_expect(REG_STATUS, 32'h200, 32'h200, "MBIST still running after the lines it poisoned");
+      mbist_wait_done(result);
+      if (result[4] !== 1'b1 || result[15:5] !== 11'd0)
+        fail($sformatf("MBIST fails, status %h", result));
+      mbist_stop();
+      wait_status(32'h200, 32'h0, "MBIST end");
+
+      // Held lines under every tag, 64 at each MBIST start
+      for (int first = 0; first < 256; first += 64) begin
+        int free_credits;
+        for (int t = first; t < first + 64; t++)
+          tag_reserved[t] = 1'b1;
+        cycles(credit_delay + 4);
+        free_credits = int'(credits_given - beats_taken);
+        credit_hold = 1'b1;
+        for (int n = 0; n < free_credits / 2; n++)
+          push_line(model.clean_line());
+        for (int t = first; t < first + 64; t++)
+          push_as(model.clean_line(), t, PATH_PENDING);
+        wait_queue(0);
+        cycles(20);
+        reg_expect(REG_STATUS, 32'h7F, 32'd64, "buffer full before MBIST");
+        mbist_start();
+        wait_status(32'h200, 32'h200, "MBIST start with 64 lines held");
+        credit_hold = 1'b0;
+        mbist_wait_done(result);
+        mbist_stop();
+        wait_status(32'h200, 32'h0, "MBIST end with 64 lines held");
+        drain();
+      end
+
+      for (int n = 0; n < 4; n++)
+        push_line(model.single_device_line(n));
+      drain();
+      check_counters("poison", protocol);
+    endtask
+
     // AXI registers, logs, counters, irq and injection
     task run_regs();
       logic [31:0] data;
@@ -2235,6 +2518,53 @@ package kecc_bench_pkg;
       push_line(model.clean_line());
       drain();
 
+      // Each of the four sites at every bit of a half-burst, all four at
+      // once. The pins carry those bits already flipped, so a line comes
+      // back clean only when every site flips its bit back.
+      begin
+        int order [$];
+        logic [639:0] flips;
+        order.delete();
+        for (int p = 0; p < 320; p++)
+          order.push_back(p);
+        order.shuffle();
+        reg_write(REG_INJECT_CTRL, 32'h2);
+        for (int n = 0; n < 320; n++) begin
+          flips = '0;
+          for (int k = 0; k < 4; k++) begin
+            int position = order[(n + 80 * k) % 320] + 320 * $urandom_range(0, 1);
+            flips[position] = 1'b1;
+            reg_write(REG_INJECT_BIT0 + 16'(4*k), 32'h8000 | 32'(position));
+          end
+          line = model.clean_line();
+          push_driven(line, kecc_code::to_half(line.sent0) ^ flips[319:0], kecc_code::to_half(line.sent1) ^ flips[639:320], 0, 1'b0, -1, tag);
+          wait_line(tag, 200);
+        end
+
+        // Four sites on a clean line: corrected back to the data sent
+        for (int n = 0; n < 16; n++) begin
+          flips = '0;
+          for (int k = 0; k < 4; k++) begin
+            int position = $urandom_range(0, 639);
+            while (flips[position])
+              position = $urandom_range(0, 639);
+            flips[position] = 1'b1;
+            reg_write(REG_INJECT_BIT0 + 16'(4*k), 32'h8000 | 32'(position));
+          end
+          line = model.clean_line();
+          line.got0 = kecc_code::to_word(kecc_code::to_half(line.sent0) ^ flips[319:0]);
+          line.got1 = kecc_code::to_word(kecc_code::to_half(line.sent1) ^ flips[639:320]);
+          v = model.judge(line);
+          if (v.status != ST_CORRECTED || v.wrong)
+            fail($sformatf("model: four injected bits give status %0d", v.status));
+          push_driven(line, kecc_code::to_half(line.sent0), kecc_code::to_half(line.sent1), 0, 1'b0, -1, tag);
+          wait_line(tag, 200);
+        end
+        reg_write(REG_INJECT_CTRL, 32'h0);
+        for (int k = 0; k < 4; k++)
+          reg_write(REG_INJECT_BIT0 + 16'(4*k), 32'h0);
+      end
+
       // Log overflow, both logs
       clear_logs();
       tags.delete();
@@ -2427,6 +2757,7 @@ package kecc_bench_pkg;
         "resets": run_resets();
         "mbist": run_mbist();
         "regs": run_regs();
+        "poison": run_poison();
         "workload": run_workload();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

@@ -592,6 +592,24 @@ package kecc_ref_pkg;
       return line;
     endfunction
 
+    // Two symbol errors in two different devices, anywhere in the codeword
+    function word_t pair_errors(word_t w);
+      int first = $urandom_range(0, 39);
+      int second = $urandom_range(0, 39);
+      while (second / 4 == first / 4)
+        second = $urandom_range(0, 39);
+      w[first] ^= nonzero();
+      w[second] ^= nonzero();
+      return w;
+    endfunction
+
+    function line_t pair_line();
+      line_t line = clean_line();
+      line.got0 = pair_errors(line.sent0);
+      line.got1 = pair_errors(line.sent1);
+      return line;
+    endfunction
+
     function line_t marked_line(int mark, bit extra);
       line_t line = clean_line();
       line.got0 = dead_device(line.sent0, mark);
