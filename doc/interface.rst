@@ -240,6 +240,8 @@ half-burst and 320 to 639 of the second. The bits are flipped after the input fl
 syndrome unit, so the line is corrected and reported as if it had arrived with those errors. With
 ``arm`` set, the next line that enters is injected and ``arm`` clears itself, which also sets
 ``IRQ_STATUS.injection``. With ``continuous`` set, every line is injected until it is cleared.
+Slots that name the same bit flip it once. A line that arrives with errors at exactly the
+injected bits is therefore reported clean.
 
 Logs
 ----
@@ -351,7 +353,8 @@ while the logic behind it is in reset.
 reset         effect of this reset alone
 ============  ==============================================================================
 rst_n         Clears the datapath, line buffer, decoder, trial bank, MBIST sequencer,
-              configuration, counters and logs. Lines in flight are lost, so the controller's
+              configuration (``tables_valid`` included), counters and logs. The memories keep
+              their contents, and a table commit still waiting for a search is dropped. Lines in flight are lost, so the controller's
               read-return side must be reset with it. ``rdo_ready`` falls, ``rd_valid`` and
               ``rdo_credit`` are ignored and no beat leaves. The credit count restarts at 0. An
               AXI access that was already accepted is answered SLVERR, and no new one is

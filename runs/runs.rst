@@ -19,6 +19,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 8      finish                      2       +12.4    0       +11.7   none         0      9,800   `two lanes`_
 9      finish                      2       +18.7    0       +10.5   none         0      9,760   `frozen layout`_
 10     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `frozen layout`_
+11     sign-off, mutants only      2       n/a      n/a     n/a     n/a          n/a    9,760   `better tests`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -146,3 +147,36 @@ which lifted coverage to 99.4% of lines and 99.3% of branches.
 The clock-skew figure is sign-off's spread over all registers; the port registers it judges were
 within its window, and the project's own check (``make check-targets``) reads 25.4 ps between the
 ``clk`` and ``clk_ctrl`` registers.
+
+Better tests
+------------
+
+Run 11 is ``signoff run --only design,bench,mutants`` at commit ``b86581d``, on the same RTL and
+the same draw as run 10. The mutant check passed with 26 of 30 in the draw over all modules and 18
+of 20 in control logic. The new tests that caught the survivors:
+
+======================================  ===========================================================
+survivor                                test
+======================================  ===========================================================
+two bits of the two-symbol decoder      ``inline``: 400 lines whose codewords each have two errors
+                                        in two devices at random places and values, no mark
+one symbol of the marked-plus-one path  ``inline``: every mark, with one more error at each of the
+                                        other 36 places
+one injection site                      ``regs``: each site flips back a bit that arrives flipped,
+                                        at all 320 places, so a line is clean only if every site
+                                        works
+the pending-poison cause of tag 177     ``poison``: log entries checked for every cause over many
+                                        tags
+a staged line at MBIST start, the tag   ``poison``: 64 held lines at each of four MBIST starts
+match of the pending-poison vector
+======================================  ===========================================================
+
+Four survivors cannot be caught from the ports: the BIST comparator of one position table and the
+BIST clear (they act only on a memory fault, and none can be made without reaching inside), one
+line-buffer address bit inverted on every functional access (the write and the read use the same
+wrong address), and the fast decoder's single-symbol branch (a single symbol always fits one
+device, which the corrector takes first). One control survivor, a log head pointer that is not
+reset, is invisible too: the head is three bits over exactly eight entries, so any start works.
+The other control survivor lets a table commit that waits for a search go ahead during a core
+reset. The specification now says that such a commit is dropped, and no test checks it yet.
+The twelve runs take 16.4 s together.
