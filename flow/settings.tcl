@@ -166,7 +166,7 @@ foreach vt $vt_tags {
 set eco(setup_margin) 0
 set eco(hold_margin) 5
 
-# Session helpers, used by every stage
+# Session procedures, used by every stage
 
 proc read_corners {} {
     global corner_process
