@@ -20,6 +20,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 9      finish                      2       +18.7    0       +10.5   none         0      9,760   `frozen layout`_
 10     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `frozen layout`_
 11     sign-off, mutants only      2       n/a      n/a     n/a     n/a          n/a    9,760   `better tests`_
+12     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `signed off`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -180,3 +181,14 @@ reset, is invisible too: the head is three bits over exactly eight entries, so a
 The other control survivor lets a table commit that waits for a search go ahead during a core
 reset. The specification now says that such a commit is dropped, and no test checks it yet.
 The twelve runs take 16.4 s together.
+
+Signed off
+----------
+
+Run 12 is the whole sign-off run at commit ``4bd785a`` on run 9's layout, with the testbench of
+run 11, recorded into ``runs/signoff.csv``. Its verdict is SIGNOFF PASS: 28 checks passed, and
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge. The report's verdict
+lines are in ``runs/signoff_run12.txt``. Against run 10 only the bench-based figures moved:
+mutants 26 of 30 (86.7%) and 18 of 20 (90%), coverage 99.4% of lines and 99.3% of branches,
+and 24 gate-level items for the twelve runs. Timing, power, IR drop, DRC and LVS read as in run
+10, since the layout is the same.
