@@ -87,3 +87,9 @@ max = 7
 figure = "search_overhead_cycles"
 value = "bench_search_cycles - 9216 / bench_trial_lanes"
 max = 150
+
+# Outline fixed at RTL freeze: 256.77 x 171.18 um, 3:2 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 43950.0
+max = 43954.0
