@@ -66,7 +66,7 @@ module kecc_tables (
 
   assign memory_addr = write_go ? tbl_index[9:2] : rd_addr;
 
-  kecc_sram_256x128 u_syn0 (
+  kecc_sram_256 #(.WIDTH(128)) u_syn0 (
     .clk          (clk),
     .ce           (memory_ce[0]),
     .we           (write_select[0]),
@@ -83,7 +83,7 @@ module kecc_tables (
     .bist_fail    (bist_fail[0])
   );
 
-  kecc_sram_256x128 u_syn1 (
+  kecc_sram_256 #(.WIDTH(128)) u_syn1 (
     .clk          (clk),
     .ce           (memory_ce[1]),
     .we           (write_select[1]),
@@ -100,7 +100,7 @@ module kecc_tables (
     .bist_fail    (bist_fail[1])
   );
 
-  kecc_sram_256x128 u_syn2 (
+  kecc_sram_256 #(.WIDTH(128)) u_syn2 (
     .clk          (clk),
     .ce           (memory_ce[2]),
     .we           (write_select[2]),
@@ -117,7 +117,7 @@ module kecc_tables (
     .bist_fail    (bist_fail[2])
   );
 
-  kecc_sram_256x128 u_syn3 (
+  kecc_sram_256 #(.WIDTH(128)) u_syn3 (
     .clk          (clk),
     .ce           (memory_ce[3]),
     .we           (write_select[3]),
@@ -134,7 +134,7 @@ module kecc_tables (
     .bist_fail    (bist_fail[3])
   );
 
-  kecc_sram_256x32 u_pos0 (
+  kecc_sram_256 #(.WIDTH(32)) u_pos0 (
     .clk          (clk),
     .ce           (memory_ce[0]),
     .we           (write_select[0]),
@@ -151,7 +151,7 @@ module kecc_tables (
     .bist_fail    (bist_fail[4])
   );
 
-  kecc_sram_256x32 u_pos1 (
+  kecc_sram_256 #(.WIDTH(32)) u_pos1 (
     .clk          (clk),
     .ce           (memory_ce[1]),
     .we           (write_select[1]),
@@ -168,7 +168,7 @@ module kecc_tables (
     .bist_fail    (bist_fail[5])
   );
 
-  kecc_sram_256x32 u_pos2 (
+  kecc_sram_256 #(.WIDTH(32)) u_pos2 (
     .clk          (clk),
     .ce           (memory_ce[2]),
     .we           (write_select[2]),
@@ -185,7 +185,7 @@ module kecc_tables (
     .bist_fail    (bist_fail[6])
   );
 
-  kecc_sram_256x32 u_pos3 (
+  kecc_sram_256 #(.WIDTH(32)) u_pos3 (
     .clk          (clk),
     .ce           (memory_ce[3]),
     .we           (write_select[3]),
