@@ -22,8 +22,7 @@ rtl/kecc_mbist.sv
 rtl/kecc_poison_vector.sv
 rtl/kecc_regs.sv
 rtl/kecc_rst_sync.sv
-rtl/kecc_sram_256x128.sv
-rtl/kecc_sram_256x32.sv
+rtl/kecc_sram_256.sv
 rtl/kecc_sram_64x256.sv
 rtl/kecc_sync.sv
 rtl/kecc_syndrome.sv
