@@ -33,7 +33,7 @@ place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tc
 cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl $(SETTINGS) $(FLOW_SDC)
 route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
 finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
-eco_inputs := $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.spef flow/eco.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
+eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is
@@ -49,7 +49,7 @@ $(STAMP_DIR)/place.sum: $(LAYOUT_DIR)/1_floorplan.odb
 $(STAMP_DIR)/cts.sum: $(LAYOUT_DIR)/2_place.odb
 $(STAMP_DIR)/route.sum: $(LAYOUT_DIR)/3_cts.odb
 $(STAMP_DIR)/finish.sum: $(LAYOUT_DIR)/4_route.odb
-$(STAMP_DIR)/eco.sum: $(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.spef
+$(STAMP_DIR)/eco.sum: $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef
 
 FORCE:
 
@@ -72,14 +72,14 @@ $(LAYOUT_DIR)/3_cts.odb: $(STAMP_DIR)/cts.sum
 $(LAYOUT_DIR)/4_route.odb: $(STAMP_DIR)/route.sum
 	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
-$(LAYOUT_DIR)/5_final.odb $(LAYOUT_DIR)/final.spef &: $(STAMP_DIR)/finish.sum
+$(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef &: $(STAMP_DIR)/finish.sum
 	$(PNR_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log
-	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.gds -r flow/stream.py
 
-$(LAYOUT_DIR)/eco/final.def: $(STAMP_DIR)/eco.sum
-	@mkdir -p $(LAYOUT_DIR)/eco
-	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco/eco.log
-	klayout -zz -rd def_file=$(LAYOUT_DIR)/eco/final.def -rd gds_file=$(LAYOUT_DIR)/eco/final.gds -r flow/stream.py
+# The ECO stage is the last: sign-off, the own checks and the hand-off read
+# its database and views
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds &: $(STAMP_DIR)/eco.sum
+	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
+	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.gds -r flow/stream.py
 
 # Checks of the placed design
 # The floorplan check must also be seen to fail, on a copy broken on purpose.
@@ -107,15 +107,15 @@ doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/p
 
 .PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-model ci-signoff ci-flow equiv-final ci clean-layout
 
-all: finish eco
+all: eco
 
 synth: $(NETLIST)
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 place: $(LAYOUT_DIR)/2_place.odb
 cts: $(LAYOUT_DIR)/3_cts.odb
 route: $(LAYOUT_DIR)/4_route.odb
-finish: $(LAYOUT_DIR)/5_final.odb
-eco: $(LAYOUT_DIR)/eco/final.def
+finish: $(LAYOUT_DIR)/5_finish.odb
+eco: $(LAYOUT_DIR)/6_final.odb
 check-floorplan: $(LAYOUT_DIR)/floorplan_check.ok
 picture: doc/images/kloten_ecc.png doc/images/macro_plan.png
 
@@ -127,7 +127,7 @@ ci-flow: place check-floorplan early
 	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(BUILD)/equiv/place
 
 # The final netlist against the RTL
-equiv-final: $(LAYOUT_DIR)/5_final.odb
+equiv-final: $(LAYOUT_DIR)/6_final.odb
 	$(EQUIV) $(LAYOUT_DIR)/final.v $(BUILD)/equiv/final
 
 # The specification's checks that need only the sources
@@ -225,7 +225,7 @@ handoff: handoff-copies handoff-views $(HANDOFF_MODELS)
 # The abstract is the one finish wrote and checked for open M7 bands
 handoff-copies:
 	@mkdir -p $(HANDOFF_DIR)
-	grep "reserved M7 bands open" $(LAYOUT_DIR)/finish.log
+	grep "reserved M7 bands open" $(LAYOUT_DIR)/eco.log
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/kloten_ecc.gds
 	cp $(LAYOUT_DIR)/kloten_ecc.lef $(HANDOFF_DIR)/kloten_ecc.lef
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/kloten_ecc.v
@@ -256,7 +256,7 @@ $(HANDOFF_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model.sd
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
 
 # The whole sign-off, then the project's own checks of what it does not measure
-signoff: finish eco
+signoff: eco
 	signoff run signoff/kloten_ecc.toml
 	$(MAKE) --no-print-directory equiv-final check-scan check-scan-broken check-reset check-reset-netlist \
 	    check-reset-broken check-targets check-targets-broken handoff

@@ -1,61 +1,105 @@
-# ECO round on the finished layout: timing repair on extracted parasitics, then an incremental route
+# ECO: the last stage of the chain. It reads only the finished layout and the
+# flow's extraction of it. Where the flow's timer finds a setup or hold miss
+# at either corner, it repairs timing, places the new cells and routes the
+# touched nets again; with nothing to repair it says so and keeps the layout
+# as it was. Either way it writes the views that sign-off, the own checks and
+# the hand-off read: 6_final.odb, final.def, final.v, final.sdc, final.spef
+# and the abstract.
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage $layout_dir/5_final.odb
+open_stage $layout_dir/5_finish.odb
 set block [ord::get_db_block]
-set eco_dir $layout_dir/eco
-file mkdir $eco_dir
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-
-# Parasitics: sign-off's extraction of each corner where it exists, else the flow's own
-set signoff_parasitics [setting ECO_SPEF_DIR build/signoff/kloten_ecc/parasitics]
-dict for {corner process} $corner_process {
-    if {[file exists $signoff_parasitics/$corner.spef]} {
-        read_spef -corner $corner $signoff_parasitics/$corner.spef
-    } else {
-        read_spef -corner $corner $layout_dir/final.spef
-    }
+foreach corner [dict keys $corner_process] {
+    read_spef -corner $corner $layout_dir/5_finish.spef
 }
-set layout_dir $eco_dir
 report_stage 6_eco_before
 
-# Edits
-# Cells that were placed before the edit are locked, so that only new and
-# resized cells move when the placement is made legal again.
-remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend before [$inst getName]
-        $inst setPlacementStatus LOCKED
-    }
-}
-global_route -start_incremental
-repair_timing -setup -setup_margin $eco(setup_margin)
-repair_timing -hold -hold_margin $eco(hold_margin)
-detailed_placement
-foreach name $before {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus PLACED
-    }
-}
-global_route -end_incremental
+set setup_slack [worst_slack max]
+set hold_slack [worst_slack min]
+set repaired [expr {$setup_slack < 0 || $hold_slack < 0}]
+if {!$repaired} {
+    puts "ECO: nothing to repair (worst setup $setup_slack ps, worst hold $hold_slack ps); the layout is kept as it was"
+} else {
+    puts "ECO: repairing (worst setup $setup_slack ps, worst hold $hold_slack ps)"
 
-# Route, fill and write the ECO's own views
-detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
-    -output_drc $eco_dir/reports/6_eco_drc.rpt -verbose 1
-filler_placement $finish(fill_cells)
-global_connect
-check_placement -verbose
-save_stage 6_eco
-file copy -force $eco_dir/6_eco.def $eco_dir/final.def
-write_verilog $eco_dir/final.v
-write_sdc $eco_dir/final.sdc
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_dir/final.spef
-foreach corner [dict keys $corner_process] {
-    read_spef -corner $corner $eco_dir/final.spef
+    # Cells that were placed before the edit are locked, so that only new
+    # and resized cells move when the placement is made legal again.
+    remove_fillers
+    set before {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend before [$inst getName]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin)
+    detailed_placement
+    foreach name $before {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
+        -output_drc $layout_dir/reports/6_eco_drc.rpt -verbose 1
+    filler_placement $finish(fill_cells)
+    global_connect
+    check_placement -verbose
 }
-report_stage 6_eco
+
+# Final views
+save_stage 6_final
+file copy -force $layout_dir/6_final.def $layout_dir/final.def
+write_verilog $layout_dir/final.v
+write_sdc $layout_dir/final.sdc
+if {$repaired} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $layout_dir/final.spef
+    foreach corner [dict keys $corner_process] {
+        read_spef -corner $corner $layout_dir/final.spef
+    }
+} else {
+    file copy -force $layout_dir/5_finish.spef $layout_dir/final.spef
+}
+report_stage 6_final
+
+# Abstract for the top
+# The block's M7 blockages keep its own router off the top's tracks, but the
+# abstract must show those tracks open, so they are dropped from this session
+# before it is written. The abstract is then read back, and any M7 shape in a
+# band stops the flow.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set m7_layer [[ord::get_db_tech] findLayer M7]
+foreach obstruction [$block getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m7_layer} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+write_abstract_lef $layout_dir/kloten_ecc.lef
+
+set bands [m7_bands [expr {[[$block getDieArea] xMax] / double($dbu)}] [expr {[$m7_layer getWidth] / 2.0 / $dbu}]]
+set layer ""
+set in_band 0
+set abstract [open $layout_dir/kloten_ecc.lef]
+foreach line [split [read $abstract] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+        set layer $name
+    } elseif {$layer eq "M7" && [regexp {^\s*RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+} $line -> x0 x1]} {
+        foreach band $bands {
+            if {$x0 < [lindex $band 1] && [lindex $band 0] < $x1} {
+                incr in_band
+            }
+        }
+    }
+}
+close $abstract
+if {$in_band > 0} {
+    error "the abstract has $in_band M7 shapes on the top's reserved tracks"
+}
+puts "abstract: [llength $bands] reserved M7 bands open"

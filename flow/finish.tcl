@@ -1,4 +1,6 @@
-# Finish: filler cells, final database, DEF, netlist, constraints and parasitics
+# Finish: filler cells in every row, then the flow's own extraction, which the
+# ECO stage reads. The views that sign-off and the hand-off read are written
+# by the ECO stage, the last of the chain.
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
@@ -9,56 +11,16 @@ filler_placement $finish(fill_cells)
 global_connect
 check_placement -verbose
 
-# Final views
 # The database and DEF are written before extraction, which drops the
 # router's patches.
-save_stage 5_final
-file copy -force $layout_dir/5_final.def $layout_dir/final.def
-write_verilog $layout_dir/final.v
-write_sdc $layout_dir/final.sdc
+save_stage 5_finish
 
 # Parasitics and timing on them
 # The extracted file is read back for each corner, so that both corners are
 # timed on the same wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/final.spef
+write_spef $layout_dir/5_finish.spef
 foreach corner [dict keys $corner_process] {
-    read_spef -corner $corner $layout_dir/final.spef
+    read_spef -corner $corner $layout_dir/5_finish.spef
 }
-report_stage 5_final
-
-# Abstract for the top
-# The block's M7 blockages keep its own router off the top's tracks, but the
-# abstract must show those tracks open, so they are dropped from this session
-# before it is written. The abstract is then read back, and any M7 shape in a
-# band stops the flow.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set m7_layer [[ord::get_db_tech] findLayer M7]
-foreach obstruction [$block getObstructions] {
-    if {[[$obstruction getBBox] getTechLayer] eq $m7_layer} {
-        odb::dbObstruction_destroy $obstruction
-    }
-}
-write_abstract_lef $layout_dir/kloten_ecc.lef
-
-set bands [m7_bands [expr {[[$block getDieArea] xMax] / double($dbu)}] [expr {[$m7_layer getWidth] / 2.0 / $dbu}]]
-set layer ""
-set in_band 0
-set abstract [open $layout_dir/kloten_ecc.lef]
-foreach line [split [read $abstract] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-        set layer $name
-    } elseif {$layer eq "M7" && [regexp {^\s*RECT\s+(\S+)\s+\S+\s+(\S+)\s+\S+} $line -> x0 x1]} {
-        foreach band $bands {
-            if {$x0 < [lindex $band 1] && [lindex $band 0] < $x1} {
-                incr in_band
-            }
-        }
-    }
-}
-close $abstract
-if {$in_band > 0} {
-    error "the abstract has $in_band M7 shapes on the top's reserved tracks"
-}
-puts "abstract: [llength $bands] reserved M7 bands open"
+report_stage 5_finish

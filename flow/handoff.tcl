@@ -16,7 +16,7 @@ foreach file [corner_libraries $process] {
 }
 
 set ::clock_tree_built 1
-read_db $layout_dir/5_final.odb
+read_db $layout_dir/6_final.odb
 read_constraints
 set_wire_values
 read_spef $layout_dir/final.spef

@@ -15,7 +15,7 @@ set sdc_files {
 set_thread_count 1
 read_corners
 set ::clock_tree_built 1
-read_db $layout_dir/5_final.odb
+read_db $layout_dir/6_final.odb
 read_constraints
 set_wire_values
 foreach corner [dict keys $corner_process] {
