@@ -91,12 +91,10 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/2_place.odb scripts/check_floorp
 	grep -c "^FAIL" $(LAYOUT_DIR)/floorplan_broken_check.log
 	touch $@
 
-# The picture is drawn at full scale and halved for the documents
-doc/images/kloten_ecc.png: $(LAYOUT_DIR)/2_place.odb flow/picture.tcl flow/picture_scale.py
+# The routed layout with the reserved M7 bands, drawn by the layout viewer
+doc/images/kloten_ecc.png: $(LAYOUT_DIR)/6_final.odb flow/picture.py
 	@mkdir -p doc/images
-	PICTURE_DEF=$(LAYOUT_DIR)/2_place.def PICTURE_PNG=$(LAYOUT_DIR)/picture_full.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl
-	python3 flow/picture_scale.py $(LAYOUT_DIR)/picture_full.png $@
+	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd png_file=$@ -r flow/picture.py
 
 # The macro plan to scale, from the floorplan, with the instance names
 doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/picture_scale.py
