@@ -8,7 +8,7 @@ proc setting {name default} {
 set out [setting SYNTH_DIR build/synth]
 file mkdir $out
 
-set_thread_count 8
+set_thread_count [setting SYNTH_THREADS 8]
 
 # Libraries
 source tools/libraries.tcl
@@ -36,6 +36,15 @@ set_design_rules -same_polarity
 # cut, and the crossings check would fail.
 set_keep_hierarchy -in_place kecc_rst_sync
 
+# With KEEP_MODULES set, every module stays and its cells are grouped into it
+# afterwards, for the size split by unit. Logic is still optimised across the
+# borders, so the total stays close to the flat run's. The synchronizer
+# exceptions name flattened pins and find nothing in that run.
+set keep_modules [setting KEEP_MODULES 0]
+if {$keep_modules} {
+    set_keep_hierarchy -all -across
+}
+
 # Design
 # Packages come first, so that every use finds them already read
 set files [lsort [glob rtl/*.sv]]
@@ -58,11 +67,18 @@ foreach sdc {func clocks ports exceptions} {
 # arrive here with no tree in front of the registers
 set_clock_latency 0 [all_clocks]
 
-synthesize -stages $out/stages
-
 # Results
-write_netlist -flat $out/kloten_ecc.v
-report_results > $out/results.rpt
-report_cell_usage -flat > $out/cells.rpt
-report_design_area > $out/area.rpt
-report_checks -path_count 20 > $out/timing.rpt
+if {$keep_modules} {
+    synthesize
+    write_netlist $out/kloten_ecc.v
+    report_results > $out/results.rpt
+    report_cell_usage > $out/cells.rpt
+    report_design_area > $out/area.rpt
+} else {
+    synthesize -stages $out/stages
+    write_netlist -flat $out/kloten_ecc.v
+    report_results > $out/results.rpt
+    report_cell_usage -flat > $out/cells.rpt
+    report_design_area > $out/area.rpt
+    report_checks -path_count 20 > $out/timing.rpt
+}
