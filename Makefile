@@ -58,6 +58,17 @@ $(NETLIST): $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
+# Size split by unit: a second synthesis that keeps every module, and the
+# generated tables from both netlists and the final layout's
+SIZE_DIR := $(BUILD)/size
+$(SIZE_DIR)/synth/kloten_ecc.v: $(STAMP_DIR)/synth.sum
+	@mkdir -p $(SIZE_DIR)/synth
+	KEEP_MODULES=1 SYNTH_DIR=$(SIZE_DIR)/synth SYNTH_THREADS=2 $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SIZE_DIR)/synth/synth.log
+
+runs/size_report.rst: $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb scripts/size_report.py
+	python3 scripts/size_report.py --netlist $(NETLIST) --cells $(SYNTH_DIR)/cells.rpt --results $(SYNTH_DIR)/results.rpt \
+	    --placed $(LAYOUT_DIR)/final.v --kept $(SIZE_DIR)/synth/kloten_ecc.v --output $@
+
 # Layout, one checkpoint a stage
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
@@ -103,7 +114,7 @@ doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/p
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
 
-.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture ci-model ci-signoff ci-flow equiv-final ci clean-layout
+.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-flow equiv-final ci clean-layout
 
 all: eco
 
@@ -116,6 +127,7 @@ finish: $(LAYOUT_DIR)/5_finish.odb
 eco: $(LAYOUT_DIR)/6_final.odb
 check-floorplan: $(LAYOUT_DIR)/floorplan_check.ok
 picture: doc/images/kloten_ecc.png doc/images/macro_plan.png
+size-report: runs/size_report.rst
 
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/kloten_ecc.toml --early $(LAYOUT_DIR)/2_place.def

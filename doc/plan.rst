@@ -126,9 +126,10 @@ for about 1.4% of the lines with three flipped bits (design review R1; our model
 same sweep, because a false fit there needs a codeword of weight eight or less and the code's
 minimum distance is nine.
 
-The search budget is 9 x 1024 / ``LANES`` + 150 cycles from capture to the last beat. The walk
-takes 2,304 cycles at four lanes, and the rest (buffer write, syndrome read, lane pipeline fill,
-erasure solve, correction and egress) is budgeted at 100.
+The search budget is 9 x 1024 / ``LANES`` + 150 cycles from capture to the last beat, which is
+4,758 at the two lanes we build (see Size below). The walk takes 4,608 cycles. The rest (buffer
+write, syndrome read, lane pipeline fill, erasure solve, correction and egress) is budgeted at 100
+and takes 48 on the bench, so a search ends 4,656 cycles after capture.
 
 Tables
 ~~~~~~
@@ -207,6 +208,157 @@ addresses 0 to 255, and the 64-deep memories take part only below address 64. Be
 memories, the line buffer stops the trial bank, lets a half-sent line finish from its staging
 flops and moves every other held tag to the pending-poison vector (design review R7).
 
+Size
+----
+
+The specification put the block at about 50,000 placed cells, and its unit estimates (below) add
+up to 58,400 at the four lanes first planned and 49,400 at two. ``LANES`` was to be set after the
+first synthesis to bring the placed count nearest 50,000. That synthesis gave 71,928 cells at two
+lanes, so ``LANES`` is 2, the smallest count allowed, and the count below replaces the estimate
+unit by unit.
+
+The figures come from the synthesis of the frozen RTL, with its memory wrappers folded, at
+``LANES`` = 2 in ``build/synth`` (71,046 cells with the 11 macros, 10,188 registers). Sign-off
+counts its 71,035 standard cells, and these and their 9,759.5 um2 are those of the frozen
+layout's synthesis. The placed figures come from the layout rebuilt from it in ``build/layout``,
+which places 85,508 cells as run 12 did. Macros are left out of every count.
+``scripts/size_report.py`` writes the full tables, with the cell types of every unit, to
+``runs/size_report.rst``.
+
+Synthesis flattens the block, and only the registers, the macros and the RTL's own kit cells keep
+a hierarchical name (10,205 cells). The other 60,841 cells are named by synthesis alone, so we
+give each of them to the unit whose cells read it, by the most reading pins, walking back from the
+registers. A cell that several units read alike (654 cells) goes to the one of them that drives
+it, and a cell that no unit reads (296, port buffers and ties) goes to the unit that drives it.
+Logic between two units therefore counts with the unit that registers its result. The ingress's
+injection gates count with the syndrome unit, and the line buffer's select of a held line's tag
+and status counts with the egress. As a check, a second synthesis keeps every module and groups
+the cells itself (``make size-report``, output in ``build/size``). It builds 75,493 cells, 6%
+more than the flat run. It agrees within 10% on every unit of more than 2,000 cells but at those
+two borders, where it gives the ingress 2,391 cells and the egress 2,678, and it gives the tables
+1,430.
+
+=================================  ========  ===========  =========  ======
+unit                               estimate  synthesized  registers  placed
+=================================  ========  ===========  =========  ======
+ingress                               2,000        1,134        543   2,191
+syndrome                              6,000        6,099        727   7,195
+in-line corrector                    12,000       17,724      1,705  20,489
+line buffer                           3,500       23,320      3,539  28,306
+decoder                               5,000        6,682        576   7,414
+trial bank                           12,000        6,623        920   7,726
+tables                                1,000          823         26   1,103
+egress                                2,000        3,165        872   4,139
+AXI slave and registers               4,000        4,940      1,136   6,272
+memory BIST                           1,500          222         49     269
+TAP                                     400          290         91     359
+clock muxes, reset synchronizers                      13          4      45
+total                                49,400       71,035     10,188  85,508
+=================================  ========  ===========  =========  ======
+
+The trial bank's estimate is 3,000 for the control and 4,500 for each lane. The placed column
+counts the cells that layout adds with the unit that they feed, by the same rule.
+
+Much of the count is storage. ASAP7 has no flop with an enable, and every register maps to a QN
+flop whose scan twin layout swaps in, so a register that loads on an enable needs a hold mux (an
+AO or OA gate) before it, and one whose RTL polarity differs needs an inverter behind it. Of the
+10,188 registers 5,644 have a hold mux, and 7,185 inverters read a register's output, so about
+23,000 cells are registers and their muxes and inverters before any function is counted.
+
+By unit:
+
+* The ingress is mostly its 543 input and pairing flops, because its injection gates count with
+  the syndrome unit.
+* The syndrome unit meets its estimate. It is XOR trees (3,771 XOR and XNOR gates, 424 full
+  adders) over two stages.
+* The in-line corrector holds the two-symbol decoder of design review S2 (6,013 cells), which
+  the estimate predates. The device tests, the marked device plus one and the correction take
+  11,711 cells, near the estimate.
+* The decoder is 34% over. Its Berlekamp-Massey array, Chien search and divider are field
+  multipliers (842 XOR, 589 full adders), and 554 of its 576 registers have enables.
+* Each trial lane is about 1,900 cells against 4,500, because the bank moves the marked device to
+  device 0 first and every multiplier in a lane becomes a constant. Control, staging and the hit
+  read-back take 2,842 cells.
+* The tables are mostly the BIST muxes and comparators of eight memory wrappers.
+* The egress holds the output flops and the two 256-bit staging beats (872 registers), and the
+  tag and status select that the line buffer codes.
+* The AXI slave and registers are 1,136 register bits, nearly all with enables, and the read mux.
+* Memory BIST is the sequencer alone. The muxes and comparators that the estimate included sit
+  in the memory wrappers and count with the line buffer and the tables.
+
+Line-buffer cells
+~~~~~~~~~~~~~~~~~
+
+The line buffer is 6.7 times its estimate, which allowed only for tags and states in flops, the
+free list and the pending-poison vector.
+
+==================================================  ===========  =========  ======
+part                                                synthesized  registers  placed
+==================================================  ===========  =========  ======
+pending-poison vector                                     7,167        936   8,473
+correction mask and engine                                4,354        260   4,776
+entry queues                                              3,025        459   3,461
+memory inputs and BIST muxes                              2,196          0   3,569
+entry tags, held bits, free pick                          2,104        590   2,604
+correction slots                                          1,456        546   1,749
+BIST comparators                                          1,337          9   1,404
+decoder and trial requests                                  793        280   1,073
+line write staging                                          599        333     816
+line decision, in-line outcome                              206        103     283
+egress fetch, MBIST entry walk                               83         23      98
+total                                                    23,320      3,539  28,306
+==================================================  ===========  =========  ======
+
+Each part is a group of registers chosen by name, with the gates whose results they read, and the
+memory-input part is the gates that feed the macros' input pins.
+
+* The pending-poison vector keeps 256 pending bits and 512 cause bits. Each of its four set ports
+  is decoded against all 256 tags with a priority select of the cause, every tag has its clear
+  decode, and the lowest-tag pick takes two stages. As a module of its own it is 6,789 cells.
+* The correction mask forms each of a codeword's 256 mask bits from up to eight list entries, each
+  compared against the bit's symbol (2,177 AND and OR gates, 678 XOR gates, 557 full adders),
+  behind the select of slot and half list.
+* The entry queues are three linked lists through 64 six-bit next pointers, with three write ports
+  and a 64-to-1 read for each list.
+* The memory inputs select each memory's write data (held beat, corrected read data, raw or fixed
+  beat), and the address and enables, ahead of the wrappers' BIST muxes. The BIST comparators check
+  256 read bits of each memory against the expected bit, and carry most of the inverters on the
+  read data.
+* The entry tags are 512 bits written by entry, with the MBIST walk's 64-to-1 tag read. The slots
+  (two 240-bit correction lists), the requests (two 128-bit syndromes) and the line write staging
+  (codeword 0's beat and syndromes held for one cycle) are mainly registers with hold muxes. The
+  egress's two staging beats count with the egress.
+
+The first synthesis put the line buffer alone at 22,000 cells. It is 23,320 here, and 24,259 in
+the synthesis that keeps modules.
+
+From synthesized to placed
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================================  =======
+step                                                    cells
+======================================================  =======
+synthesized                                              71,035
+buffer trees of timing-driven placement and repair      +12,034
+hold buffers                                             +1,387
+port buffers                                               +739
+clock tree buffers and delay cells                         +645
+slew and load repair                                       +336
+gates rebuilt by timing repair                             +305
+tie cells for single registers                              +36
+synthesized cells that repair removed or rebuilt         -1,009
+placed                                                   85,508
+======================================================  =======
+
+Synthesis leaves the buffering of high-fanout nets to layout, so the largest step is the buffer
+trees that timing-driven placement builds. Scan adds no cell, because layout swaps 10,091 flops
+for their scan twins one for one and no chain needs a lockup latch. The 4,964 tap and end cells,
+fill and decap are placed too, but sign-off's count of placed cells leaves them out.
+
+The corrected plan at two lanes is therefore 71,000 synthesized and 85,500 placed cells, 1.7 times
+the estimate. ``LANES`` is already at its minimum. The first synthesis gave 2,536 more cells at
+four lanes than at two.
+
 Test
 ----
 
@@ -249,7 +401,11 @@ straps inside a 16 um square around its centre, and nothing else is a feed point
 The IR limit is 3% per rail at 1.25 times the peak workload's power, so the analysis at the
 workload's power must show at most 2.4% (16.8 mV of the 0.7 V typical supply). We split it as
 6 mV for M9 and M8 from the bumps, 6 mV for the M7 to M5 mesh and 4.8 mV for the M2 and M1 rails.
-The SRAMs are counted at 4.0, 1.5 and 3.0 mW each, 26.0 mW in all.
+The specification states the SRAMs' power as 4.0 mW for each 256x128, 1.5 mW for each 256x32 and
+3.0 mW for each 64x256, so 31.0 mW for the eleven. Sign-off adds each stated figure to the
+macro's own Liberty power (about 3.2 mW each at the workload's activity), so its power and IR
+analyses count the SRAMs at about 65.9 mW, over twice their stated figures. The drop it reports is
+therefore pessimistic in the SRAM columns.
 
 Timing exceptions
 -----------------
