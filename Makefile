@@ -265,6 +265,32 @@ $(HANDOFF_DIR)/work/model.sdc: $(SYNTH_SDC)
 $(HANDOFF_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model.sdc
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
 
+# Static IR report at the specification's margin, from sign-off's IR tables.
+# IR_SIGNOFF is the folder of a sign-off run that made them: the whole run's
+# by default, or one of `signoff run signoff/kloten_ecc.toml --only ir --out DIR`.
+IR_DIR := $(BUILD)/ir
+IR_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
+IR_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef fakeram_256x128.lef fakeram7_256x32.lef fakeram7_64x256.lef)
+IR_REPORT = python3 scripts/ir_report.py --config signoff/kloten_ecc.toml --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(IR_LEFS))
+IR_CASES := missing_table renamed_column cut_line no_drop_item over_limit
+
+.PHONY: ir-report ir-report-broken
+
+ir-report:
+	@mkdir -p $(IR_DIR)
+	$(IR_REPORT) --signoff $(IR_SIGNOFF) --out $(IR_DIR)/report 2>&1 | tee $(IR_DIR)/report.log
+	grep -q "^PASS ir report" $(IR_DIR)/report.log
+
+# Each case breaks one table or record and must give its own FAIL line
+ir-report-broken:
+	for case in $(IR_CASES); do \
+	    copy=$(IR_DIR)/broken/$$case; rm -rf $$copy; mkdir -p $$copy; \
+	    python3 tests/cases/ir_broken.py $(IR_SIGNOFF) $$copy $$case; \
+	    if $(IR_REPORT) --signoff $$copy --out $$copy/report > $$copy/report.log 2>&1; then \
+	        echo "IR report passed $$case"; exit 1; fi; \
+	    grep -E -f $$copy/expected $$copy/report.log; \
+	done
+
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: eco
 	signoff run signoff/kloten_ecc.toml
