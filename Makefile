@@ -291,6 +291,22 @@ ir-report-broken:
 	    grep -E -f $$copy/expected $$copy/report.log; \
 	done
 
+# Worst setup and hold paths of each mode, from a sign-off run's timing
+# reports. TIMING_RUN names that run in the generated file.
+TIMING_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
+TIMING_RUN ?= the sign-off run at commit $(shell git rev-parse --short HEAD)
+
+.PHONY: timing-paths timing-paths-broken
+
+timing-paths:
+	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF) runs/timing_paths.rst --run "$(TIMING_RUN)"
+
+timing-paths-broken:
+	python3 tests/cases/timing_broken.py $(TIMING_SIGNOFF) $(CHECK_DIR)/timing_broken
+	if python3 scripts/timing_excerpt.py $(CHECK_DIR)/timing_broken $(CHECK_DIR)/timing_broken/paths.rst --run broken \
+	    > $(CHECK_DIR)/timing_broken.log 2>&1; then echo "timing excerpt passed a broken report"; exit 1; fi
+	grep "^FAIL timing excerpt: .*unparsed slack line" $(CHECK_DIR)/timing_broken.log
+
 # The whole sign-off, then the project's own checks of what it does not measure
 signoff: eco
 	signoff run signoff/kloten_ecc.toml
