@@ -21,6 +21,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 10     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `frozen layout`_
 11     sign-off, mutants only      2       n/a      n/a     n/a     n/a          n/a    9,760   `better tests`_
 12     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `signed off`_
+13     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `ECO in the chain`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -192,3 +193,58 @@ lines are in ``runs/signoff_run12.txt``. Against run 10 only the bench-based fig
 mutants 26 of 30 (86.7%) and 18 of 20 (90%), coverage 99.4% of lines and 99.3% of branches,
 and 24 gate-level items for the twelve runs. Timing, power, IR drop, DRC and LVS read as in run
 10, since the layout is the same.
+
+ECO in the chain
+----------------
+
+Until run 12 the ECO stage wrote its own copy of the layout that neither sign-off nor the hand-off
+read, and it took its parasitics from a sign-off run's folder, which a clean checkout does not
+have. The chain is now synthesis, floorplan, placement, tree, routing, finish and ECO, and the ECO
+stage reads only the finished layout (``5_finish.odb``) and the flow's extraction of it. It
+repairs only where the flow's timer finds a setup or hold miss, else it says so and keeps the
+layout. Either way it writes ``6_final.odb`` and the ``final.*`` views that sign-off, the own
+checks and the hand-off read.
+
+The layout was rebuilt from synthesis at commit ``827dbd1``, after the two 256-word memory
+wrappers were folded into one. The synthesized netlist has the same 71,035 cells and 9,759.5 um2
+as before, and the layout places the same 85,508 cells in the frozen outline. The ECO stage found
+nothing to repair::
+
+    ECO: nothing to repair (worst setup 18.688 ps, worst hold 10.506 ps); the layout is kept as it was
+
+Run 13 is the whole sign-off run on ``build/layout/6_final.odb`` (its ``final.def`` and
+``final.gds``), with ``--record``. Its verdict is SIGNOFF PASS (28 checks passed; the verdict lines
+are in ``runs/signoff_run13.txt``). Timing reads as in run 12. The new sign-off version draws
+another set of mutants after the wrapper fold, and 27 of 30 and 18 of 20 are caught.
+
+================================  ===================================  ==========================
+figure                            run 13                               limit
+================================  ===================================  ==========================
+setup slack, worst (SS)           +26.3 ps (func and mbist)            0
+hold slack, worst                 +10.2 ps (FF, every mode)            0
+static IR drop, VDD               1.28% (8.99 mV)                      2.4% at the workload
+static IR drop, VSS               1.83% (12.8 mV)                      2.4% at the workload
+power on the workload (TT)        103.3 mW                             none
+coverage, lines and branches      99.5%, 99.4%                         90% each
+mutants, all and control          27 of 30, 18 of 20                   26 of 30, 14 of 20
+================================  ===================================  ==========================
+
+Both rails drop most at the supply pins of ``u_tables.u_pos3``, the position-table SRAM at the east
+edge. The last VSS strap on M7 lies west of that macro, so its VSS current comes over the M6 and
+M5 mesh while VDD has an M7 strap above it.
+
+Sign-off's power report splits the 103.3 mW as follows. The SRAMs count 65.9 mW: 34.9 mW from
+their own Liberty views (about 3.2 mW each, nearly all clock-pin internal power) and the 31.0 mW
+that the specification states for them, which sign-off adds on top. The standard cells draw
+37.4 mW (6.8 mW clock network, 15.8 mW registers, 14.8 mW logic). The IR analysis takes each SRAM
+at the same sum (7.19 mW for a 256x128, 4.67 mW for a 256x32 and 6.16 mW for a 64x256), so it
+counts the SRAMs at about twice their stated figures.
+
+``make ir-report`` scales the IR tables to 1.25 times the workload's power: 11.2 mV (1.61%) on VDD
+and 16.0 mV (2.29%) on VSS, against 21.0 mV (3%). ``make timing-paths`` writes the worst setup and
+hold path of each mode to ``runs/timing_paths.rst``.
+
+The survivors of this draw are one line-buffer address bit inverted on every access, the BIST
+clear (``kecc_mbist``, the grant of a request), the fast decoder's single-symbol branch, the log
+head that is not reset, and the table commit during a core reset.
+

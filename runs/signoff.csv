@@ -14,7 +14,7 @@ kloten_ecc,exceptions,14
 kloten_ecc,hold_slack_ns,0.010244
 kloten_ecc,max_delays_ns,22.667
 kloten_ecc,period_ns,0.889
-kloten_ecc,power_mw,103.307
+kloten_ecc,power_mw,103.306
 kloten_ecc,search_overhead_cycles,48
 kloten_ecc,setup_slack_ns,0.026316
 kloten_ecc,synth_cells,71035
