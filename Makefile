@@ -218,42 +218,75 @@ check-targets-broken:
 	grep "^FAIL SLVT share" $(CHECK_DIR)/targets_broken.log
 
 # Hand-off views
-# They are taken from the finished layout as it stands, like the checks
-# above, so run make finish first. Each corner's model is written in a
-# session of its own, so make -j 4 handoff runs the three and the
-# constraints session side by side.
+# They are taken from the last stage's database and the files beside it as
+# they stand, like the checks above, so run make eco first. Each mode's
+# constraints and each corner's model are written in a session of their own
+# on one thread, four side by side.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift mbist
 HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kloten_ecc_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kloten_ecc_$(mode).sdc)
+# Sign-off writes its extraction of each corner into parasitics/ of its output
+# folder. The newest run that extracted the layout's own DEF is taken, else
+# the flow's extraction.
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff*/kloten_ecc/parasitics $(BUILD)/signoff*/parasitics
 
-.PHONY: handoff handoff-views handoff-copies check-handoff-broken $(HANDOFF_MODELS)
+.PHONY: handoff handoff-views handoff-copies handoff-parasitics check-handoff-broken $(HANDOFF_MODELS) $(HANDOFF_SDC)
 
-handoff: handoff-copies handoff-views $(HANDOFF_MODELS)
-	sta -no_splash -exit scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/check.log
-	grep -q "^PASS handoff" $(HANDOFF_DIR)/work/check.log
+# The GDS is read back by KLayout, since the router reads no GDS
+handoff:
+	$(MAKE) --no-print-directory -j 4 handoff-views
+	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_ENV) $(PNR) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/check.log
+	grep -q "^PASS handoff$$" $(HANDOFF_DIR)/work/check.log
+	klayout -zz -rd gds_path=$(HANDOFF_DIR)/kloten_ecc.gds -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef \
+	    -rd bands_path=$(HANDOFF_DIR)/work/m7_bands.txt -r scripts/check_handoff_gds.py 2>&1 | tee $(HANDOFF_DIR)/work/gds.log
+	grep -q "^PASS handoff GDS$$" $(HANDOFF_DIR)/work/gds.log
 
-# The abstract is the one finish wrote and checked for open M7 bands
+handoff-views: handoff-copies $(HANDOFF_SDC) $(HANDOFF_MODELS)
+
 handoff-copies:
-	@mkdir -p $(HANDOFF_DIR)
-	grep "reserved M7 bands open" $(LAYOUT_DIR)/eco.log
+	@mkdir -p $(HANDOFF_DIR)/work
 	cp $(LAYOUT_DIR)/final.gds $(HANDOFF_DIR)/kloten_ecc.gds
 	cp $(LAYOUT_DIR)/kloten_ecc.lef $(HANDOFF_DIR)/kloten_ecc.lef
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/kloten_ecc.v
-	cp $(LAYOUT_DIR)/final.spef $(HANDOFF_DIR)/kloten_ecc.spef
 	cp $(LAYOUT_DIR)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
 
-handoff-views:
+handoff-parasitics:
 	@mkdir -p $(HANDOFF_DIR)/work
-	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_ENV) $(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/work/views.log
+	python3 scripts/handoff_parasitics.py --layout $(LAYOUT_DIR) --signoff "$(HANDOFF_SIGNOFF)" --out $(HANDOFF_DIR)
 
-# The check must refuse a renamed abstract pin and an output without arcs
+$(HANDOFF_SDC): $(HANDOFF_DIR)/kloten_ecc_%.sdc: handoff-parasitics
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* $(PNR_ENV) $(PNR) flow/handoff_views.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
+
+# The checks must refuse a copy of the views with a fault in each: a renamed
+# abstract pin, an M7 shape in a reserved band, a moved pin, a port without
+# constraints, a constraint that names no port, a SPEF without nets, a model
+# arc off the block's timing, an output without arcs, and M7 in a band of
+# the GDS. A model must not be written on a SPEF that lacks most nets.
 check-handoff-broken:
 	rm -rf $(CHECK_DIR)/handoff_broken
 	python3 tests/cases/handoff_broken.py $(HANDOFF_DIR) $(CHECK_DIR)/handoff_broken
-	if HANDOFF_DIR=$(CHECK_DIR)/handoff_broken sta -no_splash -exit scripts/check_handoff.tcl \
+	if HANDOFF_DIR=$(CHECK_DIR)/handoff_broken $(PNR_ENV) $(PNR) scripts/check_handoff.tcl \
 	    > $(CHECK_DIR)/handoff_broken.log 2>&1; then echo "hand-off check passed broken views"; exit 1; fi
 	grep "^FAIL abstract: no pin rd_valid$$" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL M7 band 7: " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL pin order: rdo_valid is listed at x = " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL func constraints: input rd_half has no clock" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL shift constraints: .* do not exist, such as tdo_renamed" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL shift constraints: output tdo has no output delay" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL fast SPEF: " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL slow arc rd_valid setup .* over " $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL fast: irq has no Reg Clk to Q arc" $(CHECK_DIR)/handoff_broken.log
+	klayout -zz -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef -rd gds_path=$(CHECK_DIR)/handoff_broken/kloten_ecc.gds \
+	    -r tests/cases/handoff_broken_gds.py
+	if klayout -zz -rd gds_path=$(CHECK_DIR)/handoff_broken/kloten_ecc.gds -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef \
+	    -rd bands_path=$(HANDOFF_DIR)/work/m7_bands.txt -r scripts/check_handoff_gds.py \
+	    > $(CHECK_DIR)/handoff_broken_gds.log 2>&1; then echo "hand-off GDS check passed a broken GDS"; exit 1; fi
+	grep "^FAIL GDS M7 band 7: " $(CHECK_DIR)/handoff_broken_gds.log
+	if HANDOFF_DIR=$(CHECK_DIR)/handoff_broken HANDOFF_CORNER=typical $(PNR_ENV) $(PNR) flow/handoff.tcl \
+	    > $(CHECK_DIR)/handoff_broken_model.log 2>&1; then echo "a model was written on a SPEF without most nets"; exit 1; fi
+	grep "typical: [0-9]* drivers with loads have no parasitics" $(CHECK_DIR)/handoff_broken_model.log
 
 # The models read the func constraints without set_driving_cell, whose cell
 # on the clock port would be counted into every arc.
@@ -262,7 +295,7 @@ $(HANDOFF_DIR)/work/model.sdc: $(SYNTH_SDC)
 	grep -q "^ *set_driving_cell" $(SYNTH_SDC)
 	sed "/^ *set_driving_cell/d" $(SYNTH_SDC) > $@
 
-$(HANDOFF_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model.sdc
+$(HANDOFF_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model.sdc handoff-parasitics
 	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
 
 # Static IR report at the specification's margin, from sign-off's IR tables.

@@ -88,19 +88,126 @@ bumps.
 Hand-off views
 --------------
 
-``make handoff`` collects the views in ``build/handoff``: the GDS merged with the kit's cells,
-the LEF abstract with the reserved M7 tracks open, Liberty timing models for the slow, typical and
-fast corners, the final netlist, the SPEF of the flow's extraction, the SDC of the functional mode
-and the pin order. The SRAM views are typical only, so every figure that passes through an SRAM
-is an estimate.
+``make handoff`` writes the views into ``build/handoff`` from the last stage's database and the
+files beside it, and then reads each one back. It runs four sessions of one thread side by side
+and takes about a minute.
 
-The timing models are written in the functional mode, one corner per session, from the routed
-layout with the flow's extraction and without driving cells on the ports. They time each port
-against the clock pin, with the block's own tree latency inside the arcs, so the top balances its
-clocks to the latency that the models give. For example ``rd_valid`` needs 121 ps of hold at the
-slow corner, which is the 30 ps that the block's constraints allow at the registers plus the tree.
-The models leave out the two internal exceptions on the synchronizers' first stages, which are
-paths inside the block.
+==============================  ===========================================================
+file                            content
+==============================  ===========================================================
+``kloten_ecc.gds``              layout merged with the kit's cells, the memories left empty
+``kloten_ecc.v``                final netlist, with taps, fill and decaps as instances
+``kloten_ecc.lef``              abstract, with the 21 reserved M7 bands open
+``kloten_ecc_CORNER.lib``       timing model at the ``slow``, ``typical`` and ``fast`` corner
+``kloten_ecc_CORNER.spef``      parasitics of that corner
+``kloten_ecc_MODE.sdc``         constraints of the ``func``, ``shift`` and ``mbist`` modes
+``pin_order.txt``               every port with its edge, layer and position (x, y in um)
+``parasitics.txt``              where each SPEF comes from
+==============================  ===========================================================
+
+Each corner's SPEF is sign-off's own extraction of that corner, from the newest sign-off run
+that extracted the layout's own DEF. Without such a run it is the flow's extraction, and
+``parasitics.txt`` gives the reason. ASAP7 has one set of extraction rules, so the corners differ in their cells,
+not in their wires.
+
+The constraints are the files that sign-off reads for each mode, written out by the timer on the
+routed layout with both the slow and the fast corner loaded. Each port budget counts from a
+named register near the mean clock arrival at both corners (``-reference_pin``), so the files
+need neither the helper that picks it nor the mode variable, and a top reads them as plain SDC.
+The driving cells are written without a library, so that a session of any corner finds them.
+
+The check reads every view back:
+
+* The netlist is linked, and each mode's constraints are read onto it. Nothing may be
+  unmatched, and every input must be a clock, held by case analysis, given an input delay or
+  bounded by a maximum delay, and every output must have an output delay. The fast cells are
+  loaded for this, so that a constraint naming the slow library fails.
+* The abstract's signal pins must be the netlist's ports, with their directions.
+* No M7 shape of the abstract, pin or obstruction, may reach into a reserved band with its
+  guard tracks. The check prints each of the 21 bands with its x range.
+* Every row of the pin order must agree with its pin in the abstract in edge, layer and
+  position along the edge (to 0.5 nm), and every pin must have a row.
+* Each SPEF must be a SPEF of ``kloten_ecc`` with nets. The model session also stops when a
+  net with a load has no parasitics in it.
+* Each model must have every port, with the arcs that the constraints ask for, and its arcs
+  must give the block's own timing (below).
+* KLayout reads the GDS, since the router reads none. Its outline must be the abstract's, every
+  placed cell but the memories must be drawn, and no M7 shape may lie in a reserved band.
+
+``make check-handoff-broken`` gives the checks a copy with a fault in each view, and they must
+refuse it: a renamed pin, an M7 shape in band 7 of the abstract and of the GDS, a pin moved
+by 0.5 um in the pin order, an input left without a delay, an output delay on a port that does
+not exist, a SPEF without nets, a setup arc 10 ps off and an output without arcs. A model
+session must also stop on a SPEF that holds only the first 1,000 nets.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session with only its corner loaded, on that corner's SPEF, in the
+functional mode. With two corners loaded, the fast model would take the slow clock-to-output
+delays and hide hold misses at the top. The typical model uses the kit's TT cells. The memories
+have a typical view only, which every corner takes, so any figure that passes through a memory
+is an estimate. The constraints have no driving cells here, because the clock port's driver
+would otherwise be counted into every arc.
+
+A model is one cell, ``kloten_ecc``, and contains:
+
+* The latency of the block's tree at ``clk``, ``clk_ctrl`` and ``tck`` (the min and max clock
+  tree path), with their minimum pulse width and period.
+* Setup and hold of each timed input against its clock, as tables over the clock's and the
+  data's transition. They contain the block's tree latency and its 5% derates, with late data
+  and an early clock.
+* The delay of each output from the clock's rising edge, as tables over the clock's transition
+  and the load. There are two such arcs per output. The one with an ``sdf_cond`` holds the early
+  delays and the other the late ones. Both are nominal, without a derate.
+* Pin capacitances, and the limits of transition and capacitance.
+
+The models leave out:
+
+* The shift and MBIST modes. ``scan_mode`` and ``scan_en`` are held at 0 and have no arcs.
+* Every path inside the block, and with them the bounds on the synchronizers' first stages.
+* Clock uncertainty and the port budgets, which the top sets itself.
+* Hold and removal on ``rst_n``, ``ctrl_rst_n`` and ``trst_n``, whose hold checks the block's
+  constraints make false. These pins have a setup arc only.
+* Power, noise and crosstalk.
+
+The top must time the models with its own 5% cell derate, as every level has at sign-off. That
+derate brings the clock-to-output arcs to the block's figures, and it leaves the setup and hold
+arcs alone, as a cell delay derate does not touch timing checks.
+
+The check holds one input and one output of each model to the block's own timing, taken from
+the worst paths that the timer finds in the session that wrote the model, on the same
+parasitics. For the input
+(``rd_valid``) the block's figure is the setup or hold that the pin needs, counted from the
+clock's edge at ``clk``, on the worst path: for setup, the period less the uncertainty, the
+slack and the arrival at the pin. For the output (``rdo_valid``) it is the arrival after that
+edge, with a 4 fF load and an ideal clock edge. The models are read at the same points, and the
+output arcs with the derate of the functional constraints. They must agree within 2 ps, the
+margin for reading the output tables between their load points.
+
+=======  ======================================  =========  ===============  =========  ==========
+corner   arc                                     model, ps  with derate, ps  block, ps  difference
+=======  ======================================  =========  ===============  =========  ==========
+slow     setup of ``rd_valid`` (rise)            -49.81                      -49.81     +0.00
+slow     hold of ``rd_valid`` (fall)             151.83                      151.82     +0.01
+slow     ``clk`` to ``rdo_valid``, late (fall)   523.76     549.95           549.61     +0.33
+slow     ``clk`` to ``rdo_valid``, early (rise)  503.22     478.06           478.31     -0.25
+typical  setup of ``rd_valid`` (rise)            -47.36                      -47.36     +0.00
+typical  hold of ``rd_valid`` (fall)             121.24                      121.24     +0.00
+typical  ``clk`` to ``rdo_valid``, late (rise)   381.82     400.91           400.76     +0.15
+typical  ``clk`` to ``rdo_valid``, early (fall)  367.78     349.39           349.50     -0.11
+fast     setup of ``rd_valid`` (rise)            -46.80                      -46.80     +0.01
+fast     hold of ``rd_valid`` (fall)             106.71                      106.70     +0.00
+fast     ``clk`` to ``rdo_valid``, late (rise)   300.91     315.96           315.83     +0.13
+fast     ``clk`` to ``rdo_valid``, early (rise)  290.73     276.19           276.34     -0.15
+=======  ======================================  =========  ===============  =========  ==========
+
+The figures are from sign-off's extraction of the final layout. Read without the derate, the
+clock-to-output arcs would be 26 ps early in the late case and 25 ps late in the early case at the
+slow corner, which is the block's own 5% of the    path. The setup of ``rd_valid`` is negative,
+because the tree delays the clock at the ingress register by more than the input path delays the
+data. At the slow corner the top may therefore change ``rd_valid`` until 49.8 ps after the clock
+edge at ``clk`` and must hold it for 151.8 ps after that edge.
 
 Test
 ----

@@ -1,4 +1,4 @@
-# Hand-off timing model of one corner, from the finished layout
+# Hand-off timing model of one corner, from the last stage's database
 source [file join [file dirname [info script]] settings.tcl]
 
 set handoff_dir [setting HANDOFF_DIR build/handoff]
@@ -19,7 +19,35 @@ set ::clock_tree_built 1
 read_db $layout_dir/6_final.odb
 read_constraints
 set_wire_values
-read_spef $layout_dir/final.spef
+read_spef $handoff_dir/kloten_ecc_$corner.spef
+
+# Parasitics on every net that has a load
+# Adder carry outputs that drive nothing have no net in the SPEF, so only
+# drivers with loads count. A SPEF of another layout leaves many.
+set block [ord::get_db_block]
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
+    || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    error "$corner: parasitics partly missing:\n$annotation"
+}
+set loaded {}
+foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+    set terminal [$block findITerm $name]
+    if {$terminal eq "NULL"} {
+        lappend loaded $name
+        continue
+    }
+    set net [$terminal getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loaded $name
+    }
+}
+if {[llength $loaded] > 0} {
+    error "$corner: [llength $loaded] drivers with loads have no parasitics in $handoff_dir/kloten_ecc_$corner.spef, such as [lrange $loaded 0 4]"
+}
+puts "$corner: parasitics on every loaded net ($count unannotated drivers have no load)"
 
 # Model
 # The constraints have no driving cells, since the clock port's driver
@@ -27,3 +55,41 @@ read_spef $layout_dir/final.spef
 puts "$corner: setup [worst_slack max] ps, hold [worst_slack min] ps"
 write_timing_model -corner $corner -library_name kloten_ecc_$corner -cell_name $design \
     $handoff_dir/kloten_ecc_$corner.lib
+
+# The block's own timing of one input and one output
+# Each figure is what the model's arc should hold for the worst path: for an
+# input, its setup or hold at the pin counted from the clock's edge at the
+# clock pin; for an output, the arrival after that edge. The check reads the
+# model back and compares.
+set input_port rd_valid
+set output_port rdo_valid
+set clock_slew [get_property [get_ports clk] slew_max]
+set data_slew [get_property [get_ports $input_port] slew_max]
+sta::redirect_string_begin
+report_net -digits 4 $output_port
+set net_report [sta::redirect_string_end]
+if {![regexp {Total capacitance:\s*(\S+)} $net_report -> load]} {
+    error "no capacitance for $output_port in:\n$net_report"
+}
+set edges {^ rise v fall}
+set arcs [open $handoff_dir/work/arcs_$corner.txt w]
+foreach {check kind} {setup max hold min} {
+    set path_end [lindex [find_timing_paths -from [get_ports $input_port] -path_delay $kind] 0]
+    set start [lindex [$path_end points] 0]
+    set data_delay [expr {[$path_end data_arrival_time] - [$start arrival]}]
+    if {$check eq "setup"} {
+        set clock_delay [expr {[$path_end target_clk_delay] + [$path_end crpr]}]
+        set figure [expr {$data_delay + [$path_end margin] - $clock_delay}]
+    } else {
+        set clock_delay [expr {[$path_end target_clk_delay] - [$path_end crpr]}]
+        set figure [expr {$clock_delay + [$path_end margin] - $data_delay}]
+    }
+    puts $arcs [format "%s %s %s %.3f clock_slew %s data_slew %s" $input_port $check \
+        [dict get $edges [$start edge]] [expr {$figure * 1e12}] $clock_slew $data_slew]
+}
+foreach kind {max min} {
+    set path_end [lindex [find_timing_paths -to [get_ports $output_port] -path_delay $kind] 0]
+    puts $arcs [format "%s %s %s %.3f clock_slew %s load %s" $output_port $kind \
+        [dict get $edges [$path_end end_transition]] [expr {[$path_end data_arrival_time] * 1e12}] $clock_slew $load]
+}
+close $arcs

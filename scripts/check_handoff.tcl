@@ -1,7 +1,13 @@
-# Hand-off views against the finished layout's ports: abstract pins and timing models
-set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+# Hand-off views read back and held to the netlist, the floorplan and the block's own timing
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+set handoff_dir [setting HANDOFF_DIR build/handoff]
 set corners {slow typical fast}
 set failures 0
+
+# A model arc may differ from the block's own figure by this much, in ps.
+# Output arcs are looked up between points of the load axis.
+set arc_tolerance 2.0
 
 proc fail {message} {
     global failures
@@ -10,24 +16,136 @@ proc fail {message} {
 }
 
 proc read_text {file} {
+    if {![file exists $file]} {
+        error "no file $file"
+    }
     set channel [open $file]
     set text [read $channel]
     close $channel
     return $text
 }
 
-if {[catch {
+proc near {a b} {
+    return [expr {abs($a - $b) < 0.0005}]
+}
 
-    # Ports of the layout
-    set directions {}
-    set signals {}
-    foreach line [split [string trim [read_text $handoff_dir/work/ports.txt]] \n] {
-        lassign $line name direction type
-        dict set directions $name $direction
-        if {$type eq "signal"} {
-            lappend signals $name
+# Liberty text of one group, from its opening brace to the matching one
+proc group_text {text start} {
+    set open [string first "\{" $text $start]
+    set depth 0
+    set length [string length $text]
+    for {set index $open} {$index < $length} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" { incr depth }
+            "\}" {
+                incr depth -1
+                if {$depth == 0} {
+                    return [string range $text $open $index]
+                }
+            }
         }
     }
+    error "unbalanced group at $start"
+}
+
+proc interpolate {axis values x} {
+    if {[llength $axis] == 1} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $axis] - 2}]
+    for {set i 0} {$i < $last && $x > [lindex $axis $i+1]} {incr i} {}
+    set x0 [lindex $axis $i]
+    set x1 [lindex $axis $i+1]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values $i+1]
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# Value of a table at the given operating point: a dict from the template's
+# variable names to values
+proc table_value {templates template body point} {
+    set rows {}
+    foreach {match row} [regexp -all -inline {"([^"]*)"} [lindex [regexp -inline {values\s*\(([^;]*)\)} $body] 1]] {
+        lappend rows [split [string map {" " ""} $row] ,]
+    }
+    if {$template eq "scalar"} {
+        return [lindex $rows 0 0]
+    }
+    if {![dict exists $templates $template]} {
+        error "no template $template"
+    }
+    set axes {}
+    set inputs {}
+    foreach {variable axis} [dict get $templates $template] {
+        if {![dict exists $point $variable]} {
+            error "no value for $variable"
+        }
+        if {[regexp "index_[expr {[llength $axes] + 1}]\\s*\\(\"(\[^\"\]*)\"\\)" $body -> own]} {
+            set axis [split [string map {" " ""} $own] ,]
+        }
+        lappend axes $axis
+        lappend inputs [dict get $point $variable]
+    }
+    if {[llength $axes] == 1} {
+        return [interpolate [lindex $axes 0] [lindex $rows 0] [lindex $inputs 0]]
+    }
+    set column {}
+    foreach row $rows {
+        lappend column [interpolate [lindex $axes 1] $row [lindex $inputs 1]]
+    }
+    return [interpolate [lindex $axes 0] $column [lindex $inputs 0]]
+}
+
+# Worst value over the timing groups of a pin that match related pin and type:
+# the largest for setup, hold and late delays, the smallest for early delays
+proc arc_value {model templates pin type table point worst} {
+    set start [string first "pin(\"$pin\")" $model]
+    if {$start < 0} {
+        error "no pin $pin"
+    }
+    set found {}
+    set pin_text [group_text $model $start]
+    set at 0
+    while {[set at [string first "timing()" $pin_text $at]] >= 0} {
+        set timing [group_text $pin_text $at]
+        incr at [string length $timing]
+        if {![regexp {related_pin\s*:\s*"clk"} $timing] || ![regexp "timing_type\\s*:\\s*$type\\s*;" $timing]} {
+            continue
+        }
+        if {[regexp "$table\\((\\w+)\\)" $timing -> template]} {
+            set body [group_text $timing [string first "$table\($template\)" $timing]]
+            lappend found [table_value $templates $template $body $point]
+        }
+    }
+    if {[llength $found] == 0} {
+        error "$pin has no $type $table table"
+    }
+    return [tcl::mathfunc::$worst {*}$found]
+}
+
+if {[catch {
+
+    # Netlist
+    # The handed-off netlist is linked, and its ports are the block's. The
+    # fast cells are read, so that constraints naming the slow library, which
+    # the writer takes first, are caught.
+    set_thread_count 1
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach file [corner_libraries FF] {
+        read_liberty $file
+    }
+    read_verilog $handoff_dir/kloten_ecc.v
+    link_design $design
+    set directions {}
+    foreach terminal [[ord::get_db_block] getBTerms] {
+        if {[$terminal getSigType] eq "SIGNAL"} {
+            dict set directions [$terminal getName] [string tolower [$terminal getIoType]]
+        }
+    }
+    set signals [lsort -dictionary [dict keys $directions]]
     set buses {}
     foreach name $signals {
         if {[regexp {^(.+)\[[0-9]+\]$} $name -> bus]} {
@@ -35,44 +153,283 @@ if {[catch {
         }
     }
     if {[llength $signals] == 0} {
-        error "no ports in $handoff_dir/work/ports.txt"
+        error "no ports in $handoff_dir/kloten_ecc.v"
+    }
+    puts "netlist: [llength $signals] ports"
+
+    # Constraints, one file for each of sign-off's modes
+    # Each is read into a mode of its own on the netlist. Every input must be a
+    # clock, held by case analysis, given an input delay or bounded by a
+    # maximum delay, and every output must have an output delay.
+    set modes {}
+    foreach {match mode} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"} [read_text signoff/kloten_ecc.toml]] {
+        lappend modes $mode
+    }
+    if {[llength $modes] == 0} {
+        error "no modes in signoff/kloten_ecc.toml"
+    }
+    set derates {}
+    foreach mode $modes {
+        set file $handoff_dir/kloten_ecc_$mode.sdc
+        set text [read_text $file]
+        sta::redirect_string_begin
+        set failed [catch {read_sdc -mode $mode $file} message]
+        set output [sta::redirect_string_end]
+        if {$failed} {
+            fail "$mode constraints: $message"
+            continue
+        }
+        set unmatched [regexp -all -inline -line {^.*(?:not found|does nothing|matches nothing).*$} $output]
+        if {[llength $unmatched] > 0} {
+            set names [lsort -unique [lmap {match name} [regexp -all -inline {'([^']+)'} [join $unmatched]] {set name}]]
+            fail "$mode constraints: [llength $unmatched] commands name objects that do not exist, such as [lrange $names 0 4]"
+        }
+
+        set covered {input {} output {}}
+        set clock_count 0
+        foreach line [split [regsub -all {\\\n\s*} $text " "] \n] {
+            if {[regexp {^\s*(source|if|proc|foreach|set\s+\w+\s)} $line]} {
+                fail "$mode constraints: Tcl beyond plain SDC: [string range $line 0 60]"
+            }
+            set ports [lmap {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {set name}]
+            set ports [concat {*}$ports]
+            if {[string match "create_clock *" $line]} {
+                incr clock_count
+                dict lappend covered input {*}$ports
+            } elseif {[regexp {^(set_case_analysis|set_input_delay) } $line]} {
+                dict lappend covered input {*}$ports
+            } elseif {[string match "set_max_delay *" $line] && [regexp {\-from \[(list )?\[?get_ports} $line]} {
+                dict lappend covered input {*}$ports
+            } elseif {[string match "set_output_delay *" $line]} {
+                dict lappend covered output {*}$ports
+            }
+            if {$mode eq [lindex $modes 0] && [regexp {^set_timing_derate\s+(-cell_delay\s+)?-(early|late)\s+([0-9.]+)\s*$} $line -> cell side value]} {
+                dict set derates $side $value
+            }
+        }
+        set open 0
+        foreach name $signals {
+            set direction [dict get $directions $name]
+            if {$name ni [dict get $covered $direction] && [incr open] <= 5} {
+                if {$direction eq "output"} {
+                    fail "$mode constraints: output $name has no output delay"
+                } else {
+                    fail "$mode constraints: $direction $name has no clock, case, input delay or bound"
+                }
+            }
+        }
+        if {$clock_count == 0} {
+            fail "$mode constraints: no clock"
+        } elseif {$open == 0 && [llength $unmatched] == 0} {
+            set clock_text [expr {$clock_count == 1 ? "1 clock" : "$clock_count clocks"}]
+            puts "PASS $mode constraints: $clock_text, every port constrained, nothing unmatched"
+        }
+    }
+    foreach side {early late} {
+        if {![dict exists $derates $side]} {
+            error "no $side derate on all cells in $handoff_dir/kloten_ecc_[lindex $modes 0].sdc"
+        }
     }
 
-    # Abstract pins
-    set pins {}
+    # Abstract
+    set abstract [read_text $handoff_dir/kloten_ecc.lef]
+    if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $abstract -> die_width die_height]} {
+        error "no SIZE in $handoff_dir/kloten_ecc.lef"
+    }
+    set abstract_pins {}
+    set uses {}
+    set shapes {}
     set pin ""
-    foreach line [split [read_text $handoff_dir/kloten_ecc.lef] \n] {
+    set layer ""
+    foreach line [split $abstract \n] {
         if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
-            dict set pins $pin ""
-        } elseif {$pin ne "" && [regexp {^\s*DIRECTION\s+(\S+)} $line -> direction]} {
-            dict set pins $pin [string tolower $direction]
+            dict set abstract_pins $pin ""
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
             set pin ""
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+            set pin OBS
+        } elseif {$pin ne "" && $pin ne "OBS" && [regexp {^\s*DIRECTION\s+(\w+)} $line -> direction]} {
+            dict set abstract_pins $pin [string tolower $direction]
+        } elseif {$pin ne "" && $pin ne "OBS" && [regexp {^\s*USE\s+(\w+)} $line -> use]} {
+            dict set uses $pin $use
+        } elseif {[regexp {^\s*LAYER\s+([^\s;]+)} $line -> layer]} {
+        } elseif {$pin ne "" && [regexp {^\s*(RECT|POLYGON)\s+([^;]+)} $line -> kind numbers]} {
+            set xs {}
+            set ys {}
+            foreach {x y} $numbers {
+                lappend xs $x
+                lappend ys $y
+            }
+            dict lappend shapes $pin [list $layer [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
         }
     }
+    set signal_pins {}
+    foreach name [dict keys $abstract_pins] {
+        if {![dict exists $uses $name] || [dict get $uses $name] ni {POWER GROUND}} {
+            lappend signal_pins $name
+        }
+    }
+    set abstract_faults $failures
     dict for {name direction} $directions {
-        if {![dict exists $pins $name]} {
+        if {![dict exists $abstract_pins $name]} {
             fail "abstract: no pin $name"
-        } elseif {[dict get $pins $name] ne $direction} {
-            fail "abstract: $name is [dict get $pins $name], the layout's port is $direction"
+        } elseif {[dict get $abstract_pins $name] ne $direction} {
+            fail "abstract: $name is [dict get $abstract_pins $name], the netlist's port is $direction"
         }
     }
-    foreach name [dict keys $pins] {
+    foreach name $signal_pins {
         if {![dict exists $directions $name]} {
-            fail "abstract: pin $name is no port of the layout"
+            fail "abstract: pin $name is no port of the netlist"
         }
     }
-    puts "abstract: [dict size $pins] pins"
+    if {$failures == $abstract_faults} {
+        puts "PASS abstract: [llength $signal_pins] signal pins, each a port of the netlist in its direction"
+    }
 
-    # What the constraints ask of each input
+    # Reserved M7 bands
+    # Any M7 shape of the abstract, pin or obstruction, that reaches into a
+    # band or its guard tracks would block the top's buses there.
+    set tech [ord::get_db_tech]
+    set half_wire [expr {[[$tech findLayer M7] getWidth] / 2.0 / [$tech getDbUnitsPerMicron]}]
+    set bands [m7_bands $die_width $half_wire]
+    if {[llength $bands] == 0} {
+        error "no reserved M7 bands on a die $die_width um wide"
+    }
+    set m7_shapes {}
+    dict for {name list} $shapes {
+        foreach shape $list {
+            if {[lindex $shape 0] eq "M7"} {
+                lappend m7_shapes [list $name {*}[lrange $shape 1 end]]
+            }
+        }
+    }
+    set band_list [open $handoff_dir/work/m7_bands.txt w]
+    set index 0
+    foreach band $bands {
+        lassign $band x0 x1
+        puts $band_list "$index $x0 $x1"
+        set inside {}
+        foreach shape $m7_shapes {
+            lassign $shape name a0 b0 a1 b1
+            if {$a0 < $x1 && $x0 < $a1} {
+                lappend inside "$name [format {%.3f %.3f %.3f %.3f} $a0 $b0 $a1 $b1]"
+            }
+        }
+        set range [format "x %.3f to %.3f um" $x0 $x1]
+        if {[llength $inside] > 0} {
+            fail "M7 band $index: $range, M7 shapes in it: [llength $inside], the first [lindex $inside 0]"
+        } else {
+            puts "PASS M7 band $index: $range open"
+        }
+        incr index
+    }
+    close $band_list
+    puts "M7: [llength $bands] bands held against [llength $m7_shapes] M7 shapes of the abstract"
+
+    # Pin order against the abstract
+    # Each port has one row, and its pin in the abstract lies on that edge and
+    # layer, centred on the listed position along the edge.
+    set order_faults $failures
+    set rows {}
+    foreach line [split [read_text $handoff_dir/pin_order.txt] \n] {
+        if {[string trim $line] eq "" || [string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            fail "pin order: cannot read '$line'"
+            continue
+        }
+        lassign $line name edge layer x y
+        if {[dict exists $rows $name]} {
+            fail "pin order: $name listed twice"
+            continue
+        }
+        dict set rows $name [list $edge $layer $x $y]
+        if {![dict exists $shapes $name]} {
+            fail "pin order: $name has no pin in the abstract"
+            continue
+        }
+        set pin_shapes [dict get $shapes $name]
+        if {[llength $pin_shapes] != 1} {
+            fail "pin order: $name has [llength $pin_shapes] shapes in the abstract"
+            continue
+        }
+        lassign [lindex $pin_shapes 0] pin_layer a0 b0 a1 b1
+        set centre_x [expr {($a0 + $a1) / 2.0}]
+        set centre_y [expr {($b0 + $b1) / 2.0}]
+        if {[near $b0 0]} {
+            set pin_edge bottom
+        } elseif {[near $b1 $die_height]} {
+            set pin_edge top
+        } elseif {[near $a0 0]} {
+            set pin_edge left
+        } elseif {[near $a1 $die_width]} {
+            set pin_edge right
+        } else {
+            set pin_edge none
+        }
+        if {$edge in {bottom top}} {
+            set listed_edge [expr {[near $y 0] ? "bottom" : [near $y $die_height] ? "top" : "off"}]
+            set position [list x $x $centre_x]
+        } else {
+            set listed_edge [expr {[near $x 0] ? "left" : [near $x $die_width] ? "right" : "off"}]
+            set position [list y $y $centre_y]
+        }
+        if {$pin_edge ne $edge || $listed_edge ne $edge} {
+            fail "pin order: $name is listed on the $edge edge at ($x, $y), the abstract has it on the $pin_edge edge"
+        } elseif {$pin_layer ne $layer} {
+            fail "pin order: $name is listed on $layer, the abstract has it on $pin_layer"
+        } elseif {![near [lindex $position 1] [lindex $position 2]]} {
+            fail "pin order: $name is listed at [lindex $position 0] = [lindex $position 1] um, the abstract has it at [format %.4f [lindex $position 2]] um"
+        }
+    }
+    foreach name $signal_pins {
+        if {![dict exists $rows $name]} {
+            fail "pin order: no row for $name"
+        }
+    }
+    if {$failures == $order_faults} {
+        puts "PASS pin order: [dict size $rows] pins agree with the abstract in edge, layer and position"
+    }
+
+    # Parasitics
+    # Each corner's file is named in parasitics.txt with where it came from.
+    set sources {}
+    foreach line [split [read_text $handoff_dir/parasitics.txt] \n] {
+        if {[regexp {^(\w+) (\S+): (.*)$} $line -> corner file source]} {
+            dict set sources $corner [list $file $source]
+        }
+    }
+    foreach corner $corners {
+        if {![dict exists $sources $corner]} {
+            fail "$corner SPEF: not in $handoff_dir/parasitics.txt"
+            continue
+        }
+        lassign [dict get $sources $corner] file source
+        set channel [open $handoff_dir/$file]
+        set head [read $channel 4096]
+        set nets 0
+        while {!$nets && ![eof $channel]} {
+            set nets [string match "*\n\*D_NET *" [read $channel 4000000]]
+        }
+        close $channel
+        if {![regexp {^\*SPEF} $head] || ![regexp {\*DESIGN\s+"?kloten_ecc"?\s} $head] || !$nets} {
+            fail "$corner SPEF: $file has no SPEF header of kloten_ecc with nets"
+        } else {
+            puts "PASS $corner SPEF: $file, $source"
+        }
+    }
+
+    # Timing models
     # Clocks need clock arcs, inputs held by case analysis need none, and
     # inputs whose hold check is false need only setup.
-    set constraints [regsub -all {\\\n\s*} [read_text $handoff_dir/kloten_ecc.sdc] " "]
+    set func [regsub -all {\\\n\s*} [read_text $handoff_dir/kloten_ecc_[lindex $modes 0].sdc] " "]
     set clocks {}
     set constant {}
     set setup_only {}
-    foreach line [split $constraints \n] {
-        set ports [regexp -all -inline {get_ports \{([^\}]+)\}} $line]
-        set ports [lmap {match name} $ports {set name}]
+    foreach line [split $func \n] {
+        set ports [concat {*}[lmap {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {set name}]]
         if {[string match "create_clock *" $line]} {
             lappend clocks {*}$ports
         } elseif {[string match "set_case_analysis *" $line]} {
@@ -81,11 +438,7 @@ if {[catch {
             lappend setup_only {*}$ports
         }
     }
-    if {[llength $clocks] == 0} {
-        error "no clocks in $handoff_dir/kloten_ecc.sdc"
-    }
 
-    # Timing models
     foreach corner $corners {
         set library kloten_ecc_$corner
         read_liberty $handoff_dir/$library.lib
@@ -105,6 +458,7 @@ if {[catch {
             incr arcs
         }
 
+        set model_faults $failures
         set ports 0
         foreach name $signals {
             set port [get_lib_pins -quiet $library/kloten_ecc/$name]
@@ -115,7 +469,7 @@ if {[catch {
             incr ports
             set direction [get_property $port direction]
             if {$direction ne [dict get $directions $name]} {
-                fail "$corner: $name is $direction, the layout's port is [dict get $directions $name]"
+                fail "$corner: $name is $direction, the netlist's port is [dict get $directions $name]"
             }
             set found [expr {[dict exists $roles $name] ? [lsort -unique [dict get $roles $name]] : {}}]
             if {$name in $clocks} {
@@ -138,10 +492,66 @@ if {[catch {
         foreach port [get_lib_pins -quiet $library/kloten_ecc/*] {
             set name [get_name $port]
             if {![dict exists $directions $name] && ![dict exists $buses $name]} {
-                fail "$corner: port $name is no port of the layout"
+                fail "$corner: port $name is no port of the netlist"
             }
         }
-        puts "$corner: $ports ports, $arcs arc sets"
+        if {$failures == $model_faults} {
+            puts "PASS $corner model: $ports ports, $arcs arc sets, every port with the arcs its constraints ask for"
+        }
+
+        # Arcs against the block's own timing in the session that wrote the model
+        # Setup and hold arcs carry the block's derates. Clock-to-output arcs
+        # are nominal and take the top's cell derate, as the block's do.
+        set model [read_text $handoff_dir/$library.lib]
+        if {![regexp {time_unit\s*:\s*"1ps"} $model]} {
+            error "$library is not in ps"
+        }
+        set templates {}
+        foreach {match name body} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{([^\}]*)\}} $model] {
+            set template {}
+            foreach {match variable} [regexp -all -inline {variable_\d\s*:\s*(\w+)} $body] {line index} [regexp -all -inline {index_\d\s*\("([^"]*)"\)} $body] {
+                lappend template $variable [split [string map {" " ""} $index] ,]
+            }
+            dict set templates $name $template
+        }
+        set lines {}
+        foreach line [split [read_text $handoff_dir/work/arcs_$corner.txt] \n] {
+            if {[string trim $line] ne ""} {
+                lappend lines $line
+            }
+        }
+        if {[llength $lines] != 4} {
+            fail "$corner arcs: expected 4 figures of the block in $handoff_dir/work/arcs_$corner.txt, found [llength $lines]"
+        }
+        foreach line $lines {
+            lassign $line port check edge block
+            set conditions [lrange $line 4 end]
+            set point [dict create related_pin_transition [dict get $conditions clock_slew] \
+                input_net_transition [dict get $conditions clock_slew]]
+            if {$check in {setup hold}} {
+                dict set point constrained_pin_transition [dict get $conditions data_slew]
+                set raw [arc_value $model $templates $port ${check}_rising ${edge}_constraint $point max]
+                set model_value $raw
+                set label "$port $check $edge"
+            } else {
+                dict set point total_output_net_capacitance [dict get $conditions load]
+                set side [dict get {max late min early} $check]
+                set raw [arc_value $model $templates $port rising_edge cell_$edge $point $check]
+                set model_value [expr {$raw * [dict get $derates $side]}]
+                set label "clk to $port $check $edge"
+            }
+            set difference [expr {$model_value - $block}]
+            set text [format "%s arc %s: model %.2f ps" $corner $label $raw]
+            if {$check in {max min}} {
+                append text [format ", with the %s derate %s %.2f ps" $side [dict get $derates $side] $model_value]
+            }
+            append text [format ", block %.2f ps, difference %+.2f ps" $block $difference]
+            if {abs($difference) > $arc_tolerance} {
+                fail "$text, over $arc_tolerance ps"
+            } else {
+                puts "PASS $text"
+            }
+        }
     }
 
 } message]} {

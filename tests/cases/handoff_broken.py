@@ -1,8 +1,33 @@
 #!/usr/bin/env python3
-# Copy of the hand-off views with a pin renamed in the abstract and an output's arcs cut from the fast model
+# Copy of the hand-off views with one fault in each view that the check reads
 
+import re
+import shutil
 import sys
 from pathlib import Path
+
+# Reserved M7 band that gets a shape on its middle track
+BAND = 7
+
+
+def link(source, target, name):
+    path = target / name
+    if path.is_symlink() or path.exists():
+        path.unlink()
+    path.symlink_to((source / name).resolve())
+
+
+def band_track_x():
+    settings = Path("flow/settings.tcl").read_text()
+    m7 = {key: float(value) for key, value in re.findall(r"^set m7\((\w+)\) (\S+)$", settings, re.M)}
+    track = BAND * m7["period"] + m7["reserved"] / 2
+    return m7["offset"] + track * m7["pitch"]
+
+
+def replace_once(text, old, new, what):
+    if old not in text:
+        sys.exit(f"cannot break {what}: '{old.strip()}' not found")
+    return text.replace(old, new, 1)
 
 
 def main():
@@ -12,17 +37,65 @@ def main():
     (target / "work").mkdir(parents=True, exist_ok=True)
 
     # Unchanged views
-    for name in ["kloten_ecc.sdc", "kloten_ecc_slow.lib", "kloten_ecc_typical.lib", "work/ports.txt"]:
-        link = target / name
-        if link.is_symlink() or link.exists():
-            link.unlink()
-        link.symlink_to((source / name).resolve())
+    for name in ["kloten_ecc.v", "kloten_ecc_mbist.sdc", "kloten_ecc_slow.spef", "parasitics.txt",
+                 "work/model.sdc", "work/arcs_slow.txt", "work/arcs_fast.txt"]:
+        link(source, target, name)
 
-    # Abstract with rd_valid renamed
+    # Copies, not links, of what a model session on this copy would write
+    for name in ["kloten_ecc_typical.lib", "work/arcs_typical.txt"]:
+        shutil.copyfile(source / name, target / name)
+
+    # Abstract with rd_valid renamed and an M7 shape in a reserved band
     abstract = (source / "kloten_ecc.lef").read_text()
-    if "  PIN rd_valid\n" not in abstract:
-        sys.exit("no pin rd_valid in the abstract")
-    (target / "kloten_ecc.lef").write_text(abstract.replace("  PIN rd_valid\n", "  PIN rd_valid_renamed\n", 1))
+    abstract = replace_once(abstract, "  PIN rd_valid\n", "  PIN rd_valid_renamed\n", "the abstract")
+    x = band_track_x()
+    shape = f"  OBS\n    LAYER M7 ;\n      RECT  {x - 0.016:.3f} 20 {x + 0.016:.3f} 60 ;\n"
+    abstract = replace_once(abstract, "  OBS\n", shape, "the abstract")
+    (target / "kloten_ecc.lef").write_text(abstract)
+
+    # Pin order with rdo_valid half a micron off its pin
+    rows = (source / "pin_order.txt").read_text()
+    row = re.search(r"^rdo_valid top (\S+) (\S+) (\S+)$", rows, re.M)
+    if not row:
+        sys.exit("no row for rdo_valid in the pin order")
+    moved = f"rdo_valid top {row.group(1)} {float(row.group(2)) + 0.5:g} {row.group(3)}"
+    (target / "pin_order.txt").write_text(rows.replace(row.group(0), moved))
+
+    # Functional constraints without rd_half's input delays
+    constraints = (source / "kloten_ecc_func.sdc").read_text()
+    kept = [line for line in constraints.splitlines()
+            if not (line.startswith("set_input_delay") and line.endswith("[get_ports {rd_half}]"))]
+    if len(kept) == len(constraints.splitlines()):
+        sys.exit("no input delay on rd_half in the functional constraints")
+    (target / "kloten_ecc_func.sdc").write_text("\n".join(kept) + "\n")
+
+    # Shift constraints whose output delays name a port that does not exist
+    constraints = (source / "kloten_ecc_shift.sdc").read_text()
+    renamed = re.sub(r"^(set_output_delay .*)\[get_ports \{tdo\}\]$", r"\1[get_ports {tdo_renamed}]", constraints, flags=re.M)
+    if renamed == constraints:
+        sys.exit("no output delay on tdo in the shift constraints")
+    (target / "kloten_ecc_shift.sdc").write_text(renamed)
+
+    # Typical SPEF with its first 1,000 nets alone
+    with open(source / "kloten_ecc_typical.spef") as full, open(target / "kloten_ecc_typical.spef", "w") as cut:
+        nets = 0
+        for line in full:
+            if line.startswith("*D_NET") and nets == 1000:
+                break
+            nets += line.startswith("*D_NET")
+            cut.write(line)
+
+    # Fast SPEF without nets
+    (target / "kloten_ecc_fast.spef").write_text('*SPEF "ieee 1481-1999"\n*DESIGN "kloten_ecc"\n')
+
+    # Slow model with rd_valid's setup 10 ps above the block's
+    model = (source / "kloten_ecc_slow.lib").read_text()
+    start = model.index('pin("rd_valid")')
+    setup = model.index("timing_type : setup_rising;", start)
+    values = model.index("values(", setup)
+    end = model.index(");", values)
+    shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + 10:g}", model[values:end])
+    (target / "kloten_ecc_slow.lib").write_text(model[:values] + shifted + model[end:])
 
     # Fast model with irq cut down to its first lines
     model = (source / "kloten_ecc_fast.lib").read_text()
