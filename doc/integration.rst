@@ -76,14 +76,68 @@ ports                                     clock         budget outside the block
 TAP and scan                              ``tck``       30% of the period
 ========================================  ============  ==========================
 
-Power
------
+Power and IR drop
+-----------------
 
-On the sustained workload (25.6 GB/s, a marked device and back-to-back searches) the block draws
-103.3 mW at the typical corner, of which 65.9 mW are the SRAMs at their stated figures. The static
-drop from the bumps is 1.83% at that power, within the 2.4% that leaves the chip's 3% limit at
-1.25 times the workload's power. The block is one level, so this is the whole drop below the
-bumps.
+The figures in this section come from the whole sign-off run 13 (``runs/runs.rst``) and
+``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
+back-to-back searches) the block draws 103.3 mW at the typical corner and 0.7 V, or 147.6 mA on
+each rail. The standard cells take 37.4 mW of it (6.8 mW in the clock network, 15.8 mW in the
+registers and 14.8 mW in the logic). The SRAMs account for 65.9 mW: the 34.9 mW that their
+Liberty views give, and the 31.0 mW that the specification states for them, which sign-off adds
+on top. The IR analysis takes each SRAM at the same sum, so it counts the SRAMs at about twice
+their stated figures and its drop is pessimistic near them.
+
+The specification limits the static drop to 3% of the supply on each rail at 1.25 times the
+workload's power, which is 21.0 mV. Sign-off analyses the grid at the workload's power itself.
+The grid is linear and every cell draws a fixed current, so every drop and every current grows by
+the same factor as the power. ``make ir-report`` reads sign-off's IR tables and scales them by
+1.25 times the workload's power over the power that the tables carry (the two are equal, so the
+factor is exactly 1.25). It fails when a table, a column or a line of them cannot be read, when
+its worst pin differs from sign-off's own figure, or when either rail is over the limit. The
+table gives the worst pins in um, with sign-off's own figures at the workload's power.
+
+======  =============  ========  ============================================  ===============
+rail    drop at 1.25x  of 0.7 V  worst pin                                     at sign-off
+======  =============  ========  ============================================  ===============
+VDD     11.2 mV        1.61%     ``u_tables.u_pos3`` SRAM, (251.51, 65.23) M4  9.0 mV, 1.28%
+VSS     16.0 mV        2.29%     ``u_tables.u_pos3`` SRAM, (251.51, 64.85) M4  12.8 mV, 1.83%
+======  =============  ========  ============================================  ===============
+
+Both worst pins are the supply pins of the position-table SRAM at the east edge. VSS is the worse
+rail there although a VSS bump is nearer, because the last VSS strap on M7 lies at
+x = 243.7 um, west of the macro, and the next one would fall outside the core. Its current
+reaches the macro's M4 pins over the M6 and M5 mesh, while VDD has an M7 strap at x = 251.9 um
+over the macro. Weighted by each cell's current, the mean drop is 7.4 mV on VDD and 8.6 mV on VSS
+at 1.25 times the power.
+
+Each bump carries the current below at 1.25 times the workload's power (184.5 mA a rail). The
+rows run from north to south, as on the block, and the coordinates are the bump centres in block
+coordinates.
+
+=========  ================  ================  ================  ================  ================
+y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um        x = 225 um
+=========  ================  ================  ================  ================  ================
+125        VDD 24.2 mA       VSS 30.2 mA       VDD 29.7 mA       VSS 33.3 mA       VDD 29.5 mA
+75         VSS 27.6 mA       VDD 22.7 mA       VSS 27.7 mA       VDD 29.0 mA       VSS 28.0 mA
+25         VDD 15.9 mA       VSS 18.6 mA       VDD 19.5 mA       VSS 19.0 mA       VDD 14.1 mA
+=========  ================  ================  ================  ================  ================
+
+``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
+``ir_VSS.png``), with the drop of every cell on a scale up to the limit, the bumps with their
+current and the worst pin.
+
+The plan splits the drop as 6, 6 and 4.8 mV at the workload's power (7.5, 7.5 and 6.0 mV at
+1.25 times) over the bumps with M9 and M8, the M7 to M5 mesh, and the via stacks with the M2 and
+M1 rails. Sign-off's tables give the current in each segment of the grid but neither its
+resistance nor the voltage of its nodes, so this split is not measured. The report estimates it
+from the grid's loss, which the tables give exactly as each cell's current times its drop, split
+by group with resistances rebuilt from the layout (the wires' widths and cuts, and sign-off's
+sheet and cut resistances). By that estimate the bumps with M9 and M8 take half of the loss, the
+M7 to M5 mesh 40% and the stacks and rails 10%, against 36%, 36% and 29% in the plan. The rebuilt
+resistances give 1.2 times the loss that the pins imply, and doubling the strap or via
+resistances moves the shares by up to 15 points, so the estimate shows where the loss lies but is
+no measured split. The block is one level, so all of this drop lies below the bumps.
 
 Hand-off views
 --------------
