@@ -266,7 +266,26 @@ edge at ``clk`` and must hold it for 151.8 ps after that edge.
 Test
 ----
 
-The block's 16 scan chains run on ``tck`` with ``scan_mode`` and ``scan_en`` high; chains may
-invert, because ASAP7's scan flops have only QN. The chain order is in the flow's
-``scan_chains.txt``. Memory BIST runs through the TAP (IDCODE 0x04B4_5001, whose manufacturer
-field is 0 until the chip sets it).
+Scan shifts on ``tck``. With ``scan_mode`` high both clock muxes pass ``tck`` to every scan flop,
+and ``scan_en`` selects shift. The 16 chains are stitched by location, one clock domain each, and
+need no lockup latch. A chain may invert, because ASAP7's scan flops have only QN. The TAP, the
+reset synchronizers and the first stages of the crossing synchronizers are not scanned.
+
+=========  ============  ======  =====================================================
+chain      domain        flops   ports
+=========  ============  ======  =====================================================
+0          ``clk_ctrl``  94      ``scan_in[0]``, ``scan_out[0]``
+1 to 15    ``clk``       666     ``scan_in[k]``, ``scan_out[k]``; 667 in the odd chains
+=========  ============  ======  =====================================================
+
+The chains hold 10,091 flops, so a full load takes 667 ``tck`` cycles. The flow writes the order
+of every chain to ``scan_chains.txt`` beside the layout, and ``make check-scan`` shifts a pattern
+through each chain of the final netlist.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, and ``trst_n`` resets it with or
+without ``tck``. Its instructions are IDCODE (0001, 0x04B4_5001, whose manufacturer field is 0
+until the chip sets it), MBIST (1000) and BYPASS (1111 and every other code). ``doc/interface.rst``
+gives the MBIST register. Writing its run bit starts March C- on all 11 memories at ``clk``, and
+the register then reports done, pass, and one fail bit for each memory. MBIST needs ``clk``
+running and ``rst_n`` high, and it leaves the tables invalid, so firmware must reload them after
+a test.

@@ -312,8 +312,9 @@ IR       name      data register
 The MBIST register captures {fail[10:0], pass, done, running, 0, run} (bit 0 is run) and updates
 bit 0 as run. A rising edge of run, seen through a two-flop synchronizer in the core clock, starts
 March C- on all 11 memories at ``clk``. Fail bits 0 to 3 are the syndrome tables, 4 to 7 the
-position tables and 8 to 10 the line-buffer memories. The memory BIST described in section 4.1 of
-the reference document is the same March algorithm. Run must return to 0 before another run can
+position tables and 8 to 10 the line-buffer memories. The memory BIST that section 4.1 of
+"Automotive chip functional safety mechanisms, from lockstep to fault injection" describes is the
+same March algorithm. Run must return to 0 before another run can
 start. ``rst_n`` stops a running BIST and clears the edge detector, so a run bit that is already 1
 after reset starts nothing.
 
