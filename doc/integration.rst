@@ -275,7 +275,7 @@ reset synchronizers and the first stages of the crossing synchronizers are not s
 chain      domain        flops   ports
 =========  ============  ======  =====================================================
 0          ``clk_ctrl``  94      ``scan_in[0]``, ``scan_out[0]``
-1 to 15    ``clk``       666     ``scan_in[k]``, ``scan_out[k]``; 667 in the odd chains
+1 to 15    ``clk``       666     ``scan_in[k]``, ``scan_out[k]``; 667 in chains 3 to 15 odd
 =========  ============  ======  =====================================================
 
 The chains hold 10,091 flops, so a full load takes 667 ``tck`` cycles. The flow writes the order
