@@ -217,6 +217,52 @@ check-targets-broken:
 	    > $(CHECK_DIR)/targets_broken.log 2>&1; then echo "target check passed a broken layout"; exit 1; fi
 	grep "^FAIL SLVT share" $(CHECK_DIR)/targets_broken.log
 
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+LAYOUT_DIR := $(BUILD)/layout
+CHECK_DIR := $(BUILD)/checks
+
+# MBIST with stuck bits forced on the memories' read data. The kit's models of
+# the two 256-word macros OR each write into the word, which March C- would
+# take for a fault, so the check runs on copies that write it.
+MBIST_DIR := $(CHECK_DIR)/mbist
+MBIST_MACROS := $(MBIST_DIR)/macros/fakeram_256x128.v $(MBIST_DIR)/macros/fakeram7_256x32.v
+MBIST_CASES := clear_inverted compare_off
+
+.PHONY: check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken
+
+$(MBIST_DIR)/macros/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
+	@mkdir -p $(MBIST_DIR)/macros
+	grep -q "(wd_in) | (mem\[addr_in\])" $<
+	sed "s/(wd_in) | (mem\[addr_in\])/(wd_in)/" $< > $@
+
+check-mbist-faults: $(MBIST_MACROS)
+	CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/check_mbist_faults.f 2>&1 | tee $(MBIST_DIR)/rtl.log
+	grep -q "^PASS mbist faults" $(MBIST_DIR)/rtl.log
+
+# The same bench on the layout netlist, forcing the macros' output pins
+check-mbist-faults-netlist: $(MBIST_MACROS)
+	python3 scripts/check_scan.py --models-only --work $(CHECK_DIR)/models
+	CHECK_MODELS=$(CHECK_DIR)/models CHECK_MACROS=$(MBIST_DIR)/macros CHECK_NETLIST=$(LAYOUT_DIR)/final.v \
+	    $(SIM) -f tools/check_mbist_faults_netlist.f 2>&1 | tee $(MBIST_DIR)/netlist.log
+	grep -q "^PASS mbist faults" $(MBIST_DIR)/netlist.log
+
+# Each case patches a copy of the RTL, and a stuck bit must then go unreported
+check-mbist-faults-broken: $(MBIST_MACROS)
+	for case in $(MBIST_CASES); do \
+	    copy=$(CHECK_DIR)/mbist_$$case; rm -rf $$copy; mkdir -p $$copy/tb $$copy/tools; \
+	    cp -r rtl $$copy/; cp tb/kecc_mbist_fault_tb.sv $$copy/tb/; cp tools/check_mbist_faults.f $$copy/tools/; \
+	    patch -s -p1 -d $$copy < tests/cases/mbist_$$case.patch; \
+	    if (cd $$copy && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f) > $$copy/run.log 2>&1; then \
+	        echo "MBIST fault check passed $$case"; exit 1; fi; \
+	    grep "FAIL mbist faults: stuck bits in memories 10101010101: MBIST status" $$copy/run.log; \
+	done
+
 # Hand-off views
 # They are taken from the last stage's database and the files beside it as
 # they stand, like the checks above, so run make eco first. Each mode's

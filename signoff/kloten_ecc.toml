@@ -38,6 +38,12 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# MBIST with stuck bits forced on the macros' read data, which the ports cannot make
+[[extra_bench]]
+top = "kecc_mbist_fault_tb"
+files = ["tb/kecc_mbist_fault_tb.sv"]
+plusargs = ["+test=mbist_fault"]
+
 # Resets
 [[crossing]]
 scheme = "reset"

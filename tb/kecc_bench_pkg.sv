@@ -1379,6 +1379,116 @@ package kecc_bench_pkg;
       end while (index == entry || new_verdict.path != old_verdict.path || new_verdict.info != old_verdict.info);
     endtask
 
+    // rst_n in the cycle before a table write that waited for a search lands.
+    // The spec ties that cycle to no port event, so we time the reset from the
+    // searched line's latency, measured first with the same write waiting. In
+    // this design the write lands 9 cycles before that line's last beat.
+    localparam int COMMIT_LEAD = 9;
+
+    task commit_reset(input int mark);
+      int entries [3] = '{900, 901, 902};
+      int leads [3];
+      int free_pattern = 1023;
+      int search_cycles;
+      int tag;
+      int device;
+      int index;
+      int held;
+      bit overflow;
+      bit done;
+      logic [63:0] mask;
+      logic [127:0] contrib;
+      logic [31:0] entry_log [$];
+      logic [1:0] resp;
+      line_t search_line;
+      line_t line;
+      verdict_t v;
+
+      set_config(1'b1, mark, 1'b1);
+      while (!model.needs_bank(model.pattern[free_pattern]))
+        free_pattern--;
+      mask = model.pattern[free_pattern];
+      for (int k = 0; k < 1024; k++)
+        if (model.table_mask[k] == mask)
+          fail($sformatf("model: pattern %0d is already in entry %0d", free_pattern, k));
+      contrib = kecc_code::contribution(mask);
+      search_line = model.trial_line(mark, 1'b1, device, index);
+
+      // The searched line's latency, with a write of zeros waiting
+      push_tagged(search_line, tag);
+      wait_status(32'h100, 32'h100, "search before the timed table write");
+      reg_write(REG_TBL_INDEX, 32'(entries[0]));
+      for (int n = 0; n < 4; n++)
+        reg_write(REG_TBL_CONTRIB0 + 16'(4*n), 32'd0);
+      axi_write_begin(REG_TBL_POS, 32'd0);
+      axi_write_handshake(50, done);
+      axi_write_response(9216 / lanes + 400, resp);
+      axi_busy = 1'b0;
+      if (!done || !axi_answered || resp !== RESP_OKAY)
+        fail($sformatf("table write during a search answered %b", resp));
+      wait_line(tag, 2 * (9216 / lanes + 200));
+      search_cycles = latency(tag);
+
+      // The same search three times, with rst_n in mid-search before a write
+      // into entry 900, one cycle before the write into entry 901 lands, and
+      // one cycle after the write into entry 902 has landed
+      leads = '{search_cycles / 2, COMMIT_LEAD + 1, COMMIT_LEAD};
+      for (int n = 0; n < 3; n++) begin
+        int lead = leads[n];
+        push_tagged(search_line, tag);
+        wait_status(32'h100, 32'h100, "search before rst_n");
+        reg_write(REG_TBL_INDEX, 32'(entries[n]));
+        for (int k = 0; k < 4; k++)
+          reg_write(REG_TBL_CONTRIB0 + 16'(4*k), contrib[32*k +: 32]);
+        axi_write_begin(REG_TBL_POS, model.pattern_position[free_pattern]);
+        axi_write_handshake(50, done);
+        if (!done)
+          fail("table write not accepted during a search");
+        pins.s_axi_bready = 1'b0;
+        while (cycle < line_sent[tag] + longint'(search_cycles - lead))
+          @(tick);
+        if (line_beats[tag] != 0)
+          fail($sformatf("tag %0d: searched line left before rst_n, %0d cycles sooner than with no reset", tag, lead));
+        core_reset_now();
+        pins.s_axi_bready = 1'b1;
+        axi_write_response(200, resp);
+        axi_busy = 1'b0;
+        if (!axi_answered || resp !== RESP_SLVERR)
+          fail($sformatf("table write cut by rst_n %0d cycles before its line's last beat answered %b", lead, resp));
+        cycles(8);
+        pins.rst_n = 1'b1;
+        core_reset = 1'b0;
+        while (!ready_seen)
+          @(tick);
+        set_config(1'b1, mark, 1'b1);
+      end
+
+      // One hit in entry 902 alone; several if a write went ahead in reset,
+      // none if the bench's timing no longer fits the design
+      model.table_mask[entries[2]] = mask;
+      model.table_contrib[entries[2]] = contrib;
+      model.hits_dirty = 1'b1;
+      line = model.alias_line(mark, model.other_device(mark), mask);
+      v = model.judge(line);
+      if (v.path != PATH_TRIAL || v.info != entries[2])
+        fail($sformatf("model: the probe line gives path %0d, entry %0d", v.path, v.info));
+      push_tagged(line, tag, 0, 1'b1);
+      wait_line(tag, 2 * (9216 / lanes + 200));
+      read_log(REG_ULOG_STATUS, held, overflow, entry_log);
+      foreach (entry_log[n])
+        if (int'(entry_log[n][30:28]) == 6)
+          fail($sformatf("probe of entries 900 to 902 hits %0d of them: a table write went ahead in reset", entry_log[n][15:0]));
+        else
+          fail($sformatf("probe of entries 900 to 902: uncorrectable-log entry %h, so the write into entry 902 did not land %0d cycles before its line's last beat", entry_log[n], COMMIT_LEAD));
+      read_log(REG_CLOG_STATUS, held, overflow, entry_log);
+      if (held != 1)
+        fail($sformatf("%0d corrected-log entries after the probe of entries 900 to 902", held));
+      else
+        check_entry(entry_log[0], 3, v.device, tag, entries[2], 1'b1, "probe of entries 900 to 902");
+      if (line_got_status[tag] != ST_TRIAL)
+        fail($sformatf("probe of entries 900 to 902 returned status %0d", line_got_status[tag]));
+    endtask
+
     // Table entry replaced between back-to-back searches (design review S1)
     task run_tables();
       int mark = 2;
@@ -1501,6 +1611,9 @@ package kecc_bench_pkg;
       if (!found)
         fail($sformatf("no uncorrectable-log entry for tag %0d, poisoned with the tables invalid", queued_tag));
       read_log(REG_CLOG_STATUS, held, overflow, entry_log);
+
+      // A table write cut by rst_n just before it lands
+      commit_reset(mark);
 
       // One pattern in every entry: 1,024 hits on one device, logged as 1,023
       reg_write(REG_TBL_INDEX, 32'd0);

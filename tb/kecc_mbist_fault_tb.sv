@@ -1,0 +1,303 @@
+// MBIST through the TAP with stuck bits forced on the memories' read data
+
+module kecc_mbist_fault_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int MEMORIES = 11;
+  localparam logic [3:0] IR_MBIST = 4'b1000;
+
+  logic clk = 1'b0;
+  logic clk_ctrl = 1'b0;
+  logic rst_n = 1'b0;
+  logic ctrl_rst_n = 1'b0;
+  logic rd_valid = 1'b0;
+  logic rd_half = 1'b0;
+  logic [7:0] rd_tag = '0;
+  logic [319:0] rd_data = '0;
+  logic rdo_valid;
+  logic rdo_last;
+  logic [7:0] rdo_tag;
+  logic [1:0] rdo_status;
+  logic [255:0] rdo_data;
+  logic rdo_ready;
+  logic rdo_credit = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [15:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [15:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic irq;
+  logic tck = 1'b0;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
+  logic tdo;
+  logic trst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  kloten_ecc dut (.*);
+
+  bind fakeram_256x128 kecc_stuck_256x128 u_stuck ();
+  bind fakeram7_256x32 kecc_stuck_256x32 u_stuck ();
+  bind fakeram7_64x256 kecc_stuck_64x256 u_stuck ();
+
+  // Clocks: clk_ctrl is clk divided by two with rising edges aligned, and
+  // tck runs on its own
+  real period_ns = 0.889;
+
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = real'($rtoi(period_ns * 500.0)) / 1000.0;
+    forever begin
+      #(period_ns - high_ns);
+      clk = 1'b1;
+      clk_ctrl = ~clk_ctrl;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.7;
+    forever begin
+      #10.0;
+      tck = 1'b1;
+      #10.0;
+      tck = 1'b0;
+    end
+  end
+
+  int errors = 0;
+
+  function void fail(string message);
+    errors++;
+    $error("FAIL mbist faults: %s (%0.3f ns)", message, $realtime);
+  endfunction
+
+  // Stuck bits, set here and forced by the modules bound into the macros
+  logic [10:0] stuck = '0;
+  int bound [MEMORIES];
+
+  // A bound module finds its memory by instance name, which reads the same in
+  // the RTL and in a flat netlist
+  string places [MEMORIES] = '{"u_syn0.", "u_syn1.", "u_syn2.", "u_syn3.", "u_pos0.", "u_pos1.",
+                               "u_pos2.", "u_pos3.", "u_mem0.", "u_mem1.", "u_mem2."};
+
+  function automatic int place(string where);
+    for (int memory = 0; memory < MEMORIES; memory++)
+      for (int n = 0; n + places[memory].len() <= where.len(); n++)
+        if (where.substr(n, n + places[memory].len() - 1) == places[memory]) begin
+          bound[memory]++;
+          return memory;
+        end
+    fail($sformatf("no memory at %s", where));
+    return -1;
+  endfunction
+
+  // IEEE 1149.1 access: drive on the falling edge of tck, sample on the rising
+  task automatic tap_clock(input bit tms_value, input bit tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic tap_idle(input int count);
+    logic unused;
+    repeat (count)
+      tap_clock(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic tap_shift(input logic [15:0] data, input int length, output logic [15:0] captured);
+    logic bit_out;
+    captured = '0;
+    for (int n = 0; n < length; n++) begin
+      tap_clock(n == length - 1, data[n], bit_out);
+      captured[n] = bit_out;
+    end
+    tap_clock(1'b1, 1'b0, bit_out);
+    tap_clock(1'b0, 1'b0, bit_out);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] ir);
+    logic unused;
+    logic [15:0] captured;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_shift({12'd0, ir}, 4, captured);
+    if (captured[1:0] !== 2'b01)
+      fail($sformatf("IR captures %b", captured[3:0]));
+  endtask
+
+  task automatic tap_dr(input logic [15:0] data, output logic [15:0] captured);
+    logic unused;
+    tap_clock(1'b1, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_clock(1'b0, 1'b0, unused);
+    tap_shift(data, 16, captured);
+  endtask
+
+  // MBIST register: capture {fail[10:0], pass, done, running, 0, run}
+  task automatic mbist_run(output logic [15:0] status);
+    logic [15:0] captured;
+    int polls = 0;
+    tap_dr(16'h1, captured);
+    tap_idle(100);
+    do begin
+      tap_idle(10);
+      tap_dr(16'h1, status);
+      polls++;
+    end while (status[3] !== 1'b1 && polls < 40);
+    if (status[3] !== 1'b1)
+      fail($sformatf("MBIST not done after %0d polls, status %h", polls, status));
+
+    // Once done is seen the result is static, so a second capture must agree
+    tap_dr(16'h0, captured);
+    if (captured !== status)
+      fail($sformatf("MBIST status %h, then %h", status, captured));
+    tap_idle(2);
+  endtask
+
+  task automatic expect_status(input logic [15:0] status, input logic [10:0] want_fail, input string what);
+    bit want_pass = (want_fail == '0);
+    if (status[2] !== 1'b0 || status[3] !== 1'b1 || status[4] !== want_pass || status[15:5] !== want_fail)
+      fail($sformatf("%s: MBIST status %h, expected done, pass %b, fail bits %b", what, status, want_pass, want_fail));
+  endtask
+
+  initial begin
+    logic [15:0] status;
+    logic [15:0] captured;
+
+    // Every domain in reset, then the TAP to Run-Test/Idle
+    repeat (16) @(negedge clk);
+    for (int memory = 0; memory < MEMORIES; memory++)
+      if (bound[memory] != 1)
+        fail($sformatf("%0d macros found at %s", bound[memory], places[memory]));
+    rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    @(negedge tck);
+    trst_n = 1'b1;
+    repeat (5)
+      tap_clock(1'b1, 1'b0, captured[0]);
+    tap_idle(2);
+    tap_ir(IR_MBIST);
+
+    tap_dr(16'h0, captured);
+    if (captured[15:2] !== '0)
+      fail($sformatf("MBIST status %h before any run", captured));
+
+    mbist_run(status);
+    expect_status(status, '0, "no fault");
+
+    // Four runs, each with several memories stuck. Memory m is stuck in run r
+    // when bit r of m + 1 is set, so every memory has its own pattern over the
+    // runs, and a fail bit that stays set from the run before shows.
+    for (int run = 0; run < 4; run++) begin
+      logic [10:0] faulty;
+      for (int memory = 0; memory < MEMORIES; memory++)
+        faulty[memory] = ((memory + 1) >> run) & 1;
+      stuck = faulty;
+      mbist_run(status);
+      stuck = '0;
+      expect_status(status, faulty, $sformatf("stuck bits in memories %b", faulty));
+      $display("stuck bits in memories %b: MBIST status %h", faulty, status);
+    end
+
+    // rst_n clears the result of the last run
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    tap_idle(4);
+    tap_dr(16'h0, captured);
+    if (captured[15:2] !== '0)
+      fail($sformatf("MBIST status %h after rst_n", captured));
+
+    mbist_run(status);
+    expect_status(status, '0, "no fault after the faults");
+
+    if (errors == 0) begin
+      $display("PASS mbist faults: %0d memories, each named by its own stuck bit", MEMORIES);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #400_000.0;
+    fail("watchdog: MBIST fault run did not finish");
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
+
+// Stuck bits at 0 on even memories and at 1 on odd ones, each module bound
+// into every macro of its type
+module kecc_stuck_256x128;
+  int memory = -1;
+
+  initial
+    memory = kecc_mbist_fault_tb.place($sformatf("%m"));
+
+  always @(kecc_mbist_fault_tb.stuck or memory)
+    case (memory)
+      0: if (kecc_mbist_fault_tb.stuck[0]) force fakeram_256x128.rd_out[11] = 1'b0; else release fakeram_256x128.rd_out[11];
+      1: if (kecc_mbist_fault_tb.stuck[1]) force fakeram_256x128.rd_out[48] = 1'b1; else release fakeram_256x128.rd_out[48];
+      2: if (kecc_mbist_fault_tb.stuck[2]) force fakeram_256x128.rd_out[85] = 1'b0; else release fakeram_256x128.rd_out[85];
+      3: if (kecc_mbist_fault_tb.stuck[3]) force fakeram_256x128.rd_out[122] = 1'b1; else release fakeram_256x128.rd_out[122];
+      default: ;
+    endcase
+endmodule
+
+module kecc_stuck_256x32;
+  int memory = -1;
+
+  initial
+    memory = kecc_mbist_fault_tb.place($sformatf("%m"));
+
+  always @(kecc_mbist_fault_tb.stuck or memory)
+    case (memory)
+      4: if (kecc_mbist_fault_tb.stuck[4]) force fakeram7_256x32.rd_out[7] = 1'b0; else release fakeram7_256x32.rd_out[7];
+      5: if (kecc_mbist_fault_tb.stuck[5]) force fakeram7_256x32.rd_out[12] = 1'b1; else release fakeram7_256x32.rd_out[12];
+      6: if (kecc_mbist_fault_tb.stuck[6]) force fakeram7_256x32.rd_out[17] = 1'b0; else release fakeram7_256x32.rd_out[17];
+      7: if (kecc_mbist_fault_tb.stuck[7]) force fakeram7_256x32.rd_out[31] = 1'b1; else release fakeram7_256x32.rd_out[31];
+      default: ;
+    endcase
+endmodule
+
+module kecc_stuck_64x256;
+  int memory = -1;
+
+  initial
+    memory = kecc_mbist_fault_tb.place($sformatf("%m"));
+
+  always @(kecc_mbist_fault_tb.stuck or memory)
+    case (memory)
+      8: if (kecc_mbist_fault_tb.stuck[8]) force fakeram7_64x256.rd_out[0] = 1'b0; else release fakeram7_64x256.rd_out[0];
+      9: if (kecc_mbist_fault_tb.stuck[9]) force fakeram7_64x256.rd_out[144] = 1'b1; else release fakeram7_64x256.rd_out[144];
+      10: if (kecc_mbist_fault_tb.stuck[10]) force fakeram7_64x256.rd_out[255] = 1'b0; else release fakeram7_64x256.rd_out[255];
+      default: ;
+    endcase
+endmodule
