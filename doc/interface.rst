@@ -292,7 +292,8 @@ is a 128-bit syndrome contribution and a 32-bit position word:
 Firmware writes ``TBL_INDEX``, the four ``TBL_CONTRIBn`` words and then ``TBL_POS``. The write to
 ``TBL_POS`` commits the staged entry: both memories are written in the same cycle, at the next gap
 between searches, and the write response comes after that. A commit therefore waits for a running
-search to end (up to 4,708 cycles). ``TBL_INDEX`` then steps by one, so a table loads as
+search to end (up to 4,708 cycles), and it lands 9 ``clk`` cycles before the searched line's
+last beat leaves on ``rdo_*``. ``TBL_INDEX`` then steps by one, so a table loads as
 six writes an entry after one write of ``TBL_INDEX``.
 
 TAP and memory BIST

@@ -1380,9 +1380,9 @@ package kecc_bench_pkg;
     endtask
 
     // rst_n in the cycle before a table write that waited for a search lands.
-    // The spec ties that cycle to no port event, so we time the reset from the
-    // searched line's latency, measured first with the same write waiting. In
-    // this design the write lands 9 cycles before that line's last beat.
+    // The interface puts that cycle 9 cycles before the searched line's last
+    // beat, so we time the reset from the line's latency, measured first with
+    // the same write waiting.
     localparam int COMMIT_LEAD = 9;
 
     task commit_reset(input int mark);
