@@ -387,10 +387,32 @@ timing-paths-broken:
 	grep "^FAIL timing excerpt: .*unparsed slack line" $(CHECK_DIR)/timing_broken.log
 
 # The whole sign-off, then the project's own checks of what it does not measure
+# The own checks read the layout and the sign-off run's folder as they stand.
+# Each runs into a log of its own and prints PASS or FAIL with its name, and
+# all of them run even when one fails. The hand-off comes last, since its
+# SPEF is the sign-off run's extraction.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := equiv-final check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
+    check-targets check-targets-broken check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken \
+    ir-report ir-report-broken timing-paths timing-paths-broken handoff check-handoff-broken
+
+.PHONY: own-checks
+
+own-checks:
+	@mkdir -p $(CHECK_DIR)/logs
+	@status=0; \
+	for step in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/logs/$$step.log 2>&1; then \
+	        echo "PASS $$step"; else echo "FAIL $$step (log in $(CHECK_DIR)/logs/$$step.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
 signoff: eco
-	signoff run signoff/kloten_ecc.toml
-	$(MAKE) --no-print-directory equiv-final check-scan check-scan-broken check-reset check-reset-netlist \
-	    check-reset-broken check-targets check-targets-broken handoff
+	status=0; \
+	signoff run signoff/kloten_ecc.toml --out $(BUILD)/signoff/kloten_ecc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMP_DIR)/floorplan.sum $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum \
