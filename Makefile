@@ -132,8 +132,10 @@ size-report: runs/size_report.rst
 early: $(LAYOUT_DIR)/2_place.odb
 	signoff run signoff/kloten_ecc.toml --early $(LAYOUT_DIR)/2_place.def
 
-# The flow through global placement, as CI runs it
-ci-flow: place check-floorplan early
+# The flow through global placement, as CI runs it. Its early sign-off run is
+# held to CI_EARLY_JOBS cores, since by default it takes every core.
+ci-flow: place check-floorplan
+	signoff run signoff/kloten_ecc.toml --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS)
 	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(BUILD)/equiv/place
 
 # The final netlist against the RTL
@@ -142,18 +144,42 @@ equiv-final: $(LAYOUT_DIR)/6_final.odb
 
 # The specification's checks that need only the sources
 ci-signoff:
-	signoff run signoff/kloten_ecc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci -j 12
+	signoff run signoff/kloten_ecc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci \
+	    -j $(CI_SIGNOFF_JOBS)
 
 # The reference model's own test
 ci-model:
 	python3 model/selftest.py
 
-# CI runs every step, and each prints PASS or FAIL with its name
-CI_STEPS ?= ci-model ci-signoff check-reset check-reset-broken ci-flow
+# CI runs its steps in lanes side by side. Each word of CI_STEPS is a lane,
+# whose steps (joined by +) run in turn, each into a log of its own. When all
+# lanes have ended, every log is printed indented, followed by its step's PASS
+# or FAIL line.
+# The flow lane takes at most 9 cores (8 in synthesis and placement, then the
+# early run's nine timing sessions), and the other lane 1 for the short checks
+# and then 6 for sign-off's, so CI stays within 15 cores.
+CI_DIR := $(BUILD)/ci
+CI_SIGNOFF_JOBS ?= 6
+CI_EARLY_JOBS ?= 9
+CI_STEPS ?= ci-flow ci-model+check-reset+check-reset-broken+check-mbist-faults+check-mbist-faults-broken+ci-signoff
 ci:
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
+	@for lane in $(CI_STEPS); do \
+	    for step in $${lane//+/ }; do \
+	        start=$$SECONDS; \
+	        if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	        echo "$$result $$step $$((SECONDS - start))" > $(CI_DIR)/$$step.result; \
+	        echo "ci: $$step ended after $$((SECONDS - start)) s"; \
+	    done & \
+	done; \
+	wait
 	@status=0; \
-	for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; else echo "FAIL $$step"; status=1; fi; \
+	for step in $$(echo $(CI_STEPS) | tr + ' '); do \
+	    read -r result name seconds < $(CI_DIR)/$$step.result || result=FAIL seconds=0; \
+	    echo "== $$step, $$seconds s"; \
+	    sed 's/^/  /' $(CI_DIR)/$$step.log || true; \
+	    echo "$$result $$step"; \
+	    [ "$$result" = PASS ] || status=1; \
 	done; \
 	exit $$status
 
@@ -166,13 +192,13 @@ RESET_CASES := bvalid_removed tap_synchronous
 
 check-scan:
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/check_scan.py --netlist $(LAYOUT_DIR)/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
-	    --work $(CHECK_DIR)/scan 2>&1 | tee $(CHECK_DIR)/scan.log
+	python3 scripts/check_scan.py --simulator "$(SIM) -f tools/check_scan.f" --netlist $(LAYOUT_DIR)/final.v \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt --work $(CHECK_DIR)/scan 2>&1 | tee $(CHECK_DIR)/scan.log
 
 check-scan-broken:
 	python3 tests/cases/scan_broken.py $(LAYOUT_DIR)/final.v $(LAYOUT_DIR)/scan_chains.txt $(CHECK_DIR)/scan_broken/final.v
-	if python3 scripts/check_scan.py --netlist $(CHECK_DIR)/scan_broken/final.v --chains $(LAYOUT_DIR)/scan_chains.txt \
-	    --work $(CHECK_DIR)/scan_broken > $(CHECK_DIR)/scan_broken.log 2>&1; then \
+	if python3 scripts/check_scan.py --simulator "$(SIM) -f tools/check_scan.f" --netlist $(CHECK_DIR)/scan_broken/final.v \
+	    --chains $(LAYOUT_DIR)/scan_chains.txt --work $(CHECK_DIR)/scan_broken > $(CHECK_DIR)/scan_broken.log 2>&1; then \
 	    echo "scan check passed a broken chain"; exit 1; fi
 	grep "^FAIL chain 7:" $(CHECK_DIR)/scan_broken.log
 
@@ -207,13 +233,13 @@ check-reset-broken:
 
 check-targets:
 	@mkdir -p $(CHECK_DIR)
-	LAYOUT_DIR=$(LAYOUT_DIR) openroad -no_splash -threads 3 -exit scripts/check_targets.tcl 2>&1 | tee $(CHECK_DIR)/targets.log
+	LAYOUT_DIR=$(LAYOUT_DIR) $(PNR_ENV) $(PNR) scripts/check_targets.tcl 2>&1 | tee $(CHECK_DIR)/targets.log
 	grep -q "^PASS targets" $(CHECK_DIR)/targets.log
 
 check-targets-broken:
 	rm -rf $(CHECK_DIR)/targets_broken; mkdir -p $(CHECK_DIR)/targets_broken
 	python3 tests/cases/targets_broken.py $(LAYOUT_DIR) $(CHECK_DIR)/targets_broken
-	if LAYOUT_DIR=$(CHECK_DIR)/targets_broken openroad -no_splash -threads 3 -exit scripts/check_targets.tcl \
+	if LAYOUT_DIR=$(CHECK_DIR)/targets_broken $(PNR_ENV) $(PNR) scripts/check_targets.tcl \
 	    > $(CHECK_DIR)/targets_broken.log 2>&1; then echo "target check passed a broken layout"; exit 1; fi
 	grep "^FAIL SLVT share" $(CHECK_DIR)/targets_broken.log
 

@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-# Scan shift through every chain of a layout netlist, in Verilator
+# Scan shift through every chain of a layout netlist
 
 import argparse
 import os
 import random
 import re
-import shutil
+import shlex
 import subprocess
 import sys
 from pathlib import Path
@@ -195,13 +195,13 @@ def write_bench(work, ports, cycles, patterns):
     for name, half in clocks.items():
         lines.append(f"  initial begin {name} = 0; forever #{half} {name} = ~{name}; end")
     lines.append("  initial begin")
-    lines.append('    $readmemh("scan_in.hex", pattern);')
+    lines.append(f'    $readmemh("{work / "scan_in.hex"}", pattern);')
     for direction, name, width in ports:
         if direction == "input" and name not in clocks:
             lines.append(f"    {name} = {held.get(name, 0)};")
     lines.append("    @(negedge tck);")
     lines.append(f"    for (int cycle = 0; cycle < {cycles}; cycle++) begin")
-    lines.append('      $display("SHIFT %0d %h", cycle, scan_out);')
+    lines.append('      $display("SHIFT %0d %b", cycle, scan_out);')
     lines.append("      scan_in = pattern[cycle];")
     lines.append("      @(negedge tck);")
     lines.append("    end")
@@ -212,26 +212,17 @@ def write_bench(work, ports, cycles, patterns):
     (work / "scan_bench.sv").write_text("\n".join(lines) + "\n")
 
 
-def simulate(work, threads):
-    build = work / "obj"
-    if build.exists():
-        shutil.rmtree(build)
-    # The generated code is built without optimization, because at -Os the
-    # build took ten minutes and the run itself needs only seconds.
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-Wno-MULTIDRIVEN", "--top-module", "scan_bench", "--Mdir", str(build),
-               "-j", str(threads), "-o", "scan_bench",
-               "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0",
-               "cells.v", "memories.v", "netlist.v", "scan_bench.sv"]
-    with (work / "build.log").open("w") as log:
-        result = subprocess.run(command, cwd=work, stdout=log, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        fail(f"Verilator build failed, see {work / 'build.log'}")
+def simulate(work, simulator):
+    # The simulator reads the list from the project's root, so every path in it is absolute
+    sources = [work / name for name in ("cells.v", "memories.v", "netlist.v", "scan_bench.sv")]
+    (work / "scan.f").write_text("".join(f"{source}\n" for source in sources))
+    command = shlex.split(simulator) + ["-f", str(work / "scan.f")]
     with (work / "run.log").open("w") as log:
-        result = subprocess.run([str(build / "scan_bench"), "+verilator+rand+reset+2", "+verilator+seed+7"],
-                                cwd=work, stdout=log, stderr=subprocess.STDOUT)
+        log.write(f"{shlex.join(command)}\n")
+        log.flush()
+        result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     if result.returncode != 0:
-        fail(f"simulation failed, see {work / 'run.log'}")
+        fail(f"simulation failed (exit {result.returncode}), see {work / 'run.log'}")
     return (work / "run.log").read_text().splitlines()
 
 
@@ -244,12 +235,12 @@ def read_outputs(lines, cycles):
         if line == "SHIFT END":
             ended = True
             continue
-        match = re.match(r"^SHIFT (\d+) ([0-9a-fA-FxXzZ]{4})$", line)
+        match = re.match(rf"^SHIFT (\d+) ([01xXzZ]{{{CHAIN_COUNT}}})$", line)
         if not match or int(match.group(1)) != len(outputs):
             fail(f"cannot parse '{line}'")
-        if re.search(r"[xXzZ]", match.group(2)):
-            fail(f"cycle {match.group(1)}: scan_out is {match.group(2)}")
-        outputs.append(int(match.group(2), 16))
+        # One bit a chain, chain 0 last, and None where the bit is unknown
+        word = match.group(2)[::-1]
+        outputs.append([int(bit) if bit in "01" else None for bit in word])
     if not ended or len(outputs) != cycles:
         fail(f"simulation gave {len(outputs)} of {cycles} cycles")
     return outputs
@@ -266,8 +257,10 @@ def judge(chains, masters, patterns, outputs):
             continue
         inverted = length % 2
         bits = patterns[index]
-        seen = [(word >> index) & 1 for word in outputs]
+        # The flops start unknown, so the first bits out of a chain may be x
+        seen = [word[index] for word in outputs]
         wrong = [cycle for cycle in range(length, len(outputs)) if seen[cycle] != bits[cycle - length] ^ inverted]
+        unknown_bits = sum(1 for cycle in wrong if seen[cycle] is None)
         checked = len(outputs) - length
         polarity = "inverted" if inverted else "true"
         if wrong:
@@ -280,8 +273,8 @@ def judge(chains, masters, patterns, outputs):
                         break
                 if found != "none":
                     break
-            print(f"FAIL chain {index}: {len(wrong)} of {checked} bits wrong, first at cycle {wrong[0]}; "
-                  f"expected {length} stages, {polarity}; seen {found}")
+            print(f"FAIL chain {index}: {len(wrong)} of {checked} bits wrong ({unknown_bits} unknown), "
+                  f"first at cycle {wrong[0]}; expected {length} stages, {polarity}; seen {found}")
             failures += 1
         else:
             print(f"PASS chain {index}: {length} stages, {polarity}, {checked} bits")
@@ -295,7 +288,7 @@ def main():
     parser.add_argument("--models-only", action="store_true")
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--threads", type=int, default=3)
+    parser.add_argument("--simulator", default=os.environ.get("CHECK_SIM"))
     options = parser.parse_args()
 
     try:
@@ -307,12 +300,14 @@ def main():
             return 0
         if options.netlist is None or options.chains is None:
             fail("--netlist and --chains are needed")
+        if not options.simulator:
+            fail("no simulator command (--simulator or CHECK_SIM)")
         chains = read_chains(options.chains)
         masters, ports = read_netlist(options.netlist, work / "netlist.v")
         check_models(work, masters)
         cycles, patterns = write_patterns(chains, options.seed)
         write_bench(work, ports, cycles, patterns)
-        outputs = read_outputs(simulate(work, options.threads), cycles)
+        outputs = read_outputs(simulate(work, options.simulator), cycles)
         failures = judge(chains, masters, patterns, outputs)
     except (CheckError, OSError) as error:
         print(f"FAIL scan shift: {error}")

@@ -37,6 +37,7 @@ set cross_skew_limit 30.0
 set clocks {clk clk_ctrl}
 
 set status [catch {
+    set_thread_count 3
     set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
     set platform $::env(FLOW_HOME)/platforms/asap7
     set memories {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
@@ -126,7 +127,6 @@ set status [catch {
         [format "%.3f x %.3f um, width - 1.5 x height = %.4f um, grid %.3f um" $width $height $error_um [expr {$grid / double($dbu)}]]
 
     # Clock insertion and skew at the slow corner, extracted
-    set_thread_count 3
     read_sdc [need $layout_dir/final.sdc]
     read_spef [need $layout_dir/final.spef]
     foreach clock $clocks {
