@@ -1,0 +1,4 @@
+-timescale 1ps/1ps
+--top scan_bench
+--threads 3
+--build-threads 3
