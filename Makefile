@@ -224,7 +224,7 @@ check-reset-netlist:
 check-reset-broken:
 	for case in $(RESET_CASES); do \
 	    copy=$(CHECK_DIR)/reset_$$case; rm -rf $$copy; mkdir -p $$copy/scripts $$copy/tools; \
-	    cp -r rtl $$copy/; cp scripts/check_reset.sv $$copy/scripts/; cp tools/check_reset.f $$copy/tools/; \
+	    cp -r rtl $$copy/; cp scripts/check_reset.sv $$copy/scripts/; cp tools/check_reset.f tools/rtl.f $$copy/tools/; \
 	    patch -s -p1 -d $$copy < tests/cases/reset_$$case.patch; \
 	    if (cd $$copy && $(SIM) -f tools/check_reset.f +tck_stopped) > $$copy/stopped.log 2>&1; then \
 	        echo "reset check passed $$case"; exit 1; fi; \
@@ -282,7 +282,7 @@ check-mbist-faults-netlist: $(MBIST_MACROS)
 check-mbist-faults-broken: $(MBIST_MACROS)
 	for case in $(MBIST_CASES); do \
 	    copy=$(CHECK_DIR)/mbist_$$case; rm -rf $$copy; mkdir -p $$copy/tb $$copy/tools; \
-	    cp -r rtl $$copy/; cp tb/kecc_mbist_fault_tb.sv $$copy/tb/; cp tools/check_mbist_faults.f $$copy/tools/; \
+	    cp -r rtl $$copy/; cp tb/kecc_mbist_fault_tb.sv $$copy/tb/; cp tools/check_mbist_faults.f tools/rtl.f $$copy/tools/; \
 	    patch -s -p1 -d $$copy < tests/cases/mbist_$$case.patch; \
 	    if (cd $$copy && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f) > $$copy/run.log 2>&1; then \
 	        echo "MBIST fault check passed $$case"; exit 1; fi; \
