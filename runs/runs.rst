@@ -205,7 +205,7 @@ repairs only where the flow's timer finds a setup or hold miss, else it says so 
 layout. Either way it writes ``6_final.odb`` and the ``final.*`` views that sign-off, the own
 checks and the hand-off read.
 
-The layout was rebuilt from synthesis at commit ``827dbd1``, after the two 256-word memory
+The layout was rebuilt from synthesis at commit ``9b5c92a``, after the two 256-word memory
 wrappers were folded into one. The synthesized netlist has the same 71,035 cells and 9,759.5 um2
 as before, and the layout places the same 85,508 cells in the frozen outline. The ECO stage found
 nothing to repair::
