@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the requirements and the
-plan, and it was read again against the requirements later. Each row below is a case that broke
-the plan as it then stood, worked through step by step. The fix is in the plan and the RTL, and
+The plan was reviewed twice against the requirements, once before any design work and again
+later. Each row below is a case that broke the plan as it then stood, worked through step by
+step. The fix is in the plan and the RTL, and
 the last column names the testbench run (``+test=NAME``) or flow run that shows it.
 
 First review
@@ -72,7 +72,7 @@ First review
      - medium
      - Moving a copy by one bump pitch shifts its M7 tracks by 16 nm against the top's.
      - One guard track stays free on each side of every band.
-     - the abstract check in the finish stage (every reserved and guard track open)
+     - the abstract check in the ECO stage and ``make handoff`` (each of the 21 bands with its guard tracks open in the abstract and the GDS)
 
 Second review
 -------------
@@ -105,7 +105,7 @@ Second review
      - medium
      - The MBIST select is held constant in every timed mode, so its paths into about 1,500 memory muxes are never timed.
      - The select is left free in every mode.
-     - timing in ``mbist`` mode
+     - sign-off timing in ``mbist`` mode (``runs/timing_paths.rst``)
    * - S5
      - high
      - A held line has sent its first beat when MBIST starts; the plan poisons its tag and the controller sees three beats.
