@@ -22,6 +22,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 11     sign-off, mutants only      2       n/a      n/a     n/a     n/a          n/a    9,760   `better tests`_
 12     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `signed off`_
 13     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `ECO in the chain`_
+14     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `CI in two lanes`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -247,4 +248,21 @@ hold path of each mode to ``runs/timing_paths.rst``.
 The survivors of this draw are one line-buffer address bit inverted on every access, the BIST
 clear (``kecc_mbist``, the grant of a request), the fast decoder's single-symbol branch, the log
 head that is not reset, and the table commit during a core reset.
+
+CI in two lanes
+---------------
+
+Run 14 is ``.ci/run`` in a fresh clone with an empty ``HOME``, on the tree of commit ``1462076``,
+with the machine otherwise idle. CI now runs two lanes side by side: the flow through placement
+with its floorplan check, equivalence and early sign-off run on up to 9 cores, beside the model's
+self-test, the reset and MBIST fault checks with their broken inputs, and sign-off's lock,
+design, bench, coverage and mutant checks on 6. It passed in 347 s, against the 20 minutes that the
+specification aims at and the 22 minutes of the last run one step after another (without the
+mutant check, which the estimate put at 35 minutes with it)::
+
+    ci: ci-flow ended after 307 s
+    ci: ci-signoff ended after 338 s
+    8 passed, 0 failed
+
+The lock check has nothing to compare in a clone outside the project's folder and reads N/A there.
 
