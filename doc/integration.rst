@@ -44,11 +44,12 @@ clock          period        what the top must provide
 =============  ============  ===========================================================
 
 The block times every path between ``clk`` and ``clk_ctrl`` in one core cycle, as if the two
-rising edges arrived together at its pins. Its worst slacks at sign-off are +26.3 ps of setup and
-+10.2 ps of hold, so the top must keep the skew between the two pins' arrivals below 10 ps, or
-give the block its figure so that the paths between the clocks are timed again. The block's trees put the registers about 350 ps after the pins at the
-slow corner (the Liberty views give the exact latency per corner), and balance ``clk_ctrl`` to
-``clk`` within 25.4 ps.
+rising edges arrived together at its pins. Its worst slacks in the release run are +26.3 ps of
+setup and +10.2 ps of hold, so the top must keep the skew between the two pins' arrivals below
+10 ps, or give the block its figure so that the paths between the clocks are timed again. The
+block's trees put the registers 330 to 371 ps after the pins at the slow corner (the Liberty views
+give the latency per corner), and the registers of the two clocks lie within 26.0 ps of each
+other (``make check-targets`` in the release run).
 
 ``scan_mode`` must be static in mission mode. The clock muxes are built from an inverter and an
 AO22, since the kit has no mux cell, and are not glitch-free.
@@ -56,10 +57,16 @@ AO22, since the kit has no mux cell, and are not glitch-free.
 Resets
 ------
 
-``rst_n`` and ``ctrl_rst_n`` are asynchronous, active low, and synchronized inside the block. The
-controller's read-return side must be reset together with ``rst_n``, because lines in flight are
-lost, and it must return its whole credit once ``rdo_ready`` rises. ``trst_n`` resets the TAP
+``rst_n`` and ``ctrl_rst_n`` are asynchronous, active low, and synchronized inside the block.
+Each asserts at once and releases through a two-flop synchronizer on its own clock, so ``clk``
+and ``clk_ctrl`` must run for the release to take effect. ``trst_n`` resets the TAP
 asynchronously and must be asserted at power-up, with or without ``tck`` running.
+
+At power-up all three resets must be asserted. They are independent and may be released in any
+order. The AXI slave accepts nothing until the core is out of reset, and the core raises
+``rdo_ready`` in the first cycle after its reset ends. The controller's read-return side must be
+reset together with ``rst_n``, because lines in flight are lost, and it must return its whole
+credit once ``rdo_ready`` rises. ``doc/interface.rst`` gives what each reset clears.
 
 Port budgets
 ------------
@@ -79,7 +86,7 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from the whole sign-off run 13 (``runs/runs.rst``) and
+The figures in this section come from the release run (run 15 in ``runs/runs.rst``) and
 ``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
 back-to-back searches) the block draws 103.3 mW at the typical corner and 0.7 V, or 147.6 mA on
 each rail. The standard cells take 37.4 mW of it (6.8 mW in the clock network, 15.8 mW in the

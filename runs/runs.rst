@@ -23,6 +23,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 12     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `signed off`_
 13     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `ECO in the chain`_
 14     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `CI in two lanes`_
+15     release, make signoff       2       +26.3    0       +10.2   none         0      9,760   `release 1.0`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -265,4 +266,49 @@ mutant check, which the estimate put at 35 minutes with it)::
     8 passed, 0 failed
 
 The lock check has nothing to compare in a clone outside the project's folder and reads N/A there.
+
+Release 1.0
+-----------
+
+Run 15 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` in a fresh clone of commit
+``4052cef`` with an empty ``build/``, which makes release 1.0. It rebuilt the block from the RTL
+through synthesis, the six layout stages and the GDS merge, ran sign-off at the release bars,
+then every own check and the hand-off views, in 2,668 s. The ECO stage found nothing to repair,
+so the signed-off database is ``build/layout/6_final.odb`` as the finish stage left it, read by
+sign-off as ``final.def`` and ``final.gds``. The DEF is the same, byte for byte, as run 13's,
+which was built from an earlier checkout, so the flow repeats exactly at its fixed thread counts.
+
+Sign-off gave SIGNOFF PASS with 29 checks passed and frozen, antenna, rebuilt, levels and faults
+with nothing to judge. At a release the record check compares the main figures with
+``runs/signoff.csv`` (from run 13), and every one matched. Every own check passed. The verdict
+lines, the PASS lines of the own checks and selected items are in ``runs/signoff_release.txt``.
+
+================================  ===================================  ==========================
+figure                            run 15                               limit
+================================  ===================================  ==========================
+setup slack, worst (SS)           +26.3 ps (func and mbist)            0
+hold slack, worst (FF)            +10.2 ps (every mode)                0
+static IR drop, VDD               1.28% (8.99 mV)                      2.4% at the workload
+static IR drop, VSS               1.83% (12.8 mV)                      2.4% at the workload
+IR drop at 1.25 times the power   VDD 11.2 mV, VSS 16.0 mV             21.0 mV (3%)
+power on the workload (TT)        103.3 mW                             none
+placed cells                      85,508                               100,000 (ceiling)
+port skew, clock slew (TT)        24.6 ps (``clk``), 24.3 ps           44.5 ps, 60 ps
+DRC, LVS                          0, 0                                 0
+coverage, lines and branches      99.5%, 99.4%                         90% each
+mutants, all and control          27 of 30, 19 of 20                   26 of 30, 14 of 20
+================================  ===================================  ==========================
+
+At a release the extra MBIST fault bench does not count, so the BIST clear survivor (mutant 14)
+stands in the draw over all modules, beside the address bit, the fast decoder's branch and (in
+control logic) the log head. The own check ``check-mbist-faults-netlist`` runs the fault bench on
+the final netlist, and sign-off's gate-level item ``final/test=mbist,lanes=2`` runs MBIST through
+the TAP on it from three random starts and from all ones::
+
+    gatesim final/test=mbist,lanes=2 pass passes from seed1, seed2, seed3, ones
+    netlist: PASS mbist faults: 11 memories, each named by its own stuck bit
+    broken copy (BIST clear inverted):
+      FAIL mbist faults: stuck bits in memories 10101010101: MBIST status 0019, expected done, pass 0, fail bits 10101010101
+
+``runs/timing_paths.rst`` holds this run's worst setup and hold paths by mode.
 
