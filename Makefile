@@ -379,12 +379,16 @@ IR_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.le
 IR_REPORT = python3 scripts/ir_report.py --config signoff/kloten_ecc.toml --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(IR_LEFS))
 IR_CASES := missing_table renamed_column cut_line no_drop_item over_limit
 
-.PHONY: ir-report ir-report-broken
+.PHONY: ir-report ir-report-broken ir-pictures
 
 ir-report:
 	@mkdir -p $(IR_DIR)
 	$(IR_REPORT) --signoff $(IR_SIGNOFF) --out $(IR_DIR)/report 2>&1 | tee $(IR_DIR)/report.log
 	grep -q "^PASS ir report" $(IR_DIR)/report.log
+
+# The drop maps of the report, for the documents
+ir-pictures: ir-report
+	cp $(IR_DIR)/report/ir_VDD.png $(IR_DIR)/report/ir_VSS.png doc/images/
 
 # Each case breaks one table or record and must give its own FAIL line
 ir-report-broken:

@@ -132,7 +132,14 @@ y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um     
 
 ``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
 ``ir_VSS.png``), with the drop of every cell on a scale up to the limit, the bumps with their
-current and the worst pin.
+current and the worst pin. ``make ir-pictures`` copies them into ``doc/images``, and the two below
+are the release run's.
+
+.. image:: images/ir_VDD.png
+   :alt: VDD drop at 1.25 times the workload's power
+
+.. image:: images/ir_VSS.png
+   :alt: VSS drop at 1.25 times the workload's power
 
 The plan splits the drop as 6, 6 and 4.8 mV at the workload's power (7.5, 7.5 and 6.0 mV at
 1.25 times) over the bumps with M9 and M8, the M7 to M5 mesh, and the via stacks with the M2 and
