@@ -1,8 +1,8 @@
 # ECO: the last stage of the chain. It reads only the finished layout and the
-# flow's extraction of it. Where the flow's timer finds a setup or hold miss
-# at either corner, it repairs timing, places the new cells and routes the
-# touched nets again; with nothing to repair it says so and keeps the layout
-# as it was. Either way it writes the views that sign-off, the own checks and
+# flow's extraction of it. Where the flow's timer reads less setup or hold
+# slack than the ECO's margins at either corner, it repairs timing, places the
+# new cells and routes the touched nets again; with nothing to repair it says
+# so and keeps the layout as it was. Either way it writes the views that sign-off, the own checks and
 # the hand-off read: 6_final.odb, final.def, final.v, final.sdc, final.spef
 # and the abstract.
 source [file join [file dirname [info script]] settings.tcl]
@@ -18,7 +18,7 @@ report_stage 6_eco_before
 
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
-set repaired [expr {$setup_slack < 0 || $hold_slack < 0}]
+set repaired [expr {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin)}]
 if {!$repaired} {
     puts "ECO: nothing to repair (worst setup $setup_slack ps, worst hold $hold_slack ps); the layout is kept as it was"
 } else {

@@ -163,8 +163,9 @@ foreach vt $vt_tags {
 }
 
 # ECO
-set eco(setup_margin) 0
-set eco(hold_margin) 5
+# The ECO repairs where the flow's timer reads less slack than these (ps)
+set eco(setup_margin) [setting ECO_SETUP_MARGIN 0]
+set eco(hold_margin) [setting ECO_HOLD_MARGIN 5]
 
 # Session procedures, used by every stage
 

@@ -24,6 +24,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 13     sign-off, whole run         2       +26.3    0       +10.2   none         0      9,760   `ECO in the chain`_
 14     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `CI in two lanes`_
 15     release, make signoff       2       +26.3    0       +10.2   none         0      9,760   `release 1.0`_
+16     ECO on a copy, sign-off     2       +34.9    0       +18.2   n/a          0      9,760   `ECO repair exercised`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -311,4 +312,34 @@ the TAP on it from three random starts and from all ones::
       FAIL mbist faults: stuck bits in memories 10101010101: MBIST status 0019, expected done, pass 0, fail bits 10101010101
 
 ``runs/timing_paths.rst`` holds this run's worst setup and hold paths by mode.
+
+ECO repair exercised
+--------------------
+
+The ECO stage found nothing to repair in runs 13 and 15, so its repair branch had not run on this
+layout. Run 16 runs it on a copy of the release layout (``build/eco_test``) with its margins raised
+to 30 ps of setup and 15 ps of hold (``ECO_SETUP_MARGIN`` and ``ECO_HOLD_MARGIN``, which the
+settings now read, and which are also what the stage compares the flow's slack with). On the flow's
+extraction it read 18.7 ps and 10.5 ps, so it repaired: setup repair inserted 310 buffers and
+resized 110 cells, hold repair inserted 1,186 hold buffers and resized 10 more, and the router took
+the touched nets from 110 violations to none in five passes. The flow then read +29.5 ps of setup
+and +18.4 ps of hold.
+
+Sign-off read the copy with ``-D layout=build/eco_test`` (the configuration's new ``layout``
+variable) and ``--only placement,routing,slack,electrical,drc,lvs,equiv,clocks``::
+
+    PASS  placement    4 of 4 items passed, 79 s
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  lvs          7 of 7 items passed, 429 s
+    PASS  electrical   19 of 19 items passed, 586 s
+    PASS  slack        63 of 63 items passed, 588 s
+    PASS  drc          3 of 3 items passed, 1283 s
+    PASS  routing      6 of 6 items passed, 1345 s
+    PASS  clocks       27 of 27 items passed, 1718 s
+    SIGNOFF PARTIAL kloten_ecc (not signed off): 8 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, rtl, structure, crossings, frozen, macros, grid, antenna, power, ir, corners, parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+Its worst slacks are +34.9 ps of setup and +18.2 ps of hold, with 87,004 placed cells and no DRC
+violation. The release keeps the default margins (0 and 5 ps), at which the stage leaves the
+layout as it is. Run 16 is a test of the stage, not a sign-off: the other checks did not run on
+the copy.
 

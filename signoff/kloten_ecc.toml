@@ -6,10 +6,14 @@ design = "design.json"
 # clk_ctrl is divided from clk outside the block with rising edges aligned
 related_clocks = [["clk", "clk_ctrl"]]
 
+# The layout folder can be set with -D layout=DIR, for a copy of the layout
+[vars]
+layout = "build/layout"
+
 [files]
 synth = "build/synth/kloten_ecc.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # Modes: case analysis first, then clocks, port budgets and exceptions
 [[mode]]
