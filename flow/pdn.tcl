@@ -22,6 +22,9 @@ add_pdn_stripe -grid core -layer M6 -width $power(m6_width) -spacing $power(m6_s
 
 # M7: one VDD and one VSS strap in each stretch of the block's own tracks,
 # repeating with the reserved bands every 192 tracks
+# The pair stands 16 tracks apart near the stretch's west end, so that both
+# rails cross every SRAM equally often and both reach the core's east edge,
+# which a wider pair left without VSS.
 set m7_vdd [expr {$m7(offset) + $power(m7_vdd_track) * $m7(pitch)}]
 set m7_vss [expr {$m7(offset) + $power(m7_vss_track) * $m7(pitch)}]
 add_pdn_stripe -grid core -layer M7 -width $power(m7_width) -pitch [expr {$m7(period) * $m7(pitch)}] \

@@ -1,4 +1,4 @@
-# Placement: global placement, scan stitching, port buffers, repair, legalization
+# Placement: global placement, scan stitching, spare cells, port buffers, repair, legalization
 source [file join [file dirname [info script]] settings.tcl]
 
 open_stage $layout_dir/1_floorplan.odb
@@ -12,6 +12,9 @@ global_placement -timing_driven -density $place(density) -random_seed $place(see
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental -timing_driven -density $place(density) -random_seed $place(seed)
+
+# Spare cells, after the chains so that they stay out of them
+source [file join [file dirname [info script]] spares.tcl]
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

@@ -58,6 +58,13 @@ set_power_activity -global -activity $route(power_activity) -duty 0.5
 analyze_power_grid -net VDD -corner slow -vsrc [write_bump_sources VDD $layout_dir/reports/vdd_bumps.vsrc]
 insert_decap -target_cap $route(decap_target) -cells $route(decap_cells)
 global_connect
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[regexp {^DECAP} [[$inst getMaster] getName]]} {
+        incr decaps
+    }
+}
+puts "decap: $decaps cells"
 
 # Detailed route
 detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \

@@ -94,7 +94,7 @@ set power(m89_pitch) 6.25
 set power(m89_width) 1.6
 set power(m7_width) 0.544
 set power(m7_vdd_track) 96
-set power(m7_vss_track) 160
+set power(m7_vss_track) 112
 set power(m5_width) 0.12
 set power(m5_spacing) 0.072
 set power(m5_pitch) 2.7
@@ -108,6 +108,35 @@ set power(m6_offset) 0.513
 set place(density) 0.50
 set place(seed) 1
 set place(port_buffer) BUFx4f_ASAP7_75t_L
+
+# Spare cells
+# Clusters stand on a checkerboard lattice, and more are added until no row
+# point is further than placement_reach from a centre in Manhattan distance.
+# That leaves the rest of the 20 um reach for the cells' spread around their
+# centre. Each cluster holds the functions a logic fix needs, at x1 (buffers
+# x2) in RVT like most of the design, and both kinds of register.
+set spares(lattice_pitch) 16.0
+set spares(placement_reach) 17.5
+set spares(row_step) 4
+set spares(point_step) 2.0
+set spares(cells) {
+    inv   INVx1_ASAP7_75t_R       2
+    buf   BUFx2_ASAP7_75t_R       1
+    nand2 NAND2x1_ASAP7_75t_R     2
+    nor2  NOR2x1_ASAP7_75t_R      1
+    aoi21 AOI21x1_ASAP7_75t_R     1
+    oai21 OAI21x1_ASAP7_75t_R     1
+    aoi22 AOI22x1_ASAP7_75t_R     1
+    oai22 OAI22x1_ASAP7_75t_R     1
+    xor2  XOR2x1_ASAP7_75t_R      1
+    xnor2 XNOR2x1_ASAP7_75t_R     1
+    sdff  SDFHx1_ASAP7_75t_R      2
+    dffr  DFFASRHQNx1_ASAP7_75t_R 1
+}
+set spares(free_functions) {sdff dffr}
+set spares(tie_high) TIEHIx1_ASAP7_75t_R
+set spares(tie_low) TIELOx1_ASAP7_75t_R
+set spares(high_pins) {SETN RESETN}
 
 # Scan
 # The TAP, the reset synchronizers and every crossing synchronizer stay out
@@ -149,10 +178,12 @@ set route(hold_margin) 5
 set route(least_setup_slack) -25
 
 # Decap before detailed routing
-# Values are relative (the cell's width in sites), and the target asks for
-# about 2,000 sites of them where the grid drops most.
-set route(decap_cells) {DECAPx10_ASAP7_75t_R 10 DECAPx6_ASAP7_75t_R 6 DECAPx4_ASAP7_75t_R 4 DECAPx2_ASAP7_75t_R 2}
-set route(decap_target) 2000
+# Each cell's value is its fin count (n and p together), to which its
+# capacitance is proportional. The target of 1,000,000 fins takes about a
+# third of the rows' free sites, in the rows where the grid drops most, and
+# leaves the rest to filler and to later repair.
+set route(decap_cells) {DECAPx10_ASAP7_75t_R 60 DECAPx6_ASAP7_75t_R 36 DECAPx4_ASAP7_75t_R 24 DECAPx2_ASAP7_75t_R 12 DECAPx1_ASAP7_75t_R 6}
+set route(decap_target) 1000000
 set route(power_activity) 0.2
 
 # Finish

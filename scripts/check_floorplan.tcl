@@ -422,9 +422,16 @@ proc next_in_chain {net port} {
     return $found
 }
 
+# Spare flops stay out of the chains
 set scan_flops [dict create]
+set spare_flops [dict create]
 foreach inst [$block getInsts] {
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[regexp {^spare_} [$inst getName]]} {
+        dict set spare_flops [$inst getName] 0
+    } else {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -477,7 +484,11 @@ for {set i 0} {$i < $target(chains)} {incr i} {
         set master [[$inst getMaster] getName]
         if {[regexp {^SDF} $master]} {
             set name [$inst getName]
-            dict incr scan_flops $name
+            if {[dict exists $spare_flops $name]} {
+                dict incr spare_flops $name
+            } else {
+                dict incr scan_flops $name
+            }
             incr length
             set domain [clock_source [[$inst findITerm CLK] getNet]]
             if {[llength $domains] > 0 && $domain ne [lindex $domains end] && ![regexp {^DLL} [[$last getMaster] getName]]} {
@@ -510,6 +521,9 @@ set unchained [dict size [dict filter $scan_flops value 0]]
 set repeated [dict size [dict filter $scan_flops script {name count} {expr {$count > 1}}]]
 check "scan: 16 chains from scan_in to scan_out" {[llength $chain_faults] == 0} [join [lrange $chain_faults 0 5] "; "]
 check "scan: every scan flop in exactly one chain" {$unchained == 0 && $repeated == 0} "$unchained unchained, $repeated repeated"
+set chained_spares [dict size [dict filter $spare_flops value 0]]
+set chained_spares [expr {[dict size $spare_flops] - $chained_spares}]
+check "scan: spare flops in no chain" {$chained_spares == 0} "$chained_spares spare flops chained"
 
 set scanned_out 0
 foreach name [dict keys $scan_flops] {
