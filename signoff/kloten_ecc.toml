@@ -15,6 +15,14 @@ synth = "build/synth/kloten_ecc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# Release 1.1 keeps release 1.0's interface and macro places. The start is a DEF of
+# its outline, rows, macros and pins, made by scripts/frozen_start.py from
+# release 1.0's final.def.
+[frozen]
+start = "signoff/kloten_ecc_1.0.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "spare cells, decap and the M7 straps change cells and supply wiring, never the ports, pin shapes, pin order, outline or macros"
+
 # Modes: case analysis first, then clocks, port budgets and exceptions
 [[mode]]
 name = "func"
