@@ -297,7 +297,10 @@ check-mbist-faults-broken: $(MBIST_MACROS)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift mbist
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kloten_ecc_$(corner).lib)
+HANDOFF_FUNC_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kloten_ecc_$(corner).lib)
+HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kloten_ecc_shift_$(corner).lib)
+HANDOFF_MODELS := $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS)
+HANDOFF_MODEL_SDC := $(HANDOFF_DIR)/work/model_func.sdc $(HANDOFF_DIR)/work/model_shift.sdc
 HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kloten_ecc_$(mode).sdc)
 # Sign-off writes its extraction of each corner into parasitics/ of its output
 # folder. The newest run that extracted the layout's own DEF is taken, else
@@ -306,10 +309,12 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff*/kloten_ecc/parasitics $(BUILD)/signoff*/par
 
 .PHONY: handoff handoff-views handoff-copies handoff-parasitics check-handoff-broken $(HANDOFF_MODELS) $(HANDOFF_SDC)
 
-# The GDS is read back by KLayout, since the router reads no GDS
+# The check reads each mode's constraints back in a fresh session of its own,
+# which it starts with HANDOFF_SESSION. The GDS is read back by KLayout, since
+# the router reads no GDS.
 handoff:
 	$(MAKE) --no-print-directory -j 4 handoff-views
-	HANDOFF_DIR=$(HANDOFF_DIR) $(PNR_ENV) $(PNR) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/check.log
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION="$(PNR)" $(PNR_ENV) $(PNR) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/check.log
 	grep -q "^PASS handoff$$" $(HANDOFF_DIR)/work/check.log
 	klayout -zz -rd gds_path=$(HANDOFF_DIR)/kloten_ecc.gds -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef \
 	    -rd bands_path=$(HANDOFF_DIR)/work/m7_bands.txt -r scripts/check_handoff_gds.py 2>&1 | tee $(HANDOFF_DIR)/work/gds.log
@@ -333,13 +338,15 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/kloten_ecc_%.sdc: handoff-parasitics
 
 # The checks must refuse a copy of the views with a fault in each: a renamed
 # abstract pin, an M7 shape in a reserved band, a moved pin, a port without
-# constraints, a constraint that names no port, a SPEF without nets, a model
-# arc off the block's timing, an output without arcs, and M7 in a band of
-# the GDS. A model must not be written on a SPEF that lacks most nets.
+# constraints, a constraint that names no port, an escaped name left bare and
+# a renamed pin in the constraints read back, a tap cell and a missing flop in
+# the logical netlist, a SPEF without nets, a model arc off the block's timing
+# in each mode, an output without arcs, and M7 in a band of the GDS. A model
+# must not be written on a SPEF that lacks most nets.
 check-handoff-broken:
 	rm -rf $(CHECK_DIR)/handoff_broken
 	python3 tests/cases/handoff_broken.py $(HANDOFF_DIR) $(CHECK_DIR)/handoff_broken
-	if HANDOFF_DIR=$(CHECK_DIR)/handoff_broken $(PNR_ENV) $(PNR) scripts/check_handoff.tcl \
+	if HANDOFF_DIR=$(CHECK_DIR)/handoff_broken HANDOFF_SESSION="$(PNR)" $(PNR_ENV) $(PNR) scripts/check_handoff.tcl \
 	    > $(CHECK_DIR)/handoff_broken.log 2>&1; then echo "hand-off check passed broken views"; exit 1; fi
 	grep "^FAIL abstract: no pin rd_valid$$" $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL M7 band 7: " $(CHECK_DIR)/handoff_broken.log
@@ -347,9 +354,15 @@ check-handoff-broken:
 	grep "^FAIL func constraints: input rd_half has no clock" $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL shift constraints: .* do not exist, such as tdo_renamed" $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL shift constraints: output tdo has no output delay" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL mbist read-back: 1 of [0-9]* names leave a bracket of an instance or net bare, such as " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL mbist read-back: 1 of [0-9]* names find nothing on the netlist, such as .*/D_renamed" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL shift read-back: 1 of [0-9]* names find nothing on the netlist, such as tdo_renamed" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL logical netlist: 1 tap, fill or decap instance, such as PHY_EDGE_ROW_0_Left_2027 " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL logical netlist: 1 instance of the physical netlist missing, such as .*u_mbist" $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL fast SPEF: " $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL slow arc rd_valid setup .* over " $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL fast: irq has no Reg Clk to Q arc" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL shift slow arc scan_in\[1\] hold .* over " $(CHECK_DIR)/handoff_broken.log
 	klayout -zz -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef -rd gds_path=$(CHECK_DIR)/handoff_broken/kloten_ecc.gds \
 	    -r tests/cases/handoff_broken_gds.py
 	if klayout -zz -rd gds_path=$(CHECK_DIR)/handoff_broken/kloten_ecc.gds -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef \
@@ -360,15 +373,20 @@ check-handoff-broken:
 	    > $(CHECK_DIR)/handoff_broken_model.log 2>&1; then echo "a model was written on a SPEF without most nets"; exit 1; fi
 	grep "typical: [0-9]* drivers with loads have no parasitics" $(CHECK_DIR)/handoff_broken_model.log
 
-# The models read the func constraints without set_driving_cell, whose cell
-# on the clock port would be counted into every arc.
-$(HANDOFF_DIR)/work/model.sdc: $(SYNTH_SDC)
-	@mkdir -p $(HANDOFF_DIR)/work
-	grep -q "^ *set_driving_cell" $(SYNTH_SDC)
-	sed "/^ *set_driving_cell/d" $(SYNTH_SDC) > $@
+# The models read a mode's constraints, the files that sign-off lists for it,
+# without set_driving_cell, whose cell on the clock port would be counted into
+# every arc.
+mode_sdc = python3 -c 'import sys, tomllib; print(*[mode["sdc"] for mode in tomllib.load(open("signoff/kloten_ecc.toml", "rb"))["mode"] if mode["name"] == sys.argv[1]][0])' $(1)
 
-$(HANDOFF_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model.sdc handoff-parasitics
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
+$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/work/model_%.sdc: signoff/kloten_ecc.toml $(wildcard constraints/*.sdc)
+	@mkdir -p $(HANDOFF_DIR)/work
+	files="$$($(call mode_sdc,$*))" && grep -q "^ *set_driving_cell" $$files && sed "/^ *set_driving_cell/d" $$files > $@
+
+$(HANDOFF_FUNC_MODELS): $(HANDOFF_DIR)/kloten_ecc_%.lib: $(HANDOFF_DIR)/work/model_func.sdc handoff-parasitics
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=func HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/$*.log
+
+$(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/kloten_ecc_shift_%.lib: $(HANDOFF_DIR)/work/model_shift.sdc handoff-parasitics
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=shift HANDOFF_CORNER=$* $(PNR_ENV) $(PNR) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/shift_$*.log
 
 # Static IR report at the specification's margin, from sign-off's IR tables.
 # IR_SIGNOFF is the folder of a sign-off run that made them: the whole run's

@@ -158,20 +158,29 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the last stage's database and the
 files beside it, and then reads each one back. It runs four sessions of one thread side by side
-and takes about a minute.
+and takes about a minute and a half.
 
-==============================  ===========================================================
-file                            content
-==============================  ===========================================================
-``kloten_ecc.gds``              layout merged with the kit's cells, the memories left empty
-``kloten_ecc.v``                final netlist, with taps, fill and decaps as instances
-``kloten_ecc.lef``              abstract, with the 21 reserved M7 bands open
-``kloten_ecc_CORNER.lib``       timing model at the ``slow``, ``typical`` and ``fast`` corner
-``kloten_ecc_CORNER.spef``      parasitics of that corner
-``kloten_ecc_MODE.sdc``         constraints of the ``func``, ``shift`` and ``mbist`` modes
-``pin_order.txt``               every port with its edge, layer and position (x, y in um)
-``parasitics.txt``              where each SPEF comes from
-==============================  ===========================================================
+===============================  ================================================================
+file                             content
+===============================  ================================================================
+``kloten_ecc.gds``               layout merged with the kit's cells, the memories left empty
+``kloten_ecc.v``                 physical netlist, with taps, fill and decaps as instances
+``kloten_ecc_logical.v``         logical netlist, the same without taps, fill and decaps
+``kloten_ecc.lef``               abstract, with the 21 reserved M7 bands open
+``kloten_ecc_CORNER.lib``        functional model at the ``slow``, ``typical`` or ``fast`` corner
+``kloten_ecc_shift_CORNER.lib``  shift model at that corner
+``kloten_ecc_CORNER.spef``       parasitics of that corner
+``kloten_ecc_MODE.sdc``          constraints of the ``func``, ``shift`` and ``mbist`` modes
+``pin_order.txt``                every port with its edge, layer and position (x, y in um)
+``parasitics.txt``               where each SPEF comes from
+===============================  ================================================================
+
+Both netlists are written from the final database. The physical one contains every placed
+instance, so it is the netlist for LVS and physical verification at the top, and for power-aware
+simulation, which needs every cell on the rails. The logical one leaves out the taps, fill and
+decaps, which have no logic and only add noise to top-level STA, gate-level simulation and
+equivalence checking, so it is the netlist for those. Every other instance is in both, spare
+cells included, since they are in the masks.
 
 Each corner's SPEF is sign-off's own extraction of that corner, from the newest sign-off run
 that extracted the layout's own DEF. Without such a run it is the flow's extraction, and
@@ -183,6 +192,11 @@ routed layout with both the slow and the fast corner loaded. Each port budget co
 named register near the mean clock arrival at both corners (``-reference_pin``), so the files
 need neither the helper that picks it nor the mode variable, and a top reads them as plain SDC.
 The driving cells are written without a library, so that a session of any corner finds them.
+The timer's writer leaves the brackets of escaped Verilog names bare (such as
+``u_tap.idcode_shift[1]$_DFFE_PN0P_/CLK``), which a strict reader takes as a bus index that the
+flat netlist does not have. Every bracket in an instance or net name is therefore escaped after
+writing (``u_tap.idcode_shift\[1\]$_DFFE_PN0P_/CLK``). Brackets stay bare in port names and in a
+cell's own bus pins, where they are real indices.
 
 The check reads every view back:
 
@@ -190,6 +204,13 @@ The check reads every view back:
   unmatched, and every input must be a clock, held by case analysis, given an input delay or
   bounded by a maximum delay, and every output must have an output delay. The fast cells are
   loaded for this, so that a constraint naming the slow library fails.
+* Each mode's constraints are also read back in a fresh session of their own, as a top would
+  read them: the slow cells, the physical netlist linked, then ``read_sdc``. The read must give
+  no error and no warning, every object name in the file must find its object, and no
+  bracket of an instance or net name may be bare. The timer also matches a bare bracket against
+  an escaped name, so the check applies that last rule itself.
+* The logical netlist must contain no tap, fill or decap instance, and every other instance of
+  the physical netlist must be in it with the same name and master.
 * The abstract's signal pins must be the netlist's ports, with their directions.
 * No M7 shape of the abstract, pin or obstruction, may reach into a reserved band with its
   guard tracks. The check prints each of the 21 bands with its x range.
@@ -197,28 +218,31 @@ The check reads every view back:
   position along the edge (to 0.5 nm), and every pin must have a row.
 * Each SPEF must be a SPEF of ``kloten_ecc`` with nets. The model session also stops when a
   net with a load has no parasitics in it.
-* Each model must have every port, with the arcs that the constraints ask for, and its arcs
-  must give the block's own timing (below).
+* Each model must have every port, with the arcs that its mode's constraints ask for, and its
+  arcs must give the block's own timing (below).
 * KLayout reads the GDS, since the router reads none. Its outline must be the abstract's, every
   placed cell but the memories must be drawn, and no M7 shape may lie in a reserved band.
 
 ``make check-handoff-broken`` gives the checks a copy with a fault in each view, and they must
 refuse it: a renamed pin, an M7 shape in band 7 of the abstract and of the GDS, a pin moved
 by 0.5 um in the pin order, an input left without a delay, an output delay on a port that does
-not exist, a SPEF without nets, a setup arc 10 ps off and an output without arcs. A model
-session must also stop on a SPEF that holds only the first 1,000 nets.
+not exist, an escaped name left bare and a renamed pin in the MBIST constraints, a tap cell kept
+and a flop missing in the logical netlist, a SPEF without nets, a functional setup arc 10 ps
+high, a shift hold arc 10 ps low and an output without arcs. A model session must also stop on a
+SPEF that holds only the first 1,000 nets.
 
 Timing models
 ~~~~~~~~~~~~~
 
 Each model is written in a session with only its corner loaded, on that corner's SPEF, in the
-functional mode. With two corners loaded, the fast model would take the slow clock-to-output
-delays and hide hold misses at the top. The typical model uses the kit's TT cells. The memories
-have a typical view only, which every corner takes, so any figure that passes through a memory
-is an estimate. The constraints have no driving cells here, because the clock port's driver
-would otherwise be counted into every arc.
+functional or the shift mode. With two corners loaded, the fast model would take the slow
+clock-to-output delays and hide hold misses at the top. The typical model uses the kit's TT
+cells. The memories have a typical view only, which every corner takes, so any figure that
+passes through a memory is an estimate. The constraints are the files that sign-off reads for
+the mode, without their driving cells, because the clock port's driver would otherwise be
+counted into every arc.
 
-A model is one cell, ``kloten_ecc``, and contains:
+A model is one cell, ``kloten_ecc``. The functional model contains:
 
 * The latency of the block's tree at ``clk``, ``clk_ctrl`` and ``tck`` (the min and max clock
   tree path), with their minimum pulse width and period.
@@ -230,9 +254,15 @@ A model is one cell, ``kloten_ecc``, and contains:
   delays and the other the late ones. Both are nominal, without a derate.
 * Pin capacitances, and the limits of transition and capacitance.
 
+The shift model is built in the same way from the shift constraints. Its only clock is ``tck``.
+``scan_mode`` and ``scan_en`` are held at 1 and have no arcs, and every other timed port has its
+arcs against ``tck``, except ``clk`` and ``clk_ctrl``. In shift each of these reaches only its
+clock mux, which then passes ``tck``, so they have no arcs either.
+
 The models leave out:
 
-* The shift and MBIST modes. ``scan_mode`` and ``scan_en`` are held at 0 and have no arcs.
+* The MBIST mode, and in the functional model the shift paths. There ``scan_mode`` and
+  ``scan_en`` are held at 0 and have no arcs.
 * Every path inside the block, and with them the bounds on the synchronizers' first stages.
 * Clock uncertainty and the port budgets, which the top sets itself.
 * Hold and removal on ``rst_n``, ``ctrl_rst_n`` and ``trst_n``, whose hold checks the block's
@@ -245,13 +275,13 @@ arcs alone, as a cell delay derate does not touch timing checks.
 
 The check holds one input and one output of each model to the block's own timing, taken from
 the worst paths that the timer finds in the session that wrote the model, on the same
-parasitics. For the input
-(``rd_valid``) the block's figure is the setup or hold that the pin needs, counted from the
-clock's edge at ``clk``, on the worst path: for setup, the period less the uncertainty, the
-slack and the arrival at the pin. For the output (``rdo_valid``) it is the arrival after that
-edge, with a 4 fF load and an ideal clock edge. The models are read at the same points, and the
-output arcs with the derate of the functional constraints. They must agree within 2 ps, the
-margin for reading the output tables between their load points.
+parasitics. For the input (``rd_valid``, or ``scan_in[1]`` in shift) the block's figure is the
+setup or hold that the pin needs, counted from the clock's edge at ``clk`` (``tck`` in shift),
+on the worst path: for setup, the period less the uncertainty, the slack and the arrival at the
+pin. For the output (``rdo_valid``, or ``scan_out[1]`` in shift, the end of chain 1) it is the
+arrival after that edge, with a 4 fF load and an ideal clock edge. The models are read at the
+same points, and the output arcs with the derate of the mode's constraints. They must agree
+within 2 ps, the margin for reading the output tables between their load points.
 
 =======  ======================================  =========  ===============  =========  ==========
 corner   arc                                     model, ps  with derate, ps  block, ps  difference
@@ -270,9 +300,28 @@ fast     ``clk`` to ``rdo_valid``, late (rise)   300.91     315.96           315
 fast     ``clk`` to ``rdo_valid``, early (rise)  290.73     276.19           276.34     -0.15
 =======  ======================================  =========  ===============  =========  ==========
 
+The shift models give these figures for chain 1, from ``scan_in[1]`` to ``scan_out[1]`` at ``tck``.
+
+=======  ========================================  =========  ===============  =========  ==========
+corner   arc                                       model, ps  with derate, ps  block, ps  difference
+=======  ========================================  =========  ===============  =========  ==========
+slow     setup of ``scan_in[1]`` (rise)            -119.15                     -119.15    -0.00
+slow     hold of ``scan_in[1]`` (fall)             220.40                      220.40     +0.00
+slow     ``tck`` to ``scan_out[1]``, late (fall)   615.31     646.08           645.43     +0.65
+slow     ``tck`` to ``scan_out[1]``, early (rise)  571.39     542.82           543.01     -0.20
+typical  setup of ``scan_in[1]`` (rise)            -111.13                     -111.13    -0.00
+typical  hold of ``scan_in[1]`` (fall)             185.04                      185.04     -0.00
+typical  ``tck`` to ``scan_out[1]``, late (fall)   450.97     473.52           472.80     +0.72
+typical  ``tck`` to ``scan_out[1]``, early (rise)  423.47     402.30           402.45     -0.15
+fast     setup of ``scan_in[1]`` (fall)            -107.62                     -107.63    +0.01
+fast     hold of ``scan_in[1]`` (fall)             165.43                      165.43     -0.00
+fast     ``tck`` to ``scan_out[1]``, late (fall)   356.88     374.72           374.24     +0.48
+fast     ``tck`` to ``scan_out[1]``, early (rise)  338.03     321.13           321.26     -0.13
+=======  ========================================  =========  ===============  =========  ==========
+
 The figures are from sign-off's extraction of the final layout. Read without the derate, the
 clock-to-output arcs would be 26 ps early in the late case and 25 ps late in the early case at the
-slow corner, which is the block's own 5% of the    path. The setup of ``rd_valid`` is negative,
+slow corner, which is the block's own 5% of the path. The setup of ``rd_valid`` is negative,
 because the tree delays the clock at the ingress register by more than the input path delays the
 data. At the slow corner the top may therefore change ``rd_valid`` until 49.8 ps after the clock
 edge at ``clk`` and must hold it for 151.8 ps after that edge.

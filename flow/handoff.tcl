@@ -1,10 +1,15 @@
-# Hand-off timing model of one corner, from the last stage's database
+# Hand-off timing model of one mode and corner, from the last stage's database
 source [file join [file dirname [info script]] settings.tcl]
 
 set handoff_dir [setting HANDOFF_DIR build/handoff]
 set corner [setting HANDOFF_CORNER slow]
+set mode [setting HANDOFF_MODE func]
 set process [dict get {slow SS typical TT fast FF} $corner]
-set sdc_files [list $handoff_dir/work/model.sdc]
+set sdc_files [list $handoff_dir/work/model_$mode.sdc]
+
+# The functional models keep the names that they were first handed off with
+set library [dict get {func kloten_ecc shift kloten_ecc_shift} $mode]_$corner
+set arcs_file [dict get {func arcs shift arcs_shift} $mode]_$corner.txt
 
 # One corner a session
 # With two corners loaded, the fast model takes the slow clock-to-output,
@@ -52,18 +57,18 @@ puts "$corner: parasitics on every loaded net ($count unannotated drivers have n
 # Model
 # The constraints have no driving cells, since the clock port's driver
 # would otherwise be counted into every arc of the model.
-puts "$corner: setup [worst_slack max] ps, hold [worst_slack min] ps"
-write_timing_model -corner $corner -library_name kloten_ecc_$corner -cell_name $design \
-    $handoff_dir/kloten_ecc_$corner.lib
+puts "$mode $corner: setup [worst_slack max] ps, hold [worst_slack min] ps"
+write_timing_model -corner $corner -library_name $library -cell_name $design $handoff_dir/$library.lib
 
 # The block's own timing of one input and one output
 # Each figure is what the model's arc should hold for the worst path: for an
 # input, its setup or hold at the pin counted from the clock's edge at the
 # clock pin; for an output, the arrival after that edge. The check reads the
-# model back and compares.
-set input_port rd_valid
-set output_port rdo_valid
-set clock_slew [get_property [get_ports clk] slew_max]
+# model back and compares. In shift, chain 1 is taken from its scan input to
+# its scan output.
+lassign [dict get {func {clk rd_valid rdo_valid} shift {tck scan_in[1] scan_out[1]}} $mode] \
+    clock_port input_port output_port
+set clock_slew [get_property [get_ports $clock_port] slew_max]
 set data_slew [get_property [get_ports $input_port] slew_max]
 sta::redirect_string_begin
 report_net -digits 4 $output_port
@@ -72,7 +77,7 @@ if {![regexp {Total capacitance:\s*(\S+)} $net_report -> load]} {
     error "no capacitance for $output_port in:\n$net_report"
 }
 set edges {^ rise v fall}
-set arcs [open $handoff_dir/work/arcs_$corner.txt w]
+set arcs [open $handoff_dir/work/$arcs_file w]
 foreach {check kind} {setup max hold min} {
     set path_end [lindex [find_timing_paths -from [get_ports $input_port] -path_delay $kind] 0]
     set start [lindex [$path_end points] 0]

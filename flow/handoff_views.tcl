@@ -43,7 +43,51 @@ set channel [open $file]
 set text [read $channel]
 close $channel
 set count [regsub -all -line {^(set_driving_cell) -library \S+ } $text {\1 } text]
+
+# Brackets in instance names
+# The writer leaves the brackets of escaped Verilog names bare, such as
+# u_tap.idcode_shift[1]$_DFFE_PN0P_/CLK, and a strict timer reads those as
+# bus bits that the flat netlist does not have. Every bracket of an instance
+# or net name is escaped. The pin after the last slash is the cell's own, so
+# a bus pin of a memory keeps its index, and so does the net of a port.
+set renames {}
+foreach {match command names} [regexp -all -inline {get_(pins|cells|nets) \{([^\}]*)\}} $text] {
+    set escaped {}
+    foreach name [regexp -all -inline {\S+} $names] {
+        set pin ""
+        if {$command eq "pins"} {
+            set slash [string last / $name]
+            set pin [string range $name $slash end]
+            set name [string range $name 0 $slash-1]
+        }
+        if {$command ne "nets" || [llength [get_ports -quiet $name]] == 0} {
+            set name [string map {{\[} {\[} {\]} {\]} {[} {\[} {]} {\]}} $name]
+        }
+        lappend escaped $name$pin
+    }
+    if {[join $escaped] ne $names} {
+        dict set renames $match "get_$command {[join $escaped]}"
+    }
+}
+set text [string map $renames $text]
 set channel [open $file w]
 puts -nonewline $channel $text
 close $channel
-puts "$mode: [llength [all_clocks]] clocks, $count driving cells written without their library"
+puts "$mode: [llength [all_clocks]] clocks, $count driving cells written without their library, [dict size $renames] object names with brackets escaped"
+
+# Logical netlist, from the functional session alone
+# Taps, fill and decaps carry no logic and are left out. Every other
+# instance stays, spare cells too, since they are in the masks.
+if {$mode eq "func"} {
+    set physical_only {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            set name [$master getName]
+            if {[string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name]} {
+                lappend physical_only $name
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_only $handoff_dir/kloten_ecc_logical.v
+    puts "$mode: logical netlist written without the [llength $physical_only] tap, fill and decap masters"
+}

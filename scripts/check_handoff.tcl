@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set handoff_dir [setting HANDOFF_DIR build/handoff]
+set check_script [file normalize [info script]]
 set corners {slow typical fast}
 set failures 0
 
@@ -98,7 +99,7 @@ proc table_value {templates template body point} {
 
 # Worst value over the timing groups of a pin that match related pin and type:
 # the largest for setup, hold and late delays, the smallest for early delays
-proc arc_value {model templates pin type table point worst} {
+proc arc_value {model templates clock pin type table point worst} {
     set start [string first "pin(\"$pin\")" $model]
     if {$start < 0} {
         error "no pin $pin"
@@ -109,7 +110,7 @@ proc arc_value {model templates pin type table point worst} {
     while {[set at [string first "timing()" $pin_text $at]] >= 0} {
         set timing [group_text $pin_text $at]
         incr at [string length $timing]
-        if {![regexp {related_pin\s*:\s*"clk"} $timing] || ![regexp "timing_type\\s*:\\s*$type\\s*;" $timing]} {
+        if {![regexp "related_pin\\s*:\\s*\"$clock\"" $timing] || ![regexp "timing_type\\s*:\\s*$type\\s*;" $timing]} {
             continue
         }
         if {[regexp "$table\\((\\w+)\\)" $timing -> template]} {
@@ -121,6 +122,106 @@ proc arc_value {model templates pin type table point worst} {
         error "$pin has no $type $table table"
     }
     return [tcl::mathfunc::$worst {*}$found]
+}
+
+# Instances of a flat netlist, as a dict from name to master
+proc netlist_instances {file} {
+    if {![file exists $file]} {
+        error "no file $file"
+    }
+    set instances {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> master name]
+            && $master ni {module macromodule primitive}} {
+            dict set instances $name $master
+        }
+    }
+    close $channel
+    return $instances
+}
+
+proc plural {count noun} {
+    return [expr {$count == 1 ? "1 $noun" : "$count ${noun}s"}]
+}
+
+proc physical_only {master} {
+    return [regexp {^(TAPCELL|FILLER|DECAP)} $master]
+}
+
+# Read-back of one mode's constraints
+# This runs in a session of its own, started by the check below, with the
+# slow cells and the handed-off netlist alone, as a top would read them.
+# The timer also matches a bare bracket against an escaped name, so the
+# names are held to the strict reading here: a bracket in an instance or
+# net name must be escaped, and only a port or a cell's own pin may index
+# a bus.
+proc read_back {mode} {
+    global handoff_dir design
+    set file $handoff_dir/kloten_ecc_$mode.sdc
+    set text [read_text $file]
+    set_thread_count 1
+    foreach library [corner_libraries SS] {
+        read_liberty $library
+    }
+    read_verilog $handoff_dir/kloten_ecc.v
+    link_design $design
+
+    sta::redirect_string_begin
+    set failed [catch {read_sdc $file} message]
+    set output [sta::redirect_string_end]
+    if {$failed} {
+        fail "$mode read-back: $message"
+    }
+    set warnings [regexp -all -inline -line {^.*(?:WARNING|ERROR|[Ww]arning|[Ee]rror).*$} $output]
+    if {[llength $warnings] > 0} {
+        fail "$mode read-back: [plural [llength $warnings] message] from read_sdc, the first [lindex $warnings 0]"
+    }
+
+    set names 0
+    set unresolved {}
+    set bare {}
+    foreach {match command list} [regexp -all -inline {get_(ports|pins|cells|nets|clocks|lib_cells) \{([^\}]*)\}} $text] {
+        foreach name [regexp -all -inline {\S+} $list] {
+            incr names
+            if {[llength [get_$command -quiet $name]] == 0} {
+                lappend unresolved $name
+            }
+            set instance $name
+            if {$command eq "pins"} {
+                set instance [string range $name 0 [string last / $name]-1]
+            } elseif {$command eq "nets" && [llength [get_ports -quiet $name]] > 0} {
+                continue
+            } elseif {$command ni {cells nets}} {
+                continue
+            }
+            if {[regexp {(^|[^\\])[][]} $instance]} {
+                lappend bare $name
+            }
+        }
+    }
+    set unresolved [lsort -unique $unresolved]
+    set bare [lsort -unique $bare]
+    if {[llength $unresolved] > 0} {
+        fail "$mode read-back: [llength $unresolved] of $names names find nothing on the netlist, such as [lrange $unresolved 0 2]"
+    }
+    if {[llength $bare] > 0} {
+        fail "$mode read-back: [llength $bare] of $names names leave a bracket of an instance or net bare, such as [lrange $bare 0 2]"
+    }
+    if {$names == 0} {
+        fail "$mode read-back: no object names in $file"
+    }
+    if {!$failed && [llength $warnings] + [llength $unresolved] + [llength $bare] == 0 && $names > 0} {
+        puts "PASS $mode read-back: $names object names found on kloten_ecc.v at the slow corner, no warning"
+    }
+}
+
+set read_back_mode [setting HANDOFF_READBACK ""]
+if {$read_back_mode ne ""} {
+    if {[catch {read_back $read_back_mode} message]} {
+        fail "$read_back_mode read-back could not run: $message"
+    }
+    exit [expr {$failures > 0}]
 }
 
 if {[catch {
@@ -203,8 +304,8 @@ if {[catch {
             } elseif {[string match "set_output_delay *" $line]} {
                 dict lappend covered output {*}$ports
             }
-            if {$mode eq [lindex $modes 0] && [regexp {^set_timing_derate\s+(-cell_delay\s+)?-(early|late)\s+([0-9.]+)\s*$} $line -> cell side value]} {
-                dict set derates $side $value
+            if {[regexp {^set_timing_derate\s+(-cell_delay\s+)?-(early|late)\s+([0-9.]+)\s*$} $line -> cell side value]} {
+                dict set derates $mode $side $value
             }
         }
         set open 0
@@ -225,10 +326,98 @@ if {[catch {
             puts "PASS $mode constraints: $clock_text, every port constrained, nothing unmatched"
         }
     }
-    foreach side {early late} {
-        if {![dict exists $derates $side]} {
-            error "no $side derate on all cells in $handoff_dir/kloten_ecc_[lindex $modes 0].sdc"
+    foreach mode {func shift} {
+        foreach side {early late} {
+            if {![dict exists $derates $mode $side]} {
+                error "no $side derate on all cells in $handoff_dir/kloten_ecc_$mode.sdc"
+            }
         }
+    }
+
+    # Constraints read back, each mode in a fresh session
+    # The session is started with the command in HANDOFF_SESSION, and its
+    # PASS and FAIL lines are taken over.
+    set session [setting HANDOFF_SESSION ""]
+    foreach mode $modes {
+        if {$session eq ""} {
+            fail "$mode read-back: HANDOFF_SESSION names no session to read it in"
+            continue
+        }
+        set ::env(HANDOFF_READBACK) $mode
+        set status [catch {exec {*}$session $check_script 2>@1} output]
+        unset ::env(HANDOFF_READBACK)
+        set results [regexp -all -inline -line "^(?:PASS|FAIL) $mode read-back.*$" $output]
+        foreach line $results {
+            if {[string match "PASS *" $line]} {
+                puts $line
+            } else {
+                fail [string range $line 5 end]
+            }
+        }
+        if {[llength $results] == 0 || ($status && ![string match "*FAIL *" $results])} {
+            set last [lrange [split [string trim $output] \n] end-2 end]
+            fail "$mode read-back: the session ended without a verdict (status $status), last lines: [join $last { | }]"
+        }
+    }
+
+    # Netlists
+    # The logical netlist leaves out the taps, fill and decaps alone. Every
+    # other instance of the physical netlist, spare cells too, must be in it
+    # by name and master.
+    set physical [netlist_instances $handoff_dir/kloten_ecc.v]
+    set logical [netlist_instances $handoff_dir/kloten_ecc_logical.v]
+    set netlist_faults $failures
+    set physical_counts {}
+    set removed 0
+    set missing {}
+    set changed {}
+    dict for {name master} $physical {
+        if {[physical_only $master]} {
+            incr removed
+            continue
+        }
+        dict incr physical_counts $master
+        if {![dict exists $logical $name]} {
+            lappend missing "$name ($master)"
+        } elseif {[dict get $logical $name] ne $master} {
+            lappend changed "$name ([dict get $logical $name], $master in the physical netlist)"
+        }
+    }
+    set kept {}
+    set added {}
+    set logical_counts {}
+    dict for {name master} $logical {
+        dict incr logical_counts $master
+        if {[physical_only $master]} {
+            lappend kept "$name ($master)"
+        } elseif {![dict exists $physical $name]} {
+            lappend added "$name ($master)"
+        }
+    }
+    if {$removed == 0} {
+        fail "physical netlist: no tap, fill or decap instance in $handoff_dir/kloten_ecc.v"
+    }
+    if {[llength $kept] > 0} {
+        fail "logical netlist: [plural [llength $kept] "tap, fill or decap instance"], such as [lindex $kept 0]"
+    }
+    foreach master [lsort -unique [concat [dict keys $physical_counts] [dict keys $logical_counts]]] {
+        set count [expr {[dict exists $logical_counts $master] ? [dict get $logical_counts $master] : 0}]
+        set expected [expr {[dict exists $physical_counts $master] ? [dict get $physical_counts $master] : 0}]
+        if {$count != $expected && ![physical_only $master]} {
+            fail "logical netlist: [plural $count instance] of $master, the physical netlist has $expected"
+        }
+    }
+    if {[llength $missing] > 0} {
+        fail "logical netlist: [plural [llength $missing] instance] of the physical netlist missing, such as [lindex $missing 0]"
+    }
+    if {[llength $added] > 0} {
+        fail "logical netlist: [plural [llength $added] instance] that the physical netlist lacks, such as [lindex $added 0]"
+    }
+    if {[llength $changed] > 0} {
+        fail "logical netlist: [plural [llength $changed] instance] with another master, such as [lindex $changed 0]"
+    }
+    if {$failures == $netlist_faults} {
+        puts "PASS netlists: the logical netlist holds the [dict size $logical] instances of the physical one by name and master, without its $removed taps, fill and decaps"
     }
 
     # Abstract
@@ -421,139 +610,158 @@ if {[catch {
         }
     }
 
-    # Timing models
+    # Timing models, functional and shift
     # Clocks need clock arcs, inputs held by case analysis need none, and
-    # inputs whose hold check is false need only setup.
-    set func [regsub -all {\\\n\s*} [read_text $handoff_dir/kloten_ecc_[lindex $modes 0].sdc] " "]
-    set clocks {}
-    set constant {}
-    set setup_only {}
-    foreach line [split $func \n] {
-        set ports [concat {*}[lmap {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {set name}]]
-        if {[string match "create_clock *" $line]} {
-            lappend clocks {*}$ports
-        } elseif {[string match "set_case_analysis *" $line]} {
-            lappend constant {*}$ports
-        } elseif {[string match "set_false_path -hold *" $line] && [string match "*-from*" $line]} {
-            lappend setup_only {*}$ports
+    # inputs whose hold check is false need only setup, each by the
+    # constraints of the model's mode. A clock of another mode needs none
+    # either, because its port drives only the clock muxes, which case
+    # analysis turns to tck in shift. The functional lines keep their
+    # unprefixed names.
+    set mode_clocks {}
+    set mode_constant {}
+    set mode_setup_only {}
+    foreach mode $modes {
+        dict set mode_clocks $mode {}
+        dict set mode_constant $mode {}
+        dict set mode_setup_only $mode {}
+        foreach line [split [regsub -all {\\\n\s*} [read_text $handoff_dir/kloten_ecc_$mode.sdc] " "] \n] {
+            set ports [concat {*}[lmap {match name} [regexp -all -inline {get_ports \{([^\}]+)\}} $line] {set name}]]
+            if {[string match "create_clock *" $line]} {
+                dict lappend mode_clocks $mode {*}$ports
+            } elseif {[string match "set_case_analysis *" $line]} {
+                dict lappend mode_constant $mode {*}$ports
+            } elseif {[string match "set_false_path -hold *" $line] && [string match "*-from*" $line]} {
+                dict lappend mode_setup_only $mode {*}$ports
+            }
         }
     }
 
-    foreach corner $corners {
-        set library kloten_ecc_$corner
-        read_liberty $handoff_dir/$library.lib
-        set cell [get_lib_cells -quiet $library/kloten_ecc]
-        if {$cell eq ""} {
-            fail "$corner: no cell kloten_ecc in $library"
-            continue
+    foreach {mode prefix clock arcs_name} {func kloten_ecc clk arcs shift kloten_ecc_shift tck arcs_shift} {
+        set clocks [dict get $mode_clocks $mode]
+        set constant [dict get $mode_constant $mode]
+        set setup_only [dict get $mode_setup_only $mode]
+        foreach name [concat {*}[dict values $mode_clocks]] {
+            if {$name ni $clocks} {
+                lappend constant $name
+            }
         }
+        set label [expr {$mode eq "func" ? "" : "$mode "}]
 
-        set roles {}
-        set arcs 0
-        foreach arc_set [$cell timing_arc_sets] {
-            if {[catch {[$arc_set to] name} to]} {
+        foreach corner $corners {
+            set library ${prefix}_$corner
+            read_liberty $handoff_dir/$library.lib
+            set cell [get_lib_cells -quiet $library/kloten_ecc]
+            if {$cell eq ""} {
+                fail "$label$corner: no cell kloten_ecc in $library"
                 continue
             }
-            dict lappend roles $to [$arc_set role]
-            incr arcs
-        }
 
-        set model_faults $failures
-        set ports 0
-        foreach name $signals {
-            set port [get_lib_pins -quiet $library/kloten_ecc/$name]
-            if {$port eq ""} {
-                fail "$corner: no port $name"
-                continue
+            set roles {}
+            set arcs 0
+            foreach arc_set [$cell timing_arc_sets] {
+                if {[catch {[$arc_set to] name} to]} {
+                    continue
+                }
+                dict lappend roles $to [$arc_set role]
+                incr arcs
             }
-            incr ports
-            set direction [get_property $port direction]
-            if {$direction ne [dict get $directions $name]} {
-                fail "$corner: $name is $direction, the netlist's port is [dict get $directions $name]"
+
+            set model_faults $failures
+            set ports 0
+            foreach name $signals {
+                set port [get_lib_pins -quiet $library/kloten_ecc/$name]
+                if {$port eq ""} {
+                    fail "$label$corner: no port $name"
+                    continue
+                }
+                incr ports
+                set direction [get_property $port direction]
+                if {$direction ne [dict get $directions $name]} {
+                    fail "$label$corner: $name is $direction, the netlist's port is [dict get $directions $name]"
+                }
+                set found [expr {[dict exists $roles $name] ? [lsort -unique [dict get $roles $name]] : {}}]
+                if {$name in $clocks} {
+                    set needed {period width {max clock tree path} {min clock tree path}}
+                } elseif {$name in $constant} {
+                    set needed {}
+                } elseif {$name in $setup_only} {
+                    set needed {setup}
+                } elseif {$direction eq "input"} {
+                    set needed {setup hold}
+                } else {
+                    set needed {{Reg Clk to Q}}
+                }
+                foreach role $needed {
+                    if {$role ni $found} {
+                        fail "$label$corner: $name has no $role arc"
+                    }
+                }
             }
-            set found [expr {[dict exists $roles $name] ? [lsort -unique [dict get $roles $name]] : {}}]
-            if {$name in $clocks} {
-                set needed {period width {max clock tree path} {min clock tree path}}
-            } elseif {$name in $constant} {
-                set needed {}
-            } elseif {$name in $setup_only} {
-                set needed {setup}
-            } elseif {$direction eq "input"} {
-                set needed {setup hold}
-            } else {
-                set needed {{Reg Clk to Q}}
+            foreach port [get_lib_pins -quiet $library/kloten_ecc/*] {
+                set name [get_name $port]
+                if {![dict exists $directions $name] && ![dict exists $buses $name]} {
+                    fail "$label$corner: port $name is no port of the netlist"
+                }
             }
-            foreach role $needed {
-                if {$role ni $found} {
-                    fail "$corner: $name has no $role arc"
+            if {$failures == $model_faults} {
+                puts "PASS $label$corner model: $ports ports, $arcs arc sets, every port with the arcs its constraints ask for"
+            }
+
+            # Arcs against the block's own timing in the session that wrote the model
+            # Setup and hold arcs carry the block's derates. Clock-to-output arcs
+            # are nominal and take the top's cell derate, as the block's do.
+            set model [read_text $handoff_dir/$library.lib]
+            if {![regexp {time_unit\s*:\s*"1ps"} $model]} {
+                error "$library is not in ps"
+            }
+            set templates {}
+            foreach {match name body} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{([^\}]*)\}} $model] {
+                set template {}
+                foreach {match variable} [regexp -all -inline {variable_\d\s*:\s*(\w+)} $body] {line index} [regexp -all -inline {index_\d\s*\("([^"]*)"\)} $body] {
+                    lappend template $variable [split [string map {" " ""} $index] ,]
+                }
+                dict set templates $name $template
+            }
+            set lines {}
+            foreach line [split [read_text $handoff_dir/work/${arcs_name}_$corner.txt] \n] {
+                if {[string trim $line] ne ""} {
+                    lappend lines $line
+                }
+            }
+            if {[llength $lines] != 4} {
+                fail "$label$corner arcs: expected 4 figures of the block in $handoff_dir/work/${arcs_name}_$corner.txt, found [llength $lines]"
+            }
+            foreach line $lines {
+                lassign $line port check edge block
+                set conditions [lrange $line 4 end]
+                set point [dict create related_pin_transition [dict get $conditions clock_slew] \
+                    input_net_transition [dict get $conditions clock_slew]]
+                if {$check in {setup hold}} {
+                    dict set point constrained_pin_transition [dict get $conditions data_slew]
+                    set raw [arc_value $model $templates $clock $port ${check}_rising ${edge}_constraint $point max]
+                    set model_value $raw
+                    set arc "$port $check $edge"
+                } else {
+                    dict set point total_output_net_capacitance [dict get $conditions load]
+                    set side [dict get {max late min early} $check]
+                    set raw [arc_value $model $templates $clock $port rising_edge cell_$edge $point $check]
+                    set model_value [expr {$raw * [dict get $derates $mode $side]}]
+                    set arc "$clock to $port $check $edge"
+                }
+                set difference [expr {$model_value - $block}]
+                set text [format "%s%s arc %s: model %.2f ps" $label $corner $arc $raw]
+                if {$check in {max min}} {
+                    append text [format ", with the %s derate %s %.2f ps" $side [dict get $derates $mode $side] $model_value]
+                }
+                append text [format ", block %.2f ps, difference %+.2f ps" $block $difference]
+                if {abs($difference) > $arc_tolerance} {
+                    fail "$text, over $arc_tolerance ps"
+                } else {
+                    puts "PASS $text"
                 }
             }
         }
-        foreach port [get_lib_pins -quiet $library/kloten_ecc/*] {
-            set name [get_name $port]
-            if {![dict exists $directions $name] && ![dict exists $buses $name]} {
-                fail "$corner: port $name is no port of the netlist"
-            }
-        }
-        if {$failures == $model_faults} {
-            puts "PASS $corner model: $ports ports, $arcs arc sets, every port with the arcs its constraints ask for"
-        }
-
-        # Arcs against the block's own timing in the session that wrote the model
-        # Setup and hold arcs carry the block's derates. Clock-to-output arcs
-        # are nominal and take the top's cell derate, as the block's do.
-        set model [read_text $handoff_dir/$library.lib]
-        if {![regexp {time_unit\s*:\s*"1ps"} $model]} {
-            error "$library is not in ps"
-        }
-        set templates {}
-        foreach {match name body} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{([^\}]*)\}} $model] {
-            set template {}
-            foreach {match variable} [regexp -all -inline {variable_\d\s*:\s*(\w+)} $body] {line index} [regexp -all -inline {index_\d\s*\("([^"]*)"\)} $body] {
-                lappend template $variable [split [string map {" " ""} $index] ,]
-            }
-            dict set templates $name $template
-        }
-        set lines {}
-        foreach line [split [read_text $handoff_dir/work/arcs_$corner.txt] \n] {
-            if {[string trim $line] ne ""} {
-                lappend lines $line
-            }
-        }
-        if {[llength $lines] != 4} {
-            fail "$corner arcs: expected 4 figures of the block in $handoff_dir/work/arcs_$corner.txt, found [llength $lines]"
-        }
-        foreach line $lines {
-            lassign $line port check edge block
-            set conditions [lrange $line 4 end]
-            set point [dict create related_pin_transition [dict get $conditions clock_slew] \
-                input_net_transition [dict get $conditions clock_slew]]
-            if {$check in {setup hold}} {
-                dict set point constrained_pin_transition [dict get $conditions data_slew]
-                set raw [arc_value $model $templates $port ${check}_rising ${edge}_constraint $point max]
-                set model_value $raw
-                set label "$port $check $edge"
-            } else {
-                dict set point total_output_net_capacitance [dict get $conditions load]
-                set side [dict get {max late min early} $check]
-                set raw [arc_value $model $templates $port rising_edge cell_$edge $point $check]
-                set model_value [expr {$raw * [dict get $derates $side]}]
-                set label "clk to $port $check $edge"
-            }
-            set difference [expr {$model_value - $block}]
-            set text [format "%s arc %s: model %.2f ps" $corner $label $raw]
-            if {$check in {max min}} {
-                append text [format ", with the %s derate %s %.2f ps" $side [dict get $derates $side] $model_value]
-            }
-            append text [format ", block %.2f ps, difference %+.2f ps" $block $difference]
-            if {abs($difference) > $arc_tolerance} {
-                fail "$text, over $arc_tolerance ps"
-            } else {
-                puts "PASS $text"
-            }
-        }
     }
-
 } message]} {
     fail "hand-off check could not run: $message"
 }

@@ -37,8 +37,9 @@ def main():
     (target / "work").mkdir(parents=True, exist_ok=True)
 
     # Unchanged views
-    for name in ["kloten_ecc.v", "kloten_ecc_mbist.sdc", "kloten_ecc_slow.spef", "parasitics.txt",
-                 "work/model.sdc", "work/arcs_slow.txt", "work/arcs_fast.txt"]:
+    for name in ["kloten_ecc.v", "kloten_ecc_slow.spef", "parasitics.txt", "work/model_func.sdc",
+                 "work/arcs_slow.txt", "work/arcs_fast.txt", "kloten_ecc_shift_typical.lib",
+                 "kloten_ecc_shift_fast.lib"] + [f"work/arcs_shift_{corner}.txt" for corner in ["slow", "typical", "fast"]]:
         link(source, target, name)
 
     # Copies, not links, of what a model session on this copy would write
@@ -76,6 +77,26 @@ def main():
         sys.exit("no output delay on tdo in the shift constraints")
     (target / "kloten_ecc_shift.sdc").write_text(renamed)
 
+    # MBIST constraints with one escaped name left bare and one synchronizer
+    # pin renamed
+    constraints = (source / "kloten_ecc_mbist.sdc").read_text()
+    escaped = re.search(r"get_pins \{([^}\s]*\\\[[^}\s]*)\}", constraints)
+    if not escaped:
+        sys.exit("no escaped pin name in the MBIST constraints")
+    constraints = constraints.replace(escaped.group(0), escaped.group(0).replace("\\", ""), 1)
+    constraints = replace_once(constraints, "meta\\[0\\]$_DFF_P_/D}", "meta\\[0\\]$_DFF_P_/D_renamed}", "the MBIST constraints")
+    (target / "kloten_ecc_mbist.sdc").write_text(constraints)
+
+    # Logical netlist with a tap cell kept and the first flop of the MBIST
+    # sequencer left out
+    netlist = (source / "kloten_ecc_logical.v").read_text()
+    flop = re.search(r"^ SDFH\w+ \\u_mbist\.\S+ +\(.*?\);\n", netlist, re.M | re.S)
+    if not flop:
+        sys.exit("no MBIST flop in the logical netlist")
+    netlist = netlist.replace(flop.group(0), "", 1)
+    netlist = replace_once(netlist, "\nendmodule", "\n TAPCELL_ASAP7_75t_R PHY_EDGE_ROW_0_Left_2027 ();\nendmodule", "the logical netlist")
+    (target / "kloten_ecc_logical.v").write_text(netlist)
+
     # Typical SPEF with its first 1,000 nets alone
     with open(source / "kloten_ecc_typical.spef") as full, open(target / "kloten_ecc_typical.spef", "w") as cut:
         nets = 0
@@ -96,6 +117,15 @@ def main():
     end = model.index(");", values)
     shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + 10:g}", model[values:end])
     (target / "kloten_ecc_slow.lib").write_text(model[:values] + shifted + model[end:])
+
+    # Slow shift model with the hold of scan_in[1] 10 ps below the block's
+    model = (source / "kloten_ecc_shift_slow.lib").read_text()
+    start = model.index('pin("scan_in[1]")')
+    hold = model.index("timing_type : hold_rising;", start)
+    values = model.index("values(", model.index("fall_constraint(", hold))
+    end = model.index(");", values)
+    shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) - 10:g}", model[values:end])
+    (target / "kloten_ecc_shift_slow.lib").write_text(model[:values] + shifted + model[end:])
 
     # Fast model with irq cut down to its first lines
     model = (source / "kloten_ecc_fast.lib").read_text()
