@@ -465,3 +465,54 @@ signoff: eco
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMP_DIR)/floorplan.sum $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum \
 	    $(STAMP_DIR)/route.sum $(STAMP_DIR)/finish.sum $(STAMP_DIR)/eco.sum
+
+# Spare cells and decoupling capacitance
+# Both read the final DEF as it stands. The spare check's broken cases run
+# with the unbroken layout's own reach as the limit, so each case fails on its
+# own item even where the layout misses the reach target.
+SPARE_CHECK = python3 scripts/spare_cells.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
+SPARE_CASES := cluster_removed input_moved in_chain
+
+.PHONY: spare-table check-spares check-spares-broken decap-report decap-report-broken
+
+spare-table:
+	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --table doc/spare_cells.csv --table-only
+
+check-spares:
+	@mkdir -p $(CHECK_DIR)
+	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt 2>&1 | tee $(CHECK_DIR)/spares.log
+	grep -q "^PASS spares$$" $(CHECK_DIR)/spares.log
+
+check-spares-broken:
+	for case in $(SPARE_CASES); do \
+	    copy=$(CHECK_DIR)/spares_broken/$$case; rm -rf $$copy; mkdir -p $$copy; \
+	    python3 tests/cases/spares_broken.py $(LAYOUT_DIR) $(FLOW_HOME)/platforms/asap7/lef $$copy $$case; \
+	    if $(SPARE_CHECK) --def $$copy/final.def --chains $$copy/scan_chains.txt $$(cat $$copy/arguments) \
+	        > $$copy/check.log 2>&1; then echo "spare check passed $$case"; exit 1; fi; \
+	    grep -E -f $$copy/expected $$copy/check.log; \
+	    rm -f $$copy/final.def; \
+	done
+
+# The kit's Liberty has no decap model, so the cells are simulated from the
+# kit's netlists. DECAP_SIGNOFF is the folder of a sign-off run with power.
+DECAP_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
+DECAP_DIR := $(CHECK_DIR)/decap
+DECAP_REPORT = python3 scripts/decap_report.py --def $(LAYOUT_DIR)/final.def --pdk $(PDK_ROOT)/asap7 \
+    --platform $(FLOW_HOME)/platforms/asap7
+DECAP_CASES := no_power no_typical_model cut_output
+
+decap-report:
+	@mkdir -p $(DECAP_DIR)
+	$(DECAP_REPORT) --signoff $(DECAP_SIGNOFF) --work $(DECAP_DIR)/decks --output runs/decap_report.rst \
+	    2>&1 | tee $(DECAP_DIR)/report.log
+	grep -q "^PASS decap report" $(DECAP_DIR)/report.log
+
+decap-report-broken:
+	for case in $(DECAP_CASES); do \
+	    copy=$(DECAP_DIR)/broken/$$case; rm -rf $$copy; mkdir -p $$copy; \
+	    python3 tests/cases/decap_broken.py $(DECAP_SIGNOFF) $(PDK_ROOT)/asap7/models/ngspice $$copy $$case; \
+	    if $(DECAP_REPORT) --signoff $$copy/signoff --models $$copy/models --simulator "$$(cat $$copy/simulator)" \
+	        --work $$copy/decks --output $$copy/decap_report.rst > $$copy/report.log 2>&1; then \
+	        echo "decap report passed $$case"; exit 1; fi; \
+	    grep -E -f $$copy/expected $$copy/report.log; \
+	done
