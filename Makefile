@@ -258,7 +258,6 @@ CHECK_DIR := $(BUILD)/checks
 # take for a fault, so the check runs on copies that write it.
 MBIST_DIR := $(CHECK_DIR)/mbist
 MBIST_MACROS := $(MBIST_DIR)/macros/fakeram_256x128.v $(MBIST_DIR)/macros/fakeram7_256x32.v
-MBIST_CASES := clear_inverted compare_off
 
 .PHONY: check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken
 
@@ -267,27 +266,41 @@ $(MBIST_DIR)/macros/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
 	grep -q "(wd_in) | (mem\[addr_in\])" $<
 	sed "s/(wd_in) | (mem\[addr_in\])/(wd_in)/" $< > $@
 
+# The bench's default sweep is a short one for sign-off, and +bit_step=1
+# sticks every bit of every memory
 check-mbist-faults: $(MBIST_MACROS)
-	CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/check_mbist_faults.f 2>&1 | tee $(MBIST_DIR)/rtl.log
+	CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/check_mbist_faults.f +bit_step=1 2>&1 | tee $(MBIST_DIR)/rtl.log
 	grep -q "^PASS mbist faults" $(MBIST_DIR)/rtl.log
 
 # The same bench on the layout netlist, forcing the macros' output pins
 check-mbist-faults-netlist: $(MBIST_MACROS)
 	python3 scripts/check_scan.py --models-only --work $(CHECK_DIR)/models
 	CHECK_MODELS=$(CHECK_DIR)/models CHECK_MACROS=$(MBIST_DIR)/macros CHECK_NETLIST=$(LAYOUT_DIR)/final.v \
-	    $(SIM) -f tools/check_mbist_faults_netlist.f 2>&1 | tee $(MBIST_DIR)/netlist.log
+	    $(SIM) -f tools/check_mbist_faults_netlist.f +bit_step=1 2>&1 | tee $(MBIST_DIR)/netlist.log
 	grep -q "^PASS mbist faults" $(MBIST_DIR)/netlist.log
 
 # Each case patches a copy of the RTL, and a stuck bit must then go unreported
-check-mbist-faults-broken: $(MBIST_MACROS)
-	for case in $(MBIST_CASES); do \
-	    copy=$(CHECK_DIR)/mbist_$$case; rm -rf $$copy; mkdir -p $$copy/tb $$copy/tools; \
-	    cp -r rtl $$copy/; cp tb/kecc_mbist_fault_tb.sv $$copy/tb/; cp tools/check_mbist_faults.f tools/rtl.f $$copy/tools/; \
-	    patch -s -p1 -d $$copy < tests/cases/mbist_$$case.patch; \
-	    if (cd $$copy && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f) > $$copy/run.log 2>&1; then \
-	        echo "MBIST fault check passed $$case"; exit 1; fi; \
-	    grep "FAIL mbist faults: stuck bits in memories 10101010101: MBIST status" $$copy/run.log; \
-	done
+# in the run given for it. A clear that never acts or a comparator that is off
+# shows in the first run, a comparator that drops bit 200 of the 256-bit
+# memories only where that bit is stuck.
+MBIST_CASES := clear_inverted compare_off bit_ignored
+MBIST_FAIL_clear_inverted := bit 0 stuck in memories 10101010101: MBIST status 0019
+MBIST_FAIL_compare_off := bit 0 stuck in memories 10101010101: MBIST status a009
+MBIST_FAIL_bit_ignored := bit 200 stuck in memories 11110000000: MBIST status 1009
+MBIST_BROKEN := $(addprefix check-mbist-faults-broken-,$(MBIST_CASES))
+
+.PHONY: $(MBIST_BROKEN)
+
+check-mbist-faults-broken: $(MBIST_BROKEN)
+
+$(MBIST_BROKEN): check-mbist-faults-broken-%: $(MBIST_MACROS)
+	rm -rf $(CHECK_DIR)/mbist_$*; mkdir -p $(CHECK_DIR)/mbist_$*/tb $(CHECK_DIR)/mbist_$*/tools
+	cp -r rtl $(CHECK_DIR)/mbist_$*/; cp tb/kecc_mbist_fault_tb.sv $(CHECK_DIR)/mbist_$*/tb/
+	cp tools/check_mbist_faults.f tools/rtl.f $(CHECK_DIR)/mbist_$*/tools/
+	patch -s -p1 -d $(CHECK_DIR)/mbist_$* < tests/cases/mbist_$*.patch
+	if (cd $(CHECK_DIR)/mbist_$* && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f +bit_step=1) \
+	    > $(CHECK_DIR)/mbist_$*/run.log 2>&1; then echo "MBIST fault check passed $*"; exit 1; fi
+	grep "FAIL mbist faults: $(MBIST_FAIL_$*)" $(CHECK_DIR)/mbist_$*/run.log
 
 # Hand-off views
 # They are taken from the last stage's database and the files beside it as

@@ -90,9 +90,26 @@ module kecc_mbist_fault_tb;
     $error("FAIL mbist faults: %s (%0.3f ns)", message, $realtime);
   endfunction
 
-  // Stuck bits, set here and forced by the modules bound into the macros
+  // Stuck bits, set here and forced by the modules bound into the macros.
+  // Every memory in stuck has the bit at position modulo its width stuck.
   logic [10:0] stuck = '0;
+  int position = 0;
   int bound [MEMORIES];
+  int widths [MEMORIES] = '{128, 128, 128, 128, 32, 32, 32, 32, 256, 256, 256};
+  bit [255:0] forced [MEMORIES][2];
+  bit [255:0] swept [MEMORIES];
+
+  // Level of a bound module's bit, 2 when it is free, and a mark for each bit
+  // forced. The level alternates along the word, and the 32-bit memories,
+  // which a whole sweep passes four times, take both levels at each bit.
+  function automatic logic [1:0] stuck_level(int memory, int bit_index);
+    bit level;
+    if (memory < 0 || !stuck[memory] || position % widths[memory] != bit_index)
+      return 2'd2;
+    level = (position / widths[memory] + position + memory) % 2;
+    forced[memory][level][bit_index] = 1'b1;
+    return {1'b0, level};
+  endfunction
 
   // A bound module finds its memory by instance name, which reads the same in
   // the RTL and in a flat netlist
@@ -157,13 +174,19 @@ module kecc_mbist_fault_tb;
   endtask
 
   // MBIST register: capture {fail[10:0], pass, done, running, 0, run}
+  int runs = 0;
+
   task automatic mbist_run(output logic [15:0] status);
     logic [15:0] captured;
     int polls = 0;
     tap_dr(16'h1, captured);
-    tap_idle(100);
+
+    // The march takes 2,563 cycles of clk, about 115 of tck at the default
+    // period. We idle that long and a little more for the synchronizers, and
+    // then poll as often as the TAP can.
+    tap_idle(120);
     do begin
-      tap_idle(10);
+      tap_idle(1);
       tap_dr(16'h1, status);
       polls++;
     end while (status[3] !== 1'b1 && polls < 40);
@@ -175,6 +198,7 @@ module kecc_mbist_fault_tb;
     if (captured !== status)
       fail($sformatf("MBIST status %h, then %h", status, captured));
     tap_idle(2);
+    runs++;
   endtask
 
   task automatic expect_status(input logic [15:0] status, input logic [10:0] want_fail, input string what);
@@ -183,9 +207,34 @@ module kecc_mbist_fault_tb;
       fail($sformatf("%s: MBIST status %h, expected done, pass %b, fail bits %b", what, status, want_pass, want_fail));
   endtask
 
+  task automatic stuck_run(input logic [10:0] faulty, output logic [15:0] status);
+    for (int memory = 0; memory < MEMORIES; memory++)
+      if (faulty[memory])
+        swept[memory][position % widths[memory]] = 1'b1;
+    stuck = faulty;
+    mbist_run(status);
+    stuck = '0;
+    expect_status(status, faulty, $sformatf("bit %0d stuck in memories %b", position, faulty));
+  endtask
+
+  // Positions 0 to 255 in steps of +bit_step. The default of 51 keeps the run
+  // short for sign-off and still sticks every group of memories, up to bit 255.
+  // The own checks sweep every bit with +bit_step=1.
+  int bit_step = 51;
+
   initial begin
     logic [15:0] status;
+    logic [15:0] second;
     logic [15:0] captured;
+    int total = 0;
+    int covered = 0;
+    int both = 0;
+
+    void'($value$plusargs("bit_step=%d", bit_step));
+    if (bit_step < 1 || bit_step > 255) begin
+      fail($sformatf("+bit_step=%0d is outside 1 to 255", bit_step));
+      bit_step = 51;
+    end
 
     // Every domain in reset, then the TAP to Run-Test/Idle
     repeat (16) @(negedge clk);
@@ -208,19 +257,37 @@ module kecc_mbist_fault_tb;
     mbist_run(status);
     expect_status(status, '0, "no fault");
 
-    // Four runs, each with several memories stuck. Memory m is stuck in run r
-    // when bit r of m + 1 is set, so every memory has its own pattern over the
-    // runs, and a fail bit that stays set from the run before shows.
-    for (int run = 0; run < 4; run++) begin
-      logic [10:0] faulty;
+    // Up to bit 127 each position is stuck in two runs, one group of
+    // memories and then the others, so every memory has the bit stuck once.
+    // Memory m is in group g when bit g of m + 1 is set, so each fail bit has
+    // its own pattern over the groups, and every fail bit changes between the
+    // two runs. Only the 256-bit memories have higher bits, and group 3 holds
+    // all of them, so one run of it covers each higher position.
+    for (int index = 0; index * bit_step < 256; index++) begin
+      logic [10:0] group;
+      position = index * bit_step;
       for (int memory = 0; memory < MEMORIES; memory++)
-        faulty[memory] = ((memory + 1) >> run) & 1;
-      stuck = faulty;
-      mbist_run(status);
-      stuck = '0;
-      expect_status(status, faulty, $sformatf("stuck bits in memories %b", faulty));
-      $display("stuck bits in memories %b: MBIST status %h", faulty, status);
+        group[memory] = ((memory + 1) >> (position < 128 ? index % 4 : 3)) & 1;
+      stuck_run(group, status);
+      if (position < 128) begin
+        stuck_run(~group, second);
+        $display("bit %0d stuck in memories %b, then %b: MBIST status %h, %h", position, group, ~group, status, second);
+      end else begin
+        $display("bit %0d stuck in memories %b: MBIST status %h", position, group, status);
+      end
     end
+
+    // The bound modules must have forced exactly the bits of the sweep
+    for (int memory = 0; memory < MEMORIES; memory++) begin
+      if ((forced[memory][0] | forced[memory][1]) !== swept[memory])
+        fail($sformatf("memory %0d had bits %h stuck, expected %h", memory,
+                       forced[memory][0] | forced[memory][1], swept[memory]));
+      total += widths[memory];
+      covered += $countones(forced[memory][0] | forced[memory][1]);
+      both += $countones(forced[memory][0] & forced[memory][1]);
+    end
+    if (bit_step == 1 && covered != total)
+      fail($sformatf("%0d of %0d read data bits stuck in the whole sweep", covered, total));
 
     // rst_n clears the result of the last run
     @(negedge clk);
@@ -236,7 +303,8 @@ module kecc_mbist_fault_tb;
     expect_status(status, '0, "no fault after the faults");
 
     if (errors == 0) begin
-      $display("PASS mbist faults: %0d memories, each named by its own stuck bit", MEMORIES);
+      $display("PASS mbist faults: %0d memories, %0d of %0d read data bits stuck and reported, %0d of them at both levels, in %0d runs",
+               MEMORIES, covered, total, both, runs);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
@@ -244,31 +312,37 @@ module kecc_mbist_fault_tb;
     $finish;
   end
 
-  initial begin
-    #400_000.0;
-    fail("watchdog: MBIST fault run did not finish");
-    $display("BENCH FAIL");
-    $finish;
-  end
+  // Watchdog on each run, so that it holds for any sweep
+  initial
+    forever begin
+      int seen;
+      seen = runs;
+      #50_000.0;
+      if (runs == seen) begin
+        fail("watchdog: no MBIST run finished in 50 us");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
 
 endmodule
 
-// Stuck bits at 0 on even memories and at 1 on odd ones, each module bound
-// into every macro of its type
+// Each module is bound into every macro of its type and forces one bit of
+// the read data while its memory is stuck
 module kecc_stuck_256x128;
   int memory = -1;
 
   initial
     memory = kecc_mbist_fault_tb.place($sformatf("%m"));
 
-  always @(kecc_mbist_fault_tb.stuck or memory)
-    case (memory)
-      0: if (kecc_mbist_fault_tb.stuck[0]) force fakeram_256x128.rd_out[11] = 1'b0; else release fakeram_256x128.rd_out[11];
-      1: if (kecc_mbist_fault_tb.stuck[1]) force fakeram_256x128.rd_out[48] = 1'b1; else release fakeram_256x128.rd_out[48];
-      2: if (kecc_mbist_fault_tb.stuck[2]) force fakeram_256x128.rd_out[85] = 1'b0; else release fakeram_256x128.rd_out[85];
-      3: if (kecc_mbist_fault_tb.stuck[3]) force fakeram_256x128.rd_out[122] = 1'b1; else release fakeram_256x128.rd_out[122];
-      default: ;
-    endcase
+  for (genvar b = 0; b < 128; b++) begin : g_bit
+    always @(kecc_mbist_fault_tb.stuck or kecc_mbist_fault_tb.position or memory)
+      case (kecc_mbist_fault_tb.stuck_level(memory, b))
+        2'd0: force fakeram_256x128.rd_out[b] = 1'b0;
+        2'd1: force fakeram_256x128.rd_out[b] = 1'b1;
+        default: release fakeram_256x128.rd_out[b];
+      endcase
+  end
 endmodule
 
 module kecc_stuck_256x32;
@@ -277,14 +351,14 @@ module kecc_stuck_256x32;
   initial
     memory = kecc_mbist_fault_tb.place($sformatf("%m"));
 
-  always @(kecc_mbist_fault_tb.stuck or memory)
-    case (memory)
-      4: if (kecc_mbist_fault_tb.stuck[4]) force fakeram7_256x32.rd_out[7] = 1'b0; else release fakeram7_256x32.rd_out[7];
-      5: if (kecc_mbist_fault_tb.stuck[5]) force fakeram7_256x32.rd_out[12] = 1'b1; else release fakeram7_256x32.rd_out[12];
-      6: if (kecc_mbist_fault_tb.stuck[6]) force fakeram7_256x32.rd_out[17] = 1'b0; else release fakeram7_256x32.rd_out[17];
-      7: if (kecc_mbist_fault_tb.stuck[7]) force fakeram7_256x32.rd_out[31] = 1'b1; else release fakeram7_256x32.rd_out[31];
-      default: ;
-    endcase
+  for (genvar b = 0; b < 32; b++) begin : g_bit
+    always @(kecc_mbist_fault_tb.stuck or kecc_mbist_fault_tb.position or memory)
+      case (kecc_mbist_fault_tb.stuck_level(memory, b))
+        2'd0: force fakeram7_256x32.rd_out[b] = 1'b0;
+        2'd1: force fakeram7_256x32.rd_out[b] = 1'b1;
+        default: release fakeram7_256x32.rd_out[b];
+      endcase
+  end
 endmodule
 
 module kecc_stuck_64x256;
@@ -293,11 +367,12 @@ module kecc_stuck_64x256;
   initial
     memory = kecc_mbist_fault_tb.place($sformatf("%m"));
 
-  always @(kecc_mbist_fault_tb.stuck or memory)
-    case (memory)
-      8: if (kecc_mbist_fault_tb.stuck[8]) force fakeram7_64x256.rd_out[0] = 1'b0; else release fakeram7_64x256.rd_out[0];
-      9: if (kecc_mbist_fault_tb.stuck[9]) force fakeram7_64x256.rd_out[144] = 1'b1; else release fakeram7_64x256.rd_out[144];
-      10: if (kecc_mbist_fault_tb.stuck[10]) force fakeram7_64x256.rd_out[255] = 1'b0; else release fakeram7_64x256.rd_out[255];
-      default: ;
-    endcase
+  for (genvar b = 0; b < 256; b++) begin : g_bit
+    always @(kecc_mbist_fault_tb.stuck or kecc_mbist_fault_tb.position or memory)
+      case (kecc_mbist_fault_tb.stuck_level(memory, b))
+        2'd0: force fakeram7_64x256.rd_out[b] = 1'b0;
+        2'd1: force fakeram7_64x256.rd_out[b] = 1'b1;
+        default: release fakeram7_64x256.rd_out[b];
+      endcase
+  end
 endmodule
