@@ -456,6 +456,7 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := equiv-final check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
     check-targets check-targets-broken check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken \
+    check-spares check-spares-broken spare-table decap-report decap-report-broken \
     ir-report ir-report-broken timing-paths timing-paths-broken handoff check-handoff-broken
 
 .PHONY: own-checks

@@ -197,6 +197,7 @@ foreach vt $vt_tags {
 # The ECO repairs where the flow's timer reads less slack than these (ps)
 set eco(setup_margin) [setting ECO_SETUP_MARGIN 0]
 set eco(hold_margin) [setting ECO_HOLD_MARGIN 5]
+set eco(clock_vts) {L SL}
 
 # Session procedures, used by every stage
 
