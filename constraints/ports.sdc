@@ -64,4 +64,20 @@ if {$::timing_mode eq "shift"} {
         set_input_delay {*}$core -max 267 [get_ports scan_en]
         set_input_delay {*}$core -min 0 [get_ports scan_en]
     }
+
+    # Hold margin for shift at the ports, layout flow only
+    # The flow times the functional clocks alone. In shift, tck reaches every
+    # register through about 70 ps more of tree, and the 5% early and late
+    # derates on that shared part take about 7 ps from each port's hold,
+    # which the flow would not see. The flow therefore holds the ports' data
+    # to 10 ps more than the budgets ask.
+    if {$::timing_mode eq "layout"} {
+        set_input_delay {*}$core -min 20 $read_return
+        set_input_delay {*}$core -min 20 [get_ports rdo_credit]
+        set_input_delay {*}$control -min 20 $axi_in
+        set_input_delay {*}$test -min 20 [get_ports {tms tdi}]
+        set_output_delay {*}$core -min -10 $read_out
+        set_output_delay {*}$control -min -10 $axi_out
+        set_output_delay {*}$test -min -10 [get_ports tdo]
+    }
 }
