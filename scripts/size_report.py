@@ -24,6 +24,7 @@ LIBERTY_DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
 REGISTER = re.compile(r"^(DFF|SDF)")
 MACRO = re.compile(r"^fakeram")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+SPARE = re.compile(r"^spare_c\d+_")
 
 # Units in the plan's order, with the specification's estimates at two lanes
 UNITS = [
@@ -290,9 +291,13 @@ class Netlist:
     def __init__(self, instances, liberty):
         self.instances = []
         self.physical = collections.Counter()
+        self.spares = collections.Counter()
         for cell, name, pins in instances:
             if PHYSICAL.match(cell):
                 self.physical[cell] += 1
+                continue
+            if SPARE.match(name):
+                self.spares[cell] += 1
                 continue
             if cell not in liberty:
                 fail(f"cell {cell} of {name} is not in the Liberty files")
@@ -572,7 +577,7 @@ def main():
         lines.append(f"The placed netlist is attributed the same way: {number(placed_found['named'])} cells keep "
                      f"their unit by name and {number(placed_found['generic'])} go by their readers "
                      f"({number(placed_found['split'])} read by several units). Fill, decap and tap cells "
-                     f"are left out, as sign-off's placed_cells does.")
+                     f"are left out, as sign-off's placed_cells does, and the spare cells are counted apart.")
         lines.append("")
 
     headers = ["unit", "estimate", "synthesized", "registers", "area (um2)"]
@@ -662,6 +667,11 @@ def main():
         lines += table(["step", "cells"], rows, "lr")
         physical = ", ".join(f"{number(count)} {cell}" for cell, count in sorted(placed.physical.items()))
         lines += ["", f"Left out as physical cells: {physical}.", ""]
+        if placed.spares:
+            spare_area = sum(count * liberty[cell]["area"] for cell, count in placed.spares.items())
+            spare_cells = ", ".join(f"{number(count)} {cell}" for cell, count in sorted(placed.spares.items()))
+            lines += [f"Counted apart from the logic as spare cells: {number(sum(placed.spares.values()))} cells "
+                      f"of {spare_area:,.1f} um2 ({spare_cells}).", ""]
 
     Path(arguments.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
