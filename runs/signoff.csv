@@ -6,7 +6,7 @@ kloten_ecc,bench_search_cycles,4656
 kloten_ecc,bench_trial_lanes,2
 kloten_ecc,bench_workload_end_ns,58158
 kloten_ecc,bench_workload_start_ns,51041
-kloten_ecc,cell_area_um2,11594.5
+kloten_ecc,cell_area_um2,11848.8
 kloten_ecc,core_area_um2,43034.2
 kloten_ecc,die_area_um2,43953.9
 kloten_ecc,excepted_endpoints,5076
