@@ -111,3 +111,54 @@ Second review
      - A held line has sent its first beat when MBIST starts; the plan poisons its tag and the controller sees three beats.
      - The egress copies both beats into staging flops before the first leaves; only lines that have sent nothing are poisoned.
      - ``mbist`` run (a half-sent line)
+
+Release 1.1
+-----------
+
+Release 1.1 adds spare cells, decap and alike strapping of the two rails to the frozen RTL and
+outline. The same kind of review was run on the change, and on the layouts tried on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - high
+     - A fix that needs a gate 25 um away adds about 63 ps of wire through an x1 driver, plus the gate, against the 89 ps that a fix may take at the slow corner. The first cluster placement sampled one row record in four, and the SRAM band cuts each row into pieces, so no cluster stood in the channel between ``u_syn0`` and ``u_syn1``, 68 um from a spare.
+     - Every piece of every fourth row is sampled, and clusters are added until no row point lies more than 17.5 um from a centre, which leaves the reach at 18.9 um against 20.
+     - ``make check-spares`` (reach over every row every 0.5 um, per function); its broken case with a cluster removed
+   * - T2
+     - medium
+     - A fix that adds a register to a reset domain needs a flip-flop with reset, and the kit's scan flip-flops have none.
+     - Each cluster holds two SDFHx1 and one DFFASRHQNx1, the two register kinds of the design, beside the gates.
+     - ``make check-spares`` (every function in every cluster)
+   * - T3
+     - low
+     - The kit's Liberty has no decap model, so sign-off's power check counts no decap leakage, however much decap is placed.
+     - The decap cells are simulated from the kit's netlists: 65.9 pF leak 0.28 uW at TT, against 1.53 mW of leakage in sign-off's figure.
+     - ``make decap-report`` (``runs/decap_report.rst``)
+   * - T4
+     - medium
+     - With VSS on M7 track 160, the VSS strap of the easternmost stretch fell outside the core, so ``u_tables.u_pos2`` and ``u_pos3`` had M7 straps of VDD only, and VSS dropped 1.83% against VDD's 1.28%.
+     - VSS moves to track 112, so every SRAM has M7 straps of both rails and both rails reach the east edge.
+     - sign-off's ``ir`` and ``grid`` checks, run 17 and the release run
+   * - T5
+     - high
+     - A rebuilt layout could move a pin or change the outline, and no check compared it with the release that the top was built on.
+     - Sign-off's frozen check compares ports, pin shapes, pin order, outline and the SRAMs' places with release 1.0.
+     - sign-off's ``frozen`` check (start ``signoff/kloten_ecc_1.0.def``)
+   * - T6
+     - medium
+     - On the first layout with spares the clock trees came out 35.1 ps apart between a ``clk`` and a ``clk_ctrl`` register, over the 30 ps target, because routing moved the trees by about 12 ps against the tree step's estimate.
+     - The ECO stage swaps the first of ``clk_ctrl``'s delay cells to a faster threshold voltage, with no wire changed, until the gap is smallest.
+     - ``make check-targets``
+   * - T7
+     - medium
+     - The layout flow times the functional clocks only. In shift the test clock's longer tree takes about 7 ps from each port's hold under the derates, and a trial layout held ``rd_data`` by 0.3 ps at the slow corner.
+     - The flow holds the ports' data 10 ps beyond their budgets.
+     - sign-off's ``slack`` check in ``shift`` (``runs/timing_paths.rst``)

@@ -86,10 +86,10 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from the release run (run 15 in ``runs/runs.rst``) and
-``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
-back-to-back searches) the block draws 103.3 mW at the typical corner and 0.7 V, or 147.6 mA on
-each rail. The standard cells take 37.4 mW of it (6.8 mW in the clock network, 15.8 mW in the
+The figures in this section come from release 1.1's sign-off run (run 18 in ``runs/runs.rst``)
+and ``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
+back-to-back searches) the block draws 103.4 mW at the typical corner and 0.7 V, or 147.7 mA on
+each rail. The standard cells take 37.5 mW of it (6.8 mW in the clock network, 15.9 mW in the
 registers and 14.8 mW in the logic). The SRAMs account for 65.9 mW: the 34.9 mW that their
 Liberty views give, and the 31.0 mW that the specification states for them, which sign-off adds
 on top. The IR analysis takes each SRAM at the same sum, so it counts the SRAMs at about twice
@@ -102,38 +102,42 @@ the same factor as the power. ``make ir-report`` reads sign-off's IR tables and 
 1.25 times the workload's power over the power that the tables carry (the two are equal, so the
 factor is exactly 1.25). It fails when a table, a column or a line of them cannot be read, when
 its worst pin differs from sign-off's own figure, or when either rail is over the limit. The
-table gives the worst pins in um, with sign-off's own figures at the workload's power.
+table gives the worst pins in um, with sign-off's own figures at the workload's power, and
+release 1.0's figures beside them.
 
-======  =============  ========  ============================================  ===============
-rail    drop at 1.25x  of 0.7 V  worst pin                                     at sign-off
-======  =============  ========  ============================================  ===============
-VDD     11.2 mV        1.61%     ``u_tables.u_pos3`` SRAM, (251.51, 65.23) M4  9.0 mV, 1.28%
-VSS     16.0 mV        2.29%     ``u_tables.u_pos3`` SRAM, (251.51, 64.85) M4  12.8 mV, 1.83%
-======  =============  ========  ============================================  ===============
+======  =============  ========  ==============================================  ===============  ===============
+rail    drop at 1.25x  of 0.7 V  worst pin                                       at sign-off      release 1.0
+======  =============  ========  ==============================================  ===============  ===============
+VDD     11.2 mV        1.60%     ``u_tables.u_pos3`` SRAM, (251.51, 65.23) M4    9.0 mV, 1.28%    9.0 mV, 1.28%
+VSS     13.4 mV        1.91%     ``clkbuf_memory_10``, (237.98, 170.10) M1       10.7 mV, 1.53%   12.8 mV, 1.83%
+======  =============  ========  ==============================================  ===============  ===============
 
-Both worst pins are the supply pins of the position-table SRAM at the east edge. VSS is the worse
-rail there although a VSS bump is nearer, because the last VSS strap on M7 lies at
-x = 243.7 um, west of the macro, and the next one would fall outside the core. Its current
-reaches the macro's M4 pins over the M6 and M5 mesh, while VDD has an M7 strap at x = 251.9 um
-over the macro. Weighted by each cell's current, the mean drop is 7.4 mV on VDD and 8.6 mV on VSS
+In release 1.0 the VSS strap of M7's easternmost stretch fell outside the core, so the two
+position-table SRAMs in the east had M7 straps of VDD only, and VSS dropped 43% more than VDD at
+``u_tables.u_pos3``. The VSS straps now stand 16 tracks east of the VDD straps, and every SRAM
+has M7 straps of both rails. VSS still drops 19% more than VDD. The die carries eight VDD bumps
+and seven VSS bumps, and on M8 and M9 the outermost strap at every edge is VDD, so VSS current
+from the north edge has the longest way to a bump. Its worst pin is a clock buffer in the top
+row beside ``u_tables.u_syn3``, 77 um from the nearest VSS bump, while the VDD bump at
+(225, 125) um lies 47 um from it. Weighted by each cell's current, the mean drop is 7.4 mV on VDD and 8.3 mV on VSS
 at 1.25 times the power.
 
-Each bump carries the current below at 1.25 times the workload's power (184.5 mA a rail). The
+Each bump carries the current below at 1.25 times the workload's power (184.6 mA a rail). The
 rows run from north to south, as on the block, and the coordinates are the bump centres in block
 coordinates.
 
 =========  ================  ================  ================  ================  ================
 y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um        x = 225 um
 =========  ================  ================  ================  ================  ================
-125        VDD 24.2 mA       VSS 30.2 mA       VDD 29.7 mA       VSS 33.3 mA       VDD 29.5 mA
-75         VSS 27.6 mA       VDD 22.7 mA       VSS 27.7 mA       VDD 29.0 mA       VSS 28.0 mA
-25         VDD 15.9 mA       VSS 18.6 mA       VDD 19.5 mA       VSS 19.0 mA       VDD 14.1 mA
+125        VDD 24.1 mA       VSS 30.1 mA       VDD 29.7 mA       VSS 33.1 mA       VDD 29.5 mA
+75         VSS 27.8 mA       VDD 22.6 mA       VSS 27.6 mA       VDD 29.0 mA       VSS 28.0 mA
+25         VDD 15.9 mA       VSS 18.6 mA       VDD 19.6 mA       VSS 19.5 mA       VDD 14.2 mA
 =========  ================  ================  ================  ================  ================
 
 ``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
 ``ir_VSS.png``), with the drop of every cell on a scale up to the limit, the bumps with their
 current and the worst pin. ``make ir-pictures`` copies them into ``doc/images``, and the two below
-are the release run's.
+are run 18's.
 
 .. image:: images/ir_VDD.png
    :alt: VDD drop at 1.25 times the workload's power
@@ -152,6 +156,29 @@ M7 to M5 mesh 40% and the stacks and rails 10%, against 36%, 36% and 29% in the 
 resistances give 1.2 times the loss that the pins imply, and doubling the strap or via
 resistances moves the shares by up to 15 points, so the estimate shows where the loss lies but is
 no measured split. The block is one level, so all of this drop lies below the bumps.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+Release 1.1 carries 92 clusters of spare cells for fixes that change metal and vias only. Each
+cluster holds two INVx1, a BUFx2, two NAND2x1, a NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
+XOR2x1, XNOR2x1, two SDFHx1 and one DFFASRHQNx1, all RVT, and no point of the rows is more than
+18.9 um from a spare of each function. ``doc/spare_cells.csv`` lists every spare with its function,
+centre and cluster, generated from the final layout by ``make spare-table``. A spare is named
+``spare_cNN_FUNCTION_K``, and its cluster's tie cells ``spare_cNN_tiehi`` and ``spare_cNN_tielo``
+drive the nets ``spare_cNN_hi`` and ``spare_cNN_lo``, which hold every spare input. A fix takes a
+spare's input off its tie net and leaves the tie cells in place. The spare flops' clock pins are
+tied low, so a fix that uses one must also join it to a clock leaf net, and the flops are in no
+scan chain. The spares are in both hand-off netlists, and the frozen check below allows them.
+
+Frozen interface
+~~~~~~~~~~~~~~~~
+
+Release 1.1 keeps release 1.0's ports, pin shapes, pin order, outline and SRAM places. Sign-off's
+frozen check compares the layout with ``signoff/kloten_ecc_1.0.def``, a DEF of release 1.0's
+outline, rows, tracks, SRAMs and pins that ``scripts/frozen_start.py`` made from its
+``final.def``. The check cannot keep the cells, nets or supply wiring, which release 1.1 changes
+on purpose, so a top that was built on release 1.0's abstract needs only the new views.
 
 Hand-off views
 --------------

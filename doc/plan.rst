@@ -220,8 +220,8 @@ unit by unit.
 The figures come from the synthesis of the frozen RTL, with its memory wrappers folded, at
 ``LANES`` = 2 in ``build/synth`` (71,046 cells with the 11 macros, 10,188 registers). Sign-off
 counts its 71,035 standard cells, and these and their 9,759.5 um2 are those of the frozen
-layout's synthesis. The placed figures come from the layout rebuilt from it in ``build/layout``,
-which places 85,508 cells as run 12 did. Macros are left out of every count.
+layout's synthesis. The placed figures come from release 1.1's layout, which places 85,692 logic
+cells and 1,564 spare cells (87,256 in sign-off's count). Macros are left out of every count.
 ``scripts/size_report.py`` writes the full tables, with the cell types of every unit, to
 ``runs/size_report.rst``.
 
@@ -241,19 +241,19 @@ two borders, where it gives the ingress 2,391 cells and the egress 2,678, and it
 =================================  ========  ===========  =========  ======
 unit                               estimate  synthesized  registers  placed
 =================================  ========  ===========  =========  ======
-ingress                               2,000        1,134        543   2,191
-syndrome                              6,000        6,099        727   7,195
-in-line corrector                    12,000       17,724      1,705  20,489
-line buffer                           3,500       23,320      3,539  28,306
-decoder                               5,000        6,682        576   7,414
-trial bank                           12,000        6,623        920   7,726
-tables                                1,000          823         26   1,103
-egress                                2,000        3,165        872   4,139
-AXI slave and registers               4,000        4,940      1,136   6,272
-memory BIST                           1,500          222         49     269
-TAP                                     400          290         91     359
-clock muxes, reset synchronizers                      13          4      45
-total                                49,400       71,035     10,188  85,508
+ingress                               2,000        1,134        543   2,424
+syndrome                              6,000        6,099        727   7,111
+in-line corrector                    12,000       17,724      1,705  20,503
+line buffer                           3,500       23,320      3,539  28,339
+decoder                               5,000        6,682        576   7,425
+trial bank                           12,000        6,623        920   7,676
+tables                                1,000          823         26   1,134
+egress                                2,000        3,165        872   4,107
+AXI slave and registers               4,000        4,940      1,136   6,305
+memory BIST                           1,500          222         49     271
+TAP                                     400          290         91     349
+clock muxes, reset synchronizers                      13          4      48
+total                                49,400       71,035     10,188  85,692
 =================================  ========  ===========  =========  ======
 
 The trial bank's estimate is 3,000 for the control and 4,500 for each lane. The placed column
@@ -295,18 +295,18 @@ free list and the pending-poison vector.
 ==================================================  ===========  =========  ======
 part                                                synthesized  registers  placed
 ==================================================  ===========  =========  ======
-pending-poison vector                                     7,167        936   8,473
-correction mask and engine                                4,354        260   4,776
-entry queues                                              3,025        459   3,461
-memory inputs and BIST muxes                              2,196          0   3,569
-entry tags, held bits, free pick                          2,104        590   2,604
-correction slots                                          1,456        546   1,749
-BIST comparators                                          1,337          9   1,404
-decoder and trial requests                                  793        280   1,073
-line write staging                                          599        333     816
-line decision, in-line outcome                              206        103     283
-egress fetch, MBIST entry walk                               83         23      98
-total                                                    23,320      3,539  28,306
+pending-poison vector                                     7,167        936   8,441
+correction mask and engine                                4,354        260   4,751
+entry queues                                              3,025        459   3,394
+memory inputs and BIST muxes                              2,196          0   3,751
+entry tags, held bits, free pick                          2,104        590   2,631
+correction slots                                          1,456        546   1,740
+BIST comparators                                          1,337          9   1,406
+decoder and trial requests                                  793        280   1,066
+line write staging                                          599        333     776
+line decision, in-line outcome                              206        103     284
+egress fetch, MBIST entry walk                               83         23      99
+total                                                    23,320      3,539  28,339
 ==================================================  ===========  =========  ======
 
 Each part is a group of registers chosen by name, with the gates whose results they read, and the
@@ -339,24 +339,27 @@ From synthesized to placed
 step                                                    cells
 ======================================================  =======
 synthesized                                              71,035
-buffer trees of timing-driven placement and repair      +12,034
-hold buffers                                             +1,387
+buffer trees of timing-driven placement and repair      +11,894
+hold buffers                                             +1,735
 port buffers                                               +739
-clock tree buffers and delay cells                         +645
-slew and load repair                                       +336
-gates rebuilt by timing repair                             +305
+clock tree buffers and delay cells                         +624
+slew and load repair                                       +331
 tie cells for single registers                              +36
-synthesized cells that repair removed or rebuilt         -1,009
-placed                                                   85,508
+synthesized cells that repair removed or rebuilt           -702
+placed logic                                             85,692
+spare cells and their ties                               +1,564
+placed                                                   87,256
 ======================================================  =======
 
 Synthesis leaves the buffering of high-fanout nets to layout, so the largest step is the buffer
 trees that timing-driven placement builds. Scan adds no cell, because layout swaps 10,091 flops
-for their scan twins one for one and no chain needs a lockup latch. The 4,964 tap and end cells,
-fill and decap are placed too, but sign-off's count of placed cells leaves them out.
+for their scan twins one for one and no chain needs a lockup latch. The spare cells are counted
+apart from the logic, as above. The 4,964 tap and end cells, fill and decap are placed too, but
+sign-off's count of placed cells leaves them out. Release 1.0, without spares, placed 85,508
+cells: its buffer trees took 140 more and its hold buffers 348 fewer.
 
-The corrected plan at two lanes is therefore 71,000 synthesized and 85,500 placed cells, 1.7 times
-the estimate. ``LANES`` is already at its minimum. The first synthesis gave 2,536 more cells at
+The corrected plan at two lanes is therefore 71,000 synthesized and 85,700 placed logic cells, 1.7
+times the estimate. ``LANES`` is already at its minimum. The first synthesis gave 2,536 more cells at
 four lanes than at two.
 
 Test
@@ -389,11 +392,53 @@ its tracks by a quarter pitch against the top's, so we also keep one guard track
 of every band (66 of every 192 tracks, design review R11). Each band with its guards carries a
 routing blockage, and the LEF abstract leaves them open.
 
+Spare cells
+-----------
+
+A logic fix after tape-out should change metal and vias only, so it must be made of gates that
+are already in the masks. We spread clusters of spare cells over the standard-cell area for it.
+Each cluster holds the gates that fixes most often need, in RVT at x1 like most of the design:
+two inverters, a buffer (x2, the smallest), two NAND2, a NOR2, AOI21, OAI21, AOI22, OAI22, XOR2
+and XNOR2. It also holds two scan flip-flops without reset (SDFHx1, the kind of nearly every
+register) and one flip-flop with asynchronous set and reset (DFFASRHQNx1, the kind of the reset
+synchronizers and the TAP). A TIEHI and a TIELO cell tie every input: set and reset high, and
+everything else low, the clock too, so that a spare flop draws no clock power. Outputs stay open,
+the flops are in no scan chain, and the gates carry ``dont_touch`` so that repair leaves them
+alone. Spare names give the cluster and the function (``spare_c07_nand2_1``), and
+``doc/spare_cells.csv`` lists each spare with its place (``make spare-table``).
+
+A spare that is r away from the logic it joins adds about 2r of wire. At the slow corner an x1
+driver's delay grows by 6.4 ps per fF, and the signal wire has 0.173 fF and 32 ohm per um, so the
+detour costs 49 ps at r = 20 um and 63 ps at 25 um (``runs/decap_report.rst``). We allow a fix a
+tenth of the 889 ps cycle, 89 ps, for the spare gate itself (about 25 ps with a light load) and its
+detour, which sets the reach at 20 um. The flow places cluster centres on a checkerboard lattice of
+16 um, adds a centre at the farthest row point until none is more than 17.5 um from one, and then
+drops each centre that its neighbours can stand in for. The remaining 2.5 um is for the cells'
+spread around their centre. A lattice point on an SRAM moves to the nearest row, so the channels
+between the SRAMs and the rows beside them get clusters of their own.
+
+======================================  ===========================================
+figure                                  release 1.1 layout
+======================================  ===========================================
+clusters                                92
+spare cells                             1,380, and 184 tie cells
+area                                    229.4 um2, 1.97% of the logic's 11,619 um2
+farthest row point from a spare         18.9 um (to a buffer, at 101.0, 112.2 um)
+======================================  ===========================================
+
+``make check-spares`` checks every cluster for every function, the ties, the open outputs, the
+chains, the area share (1.5% to 2%) and the reach over every row, sampled every 0.5 um.
+
 Power grid
 ----------
 
 M1 and M2 follow the rows. M5 and M6 form a mesh that also crosses the SRAMs' M4 supply pins, M7
-straps use only the block's own tracks, and M8 and M9 form the top mesh. Supply enters only at
+straps use only the block's own tracks, and M8 and M9 form the top mesh. The M7 straps stand on
+tracks 96 (VDD) and 112 (VSS) of every 192, so both rails cross every SRAM, ten of the eleven
+equally often, and both have a strap within 3.8 um of the core's east edge. An earlier pair on tracks 96
+and 160 left VSS without an M7 strap over the two easternmost 256x32 SRAMs and along the east
+edge, where VSS then dropped 43% more than VDD. M8 and M9 alternate the two rails every 3.125 um,
+with VDD outermost at every edge, so VDD has one strap more on each of them. Supply enters only at
 C4 bumps at block coordinates (25 + 50i, 25 + 50j) um, VDD where i + j is even and VSS where it is
 odd, and every copy of the block is placed at that phase of the bump grid. A bump feeds the M9
 straps inside a 16 um square around its centre, and nothing else is a feed point.
@@ -406,6 +451,21 @@ The specification states the SRAMs' power as 4.0 mW for each 256x128, 1.5 mW for
 macro's own Liberty power (about 3.2 mW each at the workload's activity), so its power and IR
 analyses count the SRAMs at about 65.9 mW, over twice their stated figures. The drop it reports is
 therefore pessimistic in the SRAM columns.
+
+Decap cells fill about a third of the rows' free sites, placed before detailed routing in the rows
+where the grid analysis finds the largest drop. That analysis feeds the grid at the bumps and
+counts the clock tree at its full rate, two transitions a cycle, and the rest of the logic at the
+workload's activity, so it ranks first the rows between the SRAM columns and along the north
+edge, where the SRAMs, the tree's leaf buffers and the busiest logic draw on the longest way from
+a bump. The rest of the free sites keep filler, and room for later repair. The kit's Liberty has no
+decap model, so we simulated the cells' netlists with the kit's models (``make decap-report``,
+``runs/decap_report.rst``): 0.0659 fF a fin, or 3.96 fF for a DECAPx10. The 29,187 decap cells
+hold 1,000,000 fins and 65.9 pF. Sign-off's power at the workload gives the switched capacitance
+of a cycle as P / (V^2 f), 67.8 pF for the standard cells' 37.4 mW of dynamic power and 187.5 pF
+for the whole block with its SRAM estimates, so the decap is about one cycle's charge of the
+logic. It leaks 0.28 uW at the typical corner by simulation. Sign-off's power check counts no
+decap, since the cells have no Liberty, and its leakage rose from 1.521 mW in release 1.0 to
+1.526 mW with the spare cells.
 
 Timing exceptions
 -----------------

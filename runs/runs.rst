@@ -25,6 +25,9 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 14     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `CI in two lanes`_
 15     release, make signoff       2       +26.3    0       +10.2   none         0      9,760   `release 1.0`_
 16     ECO on a copy, sign-off     2       +34.9    0       +18.2   n/a          0      9,760   `ECO repair exercised`_
+17     trial layouts, sign-off     2       +36.6    0       +9.8    none         0      9,760   `spares, decap and straps`_
+       subsets
+18     sign-off, whole run         2       +36.6    0       +9.8    none         0      9,760   `release 1.1 candidate`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -342,4 +345,89 @@ Its worst slacks are +34.9 ps of setup and +18.2 ps of hold, with 87,004 placed 
 violation. The release keeps the default margins (0 and 5 ps), at which the stage leaves the
 layout as it is. Run 16 is a test of the stage, not a sign-off: the other checks did not run on
 the copy.
+
+Spares, decap and straps
+------------------------
+
+Run 17 is a set of layouts built in folders of their own (``LAYOUT_DIR`` and ``STAMP_DIR`` under
+``/var/cache``) while release 1.1's changes went in, each judged by a subset of sign-off's checks
+with ``-D layout=DIR``. The whole flow takes about three minutes, and six minutes when every
+stage runs again.
+
+The first layout placed 116 spare clusters (2.6% of the logic's area), too many. Dropping every
+cluster that its neighbours can stand in for brought that to 77, but the spare check then read a
+reach of 68.4 um: the placement sampled one row record in four, and the SRAM band cuts each row
+into pieces, so the channel between ``u_syn0`` and ``u_syn1`` was never sampled. With every piece
+of every fourth row sampled the flow placed 92 clusters and the check read 18.85 um and 1.96%.
+
+The layout with 77 clusters passed sign-off's logic, timing and layout groups (20 checks), with
+frozen passing against release 1.0, IR at 1.28% on VDD and 1.53% on VSS, and setup at +35.3 ps.
+Its hold was only +0.3 ps, at ``rd_data`` in shift at the slow corner::
+
+    Startpoint: rd_data[318] (input port clocked by tck)
+    Endpoint: u_ingress.data_q[318]$_DFF_P_
+    ...
+      0.0970 ^ u_clk_mux_core.u_mux/Y (AO22x2_ASAP7_75t_SL)     tck, against 0.0262 for clk in func
+    ...
+      0.0003   slack (MET)
+
+The flow times the functional clocks, and in shift ``tck`` reaches the muxes 70 ps later than
+``clk`` does, so the 5% derates on that shared stretch cost the port paths about 7 ps that the
+flow does not see. With the ports held 10 ps beyond their budgets in the flow, the layout with 92
+clusters went from +27.6 ps and +5.2 ps (shift, SS) to +36.6 ps and +9.8 ps (FF) at sign-off.
+
+On that layout the target check read 35.1 ps between a ``clk`` and a ``clk_ctrl`` register,
+against 30 ps: the tree step had balanced ``clk_ctrl`` to 0.4 ps of ``clk``'s mean on placement
+estimates, and routing left it 12.3 ps late. The ECO stage now swaps the first of ``clk_ctrl``'s
+seven delay cells to a faster threshold voltage, whichever count gives the smallest gap, with no
+wire changed. It chose two in LVT, and the check read 23.4 ps, then 20.5 ps with the port margin.
+
+Release 1.1 candidate
+---------------------
+
+Run 18 is ``make signoff SIGNOFF_JOBS=10`` in the working tree at commit ``b30e409``. The flow ran
+every stage again, and its ``final.def`` is the same, byte for byte, as the last layout of run 17.
+Sign-off passed 29 checks and failed one, the record: the cell area was 11,848.8 um2 against
+11,594.5 um2 recorded from run 13, 2.2% over the 2% that the record allows. The spare cells add
+229.4 um2 and the extra hold buffers the rest. ``signoff run ... --only placement --record``
+renewed that figure in ``runs/signoff.csv``, and the other recorded figures stand from run 13
+and lay within their bounds in this run. Every own check passed, the new ones too::
+
+    PASS  frozen       5 of 5 items passed, 319 s
+    PASS  slack        63 of 63 items passed, 700 s
+    PASS  ir           2 of 2 items passed, 1477 s
+    PASS  drc          3 of 3 items passed, 1492 s
+    PASS  mutants      2 of 2 items passed, 1712 s
+    FAIL  record       22 of 23 items passed, 0 s
+            fail cell_area_um2: 11849, recorded as 11594 (within 232)
+    SIGNOFF FAIL kloten_ecc (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+    PASS check-targets
+    PASS check-mbist-faults-netlist
+    PASS check-spares
+    PASS check-spares-broken
+    PASS decap-report
+    PASS handoff
+    PASS check-handoff-broken
+
+=================================  =====================  =====================
+figure                             release 1.0 (run 15)   run 18
+=================================  =====================  =====================
+setup slack, worst (SS)            +26.3 ps               +36.6 ps
+hold slack, worst (FF)             +10.2 ps               +9.8 ps
+hold slack in shift (SS)           +13.8 ps               +23.3 ps
+static IR drop, VDD                1.28% (8.99 mV)        1.28% (8.99 mV)
+static IR drop, VSS                1.83% (12.8 mV)        1.53% (10.7 mV)
+IR drop at 1.25 times the power    11.2 mV, 16.0 mV       11.2 mV, 13.4 mV
+power on the workload (TT)         103.3 mW               103.4 mW
+leakage in sign-off's power        1.521 mW               1.526 mW
+placed cells                       85,508                 87,256 (1,564 spare)
+cell area                          11,594.5 um2           11,848.8 um2
+spare reach, spare area            none                   18.85 um, 1.97%
+decap                              341 cells, 0.8 pF      29,187 cells, 65.9 pF
+``clk`` to ``clk_ctrl`` gap         26.0 ps                20.5 ps
+mutants, all and control           27 of 30, 19 of 20     28 of 30, 19 of 20
+=================================  =====================  =====================
+
+The mutant figure counts the MBIST fault bench. At a release only the design's own bench counts,
+which gives 27 of 30.
 
