@@ -28,6 +28,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 17     trial layouts, sign-off     2       +36.6    0       +9.8    none         0      9,760   `spares, decap and straps`_
        subsets
 18     sign-off, whole run         2       +36.6    0       +9.8    none         0      9,760   `release 1.1 candidate`_
+19     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `release 1.1 candidate`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -430,4 +431,10 @@ mutants, all and control           27 of 30, 19 of 20     28 of 30, 19 of 20
 
 The mutant figure counts the MBIST fault bench. At a release only the design's own bench counts,
 which gives 27 of 30.
+
+Run 19 is ``.ci/run`` in a fresh clone of commit ``9ab85db`` with an empty ``HOME``, with the
+machine otherwise idle. All 8 steps passed in 491 s, against 347 s in run 14. The flow lane took
+369 s with the spare stage in placement, and the other lane 488 s, of which the MBIST fault checks
+now take 59 s for their sweep over every bit and their three broken cases, and sign-off's lock,
+design, bench, coverage and mutant checks 424 s.
 
