@@ -86,7 +86,7 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from release 1.1's sign-off run (run 18 in ``runs/runs.rst``)
+The figures in this section come from release 1.1's release run (run 20 in ``runs/runs.rst``)
 and ``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
 back-to-back searches) the block draws 103.4 mW at the typical corner and 0.7 V, or 147.7 mA on
 each rail. The standard cells take 37.5 mW of it (6.8 mW in the clock network, 15.9 mW in the
@@ -137,7 +137,7 @@ y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um     
 ``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
 ``ir_VSS.png``), with the drop of every cell on a scale up to the limit, the bumps with their
 current and the worst pin. ``make ir-pictures`` copies them into ``doc/images``, and the two below
-are run 18's.
+are run 18's, whose drop is the same as run 20's.
 
 .. image:: images/ir_VDD.png
    :alt: VDD drop at 1.25 times the workload's power

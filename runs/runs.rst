@@ -29,6 +29,7 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
        subsets
 18     sign-off, whole run         2       +36.6    0       +9.8    none         0      9,760   `release 1.1 candidate`_
 19     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `release 1.1 candidate`_
+20     release, make signoff       2       +36.6    0       +9.8    none         0      9,760   `release 1.1`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -437,4 +438,42 @@ machine otherwise idle. All 8 steps passed in 491 s, against 347 s in run 14. Th
 369 s with the spare stage in placement, and the other lane 488 s, of which the MBIST fault checks
 now take 59 s for their sweep over every bit and their three broken cases, and sign-off's lock,
 design, bench, coverage and mutant checks 424 s.
+
+Release 1.1
+-----------
+
+Run 20 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` in a fresh clone of commit
+``0a804fb`` with an empty ``build/``, which makes release 1.1. It rebuilt the block from the RTL
+through synthesis, the six layout stages and the GDS merge, ran sign-off at the release bars,
+then every own check and the hand-off views, in 3,183 s. The ECO stage swapped two of
+``clk_ctrl``'s seven delay cells to LVT and found nothing to repair.
+
+Sign-off gave SIGNOFF PASS with 30 checks passed, frozen among them against release 1.0, and
+antenna, rebuilt, levels and faults with nothing to judge. The record check compared the main
+figures with ``runs/signoff.csv`` and every one matched. All 23 own checks passed, and they
+regenerated the spare-cell table and the decap report exactly as committed. The verdict lines, the
+PASS lines of the own checks and selected items are in ``runs/signoff_release_1.1.txt``, and
+``runs/timing_paths.rst`` holds this run's worst paths by mode.
+
+Synthesis, placement, the tree and global routing gave the same databases as run 18, byte for
+byte, but the detailed router did not: 9 of the 91,561 nets are routed differently. Slack, power
+to 0.0001 mW and the IR drop are the same as in run 18, and the wire length differs by 0.8 um.
+The router runs on eight threads, so the flow repeats its layout only nearly, and the release's
+figures are those of this run.
+
+=================================  =====================  =====================
+figure                             release 1.0 (run 15)   release 1.1 (run 20)
+=================================  =====================  =====================
+setup slack, worst (SS)            +26.3 ps               +36.6 ps
+hold slack, worst (FF)             +10.2 ps               +9.8 ps
+static IR drop, VDD and VSS        1.28%, 1.83%           1.28%, 1.53%
+IR drop at 1.25 times the power    11.2 mV, 16.0 mV       11.2 mV, 13.4 mV
+power on the workload (TT)         103.3 mW               103.4 mW
+placed cells                       85,508                 87,256 (1,564 spare)
+spare reach, spare area            none                   18.85 um, 1.97%
+decap                              0.8 pF                 65.9 pF
+``clk`` to ``clk_ctrl`` gap         26.0 ps                20.5 ps
+coverage, lines and branches       99.5%, 99.4%           99.5%, 99.4%
+mutants, all and control           27 of 30, 19 of 20     27 of 30, 19 of 20
+=================================  =====================  =====================
 
