@@ -93,6 +93,42 @@ file copy $synthesized $work/in/synthesized.v
 without_scan_out $synthesized $work/in/synthesized_core.v
 without_scan_out $netlist $work/in/layout_core.v
 
+# Spare flip-flops that a metal-only ECO made registers keep their names in
+# the layout, so the copy takes the synthesized names of their registers
+# from EQUIV_REGISTERS, lines of 'spare register'.
+proc rename_registers {list synthesized target} {
+    set channel [open $synthesized]
+    set reference [read $channel]
+    close $channel
+    set channel [open $target]
+    set text [read $channel]
+    close $channel
+    set channel [open $list]
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line spare register
+        set pattern "\\\\[string map {\[ \\\[ \] \\\] . \\.} $register]\\\$\\S+"
+        if {![regexp -- $pattern $reference name]} {
+            fail "no register $register in the synthesized netlist"
+        }
+        set places [regexp -all -inline -indices -- "\\m$spare\\M" $text]
+        if {[llength $places] != 1} {
+            fail "spare $spare is not one instance of the layout netlist"
+        }
+        set text [string replace $text {*}[lindex $places 0] "$name "]
+        puts "equivalence: $spare stands for $name"
+    }
+    close $channel
+    set channel [open $target w]
+    puts -nonewline $channel $text
+    close $channel
+}
+if {[setting EQUIV_REGISTERS ""] ne ""} {
+    rename_registers [setting EQUIV_REGISTERS ""] $synthesized $work/in/layout_core.v
+}
+
 # Jobs
 # We go through the synthesized netlist, because a direct proof of a placed
 # netlist against the RTL had no answer after half an hour. The first step
