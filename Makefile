@@ -231,6 +231,36 @@ check-reset-broken:
 	    grep "^FAIL reset: .* is x" $$copy/stopped.log; \
 	done
 
+# The base layers of the rebuilt layout, cells, masters, places and fill,
+# against the digest recorded from release 1.1
+BASE_LAYOUT_DIR := $(BUILD)/layout
+BASE_DIGEST := signoff/kloten_ecc_1.1.digest
+
+.PHONY: check-base check-base-broken
+
+check-base:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/base_digest.py $(LAYOUT_DIR)/final.def --check $(BASE_DIGEST) 2>&1 | tee $(CHECK_DIR)/base.log
+	grep -q "^PASS base digest" $(CHECK_DIR)/base.log
+
+# Each case breaks a copy of the final DEF, and the digest or the wiring
+# comparison must refuse it with the case's own FAIL line
+LAYOUT_CASES := moved_cell swapped_master cut_components moved_wire bad_point
+
+check-base-broken:
+	for case in $(LAYOUT_CASES); do \
+	    copy=$(CHECK_DIR)/layout_broken/$$case; rm -rf $$copy; \
+	    python3 tests/cases/layout_broken.py $(LAYOUT_DIR)/final.def $$copy $$case; \
+	    if [ "$$(cat $$copy/check)" = base_digest ]; then \
+	        command="python3 scripts/base_digest.py $$copy/final.def --check $(BASE_DIGEST) $$(cat $$copy/options)"; \
+	    else \
+	        command="python3 scripts/wiring_diff.py $(LAYOUT_DIR)/final.def $$copy/final.def $$(cat $$copy/options)"; \
+	    fi; \
+	    if $$command > $$copy/check.log 2>&1; then echo "layout check passed $$case"; exit 1; fi; \
+	    grep -E -f $$copy/expected $$copy/check.log; \
+	    rm -f $$copy/final.def; \
+	done
+
 check-targets:
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DIR=$(LAYOUT_DIR) $(PNR_ENV) $(PNR) scripts/check_targets.tcl 2>&1 | tee $(CHECK_DIR)/targets.log

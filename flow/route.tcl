@@ -67,8 +67,13 @@ foreach inst [$block getInsts] {
 puts "decap: $decaps cells"
 
 # Detailed route
+# On several threads the router's last repair windows finish in a different
+# order from run to run, and a few nets come out routed differently. On one
+# thread it repeats exactly, for about a minute more.
+set_thread_count 1
 detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
     -output_drc $layout_dir/reports/4_route_drc.rpt -verbose 1
+set_thread_count $thread_count
 check_antennas -report_file $layout_dir/reports/4_route_antenna.rpt
 
 save_stage 4_route
