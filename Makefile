@@ -419,9 +419,9 @@ check-handoff-broken:
 # The models read a mode's constraints, the files that sign-off lists for it,
 # without set_driving_cell, whose cell on the clock port would be counted into
 # every arc.
-mode_sdc = python3 -c 'import sys, tomllib; print(*[mode["sdc"] for mode in tomllib.load(open("signoff/kloten_ecc.toml", "rb"))["mode"] if mode["name"] == sys.argv[1]][0])' $(1)
+mode_sdc = python3 -c 'import sys, tomllib; print(*[mode["sdc"] for mode in tomllib.load(open("signoff/kloten_ecc.common.toml", "rb"))["mode"] if mode["name"] == sys.argv[1]][0])' $(1)
 
-$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/work/model_%.sdc: signoff/kloten_ecc.toml $(wildcard constraints/*.sdc)
+$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/work/model_%.sdc: signoff/kloten_ecc.common.toml $(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF_DIR)/work
 	files="$$($(call mode_sdc,$*))" && grep -q "^ *set_driving_cell" $$files && sed "/^ *set_driving_cell/d" $$files > $@
 

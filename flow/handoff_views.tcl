@@ -5,7 +5,7 @@ set handoff_dir [setting HANDOFF_DIR build/handoff]
 set mode [setting HANDOFF_MODE func]
 
 # The mode's files, as sign-off reads them
-set channel [open signoff/kloten_ecc.toml]
+set channel [open signoff/kloten_ecc.common.toml]
 set configuration [read $channel]
 close $channel
 set sdc_files {}
@@ -15,7 +15,7 @@ foreach {match name files} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"
     }
 }
 if {[llength $sdc_files] == 0} {
-    error "signoff/kloten_ecc.toml has no mode $mode"
+    error "signoff/kloten_ecc.common.toml has no mode $mode"
 }
 
 # Slow and fast on the handed-off parasitics

@@ -263,11 +263,11 @@ if {[catch {
     # clock, held by case analysis, given an input delay or bounded by a
     # maximum delay, and every output must have an output delay.
     set modes {}
-    foreach {match mode} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"} [read_text signoff/kloten_ecc.toml]] {
+    foreach {match mode} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"} [read_text signoff/kloten_ecc.common.toml]] {
         lappend modes $mode
     }
     if {[llength $modes] == 0} {
-        error "no modes in signoff/kloten_ecc.toml"
+        error "no modes in signoff/kloten_ecc.common.toml"
     }
     set derates {}
     foreach mode $modes {
