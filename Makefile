@@ -33,7 +33,7 @@ place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tc
 cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl $(SETTINGS) $(FLOW_SDC)
 route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
 finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
-eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
+eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is
@@ -92,6 +92,69 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds &: $(STAMP_DIR)/eco.sum
 	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
 	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.gds -r flow/stream.py
 
+# Release 1.2: a metal-only ECO on release 1.1
+# The patch in eco/ fixes a copy of release 1.1's RTL and testbench, which is
+# synthesized on its own. The ECO stages wire that fix from the spare cells of
+# the routed database above, route only the nets that change, and write the
+# views into a layout folder of their own under the names that sign-off and
+# the own checks read.
+ECO_BUILD := $(BUILD)/eco1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SYNTH_DIR := $(ECO_BUILD)/synth
+ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
+ECO_PATCH := eco/release_1.2.patch
+ECO_MAPPING := eco/release_1.2.tcl
+ECO_COPY := rtl tb tools constraints design.json
+
+eco1_source_inputs := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*.sv tools/* constraints/*.sdc)) design.json $(ECO_PATCH) scripts/eco_design.py
+eco1_synth_inputs := $(eco1_source_inputs) $(SYNTH_SCRIPT) tools/libraries.tcl $(SYNTH_SDC)
+eco1_synth_values := LANES=$(LANES)
+eco1_edit_inputs := $(LAYOUT_DIR)/6_final.odb flow/eco_metal.tcl $(ECO_MAPPING) $(SETTINGS)
+eco1_route_inputs := $(ECO_LAYOUT_DIR)/7_edit.def $(LAYOUT_DIR)/final.def flow/eco_route.tcl flow/eco_read_back.tcl \
+    flow/eco_common.tcl scripts/eco_splice.py $(SETTINGS)
+eco1_route_values := ECO_THREADS=1 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M4
+eco1_final_inputs := $(ECO_LAYOUT_DIR)/7_route.def flow/eco_final.tcl flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC) \
+    $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/pin_order.txt $(LAYOUT_DIR)/outline.txt
+
+$(STAMP_DIR)/eco1_edit.sum: $(LAYOUT_DIR)/6_final.odb
+$(STAMP_DIR)/eco1_route.sum: $(ECO_LAYOUT_DIR)/7_edit.def
+$(STAMP_DIR)/eco1_final.sum: $(ECO_LAYOUT_DIR)/7_route.def
+
+$(ECO_SRC)/design.json: $(STAMP_DIR)/eco1_source.sum
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPY) $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC)
+
+$(ECO_SYNTH_DIR)/kloten_ecc.v: $(STAMP_DIR)/eco1_synth.sum $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(abspath $(ECO_SYNTH_DIR))/synth.log
+
+$(ECO_LAYOUT_DIR)/7_edit.def: $(STAMP_DIR)/eco1_edit.sum
+	@mkdir -p $(ECO_LAYOUT_DIR)
+	ECO_DIR=$(ECO_LAYOUT_DIR) ECO_MAPPING=$(ECO_MAPPING) $(PNR_ENV) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/edit.log
+
+# The router runs on one thread here, where it repeats exactly, and from M2
+# up as in the flow, since its patches on M1 break the kit's rules beside
+# the cells' contacts. Nets that only gain pins keep their wiring of
+# release 1.1 and get branches.
+$(ECO_LAYOUT_DIR)/7_route.def: $(STAMP_DIR)/eco1_route.sum
+	ECO_DEF=$(ECO_LAYOUT_DIR)/7_edit.def ECO_BASE_DEF=$(LAYOUT_DIR)/final.def ECO_NETS=$(ECO_LAYOUT_DIR)/changed_nets.txt \
+	    ECO_OUTPUT=$@ $(eco1_route_values) \
+	    $(PNR_ENV) $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/route.log
+
+# A metal-only change keeps the chains, the pins and the outline
+$(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/final.gds &: $(STAMP_DIR)/eco1_final.sum
+	ECO_DIR=$(ECO_LAYOUT_DIR) $(PNR_ENV) $(PNR) flow/eco_final.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/final.log
+	cp $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/pin_order.txt $(LAYOUT_DIR)/outline.txt $(ECO_LAYOUT_DIR)/
+	klayout -zz -rd def_file=$(ECO_LAYOUT_DIR)/final.def -rd gds_file=$(ECO_LAYOUT_DIR)/final.gds -r flow/stream.py
+
+.PHONY: eco1 eco1-source eco1-synth
+eco1-source: $(ECO_SRC)/design.json
+eco1-synth: $(ECO_SYNTH_DIR)/kloten_ecc.v
+eco1: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_DIR)/kloten_ecc.v
+
 # Checks of the placed design
 # The floorplan check must also be seen to fail, on a copy broken on purpose.
 $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/2_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_broken.tcl $(SETTINGS)
@@ -114,7 +177,7 @@ doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/p
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
 
-.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-flow equiv-final ci clean-layout
+.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-signoff-eco1 ci-flow equiv-final ci clean-layout
 
 all: eco
 
@@ -147,6 +210,11 @@ ci-signoff:
 	signoff run signoff/kloten_ecc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci \
 	    -j $(CI_SIGNOFF_JOBS)
 
+# Release 1.2's checks that need only the sources, on the patched copy
+ci-signoff-eco1: eco1-source
+	signoff run signoff/kloten_ecc_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco1 \
+	    -j $(CI_SIGNOFF_JOBS)
+
 # The reference model's own test
 ci-model:
 	python3 model/selftest.py
@@ -161,7 +229,7 @@ ci-model:
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow ci-model+check-reset+check-reset-broken+check-mbist-faults+check-mbist-faults-broken+ci-signoff
+CI_STEPS ?= ci-flow ci-model+check-reset+check-reset-broken+check-mbist-faults+check-mbist-faults-broken+ci-signoff+ci-signoff-eco1
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
@@ -437,7 +505,8 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/kloten_ecc_shift_%.lib: $(HANDOFF_DIR)/w
 IR_DIR := $(BUILD)/ir
 IR_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
 IR_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef fakeram_256x128.lef fakeram7_256x32.lef fakeram7_64x256.lef)
-IR_REPORT = python3 scripts/ir_report.py --config signoff/kloten_ecc.toml --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(IR_LEFS))
+IR_CONFIG ?= signoff/kloten_ecc.toml
+IR_REPORT = python3 scripts/ir_report.py --config $(IR_CONFIG) --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(IR_LEFS))
 IR_CASES := missing_table renamed_column cut_line no_drop_item over_limit
 
 .PHONY: ir-report ir-report-broken ir-pictures
@@ -484,10 +553,11 @@ timing-paths-broken:
 # SPEF is the sign-off run's extraction.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := equiv-final check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
+OWN_CHECKS := equiv-final check-base check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
     check-targets check-targets-broken check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
-    ir-report ir-report-broken timing-paths timing-paths-broken handoff check-handoff-broken
+    ir-report ir-report-broken timing-paths timing-paths-broken check-eco-route check-eco-route-broken \
+    handoff check-handoff-broken
 
 .PHONY: own-checks
 
@@ -500,10 +570,83 @@ own-checks:
 	done; \
 	exit $$status
 
-signoff: eco
+# Release 1.2's own checks are the layout checks above on the ECO's folders,
+# with the ECO's equivalence, its layers and base against release 1.1, and
+# its hand-off. Like the others they read what make eco1 has built and start
+# no stage, since LAYOUT_DIR names the ECO's folder here.
+ECO_SIGNOFF := $(BUILD)/signoff/kloten_ecc_eco1
+ECO_CHECK_VARS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECK_DIR=$(ECO_BUILD)/checks IR_DIR=$(ECO_BUILD)/ir \
+    IR_SIGNOFF=$(ECO_SIGNOFF) IR_CONFIG=signoff/kloten_ecc_eco1.toml TIMING_SIGNOFF=$(ECO_SIGNOFF) \
+    HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_SIGNOFF=$(ECO_SIGNOFF)/parasitics SPARE_TABLE=doc/spare_cells.csv \
+    SPARE_REACH=inf
+ECO_OWN_CHECKS := check-eco1-errata check-eco1-status-skew equiv-eco1 check-eco1-layers check-base check-scan check-reset-netlist check-targets \
+    check-spares check-spares-used-broken spare-table ir-report check-mbist-faults-netlist handoff
+
+.PHONY: own-checks-eco1 equiv-eco1 check-eco1-layers
+
+own-checks-eco1:
+	@mkdir -p $(ECO_BUILD)/checks/logs
+	@status=0; \
+	for step in $(ECO_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS) > $(ECO_BUILD)/checks/logs/$$step.log 2>&1; then \
+	        echo "PASS eco1 $$step"; else echo "FAIL eco1 $$step (log in $(ECO_BUILD)/checks/logs/$$step.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The ECO's netlist against the patched RTL, in the patched copy. The spare
+# flip-flops that became registers take their registers' names in the
+# checker's copy of the netlist.
+equiv-eco1:
+	cd $(ECO_SRC) && EQUIV_REGISTERS=$(abspath $(ECO_LAYOUT_DIR))/registers.txt SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) \
+	    $(EQUIV) $(abspath $(ECO_LAYOUT_DIR))/final.v $(abspath $(ECO_BUILD))/equiv/final
+
+# Release 1.1's faults, shown by release 1.2's tests: the patched testbench on
+# release 1.1's RTL must fail each case with its own line
+ERRATA_DIR := $(ECO_BUILD)/errata
+ERRATA_RUNS := starve tables resets
+ERRATA_FAIL_starve := needs the buffer, decided 1 cycles after one entry of a full buffer was freed
+ERRATA_FAIL_tables := pending poison of a waiting line with the tables invalid
+ERRATA_FAIL_resets := AXI ready rose at a clk_ctrl edge while rst_n was low
+ERRATA_FAIL_status_skew := done ahead of pass and fail: capture at .* reads done without pass or a fail bit
+
+.PHONY: check-eco1-errata check-eco1-status-skew
+
+check-eco1-errata: $(MBIST_MACROS)
+	rm -rf $(ERRATA_DIR); mkdir -p $(ERRATA_DIR)
+	cp -r rtl tools tests $(ERRATA_DIR)/
+	cp -r $(ECO_SRC)/tb $(ERRATA_DIR)/
+	for run in $(ERRATA_RUNS); do \
+	    if (cd $(ERRATA_DIR) && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/bench.f +test=$$run +lanes=2 \
+	        +period_ns=0.889) > $(ERRATA_DIR)/$$run.log 2>&1; then echo "release 1.1 passed $$run"; exit 1; fi; \
+	done
+	if (cd $(ERRATA_DIR) && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f +test=status_skew) \
+	    > $(ERRATA_DIR)/status_skew.log 2>&1; then echo "release 1.1 passed status_skew"; exit 1; fi
+	grep -E "$(ERRATA_FAIL_starve)" $(ERRATA_DIR)/starve.log
+	grep -E "$(ERRATA_FAIL_tables)" $(ERRATA_DIR)/tables.log
+	grep -E "$(ERRATA_FAIL_resets)" $(ERRATA_DIR)/resets.log
+	grep -E "$(ERRATA_FAIL_status_skew)" $(ERRATA_DIR)/status_skew.log
+
+# E3's run on release 1.2's RTL: the MBIST status forced out of step at a capture
+check-eco1-status-skew: $(MBIST_MACROS)
+	@mkdir -p $(ERRATA_DIR)
+	cd $(ECO_SRC) && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f +test=status_skew \
+	    2>&1 | tee $(abspath $(ERRATA_DIR))/status_skew_1.2.log
+	grep -q "^PASS status skew" $(ERRATA_DIR)/status_skew_1.2.log
+
+# Wiring of the ECO against release 1.1: only the listed nets may differ, and
+# every layer above M4 with the power grid stays as it was
+ECO_HELD_LAYERS := M1,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+check-eco1-layers:
+	@mkdir -p $(ECO_BUILD)/checks
+	python3 scripts/wiring_diff.py --allow-nets $(ECO_LAYOUT_DIR)/changed_nets.txt --held-layers $(ECO_HELD_LAYERS) \
+	    $(BASE_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def 2>&1 | tee $(ECO_BUILD)/checks/layers.log
+
+signoff: eco eco1
 	status=0; \
 	signoff run signoff/kloten_ecc.toml --out $(BUILD)/signoff/kloten_ecc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run signoff/kloten_ecc_eco1.toml --out $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
 
 clean-layout:
@@ -517,18 +660,32 @@ clean-layout:
 SPARE_CHECK = python3 scripts/spare_cells.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 SPARE_CASES := cluster_removed input_moved in_chain
 
-.PHONY: spare-table check-spares check-spares-broken decap-report decap-report-broken
+# The reach limit holds the spares where release 1.1 placed them. A metal-only
+# ECO cannot place spares and only uses them up, so its layout is checked with
+# SPARE_REACH=inf, which prints the reach of the free spares without failing it.
+SPARE_REACH ?= 20
+
+# The used-spare cases break a layout whose ECO has taken spares into use, and
+# fail on a layout without one
+SPARE_USED_CASES := used_input_tied used_scan_enable
+
+.PHONY: spare-table check-spares check-spares-broken check-spares-used-broken decap-report decap-report-broken
+
+# The committed table is release 1.2's, so release 1.1's goes to the build folder
+SPARE_TABLE ?= $(CHECK_DIR)/spare_cells.csv
 
 spare-table:
-	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --table doc/spare_cells.csv --table-only
+	@mkdir -p $(CHECK_DIR)
+	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --table $(SPARE_TABLE) --table-only
 
 check-spares:
 	@mkdir -p $(CHECK_DIR)
-	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt 2>&1 | tee $(CHECK_DIR)/spares.log
+	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --chains $(LAYOUT_DIR)/scan_chains.txt --reach $(SPARE_REACH) 2>&1 \
+	    | tee $(CHECK_DIR)/spares.log
 	grep -q "^PASS spares$$" $(CHECK_DIR)/spares.log
 
-check-spares-broken:
-	for case in $(SPARE_CASES); do \
+# $(call spare_cases,CASES) breaks a copy of the layout for each case
+spare_cases = for case in $(1); do \
 	    copy=$(CHECK_DIR)/spares_broken/$$case; rm -rf $$copy; mkdir -p $$copy; \
 	    python3 tests/cases/spares_broken.py $(LAYOUT_DIR) $(FLOW_HOME)/platforms/asap7/lef $$copy $$case; \
 	    if $(SPARE_CHECK) --def $$copy/final.def --chains $$copy/scan_chains.txt $$(cat $$copy/arguments) \
@@ -536,6 +693,55 @@ check-spares-broken:
 	    grep -E -f $$copy/expected $$copy/check.log; \
 	    rm -f $$copy/final.def; \
 	done
+
+check-spares-broken:
+	$(call spare_cases,$(SPARE_CASES))
+
+check-spares-used-broken:
+	$(call spare_cases,$(SPARE_USED_CASES))
+
+# Metal-only ECO route
+# eco-route routes the nets listed in ECO_NETS on the full DEF ECO_DEF into
+# ECO_OUTPUT, with every other wire and via held as it is (ECO_ODB, if given,
+# gets the database). check-eco-route makes a case from the final DEF, routes
+# it, compares every other net with the final DEF and finds the new vias in
+# the stream; check-eco-route-broken then runs the checks on broken copies of
+# its result, which must fail. Both read the layout as it stands.
+ECO_ROUTE_DIR := $(BUILD)/eco_route
+
+.PHONY: eco-route check-eco-route check-eco-route-broken
+
+eco-route:
+	@mkdir -p $(dir $(ECO_OUTPUT))
+	$(PNR_ENV) $(PNR) flow/eco_route.tcl 2>&1 | tee $(basename $(ECO_OUTPUT)).log
+
+check-eco-route:
+	@rm -rf $(ECO_ROUTE_DIR); mkdir -p $(ECO_ROUTE_DIR)
+	ECO_CASE_DEF=$(LAYOUT_DIR)/final.def ECO_CASE_DIR=$(ECO_ROUTE_DIR) $(PNR) tests/cases/eco_route_case.tcl 2>&1 | tee $(ECO_ROUTE_DIR)/case.log
+	$(MAKE) --no-print-directory eco-route ECO_DEF=$(ECO_ROUTE_DIR)/case.def ECO_NETS=$(ECO_ROUTE_DIR)/case_nets.txt \
+	    ECO_OUTPUT=$(ECO_ROUTE_DIR)/eco.def ECO_ODB=$(ECO_ROUTE_DIR)/eco.odb
+	python3 scripts/eco_splice.py compare --before $(LAYOUT_DIR)/final.def --after $(ECO_ROUTE_DIR)/eco.def \
+	    --nets $(ECO_ROUTE_DIR)/case_nets.txt
+	klayout -zz -rd def_file=$(ECO_ROUTE_DIR)/eco.def -rd gds_file=$(ECO_ROUTE_DIR)/eco.gds -r flow/stream.py
+	klayout -zz -rd def_file=$(ECO_ROUTE_DIR)/eco.def -rd gds_file=$(ECO_ROUTE_DIR)/eco.gds -rd nets_file=$(ECO_ROUTE_DIR)/case_nets.txt \
+	    -r scripts/check_eco_gds.py
+
+check-eco-route-broken:
+	@rm -rf $(ECO_ROUTE_DIR)/broken
+	python3 tests/cases/eco_route_broken.py $(ECO_ROUTE_DIR)/eco.def $(ECO_ROUTE_DIR)/case_nets.txt $(ECO_ROUTE_DIR)/broken
+	cp $(ECO_ROUTE_DIR)/eco_work/eco_routed_shapes.txt $(ECO_ROUTE_DIR)/broken/
+	if python3 scripts/eco_splice.py compare --before $(ECO_ROUTE_DIR)/eco.def --after $(ECO_ROUTE_DIR)/broken/held.def \
+	    --nets $(ECO_ROUTE_DIR)/case_nets.txt > $(ECO_ROUTE_DIR)/broken/held.log 2>&1; then echo "comparison passed a changed net"; exit 1; fi
+	grep -E -f $(ECO_ROUTE_DIR)/broken/held_expected $(ECO_ROUTE_DIR)/broken/held.log
+	for case in open spacing; do \
+	    if ECO_OUTPUT=$(ECO_ROUTE_DIR)/broken/$$case.def ECO_NETS=$(ECO_ROUTE_DIR)/case_nets.txt ECO_WORK=$(ECO_ROUTE_DIR)/broken \
+	        $(PNR) flow/eco_read_back.tcl > $(ECO_ROUTE_DIR)/broken/$$case.log 2>&1; then echo "read-back passed $$case"; exit 1; fi; \
+	    grep -E -f $(ECO_ROUTE_DIR)/broken/$${case}_expected $(ECO_ROUTE_DIR)/broken/$$case.log; \
+	done
+	if klayout -zz -rd def_file=$(ECO_ROUTE_DIR)/eco.def -rd gds_file=$(LAYOUT_DIR)/final.gds -rd nets_file=$(ECO_ROUTE_DIR)/case_nets.txt \
+	    -r scripts/check_eco_gds.py > $(ECO_ROUTE_DIR)/broken/gds.log 2>&1; then echo "GDS check passed a stream without the new routes"; exit 1; fi
+	grep "^FAIL eco_spare_" $(ECO_ROUTE_DIR)/broken/gds.log
+	tclsh tests/cases/eco_branch_report.tcl $(ECO_ROUTE_DIR)/broken/branch_report
 
 # The kit's Liberty has no decap model, so the cells are simulated from the
 # kit's netlists. DECAP_SIGNOFF is the folder of a sign-off run with power.

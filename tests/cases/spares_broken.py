@@ -6,7 +6,7 @@ import shutil
 import sys
 from pathlib import Path
 
-CASES = ["cluster_removed", "input_moved", "in_chain"]
+CASES = ["cluster_removed", "input_moved", "in_chain", "used_input_tied", "used_scan_enable"]
 
 # Every check runs with the unbroken layout's own reach as its limit, and the
 # clusters removed are those within that reach and this margin of one spare,
@@ -93,15 +93,34 @@ def rewrite(source, target, drop_instances=(), drop_nets=(), move=None):
             stream.write(next(counts) if line is None else line)
 
 
-def baseline_reach(def_path, lef_dir):
+def read_layout(def_path, lef_dir):
     macros, sites = spare_cells.read_lefs(lef_dir)
     layout = spare_cells.read_def(def_path, macros)
     cells, _ = spare_cells.classify(layout, macros)
-    spares = [cell for cell in cells if cell["function"] in spare_cells.FUNCTIONS]
-    distance = spare_cells.reach(spares, *spare_cells.sample_points(layout, macros, sites))[0]
+    return macros, sites, layout, cells
+
+
+def baseline_reach(macros, sites, layout, cells, def_path):
+    free = [cell for cell in cells if cell["function"] in spare_cells.FUNCTIONS and cell["use"] is None]
+    distance = spare_cells.reach(free, *spare_cells.sample_points(layout, macros, sites))[0]
     if distance == float("inf"):
-        sys.exit(f"{def_path} lacks a spare function, so it has no reach")
+        sys.exit(f"{def_path} lacks a free spare of some function, so it has no reach")
     return distance
+
+
+def used_inputs(macros, layout, cells):
+    """Inputs of the used spares that sit on logic nets, each with its net."""
+    inputs = []
+    for cell in sorted(cells, key=lambda cell: spare_cells.natural(cell["name"])):
+        if cell["function"] not in spare_cells.FUNCTIONS or cell["use"] is None:
+            continue
+        for pin, data in macros[cell["master"]]["pins"].items():
+            net = layout["pins"].get((cell["name"], pin))
+            if data["direction"] == "INPUT" and net and not spare_cells.TIE_NET.match(net):
+                inputs.append((cell, pin, net))
+    if not inputs:
+        sys.exit("the layout has no spare in use, so the case needs the layout of an ECO")
+    return inputs
 
 
 def main():
@@ -115,7 +134,8 @@ def main():
     target.mkdir(parents=True, exist_ok=True)
     cells, ties = spares_of(source_def)
     clusters = sorted({CLUSTER.match(name)[1] for name in cells if CLUSTER.match(name)}, key=int)
-    limit = baseline_reach(source_def, lef_dir) + 0.01
+    macros, sites, parsed, spares = read_layout(source_def, lef_dir)
+    limit = baseline_reach(macros, sites, parsed, spares, source_def) + 0.01
     (target / "arguments").write_text(f"--reach {limit:.2f}\n")
     print(f"the unbroken layout's reach, {limit:.2f} um, is the limit")
 
@@ -147,7 +167,7 @@ def main():
         shutil.copy(source_chains, target / "scan_chains.txt")
         print(f"moved {instance} {pin} from {first} to {second}")
         expected = rf"^FAIL tie nets: {instance} {pin} is on {second}, expected {first}"
-    else:
+    elif case == "in_chain":
         # A spare scan flop listed in chain 0, with the header's length raised to match
         flop = min(name for name in cells if re.match(r"^spare_c\d{2,}_sdff_\d+$", name))
         (target / "final.def").symlink_to(source_def.resolve())
@@ -162,6 +182,32 @@ def main():
         (target / "scan_chains.txt").write_text("\n".join(lines) + "\n")
         print(f"added {flop} to the end of chain 0")
         expected = rf"^FAIL scan chains: {flop} is in chain 0"
+    elif case == "used_input_tied":
+        # A used gate's input back on its cluster's low net. The net it leaves
+        # keeps another load, so that no output is left open.
+        candidates = [(cell, pin, net) for cell, pin, net in used_inputs(macros, parsed, spares)
+                      if cell["function"] not in spare_cells.KEPT_LOW and re.fullmatch(r"\w+", net)
+                      and len(parsed["nets"][net]) >= 3]
+        if not candidates:
+            sys.exit("no used gate has an input on a net with another load")
+        cell, pin, net = candidates[0]
+        tie = f"spare_c{cell['cluster']}_lo"
+        rewrite(source_def, target / "final.def", move=(cell["name"], pin, net, tie))
+        shutil.copy(source_chains, target / "scan_chains.txt")
+        print(f"moved {cell['name']} {pin} from {net} back to {tie}, while it still drives {cell['use']}")
+        expected = rf"^FAIL tie nets: {cell['name']} {pin} is still on {tie}, though the spare drives {cell['use']}"
+    else:
+        # A used scan flop's SE taken off the low tie net and put on its D net
+        flops = [(cell, net) for cell, pin, net in used_inputs(macros, parsed, spares)
+                 if pin == "D" and "SE" in spare_cells.KEPT_LOW.get(cell["function"], ()) and re.fullmatch(r"\w+", net)]
+        if not flops:
+            sys.exit("no used scan flop has its D on a logic net")
+        cell, net = flops[0]
+        tie = f"spare_c{cell['cluster']}_lo"
+        rewrite(source_def, target / "final.def", move=(cell["name"], "SE", tie, net))
+        shutil.copy(source_chains, target / "scan_chains.txt")
+        print(f"moved {cell['name']} SE from {tie} to its D net {net}")
+        expected = rf"^FAIL tie nets: {cell['name']} SE is on {net}, expected {tie}"
     (target / "expected").write_text(expected + "\n")
 
 
