@@ -162,3 +162,40 @@ outline. The same kind of review was run on the change, and on the layouts tried
      - The layout flow times the functional clocks only. In shift the test clock's longer tree takes about 7 ps from each port's hold under the derates, and a trial layout held ``rd_data`` by 0.3 ps at the slow corner.
      - The flow holds the ports' data 10 ps beyond their budgets.
      - sign-off's ``slack`` check in ``shift`` (``runs/timing_paths.rst``)
+
+Release 1.2
+-----------
+
+A reading of release 1.1's RTL against the interface specification found four faults. Release 1.2
+fixes them as a metal-only ECO on release 1.1's spare cells (see the plan, section "Release 1.2").
+Each case was first shown failing on release 1.1's RTL by its test (run 22 in ``runs/runs.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - All 64 entries held, no credit. One credit returns and a held line's first beat leaves in cycle X, which frees its entry. A line that needs the buffer and is decided in cycle X+1 still sees the registered free pick of cycle X, finds no entry and is poisoned with cause 0, while STATUS reads 63 entries in use.
+     - A register takes the release strobe, and with no entry free the pick holds the staged line's entry. In the cycle after a release that entry is offered. One spare flip-flop and 16 spare gates.
+     - The bench's E1 case in the starvation run, with the decision in every cycle from X to X+3
+   * - E2
+     - medium
+     - CONFIG tables_valid is cleared while line B waits in the trial queue behind a running search. B is poisoned at dispatch (log source 7, cause 3, counted in CNT_PENDING), but IRQ_STATUS bit 4 stays 0.
+     - The pending-poison event is also raised when a held line with the pending source, which only missing tables give it, sends its first beat. The egress's event registers and its held flag sit beside the status register, where the trial slot lies 90 um away across the channel between two SRAM columns. The interface now says when such a line is poisoned and when bit 4 is set. 6 spare gates.
+     - The bench's E2 case in the poison run
+   * - E3
+     - medium
+     - The MBIST status bits cross into ``tck`` through independent synchronizers. A capture on the edge where they resolve can read done 1 with pass 0 and no fail bit.
+     - done is captured ANDed with itself one ``tck`` cycle later, so it rises a cycle after pass and fail and falls at once. One spare flip-flop and 3 spare gates.
+     - The MBIST fault bench's ``status_skew`` run, which forces the synchronized done a cycle ahead of pass and fail and the reverse
+   * - E4
+     - low
+     - ``rst_n`` falls in the ``clk`` cycle before a ``clk_ctrl`` edge with awvalid and wvalid high. regs_busy is still 0 at that edge, so awready and wready rise inside the core reset and the write is accepted.
+     - The idle slave takes nothing while ``rst_sync_n`` is low, which is asserted at once. The review proposed gating the readies at the ports with the reset instead, but that path starts on a ``clk`` edge half a ``clk_ctrl`` cycle before the port's 800 ps budget ends and missed it by about 500 ps in the ECO's first estimate. A ready that is already high when ``rst_n`` falls therefore completes its transfer at the next ``clk_ctrl`` edge, and the access is answered SLVERR, as the interface now states. 14 spare gates.
+     - The bench's E4 case in the reset run, with AXI requests in every ``clk`` phase around ``rst_n`` falling

@@ -180,6 +180,54 @@ outline, rows, tracks, SRAMs and pins that ``scripts/frozen_start.py`` made from
 ``final.def``. The check cannot keep the cells, nets or supply wiring, which release 1.1 changes
 on purpose, so a top that was built on release 1.0's abstract needs only the new views.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with four faults fixed by a change of metal and vias only. It keeps
+release 1.1's cells, masters, places, fill, ports, pin shapes, pin order, outline, SRAMs and the
+whole power grid, and sign-off's frozen check against release 1.1 holds them. A top built on
+release 1.1 takes release 1.2's views in place of 1.1's, with nothing moved.
+
+The errata of release 1.1, and what software sees of each fix:
+
+=====  ==========================================  ===========================================  ========================================
+id     release 1.1                                 release 1.2                                  workaround on release 1.1
+=====  ==========================================  ===========================================  ========================================
+E1     A line that needs the buffer, decided in    The line is held and corrected. A line       None in the block. The line is poisoned,
+       the cycle after a held line's first beat    decided in the same cycle as the freeing     never returned wrong. A log entry of
+       leaves a full buffer, is poisoned (log      beat is still poisoned, since its entry is   source 7 and cause 0 while STATUS reads
+       source 7, cause 0) while STATUS reads 63.   in use then.                                 less than 64 entries is this erratum.
+E2     A held line that is poisoned because        ``IRQ_STATUS`` bit 4 is set for such a       After clearing ``tables_valid``, read
+       ``tables_valid`` was cleared while it       line too, when its first beat leaves.        ``CNT_PENDING`` or the uncorrectable log
+       waited sets no ``IRQ_STATUS`` bit 4.                                                     rather than wait for bit 4.
+E3     A TAP capture on the edge where the         done is captured one ``tck`` cycle after     After a capture that reads done = 1,
+       MBIST status resolves can read done = 1     pass and fail.                               capture once more and take that result.
+       with pass = 0 and no fail bit.
+E4     A write or read raised in the ``clk``       No ready rises while ``rst_n`` is low. A     Do not start an AXI access in the
+       cycle before the ``clk_ctrl`` edge where    ready that is already high when ``rst_n``    ``clk_ctrl`` cycles around asserting
+       ``rst_n`` falls is accepted inside the      falls completes at the next ``clk_ctrl``     ``rst_n``, or retry an access answered
+       core reset and answered SLVERR.             edge, answered SLVERR.                       SLVERR during a core reset.
+=====  ==========================================  ===========================================  ========================================
+
+What changed in the views:
+
+* GDS and SPEF: 88 nets are routed again, 41 of them new nets of the spare cells, on M2 to M4
+  with their vias. Nets that only gained a pin keep their wiring and get a branch. Only V1, M2,
+  V2, M3, V3 and M4 change, three metal and three via masks; M1 and V4 to M9, with every supply
+  net, are as in release 1.1.
+* Netlists: the same instances with 41 spares joined to the logic and off their tie nets. Two
+  spare flip-flops are registers now, each in a spare's name: ``spare_c73_sdff_1``
+  (``u_line_buffer.release_q``) and ``spare_c44_sdff_0`` (``u_tap.done_late``). They are in no
+  scan chain, and the chains and their order are release 1.1's.
+* Abstract: the same pins, written again from the ECO's database; its blockage rectangles below
+  M5 follow the new wiring. Pin order and constraints: as in release 1.1.
+* Timing models: written again from the ECO's extraction. The ports' arcs change by the new
+  wiring only, since no port's path passes a spare.
+
+The spare table ``doc/spare_cells.csv`` now gives each spare's use, ``free`` or the net that it
+drives. The 1,339 free spares leave no row point more than 40.3 um from a spare of every function
+(an OAI21, near the line buffer's free pick, where E1 took six), against 18.9 um in release 1.1.
+
 Hand-off views
 --------------
 

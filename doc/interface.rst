@@ -140,7 +140,8 @@ a held line may interleave with in-line beats, but never with the beats of anoth
 Lines can therefore leave out of order.
 
 No line is dropped. A line that needs the buffer when all 64 entries are in use has its tag set in
-the pending-poison vector, and two poisoned beats are sent for that tag later. The same applies to
+the pending-poison vector, and two poisoned beats are sent for that tag later. An entry is free
+from the cycle after its line's first beat leaves, so a line decided in that cycle is stored. The same applies to
 lines that arrive during MBIST, lines held when MBIST starts, and lines with a protocol error. When
 held lines and pending-poison tags both wait, the egress alternates between them. Pending-poison
 tags leave lowest tag first.
@@ -222,11 +223,16 @@ is not a multiple of 4 is answered SLVERR.
 ``CONFIG.mark_dev`` names the failed device (0 to 9). A write with ``mark_en`` = 1 and
 ``mark_dev`` above 9 leaves ``mark_en`` at 0. ``tables_valid`` is set by firmware after it has
 loaded the tables and is cleared by the hardware when MBIST starts. While it is 0, a line that
-needs the trial bank is poisoned at once (log cause 3).
+needs the trial bank is poisoned at once (log cause 3). A line already held in the trial queue when
+the bit is cleared is poisoned when it reaches the head of the queue, after any search that is
+running, with the same log entry. Either way the line counts in ``CNT_PENDING`` and sets
+``IRQ_STATUS`` bit 4, a line poisoned at once when its tag enters the pending-poison vector and a
+held line when its first beat leaves.
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``. Writing 1 to an
 ``IRQ_STATUS`` bit clears it. Status bits 0 and 1 are set whenever an entry is offered to the
-corrected or the uncorrectable log, and bit 4 whenever a tag enters the pending-poison vector.
+corrected or the uncorrectable log, and bit 4 whenever a tag enters the pending-poison vector or the
+first beat of a held line leaves that was poisoned because the tables were not valid.
 
 The counters saturate at 2^32 - 1. A write of any value clears a counter.
 
@@ -311,7 +317,9 @@ IR       name      data register
 =======  ========  ==============================================================
 
 The MBIST register captures {fail[10:0], pass, done, running, 0, run} (bit 0 is run) and updates
-bit 0 as run. A rising edge of run, seen through a two-flop synchronizer in the core clock, starts
+bit 0 as run. Each status bit crosses into ``tck`` through a synchronizer of its own, and done is
+captured one ``tck`` cycle after pass and fail, so a capture that reads done = 1 also reads the
+result. A rising edge of run, seen through a two-flop synchronizer in the core clock, starts
 March C- on all 11 memories at ``clk``. Fail bits 0 to 3 are the syndrome tables, 4 to 7 the
 position tables and 8 to 10 the line-buffer memories. The memory BIST that section 4.1 of
 "Automotive chip functional safety mechanisms, from lockstep to fault injection" describes is the
@@ -339,8 +347,9 @@ line needs the buffer and all entries are used  pending poison for its tag
 mark written or cleared with lines in flight    each line keeps the mark it entered with
 MBIST started with lines held                   held lines poisoned, except a line half sent
 log full                                        new entry dropped, overflow set
-AXI access during a core reset                  not accepted (ready low); one already accepted is
-                                                answered SLVERR
+AXI access during a core reset                  not accepted (ready low); one already accepted,
+                                                or whose ready was high when the reset
+                                                asserted, is answered SLVERR
 protocol error on the read-return link          the tag is poisoned (see above)
 two AXI reads or writes at once                 the order between them is free
 ==============================================  =================================================
@@ -359,8 +368,9 @@ rst_n         Clears the datapath, line buffer, decoder, trial bank, MBIST seque
               their contents, and a table commit still waiting for a search is dropped. Lines in flight are lost, so the controller's
               read-return side must be reset with it. ``rdo_ready`` falls, ``rd_valid`` and
               ``rdo_credit`` are ignored and no beat leaves. The credit count restarts at 0. An
-              AXI access that was already accepted is answered SLVERR, and no new one is
-              accepted until the reset ends.
+              AXI access that was already accepted is answered SLVERR, and no ready rises until the
+              reset ends. A ready that is high when ``rst_n`` falls stays high until the next
+              ``clk_ctrl`` edge, and that access is answered SLVERR.
 ctrl_rst_n    Clears the AXI slave and ``irq``. An access in progress is abandoned without a
               response. The slave accepts nothing new until the core has finished or cancelled
               the old access. Configuration, counters and logs are kept, and traffic continues.

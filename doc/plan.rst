@@ -429,6 +429,61 @@ farthest row point from a spare         18.9 um (to a buffer, at 101.0, 112.2 um
 ``make check-spares`` checks every cluster for every function, the ties, the open outputs, the
 chains, the area share (1.5% to 2%) and the reach over every row, sampled every 0.5 um.
 
+Release 1.2
+-----------
+
+Release 1.2 fixes four faults of release 1.1's RTL (E1 to E4 in the design review) with the
+spare cells of release 1.1's masks, changing metal and vias only, as a block that has taped out
+is fixed. Release 1.1's RTL, testbench, constraints and scripts stay as they are, so ``make``
+still builds release 1.1. The RTL and testbench changes are the patch ``eco/release_1.2.patch``,
+which make applies to a copy in ``build/eco1/src``. The copy is synthesized on its own, and its
+netlist is the reference that the ECO's layout must equal.
+
+No tool computes the patch from the two RTLs, so ``eco/release_1.2.tcl`` writes each fix out
+gate by gate against the patched RTL. It finds the logic by register names and the repeater trees
+behind each register's QN, takes for each gate the nearest unused spare of its function, moves the
+spare's inputs off the cluster's tie nets, and moves loads or D pins to the new nets. The
+procedures it uses are in ``flow/eco_metal.tcl``. Where a register's loads move, the scan taps on
+its tree are left on the register's own value, so the chains still shift through the register
+alone. ``flow/eco_route.tcl`` routes only the nets whose pins change, on M2 to M4 as the flow
+does, with every other wire held as it was. A net that only gains a pin keeps its wiring and gets
+a branch from the new pin to the nearest of its own M2 to M4 wires, and a net that loses a pin
+keeps its wiring but the dead ends, so nothing above M4 changes. New nets, and nets whose pins
+both come and go, are routed whole. ``flow/eco_final.tcl`` reads the
+result back, extracts it and writes the views under the usual names in ``build/eco1/layout``.
+The mapping leaves out three spares whose pins the router could not reach on M2 between the held
+wires in trial layouts (``spare_c31_sdff_0``, ``spare_c65_aoi21_0`` and ``spare_c68_buf_0``).
+
+======  ======================================================================  =====  ====
+fault   change at the gates                                                     flops  gates
+======  ======================================================================  =====  ====
+E1      the release strobe registered; free_valid ORed with it; each bit of         1    16
+        the free pick's D takes the staged entry when no entry is free
+E2      a held line leaving with the pending source, ORed into IRQ_STATUS bit 4     0     6
+        after the synchronous reset
+E3      done delayed one ``tck`` cycle and ANDed with itself into the capture        1     3
+E4      each D of the slave's readies and state ANDed with !(idle and core          0    14
+        reset), the reset taken from a buffer three levels below the root
+======  ======================================================================  =====  ====
+
+The first layouts of the ECO missed timing, and each miss set a rule for the mapping
+(``runs/runs.rst``, run 23). A mux behind the free pick's registers added two x1 stages to a path
+with 200 ps of slack and missed by 80 ps, so the mux moved in front of the registers, where the
+late select passes one OAI21. The release strobe, taken from the egress's registers, crossed the
+die on an x1 wire, so the strobe is registered beside the line buffer instead. A new load on the
+root of the reset tree slowed every leaf by 88 ps, so new logic takes a buffer of the tree near
+it. E2 first took the trial slot, which lies across the channel between two SRAM columns from the
+status register, and the router, held to M2 to M4 among the old wires, took 334 um around the
+columns; the fix now reads the egress's registers beside the status register, and where a
+register's value is needed far from it, a net of its repeater tree that already reaches there.
+
+The two spare flip-flops that became registers, ``release_q`` and ``done_late``, keep SE and SI
+tied low, so they are in no scan chain and scan can neither set nor observe them. This leaves
+untested the two flops themselves, the path from the release strobe into ``release_q`` and the
+path from the done synchronizer into ``done_late``, and the NAND2 and inverter behind
+``release_q`` only where ``free_valid`` is 1 (``done_late`` lies in the TAP, which no chain
+covers). The rest of the new logic lies between scanned registers and is tested as before.
+
 Power grid
 ----------
 

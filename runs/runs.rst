@@ -30,6 +30,9 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 18     sign-off, whole run         2       +36.6    0       +9.8    none         0      9,760   `release 1.1 candidate`_
 19     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `release 1.1 candidate`_
 20     release, make signoff       2       +36.6    0       +9.8    none         0      9,760   `release 1.1`_
+21     route stage, four runs      2       +31.1    0       +5.9    none         0      9,760   `repeatable routing`_
+22     RTL simulation              2       n/a      n/a     n/a     n/a          n/a    n/a     `errata of release 1.1`_
+23     ECO layouts                 2       +25.4    0       +5.8    n/a          0      9,760   `metal-only ECO`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -477,3 +480,136 @@ coverage, lines and branches       99.5%, 99.4%           99.5%, 99.4%
 mutants, all and control           27 of 30, 19 of 20     27 of 30, 19 of 20
 =================================  =====================  =====================
 
+
+Repeatable routing
+------------------
+
+Run 21 repeats the route stage of release 1.1 four times from its ``3_cts.odb``, in folders of its
+own, with a copy of ``flow/route.tcl`` that also saves the database, the global-route guides and a
+DEF just before detailed routing. Those three, and ``4_groute``, came out byte for byte the same
+in all four runs and in runs 18 and 20, decap included. The logs of runs 18 and 20 agree up to the
+end of detailed routing, with the same violations in every iteration, and part only in the
+router's last repair windows (``[37, 0, 1]`` against ``[40, 0, 1]`` windows of 8 pitches). So the
+router's input was the same, and its result depends on the order in which its threads finish.
+
+=====  ====================================  ======================  ================================
+run    threads of the detailed router        router, wall and CPU    ``4_route.def``
+=====  ====================================  ======================  ================================
+A      8, machine free                       21.2 s, 109 s           equal to run 18
+B      4 (pinned to four cores)              23.5 s, 76 s            equal to run 20
+C      1, the rest of the stage on 8         83.1 s, 83 s            equal to run 20
+D      1, the whole stage pinned to one core 72.5 s, 73 s            equal to run 20 and to C
+=====  ====================================  ======================  ================================
+
+The tool has no option that fixes the order, and with fewer CPUs than threads it quietly routes on
+fewer threads, which changes the result too. ``flow/route.tcl`` now runs detailed routing on one
+thread, which costs about a minute, and the rebuilt release 1.1 layout in the working tree gave
+``final.def`` byte for byte equal to run 20's. ``make check-base`` compares a rebuilt layout's
+cells, masters, places, fill, rows and die with the digest ``signoff/kloten_ecc_1.1.digest``
+recorded from run 20, and ``scripts/wiring_diff.py`` compares the wiring layer by layer: runs 18
+and 20 differ in 9 nets on M2 to M5 and their vias, and nowhere else. Two repeats on one thread are
+not a proof that one thread always repeats, so the check stays in the own checks.
+
+Errata of release 1.1
+---------------------
+
+Run 22 runs the tests that release 1.2's patch adds, written from the interface specification,
+on release 1.1's RTL in the simulator and in Verilator. Each of the four faults shows. The other
+bench runs and the MBIST fault bench pass. ``make check-eco1-errata`` repeats the four runs and
+requires these lines.
+
+E1, starvation run. The bench fills the buffer, returns one credit and lands a line that needs the
+decoder with its decision 0 to 3 cycles after the freed entry's first beat::
+
+    tag 213 decided 0 cycles after the freeing beat, 3 cycles after the credit: status 3
+    tag 26 decided 1 cycles after the freeing beat, 3 cycles after the credit: status 3
+    ERROR: tag 26 needs the buffer, decided 1 cycles after one entry of a full buffer was freed: status 3, expected corrected
+    tag 95 decided 2 cycles after the freeing beat, 3 cycles after the credit: status 1
+    tag 164 decided 3 cycles after the freeing beat, 3 cycles after the credit: status 1
+
+A decision in the cycle of the freeing beat itself may be poisoned, since the entry is still in use
+then, and is checked only for its log entry (source 7, cause 0).
+
+E2, tables run::
+
+    ERROR: pending poison of a waiting line with the tables invalid: register 000c reads 00000003, expected 00000010 under mask 00000010
+    ERROR: irq low after tag 6 was poisoned with the tables invalid and pending poison enabled
+
+E3, MBIST fault bench, ``+test=status_skew``, which forces the synchronized status out of step at
+one capture::
+
+    FAIL mbist faults: done ahead of pass and fail: capture at 7633.7 ns reads done without pass or a fail bit, MBIST status 0009
+
+E4, reset run, 48 resets with a write, a read or both raised from 4 cycles before to 3 cycles
+after ``rst_n`` falls, just before and just after a ``clk_ctrl`` edge. Six fail, for example::
+
+    ERROR: write raised 1 cycles before rst_n falls just before a clk_ctrl edge: AXI ready rose at a clk_ctrl edge while rst_n was low, awready 1 wready 1 arready 0, valid 1 1 0
+
+With the patched RTL all twelve bench runs (7.3 s together in Verilator), the MBIST fault bench at
+every bit and ``status_skew`` pass. What the tests leave out: E1 uses a decoder line only, frees one
+entry and has no second line competing for it; E3's skew is made by forcing the synchronizer
+outputs, which exist only in the RTL, so it does not run on the netlist; E4's resets are all eight
+cycles long.
+
+Metal-only ECO
+--------------
+
+Run 23 is the development of the ECO on the rebuilt release 1.1 layout: the mapping
+(``eco/release_1.2.tcl``), the edit (``flow/eco_metal.tcl``), the route of the changed nets with all
+other wiring held (``flow/eco_route.tcl``) and the views (``flow/eco_final.tcl``). Each layout was
+timed by the flow's timer on its own extraction, and its netlist checked against the patched RTL
+by the equivalence checker. Two sign-off runs of the ECO's configuration on trial layouts (runs
+23a and 23b below) found what the flow's timer did not.
+
+=====  ===================================================================  =========  ===============================
+step   change                                                               WNS (ps)   what failed
+=====  ===================================================================  =========  ===============================
+1      readies gated at the ports by the core reset (the review's E4 fix)   -505 est.  core reset to ``s_axi_wready``
+2      E4 as the idle slave taking nothing in reset; E1 mux behind the      -236 est.  ``free_valid`` to ``entry_tag``
+       free pick's registers, release from the egress's registers
+3      E1 release registered beside the line buffer, buffered selects       -80 est.   ``free_valid`` to ``entry_tag``
+4      E1 mux in front of the free pick's registers                         -114       E2 event to ``irq_status[4]``
+5      E2 event registered, inputs from the registers' QN                   -40.5      select of the pick
+6      E1 as one OAI21 on complements a bit                                 +14.8      reset tree, loaded at its root
+7      new loads off the reset tree's root; the slave's reset through a     +25.4      (23a) see below
+       buffer beside the root
+8      router from M2 up, as the flow; nets that only gain pins keep        +25.4      (23b) see below
+       their wiring and get branches
+9      E2 from the egress's event registers beside the status register,     +31.1      none
+       E4's reset from a buffer three levels below the root, router up
+       to M4
+=====  ===================================================================  =========  ===============================
+
+Estimates (est.) are from placement parasitics, which read release 1.1's paths 20 to 75 ps worse
+than its extraction. Step 1 cannot be met by any mapping: the core reset is launched by a ``clk``
+edge half a ``clk_ctrl`` cycle before the port's 800 ps budget ends, so release 1.2 fixes E4 at the
+slave's start instead (design review, E4).
+
+Run 23a, sign-off on step 7, failed five checks. ``frozen`` found shapes of 10 nets gone from V4
+to M7: the router routed every changed net whole, and these nets had run on upper layers. ``drc``
+found rule V0.M1.AUX.3 twice at M1 patches that the router drew on two spare tie nets; release 1.1
+has no such patch, since its router starts at M2. ``electrical`` found 10 pins over the 320 ps
+slew limit, the worst 0.65 ns at a spare input, where long nets were routed again on M2 to M4
+from an x1 driver. ``mutants`` stopped on the MBIST status run, whose bound module the mutant
+runs cannot see, so that run moved to an own check. ``equiv`` left 9 registers undecided (below).
+The router then got a branch mode for nets that only gain pins, and starts at M2; three spares
+whose pins it could not reach there are left out by the mapping.
+
+Run 23b, sign-off on step 8, passed ``frozen`` (V4 to M9 unchanged) and ``drc``, and failed
+``slack`` by 100 ps from the core reset to the slave's state (the buffer beside the root drove
+170 um of wire) and ``electrical`` at two long E2 branches. The E2 event first ran from the trial
+slot across the channel between ``u_syn0`` and ``u_syn1``, where the router, held to M2 to M4
+among the old wires, went 334 um around the SRAM columns (40 fF, 0.66 ns of slew). Step 9 reads
+the egress's event registers instead, which sit beside the status register.
+
+The final mapping uses 41 spares (2 flip-flops), the farthest 26.1 um from the register it
+serves, and routes 88 nets in 55 s on one thread, on M2 to M4. Its worst setup slack is +31.1 ps
+in the flow's timer, as release 1.1's, and hold +5.9 ps, as release 1.1's; the equivalence
+checker proves its netlist equal to the patched RTL register by register. ``wiring_diff`` finds
+changes on V1, M2, V2, M3, V3 and M4 only.
+
+Sign-off's ``equiv`` left 9 of 10,192 registers undecided in both runs, all in ``u_syndrome``'s
+partial syndromes: release 1.1's layout and the patched RTL's synthesis build those XOR trees
+differently, and sign-off's solver stops at 50,000 conflicts. The same query from its own
+``abc.rest.aig`` closed with no difference left in 45 s at 5,000,000 conflicts. Synthesizing the
+patched RTL like release 1.1's run (23 of 28 operators followed) left 11 undecided.
