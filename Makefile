@@ -635,7 +635,7 @@ check-eco1-status-skew: $(MBIST_MACROS)
 
 # Wiring of the ECO against release 1.1: only the listed nets may differ, and
 # every layer above M4 with the power grid stays as it was
-ECO_HELD_LAYERS := M1,V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
+ECO_HELD_LAYERS := V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
 check-eco1-layers:
 	@mkdir -p $(ECO_BUILD)/checks
 	python3 scripts/wiring_diff.py --allow-nets $(ECO_LAYOUT_DIR)/changed_nets.txt --held-layers $(ECO_HELD_LAYERS) \

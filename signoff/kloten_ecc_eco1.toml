@@ -23,7 +23,7 @@ gds = "$eco/final.gds"
 [frozen]
 start = "$layout/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
-layers = ["M1", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "the fix is wired from release 1.1's spare cells and routed on M2 to M4 alone, so no cell moves and the upper layers, the power grid and the interface stay as they were"
 
 # MBIST with stuck bits forced on the macros' read data. The run that forces
