@@ -212,9 +212,9 @@ E4     A write or read raised in the ``clk``       No ready rises while ``rst_n`
 What changed in the views:
 
 * GDS and SPEF: 88 nets are routed again, 41 of them new nets of the spare cells, on M2 to M4
-  with their vias. Nets that only gained a pin keep their wiring and get a branch. Only V1, M2,
-  V2, M3, V3 and M4 change, three metal and three via masks; M1 and V4 to M9, with every supply
-  net, are as in release 1.1.
+  with their vias. Nets that only gained a pin keep their wiring and get a branch. M1 to M4 and
+  V1 to V3 change, M1 only by the landing pads of new vias, so seven masks; V4 to M9, with every
+  supply net, are as in release 1.1.
 * Netlists: the same instances with 41 spares joined to the logic and off their tie nets. Two
   spare flip-flops are registers now, each in a spare's name: ``spare_c73_sdff_1``
   (``u_line_buffer.release_q``) and ``spare_c44_sdff_0`` (``u_tap.done_late``). They are in no

@@ -606,7 +606,8 @@ The final mapping uses 41 spares (2 flip-flops), the farthest 26.1 um from the r
 serves, and routes 88 nets in 55 s on one thread, on M2 to M4. Its worst setup slack is +31.1 ps
 in the flow's timer, as release 1.1's, and hold +5.9 ps, as release 1.1's; the equivalence
 checker proves its netlist equal to the patched RTL register by register. ``wiring_diff`` finds
-changes on V1, M2, V2, M3, V3 and M4 only.
+changes on V1, M2, V2, M3, V3 and M4 only, and sign-off's frozen check also counts the M1 pads of
+the new VIA12 cuts, so seven masks change.
 
 Sign-off's ``equiv`` left 9 of 10,192 registers undecided in both runs, all in ``u_syndrome``'s
 partial syndromes: release 1.1's layout and the patched RTL's synthesis build those XOR trees
