@@ -32,7 +32,10 @@ run    stage reached               LANES   WNS      TNS     hold    overflow    
 20     release, make signoff       2       +36.6    0       +9.8    none         0      9,760   `release 1.1`_
 21     route stage, four runs      2       +31.1    0       +5.9    none         0      9,760   `repeatable routing`_
 22     RTL simulation              2       n/a      n/a     n/a     n/a          n/a    n/a     `errata of release 1.1`_
-23     ECO layouts                 2       +25.4    0       +5.8    n/a          0      9,760   `metal-only ECO`_
+23     ECO layouts                 2       +31.1    0       +5.9    n/a          0      9,760   `metal-only ECO`_
+24     ECO, sign-off, whole run    2       +36.6    0       +9.8    n/a          0      9,760   `ECO sign-off`_
+25     release, make signoff       2       +36.6    0       +9.8    none         0      9,760   `release 1.2`_
+26     CI, whole run               2       n/a      n/a     n/a     n/a          n/a    9,760   `release 1.2`_
 =====  ==========================  ======  =======  ======  ======  ===========  =====  ======  ========================
 
 The hold figure of run 4 is scan shift at the slow corner. In the functional modes that run had
@@ -614,3 +617,69 @@ partial syndromes: release 1.1's layout and the patched RTL's synthesis build th
 differently, and sign-off's solver stops at 50,000 conflicts. The same query from its own
 ``abc.rest.aig`` closed with no difference left in 45 s at 5,000,000 conflicts. Synthesizing the
 patched RTL like release 1.1's run (23 of 28 operators followed) left 11 undecided.
+
+ECO sign-off
+------------
+
+Run 24 is ``signoff run signoff/kloten_ecc_eco1.toml --record -j 10`` on the final mapping, built by
+``make eco1`` in the working tree at commit ``5ddad01``, and the ECO's own checks after it.
+
+Sign-off passed 27 checks. Setup slack is +36.6 ps and hold +9.8 ps (FF), both equal to release
+1.1's, shift hold at the slow corner +26.2 ps against +23.3 ps, and power 103.4 mW. DRC, LVS, the
+grid, IR, routing and every electrical limit passed, and the goal on rerouted nets read 88 of at
+most 150. Two checks failed::
+
+    FAIL  frozen       15 of 16 items passed
+            fail layer/M1: 80 changes: _002972_ (VIA12 new at 119.205 144.801), ...
+    ERROR equiv        5 of 6 items passed
+            error registers: 5 of 10190 registers' next states are undecided: u_syndrome.partial_high_q[12], ...
+
+The frozen check counts a via's landing pad on M1 as an M1 change, where ``wiring_diff`` counts a
+via by its cut, so M1 left the held layers: the ECO changes seven masks, M1 only by via pads.
+The equivalence check is the command's limit (run 23), and ``signoff/pending`` holds it as a
+``tool:`` row, with ``make equiv-eco1`` standing in. Every own check of the ECO passed, among them
+the errata on release 1.1, E3's skew on the patched RTL, the equivalence, the wiring and base
+comparisons, scan, reset, targets, spares, IR, MBIST on the netlist and the hand-off.
+
+Release 1.2
+-----------
+
+Run 25 is ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=10`` in a fresh clone of commit
+``bef39de`` with an empty ``build/``, 4,180 s end to end. It rebuilt release 1.1 from RTL to GDS,
+with ``final.def`` byte for byte equal to run 20's, and then release 1.2 on it, with ``final.def``
+byte for byte equal to run 24's. The verdict lines and the own checks' PASS lines are in
+``runs/signoff_release_1.2.txt``.
+
+Release 1.1 gave SIGNOFF PASS with 30 checks passed, and all 26 of its own checks passed, the new
+base-layer digest and the ECO router's cases among them; the spare table and decap report came out
+as committed. Release 1.2 passed 29 checks, frozen against release 1.1 among them with every item
+(no cell added, removed, resized or moved, and layers V4 to M9 unchanged), and the record of run
+24 matched. Its one failed check is sign-off's equivalence, on the pending list as a ``tool:``
+row::
+
+    ERROR equiv        5 of 6 items passed, 375 s
+            error registers: 5 of 10190 registers' next states are undecided: u_syndrome.partial_high_q[12], ... [open: tool: ...]
+    SIGNOFF FAIL kloten_ecc_eco1 (not signed off): 29 passed; failed: equiv; not applicable: antenna, rebuilt, levels, faults
+
+At the release bars nothing may be open, so the pending row makes the verdict FAIL where a run
+without ``--release`` reads SIGNOFF OPEN, and make ends with status 1. All 14 own checks of
+release 1.2 passed, ``make equiv-eco1`` with them, which proves the ECO's netlist equal to the
+patched RTL register by register.
+
+Run 26 is ``.ci/run`` in a fresh clone of commit ``bef39de`` with an empty ``HOME``, while run 25's
+own checks of release 1.1 ran beside it: 9 steps passed in 535 s, the ECO configuration's lock,
+design, bench, coverage and mutants among them.
+
+=================================  =====================  =====================  =====================
+figure                             release 1.0 (run 15)   release 1.1 (run 20)   release 1.2 (run 25)
+=================================  =====================  =====================  =====================
+setup slack, worst (SS)            +26.3 ps               +36.6 ps               +36.6 ps
+hold slack, worst (FF)             +10.2 ps               +9.8 ps                +9.8 ps
+hold slack, shift (SS)             +13.8 ps               +23.3 ps               +26.2 ps
+IR drop at 1.25 times the power    11.2 mV, 16.0 mV       11.2 mV, 13.4 mV       11.2 mV, 13.4 mV
+power on the workload (TT)         103.3 mW               103.4 mW               103.4 mW
+spares in use, free spare reach    none                   none, 18.85 um         41, 40.3 um
+nets routed again, masks changed   n/a                    n/a                    88, 7
+equivalence with its RTL           sign-off               sign-off               own proof; sign-off
+                                                                                 leaves 5 undecided
+=================================  =====================  =====================  =====================
