@@ -3,12 +3,14 @@
 // A channel's ready is raised only after its valid has been seen, so a write
 // takes its address and data at the same edge and only one access is open at
 // a time. The access goes to kecc_regs over the four-phase level handshake,
-// and a core reset seen while it is open answers it with SLVERR. An address
-// that is not word-aligned is answered SLVERR here and never reaches the core.
+// and a core reset seen while it is open answers it with SLVERR. No ready
+// rises while the core reset is asserted. An address that is not word-aligned
+// is answered SLVERR here and never reaches the core.
 
 module kecc_axi_slave (
   input  logic        clk_ctrl,
   input  logic        ctrl_rst_sync_n,
+  input  logic        core_rst_sync_n,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -156,6 +158,18 @@ module kecc_axi_slave (
           end
         end
       endcase
+
+      // Nothing starts in a core reset
+      // The core reset asserts at once, one clk cycle before regs_busy can
+      // rise, so it holds the idle slave directly. A ready that is already
+      // high when the reset asserts completes its transfer, which is then
+      // answered SLVERR.
+      if ((state == S_IDLE) && !core_rst_sync_n) begin
+        s_axi_awready <= 1'b0;
+        s_axi_wready <= 1'b0;
+        s_axi_arready <= 1'b0;
+        state <= S_IDLE;
+      end
     end
   end
 

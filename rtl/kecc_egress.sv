@@ -50,6 +50,7 @@ module kecc_egress
   output logic [7:0]           ev_buffer_tag,
   output logic [3:0]           ev_buffer_device,
   output logic [15:0]          ev_buffer_info,
+  output logic                 ev_held_poisoned,
   output logic                 ev_credit_overflow
 );
 
@@ -226,5 +227,11 @@ module kecc_egress
       ev_buffer_info <= cur_info;
     end
   end
+
+  // A held line poisoned at dispatch
+  // A held line leaves with the pending source only when its tables were missing at dispatch,
+  // which the registers count as a pending poison. The stage still holds the line when its
+  // first beat's event is out.
+  assign ev_held_poisoned = ev_buffer_valid && (ev_buffer_source == 3'd7) && cur_held;
 
 endmodule

@@ -209,6 +209,9 @@ module kecc_line_buffer
   logic [1:0] poison_cause;
   logic       free_valid;
   logic [5:0] free_entry;
+  logic       store_valid;
+  logic [5:0] staged_entry_q;
+  logic       release_entry;
   logic       store_q;
 
   assign line_now = verdict_valid && verdict_half && !verdict_error;
@@ -224,7 +227,18 @@ module kecc_line_buffer
   // The free pick is one cycle stale after an allocation, so two stores need a cycle between
   // them. Lines arrive two cycles apart at the closest.
   assign store_wanted = line_now && !inline_go && !tables_missing;
-  assign store = store_wanted && running && free_valid && !store_q;
+  assign store = store_wanted && running && store_valid && !store_q;
+
+  // In the cycle after a staged line's first beat leaves, its entry is free but the registered
+  // pick does not show it yet. With no other entry free, the pick then holds that entry, which
+  // is taken.
+  logic release_q;
+
+  always_ff @(posedge clk) begin
+    release_q <= release_entry;
+  end
+
+  assign store_valid = free_valid || release_q;
   assign poison_line = line_now && !inline_go && !store;
 
   always_comb begin
@@ -361,7 +375,6 @@ module kecc_line_buffer
 
   logic [63:0]      held;
   logic [63:0][7:0] entry_tag;
-  logic             release_entry;
   logic [5:0]       release_index;
   logic             flush_clear;
 
@@ -418,13 +431,21 @@ module kecc_line_buffer
     end
   end
 
+  // With no entry free, the pick holds the staged line's entry instead. If that line's first
+  // beat leaves in this cycle, its entry is then offered in the next, see store_valid.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       free_valid <= 1'b0;
-      free_entry <= '0;
     end else begin
       free_valid <= pick_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_sync_n && pick_any) begin
       free_entry <= pick_entry;
+    end else begin
+      free_entry <= staged_entry_q;
     end
   end
 
@@ -785,7 +806,6 @@ module kecc_line_buffer
   // 64 lines and the MBIST walk below also finds a staged line that has not started. A fetch in
   // flight when MBIST entry starts is dropped here, and its entry is poisoned by the walk.
   logic       fetch_arrives;
-  logic [5:0] staged_entry_q;
 
   assign fetch_arrives = fetch_q && running;
   assign release_entry = stage_first_sent;

@@ -70,6 +70,7 @@ module kecc_regs (
 
   // other events
   input  logic              ev_pending_set,
+  input  logic              ev_held_poisoned,
   input  logic [1:0]        ev_protocol_count,
   input  logic              ev_credit_overflow,
   input  logic              ev_search_start
@@ -442,7 +443,7 @@ module kecc_regs (
   // Interrupt status and level
   assign irq_set = {inj_done,
                     (ev_protocol_count != 2'd0) || ev_credit_overflow,
-                    ev_pending_set,
+                    ev_pending_set || ev_held_poisoned,
                     log_dropped[1],
                     log_dropped[0],
                     log_offered[1],

@@ -52,6 +52,8 @@ module kecc_tap #(
   logic [15:0] mbist_shift;
   logic        bypass_shift;
   logic [13:0] status_sync;
+  logic        done_late;
+  logic        done_capture;
   logic        dr_out;
 
   // Controller
@@ -108,6 +110,16 @@ module kecc_tap #(
     .q   (status_sync)
   );
 
+  // Done qualifier
+  // The status bits resolve in their synchronizers independently, so done is
+  // taken one tck cycle late. A capture then never reads done without pass or
+  // fail, and done still falls at once when a new run clears the result.
+  always_ff @(posedge tck) begin
+    done_late <= status_sync[1];
+  end
+
+  assign done_capture = status_sync[1] && done_late;
+
   // Data registers
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -118,7 +130,7 @@ module kecc_tap #(
     end else begin
       if (state == CAPTURE_DR) begin
         idcode_shift <= IDCODE_VALUE;
-        mbist_shift <= {status_sync, 1'b0, mbist_run};
+        mbist_shift <= {status_sync[13:2], done_capture, status_sync[0], 1'b0, mbist_run};
         bypass_shift <= 1'b0;
       end else if (state == SHIFT_DR) begin
         if (ir == IR_IDCODE) begin

@@ -292,6 +292,7 @@ module kloten_ecc #(
   logic [3:0]   ev_buffer_device;
   logic [15:0]  ev_buffer_info;
   logic         ev_pending_set;
+  logic         ev_held_poisoned;
   logic         ev_search_start;
   logic         ev_credit_overflow;
   logic [6:0]   entries_used;
@@ -408,6 +409,7 @@ module kloten_ecc #(
     .stage_first_sent   (stage_first_sent),
     .credit_count       (credit_count),
     .ev_buffer_valid    (ev_buffer_valid),
+    .ev_held_poisoned   (ev_held_poisoned),
     .ev_buffer_status   (ev_buffer_status),
     .ev_buffer_source   (ev_buffer_source),
     .ev_buffer_tag      (ev_buffer_tag),
@@ -547,6 +549,7 @@ module kloten_ecc #(
     .ev_inline_device   (ev_inline_device),
     .ev_inline_info     (ev_inline_info),
     .ev_buffer_valid    (ev_buffer_valid),
+    .ev_held_poisoned   (ev_held_poisoned),
     .ev_buffer_status   (ev_buffer_status),
     .ev_buffer_source   (ev_buffer_source),
     .ev_buffer_tag      (ev_buffer_tag),
@@ -561,6 +564,7 @@ module kloten_ecc #(
   kecc_axi_slave u_axi_slave (
     .clk_ctrl          (ctrl_clk),
     .ctrl_rst_sync_n   (ctrl_rst_sync_n),
+    .core_rst_sync_n   (rst_sync_n),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
     .s_axi_awaddr      (s_axi_awaddr),

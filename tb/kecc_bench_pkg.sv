@@ -35,6 +35,10 @@ package kecc_bench_pkg;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  localparam int TAKEN_BEFORE_RESET = 0;
+  localparam int TAKEN_IN_RESET = 1;
+  localparam int TAKEN_AFTER_RESET = 2;
+
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST = 4'b1000;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
@@ -155,6 +159,23 @@ package kecc_bench_pkg;
     bit axi_expect_r = 1'b0;
     bit ctrl_reset = 1'b0;
     int ctrl_reset_age = 0;
+
+    // Handshakes counted at the rising edges of clk_ctrl while edge_watch is
+    // set. A request taken before rst_n falls may be answered either way, one
+    // taken while rst_n is low only SLVERR, and one taken after the reset OKAY.
+    bit edge_watch = 1'b0;
+    bit edge_seen = 1'b0;
+    string edge_case = "";
+    bit reset_released = 1'b0;
+    int aw_taken = 0;
+    int w_taken = 0;
+    int ar_taken = 0;
+    int writes_answered = 0;
+    int reads_answered = 0;
+    int write_taken_at = TAKEN_BEFORE_RESET;
+    int read_taken_at = TAKEN_BEFORE_RESET;
+    logic [2:0] ready_before = '0;
+    bit reset_before = 1'b0;
 
     // Set by a configuration write that runs beside the stimulus
     int mark_stage = 0;
@@ -369,6 +390,69 @@ package kecc_bench_pkg;
       end
       drive_read();
       -> tick;
+    endfunction
+
+    // Called by the top at every rising edge of clk_ctrl with the pins as the
+    // slave sees them at that edge
+    function void ctrl_edge(input logic rst_n_pin,
+                            input logic aw_valid, input logic aw_ready, input logic w_valid, input logic w_ready,
+                            input logic ar_valid, input logic ar_ready,
+                            input logic b_valid, input logic b_ready, input logic [1:0] b_resp,
+                            input logic r_valid, input logic r_ready, input logic [31:0] r_data, input logic [1:0] r_resp);
+      int writes_before = (aw_taken < w_taken) ? aw_taken : w_taken;
+      int reads_before = ar_taken;
+      int taken_at;
+      logic [2:0] ready_now = {aw_ready === 1'b1, w_ready === 1'b1, ar_ready === 1'b1};
+      if (!edge_watch)
+        return;
+      if (rst_n_pin !== 1'b1)
+        taken_at = TAKEN_IN_RESET;
+      else if (reset_released)
+        taken_at = TAKEN_AFTER_RESET;
+      else
+        taken_at = TAKEN_BEFORE_RESET;
+
+      // The readies are registered, so one that rose at the last edge shows now
+      if (edge_seen && reset_before && (ready_now & ~ready_before) != 3'b000)
+        fail($sformatf("%s: AXI ready rose at a clk_ctrl edge while rst_n was low, awready %b wready %b arready %b, valid %b %b %b",
+                       edge_case, aw_ready, w_ready, ar_ready, aw_valid, w_valid, ar_valid));
+      ready_before = ready_now;
+      reset_before = (rst_n_pin !== 1'b1);
+      edge_seen = 1'b1;
+
+      // Exactly one response for each request taken at an earlier edge
+      if (b_valid === 1'b1 && b_ready === 1'b1) begin
+        writes_answered++;
+        if (writes_answered > writes_before)
+          fail($sformatf("%s: write response %b with no write accepted", edge_case, b_resp));
+        else if (write_taken_at == TAKEN_IN_RESET && b_resp !== RESP_SLVERR)
+          fail($sformatf("%s: write taken while rst_n was low answered %b", edge_case, b_resp));
+        else if (write_taken_at == TAKEN_AFTER_RESET && b_resp !== RESP_OKAY)
+          fail($sformatf("%s: write taken after rst_n answered %b", edge_case, b_resp));
+      end
+      if (r_valid === 1'b1 && r_ready === 1'b1) begin
+        reads_answered++;
+        if (reads_answered > reads_before)
+          fail($sformatf("%s: read response %b with no read accepted", edge_case, r_resp));
+        else if (!((r_resp === RESP_OKAY && r_data === ID_VALUE) || (r_resp === RESP_SLVERR && r_data === 32'd0)))
+          fail($sformatf("%s: read of ID answered %b with %h", edge_case, r_resp, r_data));
+        else if (read_taken_at == TAKEN_IN_RESET && r_resp !== RESP_SLVERR)
+          fail($sformatf("%s: read taken while rst_n was low answered %b", edge_case, r_resp));
+        else if (read_taken_at == TAKEN_AFTER_RESET && r_resp !== RESP_OKAY)
+          fail($sformatf("%s: read taken after rst_n answered %b", edge_case, r_resp));
+      end
+
+      // Requests taken at this edge
+      if (aw_valid === 1'b1 && aw_ready === 1'b1)
+        aw_taken++;
+      if (w_valid === 1'b1 && w_ready === 1'b1)
+        w_taken++;
+      if (((aw_taken < w_taken) ? aw_taken : w_taken) != writes_before)
+        write_taken_at = taken_at;
+      if (ar_valid === 1'b1 && ar_ready === 1'b1) begin
+        ar_taken++;
+        read_taken_at = taken_at;
+      end
     endfunction
 
     int tck_falls = 0;
@@ -1505,6 +1589,7 @@ package kecc_bench_pkg;
       bit done;
       bit found;
       longint accepted;
+      logic [31:0] pending_before;
       logic [63:0] old_mask;
       logic [63:0] new_mask;
       logic [127:0] contrib;
@@ -1589,7 +1674,11 @@ package kecc_bench_pkg;
       read_log(REG_ULOG_STATUS, held, overflow, entry_log);
 
       // Tables marked invalid while a line waits for the bank: the waiting
-      // line is poisoned, and the spec leaves the running search open
+      // line is poisoned, and the spec leaves the running search open. Its
+      // poison is a pending-poison event, so IRQ_STATUS bit 4 and irq follow.
+      reg_write(REG_IRQ_STATUS, 32'h7F);
+      reg_write(REG_IRQ_ENABLE, 32'h10);
+      reg_read(REG_CNT_PENDING, pending_before);
       line = model.trial_line(mark, 1'b1, device, index);
       push_tagged(line, tag);
       line = model.trial_line(mark, 1'b1, device, index);
@@ -1611,6 +1700,19 @@ package kecc_bench_pkg;
       if (!found)
         fail($sformatf("no uncorrectable-log entry for tag %0d, poisoned with the tables invalid", queued_tag));
       read_log(REG_CLOG_STATUS, held, overflow, entry_log);
+      reg_read(REG_CNT_PENDING, data);
+      if (data != pending_before + 32'd1 + 32'(line_got_status[tag] == ST_POISON))
+        fail($sformatf("CNT_PENDING went from %0d to %0d for tag %0d poisoned with the tables invalid", pending_before, data, queued_tag));
+      reg_expect(REG_IRQ_STATUS, 32'h10, 32'h10, "pending poison of a waiting line with the tables invalid");
+      cycles(6);
+      if (pins.irq !== 1'b1)
+        fail($sformatf("irq low after tag %0d was poisoned with the tables invalid and pending poison enabled", queued_tag));
+      reg_write(REG_IRQ_STATUS, 32'h10);
+      cycles(6);
+      if (pins.irq !== 1'b0)
+        fail("irq stays high after pending poison is cleared");
+      reg_write(REG_IRQ_ENABLE, 32'h0);
+      reg_write(REG_IRQ_STATUS, 32'h7F);
 
       // A table write cut by rst_n just before it lands
       commit_reset(mark);
@@ -1640,6 +1742,77 @@ package kecc_bench_pkg;
         check_entry(entry_log[0], 6, -1, tag, 1023, 1'b1, "1,024 hits");
       drain();
       check_counters("tables");
+    endtask
+
+    // One credit into a full buffer sends the staged line's first beat in
+    // cycle X, which frees its entry. We place a line's decision at the ports
+    // in the cycle in which its first beat would leave in line, six cycles
+    // after its second half-burst, and time that line from the credit pulse
+    // with `lead`, the cycles from the pulse to X that the last round measured.
+    // A line decided in X may still find the entry in use, since the entry
+    // frees with that beat, so it may be poisoned (as buffer full). From X + 1
+    // on the line must be stored and come back corrected.
+    task entry_freed_round(input int offset, inout int lead, output int reached);
+      int tag;
+      int free_credits;
+      int held;
+      bit overflow;
+      bit pushed = 1'b0;
+      bit released = 1'b0;
+      longint credit_cycle;
+      longint freed = -1;
+      longint beats_before = 0;
+      logic [31:0] entry [$];
+
+      clear_logs();
+      cycles(credit_delay + 4);
+      free_credits = int'(credits_given - beats_taken);
+      credit_hold = 1'b1;
+      credit_release = 0;
+      for (int n = 0; n < free_credits / 2 + 64; n++)
+        push_line(model.clean_line());
+      wait_queue(0);
+      cycles(100);
+      reg_expect(REG_STATUS, 32'h00FF_007F, 32'h0000_0040, "full buffer before one credit");
+
+      credit_cycle = cycle + 20;
+      while ((!pushed || freed < 0) && cycle < credit_cycle + 100) begin
+        @(tick);
+        if (released && freed < 0 && beats_taken != beats_before)
+          freed = cycle;
+        if (!pushed && cycle >= credit_cycle + longint'(lead + offset - 8)) begin
+          push_tagged(model.decoder_line(1'b1), tag, 0, 1'b1);
+          pushed = 1'b1;
+        end
+        if (!released && cycle == credit_cycle - 1) begin
+          beats_before = beats_taken;
+          credit_release = 1;
+          released = 1'b1;
+        end
+      end
+      credit_hold = 1'b0;
+      drain();
+      if (freed < 0) begin
+        fail("no beat left a full buffer after one credit");
+        reached = -100;
+        return;
+      end
+      lead = int'(freed - credit_cycle);
+      reached = int'(line_sent[tag] + 6 - freed);
+      note($sformatf("tag %0d decided %0d cycles after the freeing beat, %0d cycles after the credit: status %0d", tag, reached, lead, line_got_status[tag]));
+
+      if (reached > 0 && line_got_status[tag] != ST_CORRECTED)
+        fail($sformatf("tag %0d needs the buffer, decided %0d cycles after one entry of a full buffer was freed: status %0d, expected corrected", tag, reached, line_got_status[tag]));
+      read_log(REG_ULOG_STATUS, held, overflow, entry);
+      if (line_got_status[tag] == ST_POISON) begin
+        if (held != 1)
+          fail($sformatf("%0d uncorrectable-log entries for one line poisoned as an entry was freed", held));
+        else
+          check_entry(entry[0], 7, 15, tag, 0, 1'b1, "line poisoned as an entry was freed");
+      end else if (held != 0) begin
+        fail($sformatf("%0d uncorrectable-log entries, first %h, for a line corrected by the decoder", held, entry[0]));
+      end
+      read_log(REG_CLOG_STATUS, held, overflow, entry);
     endtask
 
     // Credit starvation with a full buffer (design review R2, R4)
@@ -1734,6 +1907,23 @@ package kecc_bench_pkg;
       credit_hold = 1'b0;
       drain();
       check_counters("decoder failure beside line writes");
+
+      // One entry freed from a full buffer, and a line that needs the buffer
+      // decided in the cycle of the freeing beat and in each of the next three
+      begin
+        int lead = 3;
+        for (int offset = 0; offset <= 3; offset++) begin
+          int reached;
+          int tries = 0;
+          do begin
+            entry_freed_round(offset, lead, reached);
+            tries++;
+          end while (reached != offset && tries < 3);
+          if (reached != offset)
+            fail($sformatf("decision not placed %0d cycles after the freeing beat (reached %0d)", offset, reached));
+        end
+      end
+      check_counters("one entry freed from a full buffer");
     endtask
 
     task core_reset_now();
@@ -2041,6 +2231,111 @@ package kecc_bench_pkg;
       push_line(model.decoder_line(1'b1));
       drain();
       check_counters("after scan mode");
+      reset_axi_phases();
+    endtask
+
+    // A write, a read or both, raised in each clk cycle from four before to
+    // three after rst_n falls, with rst_n falling just before a clk_ctrl edge
+    // and just after one. No ready may rise while rst_n is low, and requests
+    // not taken stay up through the reset.
+    task reset_axi_phases();
+      int writes = 0;
+      int reads = 0;
+      note("AXI requests around rst_n");
+      axi_busy = 1'b1;
+      edge_seen = 1'b0;
+      edge_watch = 1'b1;
+      for (int phase = 0; phase < 2; phase++)
+        for (int lead = -4; lead <= 3; lead++)
+          for (int kind = 0; kind < 3; kind++) begin
+            bit with_write = (kind != 1);
+            bit with_read = (kind != 0);
+            bit finished = 1'b0;
+            string request;
+            string side;
+            int aw_before;
+            int w_before;
+            int ar_before;
+            longint fall;
+
+            // Phase 0 drops rst_n in the clk cycle that ends in a clk_ctrl edge
+            do @(tick); while (pins.clk_ctrl !== 1'(phase));
+            fall = cycle + 6;
+            request = "write and read";
+            if (kind == 0)
+              request = "write";
+            else if (kind == 1)
+              request = "read";
+            side = (phase == 0) ? "just before" : "just after";
+            if (lead < 0)
+              edge_case = $sformatf("%s raised %0d cycles before rst_n falls %s a clk_ctrl edge", request, -lead, side);
+            else
+              edge_case = $sformatf("%s raised %0d cycles after rst_n falls %s a clk_ctrl edge", request, lead, side);
+            reset_released = 1'b0;
+            write_taken_at = TAKEN_BEFORE_RESET;
+            read_taken_at = TAKEN_BEFORE_RESET;
+            aw_taken = 0;
+            w_taken = 0;
+            ar_taken = 0;
+            writes_answered = 0;
+            reads_answered = 0;
+            while (!finished && cycle < fall + 300) begin
+              @(tick);
+              if (cycle == fall + lead) begin
+                aw_before = aw_taken;
+                w_before = w_taken;
+                ar_before = ar_taken;
+                if (with_write) begin
+                  pins.s_axi_awvalid = 1'b1;
+                  pins.s_axi_awaddr = REG_IRQ_ENABLE;
+                  pins.s_axi_wvalid = 1'b1;
+                  pins.s_axi_wdata = 32'd0;
+                  pins.s_axi_bready = 1'b1;
+                  axi_expect_b = 1'b1;
+                end
+                if (with_read) begin
+                  pins.s_axi_arvalid = 1'b1;
+                  pins.s_axi_araddr = REG_ID;
+                  pins.s_axi_rready = 1'b1;
+                  axi_expect_r = 1'b1;
+                end
+              end
+              if (cycle == fall)
+                core_reset_now();
+              if (cycle == fall + 8) begin
+                pins.rst_n = 1'b1;
+                core_reset = 1'b0;
+                reset_released = 1'b1;
+              end
+              if (cycle > fall + lead) begin
+                if (aw_taken != aw_before)
+                  pins.s_axi_awvalid = 1'b0;
+                if (w_taken != w_before)
+                  pins.s_axi_wvalid = 1'b0;
+                if (ar_taken != ar_before)
+                  pins.s_axi_arvalid = 1'b0;
+              end
+              finished = reset_released && ready_seen && cycle > fall + 20
+                         && !pins.s_axi_awvalid && !pins.s_axi_wvalid && !pins.s_axi_arvalid
+                         && writes_answered == aw_taken && writes_answered == w_taken && reads_answered == ar_taken;
+            end
+            if (!finished)
+              fail($sformatf("%s: not finished, %0d/%0d/%0d taken, %0d/%0d answered",
+                             edge_case, aw_taken, w_taken, ar_taken, writes_answered, reads_answered));
+            pins.s_axi_awvalid = 1'b0;
+            pins.s_axi_wvalid = 1'b0;
+            pins.s_axi_arvalid = 1'b0;
+            cycles(6);
+            pins.s_axi_bready = 1'b0;
+            pins.s_axi_rready = 1'b0;
+            axi_expect_b = 1'b0;
+            axi_expect_r = 1'b0;
+            writes += writes_answered;
+            reads += reads_answered;
+          end
+      edge_watch = 1'b0;
+      axi_busy = 1'b0;
+      note($sformatf("%0d writes and %0d reads taken around rst_n", writes, reads));
     endtask
 
     // MBIST through the TAP (design review R7, R8)

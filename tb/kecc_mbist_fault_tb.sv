@@ -55,6 +55,7 @@ module kecc_mbist_fault_tb;
   bind fakeram_256x128 kecc_stuck_256x128 u_stuck ();
   bind fakeram7_256x32 kecc_stuck_256x32 u_stuck ();
   bind fakeram7_64x256 kecc_stuck_64x256 u_stuck ();
+  bind kecc_tap kecc_status_skew u_skew ();
 
   // Clocks: clk_ctrl is clk divided by two with rising edges aligned, and
   // tck runs on its own
@@ -165,11 +166,14 @@ module kecc_mbist_fault_tb;
       fail($sformatf("IR captures %b", captured[3:0]));
   endtask
 
+  realtime capture_time = 0.0;
+
   task automatic tap_dr(input logic [15:0] data, output logic [15:0] captured);
     logic unused;
     tap_clock(1'b1, 1'b0, unused);
     tap_clock(1'b0, 1'b0, unused);
     tap_clock(1'b0, 1'b0, unused);
+    capture_time = $realtime;
     tap_shift(data, 16, captured);
   endtask
 
@@ -217,6 +221,86 @@ module kecc_mbist_fault_tb;
     expect_status(status, faulty, $sformatf("bit %0d stuck in memories %b", position, faulty));
   endtask
 
+  // Result skew at the capture (+test=status_skew). Mode 1 lets the
+  // synchronized done resolve one tck cycle before pass and fail, mode 2 one
+  // cycle after them. kecc_status_skew, bound into the TAP, forces the skew
+  // and notes when; the run aims a capture at the edge that reads it.
+  localparam real TCK_NS = 20.0;
+
+  string test_name = "mbist_fault";
+  int skew_mode = 0;
+  int skew_bound = 0;
+  realtime skew_time = -1.0;
+
+  task automatic check_result(input logic [15:0] status, input string what);
+    if (status[3] === 1'b1 && status[4] !== 1'b1 && status[15:5] === '0)
+      fail($sformatf("%s: capture at %0.1f ns reads done without pass or a fail bit, MBIST status %h", what, capture_time, status));
+  endtask
+
+  task automatic skewed_run(input int mode, inout realtime delay, output bit hit);
+    logic [15:0] captured;
+    logic [15:0] status;
+    realtime start;
+    int idles;
+    int polls = 0;
+    string what = (mode == 1) ? "done ahead of pass and fail" : "pass and fail ahead of done";
+
+    skew_time = -1.0;
+    skew_mode = mode;
+    hit = 1'b0;
+    tap_dr(16'h1, captured);
+    start = $realtime;
+
+    // A scan started now captures on its third rising edge
+    idles = $rtoi((start + delay + TCK_NS / 2.0 - $realtime) / TCK_NS + 0.5) - 3;
+    if (idles > 0)
+      tap_idle(idles);
+    do begin
+      tap_dr(16'h1, status);
+      check_result(status, what);
+      if (skew_time >= 0.0 && capture_time > skew_time && capture_time < skew_time + TCK_NS) begin
+        hit = 1'b1;
+        $display("%s: capture at %0.1f ns on the skewed edge reads MBIST status %h", what, capture_time, status);
+      end
+      polls++;
+      tap_idle(1);
+    end while (status[3] !== 1'b1 && polls < 40);
+    if (status[3] !== 1'b1)
+      fail($sformatf("%s: MBIST not done after %0d polls, status %h", what, polls, status));
+    tap_dr(16'h0, captured);
+    check_result(captured, what);
+    expect_status(captured, '0, what);
+    skew_mode = 0;
+    tap_idle(2);
+    runs++;
+
+    if (skew_time < 0.0)
+      fail($sformatf("%s: done never rose at the synchronizer", what));
+    else
+      delay = skew_time - start;
+  endtask
+
+  task automatic status_skew();
+    realtime delay = 2300.0;
+    bit hit;
+    if (skew_bound != 1)
+      fail($sformatf("%0d TAPs with a skew module bound, expected 1", skew_bound));
+    for (int mode = 1; mode <= 2; mode++) begin
+      hit = 1'b0;
+      for (int attempt = 0; attempt < 5 && !hit; attempt++)
+        skewed_run(mode, delay, hit);
+      if (!hit)
+        fail($sformatf("skew mode %0d: no capture landed on the skewed edge in 5 runs", mode));
+    end
+    if (errors == 0) begin
+      $display("PASS status skew: no capture read done without a result, in %0d runs", runs);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
   // Positions 0 to 255 in steps of +bit_step. The default of 51 keeps the run
   // short for sign-off and still sticks every group of memories, up to bit 255.
   // The own checks sweep every bit with +bit_step=1.
@@ -231,6 +315,9 @@ module kecc_mbist_fault_tb;
     int both = 0;
 
     void'($value$plusargs("bit_step=%d", bit_step));
+    void'($value$plusargs("test=%s", test_name));
+    if (test_name != "mbist_fault" && test_name != "status_skew")
+      fail($sformatf("unknown test %s", test_name));
     if (bit_step < 1 || bit_step > 255) begin
       fail($sformatf("+bit_step=%0d is outside 1 to 255", bit_step));
       bit_step = 51;
@@ -253,6 +340,9 @@ module kecc_mbist_fault_tb;
     tap_dr(16'h0, captured);
     if (captured[15:2] !== '0)
       fail($sformatf("MBIST status %h before any run", captured));
+
+    if (test_name == "status_skew")
+      status_skew();
 
     mbist_run(status);
     expect_status(status, '0, "no fault");
@@ -374,5 +464,43 @@ module kecc_stuck_64x256;
         2'd1: force fakeram7_64x256.rd_out[b] = 1'b1;
         default: release fakeram7_64x256.rd_out[b];
       endcase
+  end
+endmodule
+
+// Bound into the TAP: for one tck cycle after the synchronized done rises,
+// part of the result is forced back to its old value, once a run
+module kecc_status_skew;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic [13:0] previous = '0;
+  logic [13:0] settled;
+  logic [13:0] skewed;
+  bit held = 1'b0;
+
+  initial
+    kecc_mbist_fault_tb.skew_bound++;
+
+  // The bus is forced to its settled value just before the release, because
+  // a simulator that merges status_sync with the synchronizer's flop keeps a
+  // released value until that flop is written again
+  always @(negedge kecc_mbist_fault_tb.tck) begin
+    if (held) begin
+      force kecc_tap.status_sync = settled;
+      release kecc_tap.status_sync;
+      held = 1'b0;
+    end else if (kecc_mbist_fault_tb.skew_mode != 0 && kecc_mbist_fault_tb.skew_time < 0.0
+                 && kecc_tap.status_sync[1] === 1'b1 && previous[1] !== 1'b1) begin
+      settled = kecc_tap.status_sync;
+      skewed = settled;
+      if (kecc_mbist_fault_tb.skew_mode == 1)
+        skewed[13:2] = previous[13:2];
+      else
+        skewed[1] = previous[1];
+      force kecc_tap.status_sync = skewed;
+      held = 1'b1;
+      kecc_mbist_fault_tb.skew_time = $realtime;
+    end
+    previous = kecc_tap.status_sync;
   end
 endmodule

@@ -167,6 +167,11 @@ module kloten_ecc_tb;
     scan_in = bench.pins.scan_in;
   end
 
+  // AXI handshakes at each rising edge of clk_ctrl, read before the edge acts
+  always @(posedge clk_ctrl)
+    bench.ctrl_edge(rst_n, s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_arvalid, s_axi_arready,
+                    s_axi_bvalid, s_axi_bready, s_axi_bresp, s_axi_rvalid, s_axi_rready, s_axi_rdata, s_axi_rresp);
+
   always @(negedge tck) begin
     bench.tck_fall();
     #0.05;
