@@ -89,7 +89,11 @@ run gatesyn ref --top kloten_ecc {*}$parameters {*}$library_words \
     --findings $work/in/reference.found -o $work/in/reference.v {*}$sources
 
 # Netlists
-file copy $synthesized $work/in/synthesized.v
+# The clock gates that synthesis added turn back into the enables they hold
+# for the proof against the RTL, which pairs no gate with a register. Each
+# gate passes an edge exactly when its enable was high before it, and the
+# timing checks of the gates' enables hold that in the layout.
+run python3 scripts/ungate_netlist.py $synthesized $work/in/ungated.v
 without_scan_out $synthesized $work/in/synthesized_core.v
 without_scan_out $netlist $work/in/layout_core.v
 
@@ -133,12 +137,12 @@ if {[setting EQUIV_REGISTERS ""] ne ""} {
 # We go through the synthesized netlist, because a direct proof of a placed
 # netlist against the RTL had no answer after half an hour. The first step
 # lets registers go free, since they pair with the RTL's only through the
-# hints of the synthesis stages. The second pairs them by name.
+# hints of the synthesis stages. The second pairs them by name, gates and all.
 set hints [file normalize $synth_dir/stages]
 if {![file isdirectory $hints]} {
     fail "no stages of synthesis in $hints"
 }
-write_job $work/synthesis.yaml {in/reference.v in/reference.v.boxes} {in/synthesized.v in/reference.v.boxes} \
+write_job $work/synthesis.yaml {in/reference.v in/reference.v.boxes} {in/ungated.v in/reference.v.boxes} \
     [list "mode: replace" "golden_x: free" "coarse_cells: true" "hints: \['$hints'\]" "log_file: 'synthesis.log'"]
 write_job $work/layout.yaml in/synthesized_core.v in/layout_core.v [list "log_file: 'layout.log'"]
 

@@ -18,9 +18,16 @@ foreach library $libraries {
 
 # Cells
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to the QN flops
-# that layout swaps for SDFH and SDFL. Scan flops and clock gates come only
-# from layout and from the RTL's own instances.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7* ICG*_ASAP7*}
+# that layout swaps for SDFH and SDFL. Scan flops come only from layout.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* SDF*_ASAP7*}
+
+# Clock gates
+# An enable shared by four or more register bits becomes a kit clock gate in
+# place of the hold muxes, so idle registers see no clock edge. The gates come
+# with their test enable tied low, and layout joins it to scan_en.
+if {[setting CLOCK_GATING 1]} {
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+}
 
 # Registers
 # We keep every register of the RTL under its own name and polarity, so that
