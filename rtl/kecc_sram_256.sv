@@ -1,11 +1,12 @@
-// 256-word memory with its BIST mux and comparator. WIDTH selects the macro:
-// 128 gives fakeram_256x128 (syndrome tables), 32 gives fakeram7_256x32
-// (position tables); no other width has a macro.
+// 256-word memory with its clock gate, BIST mux and comparator. WIDTH selects
+// the macro: 128 gives fakeram_256x128 (syndrome tables), 32 gives
+// fakeram7_256x32 (position tables); no other width has a macro.
 
 module kecc_sram_256 #(
   parameter int WIDTH = 128
 ) (
   input  logic              clk,
+  input  logic              scan_en,
 
   // functional port
   input  logic              ce,
@@ -25,6 +26,7 @@ module kecc_sram_256 #(
   output logic              bist_fail
 );
 
+  logic              macro_clk;
   logic              macro_ce;
   logic              macro_we;
   logic [7:0]        macro_addr;
@@ -38,9 +40,20 @@ module kecc_sram_256 #(
   assign macro_addr = bist_sel ? bist_addr : addr;
   assign macro_wdata = bist_sel ? {WIDTH{bist_value}} : wdata;
 
+  // Macro clock gate
+  // The macro's view charges every clock edge, even with ce_in low, so we
+  // pass only the edges where the macro is enabled. The comparator flops
+  // below stay on the free clock.
+  kecc_clk_gate u_macro_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   if (WIDTH == 128) begin : g_256x128
     fakeram_256x128 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (macro_ce),
       .we_in   (macro_we),
       .addr_in (macro_addr),
@@ -49,7 +62,7 @@ module kecc_sram_256 #(
     );
   end else if (WIDTH == 32) begin : g_256x32
     fakeram7_256x32 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (macro_ce),
       .we_in   (macro_we),
       .addr_in (macro_addr),
@@ -73,7 +86,7 @@ module kecc_sram_256 #(
   always_ff @(posedge clk) begin
     if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (compare_pending && (rdata != {WIDTH{expected_bit}})) begin
+    end else if (compare_pending && (expected_bit ? !(&rdata) : (|rdata))) begin
       bist_fail <= 1'b1;
     end
   end

@@ -1,7 +1,8 @@
-// 256-bit wide 64-word memory with its BIST mux and comparator
+// 256-bit wide 64-word memory with its clock gate, BIST mux and comparator
 
 module kecc_sram_64x256 (
   input  logic          clk,
+  input  logic          scan_en,
 
   // functional port
   input  logic          ce,
@@ -22,6 +23,7 @@ module kecc_sram_64x256 (
 );
 
   logic          bist_in_range;
+  logic          macro_clk;
   logic          macro_ce;
   logic          macro_we;
   logic [5:0]    macro_addr;
@@ -38,8 +40,19 @@ module kecc_sram_64x256 (
   assign macro_addr = bist_sel ? bist_addr[5:0] : addr;
   assign macro_wdata = bist_sel ? {256{bist_value}} : wdata;
 
+  // Macro clock gate
+  // The macro's view charges every clock edge, even with ce_in low, so we
+  // pass only the edges where the macro is enabled. The comparator flops
+  // below stay on the free clock.
+  kecc_clk_gate u_macro_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
@@ -60,7 +73,7 @@ module kecc_sram_64x256 (
   always_ff @(posedge clk) begin
     if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (compare_pending && (rdata != {256{expected_bit}})) begin
+    end else if (compare_pending && (expected_bit ? !(&rdata) : (|rdata))) begin
       bist_fail <= 1'b1;
     end
   end

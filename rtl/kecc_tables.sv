@@ -7,6 +7,7 @@
 module kecc_tables (
   input  logic                clk,
   input  logic                rst_sync_n,
+  input  logic                scan_en,
 
   // Load path from the registers
   input  logic                tbl_commit,
@@ -68,6 +69,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(128)) u_syn0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[0]),
     .we           (write_select[0]),
     .addr         (memory_addr),
@@ -85,6 +87,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(128)) u_syn1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[1]),
     .we           (write_select[1]),
     .addr         (memory_addr),
@@ -102,6 +105,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(128)) u_syn2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[2]),
     .we           (write_select[2]),
     .addr         (memory_addr),
@@ -119,6 +123,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(128)) u_syn3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[3]),
     .we           (write_select[3]),
     .addr         (memory_addr),
@@ -136,6 +141,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(32)) u_pos0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[0]),
     .we           (write_select[0]),
     .addr         (memory_addr),
@@ -153,6 +159,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(32)) u_pos1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[1]),
     .we           (write_select[1]),
     .addr         (memory_addr),
@@ -170,6 +177,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(32)) u_pos2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[2]),
     .we           (write_select[2]),
     .addr         (memory_addr),
@@ -187,6 +195,7 @@ module kecc_tables (
 
   kecc_sram_256 #(.WIDTH(32)) u_pos3 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (memory_ce[3]),
     .we           (write_select[3]),
     .addr         (memory_addr),

@@ -300,6 +300,7 @@ module kloten_ecc #(
   kecc_line_buffer u_line_buffer (
     .clk                (core_clk),
     .rst_sync_n         (rst_sync_n),
+    .scan_en            (scan_en),
     .orphan_valid       (orphan_valid),
     .orphan_tag         (orphan_tag),
     .drop_valid         (drop_valid),
@@ -477,6 +478,7 @@ module kloten_ecc #(
   kecc_tables u_tables (
     .clk               (core_clk),
     .rst_sync_n        (rst_sync_n),
+    .scan_en           (scan_en),
     .tbl_commit        (tbl_commit),
     .tbl_index         (tbl_index),
     .tbl_contrib       (tbl_contrib),
@@ -513,6 +515,7 @@ module kloten_ecc #(
   kecc_regs u_regs (
     .clk                (core_clk),
     .rst_sync_n         (rst_sync_n),
+    .scan_en            (scan_en),
     .req                (reg_req),
     .req_write          (reg_req_write),
     .req_addr           (reg_req_addr),
