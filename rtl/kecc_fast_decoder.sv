@@ -1,8 +1,9 @@
-// Direct decoder for up to two symbol errors a codeword, one codeword a cycle in two stages.
-// Stage 1 forms Peterson's determinant D and the locator D x^2 + A x + B from S0..S3, searches
-// the 40 locators for its roots, checks that it also generates S4..S7, and tests for a single
-// error at X = S1 / S0. Stage 2 takes the lower root X and the values Y_high = (S1 + S0 X) D / A
-// and Y_low = Y_high + S0, which hold because X_low + X_high = A / D.
+// Direct decoder for two symbol errors a codeword, one codeword a cycle in two stages. Stage 1
+// forms Peterson's determinant D and the locator D x^2 + A x + B from S0..S3, searches the 40
+// locators for its roots and checks that it also generates S4..S7. Stage 2 takes the lower root
+// X and the values Y_high = (S1 + S0 X) D / A and Y_low = Y_high + S0, which hold because
+// X_low + X_high = A / D. A single symbol error lies inside one device, where the caller's
+// device test already corrects it, so we do not test for one here.
 
 module kecc_fast_decoder
   import kecc_pkg::*;
@@ -61,33 +62,10 @@ module kecc_fast_decoder
     end
   end
 
-  // Single error: S0 S_(j+1) = S1 S_j for j = 3..6 (j = 1, 2 are D = 0 and A = 0)
-  logic [6:3] ratio_zero;
-  logic       single_found;
-  logic [5:0] single_symbol;
-
-  always_comb begin
-    for (int j = 3; j < 7; j++) begin
-      ratio_zero[j] = ((gf_mul(syndrome[0], syndrome[j + 1]) ^ gf_mul(syndrome[1], syndrome[j])) == 8'h00);
-    end
-    single_found = 1'b0;
-    single_symbol = '0;
-    for (int i = 0; i < NUM_SYMBOLS; i++) begin
-      if (syndrome[1] == gf_mul_const(syndrome[0], LOCATOR[i])) begin
-        single_found = 1'b1;
-        single_symbol = single_symbol | 6'(i);
-      end
-    end
-  end
-
   // Stage 1 registers
   gf_t [1:0]              syndrome_s1;
   gf_t                    determinant_s1;
   gf_t                    inverse_a_s1;
-  logic                   term_a_zero_s1;
-  logic [6:3]             ratio_zero_s1;
-  logic                   single_found_s1;
-  logic [5:0]             single_symbol_s1;
   gf_t [5:2]              residual_s1;
   logic [NUM_SYMBOLS-1:0] root_s1;
 
@@ -95,10 +73,6 @@ module kecc_fast_decoder
     syndrome_s1 <= syndrome[1:0];
     determinant_s1 <= determinant;
     inverse_a_s1 <= INVERSE[term_a];
-    term_a_zero_s1 <= (term_a == 8'h00);
-    ratio_zero_s1 <= ratio_zero;
-    single_found_s1 <= single_found && (syndrome[0] != 8'h00);
-    single_symbol_s1 <= single_symbol;
     residual_s1 <= residual;
     root_s1 <= root;
   end
@@ -134,45 +108,37 @@ module kecc_fast_decoder
   // Verdict
   // We leave the verdict unregistered so that the caller can register it with its own verdict.
   // A zero syndrome gives found = 0, because the caller treats clean codewords itself.
-  logic       single_ok;
-  logic       double_ok;
-  logic [1:0] count;
+  logic double_ok;
 
-  always_comb begin
-    single_ok = single_found_s1 && (determinant_s1 == 8'h00) && term_a_zero_s1 && (&ratio_zero_s1);
-    double_ok = (determinant_s1 != 8'h00) && (residual_s1 == 32'h0) && (lower_hot != upper_hot);
-    found = single_ok || double_ok;
-    if (double_ok) begin
-      count = 2'd2;
-    end else if (single_ok) begin
-      count = 2'd1;
-    end else begin
-      count = 2'd0;
-    end
-  end
+  assign double_ok = (determinant_s1 != 8'h00) && (residual_s1 == 32'h0) && (lower_hot != upper_hot);
+  assign found = double_ok;
+  assign found_device = lower_symbol[5:2];
 
   // Values
-  // We clear the partial term of a single error to leave S0 as its value.
-  gf_t        partial;
-  gf_t        reciprocal;
-  gf_t        upper_value;
-  gf_t        lower_value;
-  logic [5:0] first_symbol;
+  gf_t partial;
+  gf_t reciprocal;
+  gf_t upper_value;
+  gf_t lower_value;
 
   always_comb begin
-    partial = double_ok ? (gf_mul(syndrome_s1[0], lower_locator) ^ syndrome_s1[1]) : 8'h00;
+    partial = gf_mul(syndrome_s1[0], lower_locator) ^ syndrome_s1[1];
     reciprocal = gf_mul(determinant_s1, inverse_a_s1);
     upper_value = gf_mul(partial, reciprocal);
     lower_value = upper_value ^ syndrome_s1[0];
-    first_symbol = double_ok ? lower_symbol : single_symbol_s1;
-    found_device = first_symbol[5:2];
   end
 
   // Stage 2 registers
+  logic        double_q;
+  logic [13:0] lower_q;
+  logic [13:0] upper_q;
+
   always_ff @(posedge clk) begin
-    out_count <= count;
-    out_corr[14:0] <= (count != 2'd0) ? {1'b1, first_symbol, lower_value} : 15'h0;
-    out_corr[29:15] <= double_ok ? {1'b1, upper_symbol, upper_value} : 15'h0;
+    double_q <= double_ok;
+    lower_q <= double_ok ? {lower_symbol, lower_value} : 14'h0;
+    upper_q <= double_ok ? {upper_symbol, upper_value} : 14'h0;
   end
+
+  assign out_count = {double_q, 1'b0};
+  assign out_corr = {double_q, upper_q, double_q, lower_q};
 
 endmodule

@@ -24,6 +24,7 @@ module kecc_line_buffer
 (
   input  logic                 clk,
   input  logic                 rst_sync_n,
+  input  logic                 scan_en,
 
   // ingress
   input  logic                 orphan_valid,
@@ -258,8 +259,8 @@ module kecc_line_buffer
   logic       note_go_q;
   logic       note_held_q;
   logic [7:0] note_tag_q;
-  logic [1:0] note_status_q;
-  logic [2:0] note_source_q;
+  logic       note_corrected_q;
+  logic       note_marked_q;
   logic [3:0] note_device_q;
   logic [3:0] note_count0_q;
   logic [5:0] note_entry_q;
@@ -268,13 +269,19 @@ module kecc_line_buffer
   logic       outcome_go_q;
   logic       outcome_write_q;
   logic [7:0] outcome_tag_q;
-  logic [1:0] outcome_status_q;
-  logic [2:0] outcome_source_q;
+  logic       outcome_corrected_q;
+  logic       outcome_marked_q;
   logic [3:0] outcome_device_q;
   logic [3:0] outcome_count0_q;
   logic [3:0] outcome_count1_q;
   logic [5:0] outcome_entry_q;
+  logic [1:0] outcome_status;
+  logic [2:0] outcome_source;
+  logic [4:0] outcome_count;
   logic [15:0] outcome_info;
+  logic       ev_inline_corrected;
+  logic       ev_inline_marked;
+  logic [4:0] ev_inline_count;
 
   always_comb begin
     if (kind0_q != 2'd0) begin
@@ -302,40 +309,49 @@ module kecc_line_buffer
 
   always_ff @(posedge clk) begin
     note_tag_q <= verdict_tag;
-    note_status_q <= inline_status;
-    note_source_q <= marked_plus_one ? SRC_INLINE_MARK : SRC_INLINE;
+    note_corrected_q <= corrected;
+    note_marked_q <= marked_plus_one;
     note_device_q <= note_device;
     note_count0_q <= fix_count;
     note_entry_q <= free_entry;
     outcome_tag_q <= note_tag_q;
-    outcome_status_q <= note_status_q;
-    outcome_source_q <= note_source_q;
+    outcome_corrected_q <= note_corrected_q;
+    outcome_marked_q <= note_marked_q;
     outcome_device_q <= note_device_q;
     outcome_count0_q <= note_count0_q;
     outcome_count1_q <= fix_count;
     outcome_entry_q <= note_entry_q;
   end
 
-  assign outcome_info = {11'd0, {1'b0, outcome_count0_q} + {1'b0, outcome_count1_q}};
+  // A line sent in line is clean or corrected, by the corrector alone or with the mark, so its
+  // status and source keep one register bit each
+  assign outcome_status = outcome_corrected_q ? ST_CORRECTED : ST_CLEAN;
+  assign outcome_source = outcome_marked_q ? SRC_INLINE_MARK : SRC_INLINE;
+  assign outcome_count = {1'b0, outcome_count0_q} + {1'b0, outcome_count1_q};
+  assign outcome_info = {11'd0, outcome_count};
 
   // A held line reports from the egress when it leaves, so only lines sent now report here
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ev_inline_valid <= 1'b0;
-      ev_inline_status <= '0;
-      ev_inline_source <= '0;
+      ev_inline_corrected <= 1'b0;
+      ev_inline_marked <= 1'b0;
       ev_inline_tag <= '0;
       ev_inline_device <= '0;
-      ev_inline_info <= '0;
+      ev_inline_count <= '0;
     end else begin
       ev_inline_valid <= outcome_go_q;
-      ev_inline_status <= outcome_status_q;
-      ev_inline_source <= outcome_source_q;
+      ev_inline_corrected <= outcome_corrected_q;
+      ev_inline_marked <= outcome_marked_q;
       ev_inline_tag <= outcome_tag_q;
       ev_inline_device <= outcome_device_q;
-      ev_inline_info <= outcome_info;
+      ev_inline_count <= outcome_count;
     end
   end
+
+  assign ev_inline_status = ev_inline_corrected ? ST_CORRECTED : ST_CLEAN;
+  assign ev_inline_source = ev_inline_marked ? SRC_INLINE_MARK : SRC_INLINE;
+  assign ev_inline_info = {11'd0, ev_inline_count};
 
   // Codeword 0 held for the line write
   logic                 write_q;
@@ -344,8 +360,9 @@ module kecc_line_buffer
   logic                 write_marked_q;
   logic [3:0]           write_mark_dev_q;
   logic [5:0]           write_entry_q;
-  logic [BEAT_BITS-1:0] hold_beat0_q;
   logic [63:0]          hold_syndrome0_q;
+  logic                 beat_raw;
+  logic [BEAT_BITS-1:0] line_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -360,12 +377,16 @@ module kecc_line_buffer
   // The line write and, for a line corrected in line, its outcome write a cycle later
   assign line_busy = write_q || outcome_write_q;
 
+  // One beat select serves codeword 0 in the store cycle and codeword 1 in the line write, which
+  // never fall in the same cycle
+  assign beat_raw = write_q ? write_engine_q : needs_engine;
+  assign line_beat = beat_raw ? data_beat(raw_data) : fix_data;
+
   always_ff @(posedge clk) begin
     write_engine_q <= needs_engine;
     write_marked_q <= fix_mark_en;
     write_mark_dev_q <= fix_mark_dev;
     write_entry_q <= free_entry;
-    hold_beat0_q <= needs_engine ? data_beat(raw_data) : fix_data;
     hold_syndrome0_q <= raw_syndrome;
   end
 
@@ -375,8 +396,10 @@ module kecc_line_buffer
 
   logic [63:0]      held;
   logic [63:0][7:0] entry_tag;
+  logic [5:0]       tag_index;
   logic [5:0]       release_index;
   logic             flush_clear;
+  logic [6:0]       walk;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n || flush_clear) begin
@@ -493,13 +516,14 @@ module kecc_line_buffer
   logic [5:0]              decoder_slot_entry;
   logic                    decoder_slot_fix;
   logic [239:0]            decoder_slot_corr;
+  logic [3:0]              decoder_slot_count;
   logic [OUTCOME_BITS-1:0] decoder_slot_outcome;
   logic                    trial_busy;
   logic                    trial_slot;
   logic [5:0]              trial_slot_entry;
   logic                    trial_slot_fix;
   logic [239:0]            trial_slot_corr;
-  logic [OUTCOME_BITS-1:0] trial_slot_outcome;
+  logic [OUTCOME_BITS-7:0] trial_slot_outcome;
 
   engine_t                 engine;
   logic                    engine_trial;
@@ -529,24 +553,25 @@ module kecc_line_buffer
   // Slot fill
   // Each engine has at most one job between dispatch and the end of its correction, so a slot
   // is always free when its done pulse comes.
+  // The decoder's outcome is rebuilt from the slot's fix bit and count. No trial outcome uses the
+  // top six info bits, so the trial slot leaves them out.
   logic                    trial_tables_fill;
-  logic [OUTCOME_BITS-1:0] decoder_outcome;
-  logic [OUTCOME_BITS-1:0] trial_outcome;
+  logic [OUTCOME_BITS-7:0] trial_outcome;
 
   always_comb begin
-    if (dec_done_ok) begin
-      decoder_outcome = {12'd0, dec_done_count, NO_DEVICE, SRC_DECODER, ST_CORRECTED};
+    if (decoder_slot_fix) begin
+      decoder_slot_outcome = {12'd0, decoder_slot_count, NO_DEVICE, SRC_DECODER, ST_CORRECTED};
     end else begin
-      decoder_outcome = {16'd0, NO_DEVICE, SRC_DECODER_FAIL, ST_POISON};
+      decoder_slot_outcome = {16'd0, NO_DEVICE, SRC_DECODER_FAIL, ST_POISON};
     end
     if (trial_tables_fill) begin
-      trial_outcome = {14'd0, CAUSE_TABLES, NO_DEVICE, SRC_PENDING, ST_POISON};
+      trial_outcome = {8'd0, CAUSE_TABLES, NO_DEVICE, SRC_PENDING, ST_POISON};
     end else if (trial_done_multi) begin
-      trial_outcome = {6'd0, trial_done_pattern, NO_DEVICE, SRC_TRIAL_MULTI, ST_POISON};
+      trial_outcome = {trial_done_pattern, NO_DEVICE, SRC_TRIAL_MULTI, ST_POISON};
     end else if (trial_done_hit) begin
-      trial_outcome = {6'd0, trial_done_pattern, trial_done_device, SRC_TRIAL, ST_TRIAL};
+      trial_outcome = {trial_done_pattern, trial_done_device, SRC_TRIAL, ST_TRIAL};
     end else begin
-      trial_outcome = {16'd0, NO_DEVICE, SRC_TRIAL_NONE, ST_POISON};
+      trial_outcome = {10'd0, NO_DEVICE, SRC_TRIAL_NONE, ST_POISON};
     end
   end
 
@@ -575,7 +600,7 @@ module kecc_line_buffer
       decoder_slot_entry <= dec_done_entry;
       decoder_slot_fix <= dec_done_ok;
       decoder_slot_corr <= dec_done_corr;
-      decoder_slot_outcome <= decoder_outcome;
+      decoder_slot_count <= dec_done_count;
     end
     if (trial_tables_fill) begin
       trial_slot_entry <= trial_head;
@@ -597,10 +622,10 @@ module kecc_line_buffer
   // next cycle after all, the read is repeated. A line that leaves poisoned only has its outcome
   // written.
   logic                 engine_second;
-  logic [BEAT_BITS-1:0] mask_q;
+  logic [BEAT_BITS-1:0] hold_q;
 
   assign engine_corr = engine_trial ? trial_slot_corr : decoder_slot_corr;
-  assign engine_outcome = engine_trial ? trial_slot_outcome : decoder_slot_outcome;
+  assign engine_outcome = engine_trial ? {6'd0, trial_slot_outcome} : decoder_slot_outcome;
   assign engine_entry = engine_trial ? trial_slot_entry : decoder_slot_entry;
 
   assign engine_write = (engine == ENGINE_WRITE) && !line_busy;
@@ -648,8 +673,15 @@ module kecc_line_buffer
     end
   end
 
+  // One register holds codeword 0's beat for the line write that follows a store, and otherwise
+  // the mask. An engine write never falls in the cycle of a line write, so the beat and the mask
+  // are never needed together.
   always_ff @(posedge clk) begin
-    mask_q <= correction_mask(engine_second ? engine_corr[239:120] : engine_corr[119:0]);
+    if (store) begin
+      hold_q <= line_beat;
+    end else begin
+      hold_q <= correction_mask(engine_second ? engine_corr[239:120] : engine_corr[119:0]);
+    end
   end
 
   // ---------------------------------------------------------------------------------------
@@ -817,9 +849,13 @@ module kecc_line_buffer
     end
   end
 
+  // One tag read serves both, because a fetch arrives only while running and the walk steps
+  // only in the flush
+  assign tag_index = running ? fetch_entry_q : walk[5:0] - 6'd1;
+
   assign stage_load = fetch_arrives || poison_take;
   assign stage_load_held = fetch_arrives;
-  assign stage_load_tag = fetch_arrives ? entry_tag[fetch_entry_q] : poison_pick_tag;
+  assign stage_load_tag = fetch_arrives ? entry_tag[tag_index] : poison_pick_tag;
   assign stage_load_status = fetch_arrives ? rdata2[133:132] : ST_POISON;
   assign stage_load_source = fetch_arrives ? rdata2[136:134] : SRC_PENDING;
   assign stage_load_device = fetch_arrives ? rdata2[140:137] : NO_DEVICE;
@@ -834,7 +870,6 @@ module kecc_line_buffer
   // Step 0 aborts the trial bank and drops a staged line that has not started. Steps 1 to 64
   // move the tag of each held entry, the dropped line's too, to the pending-poison vector. The grant then waits for a
   // decoder job still out and for a line write still due.
-  logic [6:0] walk;
   logic       walk_set;
   logic [7:0] walk_tag;
   logic       walk_done;
@@ -875,7 +910,7 @@ module kecc_line_buffer
   assign stage_drop = trial_abort && stage_unsent;
 
   assign walk_set = (mode == MODE_FLUSH) && (walk != 7'd0) && !walk_done && held[walk[5:0] - 6'd1];
-  assign walk_tag = entry_tag[walk[5:0] - 6'd1];
+  assign walk_tag = entry_tag[tag_index];
 
   assign mbist_grant = (mode == MODE_GRANT);
   assign mbist_hold = !running;
@@ -950,16 +985,16 @@ module kecc_line_buffer
     end
   end
 
-  assign write_outcome = {outcome_info, outcome_device_q, outcome_source_q, outcome_status_q};
+  assign write_outcome = {outcome_info, outcome_device_q, outcome_source, outcome_status};
 
   always_comb begin
     if (write_q) begin
-      wdata0 = hold_beat0_q;
-      wdata1 = write_engine_q ? data_beat(raw_data) : fix_data;
+      wdata0 = hold_q;
+      wdata1 = line_beat;
       wdata2 = {124'd0, write_mark_dev_q, raw_syndrome, hold_syndrome0_q};
     end else begin
-      wdata0 = rdata0 ^ mask_q;
-      wdata1 = rdata1 ^ mask_q;
+      wdata0 = rdata0 ^ hold_q;
+      wdata1 = rdata1 ^ hold_q;
       wdata2 = {99'd0, outcome_write_q ? write_outcome : engine_outcome, 132'd0};
     end
   end
@@ -969,6 +1004,7 @@ module kecc_line_buffer
 
   kecc_sram_64x256 u_mem0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (mem0_ce),
     .we           (mem0_we),
     .addr         (address),
@@ -986,6 +1022,7 @@ module kecc_line_buffer
 
   kecc_sram_64x256 u_mem1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (mem1_ce),
     .we           (mem1_we),
     .addr         (address),
@@ -1003,6 +1040,7 @@ module kecc_line_buffer
 
   kecc_sram_64x256 u_mem2 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .ce           (mem2_ce),
     .we           (mem2_we),
     .addr         (address),

@@ -10,6 +10,7 @@
 module kecc_regs (
   input  logic              clk,
   input  logic              rst_sync_n,
+  input  logic              scan_en,
 
   // slave handshake
   input  logic              req,
@@ -141,7 +142,7 @@ module kecc_regs (
   logic [2:0]      record_source [RECORDS];
   logic [30:0]     record_entry [RECORDS];
 
-  logic [30:0]     log_entry [2][LOG_DEPTH];
+  logic [1:0][LOG_DEPTH-1:0][30:0] log_entry;
   logic [2:0]      log_head [2];
   logic [3:0]      log_count [2];
   logic            log_overflow [2];
@@ -372,10 +373,8 @@ module kecc_regs (
         counter[c] <= '0;
       end else if (write_strobe && word_addr == A_COUNTER0 + 14'(c)) begin
         counter[c] <= {30'h0, counter_step[c]};
-      end else if (counter_sum[c][32]) begin
-        counter[c] <= 32'hFFFF_FFFF;
-      end else begin
-        counter[c] <= counter_sum[c][31:0];
+      end else if (counter_step[c] != 2'd0) begin
+        counter[c] <= counter_sum[c][32] ? 32'hFFFF_FFFF : counter_sum[c][31:0];
       end
     end
   end
@@ -415,12 +414,33 @@ module kecc_regs (
     assign log_offered[l] = |offer;
     assign log_dropped[l] = |(offer & ~accept);
 
-    always_ff @(posedge clk) begin
-      for (int k = 0; k < RECORDS; k++) begin
-        if (accept[k]) begin
-          log_entry[l][slot[k]] <= record_entry[k];
+    // Each entry has a clock gate of its own, since synthesis keeps the
+    // hold muxes of a word written at a run-time address
+    for (genvar e = 0; e < LOG_DEPTH; e++) begin : g_entry
+      logic [RECORDS-1:0] hit;
+      logic               entry_clk;
+      logic [30:0]        value;
+
+      for (genvar k = 0; k < RECORDS; k++) begin : g_hit
+        assign hit[k] = accept[k] && (slot[k] == 3'(e));
+      end
+
+      kecc_clk_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (|hit),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        for (int k = 0; k < RECORDS; k++) begin
+          if (hit[k]) begin
+            value <= record_entry[k];
+          end
         end
       end
+
+      assign log_entry[l][e] = value;
     end
 
     always_ff @(posedge clk) begin

@@ -22,22 +22,18 @@ module kecc_syndrome
   localparam int SPLIT = HALF_BITS / 2;
   localparam logic [63:0][HALF_BITS-1:0] ROWS = syndrome_matrix();
 
-  logic [63:0] partial_low;
-  logic [63:0] partial_high;
-  logic [63:0] partial_low_q;
-  logic [63:0] partial_high_q;
-  logic [63:0] syndrome;
+  logic [63:0]          syndrome;
+  logic [63:0]          syndrome_q;
   logic                 valid_q;
   logic                 half_q;
   logic                 error_q;
   logic [7:0]           tag_q;
   logic [HALF_BITS-1:0] data_q;
 
-  // Partial sums over beats 0-3 and 4-7
+  // Sums over beats 0-3 and 4-7, added in the same cycle
   always_comb begin
     for (int r = 0; r < 64; r++) begin
-      partial_low[r] = ^(in_data[SPLIT-1:0] & ROWS[r][SPLIT-1:0]);
-      partial_high[r] = ^(in_data[HALF_BITS-1:SPLIT] & ROWS[r][HALF_BITS-1:SPLIT]);
+      syndrome[r] = ^(in_data[SPLIT-1:0] & ROWS[r][SPLIT-1:0]) ^ ^(in_data[HALF_BITS-1:SPLIT] & ROWS[r][HALF_BITS-1:SPLIT]);
     end
   end
 
@@ -56,13 +52,9 @@ module kecc_syndrome
   end
 
   always_ff @(posedge clk) begin
-    partial_low_q <= partial_low;
-    partial_high_q <= partial_high;
+    syndrome_q <= syndrome;
     data_q <= in_data;
   end
-
-  // Final sum and clean flag
-  assign syndrome = partial_low_q ^ partial_high_q;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -76,12 +68,12 @@ module kecc_syndrome
       out_half <= half_q;
       out_error <= error_q;
       out_tag <= tag_q;
-      out_zero <= ~|syndrome;
+      out_zero <= ~|syndrome_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_syndrome <= syndrome;
+    out_syndrome <= syndrome_q;
     out_data <= data_q;
   end
 
