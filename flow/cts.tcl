@@ -10,13 +10,21 @@ set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
 # The tree builder puts macros on a tree of their own, which clocks the SRAMs
 # well ahead of their registers. Their clock pins come off before the tree and
 # go onto the register tree after it.
+# An SRAM behind its own clock gate keeps the gate, and the gate's clock pin
+# comes off instead.
 set memory_clocks {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        lappend memory_clocks $pin [$pin getNet]
-        $pin disconnect
+    if {![[$inst getMaster] isBlock]} {
+        continue
     }
+    set pin [$inst findITerm clk]
+    foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set pin [[$iterm getInst] findITerm CLK]
+        }
+    }
+    lappend memory_clocks $pin [$pin getNet]
+    $pin disconnect
 }
 
 # Trees
@@ -29,7 +37,8 @@ clock_tree_synthesis {*}$cts(options) -buf_list $cts(buffers) -root_buf $cts(roo
 # Each SRAM gets a copy of the register leaf buffer, in the same phase and on
 # the ungated tree of its own clock, that stands nearest to its clock pin. The
 # copy hangs on that buffer's input net and stands beside the pin, so the SRAM
-# sees the registers' latency without a long leaf wire.
+# sees the registers' latency without a long leaf wire. An SRAM's clock gate
+# takes the place of the copy.
 proc tree_nets {root} {
     set found {}
     set queue [list $root 0]
@@ -84,6 +93,7 @@ proc signal_pin {inst direction} {
 }
 
 set memory_index 0
+set memory_gates {}
 foreach {pin root} $memory_clocks {
     set macro [$pin getInst]
     set box [$pin getBBox]
@@ -107,6 +117,15 @@ foreach {pin root} $memory_clocks {
         error "no register tree found for [$macro getName]"
     }
 
+    # A gate starts on the leaf's input net and is moved up the tree below,
+    # once the clocks are propagated
+    if {[string match ICG* [[$macro getMaster] getName]]} {
+        $macro swapMaster [[ord::get_db] findMaster $cts(memory_gate)]
+        $pin connect [[signal_pin $leaf INPUT] getNet]
+        lappend memory_gates $macro $leaf
+        continue
+    }
+
     set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_memory_$memory_index"]
     set leaf_net [odb::dbNet_create $block "clknet_memory_$memory_index"]
     $leaf_net setSigType CLOCK
@@ -126,10 +145,56 @@ foreach {pin root} $memory_clocks {
 }
 global_connect
 
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
 # Constraints behind the tree
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Memory clock gates
+# A gate is slower than the leaf buffer it stands in for, so an SRAM behind
+# one would be clocked well after its registers, and every input pin would
+# need hold cells. Each gate moves up the tree, one buffer at a time, while
+# that brings its SRAM's clock nearer to the leaf's registers at the slow
+# corner.
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+foreach {gate leaf} $memory_gates {
+    set memory ""
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set memory [$iterm getInst]
+        }
+    }
+    set memory_pin "[$memory getName]/clk"
+    set target [arrival "[$leaf getName]/[[[signal_pin $leaf OUTPUT] getMTerm] getName]"]
+    set clock_pin [$gate findITerm CLK]
+    set miss [expr {abs([arrival $memory_pin] - $target)}]
+    set levels 0
+    while {1} {
+        set driver [net_driver [$clock_pin getNet]]
+        if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+            break
+        }
+        set here [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect [[signal_pin $driver INPUT] getNet]
+        estimate_parasitics -placement
+        set trial [expr {abs([arrival $memory_pin] - $target)}]
+        if {$trial >= $miss} {
+            $clock_pin disconnect
+            $clock_pin connect $here
+            estimate_parasitics -placement
+            break
+        }
+        set miss $trial
+        incr levels
+    }
+    puts "memory gate [$gate getName]: $levels levels up, [format %.1f [expr {[arrival $memory_pin] - $target}]] ps from its leaf"
+}
 
 # Related trees
 # clk_ctrl has its rising edges aligned to clk's at the pins, but its tree is

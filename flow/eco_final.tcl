@@ -6,7 +6,7 @@
 # spare cells and the held wires behind.
 source [file join [file dirname [info script]] settings.tcl]
 
-set layout_dir [setting ECO_DIR build/eco1/layout]
+set layout_dir [setting ECO_DIR build/eco/layout]
 set ::clock_tree_built 1
 set_thread_count $thread_count
 read_corners
@@ -32,6 +32,6 @@ file copy -force $layout_dir/6_final.def $layout_dir/final.def
 write_verilog $layout_dir/final.v
 write_sdc $layout_dir/final.sdc
 
-# Abstract for the top, as release 1.1 writes it
+# Abstract for the top, as the main flow writes it
 source [file join [file dirname [info script]] abstract.tcl]
 write_block_abstract $layout_dir

@@ -8,9 +8,12 @@
 # held.
 source [file join [file dirname [info script]] settings.tcl]
 
-set eco_dir [setting ECO_DIR build/eco1/layout]
+set eco_dir [setting ECO_DIR build/eco/layout]
 set eco_start [setting ECO_START $layout_dir/6_final.odb]
-set eco_mapping [setting ECO_MAPPING eco/release_1.2.tcl]
+set eco_mapping [setting ECO_MAPPING ""]
+if {$eco_mapping eq ""} {
+    error "ECO_MAPPING names no mapping script"
+}
 file mkdir $eco_dir
 
 # Connections only, so no timing is loaded here

@@ -19,6 +19,47 @@ source [file join [file dirname [info script]] spares.tcl]
 # Port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -buffer_cell $place(port_buffer)
+
+# buffer_ports passes over an input that it takes for a constant, so every
+# data input left driving logic directly gets its buffer here
+set clock_ports {clk clk_ctrl tck}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports
+        || $net eq "NULL" || $net eq ""} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^input[0-9]+$} [[$iterm getInst] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $place(port_buffer) \
+            -buffer_name input_[$bterm getId] -net_name input_net_[$bterm getId]
+        puts "ports: [$bterm getName] buffered"
+    }
+}
+
+# Port buffers stay where buffer_ports put them. Setup repair otherwise
+# rebuffers a port's net and can leave the port driving logic directly.
+set port_buffers [dict create]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || $net eq ""} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^(input|output)_?[0-9]+$} [$inst getName]]} {
+            $inst setDoNotTouch 1
+            $net setDoNotTouch 1
+            dict set port_buffers [$inst getName] 1
+        }
+    }
+}
+puts "ports: [dict size $port_buffers] port buffers held"
 repair_design
 global_connect
 

@@ -90,3 +90,29 @@ puts "scan: $swapped flops swapped, [llength $kept] kept out of the chains"
 set listing [open $::layout_dir/scan_kept.txt w]
 puts $listing [join [lsort -dictionary $kept] \n]
 close $listing
+
+# Clock gates
+# Synthesis ties the test enable of the gates that it adds low. In shift every
+# gate must pass the clock, so each test enable goes to scan_en, as the RTL's
+# own gates have it.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test_enable [$inst findITerm SE]
+    set tie [$test_enable getNet]
+    if {$tie eq $scan_enable} {
+        continue
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr opened
+    # The tie cell goes once nothing else reads it
+    if {$tie ne "" && [llength [$tie getITerms]] == 1} {
+        set driver [[lindex [$tie getITerms] 0] getInst]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $tie
+    }
+}
+puts "scan: $opened clock gates take scan_en as their test enable"

@@ -130,7 +130,7 @@ set spares(cells) {
     oai22 OAI22x1_ASAP7_75t_R     1
     xor2  XOR2x1_ASAP7_75t_R      1
     xnor2 XNOR2x1_ASAP7_75t_R     1
-    sdff  SDFHx1_ASAP7_75t_R      2
+    sdff  SDFHx1_ASAP7_75t_R      1
     dffr  DFFASRHQNx1_ASAP7_75t_R 1
 }
 set spares(free_functions) {sdff dffr}
@@ -157,6 +157,8 @@ set cts(options) [setting CTS_ARGS ""]
 set cts(buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root_buffer) BUFx12f_ASAP7_75t_L
 set cts(cluster_size) 20
+# The SRAMs' clock gates take a strong gate of the tree's Vt
+set cts(memory_gate) ICGx2_ASAP7_75t_L
 set cts(cluster_diameter) 40
 set cts(wire_layer) M5
 set cts(balance) {clk_ctrl u_clk_mux_ctrl.u_mux A1 clk}
