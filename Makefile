@@ -13,11 +13,13 @@ LAYOUT_DIR := $(BUILD)/layout
 STAMP_DIR := $(BUILD)/stamps
 NETLIST := $(SYNTH_DIR)/kloten_ecc.v
 LANES ?= 2
+# Clock gates for shared register enables, 0 to build without them
+CLOCK_GATING ?= 1
 # Outline frozen with the RTL: the synthesized cell area of run 9, which gives
 # a die of 256.77 x 171.18 um (43,954 um2)
 FLOORPLAN_CELL_AREA ?= 9759.5
 
-export SYNTH_DIR LAYOUT_DIR NETLIST LANES FLOORPLAN_CELL_AREA CTS_ARGS
+export SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_ARGS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
@@ -26,11 +28,11 @@ SETTINGS := flow/settings.tcl tools/tools.mk
 
 # Inputs of each stage, and values that count as inputs
 synth_inputs := $(RTL) $(SYNTH_SCRIPT) tools/libraries.tcl $(SYNTH_SDC) tools/tools.mk
-synth_values := LANES=$(LANES)
+synth_values := LANES=$(LANES) CLOCK_GATING=$(CLOCK_GATING)
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETTINGS) $(FLOW_SDC)
 floorplan_values := FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)
 place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(FLOW_SDC)
-cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl $(SETTINGS) $(FLOW_SDC)
+cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(SETTINGS) $(FLOW_SDC)
 route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
 finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
 eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
@@ -65,9 +67,27 @@ $(SIZE_DIR)/synth/kloten_ecc.v: $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SIZE_DIR)/synth
 	KEEP_MODULES=1 SYNTH_DIR=$(SIZE_DIR)/synth SYNTH_THREADS=2 $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SIZE_DIR)/synth/synth.log
 
-runs/size_report.rst: $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb scripts/size_report.py
-	python3 scripts/size_report.py --netlist $(NETLIST) --cells $(SYNTH_DIR)/cells.rpt --results $(SYNTH_DIR)/results.rpt \
-	    --placed $(LAYOUT_DIR)/final.v --kept $(SIZE_DIR)/synth/kloten_ecc.v --output $@
+# Power by unit comes from the power table of a sign-off run on the same
+# layout, which must list exactly the placed netlist's instances
+SIZE_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
+SIZE_POWER := $(SIZE_SIGNOFF)/power/instances.tsv
+SIZE_REPORT = python3 scripts/size_report.py --netlist $(NETLIST) --cells $(SYNTH_DIR)/cells.rpt --results $(SYNTH_DIR)/results.rpt \
+    --placed $(LAYOUT_DIR)/final.v --kept $(SIZE_DIR)/synth/kloten_ecc.v
+SIZE_CASES := cut_line missing_instance unknown_instance wrong_total
+
+runs/size_report.rst: $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER) scripts/size_report.py
+	$(SIZE_REPORT) --power $(SIZE_POWER) --output $@
+
+# Each case breaks a copy of the power table and must give its own failure
+.PHONY: size-report-broken
+size-report-broken: $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER)
+	for case in $(SIZE_CASES); do \
+	    copy=$(CHECK_DIR)/size_broken/$$case; rm -rf $$copy; mkdir -p $$copy; \
+	    python3 tests/cases/power_broken.py $(SIZE_POWER) $$copy $$case; \
+	    if $(SIZE_REPORT) --power $$copy/instances.tsv --output $$copy/size_report.rst > $$copy/report.log 2>&1; then \
+	        echo "size report passed $$case"; exit 1; fi; \
+	    grep -E -f $$copy/expected $$copy/report.log; \
+	done
 
 # Layout, one checkpoint a stage
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
@@ -92,69 +112,6 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds &: $(STAMP_DIR)/eco.sum
 	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
 	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.gds -r flow/stream.py
 
-# Release 1.2: a metal-only ECO on release 1.1
-# The patch in eco/ fixes a copy of release 1.1's RTL and testbench, which is
-# synthesized on its own. The ECO stages wire that fix from the spare cells of
-# the routed database above, route only the nets that change, and write the
-# views into a layout folder of their own under the names that sign-off and
-# the own checks read.
-ECO_BUILD := $(BUILD)/eco1
-ECO_SRC := $(ECO_BUILD)/src
-ECO_SYNTH_DIR := $(ECO_BUILD)/synth
-ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
-ECO_PATCH := eco/release_1.2.patch
-ECO_MAPPING := eco/release_1.2.tcl
-ECO_COPY := rtl tb tools constraints design.json
-
-eco1_source_inputs := $(sort $(wildcard rtl/*.sv rtl/models/* tb/*.sv tools/* constraints/*.sdc)) design.json $(ECO_PATCH) scripts/eco_design.py
-eco1_synth_inputs := $(eco1_source_inputs) $(SYNTH_SCRIPT) tools/libraries.tcl $(SYNTH_SDC)
-eco1_synth_values := LANES=$(LANES)
-eco1_edit_inputs := $(LAYOUT_DIR)/6_final.odb flow/eco_metal.tcl $(ECO_MAPPING) $(SETTINGS)
-eco1_route_inputs := $(ECO_LAYOUT_DIR)/7_edit.def $(LAYOUT_DIR)/final.def flow/eco_route.tcl flow/eco_read_back.tcl \
-    flow/eco_common.tcl scripts/eco_splice.py $(SETTINGS)
-eco1_route_values := ECO_THREADS=1 ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M4
-eco1_final_inputs := $(ECO_LAYOUT_DIR)/7_route.def flow/eco_final.tcl flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC) \
-    $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/pin_order.txt $(LAYOUT_DIR)/outline.txt
-
-$(STAMP_DIR)/eco1_edit.sum: $(LAYOUT_DIR)/6_final.odb
-$(STAMP_DIR)/eco1_route.sum: $(ECO_LAYOUT_DIR)/7_edit.def
-$(STAMP_DIR)/eco1_final.sum: $(ECO_LAYOUT_DIR)/7_route.def
-
-$(ECO_SRC)/design.json: $(STAMP_DIR)/eco1_source.sum
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC)
-
-$(ECO_SYNTH_DIR)/kloten_ecc.v: $(STAMP_DIR)/eco1_synth.sum $(ECO_SRC)/design.json
-	@mkdir -p $(ECO_SYNTH_DIR)
-	cd $(ECO_SRC) && SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(abspath $(ECO_SYNTH_DIR))/synth.log
-
-$(ECO_LAYOUT_DIR)/7_edit.def: $(STAMP_DIR)/eco1_edit.sum
-	@mkdir -p $(ECO_LAYOUT_DIR)
-	ECO_DIR=$(ECO_LAYOUT_DIR) ECO_MAPPING=$(ECO_MAPPING) $(PNR_ENV) $(PNR) flow/eco_metal.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/edit.log
-
-# The router runs on one thread here, where it repeats exactly, and from M2
-# up as in the flow, since its patches on M1 break the kit's rules beside
-# the cells' contacts. Nets that only gain pins keep their wiring of
-# release 1.1 and get branches.
-$(ECO_LAYOUT_DIR)/7_route.def: $(STAMP_DIR)/eco1_route.sum
-	ECO_DEF=$(ECO_LAYOUT_DIR)/7_edit.def ECO_BASE_DEF=$(LAYOUT_DIR)/final.def ECO_NETS=$(ECO_LAYOUT_DIR)/changed_nets.txt \
-	    ECO_OUTPUT=$@ $(eco1_route_values) \
-	    $(PNR_ENV) $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/route.log
-
-# A metal-only change keeps the chains, the pins and the outline
-$(ECO_LAYOUT_DIR)/6_final.odb $(ECO_LAYOUT_DIR)/final.gds &: $(STAMP_DIR)/eco1_final.sum
-	ECO_DIR=$(ECO_LAYOUT_DIR) $(PNR_ENV) $(PNR) flow/eco_final.tcl 2>&1 | tee $(ECO_LAYOUT_DIR)/final.log
-	cp $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/pin_order.txt $(LAYOUT_DIR)/outline.txt $(ECO_LAYOUT_DIR)/
-	klayout -zz -rd def_file=$(ECO_LAYOUT_DIR)/final.def -rd gds_file=$(ECO_LAYOUT_DIR)/final.gds -r flow/stream.py
-
-.PHONY: eco1 eco1-source eco1-synth
-eco1-source: $(ECO_SRC)/design.json
-eco1-synth: $(ECO_SYNTH_DIR)/kloten_ecc.v
-eco1: $(ECO_LAYOUT_DIR)/6_final.odb $(ECO_SYNTH_DIR)/kloten_ecc.v
-
 # Checks of the placed design
 # The floorplan check must also be seen to fail, on a copy broken on purpose.
 $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/2_place.odb scripts/check_floorplan.tcl tests/cases/floorplan_broken.tcl $(SETTINGS)
@@ -177,7 +134,7 @@ doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/p
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
 
-.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-signoff-eco1 ci-flow equiv-final ci clean-layout
+.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-flow equiv-final ci clean-layout
 
 all: eco
 
@@ -210,11 +167,6 @@ ci-signoff:
 	signoff run signoff/kloten_ecc.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci \
 	    -j $(CI_SIGNOFF_JOBS)
 
-# Release 1.2's checks that need only the sources, on the patched copy
-ci-signoff-eco1: eco1-source
-	signoff run signoff/kloten_ecc_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_eco1 \
-	    -j $(CI_SIGNOFF_JOBS)
-
 # The reference model's own test
 ci-model:
 	python3 model/selftest.py
@@ -229,7 +181,7 @@ ci-model:
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow ci-model+check-reset+check-reset-broken+check-mbist-faults+check-mbist-faults-broken+ci-signoff+ci-signoff-eco1
+CI_STEPS ?= ci-flow+check-poison-equal+check-line-buffer-equal ci-model+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+ci-signoff
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
@@ -299,12 +251,65 @@ check-reset-broken:
 	    grep "^FAIL reset: .* is x" $$copy/stopped.log; \
 	done
 
-# The base layers of the rebuilt layout, cells, masters, places and fill,
-# against the digest recorded from release 1.1
-BASE_LAYOUT_DIR := $(BUILD)/layout
-BASE_DIGEST := signoff/kloten_ecc_1.1.digest
+# The line buffer and entry lists against release 1.2's, through the step in
+# tests/cases/line_buffer_step.sv, and broken copies that must fail
+.PHONY: check-line-buffer-equal check-line-buffer-equal-broken
 
-.PHONY: check-base check-base-broken
+check-line-buffer-equal:
+	@mkdir -p $(CHECK_DIR)
+	scripts/check_line_buffer_equal.sh $(CHECK_DIR)/line_buffer_equal 2>&1 | tee $(CHECK_DIR)/line_buffer_equal.log
+	test $$(grep -c "^PASS" $(CHECK_DIR)/line_buffer_equal.log) -eq 5
+
+check-line-buffer-equal-broken:
+	@mkdir -p $(CHECK_DIR)
+	scripts/check_line_buffer_equal.sh --broken $(CHECK_DIR)/line_buffer_equal_broken 2>&1 \
+	    | tee $(CHECK_DIR)/line_buffer_equal_broken.log
+	test $$(grep -c "^PASS" $(CHECK_DIR)/line_buffer_equal_broken.log) -eq 4
+
+# The clock gates of synthesis undone for the proof against the RTL; a gated
+# clock that reaches anything but a flop's clock pin must stop it
+.PHONY: check-ungate-broken
+
+check-ungate-broken:
+	@mkdir -p $(CHECK_DIR)/ungate_broken
+	python3 tests/cases/ungate_broken.py $(NETLIST) $(CHECK_DIR)/ungate_broken/synthesized.v
+	if python3 scripts/ungate_netlist.py $(CHECK_DIR)/ungate_broken/synthesized.v $(CHECK_DIR)/ungate_broken/ungated.v \
+	    > $(CHECK_DIR)/ungate_broken/check.log 2>&1; then echo "ungating passed a broken netlist"; exit 1; fi
+	grep "^FAIL ungate: .* reads a gated clock" $(CHECK_DIR)/ungate_broken/check.log
+
+# The pending-poison vector against release 1.2's, at its ports in every
+# cycle after reset, and the broken copy that must fail
+POISON_REFERENCE := tests/cases/release_1.2/kecc_poison_vector.sv
+
+.PHONY: check-poison-equal check-poison-equal-broken
+
+check-poison-equal:
+	@mkdir -p $(CHECK_DIR)
+	scripts/check_poison_equal.sh $(POISON_REFERENCE) rtl/kecc_poison_vector.sv $(CHECK_DIR)/poison_equal 2>&1 \
+	    | tee $(CHECK_DIR)/poison_equal.log
+	grep -q "^PASS" $(CHECK_DIR)/poison_equal.log
+
+check-poison-equal-broken:
+	rm -rf $(CHECK_DIR)/poison_broken; mkdir -p $(CHECK_DIR)/poison_broken/rtl
+	cp rtl/kecc_poison_vector.sv $(CHECK_DIR)/poison_broken/rtl/
+	patch -s -p1 -d $(CHECK_DIR)/poison_broken < tests/cases/poison_vector_no_live.patch
+	if scripts/check_poison_equal.sh $(POISON_REFERENCE) $(CHECK_DIR)/poison_broken/rtl/kecc_poison_vector.sv \
+	    $(CHECK_DIR)/poison_equal_broken > $(CHECK_DIR)/poison_equal_broken.log 2>&1; then \
+	    echo "poison proof passed a broken copy"; exit 1; fi
+	grep "^FAIL" $(CHECK_DIR)/poison_equal_broken.log
+	grep "counterexample trace" $(CHECK_DIR)/poison_equal_broken/sby.log
+
+# The base layers of a rebuilt layout, cells, masters, places and fill,
+# against a recorded digest. A metal-only ECO checks its rebuilt base with it.
+# The broken cases run against a digest of the layout as it stands.
+BASE_LAYOUT_DIR := $(BUILD)/layout
+BASE_DIGEST ?= $(CHECK_DIR)/base.digest
+
+.PHONY: check-base check-base-broken base-digest
+
+base-digest:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/base_digest.py $(LAYOUT_DIR)/final.def --write $(BASE_DIGEST)
 
 check-base:
 	@mkdir -p $(CHECK_DIR)
@@ -315,7 +320,7 @@ check-base:
 # comparison must refuse it with the case's own FAIL line
 LAYOUT_CASES := moved_cell swapped_master cut_components moved_wire bad_point
 
-check-base-broken:
+check-base-broken: base-digest
 	for case in $(LAYOUT_CASES); do \
 	    copy=$(CHECK_DIR)/layout_broken/$$case; rm -rf $$copy; \
 	    python3 tests/cases/layout_broken.py $(LAYOUT_DIR)/final.def $$copy $$case; \
@@ -357,7 +362,7 @@ CHECK_DIR := $(BUILD)/checks
 MBIST_DIR := $(CHECK_DIR)/mbist
 MBIST_MACROS := $(MBIST_DIR)/macros/fakeram_256x128.v $(MBIST_DIR)/macros/fakeram7_256x32.v
 
-.PHONY: check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken
+.PHONY: check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken check-status-skew
 
 $(MBIST_DIR)/macros/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
 	@mkdir -p $(MBIST_DIR)/macros
@@ -370,12 +375,76 @@ check-mbist-faults: $(MBIST_MACROS)
 	CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/check_mbist_faults.f +bit_step=1 2>&1 | tee $(MBIST_DIR)/rtl.log
 	grep -q "^PASS mbist faults" $(MBIST_DIR)/rtl.log
 
+# The MBIST status synchronizers forced out of step at a capture, both ways
+check-status-skew: $(MBIST_MACROS)
+	CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/check_mbist_faults.f +test=status_skew 2>&1 | tee $(MBIST_DIR)/status_skew.log
+	grep -q "^PASS status skew" $(MBIST_DIR)/status_skew.log
+
+# The second top's runs on the RTL, and each broken case with the line it
+# must print
+RELEASE2_DIR := $(CHECK_DIR)/release2
+RELEASE2_RUNS := entry_race reset_lengths trial_mask
+RELEASE2_CASES := race_entry_not_offered race_entry_offered_twice reset_ready_in_reset reset_sync_assert mutant_mask_stuck
+RELEASE2_RUN_race_entry_not_offered := entry_race
+RELEASE2_RUN_race_entry_offered_twice := entry_race
+RELEASE2_RUN_reset_ready_in_reset := reset_lengths
+RELEASE2_RUN_reset_sync_assert := reset_lengths
+RELEASE2_RUN_mutant_mask_stuck := trial_mask
+RELEASE2_FAIL_race_entry_not_offered := A needs the buffer and was decided 1 cycles after one entry of a full buffer was freed
+RELEASE2_FAIL_race_entry_offered_twice := beat for tag [0-9]+, which is not outstanding
+RELEASE2_FAIL_reset_ready_in_reset := AXI ready high after a clk_ctrl edge in the core reset
+RELEASE2_FAIL_reset_sync_assert := rst_n low 0.300 ns .*: rdo_ready never fell
+RELEASE2_FAIL_mutant_mask_stuck := tag [0-9]+ beat [01] status 2: data [0-9a-f]+, expected [0-9a-f]+
+RELEASE2_BROKEN := $(addprefix check-release2-broken-,$(RELEASE2_CASES))
+
+.PHONY: check-release2 check-release2-broken $(RELEASE2_BROKEN)
+
+check-release2: $(MBIST_MACROS)
+	@mkdir -p $(RELEASE2_DIR)
+	for run in $(RELEASE2_RUNS); do \
+	    CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/bench_release2.f +test=$$run +lanes=2 +period_ns=0.889 \
+	        2>&1 | tee $(RELEASE2_DIR)/$$run.log; \
+	    grep -q "^BENCH PASS" $(RELEASE2_DIR)/$$run.log; \
+	done
+
+check-release2-broken: $(RELEASE2_BROKEN)
+
+$(RELEASE2_BROKEN): check-release2-broken-%: $(MBIST_MACROS)
+	rm -rf $(RELEASE2_DIR)/$*; mkdir -p $(RELEASE2_DIR)/$*/tools
+	cp -r rtl tb tests $(RELEASE2_DIR)/$*/; cp tools/bench_release2.f tools/rtl.f $(RELEASE2_DIR)/$*/tools/
+	patch -s -p1 -d $(RELEASE2_DIR)/$* < tests/cases/$*.patch
+	if (cd $(RELEASE2_DIR)/$* && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/bench_release2.f \
+	    +test=$(RELEASE2_RUN_$*) +lanes=2 +period_ns=0.889) > $(RELEASE2_DIR)/$*/run.log 2>&1; then \
+	    echo "release 2 bench passed $*"; exit 1; fi
+	grep -E "$(RELEASE2_FAIL_$*)" $(RELEASE2_DIR)/$*/run.log | head -1
+
 # The same bench on the layout netlist, forcing the macros' output pins
 check-mbist-faults-netlist: $(MBIST_MACROS)
 	python3 scripts/check_scan.py --models-only --work $(CHECK_DIR)/models
 	CHECK_MODELS=$(CHECK_DIR)/models CHECK_MACROS=$(MBIST_DIR)/macros CHECK_NETLIST=$(LAYOUT_DIR)/final.v \
 	    $(SIM) -f tools/check_mbist_faults_netlist.f +bit_step=1 2>&1 | tee $(MBIST_DIR)/netlist.log
 	grep -q "^PASS mbist faults" $(MBIST_DIR)/netlist.log
+
+.PHONY: check-status-skew-netlist check-status-skew-netlist-broken
+
+# The same skew on the layout netlist, held in the synchronizers' first stage
+# and freed on falling edges of tck
+check-status-skew-netlist: $(MBIST_MACROS)
+	python3 scripts/check_scan.py --models-only --work $(CHECK_DIR)/models
+	CHECK_MODELS=$(CHECK_DIR)/models CHECK_MACROS=$(MBIST_DIR)/macros CHECK_NETLIST=$(LAYOUT_DIR)/final.v \
+	    $(SIM) -f tools/check_status_skew_netlist.f 2>&1 | tee $(MBIST_DIR)/status_skew_netlist.log
+	grep -q "^PASS status skew netlist" $(MBIST_DIR)/status_skew_netlist.log
+
+# A copy of the netlist whose capture reads done without done_late, as
+# release 1.1 did, must fail on the edge where done leads
+check-status-skew-netlist-broken: $(MBIST_MACROS)
+	python3 scripts/check_scan.py --models-only --work $(CHECK_DIR)/models
+	python3 tests/cases/status_skew_broken.py $(LAYOUT_DIR)/final.v $(CHECK_DIR)/status_skew_broken/final.v
+	if CHECK_MODELS=$(CHECK_DIR)/models CHECK_MACROS=$(MBIST_DIR)/macros CHECK_NETLIST=$(CHECK_DIR)/status_skew_broken/final.v \
+	    $(SIM) -f tools/check_status_skew_netlist.f > $(CHECK_DIR)/status_skew_broken/sim.log 2>&1; then \
+	    echo "status skew check passed a capture without done_late"; exit 1; fi
+	grep "FAIL status skew netlist: done ahead of pass and fail: capture at .* reads done without pass or a fail bit" \
+	    $(CHECK_DIR)/status_skew_broken/sim.log
 
 # Each case patches a copy of the RTL, and a stuck bit must then go unreported
 # in the run given for it. A clear that never acts or a comparator that is off
@@ -553,8 +622,8 @@ timing-paths-broken:
 # SPEF is the sign-off run's extraction.
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := equiv-final check-base check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
-    check-targets check-targets-broken check-mbist-faults check-mbist-faults-netlist check-mbist-faults-broken \
+OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
+    check-targets check-targets-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
     ir-report ir-report-broken timing-paths timing-paths-broken check-eco-route check-eco-route-broken \
     handoff check-handoff-broken
@@ -570,83 +639,10 @@ own-checks:
 	done; \
 	exit $$status
 
-# Release 1.2's own checks are the layout checks above on the ECO's folders,
-# with the ECO's equivalence, its layers and base against release 1.1, and
-# its hand-off. Like the others they read what make eco1 has built and start
-# no stage, since LAYOUT_DIR names the ECO's folder here.
-ECO_SIGNOFF := $(BUILD)/signoff/kloten_ecc_eco1
-ECO_CHECK_VARS := LAYOUT_DIR=$(ECO_LAYOUT_DIR) CHECK_DIR=$(ECO_BUILD)/checks IR_DIR=$(ECO_BUILD)/ir \
-    IR_SIGNOFF=$(ECO_SIGNOFF) IR_CONFIG=signoff/kloten_ecc_eco1.toml TIMING_SIGNOFF=$(ECO_SIGNOFF) \
-    HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_SIGNOFF=$(ECO_SIGNOFF)/parasitics SPARE_TABLE=doc/spare_cells.csv \
-    SPARE_REACH=inf
-ECO_OWN_CHECKS := check-eco1-errata check-eco1-status-skew equiv-eco1 check-eco1-layers check-base check-scan check-reset-netlist check-targets \
-    check-spares check-spares-used-broken spare-table ir-report check-mbist-faults-netlist handoff
-
-.PHONY: own-checks-eco1 equiv-eco1 check-eco1-layers
-
-own-checks-eco1:
-	@mkdir -p $(ECO_BUILD)/checks/logs
-	@status=0; \
-	for step in $(ECO_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$step $(ECO_CHECK_VARS) > $(ECO_BUILD)/checks/logs/$$step.log 2>&1; then \
-	        echo "PASS eco1 $$step"; else echo "FAIL eco1 $$step (log in $(ECO_BUILD)/checks/logs/$$step.log)"; status=1; fi; \
-	done; \
-	exit $$status
-
-# The ECO's netlist against the patched RTL, in the patched copy. The spare
-# flip-flops that became registers take their registers' names in the
-# checker's copy of the netlist.
-equiv-eco1:
-	cd $(ECO_SRC) && EQUIV_REGISTERS=$(abspath $(ECO_LAYOUT_DIR))/registers.txt SYNTH_DIR=$(abspath $(ECO_SYNTH_DIR)) \
-	    $(EQUIV) $(abspath $(ECO_LAYOUT_DIR))/final.v $(abspath $(ECO_BUILD))/equiv/final
-
-# Release 1.1's faults, shown by release 1.2's tests: the patched testbench on
-# release 1.1's RTL must fail each case with its own line
-ERRATA_DIR := $(ECO_BUILD)/errata
-ERRATA_RUNS := starve tables resets
-ERRATA_FAIL_starve := needs the buffer, decided 1 cycles after one entry of a full buffer was freed
-ERRATA_FAIL_tables := pending poison of a waiting line with the tables invalid
-ERRATA_FAIL_resets := AXI ready rose at a clk_ctrl edge while rst_n was low
-ERRATA_FAIL_status_skew := done ahead of pass and fail: capture at .* reads done without pass or a fail bit
-
-.PHONY: check-eco1-errata check-eco1-status-skew
-
-check-eco1-errata: $(MBIST_MACROS)
-	rm -rf $(ERRATA_DIR); mkdir -p $(ERRATA_DIR)
-	cp -r rtl tools tests $(ERRATA_DIR)/
-	cp -r $(ECO_SRC)/tb $(ERRATA_DIR)/
-	for run in $(ERRATA_RUNS); do \
-	    if (cd $(ERRATA_DIR) && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/bench.f +test=$$run +lanes=2 \
-	        +period_ns=0.889) > $(ERRATA_DIR)/$$run.log 2>&1; then echo "release 1.1 passed $$run"; exit 1; fi; \
-	done
-	if (cd $(ERRATA_DIR) && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f +test=status_skew) \
-	    > $(ERRATA_DIR)/status_skew.log 2>&1; then echo "release 1.1 passed status_skew"; exit 1; fi
-	grep -E "$(ERRATA_FAIL_starve)" $(ERRATA_DIR)/starve.log
-	grep -E "$(ERRATA_FAIL_tables)" $(ERRATA_DIR)/tables.log
-	grep -E "$(ERRATA_FAIL_resets)" $(ERRATA_DIR)/resets.log
-	grep -E "$(ERRATA_FAIL_status_skew)" $(ERRATA_DIR)/status_skew.log
-
-# E3's run on release 1.2's RTL: the MBIST status forced out of step at a capture
-check-eco1-status-skew: $(MBIST_MACROS)
-	@mkdir -p $(ERRATA_DIR)
-	cd $(ECO_SRC) && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/check_mbist_faults.f +test=status_skew \
-	    2>&1 | tee $(abspath $(ERRATA_DIR))/status_skew_1.2.log
-	grep -q "^PASS status skew" $(ERRATA_DIR)/status_skew_1.2.log
-
-# Wiring of the ECO against release 1.1: only the listed nets may differ, and
-# every layer above M4 with the power grid stays as it was
-ECO_HELD_LAYERS := V4,M5,V5,M6,V6,M7,V7,M8,V8,M9
-check-eco1-layers:
-	@mkdir -p $(ECO_BUILD)/checks
-	python3 scripts/wiring_diff.py --allow-nets $(ECO_LAYOUT_DIR)/changed_nets.txt --held-layers $(ECO_HELD_LAYERS) \
-	    $(BASE_LAYOUT_DIR)/final.def $(ECO_LAYOUT_DIR)/final.def 2>&1 | tee $(ECO_BUILD)/checks/layers.log
-
-signoff: eco eco1
+signoff: eco
 	status=0; \
 	signoff run signoff/kloten_ecc.toml --out $(BUILD)/signoff/kloten_ecc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/kloten_ecc_eco1.toml --out $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks-eco1 || status=1; \
 	exit $$status
 
 clean-layout:
@@ -660,9 +656,9 @@ clean-layout:
 SPARE_CHECK = python3 scripts/spare_cells.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 SPARE_CASES := cluster_removed input_moved in_chain
 
-# The reach limit holds the spares where release 1.1 placed them. A metal-only
-# ECO cannot place spares and only uses them up, so its layout is checked with
-# SPARE_REACH=inf, which prints the reach of the free spares without failing it.
+# The reach limit is 20 um from every row point. A metal-only ECO cannot place
+# spares and only uses them up, so its layout is checked with SPARE_REACH=inf,
+# which prints the reach of the free spares without failing it.
 SPARE_REACH ?= 20
 
 # The used-spare cases break a layout whose ECO has taken spares into use, and
@@ -671,8 +667,7 @@ SPARE_USED_CASES := used_input_tied used_scan_enable
 
 .PHONY: spare-table check-spares check-spares-broken check-spares-used-broken decap-report decap-report-broken
 
-# The committed table is release 1.2's, so release 1.1's goes to the build folder
-SPARE_TABLE ?= $(CHECK_DIR)/spare_cells.csv
+SPARE_TABLE ?= doc/spare_cells.csv
 
 spare-table:
 	@mkdir -p $(CHECK_DIR)

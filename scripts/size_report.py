@@ -4,6 +4,7 @@
 import argparse
 import collections
 import gzip
+import math
 import os
 import re
 import sys
@@ -20,6 +21,7 @@ LIBERTY_CELL = re.compile(r"^\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)")
 LIBERTY_PIN = re.compile(r"^\s*(pin|bus)\s*\(\s*\"?([\w\[\]:]+)\"?\s*\)")
 LIBERTY_AREA = re.compile(r"^\s*area\s*:\s*([\d.eE+-]+)")
 LIBERTY_DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
+LIBERTY_CLOCK = re.compile(r"^\s*clock\s*:\s*true\b")
 
 REGISTER = re.compile(r"^(DFF|SDF)")
 MACRO = re.compile(r"^fakeram")
@@ -44,6 +46,9 @@ UNITS = [
 ]
 ESTIMATE_TOTAL = "49,400"
 TOP_INSTANCES = ("u_clk_mux_core", "u_clk_mux_ctrl", "u_rst_sync_core", "u_rst_sync_ctrl")
+CLOCK_PORTS = ("clk", "clk_ctrl", "tck")
+POWER_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+POWER_GROUPS = [("clock", "clock network"), ("registers", "registers"), ("logic", "logic")]
 
 # Parts of three units, by instance and register name below the unit
 PARTS = {
@@ -53,11 +58,11 @@ PARTS = {
         ("mask", "correction mask and engine", r"(mask_q|engine|engine_trial|engine_second)$"),
         ("memory", "memory inputs and BIST muxes", r"u_mem\d\.u_macro$"),
         ("bist", "BIST comparators", r"u_mem\d\."),
-        ("staging", "line write staging", r"(hold_beat0_q|hold_syndrome0_q|write_\w+)$"),
+        ("staging", "line write staging", r"(hold_q|hold_beat0_q|hold_syndrome0_q|write_\w+)$"),
         ("requests", "decoder and trial requests",
          r"(dec_req_\w+|trial_req_\w+|trial_request|decoder_busy|decoder_running|trial_busy"
          r"|decoder_read_q|trial_read_q|ev_search_start)$"),
-        ("entries", "entry tags, held bits, free pick", r"(entry_tag|held|entries_used|free_valid|free_entry)$"),
+        ("entries", "entry tags, held bits, free pick", r"(entry_tag|held|entries_used|free_valid|free_entry|release_q)$"),
         ("queues", "entry queues", r"u_queues\."),
         ("fetch", "egress fetch", r"(fetch_q|fetch_entry_q|staged_entry_q|last_poison)$"),
         ("decision", "line decision, in-line outcome", r"(kind0_q|device0_q|store_q|note_\w+|outcome_\w+|ev_inline_\w+)$"),
@@ -127,7 +132,7 @@ def read_liberty(paths):
                 if match:
                     cell = match.group(1)
                     pin = None
-                    cells.setdefault(cell, {"area": None, "pins": {}})
+                    cells.setdefault(cell, {"area": None, "pins": {}, "clocks": set()})
                     continue
                 if cell is None:
                     continue
@@ -142,6 +147,9 @@ def read_liberty(paths):
                 match = LIBERTY_DIRECTION.match(line)
                 if match and pin is not None:
                     cells[cell]["pins"].setdefault(pin, match.group(1))
+                    continue
+                if pin is not None and LIBERTY_CLOCK.match(line):
+                    cells[cell]["clocks"].add(pin)
     if not cells:
         fail("no cell found in the Liberty files")
     return cells
@@ -403,6 +411,47 @@ class Netlist:
         return {"named": count - len(generic), "generic": len(generic), "split": split, "tied": tied,
                 "unread": len(unread)}
 
+    def clock_network(self):
+        # Cells on a path from a clock port to a clock pin. The walk stops at registers and
+        # SRAMs, and passes a clock gate only from its clock pin, so enables stay out.
+        reached = set()
+        clock_nets = set(CLOCK_PORTS)
+        frontier = list(CLOCK_PORTS)
+        for port in CLOCK_PORTS:
+            if not self.readers[port]:
+                fail(f"clock port {port} reaches no cell of the placed netlist")
+        while frontier:
+            net = frontier.pop()
+            for reader in self.readers[net]:
+                cell, _, pins = self.instances[reader]
+                clocks = self.liberty[cell]["clocks"]
+                if clocks and not any(net in pins.get(pin, []) for pin in clocks):
+                    continue
+                if REGISTER.match(cell) or MACRO.match(cell) or reader in reached:
+                    continue
+                reached.add(reader)
+                for output in self.nets(reader, True):
+                    if output not in clock_nets:
+                        clock_nets.add(output)
+                        frontier.append(output)
+
+        # Back from the clock pins, to leave out cells that the clock reaches but that clock nothing
+        network = set()
+        frontier = [net for cell, _, pins in self.instances for pin in self.liberty[cell]["clocks"]
+                    for net in pins.get(pin, []) if net in clock_nets]
+        seen = set(frontier)
+        while frontier:
+            net = frontier.pop()
+            for driver in self.drivers[net]:
+                if driver not in reached or driver in network:
+                    continue
+                network.add(driver)
+                for source in self.nets(driver, False):
+                    if source in clock_nets and source not in seen:
+                        seen.add(source)
+                        frontier.append(source)
+        return network
+
     def storage(self):
         # Registers whose own output returns to their input within two gates hold a value
         # under an enable, and inverters that read a register's QN restore its polarity
@@ -499,6 +548,56 @@ def kept_figures(path):
     return units, parts
 
 
+def read_power(path):
+    rows = {}
+    total = 0.0
+    with open(path) as stream:
+        header = stream.readline().rstrip("\n").split("\t")
+        if header != POWER_HEADER:
+            fail(f"{path}: columns {header}, expected {POWER_HEADER}")
+        for line_number, line in enumerate(stream, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(POWER_HEADER) or not fields[0] or not fields[1]:
+                    raise ValueError
+                watts = [float(value) for value in fields[2:]]
+            except ValueError:
+                fail(f"{path}:{line_number}: cannot parse '{line.strip()}'")
+            if not all(math.isfinite(value) for value in watts):
+                fail(f"{path}:{line_number}: cannot parse '{line.strip()}'")
+            if abs(sum(watts[:3]) - watts[3]) > 1e-6 * abs(watts[3]) + 1e-15:
+                fail(f"{path}:{line_number}: total_w is not the sum of the other three columns")
+            name = fields[0].replace("\\", "")
+            if name in rows:
+                fail(f"{path}:{line_number}: instance {name} is listed twice")
+            rows[name] = (fields[1], watts)
+            total += watts[3]
+    if not rows:
+        fail(f"no instance in {path}")
+    return rows, total
+
+
+def match_power(power, instances, path):
+    # The table must be of this netlist: the same instances, each of the same cell
+    cells = {name: cell for cell, name, _ in instances}
+    if len(cells) != len(instances):
+        fail("the placed netlist names an instance twice")
+    extra = [name for name in power if name not in cells]
+    if extra:
+        fail(f"{path}: instance {extra[0]} is not in the placed netlist ({number(len(extra))} in all)")
+    missing = [name for name in cells if name not in power]
+    if missing:
+        fail(f"{path}: instance {missing[0]} of the placed netlist is missing ({number(len(missing))} in all)")
+    changed = [name for name, (cell, _) in power.items() if cells[name] != cell]
+    if changed:
+        fail(f"{path}: instance {changed[0]} is of cell {power[changed[0]][0]}, but of {cells[changed[0]]} in the "
+             f"placed netlist ({number(len(changed))} in all)")
+
+
+def milliwatts(watts):
+    return f"{1e3 * watts:,.3f}"
+
+
 def table(headers, rows, aligns):
     widths = [max(len(str(row[i])) for row in rows + [headers]) for i in range(len(headers))]
     rule = "  ".join("=" * width for width in widths)
@@ -518,9 +617,12 @@ def main():
     parser.add_argument("--results", required=True, help="the results report of that synthesis")
     parser.add_argument("--placed", help="the netlist of the finished layout")
     parser.add_argument("--kept", help="the netlist of a synthesis that kept every module")
+    parser.add_argument("--power", help="sign-off's power table of the placed netlist (instances.tsv)")
     parser.add_argument("--liberty", nargs="*", help="Liberty files, else the slow corner of the kit")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+    if arguments.power and not arguments.placed:
+        fail("--power needs the placed netlist (--placed)")
 
     liberty = read_liberty(arguments.liberty or default_liberty())
     synthesized = Netlist(read_flat(arguments.netlist, "kloten_ecc"), liberty)
@@ -547,8 +649,13 @@ def main():
     cells = total_cells - macros
 
     placed = None
+    power = None
     if arguments.placed:
-        placed = Netlist(read_flat(arguments.placed, "kloten_ecc"), liberty)
+        placed_instances = read_flat(arguments.placed, "kloten_ecc")
+        if arguments.power:
+            power, power_total = read_power(arguments.power)
+            match_power(power, placed_instances, arguments.power)
+        placed = Netlist(placed_instances, liberty)
         placed_found = placed.attribute()
         placed_units, _ = gather(placed, lambda i: placed.unit[i])
         placed_parts, _ = gather(placed, lambda i: (placed.unit[i], placed.part[i]) if placed.part[i] else None)
@@ -557,6 +664,7 @@ def main():
     command = " ".join(["python3", "scripts/size_report.py"] + [word for word in sys.argv[1:]])
     lines = [f".. Generated by scripts/size_report.py from {arguments.netlist}"
              + (f", {arguments.placed}" if placed else "") + (f" and {arguments.kept}" if kept else "")
+             + (f", with power from {arguments.power}" if power else "")
              + ". Do not edit.", f"   {command}", "", "Cell counts by unit", "===================", ""]
     lines.append(f"The synthesized netlist holds {number(total_cells)} cells ({number(cells)} without the "
                  f"{macros} macros), {number(registers)} registers and {total_area:,.1f} um2. "
@@ -672,6 +780,108 @@ def main():
             spare_cells = ", ".join(f"{number(count)} {cell}" for cell, count in sorted(placed.spares.items()))
             lines += [f"Counted apart from the logic as spare cells: {number(sum(placed.spares.values()))} cells "
                       f"of {spare_area:,.1f} um2 ({spare_cells}).", ""]
+
+    if power:
+        # Group of every instance of the table
+        clock = placed.clock_network()
+        clock_names = {placed.instances[index][1] for index in clock}
+        group = {}
+        for cell, name, _ in placed_instances:
+            if PHYSICAL.match(cell):
+                group[name] = "physical"
+            elif SPARE.match(name):
+                group[name] = "spares"
+            elif MACRO.match(cell):
+                group[name] = "macros"
+            elif name in clock_names:
+                group[name] = "clock"
+            elif REGISTER.match(cell):
+                group[name] = "registers"
+            else:
+                group[name] = "logic"
+        groups = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+        for name, (_, watts) in power.items():
+            entry = groups[group[name]]
+            entry[0] += 1
+            for column in range(4):
+                entry[column + 1] += watts[column]
+
+        # Units and parts as the placed column has them
+        unit_power = collections.defaultdict(collections.Counter)
+        part_power = collections.defaultdict(collections.Counter)
+        for index, (_, name, _) in enumerate(placed.instances):
+            watts = power[name][1][3]
+            unit_power[placed.unit[index]][group[name]] += watts
+            if placed.part[index]:
+                part_power[(placed.unit[index], placed.part[index])][group[name]] += watts
+
+        # Every split must add up to the table
+        unit_sum = sum(sum(entry.values()) for entry in unit_power.values())
+        outside = groups["spares"][4] + groups["physical"][4]
+        sums = [("the groups", sum(entry[4] for entry in groups.values()), power_total),
+                ("the units with the spare and physical cells", unit_sum + outside, power_total)]
+        for unit, parts in PARTS.items():
+            sums.append((f"the parts of {unit}", sum(sum(part_power[(unit, key)].values()) for key, _, _ in parts),
+                         sum(unit_power[unit].values())))
+        for label, value, expected in sums:
+            if not math.isclose(value, expected, rel_tol=1e-9, abs_tol=1e-12):
+                fail(f"the power of {label} adds to {milliwatts(value)} mW, not {milliwatts(expected)} mW")
+
+        gates = sum(1 for index in clock if placed.liberty[placed.instances[index][0]]["clocks"])
+        lines += ["Power on the workload", "=====================", ""]
+        lines.append(f"Sign-off's power table gives each of the {number(len(power))} instances of the placed netlist "
+                     f"its power on the workload, {milliwatts(power_total)} mW in all, and every sum below adds up "
+                     f"to that table. Each cell and SRAM goes to the unit and part that the placed column above "
+                     f"gives it, so a buffer, of the clock tree too, counts with the unit of most of its readers. "
+                     f"The clock network holds the "
+                     f"{number(len(clock))} cells on the paths from the clock ports ({', '.join(CLOCK_PORTS)}) to "
+                     f"the clock pins of the registers and SRAMs: {gates} clock gates and "
+                     f"{number(len(clock) - gates)} buffers, inverters and clock muxes. Figures are in mW.")
+        lines.append("")
+        lines.append("The SRAMs' figures come from their typical-only Liberty views and are estimates. Sign-off's "
+                     "power figure also adds the SRAM estimates of its limits file, so it is higher than the "
+                     "table's sum.")
+        lines.append("")
+
+        columns = [key for key, _ in POWER_GROUPS] + ["macros"]
+        headers = ["unit"] + [label for _, label in POWER_GROUPS] + ["SRAMs", "total"]
+        rows = [[label] + [milliwatts(unit_power[key][column]) for column in columns]
+                + [milliwatts(sum(unit_power[key].values()))] for key, label, _ in UNITS]
+        rows.append(["total"] + [milliwatts(sum(entry[column] for entry in unit_power.values()))
+                                 for column in columns] + [milliwatts(unit_sum)])
+        lines += table(headers, rows, "l" + "r" * (len(columns) + 1))
+        lines += ["", f"The {number(groups['spares'][0])} spare cells draw {milliwatts(groups['spares'][4])} mW and "
+                  f"the {number(groups['physical'][0])} fill, decap and tap cells {milliwatts(groups['physical'][4])} "
+                  f"mW, which with the units make up the {milliwatts(power_total)} mW.", ""]
+
+        lines += ["Power by part", "-------------", ""]
+        for unit, parts in PARTS.items():
+            label = dict((key, name) for key, name, _ in UNITS)[unit]
+            rows = [[name] + [milliwatts(part_power[(unit, key)][column]) for column in columns]
+                    + [milliwatts(sum(part_power[(unit, key)].values()))] for key, name, _ in parts]
+            lines += table([f"part of the {label}"] + headers[1:], rows, "l" + "r" * (len(columns) + 1))
+            lines.append("")
+
+        lines += ["Power by group", "--------------", ""]
+        rows = []
+        for key, label in POWER_GROUPS + [("macros", "SRAMs"), ("spares", "spare cells"),
+                                          ("physical", "fill, decap and tap")]:
+            count, *watts = groups[key]
+            rows.append([label, number(count)] + [milliwatts(value) for value in watts])
+        rows.append(["total", number(len(power))]
+                    + [milliwatts(sum(entry[column] for entry in groups.values())) for column in range(1, 5)])
+        lines += table(["group", "instances", "internal", "switching", "leakage", "total"], rows, "lrrrrr")
+        lines.append("")
+        text = ("A register's figure holds the power of its own clock pin, and logic is every other cell of the "
+                "units. Fill, decap and tap cells can draw leakage alone")
+        if groups["physical"][4] == 0:
+            text += ", and the kit's Liberty has no power for them, so the table gives them none"
+        lines += [text + ".", ""]
+
+        rows = [[name, cell] + [milliwatts(value) for value in watts]
+                for name, (cell, watts) in sorted(power.items()) if group[name] == "macros"]
+        lines += table(["SRAM instance", "cell", "internal", "switching", "leakage", "total"], rows, "llrrrr")
+        lines.append("")
 
     Path(arguments.output).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))

@@ -1,4 +1,4 @@
-# Sign-off settings that release 1.1 and its ECO share: modes, memories,
+# Sign-off settings that the block and any ECO on it share: modes, memories,
 # crossings, scan and power
 
 # Modes: case analysis first, then clocks, port budgets and exceptions

@@ -122,10 +122,12 @@ def main():
     model = (source / "kloten_ecc_shift_slow.lib").read_text()
     start = model.index('pin("scan_in[1]")')
     hold = model.index("timing_type : hold_rising;", start)
-    values = model.index("values(", model.index("fall_constraint(", hold))
-    end = model.index(");", values)
-    shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) - 10:g}", model[values:end])
-    (target / "kloten_ecc_shift_slow.lib").write_text(model[:values] + shifted + model[end:])
+    for constraint in ("rise_constraint(", "fall_constraint("):
+        values = model.index("values(", model.index(constraint, hold))
+        end = model.index(");", values)
+        shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) - 10:g}", model[values:end])
+        model = model[:values] + shifted + model[end:]
+    (target / "kloten_ecc_shift_slow.lib").write_text(model)
 
     # Fast model with irq cut down to its first lines
     model = (source / "kloten_ecc_fast.lib").read_text()
