@@ -193,9 +193,56 @@ Each case was first shown failing on release 1.1's RTL by its test (run 22 in ``
      - medium
      - The MBIST status bits cross into ``tck`` through independent synchronizers. A capture on the edge where they resolve can read done 1 with pass 0 and no fail bit.
      - done is captured ANDed with itself one ``tck`` cycle later, so it rises a cycle after pass and fail and falls at once. One spare flip-flop and 3 spare gates.
-     - The MBIST fault bench's ``status_skew`` run, which forces the synchronized done a cycle ahead of pass and fail and the reverse
+     - The MBIST fault bench's ``status_skew`` run, which forces the synchronized done a cycle ahead of pass and fail and the reverse, and from release 2.0 ``make check-status-skew-netlist`` on the final netlist
    * - E4
      - low
      - ``rst_n`` falls in the ``clk`` cycle before a ``clk_ctrl`` edge with awvalid and wvalid high. regs_busy is still 0 at that edge, so awready and wready rise inside the core reset and the write is accepted.
      - The idle slave takes nothing while ``rst_sync_n`` is low, which is asserted at once. The review proposed gating the readies at the ports with the reset instead, but that path starts on a ``clk`` edge half a ``clk_ctrl`` cycle before the port's 800 ps budget ends and missed it by about 500 ps in the ECO's first estimate. A ready that is already high when ``rst_n`` falls therefore completes its transfer at the next ``clk_ctrl`` edge, and the access is answered SLVERR, as the interface now states. 14 spare gates.
      - The bench's E4 case in the reset run, with AXI requests in every ``clk`` phase around ``rst_n`` falling
+
+Release 2.0
+-----------
+
+A review of release 1.2's records and hand-off found six faults (H1 to H6). Release 2.0 rebuilds
+the block from its RTL with less power and fewer cells (see the plan, section "Release 2.0"), so
+each is answered on release 2.0's own run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - medium
+     - The integration notes' clock section still gave release 1.0's figures (+26.3 ps setup, +10.2 ps hold, registers of the two clocks within 26.0 ps, trees of 330 to 371 ps), and the skew it allowed the top between the two clock pins followed from them.
+     - The clock section takes its figures from release 2.0's release run and names it.
+     - The integration notes against the release run in ``runs/runs.rst``
+   * - H2
+     - low
+     - ``runs/signoff.csv`` held release 1.0's slacks and wire length for the main configuration, and the record check passed only because 2% of the period covered the difference.
+     - The release run records its own figures with ``--record``.
+     - Sign-off's ``record`` check on the next run
+   * - H3
+     - low
+     - After release 1.2's ECO the free spares left a row point 40.3 um from an OAI21.
+     - Release 2.0 places its spares afresh, and ``make check-spares`` holds the reach to 20 um.
+     - ``make check-spares`` on release 2.0
+   * - H4
+     - medium
+     - Sign-off's equivalence left five XOR-tree registers undecided between release 1.1's layout and the patched RTL's synthesis, so release 1.2 was not signed off by the command.
+     - Release 2.0 builds the fixed RTL from synthesis to layout, so its netlist is compared with its own synthesis.
+     - Sign-off's ``equiv`` and ``rtl`` checks in the release run
+   * - H5
+     - medium
+     - 85,692 placed logic cells against the estimate of about 50,000, the line buffer at 28,339 against 3,500, and 37.4 mW of the block's 103.4 mW in the standard cells, for a block placed 24 times.
+     - Clock gates for shared enables and for each SRAM, a smaller pending-poison vector, entry queues, held-beat register and BIST comparators, and scan chains in clock-tree order.
+     - Sign-off's ``goals`` on placed cells and power, and the size report's tables by unit
+   * - H6
+     - low
+     - Release 1.2's record said that ``make`` ends with status 1 after the ECO's SIGNOFF FAIL; ``make`` returns 2 when a recipe fails.
+     - The release record states the status that ``make`` returned.
+     - The release record in ``runs/runs.rst``

@@ -44,12 +44,19 @@ clock          period        what the top must provide
 =============  ============  ===========================================================
 
 The block times every path between ``clk`` and ``clk_ctrl`` in one core cycle, as if the two
-rising edges arrived together at its pins. Its worst slacks in the release run are +26.3 ps of
-setup and +10.2 ps of hold, so the top must keep the skew between the two pins' arrivals below
-10 ps, or give the block its figure so that the paths between the clocks are timed again. The
-block's trees put the registers 330 to 371 ps after the pins at the slow corner (the Liberty views
-give the latency per corner), and the registers of the two clocks lie within 26.0 ps of each
-other (``make check-targets`` in the release run).
+rising edges arrived together at its pins. Its worst slacks in release 2.0's release run are
++34.4 ps of setup and +11.4 ps of hold, so the top must keep the skew between the two pins'
+arrivals below 11 ps, or give the block its figure so that the paths between the clocks are timed
+again. The block's trees put the registers 417.6 to 461.4 ps after the pins at the slow corner
+(the Liberty views give the latency per corner), and the registers of the two clocks lie within
+29.7 ps of each other (``make check-targets`` in the same run). The figures of releases 1.0 to
+1.2 were +26.3, +36.6 and +36.6 ps of setup, +10.2, +9.8 and +9.8 ps of hold, and trees of 330
+to 371 ps in release 1.0.
+
+Release 2.0 gates many register clocks and each SRAM's clock inside the block. The gates' test
+enable is ``scan_en``, so in shift every gate passes the clock. The SRAMs' gates stand in the
+tree at the level where their SRAMs see the clock within 18 ps of the registers of their leaf,
+by the clock tree step's estimate at the slow corner.
 
 ``scan_mode`` must be static in mission mode. The clock muxes are built from an inverter and an
 AO22, since the kit has no mux cell, and are not glitch-free.
@@ -86,14 +93,14 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from release 1.1's release run (run 20 in ``runs/runs.rst``)
-and ``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
-back-to-back searches) the block draws 103.4 mW at the typical corner and 0.7 V, or 147.7 mA on
-each rail. The standard cells take 37.5 mW of it (6.8 mW in the clock network, 15.9 mW in the
-registers and 14.8 mW in the logic). The SRAMs account for 65.9 mW: the 34.9 mW that their
-Liberty views give, and the 31.0 mW that the specification states for them, which sign-off adds
-on top. The IR analysis takes each SRAM at the same sum, so it counts the SRAMs at about twice
-their stated figures and its drop is pessimistic near them.
+The figures in this section come from release 2.0's candidate run (run 35 in ``runs/runs.rst``),
+whose layout the release run rebuilds, and ``make ir-report`` on its tables. On the sustained
+workload (25.6 GB/s, a marked device and back-to-back searches) the block draws 60.9 mW at the
+typical corner and 0.7 V, or 86.9 mA on each rail, against 103.4 mW in release 1.2. The standard
+cells take 25.7 mW of it (5.8 mW in the clock network, 8.8 mW in the registers and 11.1 mW in the
+logic). The SRAMs account for 35.1 mW: the 4.1 mW that their Liberty views give now that each
+macro's clock is gated with its chip enable, and the 31.0 mW that the specification states for
+them, which sign-off adds on top. The IR analysis takes each SRAM at the same sum.
 
 The specification limits the static drop to 3% of the supply on each rail at 1.25 times the
 workload's power, which is 21.0 mV. Sign-off analyses the grid at the workload's power itself.
@@ -103,41 +110,37 @@ the same factor as the power. ``make ir-report`` reads sign-off's IR tables and 
 factor is exactly 1.25). It fails when a table, a column or a line of them cannot be read, when
 its worst pin differs from sign-off's own figure, or when either rail is over the limit. The
 table gives the worst pins in um, with sign-off's own figures at the workload's power, and
-release 1.0's figures beside them.
+release 1.2's figures beside them.
 
-======  =============  ========  ==============================================  ===============  ===============
-rail    drop at 1.25x  of 0.7 V  worst pin                                       at sign-off      release 1.0
-======  =============  ========  ==============================================  ===============  ===============
-VDD     11.2 mV        1.60%     ``u_tables.u_pos3`` SRAM, (251.51, 65.23) M4    9.0 mV, 1.28%    9.0 mV, 1.28%
-VSS     13.4 mV        1.91%     ``clkbuf_memory_10``, (237.98, 170.10) M1       10.7 mV, 1.53%   12.8 mV, 1.83%
-======  =============  ========  ==============================================  ===============  ===============
+======  =============  ========  =================================================  ===============  ===============
+rail    drop at 1.25x  of 0.7 V  worst pin                                          at sign-off      release 1.2
+======  =============  ========  =================================================  ===============  ===============
+VDD     6.6 mV         0.95%     ``output16212``, (100.82, 169.83) M1               5.3 mV, 0.76%    11.2 mV, 1.60%
+VSS     7.4 mV         1.06%     ``u_tables.u_syn3`` SRAM, (247.33, 127.97) M1      5.9 mV, 0.85%    13.4 mV, 1.91%
+======  =============  ========  =================================================  ===============  ===============
 
-In release 1.0 the VSS strap of M7's easternmost stretch fell outside the core, so the two
-position-table SRAMs in the east had M7 straps of VDD only, and VSS dropped 43% more than VDD at
-``u_tables.u_pos3``. The VSS straps now stand 16 tracks east of the VDD straps, and every SRAM
-has M7 straps of both rails. VSS still drops 19% more than VDD. The die carries eight VDD bumps
-and seven VSS bumps, and on M8 and M9 the outermost strap at every edge is VDD, so VSS current
-from the north edge has the longest way to a bump. Its worst pin is a clock buffer in the top
-row beside ``u_tables.u_syn3``, 77 um from the nearest VSS bump, while the VDD bump at
-(225, 125) um lies 47 um from it. Weighted by each cell's current, the mean drop is 7.4 mV on VDD and 8.3 mV on VSS
-at 1.25 times the power.
+The drop fell with the power, most near the SRAMs, whose views no longer charge idle clock
+edges. VSS still drops 12% more than VDD. The die carries eight VDD bumps and seven VSS bumps,
+and on M8 and M9 the outermost strap at every edge is VDD, so VSS current from the north edge has
+the longest way to a bump; the worst VSS pin lies in the top SRAM row in the east. Weighted by
+each cell's current, the mean drop is 4.4 mV on VDD and 4.7 mV on VSS at 1.25 times the power.
 
-Each bump carries the current below at 1.25 times the workload's power (184.6 mA a rail). The
+Each bump carries the current below at 1.25 times the workload's power (108.7 mA a rail). The
 rows run from north to south, as on the block, and the coordinates are the bump centres in block
 coordinates.
 
 =========  ================  ================  ================  ================  ================
 y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um        x = 225 um
 =========  ================  ================  ================  ================  ================
-125        VDD 24.1 mA       VSS 30.1 mA       VDD 29.7 mA       VSS 33.1 mA       VDD 29.5 mA
-75         VSS 27.8 mA       VDD 22.6 mA       VSS 27.6 mA       VDD 29.0 mA       VSS 28.0 mA
-25         VDD 15.9 mA       VSS 18.6 mA       VDD 19.6 mA       VSS 19.5 mA       VDD 14.2 mA
+125        VDD 13.1 mA       VSS 17.1 mA       VDD 17.2 mA       VSS 18.8 mA       VDD 16.3 mA
+75         VSS 14.0 mA       VDD 13.4 mA       VSS 16.4 mA       VDD 16.8 mA       VSS 16.0 mA
+25         VDD 7.2 mA        VSS 12.0 mA       VDD 15.0 mA       VSS 14.3 mA       VDD 9.7 mA
 =========  ================  ================  ================  ================  ================
 
 ``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
 ``ir_VSS.png``), with the drop of every cell on a scale up to the limit, the bumps with their
 current and the worst pin. ``make ir-pictures`` copies them into ``doc/images``, and the two below
-are run 18's, whose drop is the same as run 20's.
+are run 35's.
 
 .. image:: images/ir_VDD.png
    :alt: VDD drop at 1.25 times the workload's power
@@ -151,19 +154,21 @@ M1 rails. Sign-off's tables give the current in each segment of the grid but nei
 resistance nor the voltage of its nodes, so this split is not measured. The report estimates it
 from the grid's loss, which the tables give exactly as each cell's current times its drop, split
 by group with resistances rebuilt from the layout (the wires' widths and cuts, and sign-off's
-sheet and cut resistances). By that estimate the bumps with M9 and M8 take half of the loss, the
-M7 to M5 mesh 40% and the stacks and rails 10%, against 36%, 36% and 29% in the plan. The rebuilt
-resistances give 1.2 times the loss that the pins imply, and doubling the strap or via
+sheet and cut resistances). By that estimate the bumps with M9 and M8 take 52 to 55% of the loss,
+the M7 to M5 mesh 35 to 38% and the stacks and rails 10 to 11%, against 36%, 36% and 29% in the
+plan. The rebuilt resistances give 1.18 times the loss that the pins imply, and doubling the strap or via
 resistances moves the shares by up to 15 points, so the estimate shows where the loss lies but is
 no measured split. The block is one level, so all of this drop lies below the bumps.
 
 Spare cells and metal-only fixes
 --------------------------------
 
-Release 1.1 carries 92 clusters of spare cells for fixes that change metal and vias only. Each
+Release 2.0 carries 92 clusters of spare cells for fixes that change metal and vias only. Each
 cluster holds two INVx1, a BUFx2, two NAND2x1, a NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
-XOR2x1, XNOR2x1, two SDFHx1 and one DFFASRHQNx1, all RVT, and no point of the rows is more than
-18.9 um from a spare of each function. ``doc/spare_cells.csv`` lists every spare with its function,
+XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.82% of the
+logic's area), and no point of the rows is more than 18.96 um from a spare of each function.
+Release 1.1 had two SDFHx1 a cluster, which the smaller logic of release 2.0 would have taken to
+2.13% of its area. ``doc/spare_cells.csv`` lists every spare with its function,
 centre and cluster, generated from the final layout by ``make spare-table``. A spare is named
 ``spare_cNN_FUNCTION_K``, and its cluster's tie cells ``spare_cNN_tiehi`` and ``spare_cNN_tielo``
 drive the nets ``spare_cNN_hi`` and ``spare_cNN_lo``, which hold every spare input. A fix takes a
@@ -174,11 +179,11 @@ scan chain. The spares are in both hand-off netlists, and the frozen check below
 Frozen interface
 ~~~~~~~~~~~~~~~~
 
-Release 1.1 keeps release 1.0's ports, pin shapes, pin order, outline and SRAM places. Sign-off's
-frozen check compares the layout with ``signoff/kloten_ecc_1.0.def``, a DEF of release 1.0's
-outline, rows, tracks, SRAMs and pins that ``scripts/frozen_start.py`` made from its
-``final.def``. The check cannot keep the cells, nets or supply wiring, which release 1.1 changes
-on purpose, so a top that was built on release 1.0's abstract needs only the new views.
+Release 2.0 keeps release 1.2's ports, pin shapes, pin order, outline and SRAM places, which are
+release 1.0's. Sign-off's frozen check compares the layout with ``signoff/kloten_ecc_1.2.def``, a
+DEF of release 1.2's outline, rows, tracks, SRAMs and pins that ``scripts/frozen_start.py`` made
+from its ``final.def``. The check cannot keep the cells, nets or supply wiring, which release 2.0
+changes on purpose, so a top that was built on release 1.2's abstract needs only the new views.
 
 Release 1.2
 -----------
@@ -227,6 +232,29 @@ What changed in the views:
 The spare table ``doc/spare_cells.csv`` now gives each spare's use, ``free`` or the net that it
 drives. The 1,339 free spares leave no row point more than 40.3 um from a spare of every function
 (an OAI21, near the line buffer's free pick, where E1 took six), against 18.9 um in release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.2's function, with the errata E1 to E4 fixed as in release 1.2, and
+rebuilds the block from its RTL with less power and fewer cells. Nothing changes at the pins:
+ports, pin shapes, pin order, outline, SRAM places, bumps, M8 and M9 straps and the 21 open M7
+bands are release 1.2's, and a top built on release 1.2 takes release 2.0's views in their place.
+
+What changes for the integrator:
+
+* Power: 60.9 mW on the workload instead of 103.4 mW, 86.9 mA a rail at 0.7 V. The drop at 1.25
+  times that power is 0.95% on VDD and 1.06% on VSS, and the bumps carry 7.2 to 18.8 mA each.
+* Clocks: the registers sit 417.6 to 461.4 ps after the pins at the slow corner, and the two
+  clocks' registers within 29.7 ps of each other. The top keeps the two clock pins within 11 ps
+  (section Clocks).
+* Timing models: every view is written again from release 2.0's database and extraction, so all
+  port arcs change a little. Port budgets are as before.
+* Netlists, GDS, SPEF and the abstract: all new. The netlists hold 760 clock gates (ICG), 731 of
+  them added by synthesis, each with ``scan_en`` as its test enable. The 16 scan chains keep
+  their ports and clock domains in a new order, which the layout writes to ``scan_chains.txt``.
+* Software: nothing changes. The registers, interrupts, logs and counters behave as in release
+  1.2.
 
 Hand-off views
 --------------

@@ -372,7 +372,9 @@ rst_n         Clears the datapath, line buffer, decoder, trial bank, MBIST seque
               reset ends. A ready that is high when ``rst_n`` falls stays high until the next
               ``clk_ctrl`` edge, and that access is answered SLVERR.
 ctrl_rst_n    Clears the AXI slave and ``irq``. An access in progress is abandoned without a
-              response. The slave accepts nothing new until the core has finished or cancelled
+              response, but a response that is already valid when ``ctrl_rst_n`` falls stays
+              valid until the next ``clk_ctrl`` edge and completes there if the master takes it.
+              The slave accepts nothing new until the core has finished or cancelled
               the old access. Configuration, counters and logs are kept, and traffic continues.
 trst_n        Puts the TAP in Test-Logic-Reset at once. A running MBIST stops, and the memories
               return to the datapath with undefined contents, as after any MBIST.

@@ -434,10 +434,12 @@ Release 1.2
 
 Release 1.2 fixes four faults of release 1.1's RTL (E1 to E4 in the design review) with the
 spare cells of release 1.1's masks, changing metal and vias only, as a block that has taped out
-is fixed. Release 1.1's RTL, testbench, constraints and scripts stay as they are, so ``make``
-still builds release 1.1. The RTL and testbench changes are the patch ``eco/release_1.2.patch``,
-which make applies to a copy in ``build/eco1/src``. The copy is synthesized on its own, and its
-netlist is the reference that the ECO's layout must equal.
+is fixed. At release 1.2's commit (``bef39de``, tag ``v1.2``) release 1.1's RTL, testbench,
+constraints and scripts stay as they are, so ``make`` there still builds release 1.1. The RTL and
+testbench changes are the patch ``eco/release_1.2.patch``, which make applies to a copy in
+``build/eco1/src``. The copy is synthesized on its own, and its netlist is the reference that the
+ECO's layout must equal. Release 2.0 applies the patch to ``rtl/`` and ``tb/`` on the main line,
+and keeps the ECO procedures (``flow/eco_*.tcl``) for a next fix on release 2.0.
 
 No tool computes the patch from the two RTLs, so ``eco/release_1.2.tcl`` writes each fix out
 gate by gate against the patched RTL. It finds the logic by register names and the repeater trees
@@ -454,17 +456,17 @@ result back, extracts it and writes the views under the usual names in ``build/e
 The mapping leaves out three spares whose pins the router could not reach on M2 between the held
 wires in trial layouts (``spare_c31_sdff_0``, ``spare_c65_aoi21_0`` and ``spare_c68_buf_0``).
 
-======  ======================================================================  =====  ====
-fault   change at the gates                                                     flops  gates
-======  ======================================================================  =====  ====
-E1      the release strobe registered; free_valid ORed with it; each bit of         1    16
+======  ========================================================================  =====  =====
+fault   change at the gates                                                       flops  gates
+======  ========================================================================  =====  =====
+E1      the release strobe registered; free_valid ORed with it; each bit of           1     16
         the free pick's D takes the staged entry when no entry is free
-E2      a held line leaving with the pending source, ORed into IRQ_STATUS bit 4     0     6
+E2      a held line leaving with the pending source, ORed into IRQ_STATUS bit 4       0      6
         after the synchronous reset
-E3      done delayed one ``tck`` cycle and ANDed with itself into the capture        1     3
-E4      each D of the slave's readies and state ANDed with !(idle and core          0    14
+E3      done delayed one ``tck`` cycle and ANDed with itself into the capture         1      3
+E4      each D of the slave's readies and state ANDed with !(idle and core            0     14
         reset), the reset taken from a buffer three levels below the root
-======  ======================================================================  =====  ====
+======  ========================================================================  =====  =====
 
 The first layouts of the ECO missed timing, and each miss set a rule for the mapping
 (``runs/runs.rst``, run 23). A mux behind the free pick's registers added two x1 stages to a path
@@ -483,6 +485,147 @@ untested the two flops themselves, the path from the release strobe into ``relea
 path from the done synchronizer into ``done_late``, and the NAND2 and inverter behind
 ``release_q`` only where ``free_valid`` is 1 (``done_late`` lies in the TAP, which no chain
 covers). The rest of the new logic lies between scanned registers and is tested as before.
+
+Release 2.0
+-----------
+
+Release 2.0 keeps release 1.2's function cycle for cycle at the ports and spends less power and
+fewer cells on it, in release 1.2's outline, pins, macro places, bumps and grid. The block is
+placed 24 times on the die, so every milliwatt and square micron counts 24 times. The pipeline
+depth, the clean latency of 7 cycles, the throughput of one codeword a cycle and the search time
+stay as they are. The locked testbench is release 1.2's.
+
+Budget
+~~~~~~
+
+The starting point is release 1.2 (run 25), whose standard cells are release 1.1's but for 41
+spares. The cells are the placed logic cells of the size report, the power is sign-off's on the
+workload at the typical corner, split by ``scripts/size_report.py`` over the same units. Sign-off
+adds the specification's own SRAM figures (31.0 mW for the 11 macros) to what their Liberty views
+give, so the block's 103.4 mW are 37.5 mW of standard cells, 34.9 mW of SRAM views and those 31.0
+mW.
+
+==========================  ======  =========  =======  ============================================
+unit or group               placed  registers  mW       change and what it should save
+==========================  ======  =========  =======  ============================================
+SRAM views (11 macros)           0          0   34.9    clock gate per macro, about 30 mW
+registers, every unit            .     10,188   15.9    clock gates for shared enables, a third of it
+clock network                  629          0    6.8    fewer leaves behind idle gates
+line buffer                 28,339      3,539    9.3    poison vector, queues, staging (below)
+in-line corrector           20,503      1,705   11.0    enables on stages that idle lines don't use
+syndrome                     7,111        727    5.5    as the corrector
+hold cells                   2,260          0    0.5    scan chains in clock-tree order, half
+==========================  ======  =========  =======  ============================================
+
+The timing cost of each change is budgeted against release 1.2's +36.6 ps of setup and +9.8 ps of
+hold. A clock gate moves its registers' clock by the gate's delay and adds its enable as a new
+setup path, and an SRAM behind a gate would see its clock one gate later than its registers, so
+the gates are balanced in the tree (below). A rewritten unit may not take its worst path below
+the clock at synthesis.
+
+Clock gates
+~~~~~~~~~~~
+
+ASAP7 has no flop with an enable, so every register that holds its value loads it back through
+an AO or OA gate, and is clocked every cycle whether or not it changes. Synthesis now turns each
+enable shared by four or more bits into an ICG in place of those gates. The gate's test enable
+goes to ``scan_en``, so every gated register shifts in scan, and the gates' enables are timed in
+every mode like any other path. An enable that comes late or lies on a path with a timing
+exception keeps its hold gates.
+
+The SRAM views charge 1.345 pJ at each rise and each fall of the clock pin, whatever ``ce_in``
+does, which is 3.03 mW a macro at 1.125 GHz. The workload enables the eight table memories on 11%
+of its cycles and the three line memories on under 0.1%, so each memory wrapper gates its
+macro's clock with its own chip enable. ``ce_in`` stays as it was, so the macro sees the same
+accesses. The BIST comparator flops stay on the free clock.
+
+An SRAM's gate takes the place of the leaf buffer that would clock it. The gate is slower than a
+buffer, and left on the leaf's net it clocked its SRAM about 60 ps after the registers around it,
+so every SRAM input needed that much more hold padding. The clock tree step therefore moves each
+gate up the tree, one buffer at a time, while that brings its SRAM's clock nearer to its leaf's
+registers, and gives it an ICGx2 of the tree's Vt.
+
+Scan chains in clock-tree order
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after the first global placement, before the tree exists, so
+neighbours in a chain often sit on different leaves and need hold cells on their scan path. After
+the tree is built, ``flow/scan_restitch.tcl`` puts each chain's flops in order leaf by leaf, in
+the same serpentine over its strip, so that a chain changes leaves only about 1,500 times over
+10,000 flops. Each chain keeps its flops, ports and domain, and its first and last flop, which
+stand beside the port buffers.
+
+Line buffer
+~~~~~~~~~~~
+
+The pending-poison vector decodes each registered set tag once into a group and a member select,
+and loads the 16 tags of a group only in a cycle that sets or clears one of them, so that a group
+shares one clock gate. Its pending bits have no reset of their own; a flag for each group marks
+it empty until its first write after reset. The lowest tag is picked by a tree in the same two
+register stages. The three entry queues never push or pop more than one list in a cycle and never
+pop one list in two cycles running, so they share one write and one read port of the next
+array, and a list's second entry is read again in the cycle after its pop. The held beat and the
+correction mask are never needed in the same cycle and share one 256-bit register. Each BIST
+comparator tests a word of all ones or all zeros with one wide AND or OR.
+
+Each of these is proved equal to release 1.2's module at its ports in every cycle after reset,
+by unbounded proofs (``make check-poison-equal`` and ``make check-line-buffer-equal``, each with
+broken copies that must fail).
+
+In-line corrector
+~~~~~~~~~~~~~~~~~
+
+The workload runs with a marked device, and the two-symbol decoder's answer is read only for a
+codeword judged with no mark, so the decoder gets zeros on S0 to S3 while a mark is on and its
+logic stands still. One symbol error always fits its device (proved for all 2^64 syndromes), so
+the decoder's single-error branch goes. The mark tables become lookups on the marked device, and
+the stage-2 one-hot symbol becomes a 6-bit index. The syndrome unit adds its two half sums in
+stage 1, which saves 64 registers.
+
+``raw_data`` and ``raw_syndrome`` now load only around a line that needs the decoder or the trial
+bank: a codeword that stage 3 cannot correct, or a nonzero syndrome without a fit in stage 1.
+The line buffer reads them only for such a line, so they hold a valid codeword exactly when it
+reads them. A change of the line buffer must keep to that.
+
+Results by change
+~~~~~~~~~~~~~~~~~
+
+Each change was measured at synthesis and on a layout of its own with sign-off's power on the
+workload (``runs/runs.rst``, runs 27 to 35). Placed cells include the spares (1,564 up to run 34,
+1,472 from run 35 on), and power is the block's, with the 31.0 mW that sign-off adds for the
+SRAMs.
+
+==============================================  ===  ===========  ======  ========  ======  =====
+change                                          run  synthesized  placed  standard  block   setup
+                                                                          cells mW  mW      ps
+==============================================  ===  ===========  ======  ========  ======  =====
+release 1.2's RTL, no clock gates               27   71,075       87,367  36.9      102.8   n/a
+clock gates for shared enables                  28   67,043       86,352  34.8      100.7   +18.5
+memory clock gates, chains in tree order        29   n/a          84,033  32.8      68.0    +21.4
+pending-poison vector, balanced memory gates    30   65,613       80,050  n/a       n/a     n/a
+line buffer, entry lists, comparators           31   64,652       76,721  30.0      65.1    +31.8
+register file's logs and counters               33   65,018       77,914  29.6      64.8    n/a
+in-line corrector, decoder, syndrome            34   62,196       75,357  26.3      61.5    n/a
+spares of one scan flop, release candidate      35   62,196       75,380  25.7      60.9    +34.4
+==============================================  ===  ===========  ======  ========  ======  =====
+
+The SRAMs' clock gates gave most of the block's saving (about 31 mW of view power), and the
+register clock gates most of the registers' (15.9 to 8.8 mW over all changes). The 70,000-cell
+target was missed: the rewrites took synthesis from 71,075 to 62,196 cells, but setup repair adds
+about 7,900 buffers and inverter pairs on wide selects and register outputs, hold repair about
+2,400, and synthesis keeps 4,941 inverters behind the flops' QN outputs. It stands open in
+``signoff/pending``.
+
+Weighed and left out
+~~~~~~~~~~~~~~~~~~~~
+
+* Enables on the in-line data words (busy 71% of the workload's cycles): synthesis built one
+  clock gate for about six flops, 43 for a 256-bit word, which cost more cells than the 29% of
+  clock edges saved, and the data hold their value in idle cycles anyway.
+* Register polarity: synthesis under the register policy ``keep`` holds each register's polarity
+  with or without ``-same_polarity`` (the same 11,773 inverters), so the inverters behind the
+  flops' QN stay.
+* The kit's delay cells for hold repair, and power recovery after repair (runs 29 and 32).
 
 Power grid
 ----------
