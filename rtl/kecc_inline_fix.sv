@@ -275,6 +275,11 @@ module kecc_inline_fix
   logic [5:0]           extra_symbol_s2;
   logic [63:0]          syndrome_s2;
   logic [BEAT_BITS-1:0] data_s2;
+  // Stage 2 holds the complement of stage 1, as the syndrome unit's output
+  // stage does, so that stages 1, 2 and the raw copy each load from the QN
+  // output of the stage before without an inverter.
+  logic [63:0]          syndrome_s2_n;
+  logic [BEAT_BITS-1:0] data_s2_n;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -315,9 +320,12 @@ module kecc_inline_fix
   end
 
   always_ff @(posedge clk) begin
-    syndrome_s2 <= syndrome_s1;
-    data_s2 <= data_s1;
+    syndrome_s2_n <= ~syndrome_s1;
+    data_s2_n <= ~data_s1;
   end
+
+  assign syndrome_s2 = ~syndrome_s2_n;
+  assign data_s2 = ~data_s2_n;
 
   // Stage 3: share of the extra symbol
   // The tables are indexed by the extra symbol's offset from the marked device (r + 36).

@@ -30,6 +30,12 @@ module kecc_syndrome
   logic [7:0]           tag_q;
   logic [HALF_BITS-1:0] data_q;
 
+  // The output stage holds the complement of the first, so that each stage
+  // loads from the QN output of the stage before it: the kit's flip-flops
+  // have QN only, and a register of the same polarity needs an inverter a bit.
+  logic [63:0]          out_syndrome_n;
+  logic [HALF_BITS-1:0] out_data_n;
+
   // Sums over beats 0-3 and 4-7, added in the same cycle
   always_comb begin
     for (int r = 0; r < 64; r++) begin
@@ -73,8 +79,11 @@ module kecc_syndrome
   end
 
   always_ff @(posedge clk) begin
-    out_syndrome <= syndrome_q;
-    out_data <= data_q;
+    out_syndrome_n <= ~syndrome_q;
+    out_data_n <= ~data_q;
   end
+
+  assign out_syndrome = ~out_syndrome_n;
+  assign out_data = ~out_data_n;
 
 endmodule
