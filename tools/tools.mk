@@ -7,6 +7,9 @@ SYNTH_SCRIPT = tools/synth.tcl
 # Place and route: $(PNR) SCRIPT runs a layout Tcl script and exits
 PNR = laypnr -no_splash -exit
 PNR_ENV =
+# laypnr's own options, sourced by every layout stage after flow/settings.tcl
+LAYOUT_HOOKS = tools/layout.tcl
+export LAYOUT_HOOKS
 
 # Simulation: $(SIM) -f FILES.f --top TOP
 SIM = poppy sim
