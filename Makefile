@@ -24,7 +24,7 @@ export SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_A
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
 FLOW_SDC := constraints/layout.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
-SETTINGS := flow/settings.tcl tools/tools.mk
+SETTINGS := flow/settings.tcl tools/tools.mk tools/layout.tcl
 
 # Inputs of each stage, and values that count as inputs
 synth_inputs := $(RTL) $(SYNTH_SCRIPT) tools/libraries.tcl $(SYNTH_SDC) tools/tools.mk

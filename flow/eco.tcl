@@ -97,7 +97,7 @@ if {!$repaired} {
     }
     global_route -start_incremental
     repair_timing -setup -setup_margin $eco(setup_margin)
-    repair_timing -hold -hold_margin $eco(hold_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin) {*}$hold_options
     detailed_placement
     foreach name $before {
         set inst [$block findInst $name]

@@ -7,11 +7,11 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
 
 # First global placement
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement {*}$place(options) -density $place(density) -random_seed $place(seed)
 
 # Scan chains
 source [file join [file dirname [info script]] scan_stitch.tcl]
-global_placement -incremental -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement -incremental {*}$place(options) -density $place(density) -random_seed $place(seed)
 
 # Spare cells, after the chains so that they stay out of them
 source [file join [file dirname [info script]] spares.tcl]

@@ -29,12 +29,12 @@ puts "global route: no overflow, $crowded gcell edges over the adjusted capacity
 # can be longer than those the first round saw, so a second round repairs
 # on the updated routes.
 proc repair_on_routes {} {
-    global route
+    global route hold_options
     estimate_parasitics -global_routing
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route(setup_margin)
-    repair_timing -hold -hold_margin $route(hold_margin)
+    repair_timing -hold -hold_margin $route(hold_margin) {*}$hold_options
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -107,6 +107,11 @@ set power(m6_offset) 0.513
 # Placement
 set place(density) 0.50
 set place(seed) 1
+# Global placement weighs wire length alone. Driven by timing, it buffered
+# and sized the netlist on its own estimates and left about 7,900 buffers and
+# inverters, most of which the repair behind the tree would not have needed;
+# without it the repair steps close the same timing with far fewer cells.
+set place(options) [setting PLACE_OPTIONS ""]
 set place(port_buffer) BUFx4f_ASAP7_75t_L
 
 # Spare cells
@@ -167,6 +172,10 @@ set cts(delay_cell) BUFx2_ASAP7_75t_R
 set cts(max_delay_cells) 24
 set cts(setup_margin) 0
 set cts(hold_margin) 10
+
+# Options of every hold repair. The router's own options stand in the hook
+# that LAYOUT_HOOKS names, which open_stage reads after these settings.
+set hold_options {}
 
 # Routing
 set route(signal_layers) M2-M7
@@ -250,6 +259,9 @@ proc open_stage {checkpoint} {
     read_constraints
     set_wire_values
     set_dont_use $dont_use_cells
+    foreach hook [setting LAYOUT_HOOKS ""] {
+        uplevel #0 [list source $hook]
+    }
 }
 
 proc worst_slack {kind} {
