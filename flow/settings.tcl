@@ -107,10 +107,10 @@ set power(m6_offset) 0.513
 # Placement
 set place(density) 0.50
 set place(seed) 1
-# Global placement weighs wire length alone. Driven by timing, it buffered
-# and sized the netlist on its own estimates and left about 7,900 buffers and
-# inverters, most of which the repair behind the tree would not have needed;
-# without it the repair steps close the same timing with far fewer cells.
+# Global placement weighs wire length alone. Driven by timing, it buffers
+# and sizes the netlist on its own estimates, and the layout ended with
+# 72,708 placed logic cells against 69,905 without it, both closed (runs 46
+# and 47 in runs/runs.rst).
 set place(options) [setting PLACE_OPTIONS ""]
 set place(port_buffer) BUFx4f_ASAP7_75t_L
 
