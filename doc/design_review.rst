@@ -239,7 +239,7 @@ each is answered on release 2.0's own run.
    * - H5
      - medium
      - 85,692 placed logic cells against the estimate of about 50,000, the line buffer at 28,339 against 3,500, and 37.4 mW of the block's 103.4 mW in the standard cells, for a block placed 24 times.
-     - Clock gates for shared enables and for each SRAM, a smaller pending-poison vector, entry queues, held-beat register and BIST comparators, and scan chains in clock-tree order.
+     - Clock gates for shared enables and for each SRAM, a smaller pending-poison vector, entry queues, held-beat register and BIST comparators, and scan chains in clock-tree order; complemented pipeline stages, so that each loads from the QN output of the stage before; hold repair only at ends that miss the margin, and placement not driven by timing (runs 42 to 48).
      - Sign-off's ``goals`` on placed cells and power, and the size report's tables by unit
    * - H6
      - low

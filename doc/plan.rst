@@ -606,15 +606,30 @@ pending-poison vector, balanced memory gates    30   65,613       80,050  n/a   
 line buffer, entry lists, comparators           31   64,652       76,721  30.0      65.1    +31.8
 register file's logs and counters               33   65,018       77,914  29.6      64.8    n/a
 in-line corrector, decoder, syndrome            34   62,196       75,357  26.3      61.5    n/a
-spares of one scan flop, release candidate      35   62,196       75,380  25.7      60.9    +34.4
+spares of one scan flop                         35   62,196       75,380  25.7      60.9    +34.4
+complemented stages                             45   61,477       75,607  n/a       n/a     n/a
+hold repair only where the margin is missed     46   61,477       74,180  n/a       n/a     n/a
+placement not driven by timing, release         49   61,477       71,377  26.0      61.2    +25.9
 ==============================================  ===  ===========  ======  ========  ======  =====
 
 The SRAMs' clock gates gave most of the block's saving (about 31 mW of view power), and the
-register clock gates most of the registers' (15.9 to 8.8 mW over all changes). The 70,000-cell
-target was missed: the rewrites took synthesis from 71,075 to 62,196 cells, but setup repair adds
-about 7,900 buffers and inverter pairs on wide selects and register outputs, hold repair about
-2,400, and synthesis keeps 4,941 inverters behind the flops' QN outputs. It stands open in
-``signoff/pending``.
+register clock gates most of the registers' (15.9 to 8.8 mW over all changes). The rewrites took
+synthesis from 71,075 to 62,196 cells, but at run 35 the layout still added 11,712 cells: about
+7,900 buffers and inverters of the repair steps, most of them left by the timing-driven
+placement, 2,368 hold buffers and 1,393 clock-tree buffers, while synthesis kept 4,941 inverters
+behind the flops' QN outputs. Three changes closed the 70,000-cell target (runs 42 to 48):
+
+* Complemented stages. The syndrome unit's output stage and the in-line corrector's stage 2 hold
+  the complement of the stage before them, so that every data and syndrome stage loads from the
+  QN output of the one before; 1,216 inverters between stages go.
+* Hold repair pads only the ends that miss its margin. The router's hold repair also kept slack in
+  hand at ends that met the margin, and put in about a thousand buffers at the route stage where a
+  few ends missed by under half a picosecond.
+* Global placement weighs wire length alone. Driven by timing, it buffered and sized the netlist on
+  its own estimates, and the layout ended 2,803 cells larger at the same targets.
+
+Each alone moved the layout by a few hundred cells either way, since the tree and the repair
+steps change with it; together they give 69,905 logic cells and 1,472 spares.
 
 Weighed and left out
 ~~~~~~~~~~~~~~~~~~~~
@@ -622,9 +637,12 @@ Weighed and left out
 * Enables on the in-line data words (busy 71% of the workload's cycles): synthesis built one
   clock gate for about six flops, 43 for a 256-bit word, which cost more cells than the 29% of
   clock edges saved, and the data hold their value in idle cycles anyway.
-* Register polarity: synthesis under the register policy ``keep`` holds each register's polarity
-  with or without ``-same_polarity`` (the same 11,773 inverters), so the inverters behind the
-  flops' QN stay.
+* Register polarity chosen by synthesis: synthesis keeps every register under its RTL name and
+  polarity, which is what lets the checks pair registers by name, and allowing it a complement
+  left the same 11,773 inverters. The RTL states the polarity of the complemented stages itself
+  instead.
+* Larger clock clusters (30 flops): the tree kept as many leaf buffers (run 45).
+* Lower hold margins: 31 cells fewer and a clock gap beyond 30 ps (run 44).
 * The kit's delay cells for hold repair, and power recovery after repair (runs 29 and 32).
 
 Power grid

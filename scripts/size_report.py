@@ -107,6 +107,8 @@ LAYOUT_CELLS = [
     ("output", "output port buffers"),
     ("clk", "clock tree buffers and delay cells"),
     ("load_slew", "slew and load repair"),
+    ("max_cap", "capacitance repair"),
+    ("wire", "long-wire repair"),
     ("remap", "gates rebuilt by timing repair"),
 ]
 
