@@ -44,18 +44,18 @@ clock          period        what the top must provide
 =============  ============  ===========================================================
 
 The block times every path between ``clk`` and ``clk_ctrl`` in one core cycle, as if the two
-rising edges arrived together at its pins. Its worst slacks in release 2.0's release run are
-+34.4 ps of setup and +11.4 ps of hold, so the top must keep the skew between the two pins'
-arrivals below 11 ps, or give the block its figure so that the paths between the clocks are timed
-again. The block's trees put the registers 417.6 to 461.4 ps after the pins at the slow corner
-(the Liberty views give the latency per corner), and the registers of the two clocks lie within
-29.7 ps of each other (``make check-targets`` in the same run). The figures of releases 1.0 to
-1.2 were +26.3, +36.6 and +36.6 ps of setup, +10.2, +9.8 and +9.8 ps of hold, and trees of 330
-to 371 ps in release 1.0.
+rising edges arrived together at its pins. Its worst slacks in release 2.0's release run (run 51 in
+``runs/runs.rst``) are +25.9 ps of setup and +7.0 ps of hold, so the top must keep the skew
+between the two pins' arrivals below 7 ps, or give the block its figure so that the paths between
+the clocks are timed again. The block's trees put the registers 373.1 to 404.6 ps after the pins
+at the slow corner (the Liberty views give the latency per corner), and the registers of the two
+clocks lie within 25.7 ps of each other (``make check-targets`` in the same run). The figures of
+releases 1.0 to 1.2 were +26.3, +36.6 and +36.6 ps of setup, +10.2, +9.8 and +9.8 ps of hold, and
+trees of 330 to 371 ps in release 1.0.
 
 Release 2.0 gates many register clocks and each SRAM's clock inside the block. The gates' test
 enable is ``scan_en``, so in shift every gate passes the clock. The SRAMs' gates stand in the
-tree at the level where their SRAMs see the clock within 18 ps of the registers of their leaf,
+tree at the level where their SRAMs see the clock within 16 ps of the registers of their leaf,
 by the clock tree step's estimate at the slow corner.
 
 ``scan_mode`` must be static in mission mode. The clock muxes are built from an inverter and an
@@ -93,12 +93,11 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from release 2.0's candidate run (run 35 in ``runs/runs.rst``),
-whose layout the release run rebuilds, and ``make ir-report`` on its tables. On the sustained
-workload (25.6 GB/s, a marked device and back-to-back searches) the block draws 60.9 mW at the
-typical corner and 0.7 V, or 86.9 mA on each rail, against 103.4 mW in release 1.2. The standard
-cells take 25.7 mW of it (5.8 mW in the clock network, 8.8 mW in the registers and 11.1 mW in the
-logic). The SRAMs account for 35.1 mW: the 4.1 mW that their Liberty views give now that each
+The figures in this section come from release 2.0's release run (run 51 in ``runs/runs.rst``)
+and ``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
+back-to-back searches) the block draws 61.2 mW at the typical corner and 0.7 V, or 87.4 mA on each
+rail, against 103.4 mW in release 1.2. The standard cells take 26.0 mW of it (6.3 mW in the clock
+network, 8.8 mW in the registers and 10.9 mW in the logic). The SRAMs account for 35.1 mW: the 4.1 mW that their Liberty views give now that each
 macro's clock is gated with its chip enable, and the 31.0 mW that the specification states for
 them, which sign-off adds on top. The IR analysis takes each SRAM at the same sum.
 
@@ -115,32 +114,33 @@ release 1.2's figures beside them.
 ======  =============  ========  =================================================  ===============  ===============
 rail    drop at 1.25x  of 0.7 V  worst pin                                          at sign-off      release 1.2
 ======  =============  ========  =================================================  ===============  ===============
-VDD     6.6 mV         0.95%     ``output16212``, (100.82, 169.83) M1               5.3 mV, 0.76%    11.2 mV, 1.60%
-VSS     7.4 mV         1.06%     ``u_tables.u_syn3`` SRAM, (247.33, 127.97) M1      5.9 mV, 0.85%    13.4 mV, 1.91%
+VDD     6.6 mV         0.94%     ``_073854_``, (100.95, 126.09) M1                  5.3 mV, 0.75%    11.2 mV, 1.60%
+VSS     7.2 mV         1.03%     ``clkbuf_leaf_19__010965_``, (119.07, 152.28) M1   5.8 mV, 0.82%    13.4 mV, 1.91%
 ======  =============  ========  =================================================  ===============  ===============
 
 The drop fell with the power, most near the SRAMs, whose views no longer charge idle clock
-edges. VSS still drops 12% more than VDD. The die carries eight VDD bumps and seven VSS bumps,
-and on M8 and M9 the outermost strap at every edge is VDD, so VSS current from the north edge has
-the longest way to a bump; the worst VSS pin lies in the top SRAM row in the east. Weighted by
-each cell's current, the mean drop is 4.4 mV on VDD and 4.7 mV on VSS at 1.25 times the power.
+edges. VSS still drops 9% more than VDD. The die carries eight VDD bumps and seven VSS bumps,
+and on M8 and M9 the outermost strap at every edge is VDD, so VSS current has the longer way to a
+bump; the worst pins of both rails lie in the logic between the bumps near x = 100 to 120 um.
+Weighted by each cell's current, the mean drop is 4.4 mV on VDD and 4.8 mV on VSS at 1.25 times
+the power.
 
-Each bump carries the current below at 1.25 times the workload's power (108.7 mA a rail). The
+Each bump carries the current below at 1.25 times the workload's power (109.2 mA a rail). The
 rows run from north to south, as on the block, and the coordinates are the bump centres in block
 coordinates.
 
 =========  ================  ================  ================  ================  ================
 y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um        x = 225 um
 =========  ================  ================  ================  ================  ================
-125        VDD 13.1 mA       VSS 17.1 mA       VDD 17.2 mA       VSS 18.8 mA       VDD 16.3 mA
-75         VSS 14.0 mA       VDD 13.4 mA       VSS 16.4 mA       VDD 16.8 mA       VSS 16.0 mA
-25         VDD 7.2 mA        VSS 12.0 mA       VDD 15.0 mA       VSS 14.3 mA       VDD 9.7 mA
+125        VDD 13.0 mA       VSS 17.8 mA       VDD 17.8 mA       VSS 18.5 mA       VDD 15.7 mA
+75         VSS 14.3 mA       VDD 14.6 mA       VSS 17.3 mA       VDD 16.4 mA       VSS 15.5 mA
+25         VDD 7.5 mA        VSS 13.2 mA       VDD 16.3 mA       VSS 12.7 mA       VDD 8.1 mA
 =========  ================  ================  ================  ================  ================
 
 ``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
 ``ir_VSS.png``), with the drop of every cell on a scale up to the limit, the bumps with their
 current and the worst pin. ``make ir-pictures`` copies them into ``doc/images``, and the two below
-are run 35's.
+are run 51's.
 
 .. image:: images/ir_VDD.png
    :alt: VDD drop at 1.25 times the workload's power
@@ -154,7 +154,7 @@ M1 rails. Sign-off's tables give the current in each segment of the grid but nei
 resistance nor the voltage of its nodes, so this split is not measured. The report estimates it
 from the grid's loss, which the tables give exactly as each cell's current times its drop, split
 by group with resistances rebuilt from the layout (the wires' widths and cuts, and sign-off's
-sheet and cut resistances). By that estimate the bumps with M9 and M8 take 52 to 55% of the loss,
+sheet and cut resistances). By that estimate the bumps with M9 and M8 take 51 to 55% of the loss,
 the M7 to M5 mesh 35 to 38% and the stacks and rails 10 to 11%, against 36%, 36% and 29% in the
 plan. The rebuilt resistances give 1.18 times the loss that the pins imply, and doubling the strap or via
 resistances moves the shares by up to 15 points, so the estimate shows where the loss lies but is
@@ -165,8 +165,9 @@ Spare cells and metal-only fixes
 
 Release 2.0 carries 92 clusters of spare cells for fixes that change metal and vias only. Each
 cluster holds two INVx1, a BUFx2, two NAND2x1, a NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
-XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.82% of the
-logic's area), and no point of the rows is more than 18.96 um from a spare of each function.
+XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.84% of the
+logic's area in run 51), and no point of the rows is more than 18.80 um from a spare of each
+function.
 Release 1.1 had two SDFHx1 a cluster, which the smaller logic of release 2.0 would have taken to
 2.13% of its area. ``doc/spare_cells.csv`` lists every spare with its function,
 centre and cluster, generated from the final layout by ``make spare-table``. A spare is named
@@ -243,13 +244,16 @@ bands are release 1.2's, and a top built on release 1.2 takes release 2.0's view
 
 What changes for the integrator:
 
-* Power: 60.9 mW on the workload instead of 103.4 mW, 86.9 mA a rail at 0.7 V. The drop at 1.25
-  times that power is 0.95% on VDD and 1.06% on VSS, and the bumps carry 7.2 to 18.8 mA each.
-* Clocks: the registers sit 417.6 to 461.4 ps after the pins at the slow corner, and the two
-  clocks' registers within 29.7 ps of each other. The top keeps the two clock pins within 11 ps
-  (section Clocks).
-* Timing models: every view is written again from release 2.0's database and extraction, so all
-  port arcs change a little. Port budgets are as before.
+* Power: 61.2 mW on the workload instead of 103.4 mW, 87.4 mA a rail at 0.7 V. The drop at 1.25
+  times that power is 0.94% on VDD and 1.03% on VSS, and the bumps carry 7.5 to 18.5 mA each.
+* Clocks: the registers sit 373.1 to 404.6 ps after the pins at the slow corner, and the two
+  clocks' registers within 25.7 ps of each other. The top keeps the two clock pins within 7 ps
+  (section Clocks), where release 1.2 allowed 9.8 ps.
+* Timing models: every view is written again from release 2.0's database and extraction. Port
+  budgets are as before, and the block meets them, but the arcs move: at the slow corner the top
+  may change ``rd_valid`` until 158.1 ps after the clock edge at ``clk`` and must hold it for
+  263.8 ps after that edge, and ``rdo_valid`` arrives 491.7 to 588.7 ps after it (section Timing
+  models).
 * Netlists, GDS, SPEF and the abstract: all new. The netlists hold 760 clock gates (ICG), 731 of
   them added by synthesis, each with ``scan_en`` as its test enable. The 16 scan chains keep
   their ports and clock domains in a new order, which the layout writes to ``scan_chains.txt``.
@@ -389,18 +393,18 @@ within 2 ps, the margin for reading the output tables between their load points.
 =======  ======================================  =========  ===============  =========  ==========
 corner   arc                                     model, ps  with derate, ps  block, ps  difference
 =======  ======================================  =========  ===============  =========  ==========
-slow     setup of ``rd_valid`` (rise)            -49.81                      -49.81     +0.00
-slow     hold of ``rd_valid`` (fall)             151.83                      151.82     +0.01
-slow     ``clk`` to ``rdo_valid``, late (fall)   523.76     549.95           549.61     +0.33
-slow     ``clk`` to ``rdo_valid``, early (rise)  503.22     478.06           478.31     -0.25
-typical  setup of ``rd_valid`` (rise)            -47.36                      -47.36     +0.00
-typical  hold of ``rd_valid`` (fall)             121.24                      121.24     +0.00
-typical  ``clk`` to ``rdo_valid``, late (rise)   381.82     400.91           400.76     +0.15
-typical  ``clk`` to ``rdo_valid``, early (fall)  367.78     349.39           349.50     -0.11
-fast     setup of ``rd_valid`` (rise)            -46.80                      -46.80     +0.01
-fast     hold of ``rd_valid`` (fall)             106.71                      106.70     +0.00
-fast     ``clk`` to ``rdo_valid``, late (rise)   300.91     315.96           315.83     +0.13
-fast     ``clk`` to ``rdo_valid``, early (rise)  290.73     276.19           276.34     -0.15
+slow     setup of ``rd_valid`` (rise)            -158.08                     -158.08    -0.00
+slow     hold of ``rd_valid`` (fall)             263.84                      263.85     -0.01
+slow     ``clk`` to ``rdo_valid``, late (rise)   560.69     588.73           588.23     +0.49
+slow     ``clk`` to ``rdo_valid``, early (fall)  517.56     491.68           491.71     -0.03
+typical  setup of ``rd_valid`` (rise)            -128.74                     -128.74    -0.00
+typical  hold of ``rd_valid`` (fall)             201.77                      201.77     -0.00
+typical  ``clk`` to ``rdo_valid``, late (rise)   401.26     421.32           420.83     +0.49
+typical  ``clk`` to ``rdo_valid``, early (fall)  376.66     357.82           357.85     -0.03
+fast     setup of ``rd_valid`` (rise)            -112.65                     -112.65    +0.00
+fast     hold of ``rd_valid`` (fall)             169.25                      169.25     -0.00
+fast     ``clk`` to ``rdo_valid``, late (fall)   312.35     327.96           327.72     +0.25
+fast     ``clk`` to ``rdo_valid``, early (rise)  296.44     281.62           281.83     -0.22
 =======  ======================================  =========  ===============  =========  ==========
 
 The shift models give these figures for chain 1, from ``scan_in[1]`` to ``scan_out[1]`` at ``tck``.
@@ -408,43 +412,43 @@ The shift models give these figures for chain 1, from ``scan_in[1]`` to ``scan_o
 =======  ========================================  =========  ===============  =========  ==========
 corner   arc                                       model, ps  with derate, ps  block, ps  difference
 =======  ========================================  =========  ===============  =========  ==========
-slow     setup of ``scan_in[1]`` (rise)            -119.15                     -119.15    -0.00
-slow     hold of ``scan_in[1]`` (fall)             220.40                      220.40     +0.00
-slow     ``tck`` to ``scan_out[1]``, late (fall)   615.31     646.08           645.43     +0.65
-slow     ``tck`` to ``scan_out[1]``, early (rise)  571.39     542.82           543.01     -0.20
-typical  setup of ``scan_in[1]`` (rise)            -111.13                     -111.13    -0.00
-typical  hold of ``scan_in[1]`` (fall)             185.04                      185.04     -0.00
-typical  ``tck`` to ``scan_out[1]``, late (fall)   450.97     473.52           472.80     +0.72
-typical  ``tck`` to ``scan_out[1]``, early (rise)  423.47     402.30           402.45     -0.15
-fast     setup of ``scan_in[1]`` (fall)            -107.62                     -107.63    +0.01
-fast     hold of ``scan_in[1]`` (fall)             165.43                      165.43     -0.00
-fast     ``tck`` to ``scan_out[1]``, late (fall)   356.88     374.72           374.24     +0.48
-fast     ``tck`` to ``scan_out[1]``, early (rise)  338.03     321.13           321.26     -0.13
+slow     setup of ``scan_in[1]`` (rise)            -211.45                     -211.45    +0.00
+slow     hold of ``scan_in[1]`` (fall)             324.09                      324.09     +0.00
+slow     ``tck`` to ``scan_out[1]``, late (fall)   559.16     587.12           586.39     +0.73
+slow     ``tck`` to ``scan_out[1]``, early (rise)  527.19     500.83           500.85     -0.02
+typical  setup of ``scan_in[1]`` (rise)            -166.81                     -166.81    -0.00
+typical  hold of ``scan_in[1]`` (fall)             246.51                      246.51     -0.00
+typical  ``tck`` to ``scan_out[1]``, late (fall)   406.53     426.86           426.21     +0.65
+typical  ``tck`` to ``scan_out[1]``, early (rise)  385.02     365.77           366.02     -0.25
+fast     setup of ``scan_in[1]`` (rise)            -144.64                     -144.64    +0.00
+fast     hold of ``scan_in[1]`` (fall)             204.30                      204.30     -0.00
+fast     ``tck`` to ``scan_out[1]``, late (fall)   321.21     337.27           336.89     +0.38
+fast     ``tck`` to ``scan_out[1]``, early (rise)  305.42     290.15           290.35     -0.21
 =======  ========================================  =========  ===============  =========  ==========
 
 The figures are from sign-off's extraction of the final layout. Read without the derate, the
-clock-to-output arcs would be 26 ps early in the late case and 25 ps late in the early case at the
+clock-to-output arcs would be 28 ps early in the late case and 26 ps late in the early case at the
 slow corner, which is the block's own 5% of the path. The setup of ``rd_valid`` is negative,
 because the tree delays the clock at the ingress register by more than the input path delays the
-data. At the slow corner the top may therefore change ``rd_valid`` until 49.8 ps after the clock
-edge at ``clk`` and must hold it for 151.8 ps after that edge.
+data. At the slow corner the top may therefore change ``rd_valid`` until 158.1 ps after the clock
+edge at ``clk`` and must hold it for 263.8 ps after that edge (run 51).
 
 Test
 ----
 
 Scan shifts on ``tck``. With ``scan_mode`` high both clock muxes pass ``tck`` to every scan flop,
-and ``scan_en`` selects shift. The 16 chains are stitched by location, one clock domain each, and
-need no lockup latch. A chain may invert, because ASAP7's scan flops have only QN. The TAP, the
+and ``scan_en`` selects shift. The 16 chains are stitched leaf by leaf of the clock tree, one clock domain
+each, and need no lockup latch. A chain may invert, because ASAP7's scan flops have only QN. The TAP, the
 reset synchronizers and the first stages of the crossing synchronizers are not scanned.
 
 =========  ============  ======  =====================================================
 chain      domain        flops   ports
 =========  ============  ======  =====================================================
 0          ``clk_ctrl``  94      ``scan_in[0]``, ``scan_out[0]``
-1 to 15    ``clk``       666     ``scan_in[k]``, ``scan_out[k]``; 667 in chains 3 to 15 odd
+1 to 15    ``clk``       624     ``scan_in[k]``, ``scan_out[k]``; 625 in chains 2 to 14 even and 15
 =========  ============  ======  =====================================================
 
-The chains hold 10,091 flops, so a full load takes 667 ``tck`` cycles. The flow writes the order
+In run 51 the chains hold 9,462 flops, so a full load takes 625 ``tck`` cycles. The flow writes the order
 of every chain to ``scan_chains.txt`` beside the layout, and ``make check-scan`` shifts a pattern
 through each chain of the final netlist.
 
