@@ -607,8 +607,8 @@ line buffer, entry lists, comparators           31   64,652       76,721  30.0  
 register file's logs and counters               33   65,018       77,914  29.6      64.8    n/a
 in-line corrector, decoder, syndrome            34   62,196       75,357  26.3      61.5    n/a
 spares of one scan flop                         35   62,196       75,380  25.7      60.9    +34.4
-complemented stages                             45   61,477       75,607  n/a       n/a     n/a
-hold repair only where the margin is missed     46   61,477       74,180  n/a       n/a     n/a
+complemented stages                             45   61,477       75,607  26.7      61.8    n/a
+hold repair only where the margin is missed     46   61,477       74,180  26.5      61.6    n/a
 placement not driven by timing, release         49   61,477       71,377  26.0      61.2    +25.9
 ==============================================  ===  ===========  ======  ========  ======  =====
 
@@ -627,6 +627,12 @@ behind the flops' QN outputs. Three changes closed the 70,000-cell target (runs 
   few ends missed by under half a picosecond.
 * Global placement weighs wire length alone. Driven by timing, it buffered and sized the netlist on
   its own estimates, and the layout ended 2,803 cells larger at the same targets.
+
+The power of runs 45 and 46 comes from runs 53 and 54, which rebuilt their layouts with the
+same cell counts and ran sign-off's power check on them. Run 45 drew about 1 mW more in the
+standard cells than run 35 (25.7 mW), nearly all of it in sign-off's clock group (5.8 to 6.8 mW).
+Whether the complemented stages or the new clock tree that came with them caused it was not
+looked into. The release draws 0.3 mW more than run 35 with 4,003 fewer cells.
 
 Each alone moved the layout by a few hundred cells either way, since the tree and the repair
 steps change with it; together they give 69,905 logic cells and 1,472 spares.
