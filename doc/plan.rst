@@ -631,8 +631,10 @@ behind the flops' QN outputs. Three changes closed the 70,000-cell target (runs 
 The power of runs 45 and 46 comes from runs 53 and 54, which rebuilt their layouts with the
 same cell counts and ran sign-off's power check on them. Run 45 drew about 1 mW more in the
 standard cells than run 35 (25.7 mW), nearly all of it in sign-off's clock group (5.8 to 6.8 mW).
-Whether the complemented stages or the new clock tree that came with them caused it was not
-looked into. The release draws 0.3 mW more than run 35 with 4,003 fewer cells.
+Run 55, a rebuild of run 35's layout, shows it in the clock tree: for the complemented netlist
+the tree builder made 813 leaf buffers against 523, with the same flip-flops and clock gates; why
+its clusters shrank was not looked into further. The release draws 0.3 mW more than run 35 with
+4,003 fewer cells, 632 leaf buffers among them.
 
 Each alone moved the layout by a few hundred cells either way, since the tree and the repair
 steps change with it; together they give 69,905 logic cells and 1,472 spares.
