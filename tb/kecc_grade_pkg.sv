@@ -1,0 +1,223 @@
+// Runs of the 1.25 GHz grade on the main bench
+
+package kecc_grade_pkg;
+  import kecc_ref_pkg::*;
+  import kecc_bench_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  class kecc_grade_bench extends kecc_bench;
+
+    // Half-bursts captured by the design while the power window is open
+    bit window_open = 1'b0;
+    longint window_taken = 0;
+
+    // Called by the top at every rising edge of clk with the rd_valid pin
+    function void input_edge(logic valid);
+      if (window_open && valid === 1'b1)
+        window_taken++;
+    endfunction
+
+    // Trial-bank lines of the window, oldest first, the cycles in which
+    // their searches ended, and the CNT_SEARCH value due at each end
+    int bank_tags [$];
+    longint search_end [$];
+    int search_want [$];
+
+    // The next search must already be under way when a searched line leaves,
+    // so CNT_SEARCH then counts the searches ended plus one for any still queued
+    function void search_finished();
+      int tag = bank_tags.pop_front();
+      search_end.push_back(line_done[tag]);
+      search_want.push_back(search_end.size() + ((bank_tags.size() > 0) ? 1 : 0));
+    endfunction
+
+    task check_searches();
+      logic [31:0] started;
+      forever begin
+        while (search_want.size() == 0)
+          @(tick);
+        reg_read(REG_CNT_SEARCH, started);
+        if (started != 32'(search_want[0]))
+          fail($sformatf("CNT_SEARCH reads %0d as a searched line leaves, expected %0d", started, search_want[0]));
+        void'(search_want.pop_front());
+      end
+    endtask
+
+    // Throughput burst, then 38.4 GB/s for the power window
+    task run_workload_9600();
+      localparam int BURST_LINES = 2048;
+      localparam int GROUP_LINES = 12;
+      localparam int GROUP_SLOTS = 25;
+      localparam int LEAD_GROUPS = 8;
+      localparam int WINDOW_GROUPS = 320;
+      int mark = 4;
+      int search_limit = 9 * 1024 / lanes + 150;
+      int device;
+      int index;
+      int tag;
+      int rate;
+      int duty;
+      int bank_lines = 0;
+      longint first_bank_sent = -1;
+      longint slots_pushed = 0;
+      longint window_slot = longint'(LEAD_GROUPS * GROUP_SLOTS);
+      longint window_first = -1;
+      longint window_last = -1;
+      longint window_cycles;
+      int in_window = 0;
+      bit window_done = 1'b0;
+      line_t line;
+
+      power_on(1'b0);
+      model.load_patterns("tests/cases/tables.hex");
+      load_tables(1024);
+      set_config(1'b1, mark, 1'b1);
+
+      // Back-to-back lines, every one corrected in line under the mark
+      wait_queue(0);
+      cycles(20);
+      beat_first_cycle = -1;
+      beats_seen = 0;
+      for (int n = 0; n < BURST_LINES; n++) begin
+        case (n % 4)
+          0: line = model.clean_line();
+          1: line = model.single_device_line(model.other_device(mark));
+          2: line = model.marked_line(mark, 1'b1);
+          default: line = model.marked_line(mark, 1'b0);
+        endcase
+        wait_queue(8);
+        push_line(line);
+      end
+      drain();
+      if (beats_seen != 2 * BURST_LINES)
+        fail($sformatf("%0d beats for %0d codewords", beats_seen, 2 * BURST_LINES));
+      rate = int'(longint'(2 * BURST_LINES) * 1000 / (beat_last_cycle - beat_first_cycle + 1));
+      $display("FIGURE codewords_per_kcycle %0d", rate);
+      if (rate < 1000)
+        fail($sformatf("%0d codewords per kcycle, less than 1000", rate));
+
+      // The window follows the link, not the feeder. It opens at the falling
+      // edge that drives the idle slot of its first group and closes one cycle
+      // after its last slot, so the rising edges in between capture exactly
+      // WINDOW_GROUPS * 25 slots unless the link ran dry.
+      fork
+        begin
+          while (slots_pushed - longint'(rd_queue.size()) <= window_slot)
+            @(tick);
+          window_first = cycle;
+          window_taken = 0;
+          window_open = 1'b1;
+          $display("FIGURE workload_start_ns %0d", longint'($realtime));
+          while (slots_pushed - longint'(rd_queue.size()) < window_slot + longint'(WINDOW_GROUPS * GROUP_SLOTS))
+            @(tick);
+          @(tick);
+          window_open = 1'b0;
+          window_last = cycle;
+          $display("FIGURE workload_end_ns %0d", longint'($realtime));
+          window_done = 1'b1;
+        end
+        check_searches();
+      join_none
+
+      // 12 lines in every 25 cycles: one idle slot, then 24 half-bursts of
+      // random data beside a dead marked device. Two lines for the trial bank
+      // are outstanding at all times, so the next search is queued when one
+      // ends.
+      for (int g = 0; g < LEAD_GROUPS + WINDOW_GROUPS; g++) begin
+        for (int k = 0; k < GROUP_LINES; k++) begin
+          int gap = (k == 0) ? 1 : 0;
+          while (bank_tags.size() > 0 && !line_open[bank_tags[0]]) begin
+            search_finished();
+            if (bank_tags.size() == 0)
+              fail($sformatf("no line queued for the trial bank when search %0d ended", search_end.size() - 1));
+          end
+          if (bank_tags.size() < 2) begin
+            line = model.trial_line(mark, bank_lines % 5 != 4, device, index);
+            push_tagged(line, tag, gap);
+            bank_tags.push_back(tag);
+            if (first_bank_sent < 0)
+              first_bank_sent = cycle;
+            bank_lines++;
+          end else begin
+            line = model.marked_line(mark, (g * GROUP_LINES + k) % 9 == 0);
+            push_line(line, gap);
+          end
+          slots_pushed += longint'(gap + 2);
+          wait_queue(8);
+        end
+
+        if (g == LEAD_GROUPS + WINDOW_GROUPS / 2)
+          fork
+            begin
+              logic [31:0] status;
+              reg_read(REG_STATUS, status);
+              if (status[6:0] > 7'd4)
+                fail($sformatf("%0d buffer entries in use at 38.4 GB/s", status[6:0]));
+              if (status[8] !== 1'b1)
+                fail("no search active in the middle of the window");
+            end
+          join_none
+      end
+      wait (window_done);
+
+      // The searches still queued finish after the window
+      while (bank_tags.size() > 0) begin
+        wait_line(bank_tags[0], 2 * search_limit);
+        search_finished();
+      end
+      while (search_want.size() > 0)
+        @(tick);
+
+      // Input duty from the pins
+      window_cycles = window_last - window_first;
+      duty = int'(window_taken * 100 / window_cycles);
+      $display("FIGURE workload_duty_pct %0d", duty);
+      note($sformatf("window of %0d cycles, %0d half-bursts taken", window_cycles, window_taken));
+      if (duty < 96)
+        fail($sformatf("%0d half-bursts in %0d cycles of the window, a duty of %0d%%", window_taken, window_cycles, duty));
+
+      // Searches back to back across the whole window
+      if (first_bank_sent >= window_first)
+        fail("the first search starts inside the window");
+      if (search_end.size() == 0 || search_end[search_end.size() - 1] < window_last)
+        fail("the trial bank is idle at the end of the window");
+      for (int n = 0; n < search_end.size(); n++) begin
+        if (search_end[n] >= window_first && search_end[n] < window_last)
+          in_window++;
+        if (n > 0 && search_end[n] - search_end[n - 1] > longint'(search_limit))
+          fail($sformatf("search %0d ends %0d cycles after the one before", n, search_end[n] - search_end[n - 1]));
+        if (n > 0)
+          note($sformatf("search %0d ends in cycle %0d, %0d cycles after the one before", n, search_end[n], search_end[n] - search_end[n - 1]));
+      end
+      $display("FIGURE workload_searches %0d", in_window);
+      if (in_window < int'(window_cycles / longint'(search_limit)))
+        fail($sformatf("only %0d searches finished in the window", in_window));
+
+      drain(3 * search_limit);
+      check_counters("workload_9600");
+    endtask
+
+    task run3();
+      if (test_name != "workload_9600") begin
+        run();
+        return;
+      end
+      kecc_code::init();
+      fork
+        watchdog();
+      join_none
+      run_workload_9600();
+      cycles(20);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
