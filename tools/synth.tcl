@@ -64,8 +64,11 @@ if {[setting LANES ""] ne ""} {
 }
 read_rtl -top kloten_ecc {*}$parameters {*}$sources
 
-# Constraints of the functional mode
+# Constraints of the functional mode, at the 1.25 GHz grade
+# The grade file only sets the periods, which the SDC reader here would keep
+# for that file alone, so it is sourced as Tcl.
 set timing_mode func
+source constraints/grade_1250.sdc
 foreach sdc {func clocks ports exceptions} {
     read_sdc -read_dir /opt/signoff constraints/$sdc.sdc
 }
