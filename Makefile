@@ -22,8 +22,8 @@ FLOORPLAN_CELL_AREA ?= 9759.5
 export SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_ARGS
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SYNTH_SDC := constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
-FLOW_SDC := constraints/layout.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
+SYNTH_SDC := constraints/grade_1250.sdc constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
+FLOW_SDC := constraints/grade_1250.sdc constraints/layout.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
 SETTINGS := flow/settings.tcl tools/tools.mk tools/layout.tcl
 
 # Inputs of each stage, and values that count as inputs
@@ -134,7 +134,7 @@ doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/p
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
 
-.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-flow equiv-final ci clean-layout
+.PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-flow ci-early-1250 ci-signoff-1250 equiv-final ci clean-layout
 
 all: eco
 
@@ -157,6 +157,14 @@ early: $(LAYOUT_DIR)/2_place.odb
 ci-flow: place check-floorplan
 	signoff run signoff/kloten_ecc.toml --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS)
 	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(BUILD)/equiv/place
+
+# The 1.25 GHz grade's early run on the same placement, and its checks that
+# need only the sources, its workload among the bench runs
+ci-early-1250: place
+	signoff run signoff/kloten_ecc_1250.toml --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff_early_1250
+
+ci-signoff-1250:
+	signoff run signoff/kloten_ecc_1250.toml --only lock,design,bench --out $(BUILD)/signoff_ci_1250 -j $(CI_SIGNOFF_JOBS)
 
 # The final netlist against the RTL
 equiv-final: $(LAYOUT_DIR)/6_final.odb
@@ -181,7 +189,7 @@ ci-model:
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow+check-poison-equal+check-line-buffer-equal ci-model+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+ci-signoff
+CI_STEPS ?= ci-flow+ci-early-1250+check-poison-equal+check-line-buffer-equal+ci-signoff-1250 ci-model+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+ci-signoff
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
@@ -399,12 +407,17 @@ RELEASE2_BROKEN := $(addprefix check-release2-broken-,$(RELEASE2_CASES))
 
 .PHONY: check-release2 check-release2-broken $(RELEASE2_BROKEN)
 
+# Each run at both grades' periods
+RELEASE2_PERIODS := 0.889 0.8
+
 check-release2: $(MBIST_MACROS)
 	@mkdir -p $(RELEASE2_DIR)
-	for run in $(RELEASE2_RUNS); do \
-	    CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/bench_release2.f +test=$$run +lanes=2 +period_ns=0.889 \
-	        2>&1 | tee $(RELEASE2_DIR)/$$run.log; \
-	    grep -q "^BENCH PASS" $(RELEASE2_DIR)/$$run.log; \
+	for period in $(RELEASE2_PERIODS); do \
+	    for run in $(RELEASE2_RUNS); do \
+	        CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/bench_release2.f +test=$$run +lanes=2 +period_ns=$$period \
+	            2>&1 | tee $(RELEASE2_DIR)/$${run}_$$period.log; \
+	        grep -q "^BENCH PASS" $(RELEASE2_DIR)/$${run}_$$period.log; \
+	    done; \
 	done
 
 check-release2-broken: $(RELEASE2_BROKEN)
@@ -418,11 +431,12 @@ $(RELEASE2_BROKEN): check-release2-broken-%: $(MBIST_MACROS)
 	    echo "release 2 bench passed $*"; exit 1; fi
 	grep -E "$(RELEASE2_FAIL_$*)" $(RELEASE2_DIR)/$*/run.log | head -1
 
-# The same bench on the layout netlist, forcing the macros' output pins
+# The same bench on the layout netlist, forcing the macros' output pins, with
+# clk at the 1.25 GHz grade's 800 ps
 check-mbist-faults-netlist: $(MBIST_MACROS)
 	python3 scripts/check_scan.py --models-only --work $(CHECK_DIR)/models
 	CHECK_MODELS=$(CHECK_DIR)/models CHECK_MACROS=$(MBIST_DIR)/macros CHECK_NETLIST=$(LAYOUT_DIR)/final.v \
-	    $(SIM) -f tools/check_mbist_faults_netlist.f +bit_step=1 2>&1 | tee $(MBIST_DIR)/netlist.log
+	    $(SIM) -f tools/check_mbist_faults_netlist.f +bit_step=1 +period_ns=0.8 2>&1 | tee $(MBIST_DIR)/netlist.log
 	grep -q "^PASS mbist faults" $(MBIST_DIR)/netlist.log
 
 .PHONY: check-status-skew-netlist check-status-skew-netlist-broken
@@ -476,7 +490,8 @@ $(MBIST_BROKEN): check-mbist-faults-broken-%: $(MBIST_MACROS)
 # on one thread, four side by side.
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
-HANDOFF_MODES := func shift mbist
+# Constraints of both grades, the 1.25 GHz grade's with the prefix 1250_
+HANDOFF_MODES := func shift mbist 1250_func 1250_shift 1250_mbist
 HANDOFF_FUNC_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kloten_ecc_$(corner).lib)
 HANDOFF_SHIFT_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/kloten_ecc_shift_$(corner).lib)
 HANDOFF_MODELS := $(HANDOFF_FUNC_MODELS) $(HANDOFF_SHIFT_MODELS)
@@ -555,10 +570,11 @@ check-handoff-broken:
 
 # The models read a mode's constraints, the files that sign-off lists for it,
 # without set_driving_cell, whose cell on the clock port would be counted into
-# every arc.
-mode_sdc = python3 -c 'import sys, tomllib; print(*[mode["sdc"] for mode in tomllib.load(open("signoff/kloten_ecc.common.toml", "rb"))["mode"] if mode["name"] == sys.argv[1]][0])' $(1)
+# every arc. The arcs do not depend on the period, so both grades share the
+# 1.125 GHz grade's models.
+mode_sdc = python3 -c 'import sys, tomllib; print(*[mode["sdc"] for mode in tomllib.load(open("signoff/kloten_ecc.toml", "rb"))["mode"] if mode["name"] == sys.argv[1]][0])' $(1)
 
-$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/work/model_%.sdc: signoff/kloten_ecc.common.toml $(wildcard constraints/*.sdc)
+$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/work/model_%.sdc: signoff/kloten_ecc.toml $(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF_DIR)/work
 	files="$$($(call mode_sdc,$*))" && grep -q "^ *set_driving_cell" $$files && sed "/^ *set_driving_cell/d" $$files > $@
 
@@ -585,6 +601,14 @@ ir-report:
 	$(IR_REPORT) --signoff $(IR_SIGNOFF) --out $(IR_DIR)/report 2>&1 | tee $(IR_DIR)/report.log
 	grep -q "^PASS ir report" $(IR_DIR)/report.log
 
+# The 1.25 GHz grade's drop at 1.25 times its own workload
+IR_SIGNOFF_1250 ?= $(BUILD)/signoff/kloten_ecc_1250
+
+.PHONY: ir-report-1250 timing-paths-1250
+
+ir-report-1250:
+	$(MAKE) --no-print-directory ir-report IR_DIR=$(BUILD)/ir_1250 IR_SIGNOFF=$(IR_SIGNOFF_1250) IR_CONFIG=signoff/kloten_ecc_1250.toml
+
 # The drop maps of the report, for the documents
 ir-pictures: ir-report
 	cp $(IR_DIR)/report/ir_VDD.png $(IR_DIR)/report/ir_VSS.png doc/images/
@@ -609,6 +633,12 @@ TIMING_RUN ?= the sign-off run at commit $(shell git rev-parse --short HEAD)
 timing-paths:
 	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF) runs/timing_paths.rst --run "$(TIMING_RUN)"
 
+# The 1.25 GHz grade's paths, from its own sign-off run
+TIMING_SIGNOFF_1250 ?= $(BUILD)/signoff/kloten_ecc_1250
+
+timing-paths-1250:
+	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF_1250) runs/timing_paths_1250.rst --run "$(TIMING_RUN), 1.25 GHz grade"
+
 timing-paths-broken:
 	python3 tests/cases/timing_broken.py $(TIMING_SIGNOFF) $(CHECK_DIR)/timing_broken
 	if python3 scripts/timing_excerpt.py $(CHECK_DIR)/timing_broken $(CHECK_DIR)/timing_broken/paths.rst --run broken \
@@ -625,7 +655,7 @@ SIGNOFF_FLAGS ?=
 OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
     check-targets check-targets-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
-    ir-report ir-report-broken timing-paths timing-paths-broken check-eco-route check-eco-route-broken \
+    ir-report ir-report-broken ir-report-1250 timing-paths timing-paths-1250 timing-paths-broken check-eco-route check-eco-route-broken \
     handoff check-handoff-broken
 
 .PHONY: own-checks
@@ -639,9 +669,14 @@ own-checks:
 	done; \
 	exit $$status
 
+# Both grades are signed off on the one layout, one run after the other
+SIGNOFF_CONFIGS := kloten_ecc kloten_ecc_1250
+
 signoff: eco
 	status=0; \
-	signoff run signoff/kloten_ecc.toml --out $(BUILD)/signoff/kloten_ecc -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

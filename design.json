@@ -100,6 +100,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/grade_1125.sdc",
       "constraints/func.sdc",
       "constraints/clocks.sdc",
       "constraints/ports.sdc",

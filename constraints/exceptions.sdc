@@ -1,14 +1,15 @@
 # Timing exceptions
 
 # Reset bounds
-# Each reset pin is bounded to one period of the clock its flops run on. In
-# shift that is tck, and the pins reach the core's resets through the bypass.
+# Each reset pin is bounded to one period of the clock its flops run on, at
+# the grade's periods. In shift that is tck, and the pins reach the core's
+# resets through the bypass.
 if {$::timing_mode eq "shift"} {
     set core_bound 20000
     set control_bound 20000
 } else {
-    set core_bound 889
-    set control_bound 1778
+    set core_bound $::clk_period
+    set control_bound $::clk_ctrl_period
 }
 
 # Core reset
@@ -33,8 +34,8 @@ set_false_path -hold -from [get_ports trst_n]
 # TAP and core synchronizers
 # The MBIST run bit crosses from tck into the core and the MBIST status comes
 # back, each through a two-flop synchronizer. We bound each crossing to one
-# core period, so the first stage has the rest of its cycle to settle.
+# core period of the grade, so the first stage has the rest of its cycle to settle.
 set first_stages [get_pins {u_mbist.u_run_sync.meta*/D u_tap.u_status_sync.meta*/D}]
-set_max_delay -ignore_clock_latency -to $first_stages 889
+set_max_delay -ignore_clock_latency -to $first_stages $::clk_period
 # The first stages may sample any value, and in shift they are off the chains
 set_false_path -hold -to $first_stages

@@ -54,14 +54,15 @@ if {$::timing_mode eq "shift"} {
     # Scan data outside shift
     # The chains end on core registers, so outside shift scan_out is timed
     # against clk with 30% of its period, like the test ports in shift.
-    set_input_delay {*}$core -max 267 [get_ports {scan_in[*]}]
+    set scan_budget [expr {round(0.3 * $::clk_period)}]
+    set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
     set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-    set_output_delay {*}$core -max 267 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
     set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
     # Scan enable in the layout flow
     if {$::timing_mode eq "layout"} {
-        set_input_delay {*}$core -max 267 [get_ports scan_en]
+        set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
         set_input_delay {*}$core -min 0 [get_ports scan_en]
     }
 

@@ -4,18 +4,24 @@ source [file join [file dirname [info script]] settings.tcl]
 set handoff_dir [setting HANDOFF_DIR build/handoff]
 set mode [setting HANDOFF_MODE func]
 
-# The mode's files, as sign-off reads them
-set channel [open signoff/kloten_ecc.common.toml]
+# The mode's files, as sign-off reads them for the grade
+# A mode named 1250_func is the 1.25 GHz grade's func, and so on.
+set config signoff/kloten_ecc.toml
+set config_mode $mode
+if {[regexp {^1250_(.*)$} $mode -> config_mode]} {
+    set config signoff/kloten_ecc_1250.toml
+}
+set channel [open $config]
 set configuration [read $channel]
 close $channel
 set sdc_files {}
 foreach {match name files} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"\s*sdc = \[([^\]]*)\]} $configuration] {
-    if {$name eq $mode} {
+    if {$name eq $config_mode} {
         set sdc_files [regexp -all -inline {[^",\s]+} $files]
     }
 }
 if {[llength $sdc_files] == 0} {
-    error "signoff/kloten_ecc.common.toml has no mode $mode"
+    error "$config has no mode $config_mode"
 }
 
 # Slow and fast on the handed-off parasitics

@@ -14,6 +14,7 @@ set lib_dir $platform/lib/NLDM
 set layout_dir [setting LAYOUT_DIR build/layout]
 set netlist [setting NETLIST build/synth/kloten_ecc.v]
 set sdc_files {
+    constraints/grade_1250.sdc
     constraints/layout.sdc
     constraints/clocks.sdc
     constraints/ports.sdc
@@ -50,7 +51,13 @@ proc corner_libraries {process} {
 }
 
 # Cells that no step may add
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF*_ASAP7* ICG*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+# Repair may size a scan flop within SDFHx1 to SDFHx4, which all have QN
+# alone, since the scan swap always places the x1. The falling-edge scan flops
+# stay barred, as no chain register uses that edge, and so do clock gates,
+# which only synthesis and the tree place. DFFHQx4 and DFFLQx4 have no scan
+# twin, and the fractional sizes (x1p*, xp*) stay barred as the platform has
+# them.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL*_ASAP7* ICG*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set tap_cell TAPCELL_ASAP7_75t_R
 set site asap7sc7p5t
 

@@ -258,18 +258,23 @@ if {[catch {
     }
     puts "netlist: [llength $signals] ports"
 
-    # Constraints, one file for each of sign-off's modes
+    # Constraints, one file for each of sign-off's modes in each grade
     # Each is read into a mode of its own on the netlist. Every input must be a
     # clock, held by case analysis, given an input delay or bounded by a
     # maximum delay, and every output must have an output delay.
     set modes {}
-    foreach {match mode} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"} [read_text signoff/kloten_ecc.common.toml]] {
-        lappend modes $mode
-    }
-    if {[llength $modes] == 0} {
-        error "no modes in signoff/kloten_ecc.common.toml"
+    foreach {config prefix} {signoff/kloten_ecc.toml "" signoff/kloten_ecc_1250.toml 1250_} {
+        set found 0
+        foreach {match mode} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"} [read_text $config]] {
+            lappend modes $prefix$mode
+            incr found
+        }
+        if {$found == 0} {
+            error "no modes in $config"
+        }
     }
     set derates {}
+
     foreach mode $modes {
         set file $handoff_dir/kloten_ecc_$mode.sdc
         set text [read_text $file]

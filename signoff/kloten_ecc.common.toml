@@ -1,18 +1,5 @@
-# Sign-off settings that the block and any ECO on it share: modes, memories,
-# crossings, scan and power
-
-# Modes: case analysis first, then clocks, port budgets and exceptions
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc", "constraints/clocks.sdc", "constraints/ports.sdc", "constraints/exceptions.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/clocks.sdc", "constraints/ports.sdc", "constraints/exceptions.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc", "constraints/clocks.sdc", "constraints/ports.sdc", "constraints/exceptions.sdc"]
+# Sign-off settings that both grades of the block share: memories, crossings,
+# scan, the frozen interface, the extra benches and the power sources
 
 # Memories
 [[macro]]
@@ -59,15 +46,46 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement, and the RTL leaves scan_in unread and scan_out low"
 
-# Workload activity and the bumps that feed the grid
+# Release 2.0 keeps release 1.2's interface, outline and macro places, so a top
+# built on release 1.2 takes its views with nothing moved. The start is a DEF of
+# the outline, rows, macros and pins, made by scripts/frozen_start.py from
+# release 1.2's final.def.
+[frozen]
+start = "signoff/kloten_ecc_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "release 2.0 rebuilds the logic, spares, decap and routing, never the ports, pin shapes, pin order, outline or macros"
+
+# MBIST with stuck bits forced on the macros' read data, which the ports cannot make
+[[extra_bench]]
+top = "kecc_mbist_fault_tb"
+files = ["tb/kecc_mbist_fault_tb.sv"]
+plusargs = ["+test=mbist_fault"]
+
+# A freed entry of a full buffer raced by a line for the trial bank and a
+# second line, and trial corrections at every pattern-bit place of the mask.
+# The run of resets of many lengths and phases fails on the RTL as the mutant
+# check reads it, where an asynchronous reset between clock edges acts
+# otherwise, so it runs in make check-release2 only.
+[[extra_bench]]
+top = "kecc_release2_tb"
+files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_release2_pkg.sv", "tb/kecc_release2_tb.sv"]
+plusargs = ["+test=entry_race +lanes=2", "+test=trial_mask +lanes=2"]
+
+# MBIST status
+# The capture takes done one tck cycle after it left its synchronizer, ANDed
+# with the synchronizer's output, so done rises a cycle after pass and fail and
+# falls at once. Each bit is still a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_running", "u_mbist.mbist_done", "u_mbist.mbist_pass", "u_mbist.mbist_fail"]
+reason = "MBIST status from the core into tck, two flops a bit in u_tap.u_status_sync, with done taken into the capture one tck cycle late through u_tap.done_late, so that a capture never reads done ahead of pass and fail"
+
+# The bumps that feed the grid (each grade names its workload)
 # Each C4 bump feeds the M9 straps of its net inside a 16 um square around its
 # centre at (25 + 50i, 25 + 50j) um, VDD where i + j is even. With straps every
 # 6.25 um, three of its own net lie in that square, and we give four points on
 # each.
 [power]
-workload = "test=workload,lanes=2"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
 sources.VDD = [
     ["M9", 17.1875, 19], ["M9", 17.1875, 23], ["M9", 17.1875, 27], ["M9", 17.1875, 31],
     ["M9", 23.4375, 19], ["M9", 23.4375, 23], ["M9", 23.4375, 27], ["M9", 23.4375, 31],

@@ -1,4 +1,6 @@
-# Sign-off configuration of kloten_ecc, one flat level
+# Sign-off configuration of kloten_ecc at the 1.125 GHz grade, one flat level
+# The layout is closed at the 1.25 GHz grade (signoff/kloten_ecc_1250.toml)
+# and signed off here against the specification's limits.
 
 include = ["signoff/kloten_ecc.limits.toml", "signoff/kloten_ecc.common.toml"]
 design = "design.json"
@@ -7,7 +9,7 @@ design = "design.json"
 related_clocks = [["clk", "clk_ctrl"]]
 
 # The synthesis and layout folders can be set with -D synth=DIR -D layout=DIR,
-# for a layout built in folders of its own
+# for a layout built in folders of its own. Both grades read the same ones.
 [vars]
 synth = "build/synth"
 layout = "build/layout"
@@ -17,48 +19,34 @@ synth = "$synth/kloten_ecc.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Release 2.0 keeps release 1.2's interface, outline and macro places, so a top
-# built on release 1.2 takes its views with nothing moved. The start is a DEF of
-# the outline, rows, macros and pins, made by scripts/frozen_start.py from
-# release 1.2's final.def.
-[frozen]
-start = "signoff/kloten_ecc_1.2.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "release 2.0 rebuilds the logic, spares, decap and routing, never the ports, pin shapes, pin order, outline or macros"
+# Modes: the grade's periods, case analysis, then clocks, port budgets and
+# exceptions
+[[mode]]
+name = "func"
+sdc = ["constraints/grade_1125.sdc", "constraints/func.sdc", "constraints/clocks.sdc", "constraints/ports.sdc", "constraints/exceptions.sdc"]
 
-# MBIST with stuck bits forced on the macros' read data, which the ports cannot make
-[[extra_bench]]
-top = "kecc_mbist_fault_tb"
-files = ["tb/kecc_mbist_fault_tb.sv"]
-plusargs = ["+test=mbist_fault"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade_1125.sdc", "constraints/shift.sdc", "constraints/clocks.sdc", "constraints/ports.sdc", "constraints/exceptions.sdc"]
 
-# A freed entry of a full buffer raced by a line for the trial bank and a
-# second line, and trial corrections at every pattern-bit place of the mask.
-# The run of resets of many lengths and phases fails on the RTL as the mutant
-# check reads it, where an asynchronous reset between clock edges acts
-# otherwise, so it runs in make check-release2 only.
-[[extra_bench]]
-top = "kecc_release2_tb"
-files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_release2_pkg.sv", "tb/kecc_release2_tb.sv"]
-plusargs = ["+test=entry_race +lanes=2", "+test=trial_mask +lanes=2"]
+[[mode]]
+name = "mbist"
+sdc = ["constraints/grade_1125.sdc", "constraints/mbist.sdc", "constraints/clocks.sdc", "constraints/ports.sdc", "constraints/exceptions.sdc"]
 
-# MBIST status
-# The capture takes done one tck cycle after it left its synchronizer, ANDed
-# with the synchronizer's output, so done rises a cycle after pass and fail and
-# falls at once. Each bit is still a two-flop synchronizer.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_mbist.mbist_running", "u_mbist.mbist_done", "u_mbist.mbist_pass", "u_mbist.mbist_fail"]
-reason = "MBIST status from the core into tck, two flops a bit in u_tap.u_status_sync, with done taken into the capture one tck cycle late through u_tap.done_late, so that a capture never reads done ahead of pass and fail"
+# The locked bench's workload: 25.6 GB/s, 5 lines in 14 cycles
+[power]
+workload = "test=workload,lanes=2"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
-# Release 2.0's own goals, beside the specification's
-# At most 70,000 placed logic cells; the spare stage adds 1,472 spare cells
+# Release 3.0's own goals at this grade, beside the specification's
+# At most 74,000 placed logic cells; the spare stage adds 1,472 spare cells
 # (92 clusters of 16), which sign-off's count includes
 [[goal]]
 figure = "placed_cells"
-max = 71472
+max = 75472
 
-# Standard cells at most 30 mW on the workload, the block at most 95 mW
+# Standard cells at most 30 mW on the workload, the block at most 66 mW
 [[goal]]
 figure = "standard_cell_power_mw"
 value = "power_mw - macro_power_mw"
@@ -66,4 +54,4 @@ max = 30.0
 
 [[goal]]
 figure = "power_mw"
-max = 95.0
+max = 66.0
