@@ -653,7 +653,7 @@ timing-paths-broken:
 SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
-    check-targets check-targets-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
+    check-targets check-targets-broken check-axi-paths check-axi-paths-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
     ir-report ir-report-broken ir-report-1250 timing-paths timing-paths-1250 timing-paths-broken check-eco-route check-eco-route-broken \
     handoff check-handoff-broken
@@ -683,6 +683,31 @@ signoff: eco
 clean-layout:
 	rm -rf $(LAYOUT_DIR) $(STAMP_DIR)/floorplan.sum $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum \
 	    $(STAMP_DIR)/route.sum $(STAMP_DIR)/finish.sum $(STAMP_DIR)/eco.sum
+
+# Logic-only paths between the AXI ports and clk, on the netlist given as
+# AXI_NETLIST, and broken copies that must fail, one path of each kind
+STA = sta -no_splash -exit
+AXI_NETLIST ?= $(LAYOUT_DIR)/final.v
+AXI_CASES := input_to_core core_to_output input_to_output
+
+.PHONY: check-axi-paths check-axi-paths-broken
+
+check-axi-paths:
+	@mkdir -p $(CHECK_DIR)/axi_paths
+	AXI_PATHS_NETLIST=$(AXI_NETLIST) AXI_PATHS_REPORT=$(CHECK_DIR)/axi_paths/report.txt \
+	    $(STA) scripts/axi_paths.tcl 2>&1 | tee $(CHECK_DIR)/axi_paths/check.log
+	grep -q "^PASS axi paths" $(CHECK_DIR)/axi_paths/check.log
+
+check-axi-paths-broken:
+	for case in $(AXI_CASES); do \
+	    copy=$(CHECK_DIR)/axi_paths_broken/$$case; rm -rf $$copy; \
+	    python3 tests/cases/axi_paths_broken.py $(AXI_NETLIST) $$copy $$case; \
+	    netlist=$$copy/$$(basename $(AXI_NETLIST)); \
+	    if AXI_PATHS_NETLIST=$$netlist AXI_PATHS_REPORT=$$copy/report.txt $(STA) scripts/axi_paths.tcl \
+	        > $$copy/check.log 2>&1; then echo "axi path check passed $$case"; exit 1; fi; \
+	    grep -F -x -f $$copy/expected $$copy/check.log; \
+	    rm -f $$netlist; \
+	done
 
 # Spare cells and decoupling capacitance
 # Both read the final DEF as it stands. The spare check's broken cases run
