@@ -246,3 +246,45 @@ each is answered on release 2.0's own run.
      - Release 1.2's record said that ``make`` ends with status 1 after the ECO's SIGNOFF FAIL; ``make`` returns 2 when a recipe fails.
      - The release record states the status that ``make`` returned.
      - The release record in ``runs/runs.rst``
+
+Release 3.0
+-----------
+
+A review of the plan of the 1.25 GHz grade found two faults (G1, G2), and a review of release 2.0's
+records and layout three more (J1 to J3). Release 3.0 closes one layout at 1.25 GHz and signs it
+off at both grades (see the plan, section "Release 3.0").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - medium
+     - The block caps did not follow their parts. The SRAMs alone draw about 35 mW on the 1.125 GHz workload and about 39 mW on the 1.25 GHz one, so a 95 mW cap could never bind, and the faster workload had the lower cap. The drop expected at the frozen grid was not stated.
+     - The block is held to 66 mW on the 1.125 GHz workload and to 80 mW on the 1.25 GHz one, with the standard cells at 30 and 40 mW. Release 2.0's 0.94% and 1.03% at 1.25 times its power are the basis for the drop at the new power.
+     - Sign-off's ``goals`` and ``ir`` in both configurations, and ``make ir-report`` and ``make ir-report-1250``
+   * - G2
+     - medium
+     - Only the core clock's loss of 89 ps was budgeted. A path into a ``clk_ctrl`` register loses 178 ps, a logic-only path between an AXI port and a ``clk`` register or another AXI port cannot be met at 800 ps, and the 10 ps of pin skew granted to the top was in no constraint.
+     - A budget per path group (89 ps for the core and crossing groups, 178 ps for the control and AXI groups), a search for logic-only AXI paths, exception bounds at the grade's periods, and 10 ps more uncertainty between ``clk`` and ``clk_ctrl`` for setup and hold at both corners in both grades.
+     - ``make check-axi-paths`` on release 2.0's and release 3.0's netlists (none found), and sign-off's ``slack`` and ``sdc`` checks of both grades
+   * - J1
+     - medium
+     - The worst setup path at 800 ps starts at an SDFHx1 whose QN takes 118 ps to drive its XOR fanout, and the flow barred every scan flop from repair, so no step could size one up.
+     - Repair may now size scan flops within SDFHx1 to SDFHx4, which all have QN alone. The falling-edge scan flops, the clock gates, DFFHQx4, DFFLQx4 and the fractional sizes stay barred (``flow/settings.tcl``).
+     - Sign-off's worst paths by mode at 800 ps (``runs/timing_paths_1250.rst``)
+   * - J2
+     - low
+     - The tree's leaf buffers rose from 523 to 813 for the same flip-flops and clock gates when two stages were complemented, about 1 mW of clock power, and the cause was not looked into.
+     - The sinks, the settings and the clock gates were the same. The tree builder splits the leaves of ``clk``'s root into half-filled clusters or not depending on small moves of the placement, and one step of the cluster size moves the count by as much on the same placement. The flow's settings stay, and a trial of the tree step alone tells in seconds whether a fuller tree is there.
+     - Run 56 and the trials on release 3.0's placement in ``runs/runs.rst``
+   * - J3
+     - low
+     - The integration notes let the top skew the two clock pins by 7 ps, taken from the worst hold slack, which is a ``clk`` to ``clk`` path that pin skew does not touch.
+     - The 10 ps granted to the top is in the constraints between the two clocks (G2), and the notes quote it.
+     - Sign-off's ``slack`` with the uncertainty between the clocks, in both grades

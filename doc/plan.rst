@@ -653,6 +653,77 @@ Weighed and left out
 * Lower hold margins: 31 cells fewer and a clock gap beyond 30 ps (run 44).
 * The kit's delay cells for hold repair, and power recovery after repair (runs 29 and 32).
 
+Release 3.0
+-----------
+
+Release 3.0 adds a 1.25 GHz grade for DDR5-9600 subchannels (38.4 GB/s, at one codeword a cycle at
+least 1.2 GHz) to the 1.125 GHz one. Both grades use one RTL and one layout, built and closed at
+1.25 GHz, and each is signed off on that layout against its own limits:
+``signoff/kloten_ecc.toml`` for the 1.125 GHz grade and ``signoff/kloten_ecc_1250.toml`` for the
+1.25 GHz grade. The function, the ports, the outline, pins, macro places, bumps, M8/M9 straps and
+M7 bands are release 2.0's.
+
+=====================================  ================  ================
+item                                   1.125 GHz grade   1.25 GHz grade
+=====================================  ================  ================
+``clk`` / ``clk_ctrl``                 889 / 1,778 ps    800 / 1,600 ps
+uncertainty between the two clocks     +10 ps            +10 ps
+workload                               25.6 GB/s,        38.4 GB/s,
+                                       5 lines in 14     12 lines in 25
+                                       cycles            cycles
+SRAM estimates, 256x128/256x32/64x256  4.0/1.5/3.0 mW    4.45/1.67/3.34 mW
+standard cells / block, workload       at most 30 / 66   at most 40 / 80
+                                       mW                mW
+=====================================  ================  ================
+
+Every constraint list starts with a grade file that sets the two periods, which the clock, port
+and exception files read. Synthesis and the layout flow take the 1.25 GHz file, and each sign-off
+configuration lists its own. The reset and synchronizer bounds and the scan ports' 30% budget
+outside shift follow the grade. The top may skew the two clock pins by 10 ps, so the paths between
+``clk`` and ``clk_ctrl`` carry the capturing clock's uncertainty plus 10 ps for setup and hold.
+
+Budget by path group
+~~~~~~~~~~~~~~~~~~~~
+
+======================================  ============  ============  ======
+path group                              at 889 ps     at 800 ps     loss
+======================================  ============  ============  ======
+``clk`` to ``clk``                      864 ps        775 ps        89 ps
+``clk_ctrl`` to ``clk``                 864 ps        765 ps        99 ps
+``clk`` to ``clk_ctrl``                 839 ps        740 ps        99 ps
+``clk_ctrl`` to ``clk_ctrl``            1,728 ps      1,550 ps      178 ps
+AXI port to or from a ``clk_ctrl``      928 ps        750 ps        178 ps
+register
+======================================  ============  ============  ======
+
+The crossings lose 10 ps more than the core clock, for the pin skew. An AXI port that reached a
+``clk`` register or another AXI port through logic alone would have no budget left at 800 ps.
+``make check-axi-paths`` searches a netlist for such paths, and found none in release 2.0's or
+release 3.0's: every AXI port and ``irq`` is registered on ``clk_ctrl``.
+
+Release 2.0's layout timed at 800 ps (run 57) failed on 515 ends with -63.1 ps at worst and
+-8.3 ns in total, 493 of them inside ``clk`` (the in-line corrector alone 240) and 22 from
+``clk_ctrl`` into ``clk``. The worst path starts at an SDFHx1 whose QN drives nine loads in 118
+ps. The levers, cheapest first, were the drive of the launching scan flops, duplicated registers
+for the widest fanouts, work moved between stages, the SLVT share, placement driven by timing and
+useful skew. A new stage was allowed only where it left every cycle latency as it was.
+
+Closure
+~~~~~~~
+
+The first two levers in the plan's order were enough. The layout flow no longer bars scan flops
+from repair (review J1), and synthesis and layout were run with the 1.25 GHz constraints. Release
+2.0 had been synthesized and repaired for 889 ps, so most of its failing ends had never been asked
+for more. Run 58 met 800 ps at +28.1 ps of sign-off setup slack and +7.1 ps of hold with 70,579
+placed logic cells (release 2.0: 69,905), repair sized 1,740 scan flops up, and the SLVT share
+rose from 11.1% to 22.0%. The RTL is release 2.0's, so no work moved between stages, and no
+register was duplicated.
+
+The faster grade's workload carries 1.5 times the lines at 1.11 times the clock. On it the block
+draws 71.6 mW, 32.7 mW of it in the standard cells, against 61.3 and 26.2 mW on the locked workload
+at 1.125 GHz. The drop at 1.25 times each grade's power is within the frozen grid's margin (see
+``doc/integration.rst``).
+
 Power grid
 ----------
 
@@ -706,8 +777,8 @@ exception                          reason
                                    only with ``tck`` stopped or TMS high).
 ``set_max_delay`` to the first     The MBIST run bit and the MBIST status cross between ``tck`` and
 stages of ``u_mbist.u_run_sync``   ``clk`` through two-flop synchronizers. Each crossing is bounded to
-and ``u_tap.u_status_sync``,       one core period, and the first stage may capture either value, so
-with hold false                    it has no hold check.
+and ``u_tap.u_status_sync``,       one core period of the grade, and the first stage may capture
+with hold false                    either value, so it has no hold check.
 =================================  ==================================================================
 
 In ``func`` and ``mbist`` the synchronizer paths join unrelated clocks. In ``shift`` both ends run

@@ -1,0 +1,97 @@
+# Failing setup ends by clock pair and by unit, at the slow corner, in ps
+#
+# SLACK_DEF and SLACK_SPEF name a layout and its slow-corner extraction,
+# SLACK_GRADE the grade file (1125 or 1250) and SLACK_MODE the mode. The
+# functional constraints are read as sign-off lists them for that mode.
+
+source flow/settings.tcl
+
+proc need {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        error "$name is not set"
+    }
+    return $::env($name)
+}
+
+set status [catch {
+    set def [need SLACK_DEF]
+    set spef [need SLACK_SPEF]
+    set grade [need SLACK_GRADE]
+    set mode [need SLACK_MODE]
+
+    # Views and parasitics
+    set_thread_count 4
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach file [corner_libraries SS] {
+        read_liberty $file
+    }
+    read_def $def
+    read_spef $spef
+
+    # Constraints of the mode, with the tree built
+    set ::clock_tree_built 1
+    foreach file [list grade_$grade $mode clocks ports exceptions] {
+        read_sdc constraints/$file.sdc
+    }
+
+    # Every failing end, once
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} {
+        puts "no failing setup end"
+    }
+    set groups {}
+    set units {}
+    foreach end $ends {
+        set slack [get_property $end slack]
+        set from_pin [get_property $end startpoint]
+        set to_pin [get_property $end endpoint]
+        set launch [get_property $end startpoint_clock]
+        set capture [get_property $end endpoint_clock]
+        set launch [expr {$launch eq "" ? "none" : [get_full_name $launch]}]
+        set capture [expr {$capture eq "" ? "none" : [get_full_name $capture]}]
+        set start_name [get_full_name $from_pin]
+        set finish_name [get_full_name $to_pin]
+        set key "$launch -> $capture"
+        if {![dict exists $groups $key]} {
+            dict set groups $key [list 0 0.0 0.0 "" ""]
+        }
+        lassign [dict get $groups $key] count total worst worst_start worst_end
+        if {$slack < $worst} {
+            set worst $slack
+            set worst_start $start_name
+            set worst_end $finish_name
+        }
+        dict set groups $key [list [incr count] [expr {$total + $slack}] $worst $worst_start $worst_end]
+        set unit [lmap name [list $start_name $finish_name] {
+            regsub {^clockgate\$.*} [lindex [split $name ./] 0] {clock gates}
+        }]
+        set unit [join $unit " -> "]
+        if {![dict exists $units $unit]} {
+            dict set units $unit [list 0 0.0 0.0]
+        }
+        lassign [dict get $units $unit] count total worst
+        dict set units $unit [list [incr count] [expr {$total + $slack}] [expr {min($worst, $slack)}]]
+    }
+
+    # Tables
+    puts [format "failing setup ends: %d, total %.1f ps" [llength $ends] \
+              [tcl::mathop::+ 0.0 {*}[lmap {key value} $groups {lindex $value 1}]]]
+    puts "by clock pair: ends, total ps, worst ps, worst path"
+    foreach {key value} $groups {
+        lassign $value count total worst worst_start worst_end
+        puts [format "  %-22s %5d %10.1f %7.1f  %s -> %s" $key $count $total $worst $worst_start $worst_end]
+    }
+    puts "by unit, start -> end: ends, total ps, worst ps"
+    foreach {key value} [lsort -stride 2 -index {1 1} -real $units] {
+        lassign $value count total worst
+        puts [format "  %-40s %5d %10.1f %7.1f" $key $count $total $worst]
+    }
+} message]
+
+if {$status != 0} {
+    puts "FAIL slack by group: $message"
+    exit 1
+}
