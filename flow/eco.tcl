@@ -85,9 +85,16 @@ if {!$repaired} {
 } else {
     puts "ECO: repairing (worst setup $setup_slack ps, worst hold $hold_slack ps)"
 
+    # Filler goes, but the decaps stay where the route stage put them, since
+    # remove_fillers would take them too and only filler comes back.
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+
     # Cells that were placed before the edit are locked, so that only new
     # and resized cells move when the placement is made legal again.
-    remove_fillers
     set before {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED"} {

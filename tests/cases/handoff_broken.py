@@ -39,7 +39,8 @@ def main():
     # Unchanged views
     for name in ["kloten_ecc.v", "kloten_ecc_slow.spef", "parasitics.txt", "work/model_func.sdc",
                  "work/arcs_slow.txt", "work/arcs_fast.txt", "kloten_ecc_shift_typical.lib",
-                 "kloten_ecc_shift_fast.lib"] + [f"work/arcs_shift_{corner}.txt" for corner in ["slow", "typical", "fast"]]:
+                 "kloten_ecc_shift_fast.lib"] + [f"work/arcs_shift_{corner}.txt" for corner in ["slow", "typical", "fast"]] \
+                + [f"kloten_ecc_1250_{mode}.sdc" for mode in ["func", "shift", "mbist"]]:
         link(source, target, name)
 
     # Copies, not links, of what a model session on this copy would write
