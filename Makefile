@@ -609,9 +609,10 @@ IR_SIGNOFF_1250 ?= $(BUILD)/signoff/kloten_ecc_1250
 ir-report-1250:
 	$(MAKE) --no-print-directory ir-report IR_DIR=$(BUILD)/ir_1250 IR_SIGNOFF=$(IR_SIGNOFF_1250) IR_CONFIG=signoff/kloten_ecc_1250.toml
 
-# The drop maps of the report, for the documents
-ir-pictures: ir-report
+# The drop maps of both grades' reports, for the documents
+ir-pictures: ir-report ir-report-1250
 	cp $(IR_DIR)/report/ir_VDD.png $(IR_DIR)/report/ir_VSS.png doc/images/
+	for rail in VDD VSS; do cp $(BUILD)/ir_1250/report/ir_$$rail.png doc/images/ir_1250_$$rail.png; done
 
 # Each case breaks one table or record and must give its own FAIL line
 ir-report-broken:

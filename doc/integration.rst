@@ -35,23 +35,24 @@ absorb.
 Clocks
 ------
 
-=============  ============  ===========================================================
-clock          period        what the top must provide
-=============  ============  ===========================================================
-``clk``        0.889 ns      from the clock generator, the block's main clock
-``clk_ctrl``   1.778 ns      ``clk`` divided by two, rising edges aligned with ``clk``
-``tck``        20 ns         the chip's TAP clock, asynchronous to both
-=============  ============  ===========================================================
+The block comes in two speed grades on one layout. The 1.25 GHz grade serves DDR5-9600
+subchannels, and the 1.125 GHz grade is the specification's.
 
-The block times every path between ``clk`` and ``clk_ctrl`` in one core cycle, as if the two
-rising edges arrived together at its pins. Its worst slacks in release 2.0's release run (run 51 in
-``runs/runs.rst``) are +25.9 ps of setup and +7.0 ps of hold, so the top must keep the skew
-between the two pins' arrivals below 7 ps, or give the block its figure so that the paths between
-the clocks are timed again. The block's trees put the registers 373.1 to 404.6 ps after the pins
-at the slow corner (the Liberty views give the latency per corner), and the registers of the two
-clocks lie within 25.7 ps of each other (``make check-targets`` in the same run). The figures of
-releases 1.0 to 1.2 were +26.3, +36.6 and +36.6 ps of setup, +10.2, +9.8 and +9.8 ps of hold, and
-trees of 330 to 371 ps in release 1.0.
+=============  ==============  ==============  ==================================================
+clock          1.125 GHz       1.25 GHz        what the top must provide
+=============  ==============  ==============  ==================================================
+``clk``        0.889 ns        0.800 ns        from the clock generator, the block's main clock
+``clk_ctrl``   1.778 ns        1.600 ns        ``clk`` divided by two, rising edges aligned
+``tck``        20 ns           20 ns           the chip's TAP clock, asynchronous to both
+=============  ==============  ==============  ==================================================
+
+The block times every path between ``clk`` and ``clk_ctrl`` in one core cycle, with 10 ps more
+uncertainty than inside either clock, for setup and hold at both corners. The top may therefore
+skew the two clock pins' arrivals by up to 10 ps in either grade. Release 2.0 allowed 7 ps, taken
+from a hold slack inside ``clk`` that pin skew does not touch. The block's trees put the
+``clk`` registers 382.3 to 414.1 ps after the pin at the slow corner and the ``clk_ctrl`` registers
+396.9 to 402.2 ps after theirs, within 19.9 ps of each other (``make check-targets``); the Liberty
+views give the latency per corner.
 
 Release 2.0 gates many register clocks and each SRAM's clock inside the block. The gates' test
 enable is ``scan_en``, so in shift every gate passes the clock. The SRAMs' gates stand in the
@@ -93,60 +94,76 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from release 2.0's release run (run 51 in ``runs/runs.rst``)
-and ``make ir-report`` on its tables. On the sustained workload (25.6 GB/s, a marked device and
-back-to-back searches) the block draws 61.2 mW at the typical corner and 0.7 V, or 87.4 mA on each
-rail, against 103.4 mW in release 1.2. The standard cells take 26.0 mW of it (6.3 mW in the clock
-network, 8.8 mW in the registers and 10.9 mW in the logic). The SRAMs account for 35.1 mW: the 4.1 mW that their Liberty views give now that each
-macro's clock is gated with its chip enable, and the 31.0 mW that the specification states for
-them, which sign-off adds on top. The IR analysis takes each SRAM at the same sum.
+The figures in this section come from release 3.0's sign-off runs of the two grades (runs 59 and
+60 in ``runs/runs.rst``) and from ``make ir-report`` and ``make ir-report-1250`` on their tables.
+Each grade has its own workload: at 1.125 GHz the locked one (25.6 GB/s, 5 lines in 14 cycles), at
+1.25 GHz the subchannel's 38.4 GB/s (12 lines in 25 cycles). Both carry a marked device and
+back-to-back searches. Power is at the typical corner and 0.7 V.
 
-The specification limits the static drop to 3% of the supply on each rail at 1.25 times the
-workload's power, which is 21.0 mV. Sign-off analyses the grid at the workload's power itself.
-The grid is linear and every cell draws a fixed current, so every drop and every current grows by
-the same factor as the power. ``make ir-report`` reads sign-off's IR tables and scales them by
-1.25 times the workload's power over the power that the tables carry (the two are equal, so the
-factor is exactly 1.25). It fails when a table, a column or a line of them cannot be read, when
-its worst pin differs from sign-off's own figure, or when either rail is over the limit. The
-table gives the worst pins in um, with sign-off's own figures at the workload's power, and
-release 1.2's figures beside them.
+=========================  =================  =================  =================
+figure                     release 2.0        1.125 GHz grade    1.25 GHz grade
+=========================  =================  =================  =================
+block                      61.2 mW            61.3 mW            71.6 mW
+current a rail             87.4 mA            87.6 mA            102.4 mA
+standard cells             26.0 mW            26.2 mW            32.7 mW
+clock network              6.3 mW             6.2 mW             6.9 mW
+registers                  8.8 mW             9.6 mW             11.4 mW
+logic                      10.9 mW            10.5 mW            14.4 mW
+SRAMs                      35.1 mW            35.1 mW            39.0 mW
+=========================  =================  =================  =================
 
-======  =============  ========  =================================================  ===============  ===============
-rail    drop at 1.25x  of 0.7 V  worst pin                                          at sign-off      release 1.2
-======  =============  ========  =================================================  ===============  ===============
-VDD     6.6 mV         0.94%     ``_073854_``, (100.95, 126.09) M1                  5.3 mV, 0.75%    11.2 mV, 1.60%
-VSS     7.2 mV         1.03%     ``clkbuf_leaf_19__010965_``, (119.07, 152.28) M1   5.8 mV, 0.82%    13.4 mV, 1.91%
-======  =============  ========  =================================================  ===============  ===============
+The SRAMs' figure is what their Liberty views give, now that each macro's clock is gated with its
+chip enable, plus the estimate that the specification states for them (31.0 mW at 1.125 GHz and
+34.5 mW at 1.25 GHz), which sign-off adds on top. The IR analysis takes each SRAM at the same sum.
 
-The drop fell with the power, most near the SRAMs, whose views no longer charge idle clock
-edges. VSS still drops 9% more than VDD. The die carries eight VDD bumps and seven VSS bumps,
-and on M8 and M9 the outermost strap at every edge is VDD, so VSS current has the longer way to a
-bump; the worst pins of both rails lie in the logic between the bumps near x = 100 to 120 um.
-Weighted by each cell's current, the mean drop is 4.4 mV on VDD and 4.8 mV on VSS at 1.25 times
-the power.
+The specification limits the static drop to 3% of the supply on each rail at 1.25 times each
+grade's workload power, which is 21.0 mV. Sign-off analyses the grid at the workload's power
+itself. The grid is linear and every cell draws a fixed current, so every drop and every current
+grows by the same factor as the power. ``make ir-report`` (and ``make ir-report-1250`` for the
+faster grade) reads sign-off's IR tables and scales them by 1.25 times the workload's power over
+the power that the tables carry (the two are equal, so the factor is exactly 1.25). It fails when
+a table, a column or a line of them cannot be read, when its worst pin differs from sign-off's own
+figure, or when either rail is over the limit. The table gives the worst pins in um, with
+sign-off's own figures at the workload's power.
 
-Each bump carries the current below at 1.25 times the workload's power (109.2 mA a rail). The
-rows run from north to south, as on the block, and the coordinates are the bump centres in block
-coordinates.
+=========  ======  =============  ========  ==============================================  ===============
+grade      rail    drop at 1.25x  of 0.7 V  worst pin                                       at sign-off
+=========  ======  =============  ========  ==============================================  ===============
+1.125 GHz  VDD     7.4 mV         1.05%     ``clkbuf_leaf_19__010965_``, (83.05, 137.43)    5.9 mV, 0.84%
+1.125 GHz  VSS     7.2 mV         1.03%     ``clkbuf_5_2__f__010965_``, (100.55, 54.54)     5.8 mV, 0.82%
+1.25 GHz   VDD     8.3 mV         1.19%     ``clkbuf_leaf_19__010965_``, (83.05, 137.43)    6.7 mV, 0.95%
+1.25 GHz   VSS     8.6 mV         1.22%     ``clkbuf_5_2__f__010965_``, (100.55, 54.54)     6.9 mV, 0.98%
+=========  ======  =============  ========  ==============================================  ===============
+
+Release 2.0 dropped 0.94% on VDD and 1.03% on VSS at 1.25 times its 61.2 mW. The plan expected
+about 1.4% at 80 mW, and the faster grade's 71.6 mW gives 1.22%. The worst pins of both rails lie
+in the logic between the bumps, on clock buffers of M1. Weighted by each cell's current, the mean
+drop at 1.25 times the power is 4.4 mV on VDD and 4.7 mV on VSS at 1.125 GHz, and 5.1 and 5.5 mV
+at 1.25 GHz.
+
+Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (127.9 mA a
+rail). At 1.125 GHz (109.5 mA a rail) the bumps carry 8.1 to 18.1 mA. The rows run from north to
+south, as on the block, and the coordinates are the bump centres in block coordinates.
 
 =========  ================  ================  ================  ================  ================
 y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um        x = 225 um
 =========  ================  ================  ================  ================  ================
-125        VDD 13.0 mA       VSS 17.8 mA       VDD 17.8 mA       VSS 18.5 mA       VDD 15.7 mA
-75         VSS 14.3 mA       VDD 14.6 mA       VSS 17.3 mA       VDD 16.4 mA       VSS 15.5 mA
-25         VDD 7.5 mA        VSS 13.2 mA       VDD 16.3 mA       VSS 12.7 mA       VDD 8.1 mA
+125        VDD 14.3 mA       VSS 20.4 mA       VDD 19.5 mA       VSS 20.3 mA       VDD 17.0 mA
+75         VSS 16.7 mA       VDD 18.9 mA       VSS 20.1 mA       VDD 18.4 mA       VSS 17.2 mA
+25         VDD 10.2 mA       VSS 18.7 mA       VDD 19.9 mA       VSS 14.6 mA       VDD 9.8 mA
 =========  ================  ================  ================  ================  ================
 
 ``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
-``ir_VSS.png``), with the drop of every cell on a scale up to the limit, the bumps with their
-current and the worst pin. ``make ir-pictures`` copies them into ``doc/images``, and the two below
-are run 51's.
+``ir_VSS.png``, and ``build/ir_1250/report`` for the faster grade), with the drop of every cell on
+a scale up to the limit, the bumps with their current and the worst pin. ``make ir-pictures``
+copies both grades' maps into ``doc/images``, and the two below are the 1.25 GHz grade's, whose
+drop is the larger.
 
-.. image:: images/ir_VDD.png
-   :alt: VDD drop at 1.25 times the workload's power
+.. image:: images/ir_1250_VDD.png
+   :alt: VDD drop at 1.25 times the 1.25 GHz workload's power
 
-.. image:: images/ir_VSS.png
-   :alt: VSS drop at 1.25 times the workload's power
+.. image:: images/ir_1250_VSS.png
+   :alt: VSS drop at 1.25 times the 1.25 GHz workload's power
 
 The plan splits the drop as 6, 6 and 4.8 mV at the workload's power (7.5, 7.5 and 6.0 mV at
 1.25 times) over the bumps with M9 and M8, the M7 to M5 mesh, and the via stacks with the M2 and
@@ -154,9 +171,9 @@ M1 rails. Sign-off's tables give the current in each segment of the grid but nei
 resistance nor the voltage of its nodes, so this split is not measured. The report estimates it
 from the grid's loss, which the tables give exactly as each cell's current times its drop, split
 by group with resistances rebuilt from the layout (the wires' widths and cuts, and sign-off's
-sheet and cut resistances). By that estimate the bumps with M9 and M8 take 51 to 55% of the loss,
-the M7 to M5 mesh 35 to 38% and the stacks and rails 10 to 11%, against 36%, 36% and 29% in the
-plan. The rebuilt resistances give 1.18 times the loss that the pins imply, and doubling the strap or via
+sheet and cut resistances). By that estimate, in both grades, the bumps with M9 and M8 take 51 to
+55% of the loss, the M7 to M5 mesh 35 to 38% and the stacks and rails 10 to 11%, against 36%, 36%
+and 29% in the plan. The rebuilt resistances give 1.18 times the loss that the pins imply, and doubling the strap or via
 resistances moves the shares by up to 15 points, so the estimate shows where the loss lies but is
 no measured split. The block is one level, so all of this drop lies below the bumps.
 
@@ -260,6 +277,29 @@ What changes for the integrator:
 * Software: nothing changes. The registers, interrupts, logs and counters behave as in release
   1.2.
 
+Release 3.0
+-----------
+
+Release 3.0 adds a 1.25 GHz grade and closes the one layout at that clock. The RTL, the function
+and the software view are release 2.0's, and nothing changes at the pins: ports, pin shapes, pin
+order, outline, SRAM places, bumps, M8 and M9 straps and the 21 open M7 bands are release 2.0's,
+and a top built on release 2.0 takes release 3.0's views in their place.
+
+What changes for the integrator:
+
+* Grades: the top may run the block at either grade. Each grade has its own constraints
+  (``kloten_ecc_MODE.sdc`` at 1.125 GHz, ``kloten_ecc_1250_MODE.sdc`` at 1.25 GHz), and the
+  timing models serve both, since their arcs do not depend on the period.
+* Clock pins: the top may skew ``clk`` and ``clk_ctrl`` by up to 10 ps at the block's pins, in
+  either grade (section Clocks), where release 2.0 allowed 7 ps.
+* Power: 61.3 mW on the 1.125 GHz workload and 71.6 mW on the 1.25 GHz one, 87.6 and 102.4 mA a
+  rail at 0.7 V. The drop at 1.25 times that power is at most 1.05% at 1.125 GHz and 1.22% at
+  1.25 GHz, and the bumps carry up to 18.1 and 20.4 mA.
+* Netlists, GDS, SPEF, abstract and models: all new. The netlists hold larger scan flops on the
+  paths that needed them (SDFHx2 to SDFHx4), and the 16 scan chains keep their ports and clock
+  domains in a new order, which the layout writes to ``scan_chains.txt``.
+* Software: nothing changes.
+
 Hand-off views
 --------------
 
@@ -278,6 +318,8 @@ file                             content
 ``kloten_ecc_shift_CORNER.lib``  shift model at that corner
 ``kloten_ecc_CORNER.spef``       parasitics of that corner
 ``kloten_ecc_MODE.sdc``          constraints of the ``func``, ``shift`` and ``mbist`` modes
+                                 at 1.125 GHz
+``kloten_ecc_1250_MODE.sdc``     the same modes at 1.25 GHz
 ``pin_order.txt``                every port with its edge, layer and position (x, y in um)
 ``parasitics.txt``               where each SPEF comes from
 ===============================  ================================================================

@@ -11,13 +11,37 @@ kloten_ecc,core_area_um2,43034.2
 kloten_ecc,die_area_um2,43953.9
 kloten_ecc,excepted_endpoints,4478
 kloten_ecc,exceptions,14
-kloten_ecc,hold_slack_ns,0.007025
+kloten_ecc,hold_slack_ns,0.007061
 kloten_ecc,max_delays_ns,22.667
 kloten_ecc,period_ns,0.889
-kloten_ecc,power_mw,61.1633
+kloten_ecc,power_mw,61.3369
 kloten_ecc,search_overhead_cycles,48
-kloten_ecc,setup_slack_ns,0.025918
+kloten_ecc,setup_slack_ns,0.117099
 kloten_ecc,standard_cell_power_mw,26.0186
-kloten_ecc,synth_cells,61466
+kloten_ecc,synth_cells,61928
 kloten_ecc,timed_endpoints,64546
-kloten_ecc,wire_length_um,830778
+kloten_ecc,wire_length_um,796230
+kloten_ecc_1250,bench_clean_latency_cycles,7
+kloten_ecc_1250,bench_codewords_per_kcycle,1000
+kloten_ecc_1250,bench_cycles,71489
+kloten_ecc_1250,bench_search_cycles,4656
+kloten_ecc_1250,bench_trial_lanes,2
+kloten_ecc_1250,bench_workload_duty_pct,96
+kloten_ecc_1250,bench_workload_end_ns,52492
+kloten_ecc_1250,bench_workload_searches,1
+kloten_ecc_1250,bench_workload_start_ns,46092
+kloten_ecc_1250,cell_area_um2,10956.2
+kloten_ecc_1250,core_area_um2,43034.2
+kloten_ecc_1250,die_area_um2,43953.9
+kloten_ecc_1250,excepted_endpoints,4478
+kloten_ecc_1250,exceptions,14
+kloten_ecc_1250,hold_slack_ns,0.007061
+kloten_ecc_1250,max_delays_ns,22.4
+kloten_ecc_1250,period_ns,0.8
+kloten_ecc_1250,power_mw,71.6475
+kloten_ecc_1250,search_overhead_cycles,48
+kloten_ecc_1250,setup_slack_ns,0.028099
+kloten_ecc_1250,standard_cell_power_mw,32.6943
+kloten_ecc_1250,synth_cells,61928
+kloten_ecc_1250,timed_endpoints,64546
+kloten_ecc_1250,wire_length_um,796230
