@@ -51,8 +51,8 @@ uncertainty than inside either clock, for setup and hold at both corners. The to
 skew the two clock pins' arrivals by up to 10 ps in either grade. Release 2.0 allowed 7 ps, taken
 from a hold slack inside ``clk`` that pin skew does not touch. The block's trees put the
 ``clk`` registers 382.3 to 414.1 ps after the pin at the slow corner and the ``clk_ctrl`` registers
-396.9 to 402.2 ps after theirs, within 19.9 ps of each other (``make check-targets``); the Liberty
-views give the latency per corner.
+396.9 to 402.2 ps after theirs, within 19.9 ps of each other (``make check-targets`` in run 64);
+the Liberty views give the latency per corner.
 
 Release 2.0 gates many register clocks and each SRAM's clock inside the block. The gates' test
 enable is ``scan_en``, so in shift every gate passes the clock. The SRAMs' gates stand in the
@@ -94,8 +94,9 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from release 3.0's sign-off runs of the two grades (runs 59 and
-60 in ``runs/runs.rst``) and from ``make ir-report`` and ``make ir-report-1250`` on their tables.
+The figures in this section come from release 3.0's release run (run 64 in ``runs/runs.rst``),
+whose sign-off power equals runs 59 and 60, and from ``make ir-report`` and ``make
+ir-report-1250`` on its tables.
 Each grade has its own workload: at 1.125 GHz the locked one (25.6 GB/s, 5 lines in 14 cycles), at
 1.25 GHz the subchannel's 38.4 GB/s (12 lines in 25 cycles). Both carry a marked device and
 back-to-back searches. Power is at the typical corner and 0.7 V.
@@ -180,10 +181,10 @@ no measured split. The block is one level, so all of this drop lies below the bu
 Spare cells and metal-only fixes
 --------------------------------
 
-Release 2.0 carries 92 clusters of spare cells for fixes that change metal and vias only. Each
+The block carries 92 clusters of spare cells for fixes that change metal and vias only. Each
 cluster holds two INVx1, a BUFx2, two NAND2x1, a NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
-XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.84% of the
-logic's area in run 51), and no point of the rows is more than 18.80 um from a spare of each
+XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.82% of the
+logic's area in run 64), and no point of the rows is more than 19.12 um from a spare of each
 function.
 Release 1.1 had two SDFHx1 a cluster, which the smaller logic of release 2.0 would have taken to
 2.13% of its area. ``doc/spare_cells.csv`` lists every spare with its function,
@@ -435,18 +436,18 @@ within 2 ps, the margin for reading the output tables between their load points.
 =======  ======================================  =========  ===============  =========  ==========
 corner   arc                                     model, ps  with derate, ps  block, ps  difference
 =======  ======================================  =========  ===============  =========  ==========
-slow     setup of ``rd_valid`` (rise)            -158.08                     -158.08    -0.00
-slow     hold of ``rd_valid`` (fall)             263.84                      263.85     -0.01
-slow     ``clk`` to ``rdo_valid``, late (rise)   560.69     588.73           588.23     +0.49
-slow     ``clk`` to ``rdo_valid``, early (fall)  517.56     491.68           491.71     -0.03
-typical  setup of ``rd_valid`` (rise)            -128.74                     -128.74    -0.00
-typical  hold of ``rd_valid`` (fall)             201.77                      201.77     -0.00
-typical  ``clk`` to ``rdo_valid``, late (rise)   401.26     421.32           420.83     +0.49
-typical  ``clk`` to ``rdo_valid``, early (fall)  376.66     357.82           357.85     -0.03
-fast     setup of ``rd_valid`` (rise)            -112.65                     -112.65    +0.00
-fast     hold of ``rd_valid`` (fall)             169.25                      169.25     -0.00
-fast     ``clk`` to ``rdo_valid``, late (fall)   312.35     327.96           327.72     +0.25
-fast     ``clk`` to ``rdo_valid``, early (rise)  296.44     281.62           281.83     -0.22
+slow     setup of ``rd_valid`` (rise)            -161.09                     -161.09    +0.00
+slow     hold of ``rd_valid`` (fall)             249.20                      249.20     +0.00
+slow     ``clk`` to ``rdo_valid``, late (rise)   542.43     569.55           569.35     +0.20
+slow     ``clk`` to ``rdo_valid``, early (fall)  521.16     495.10           495.12     -0.03
+typical  setup of ``rd_valid`` (fall)            -126.96                     -126.96    -0.00
+typical  hold of ``rd_valid`` (fall)             192.58                      192.58     +0.00
+typical  ``clk`` to ``rdo_valid``, late (fall)   401.48     421.55           420.79     +0.76
+typical  ``clk`` to ``rdo_valid``, early (rise)  384.79     365.55           365.81     -0.26
+fast     setup of ``rd_valid`` (fall)            -105.86                     -105.86    +0.00
+fast     hold of ``rd_valid`` (fall)             160.37                      160.37     -0.00
+fast     ``clk`` to ``rdo_valid``, late (fall)   320.45     336.48           336.21     +0.26
+fast     ``clk`` to ``rdo_valid``, early (rise)  307.54     292.16           292.38     -0.22
 =======  ======================================  =========  ===============  =========  ==========
 
 The shift models give these figures for chain 1, from ``scan_in[1]`` to ``scan_out[1]`` at ``tck``.
@@ -454,26 +455,27 @@ The shift models give these figures for chain 1, from ``scan_in[1]`` to ``scan_o
 =======  ========================================  =========  ===============  =========  ==========
 corner   arc                                       model, ps  with derate, ps  block, ps  difference
 =======  ========================================  =========  ===============  =========  ==========
-slow     setup of ``scan_in[1]`` (rise)            -211.45                     -211.45    +0.00
-slow     hold of ``scan_in[1]`` (fall)             324.09                      324.09     +0.00
-slow     ``tck`` to ``scan_out[1]``, late (fall)   559.16     587.12           586.39     +0.73
-slow     ``tck`` to ``scan_out[1]``, early (rise)  527.19     500.83           500.85     -0.02
-typical  setup of ``scan_in[1]`` (rise)            -166.81                     -166.81    -0.00
-typical  hold of ``scan_in[1]`` (fall)             246.51                      246.51     -0.00
-typical  ``tck`` to ``scan_out[1]``, late (fall)   406.53     426.86           426.21     +0.65
-typical  ``tck`` to ``scan_out[1]``, early (rise)  385.02     365.77           366.02     -0.25
-fast     setup of ``scan_in[1]`` (rise)            -144.64                     -144.64    +0.00
-fast     hold of ``scan_in[1]`` (fall)             204.30                      204.30     -0.00
-fast     ``tck`` to ``scan_out[1]``, late (fall)   321.21     337.27           336.89     +0.38
-fast     ``tck`` to ``scan_out[1]``, early (rise)  305.42     290.15           290.35     -0.21
+slow     setup of ``scan_in[1]`` (rise)            -243.35                     -243.35    -0.00
+slow     hold of ``scan_in[1]`` (fall)             350.33                      350.33     +0.00
+slow     ``tck`` to ``scan_out[1]``, late (fall)   556.77     584.60           583.95     +0.66
+slow     ``tck`` to ``scan_out[1]``, early (rise)  525.40     499.13           499.46     -0.33
+typical  setup of ``scan_in[1]`` (rise)            -187.61                     -187.61    -0.00
+typical  hold of ``scan_in[1]`` (fall)             264.49                      264.49     +0.00
+typical  ``tck`` to ``scan_out[1]``, late (fall)   415.94     436.74           436.12     +0.62
+typical  ``tck`` to ``scan_out[1]``, early (rise)  395.16     375.41           375.61     -0.21
+fast     setup of ``scan_in[1]`` (rise)            -155.53                     -155.53    +0.00
+fast     hold of ``scan_in[1]`` (fall)             216.81                      216.81     -0.00
+fast     ``tck`` to ``scan_out[1]``, late (fall)   335.63     352.42           352.04     +0.38
+fast     ``tck`` to ``scan_out[1]``, early (rise)  320.75     304.71           304.91     -0.20
 =======  ========================================  =========  ===============  =========  ==========
 
 The figures are from sign-off's extraction of the final layout. Read without the derate, the
 clock-to-output arcs would be 28 ps early in the late case and 26 ps late in the early case at the
 slow corner, which is the block's own 5% of the path. The setup of ``rd_valid`` is negative,
 because the tree delays the clock at the ingress register by more than the input path delays the
-data. At the slow corner the top may therefore change ``rd_valid`` until 158.1 ps after the clock
-edge at ``clk`` and must hold it for 263.8 ps after that edge (run 51).
+data. At the slow corner the top may therefore change ``rd_valid`` until 161.1 ps after the clock
+edge at ``clk`` and must hold it for 249.2 ps after that edge (run 64, release 3.0's release run;
+release 2.0 gave 158.1 and 263.8 ps).
 
 Test
 ----
@@ -490,7 +492,7 @@ chain      domain        flops   ports
 1 to 15    ``clk``       624     ``scan_in[k]``, ``scan_out[k]``; 625 in chains 2 to 14 even and 15
 =========  ============  ======  =====================================================
 
-In run 51 the chains hold 9,462 flops, so a full load takes 625 ``tck`` cycles. The flow writes the order
+In run 64 the chains hold 9,462 flops, so a full load takes 625 ``tck`` cycles. The flow writes the order
 of every chain to ``scan_chains.txt`` beside the layout, and ``make check-scan`` shifts a pattern
 through each chain of the final netlist.
 
