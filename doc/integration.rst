@@ -265,8 +265,8 @@ What changes for the integrator:
 * Power: 61.2 mW on the workload instead of 103.4 mW, 87.4 mA a rail at 0.7 V. The drop at 1.25
   times that power is 0.94% on VDD and 1.03% on VSS, and the bumps carry 7.5 to 18.5 mA each.
 * Clocks: the registers sit 373.1 to 404.6 ps after the pins at the slow corner, and the two
-  clocks' registers within 25.7 ps of each other. The top keeps the two clock pins within 7 ps
-  (section Clocks), where release 1.2 allowed 9.8 ps.
+  clocks' registers within 25.7 ps of each other. Release 2.0 let the top skew the two clock
+  pins by 7 ps, where release 1.2 allowed 9.8 ps; release 3.0 grants 10 ps (section Clocks).
 * Timing models: every view is written again from release 2.0's database and extraction. Port
   budgets are as before, and the block meets them, but the arcs move: at the slow corner the top
   may change ``rd_valid`` until 158.1 ps after the clock edge at ``clk`` and must hold it for

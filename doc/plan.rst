@@ -711,13 +711,14 @@ useful skew. A new stage was allowed only where it left every cycle latency as i
 Closure
 ~~~~~~~
 
-The first two levers in the plan's order were enough. The layout flow no longer bars scan flops
-from repair (review J1), and synthesis and layout were run with the 1.25 GHz constraints. Release
-2.0 had been synthesized and repaired for 889 ps, so most of its failing ends had never been asked
-for more. Run 58 met 800 ps at +28.1 ps of sign-off setup slack and +7.1 ps of hold with 70,579
-placed logic cells (release 2.0: 69,905), repair sized 1,740 scan flops up, and the SLVT share
-rose from 11.1% to 22.0%. The RTL is release 2.0's, so no work moved between stages, and no
-register was duplicated.
+The first lever, with synthesis and layout run at the new clock, was enough. The layout flow no
+longer bars scan flops from repair (review J1), and synthesis and the layout flow read the 1.25 GHz
+constraints. Release 2.0 had been synthesized and repaired for 889 ps, so most of its failing ends
+had never been asked for more. Run 58's layout met 800 ps with +28.1 ps of sign-off setup slack and
++7.1 ps of hold (run 60), with 70,579 placed logic cells (release 2.0: 69,905). Repair sized 1,740
+scan flops up, and the SLVT share that synthesis and repair chose rose from 11.1% to 22.0%, within
+the 35% allowed. The RTL is release 2.0's, so no work moved between stages, no register was
+duplicated, and placement is still not driven by timing.
 
 The faster grade's workload carries 1.5 times the lines at 1.11 times the clock. On it the block
 draws 71.6 mW, 32.7 mW of it in the standard cells, against 61.3 and 26.2 mW on the locked workload
