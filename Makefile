@@ -9,8 +9,21 @@ SHELL := /bin/bash
 
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
-LAYOUT_DIR := $(BUILD)/layout
 STAMP_DIR := $(BUILD)/stamps
+# Outline: block is release 3.0's 3:2 block, compact the square derivative.
+# Both read the one synthesis; each has its own layout, stamps and checks.
+OUTLINE ?= block
+ifeq ($(OUTLINE),block)
+LAYOUT_DIR := $(BUILD)/layout
+LAYOUT_STAMPS := $(STAMP_DIR)
+CHECK_DIR := $(BUILD)/checks
+else ifeq ($(OUTLINE),compact)
+LAYOUT_DIR := $(BUILD)/layout_c
+LAYOUT_STAMPS := $(STAMP_DIR)/compact
+CHECK_DIR := $(BUILD)/checks_c
+else
+$(error OUTLINE is block or compact, not $(OUTLINE))
+endif
 NETLIST := $(SYNTH_DIR)/kloten_ecc.v
 LANES ?= 2
 # Clock gates for shared register enables, 0 to build without them
@@ -19,7 +32,7 @@ CLOCK_GATING ?= 1
 # a die of 256.77 x 171.18 um (43,954 um2)
 FLOORPLAN_CELL_AREA ?= 9759.5
 
-export SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_ARGS
+export OUTLINE SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_ARGS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/grade_1250.sdc constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
@@ -30,7 +43,7 @@ SETTINGS := flow/settings.tcl tools/tools.mk tools/layout.tcl
 synth_inputs := $(RTL) $(SYNTH_SCRIPT) tools/libraries.tcl $(SYNTH_SDC) tools/tools.mk
 synth_values := LANES=$(LANES) CLOCK_GATING=$(CLOCK_GATING)
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETTINGS) $(FLOW_SDC)
-floorplan_values := FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)
+floorplan_values := FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) OUTLINE=$(OUTLINE)
 place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(FLOW_SDC)
 cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(SETTINGS) $(FLOW_SDC)
 route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
@@ -40,18 +53,23 @@ eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tc
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is
 # rewritten only when that checksum changes, so make's date test follows content.
+stamp = @mkdir -p $(@D); { sha256sum $($*_inputs); echo "$($*_values)"; } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(STAMP_DIR)/%.sum: FORCE
-	@mkdir -p $(STAMP_DIR)
-	@{ sha256sum $($*_inputs); echo "$($*_values)"; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(stamp)
+
+# The derivative's layout stamps, in a folder of their own
+$(STAMP_DIR)/compact/%.sum: FORCE
+	$(stamp)
 
 # Stamps wait for the stage results they hash
-$(STAMP_DIR)/floorplan.sum: $(NETLIST)
-$(STAMP_DIR)/place.sum: $(LAYOUT_DIR)/1_floorplan.odb
-$(STAMP_DIR)/cts.sum: $(LAYOUT_DIR)/2_place.odb
-$(STAMP_DIR)/route.sum: $(LAYOUT_DIR)/3_cts.odb
-$(STAMP_DIR)/finish.sum: $(LAYOUT_DIR)/4_route.odb
-$(STAMP_DIR)/eco.sum: $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef
+$(LAYOUT_STAMPS)/floorplan.sum: $(NETLIST)
+$(LAYOUT_STAMPS)/place.sum: $(LAYOUT_DIR)/1_floorplan.odb
+$(LAYOUT_STAMPS)/cts.sum: $(LAYOUT_DIR)/2_place.odb
+$(LAYOUT_STAMPS)/route.sum: $(LAYOUT_DIR)/3_cts.odb
+$(LAYOUT_STAMPS)/finish.sum: $(LAYOUT_DIR)/4_route.odb
+$(LAYOUT_STAMPS)/eco.sum: $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef
 
 FORCE:
 
@@ -90,25 +108,25 @@ size-report-broken: $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_fi
 	done
 
 # Layout, one checkpoint a stage
-$(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sum
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sum
 	@mkdir -p $(LAYOUT_DIR)
 	$(PNR_ENV) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/floorplan.log
 
-$(LAYOUT_DIR)/2_place.odb: $(STAMP_DIR)/place.sum
+$(LAYOUT_DIR)/2_place.odb: $(LAYOUT_STAMPS)/place.sum
 	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
 
-$(LAYOUT_DIR)/3_cts.odb: $(STAMP_DIR)/cts.sum
+$(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_STAMPS)/cts.sum
 	$(PNR_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
 
-$(LAYOUT_DIR)/4_route.odb: $(STAMP_DIR)/route.sum
+$(LAYOUT_DIR)/4_route.odb: $(LAYOUT_STAMPS)/route.sum
 	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
-$(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef &: $(STAMP_DIR)/finish.sum
+$(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef &: $(LAYOUT_STAMPS)/finish.sum
 	$(PNR_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log
 
 # The ECO stage is the last: sign-off, the own checks and the hand-off read
 # its database and views
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds &: $(STAMP_DIR)/eco.sum
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds &: $(LAYOUT_STAMPS)/eco.sum
 	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
 	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.gds -r flow/stream.py
 
@@ -354,15 +372,6 @@ check-targets-broken:
 	    > $(CHECK_DIR)/targets_broken.log 2>&1; then echo "target check passed a broken layout"; exit 1; fi
 	grep "^FAIL SLVT share" $(CHECK_DIR)/targets_broken.log
 
-include tools/tools.mk
-
-SHELL := /bin/bash
-.SHELLFLAGS := -eo pipefail -c
-.DELETE_ON_ERROR:
-
-BUILD := build
-LAYOUT_DIR := $(BUILD)/layout
-CHECK_DIR := $(BUILD)/checks
 
 # MBIST with stuck bits forced on the memories' read data. The kit's models of
 # the two 256-word macros OR each write into the word, which March C- would
@@ -682,8 +691,8 @@ signoff: eco
 	exit $$status
 
 clean-layout:
-	rm -rf $(LAYOUT_DIR) $(STAMP_DIR)/floorplan.sum $(STAMP_DIR)/place.sum $(STAMP_DIR)/cts.sum \
-	    $(STAMP_DIR)/route.sum $(STAMP_DIR)/finish.sum $(STAMP_DIR)/eco.sum
+	rm -rf $(LAYOUT_DIR) $(LAYOUT_STAMPS)/floorplan.sum $(LAYOUT_STAMPS)/place.sum $(LAYOUT_STAMPS)/cts.sum \
+	    $(LAYOUT_STAMPS)/route.sum $(LAYOUT_STAMPS)/finish.sum $(LAYOUT_STAMPS)/eco.sum
 
 # Logic-only paths between the AXI ports and clk, on the netlist given as
 # AXI_NETLIST, and broken copies that must fail, one path of each kind

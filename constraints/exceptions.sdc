@@ -34,8 +34,16 @@ set_false_path -hold -from [get_ports trst_n]
 # TAP and core synchronizers
 # The MBIST run bit crosses from tck into the core and the MBIST status comes
 # back, each through a two-flop synchronizer. We bound each crossing to one
-# core period of the grade, so the first stage has the rest of its cycle to settle.
+# core period of the grade, so the first stage has the rest of its cycle to
+# settle. In shift the clock muxes put both ends on tck, so the bound follows
+# the mode as the reset bounds do: one tck period, since a core period there
+# would hold a path of the 20 ns shift clock to 800 or 889 ps.
+if {$::timing_mode eq "shift"} {
+    set synchronizer_bound 20000
+} else {
+    set synchronizer_bound $::clk_period
+}
 set first_stages [get_pins {u_mbist.u_run_sync.meta*/D u_tap.u_status_sync.meta*/D}]
-set_max_delay -ignore_clock_latency -to $first_stages $::clk_period
+set_max_delay -ignore_clock_latency -to $first_stages $synchronizer_bound
 # The first stages may sample any value, and in shift they are off the chains
 set_false_path -hold -to $first_stages

@@ -100,72 +100,141 @@ lassign [master_size fakeram_256x128] syndrome_width syndrome_height
 lassign [master_size fakeram7_256x32] position_width position_height
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 
-# Widths across the die, west to east: line buffer pair with its channel,
-# the central channel, then the two trial-bank slices with a gap of rows
-# between them. Every channel beside a macro holds at least the minimum row
-# width plus the halos; the lane channels take what is left, and space beyond
-# their target goes half to the lanes and half to the central channel.
-set site_width 0.054
-set row_channel [expr {$floorplan(min_row_width) + 2.0 * $floorplan(halo)}]
-set fixed_width [expr {2.0 * $buffer_width + 4.0 * $syndrome_width + 3.0 * $row_channel}]
-set spare [expr {$core_width - $fixed_width - 2.0 * $floorplan(lane_channel)}]
-if {$spare >= 0} {
-    set lane_channel [snap [expr {$floorplan(lane_channel) + $spare / 4.0}] $site_width]
-} else {
-    set lane_channel [snap [expr {$floorplan(lane_channel) + $spare / 2.0}] $site_width]
-}
-if {$lane_channel < $floorplan(min_lane_channel)} {
-    error "core width [format %.2f $core_width] um leaves lane channels of [format %.2f $lane_channel] um"
-}
-set buffer_channel [expr {ceil($row_channel / $site_width) * $site_width}]
-set slice_gap $buffer_channel
-
-# Heights: the bank stands on the south band and reaches the north edge.
-# Macro origins are rounded down to the M4 pitch, so that the macros' M4
-# pins lie on tracks.
-set track_step [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
-set syndrome_y [snap [expr {$core_y1 - $syndrome_height}] $track_step]
-set bank_y [expr {$syndrome_y - $position_height}]
-set south_band [expr {$bank_y - $core_y0}]
-if {$south_band < $floorplan(min_south_band)} {
-    error "core height [format %.2f $core_height] um leaves a south band of [format %.2f $south_band] um"
-}
-
-# Trial bank, from the east edge: slice 1 then slice 0. Each slice is a
-# mirrored pair of syndrome tables whose pins face the lane channel, and each
-# position table stands under its syndrome table with its back edge aligned,
-# so the bank's outer edges stay straight and no short rows are left.
-set x [expr {$core_x1 - $syndrome_width}]
-set bank_places {}
-foreach {east west} {3 2 1 0} {
-    lappend bank_places $east R0 $x
-    set x [expr {$x - $lane_channel - $syndrome_width}]
-    lappend bank_places $west MY $x
-    set bank_west $x
-    set x [expr {$x - $slice_gap - $syndrome_width}]
-}
-set macro_plan {}
-foreach {index orientation syndrome_x} $bank_places {
-    lappend macro_plan [lindex $syndrome_tables $index] $syndrome_x $syndrome_y $orientation
-    if {$orientation eq "R0"} {
-        set position_x [expr {$syndrome_x + $syndrome_width - $position_width}]
+if {$floorplan(macro_plan) eq "pairs"} {
+    # Widths across the die, west to east: line buffer pair with its channel,
+    # the central channel, then the two trial-bank slices with a gap of rows
+    # between them. Every channel beside a macro holds at least the minimum row
+    # width plus the halos; the lane channels take what is left, and space beyond
+    # their target goes half to the lanes and half to the central channel.
+    set site_width 0.054
+    set row_channel [expr {$floorplan(min_row_width) + 2.0 * $floorplan(halo)}]
+    set fixed_width [expr {2.0 * $buffer_width + 4.0 * $syndrome_width + 3.0 * $row_channel}]
+    set spare [expr {$core_width - $fixed_width - 2.0 * $floorplan(lane_channel)}]
+    if {$spare >= 0} {
+        set lane_channel [snap [expr {$floorplan(lane_channel) + $spare / 4.0}] $site_width]
     } else {
-        set position_x $syndrome_x
+        set lane_channel [snap [expr {$floorplan(lane_channel) + $spare / 2.0}] $site_width]
     }
-    lappend macro_plan [lindex $position_tables $index] $position_x $bank_y $orientation
-}
-set central_channel [expr {$bank_west - $core_x0 - 2.0 * $buffer_width - $buffer_channel}]
+    if {$lane_channel < $floorplan(min_lane_channel)} {
+        error "core width [format %.2f $core_width] um leaves lane channels of [format %.2f $lane_channel] um"
+    }
+    set buffer_channel [expr {ceil($row_channel / $site_width) * $site_width}]
+    set slice_gap $buffer_channel
 
-# Line buffer: two over one at the west edge. The upper pair faces its own
-# channel, which runs up to the egress, and the lower one faces east toward
-# the decoder. The stacked pair is kept 0.48 um apart, too little for a row,
-# because the upper macro's lowest pins sit right at its bottom edge and a
-# wire to them would touch the lower macro's obstruction.
-lassign $line_buffers buffer_upper_west buffer_upper_east buffer_lower
-set upper_y [expr {$bank_y + $buffer_height + $floorplan(stack_gap)}]
-lappend macro_plan $buffer_lower $core_x0 $bank_y MY
-lappend macro_plan $buffer_upper_west $core_x0 $upper_y MY
-lappend macro_plan $buffer_upper_east [expr {$core_x0 + $buffer_width + $buffer_channel}] $upper_y R0
+    # Heights: the bank stands on the south band and reaches the north edge.
+    # Macro origins are rounded down to the M4 pitch, so that the macros' M4
+    # pins lie on tracks.
+    set track_step [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
+    set syndrome_y [snap [expr {$core_y1 - $syndrome_height}] $track_step]
+    set bank_y [expr {$syndrome_y - $position_height}]
+    set south_band [expr {$bank_y - $core_y0}]
+    if {$south_band < $floorplan(min_south_band)} {
+        error "core height [format %.2f $core_height] um leaves a south band of [format %.2f $south_band] um"
+    }
+
+    # Trial bank, from the east edge: slice 1 then slice 0. Each slice is a
+    # mirrored pair of syndrome tables whose pins face the lane channel, and each
+    # position table stands under its syndrome table with its back edge aligned,
+    # so the bank's outer edges stay straight and no short rows are left.
+    set x [expr {$core_x1 - $syndrome_width}]
+    set bank_places {}
+    foreach {east west} {3 2 1 0} {
+        lappend bank_places $east R0 $x
+        set x [expr {$x - $lane_channel - $syndrome_width}]
+        lappend bank_places $west MY $x
+        set bank_west $x
+        set x [expr {$x - $slice_gap - $syndrome_width}]
+    }
+    set macro_plan {}
+    foreach {index orientation syndrome_x} $bank_places {
+        lappend macro_plan [lindex $syndrome_tables $index] $syndrome_x $syndrome_y $orientation
+        if {$orientation eq "R0"} {
+            set position_x [expr {$syndrome_x + $syndrome_width - $position_width}]
+        } else {
+            set position_x $syndrome_x
+        }
+        lappend macro_plan [lindex $position_tables $index] $position_x $bank_y $orientation
+    }
+    set central_channel [expr {$bank_west - $core_x0 - 2.0 * $buffer_width - $buffer_channel}]
+
+    # Line buffer: two over one at the west edge. The upper pair faces its own
+    # channel, which runs up to the egress, and the lower one faces east toward
+    # the decoder. The stacked pair is kept 0.48 um apart, too little for a row,
+    # because the upper macro's lowest pins sit right at its bottom edge and a
+    # wire to them would touch the lower macro's obstruction.
+    lassign $line_buffers buffer_upper_west buffer_upper_east buffer_lower
+    set upper_y [expr {$bank_y + $buffer_height + $floorplan(stack_gap)}]
+    lappend macro_plan $buffer_lower $core_x0 $bank_y MY
+    lappend macro_plan $buffer_upper_west $core_x0 $upper_y MY
+    lappend macro_plan $buffer_upper_east [expr {$core_x0 + $buffer_width + $buffer_channel}] $upper_y R0
+} else {
+    # The derivative's column plan. Widths across the die, west to east: the
+    # line buffer's column, the west channel, then the trial bank: slice 0's
+    # west table, its lane channel, the inner tables of both slices back to
+    # back, slice 1's lane channel and its east table at the core's east
+    # edge. The west channel holds the minimum row width plus the halos, and
+    # the lane channels take the rest.
+    set site_width 0.054
+    set row_channel [expr {$floorplan(min_row_width) + 2.0 * $floorplan(halo)}]
+    set buffer_channel [expr {ceil($row_channel / $site_width) * $site_width}]
+    set fixed_width [expr {$buffer_width + 4.0 * $syndrome_width + $buffer_channel}]
+    set lane_channel [snap [expr {($core_width - $fixed_width) / 2.0}] $site_width]
+    if {$lane_channel < $floorplan(min_lane_channel)} {
+        error "core width [format %.2f $core_width] um leaves lane channels of [format %.2f $lane_channel] um"
+    }
+    set slice_gap 0.0
+
+    # Heights: the bank and the column stand flush with the north core edge
+    set track_step [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
+    set syndrome_y [snap [expr {$core_y1 - $syndrome_height}] $track_step]
+    set bank_y [expr {$syndrome_y - $position_height}]
+    set south_band [expr {$bank_y - $core_y0}]
+    if {$south_band < $floorplan(min_south_band)} {
+        error "core height [format %.2f $core_height] um leaves a south band of [format %.2f $south_band] um"
+    }
+
+    # Trial bank from the east edge. Each table faces its slice's lane
+    # channel, and the position tables stand under the syndrome tables with
+    # their back edges aligned, as in the block, so the two inner slices' back
+    # edges abut from top to bottom.
+    set x [expr {$core_x1 - $syndrome_width}]
+    set bank_places [list 3 R0 $x]
+    set x [expr {$x - $lane_channel - $syndrome_width}]
+    lappend bank_places 2 MY $x
+    set x [expr {$x - $syndrome_width}]
+    lappend bank_places 1 R0 $x
+    set x [expr {$x - $lane_channel - $syndrome_width}]
+    lappend bank_places 0 MY $x
+    set bank_west $x
+    set macro_plan {}
+    foreach {index orientation syndrome_x} $bank_places {
+        lappend macro_plan [lindex $syndrome_tables $index] $syndrome_x $syndrome_y $orientation
+        if {$orientation eq "R0"} {
+            set position_x [expr {$syndrome_x + $syndrome_width - $position_width}]
+        } else {
+            set position_x $syndrome_x
+        }
+        lappend macro_plan [lindex $position_tables $index] $position_x $bank_y $orientation
+    }
+    set central_channel [expr {$bank_west - $core_x0 - $buffer_width}]
+    if {$central_channel < $row_channel} {
+        error "the west channel is [format %.2f $central_channel] um"
+    }
+
+    # Line buffer: a column of three at the west edge, flush with the north
+    # core edge, each facing east into the west channel, kept 0.48 um apart
+    # as the block's stacked pair is
+    set column_step [expr {$buffer_height + $floorplan(stack_gap)}]
+    set y [snap [expr {$core_y1 - $buffer_height}] $track_step]
+    foreach buffer $line_buffers {
+        lappend macro_plan $buffer $core_x0 $y MY
+        set column_y $y
+        set y [expr {$y - $column_step}]
+    }
+    if {$column_y - $core_y0 < $floorplan(min_south_band)} {
+        error "the line buffer's column leaves [format %.2f [expr {$column_y - $core_y0}]] um below it"
+    }
+}
 
 foreach {name x y orientation} $macro_plan {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
@@ -186,6 +255,30 @@ foreach {name x y orientation} $macro_plan {
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 close $plan
+
+# Regions of the column plan, each as rectangles of the core, for the region
+# table: the south band below the bank and the column, the west channel, and
+# each lane channel with the notches beside its position tables
+if {$floorplan(macro_plan) eq "column"} {
+    set inner_x [expr {$bank_west + $syndrome_width + $lane_channel}]
+    set east_x [expr {$core_x1 - $syndrome_width}]
+    set notch [expr {$syndrome_width - $position_width}]
+    set column_x1 [expr {$core_x0 + $buffer_width}]
+    set region_boxes [list \
+        south_band [list $core_x0 $core_y0 $column_x1 $column_y] \
+        south_band [list $column_x1 $core_y0 $core_x1 $bank_y] \
+        west_channel [list $column_x1 $bank_y $bank_west $core_y1] \
+        lane_channel_0 [list [expr {$bank_west + $syndrome_width}] $syndrome_y $inner_x $core_y1] \
+        lane_channel_0 [list [expr {$bank_west + $position_width}] $bank_y [expr {$inner_x + $notch}] $syndrome_y] \
+        lane_channel_1 [list [expr {$inner_x + 2.0 * $syndrome_width}] $syndrome_y $east_x $core_y1] \
+        lane_channel_1 [list [expr {$inner_x + 2.0 * $syndrome_width - $notch}] $bank_y [expr {$east_x + $notch}] $syndrome_y]]
+    set regions [open $layout_dir/regions.txt w]
+    puts $regions "# region x0_um y0_um x1_um y1_um, one rectangle a line, written by flow/floorplan.tcl"
+    foreach {name box} $region_boxes {
+        puts $regions [format "%s %.3f %.3f %.3f %.3f" $name {*}$box]
+    }
+    close $regions
+}
 
 # Pins
 # Each group keeps its bits in order, spread evenly over its own stretch of
@@ -254,14 +347,26 @@ set pin_table {}
 set keepout $pins(corner_keepout)
 place_edge_pins bottom $keepout [expr {$die_width - $keepout}] {rd_valid rd_half rd_tag[*] rd_data[*]}
 
+set north_pins {irq s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+set egress_pins {rdo_ready rdo_credit rdo_valid rdo_last rdo_status[*] rdo_tag[*] rdo_data[*]}
+set west_low_pins {scan_in[*] scan_en scan_mode rst_n clk}
+set west_high_pins {clk_ctrl ctrl_rst_n trst_n tck tms tdi tdo scan_out[*]}
 set axi_end [expr {$core_x0 + $buffer_width}]
-place_edge_pins top $keepout $axi_end {irq s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
-place_edge_pins top [expr {$axi_end + 1.0}] [expr {$bank_west + $syndrome_width}] \
-    {rdo_ready rdo_credit rdo_valid rdo_last rdo_status[*] rdo_tag[*] rdo_data[*]}
-
-place_edge_pins left $keepout [expr {$bank_y - 1.0}] {scan_in[*] scan_en scan_mode rst_n clk}
-place_edge_pins left [expr {$upper_y + $buffer_height + 1.0}] [expr {$die_height - $keepout}] \
-    {clk_ctrl ctrl_rst_n trst_n tck tms tdi tdo scan_out[*]}
+place_edge_pins top $keepout $axi_end $north_pins
+if {$floorplan(macro_plan) eq "pairs"} {
+    place_edge_pins top [expr {$axi_end + 1.0}] [expr {$bank_west + $syndrome_width}] $egress_pins
+    place_edge_pins left $keepout [expr {$bank_y - 1.0}] $west_low_pins
+    place_edge_pins left [expr {$upper_y + $buffer_height + 1.0}] [expr {$die_height - $keepout}] $west_high_pins
+} else {
+    # The egress spreads over the west channel, slice 0's west table and its
+    # lane channel. The column reaches the north edge, so both west groups
+    # stand below it, in the block's order.
+    place_edge_pins top [expr {$axi_end + 1.0}] [expr {$bank_west + $syndrome_width + $lane_channel}] $egress_pins
+    set west_end [expr {$column_y - 1.0}]
+    set west_split [expr {($keepout + $west_end) / 2.0}]
+    place_edge_pins left $keepout $west_split $west_low_pins
+    place_edge_pins left [expr {$west_split + 1.0}] $west_end $west_high_pins
+}
 
 set missing [expr {[llength [get_ports *]] - [llength $pin_table]}]
 if {$missing != 0} {

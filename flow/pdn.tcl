@@ -36,9 +36,16 @@ add_pdn_stripe -grid core -layer M7 -width $power(m7_width) -pitch [expr {$m7(pe
 set vdd_center [expr {$power(bump_offset) - $power(m89_pitch) / 4.0}]
 set vdd_center [expr {$vdd_center - floor($vdd_center / $power(m89_pitch)) * $power(m89_pitch)}]
 set m89_spacing [expr {$power(m89_pitch) / 2.0 - $power(m89_width)}]
+# Where a strap's last pair crosses the core edge, the grid generator drops
+# the outer strap unless the straps may leave the core; the derivative's run
+# on to the die edge (flow/settings.tcl).
+set strap_reach {}
+if {$power(straps_to_die_edge)} {
+    set strap_reach {-extend_to_boundary -allow_out_of_core}
+}
 foreach {layer origin} [list M8 $core_y0 M9 $core_x0] {
     add_pdn_stripe -grid core -layer $layer -width $power(m89_width) -pitch $power(m89_pitch) \
-        -offset [strap_offset $vdd_center $origin] -spacing $m89_spacing
+        -offset [strap_offset $vdd_center $origin] -spacing $m89_spacing {*}$strap_reach
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -204,6 +204,29 @@ set route(decap_cells) {DECAPx10_ASAP7_75t_R 60 DECAPx6_ASAP7_75t_R 36 DECAPx4_A
 set route(decap_target) 1000000
 set route(power_activity) 0.2
 
+# The compact derivative (OUTLINE=compact): a square at 65% starting
+# utilization of the same cell and macro areas, 184.14 x 184.14 um. The line
+# buffer stands in a column at the west edge and the trial bank's inner
+# slices abut back to back, since the block's plan is 222 um wide against a
+# 181.98 um core. The M8 and M9 straps run on into the margin, so that the
+# last VSS strap of each, 0.55 um past the core edge, stays. The spare
+# lattice is drawn again for the smaller rows: at the block's 16 um pitch it
+# gives about 60 clusters, 1.2% to 1.3% of the logic's area.
+set flow_outline [setting OUTLINE block]
+if {$flow_outline eq "compact"} {
+    set floorplan(utilization) 0.65
+    set floorplan(aspect) 1.0
+    set floorplan(macro_plan) column
+    set power(straps_to_die_edge) 1
+    set place(density) 0.60
+    set spares(lattice_pitch) 12.5
+} elseif {$flow_outline eq "block"} {
+    set floorplan(macro_plan) pairs
+    set power(straps_to_die_edge) 0
+} else {
+    error "OUTLINE is block or compact, not $flow_outline"
+}
+
 # Finish
 # Every Vt needs its own filler, since the implant follows the neighbours.
 set finish(fill_cells) {}
