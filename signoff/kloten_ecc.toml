@@ -2,7 +2,7 @@
 # The layout is closed at the 1.25 GHz grade (signoff/kloten_ecc_1250.toml)
 # and signed off here against the specification's limits.
 
-include = ["signoff/kloten_ecc.limits.toml", "signoff/kloten_ecc.common.toml"]
+include = ["signoff/kloten_ecc.limits.toml", "signoff/kloten_ecc.common.toml", "signoff/kloten_ecc.outline.toml"]
 design = "design.json"
 
 # clk_ctrl is divided from clk outside the block with rising edges aligned

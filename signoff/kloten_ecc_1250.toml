@@ -2,7 +2,7 @@
 # The same synthesis, DEF and GDS as signoff/kloten_ecc.toml, signed off
 # against the grade's limits, with the grade's own workload.
 
-include = ["signoff/kloten_ecc_1250.limits.toml", "signoff/kloten_ecc.common.toml"]
+include = ["signoff/kloten_ecc_1250.limits.toml", "signoff/kloten_ecc.common.toml", "signoff/kloten_ecc.outline.toml"]
 design = "design_1250.json"
 
 # clk_ctrl is divided from clk outside the block with rising edges aligned
