@@ -26,6 +26,10 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+proc spans_overlap {a0 a1 b0 b1} {
+    return [expr {$a0 < $b1 && $b0 < $a1}]
+}
+
 # Targets of the specification
 set target(utilization) 0.50
 set target(aspect) 1.5
@@ -43,6 +47,28 @@ set target(min_row_width) 14.0
 set target(south) {rd_*}
 set target(north) {rdo_* s_axi_* irq}
 set target(west) {clk clk_ctrl rst_n ctrl_rst_n tck tms tdi tdo trst_n scan_mode scan_en scan_in* scan_out*}
+set target(min_lane_channel) 30.0
+set target(min_south_band) 30.0
+set target(halo) 0.27
+set target(straps_per_bump) 3
+set target(pin_order) [setting PIN_ORDER_REFERENCE build/layout/pin_order.txt]
+
+# The derivative's own outline, bands, bumps and line-buffer plan
+if {$flow_outline eq "compact"} {
+    set target(utilization) 0.65
+    set target(aspect) 1.0
+    set target(aspect_name) 1:1
+    set target(die) {184.14 184.14}
+    set target(die_area) {33905.0 33910.0}
+    set target(m7_bands) 15
+    set target(bumps) 16
+} else {
+    set target(aspect_name) 3:2
+    set target(die) {256.77 171.18}
+    set target(die_area) {43950.0 43954.0}
+    set target(m7_bands) 21
+    set target(bumps) 15
+}
 
 # Settings against the targets
 check "settings: utilization" {$floorplan(utilization) == $target(utilization)} $floorplan(utilization)
@@ -66,7 +92,13 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-check "outline: 3:2" {abs($die_width / $die_height - $target(aspect)) < 0.001} "[format %.3f $die_width] x [format %.3f $die_height]"
+check "outline: $target(aspect_name)" {abs($die_width / $die_height - $target(aspect)) < 0.001} "[format %.3f $die_width] x [format %.3f $die_height]"
+lassign $target(die) width height
+check "outline: die [format %.2f $width] x [format %.2f $height] um" {abs($die_width - $width) < 0.005 && abs($die_height - $height) < 0.005} \
+    "[format %.3f $die_width] x [format %.3f $die_height]"
+set die_area [expr {$die_width * $die_height}]
+lassign $target(die_area) least most
+check "outline: die area $least to $most um2" {$die_area >= $least && $die_area <= $most} [format %.1f $die_area]
 set outline_file [file join [file dirname $database] outline.txt]
 set start ""
 if {[file exists $outline_file]} {
@@ -124,13 +156,29 @@ foreach inst $macros {
     check "macro [$inst getName]: pins face the core" {[um $room] >= $target(min_row_width)} "[format %.2f [um $room]] um in front of the pins"
 }
 
+set overlaps {}
+foreach inst $macros {
+    foreach other $macros {
+        if {[$inst getName] < [$other getName] &&
+            [spans_overlap [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$other getBBox] xMin] [[$other getBBox] xMax]] &&
+            [spans_overlap [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$other getBBox] yMin] [[$other getBBox] yMax]]} {
+            lappend overlaps "[$inst getName] [$other getName]"
+        }
+    }
+}
+check "macros: none overlapping" {[llength $overlaps] == 0} [join $overlaps ", "]
+
+set lowest [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set south_band [um [expr {$lowest - [$core yMin]}]]
+check "south band: at least $target(min_south_band) um" {$south_band >= $target(min_south_band)} "[format %.2f $south_band] um"
+
 # Each slice: a mirrored pair of syndrome tables with pins facing across the
 # lane channel, each with its position table underneath in the same orientation
 set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $syndrome_tables]
 foreach {west east} $by_x {
     set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
     check "slice [$west getName] [$east getName]: pins face each other" \
-        {[pin_side $west] eq "east" && [pin_side $east] eq "west" && $gap >= 30.0} "[$west getOrient] [$east getOrient], [format %.2f $gap] um"
+        {[pin_side $west] eq "east" && [pin_side $east] eq "west" && $gap >= $target(min_lane_channel)} "[$west getOrient] [$east getOrient], [format %.2f $gap] um"
 }
 foreach syndrome $syndrome_tables {
     set found 0
@@ -144,16 +192,83 @@ foreach syndrome $syndrome_tables {
     }
     check "position table under [$syndrome getName]" {$found}
 }
+# A table's back edge is the one away from its pins
+foreach syndrome $syndrome_tables {
+    set aligned 0
+    foreach position $position_tables {
+        set above [$syndrome getBBox]
+        set below [$position getBBox]
+        if {[$below yMax] == [$above yMin] && (([pin_side $syndrome] eq "west" && [$below xMax] == [$above xMax]) ||
+                                               ([pin_side $syndrome] eq "east" && [$below xMin] == [$above xMin]))} {
+            set aligned 1
+        }
+    }
+    check "position table under [$syndrome getName]: back edges aligned" {$aligned}
+}
+
 set orientations [lsort -unique [lmap inst $line_buffers {$inst getOrient}]]
-check "line buffers: R0 and MY" {$orientations eq {MY R0}} $orientations
+if {$flow_outline eq "block"} {
+    check "line buffers: R0 and MY" {$orientations eq {MY R0}} $orientations
+} else {
+    # Column at the west core edge, top flush with the north core edge to
+    # within the M4 pitch that macro origins snap to, no row between the
+    # macros, every one facing east
+    set track_step [[$tech findLayer M4] getPitchY]
+    set column [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $line_buffers]
+    set faults {}
+    if {$orientations ne "MY"} {
+        lappend faults "orientations $orientations"
+    }
+    foreach inst $column {
+        if {[[$inst getBBox] xMin] != [$core xMin]} {
+            lappend faults "[$inst getName] at x [format %.3f [um [[$inst getBBox] xMin]]]"
+        }
+    }
+    set top_gap [expr {[$core yMax] - [[[lindex $column 0] getBBox] yMax]}]
+    if {$top_gap < 0 || $top_gap >= $track_step} {
+        lappend faults "[format %.3f [um $top_gap]] um below the north core edge"
+    }
+    foreach upper [lrange $column 0 end-1] lower [lrange $column 1 end] {
+        set gap [um [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]]
+        if {$gap < 0 || $gap >= 1.0} {
+            lappend faults "[format %.2f $gap] um between [$upper getName] and [$lower getName]"
+        }
+    }
+    check "line buffers: a column at the west core edge, flush with the north edge, facing east" {[llength $faults] == 0} \
+        [join $faults ", "]
+
+    # The inner tables of both slices stand back to back, and so do their
+    # position tables
+    lassign [lrange $by_x 1 2] inner_west inner_east
+    set touching [expr {[[$inner_east getBBox] xMin] == [[$inner_west getBBox] xMax]}]
+    set inner_positions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $position_tables]
+    lassign [lrange $inner_positions 1 2] position_west position_east
+    set touching [expr {$touching && [[$position_east getBBox] xMin] == [[$position_west getBBox] xMax]}]
+    check "slices 0 and 1: inner tables back to back" \
+        {$touching && [pin_side $inner_west] eq "west" && [pin_side $inner_east] eq "east"} \
+        "[$inner_west getName] [$inner_west getOrient], [$inner_east getName] [$inner_east getOrient]"
+
+    # West channel between the column and the bank, with rows in it
+    set column_east [tcl::mathfunc::max {*}[lmap inst $line_buffers {[$inst getBBox] xMax}]]
+    set bank_west [tcl::mathfunc::min {*}[lmap inst [concat $syndrome_tables $position_tables] {[$inst getBBox] xMin}]]
+    set west_channel [um [expr {$bank_west - $column_east}]]
+    set least [expr {$target(min_row_width) + 2.0 * $target(halo)}]
+    check "west channel: at least [format %.2f $least] um" {$west_channel >= $least} "[format %.3f $west_channel] um"
+    set bank_bottom [tcl::mathfunc::min {*}[lmap inst $position_tables {[$inst getBBox] yMin}]]
+    set channel_rows 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $column_east && [$box xMax] <= $bank_west && [$box yMin] >= $bank_bottom} {
+            incr channel_rows
+        }
+    }
+    check "west channel: holds rows" {$channel_rows > 0} "$channel_rows rows"
+}
 
 # Keep-outs
 # Beside a macro there is either no row at all (a gap under 1 um, which the
 # halos leave empty) or a full tap-holding row width, toward the core edge
 # and toward the next macro.
-proc spans_overlap {a0 a1 b0 b1} {
-    return [expr {$a0 < $b1 && $b0 < $a1}]
-}
 foreach inst $macros {
     set box [$inst getBBox]
     set gaps [list [expr {[$box xMin] - [$core xMin]}] [expr {[$core xMax] - [$box xMax]}] \
@@ -236,6 +351,7 @@ foreach band $bands {
         incr uncovered
     }
 }
+check "M7: $target(m7_bands) bands" {[llength $bands] == $target(m7_bands)} "[llength $bands] bands"
 check "M7: a routing blockage over each of [llength $bands] bands" {$uncovered == 0} "$uncovered bands open"
 
 proc in_band {x0 x1} {
@@ -295,6 +411,50 @@ for {set i 0} {$target(bump_offset) + $i * $target(bump_pitch) < $die_width} {in
 }
 check "M9: a strap of its net under every bump" {[llength $unfed] == 0} [join $unfed ", "]
 
+# Three straps of the bump's net must cross its square on each of M8 and M9,
+# each reaching the bump's centre line along its length.
+proc straps_at {net layer x y} {
+    set half [expr {$::target(bump_square) / 2.0}]
+    set count 0
+    foreach wire [[$::block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            set x0 [um [$box xMin]]
+            set x1 [um [$box xMax]]
+            set y0 [um [$box yMin]]
+            set y1 [um [$box yMax]]
+            if {$layer eq "M9" && abs(($x0 + $x1) / 2.0 - $x) <= $half && $y0 <= $y && $y1 >= $y} {
+                incr count
+            }
+            if {$layer eq "M8" && abs(($y0 + $y1) / 2.0 - $y) <= $half && $x0 <= $x && $x1 >= $x} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+set bumps 0
+set short_feeds {}
+for {set i 0} {$target(bump_offset) + $i * $target(bump_pitch) < $die_width} {incr i} {
+    for {set j 0} {$target(bump_offset) + $j * $target(bump_pitch) < $die_height} {incr j} {
+        set x [expr {$target(bump_offset) + $i * $target(bump_pitch)}]
+        set y [expr {$target(bump_offset) + $j * $target(bump_pitch)}]
+        set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+        incr bumps
+        foreach layer {M8 M9} {
+            set count [straps_at $net $layer $x $y]
+            if {$count < $target(straps_per_bump)} {
+                lappend short_feeds "$net bump ($x, $y) $count on $layer"
+            }
+        }
+    }
+}
+check "bumps: $target(bumps) on the die" {$bumps == $target(bumps)} "$bumps bumps"
+check "M8 and M9: $target(straps_per_bump) straps of its net across every bump's square" {[llength $short_feeds] == 0} \
+    [join $short_feeds ", "]
+
 # Pins
 proc edge_of {bterm} {
     global die
@@ -338,6 +498,55 @@ foreach bterm [$block getBTerms] {
     }
 }
 check "pins: each on its edge, below M7" {[llength $misplaced] == 0} [join [lrange $misplaced 0 9] ", "]
+
+# Order along each edge against the block's own pin order
+proc edge_order {pins} {
+    set order {}
+    foreach edge {bottom top left} {
+        set along [lmap pin $pins {expr {[lindex $pin 1] eq $edge ? $pin : [continue]}}]
+        set index [expr {$edge eq "left" ? 4 : 3}]
+        lappend order $edge [lmap pin [lsort -real -index $index $along] {lindex $pin 0}]
+    }
+    return $order
+}
+set reference {}
+if {[file exists $target(pin_order)]} {
+    set listing [open $target(pin_order)]
+    foreach line [split [read $listing] \n] {
+        if {[string trim $line] ne "" && ![string match "#*" $line]} {
+            lappend reference $line
+        }
+    }
+    close $listing
+}
+set placed_pins {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set sides {south bottom north top west left east right}
+    set side [edge_of $bterm]
+    if {[dict exists $sides $side]} {
+        set side [dict get $sides $side]
+    }
+    lappend placed_pins [list [$bterm getName] $side - [um [$box xMin]] [um [$box yMin]]]
+}
+set order_faults {}
+if {[llength $reference] == 0} {
+    lappend order_faults "no pins in $target(pin_order)"
+}
+dict for {edge names} [edge_order $reference] {
+    set placed_names [dict get [edge_order $placed_pins] $edge]
+    if {$names ne $placed_names} {
+        set first 0
+        while {$first < [llength $names] && [lindex $names $first] eq [lindex $placed_names $first]} {
+            incr first
+        }
+        lappend order_faults "$edge edge differs at position $first ([lindex $placed_names $first] against [lindex $names $first])"
+    }
+}
+check "pins: order along each edge as in $target(pin_order)" {[llength $order_faults] == 0} [join $order_faults ", "]
 
 foreach bus {rd_data rdo_data scan_in scan_out} {
     set last ""

@@ -28,4 +28,33 @@ $pin setPlacementStatus PLACED
 # The first M7 band opened
 odb::dbObstruction_destroy [lindex [$block getObstructions] 0]
 
+set expected {
+    "FAIL slice "
+    "FAIL pins: each on its edge, below M7"
+    "FAIL pins: order along each edge as in "
+    "FAIL M7: a routing blockage over each of "
+}
+
+# The derivative's column broken at its middle macro, and the last M9 VSS
+# strap removed, which leaves the VSS bumps at x = 175 um two straps
+if {$flow_outline eq "compact"} {
+    set dbu [$block getDefUnits]
+    set middle [$block findInst u_line_buffer.u_mem1.u_macro]
+    $middle setPlacementStatus PLACED
+    set origin [$middle getLocation]
+    $middle setLocation [expr {[lindex $origin 0] + round(1.08 * $dbu)}] [lindex $origin 1]
+    foreach wire [[$block findNet VSS] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && abs([$box xMin] + [$box xMax] - 2 * 182.8125 * $dbu) <= 2} {
+                odb::dbSBox_destroy $box
+            }
+        }
+    }
+    lappend expected "FAIL line buffers: a column at the west core edge" "FAIL west channel: at least " \
+        "FAIL M8 and M9: 3 straps of its net across every bump's square"
+}
+
 write_db $layout_dir/floorplan_broken.odb
+set listing [open $layout_dir/floorplan_broken_expected.txt w]
+puts $listing [join $expected \n]
+close $listing
