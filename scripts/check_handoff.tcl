@@ -261,9 +261,12 @@ if {[catch {
     # Constraints, one file for each of sign-off's modes in each grade
     # Each is read into a mode of its own on the netlist. Every input must be a
     # clock, held by case analysis, given an input delay or bounded by a
-    # maximum delay, and every output must have an output delay.
+    # maximum delay, and every output must have an output delay. The modes are
+    # those of the outline's two configurations, which make passes in
+    # HANDOFF_CONFIG and HANDOFF_CONFIG_1250.
     set modes {}
-    foreach {config prefix} {signoff/kloten_ecc.toml "" signoff/kloten_ecc_1250.toml 1250_} {
+    set configs [list [setting HANDOFF_CONFIG signoff/kloten_ecc.toml] "" [setting HANDOFF_CONFIG_1250 signoff/kloten_ecc_1250.toml] 1250_]
+    foreach {config prefix} $configs {
         set found 0
         foreach {match mode} [regexp -all -inline {\[\[mode\]\]\s*name = "([^"]+)"} [read_text $config]] {
             lappend modes $prefix$mode

@@ -31,12 +31,16 @@ proc finish {} {
 
 # Bars of the specification and of the flow
 set slvt_limit 0.35
-set start_utilization 0.50
-set aspect 1.5
 set cross_skew_limit 30.0
 set clocks {clk clk_ctrl}
 
 set status [catch {
+    # The outline's aspect and starting utilization are the flow's settings
+    # for the outline that OUTLINE names, 3:2 at 50% for the block and 1:1 at
+    # 65% for the derivative.
+    source [file join [file dirname [info script]] .. flow settings.tcl]
+    set start_utilization $floorplan(utilization)
+    set aspect $floorplan(aspect)
     set_thread_count 3
     set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
     set platform $::env(FLOW_HOME)/platforms/asap7
@@ -123,8 +127,9 @@ set status [catch {
     set width [expr {[$die dx] / double($dbu)}]
     set height [expr {[$die dy] / double($dbu)}]
     set error_um [expr {abs($width - $aspect * $height)}]
-    check "outline 3:2" [expr {$error_um <= 2.0 * $grid / double($dbu)}] \
-        [format "%.3f x %.3f um, width - 1.5 x height = %.4f um, grid %.3f um" $width $height $error_um [expr {$grid / double($dbu)}]]
+    for {set parts 1} {abs($aspect * $parts - round($aspect * $parts)) > 1e-6 && $parts < 10} {incr parts} {}
+    check "outline [expr {round($aspect * $parts)}]:$parts" [expr {$error_um <= 2.0 * $grid / double($dbu)}] \
+        [format "%.3f x %.3f um, width - %g x height = %.4f um, grid %.3f um" $width $height $aspect $error_um [expr {$grid / double($dbu)}]]
 
     # Clock insertion and skew at the slow corner, extracted
     read_sdc [need $layout_dir/final.sdc]
