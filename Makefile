@@ -24,6 +24,19 @@ CHECK_DIR := $(BUILD)/checks_c
 else
 $(error OUTLINE is block or compact, not $(OUTLINE))
 endif
+
+# Sign-off configurations, run folders and own output files of the outline.
+# The block's keep their names, and the derivative's take the suffix _c.
+OUTPUT_SUFFIX := $(if $(filter compact,$(OUTLINE)),_c)
+SIGNOFF_NAME := kloten_ecc$(OUTPUT_SUFFIX)
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_CONFIG_1250 := signoff/$(SIGNOFF_NAME)_1250.toml
+SIGNOFF_RUN := $(BUILD)/signoff/$(SIGNOFF_NAME)
+SIGNOFF_RUN_1250 := $(BUILD)/signoff/$(SIGNOFF_NAME)_1250
+EQUIV_DIR := $(BUILD)/equiv$(OUTPUT_SUFFIX)
+# The command that makes an output file, as the file states it
+MAKE_COMMAND := make$(if $(OUTPUT_SUFFIX), OUTLINE=$(OUTLINE))
+
 NETLIST := $(SYNTH_DIR)/kloten_ecc.v
 LANES ?= 2
 # Clock gates for shared register enables, 0 to build without them
@@ -87,13 +100,14 @@ $(SIZE_DIR)/synth/kloten_ecc.v: $(STAMP_DIR)/synth.sum
 
 # Power by unit comes from the power table of a sign-off run on the same
 # layout, which must list exactly the placed netlist's instances
-SIZE_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
+SIZE_SIGNOFF ?= $(SIGNOFF_RUN)
 SIZE_POWER := $(SIZE_SIGNOFF)/power/instances.tsv
 SIZE_REPORT = python3 scripts/size_report.py --netlist $(NETLIST) --cells $(SYNTH_DIR)/cells.rpt --results $(SYNTH_DIR)/results.rpt \
     --placed $(LAYOUT_DIR)/final.v --kept $(SIZE_DIR)/synth/kloten_ecc.v
 SIZE_CASES := cut_line missing_instance unknown_instance wrong_total
+SIZE_REPORT_FILE := runs/size_report$(OUTPUT_SUFFIX).rst
 
-runs/size_report.rst: $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER) scripts/size_report.py
+$(SIZE_REPORT_FILE): $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER) scripts/size_report.py
 	$(SIZE_REPORT) --power $(SIZE_POWER) --output $@
 
 # Each case breaks a copy of the power table and must give its own failure
@@ -141,12 +155,15 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/2_place.odb scripts/check_floorp
 	touch $@
 
 # The routed layout with the reserved M7 bands, drawn by the layout viewer
-doc/images/kloten_ecc.png: $(LAYOUT_DIR)/6_final.odb flow/picture.py
+LAYOUT_PICTURE := doc/images/kloten_ecc$(OUTPUT_SUFFIX).png
+MACRO_PLAN_PICTURE := doc/images/macro_plan$(OUTPUT_SUFFIX).png
+
+$(LAYOUT_PICTURE): $(LAYOUT_DIR)/6_final.odb flow/picture.py
 	@mkdir -p doc/images
 	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd png_file=$@ -r flow/picture.py
 
 # The macro plan to scale, from the floorplan, with the instance names
-doc/images/macro_plan.png: $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/picture_scale.py
+$(MACRO_PLAN_PICTURE): $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/picture_scale.py
 	@mkdir -p doc/images
 	PICTURE_DEF=$(LAYOUT_DIR)/1_floorplan.def PICTURE_PNG=$(LAYOUT_DIR)/macro_plan_full.png PICTURE_RESOLUTION=0.2 \
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
@@ -164,29 +181,57 @@ route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_finish.odb
 eco: $(LAYOUT_DIR)/6_final.odb
 check-floorplan: $(LAYOUT_DIR)/floorplan_check.ok
-picture: doc/images/kloten_ecc.png doc/images/macro_plan.png
-size-report: runs/size_report.rst
+picture: $(LAYOUT_PICTURE) $(MACRO_PLAN_PICTURE)
+size-report: $(SIZE_REPORT_FILE)
 
 early: $(LAYOUT_DIR)/2_place.odb
-	signoff run signoff/kloten_ecc.toml --early $(LAYOUT_DIR)/2_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def
 
 # The flow through global placement, as CI runs it. Its early sign-off run is
 # held to CI_EARLY_JOBS cores, since by default it takes every core.
 ci-flow: place check-floorplan
-	signoff run signoff/kloten_ecc.toml --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS)
-	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(BUILD)/equiv/place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS)
+	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(EQUIV_DIR)/place
 
 # The 1.25 GHz grade's early run on the same placement, and its checks that
 # need only the sources, its workload among the bench runs
 ci-early-1250: place
-	signoff run signoff/kloten_ecc_1250.toml --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff_early_1250
+	signoff run $(SIGNOFF_CONFIG_1250) --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff_early$(OUTPUT_SUFFIX)_1250
 
 ci-signoff-1250:
 	signoff run signoff/kloten_ecc_1250.toml --only lock,design,bench --out $(BUILD)/signoff_ci_1250 -j $(CI_SIGNOFF_JOBS)
 
 # The final netlist against the RTL
 equiv-final: $(LAYOUT_DIR)/6_final.odb
-	$(EQUIV) $(LAYOUT_DIR)/final.v $(BUILD)/equiv/final
+	$(EQUIV) $(LAYOUT_DIR)/final.v $(EQUIV_DIR)/final
+
+# The derivative in CI: its flow through global placement with the floorplan
+# check and the placed netlist against the RTL, its early runs at both grades
+# on that placement, and its lock item at both grades. The early, equivalence
+# and lock targets below follow OUTLINE.
+.PHONY: ci-compact-flow ci-compact-early ci-compact-early-1250 ci-compact-lock ci-early ci-lock equiv-place
+
+ci-compact-flow:
+	$(MAKE) --no-print-directory OUTLINE=compact place check-floorplan equiv-place
+
+ci-compact-early:
+	$(MAKE) --no-print-directory OUTLINE=compact ci-early
+
+ci-compact-early-1250:
+	$(MAKE) --no-print-directory OUTLINE=compact ci-early-1250
+
+ci-compact-lock:
+	$(MAKE) --no-print-directory OUTLINE=compact ci-lock
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff_early$(OUTPUT_SUFFIX)
+
+equiv-place: place
+	$(EQUIV) $(LAYOUT_DIR)/2_place.v $(EQUIV_DIR)/place
+
+ci-lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out $(BUILD)/signoff_lock$(OUTPUT_SUFFIX)
+	signoff run $(SIGNOFF_CONFIG_1250) --only lock --out $(BUILD)/signoff_lock$(OUTPUT_SUFFIX)_1250
 
 # The specification's checks that need only the sources
 ci-signoff:
@@ -202,12 +247,14 @@ ci-model:
 # lanes have ended, every log is printed indented, followed by its step's PASS
 # or FAIL line.
 # The flow lane takes at most 9 cores (8 in synthesis and placement, then the
-# early run's nine timing sessions), and the other lane 1 for the short checks
-# and then 6 for sign-off's, so CI stays within 15 cores.
+# early runs' nine timing sessions), and the other lane 1 for the short checks
+# and proofs and 6 for sign-off's, so CI stays within 15 cores. The flow lane
+# places both outlines, so the two proofs run in the other lane to even out
+# their lengths.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow+ci-early-1250+check-poison-equal+check-line-buffer-equal+ci-signoff-1250 ci-model+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+ci-signoff
+CI_STEPS ?= ci-flow+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-signoff-1250 ci-model+ci-compact-lock+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+ci-signoff
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
@@ -231,7 +278,6 @@ ci:
 
 # Checks that sign-off does not make, each with a broken input that it must refuse.
 # They read the layout as it stands and never start a stage.
-CHECK_DIR := $(BUILD)/checks
 RESET_CASES := bvalid_removed tap_synchronous
 
 .PHONY: check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken check-targets check-targets-broken
@@ -497,7 +543,7 @@ $(MBIST_BROKEN): check-mbist-faults-broken-%: $(MBIST_MACROS)
 # they stand, like the checks above, so run make eco first. Each mode's
 # constraints and each corner's model are written in a session of their own
 # on one thread, four side by side.
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(BUILD)/handoff$(OUTPUT_SUFFIX)
 HANDOFF_CORNERS := slow typical fast
 # Constraints of both grades, the 1.25 GHz grade's with the prefix 1250_
 HANDOFF_MODES := func shift mbist 1250_func 1250_shift 1250_mbist
@@ -509,7 +555,11 @@ HANDOFF_SDC := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/kloten_ecc_$(mode)
 # Sign-off writes its extraction of each corner into parasitics/ of its output
 # folder. The newest run that extracted the layout's own DEF is taken, else
 # the flow's extraction.
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff*/kloten_ecc/parasitics $(BUILD)/signoff*/parasitics
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff*/$(SIGNOFF_NAME)/parasitics $(BUILD)/signoff*/parasitics
+# The constraints of each grade and mode are the files that the outline's
+# configurations list
+export HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
+export HANDOFF_CONFIG_1250 := $(SIGNOFF_CONFIG_1250)
 
 .PHONY: handoff handoff-views handoff-copies handoff-parasitics check-handoff-broken $(HANDOFF_MODELS) $(HANDOFF_SDC)
 
@@ -581,9 +631,9 @@ check-handoff-broken:
 # without set_driving_cell, whose cell on the clock port would be counted into
 # every arc. The arcs do not depend on the period, so both grades share the
 # 1.125 GHz grade's models.
-mode_sdc = python3 -c 'import sys, tomllib; print(*[mode["sdc"] for mode in tomllib.load(open("signoff/kloten_ecc.toml", "rb"))["mode"] if mode["name"] == sys.argv[1]][0])' $(1)
+mode_sdc = python3 -c 'import sys, tomllib; print(*[mode["sdc"] for mode in tomllib.load(open("$(SIGNOFF_CONFIG)", "rb"))["mode"] if mode["name"] == sys.argv[1]][0])' $(1)
 
-$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/work/model_%.sdc: signoff/kloten_ecc.toml $(wildcard constraints/*.sdc)
+$(HANDOFF_MODEL_SDC): $(HANDOFF_DIR)/work/model_%.sdc: $(SIGNOFF_CONFIG) $(wildcard constraints/*.sdc)
 	@mkdir -p $(HANDOFF_DIR)/work
 	files="$$($(call mode_sdc,$*))" && grep -q "^ *set_driving_cell" $$files && sed "/^ *set_driving_cell/d" $$files > $@
 
@@ -595,11 +645,11 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/kloten_ecc_shift_%.lib: $(HANDOFF_DIR)/w
 
 # Static IR report at the specification's margin, from sign-off's IR tables.
 # IR_SIGNOFF is the folder of a sign-off run that made them: the whole run's
-# by default, or one of `signoff run signoff/kloten_ecc.toml --only ir --out DIR`.
-IR_DIR := $(BUILD)/ir
-IR_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
+# by default, or one of `signoff run $(SIGNOFF_CONFIG) --only ir --out DIR`.
+IR_DIR := $(BUILD)/ir$(OUTPUT_SUFFIX)
+IR_SIGNOFF ?= $(SIGNOFF_RUN)
 IR_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef fakeram_256x128.lef fakeram7_256x32.lef fakeram7_64x256.lef)
-IR_CONFIG ?= signoff/kloten_ecc.toml
+IR_CONFIG ?= $(SIGNOFF_CONFIG)
 IR_REPORT = python3 scripts/ir_report.py --config $(IR_CONFIG) --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(IR_LEFS))
 IR_CASES := missing_table renamed_column cut_line no_drop_item over_limit
 
@@ -611,17 +661,20 @@ ir-report:
 	grep -q "^PASS ir report" $(IR_DIR)/report.log
 
 # The 1.25 GHz grade's drop at 1.25 times its own workload
-IR_SIGNOFF_1250 ?= $(BUILD)/signoff/kloten_ecc_1250
+IR_DIR_1250 := $(BUILD)/ir$(OUTPUT_SUFFIX)_1250
+IR_SIGNOFF_1250 ?= $(SIGNOFF_RUN_1250)
 
 .PHONY: ir-report-1250 timing-paths-1250
 
 ir-report-1250:
-	$(MAKE) --no-print-directory ir-report IR_DIR=$(BUILD)/ir_1250 IR_SIGNOFF=$(IR_SIGNOFF_1250) IR_CONFIG=signoff/kloten_ecc_1250.toml
+	$(MAKE) --no-print-directory ir-report IR_DIR=$(IR_DIR_1250) IR_SIGNOFF=$(IR_SIGNOFF_1250) IR_CONFIG=$(SIGNOFF_CONFIG_1250)
 
 # The drop maps of both grades' reports, for the documents
 ir-pictures: ir-report ir-report-1250
-	cp $(IR_DIR)/report/ir_VDD.png $(IR_DIR)/report/ir_VSS.png doc/images/
-	for rail in VDD VSS; do cp $(BUILD)/ir_1250/report/ir_$$rail.png doc/images/ir_1250_$$rail.png; done
+	for rail in VDD VSS; do \
+	    cp $(IR_DIR)/report/ir_$$rail.png doc/images/ir$(OUTPUT_SUFFIX)_$$rail.png; \
+	    cp $(IR_DIR_1250)/report/ir_$$rail.png doc/images/ir$(OUTPUT_SUFFIX)_1250_$$rail.png; \
+	done
 
 # Each case breaks one table or record and must give its own FAIL line
 ir-report-broken:
@@ -635,19 +688,25 @@ ir-report-broken:
 
 # Worst setup and hold paths of each mode, from a sign-off run's timing
 # reports. TIMING_RUN names that run in the generated file.
-TIMING_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
-TIMING_RUN ?= the sign-off run at commit $(shell git rev-parse --short HEAD)
+TIMING_SIGNOFF ?= $(SIGNOFF_RUN)
+ifeq ($(OUTLINE),compact)
+TIMING_OUTLINE := , compact derivative
+endif
+TIMING_RUN ?= the sign-off run at commit $(shell git rev-parse --short HEAD)$(TIMING_OUTLINE)
+TIMING_FILE := runs/timing_paths$(OUTPUT_SUFFIX).rst
+TIMING_FILE_1250 := runs/timing_paths$(OUTPUT_SUFFIX)_1250.rst
 
 .PHONY: timing-paths timing-paths-broken
 
 timing-paths:
-	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF) runs/timing_paths.rst --run "$(TIMING_RUN)"
+	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF) $(TIMING_FILE) --run "$(TIMING_RUN)" --command "$(MAKE_COMMAND) timing-paths"
 
 # The 1.25 GHz grade's paths, from its own sign-off run
-TIMING_SIGNOFF_1250 ?= $(BUILD)/signoff/kloten_ecc_1250
+TIMING_SIGNOFF_1250 ?= $(SIGNOFF_RUN_1250)
 
 timing-paths-1250:
-	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF_1250) runs/timing_paths_1250.rst --run "$(TIMING_RUN), 1.25 GHz grade"
+	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF_1250) $(TIMING_FILE_1250) --run "$(TIMING_RUN), 1.25 GHz grade" \
+	    --command "$(MAKE_COMMAND) timing-paths-1250"
 
 timing-paths-broken:
 	python3 tests/cases/timing_broken.py $(TIMING_SIGNOFF) $(CHECK_DIR)/timing_broken
@@ -660,7 +719,6 @@ timing-paths-broken:
 # Each runs into a log of its own and prints PASS or FAIL with its name, and
 # all of them run even when one fails. The hand-off comes last, since its
 # SPEF is the sign-off run's extraction.
-SIGNOFF_JOBS ?= 10
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
     check-targets check-targets-broken check-axi-paths check-axi-paths-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
@@ -668,26 +726,50 @@ OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-eq
     ir-report ir-report-broken ir-report-1250 timing-paths timing-paths-1250 timing-paths-broken check-eco-route check-eco-route-broken \
     handoff check-handoff-broken
 
+# The derivative's own checks are those that differ by outline or grade. The
+# rest read the RTL and benches, which the two outlines share.
+OWN_CHECKS_COMPACT := check-floorplan equiv-final check-scan check-mbist-faults-netlist check-spares check-spares-broken spare-table \
+    decap-report check-targets check-targets-broken ir-report ir-report-1250 timing-paths timing-paths-1250 check-axi-paths \
+    handoff check-handoff-broken
+
 .PHONY: own-checks
+
+# The derivative's lines name its outline, as the command that repeats them
+OWN_CHECK_LABEL := $(if $(OUTPUT_SUFFIX),OUTLINE=$(OUTLINE) )
 
 own-checks:
 	@mkdir -p $(CHECK_DIR)/logs
 	@status=0; \
 	for step in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$step > $(CHECK_DIR)/logs/$$step.log 2>&1; then \
-	        echo "PASS $$step"; else echo "FAIL $$step (log in $(CHECK_DIR)/logs/$$step.log)"; status=1; fi; \
+	        echo "PASS $(OWN_CHECK_LABEL)$$step"; else echo "FAIL $(OWN_CHECK_LABEL)$$step (log in $(CHECK_DIR)/logs/$$step.log)"; status=1; fi; \
 	done; \
 	exit $$status
 
-# Both grades are signed off on the one layout, one run after the other
-SIGNOFF_CONFIGS := kloten_ecc kloten_ecc_1250
+# Both outlines are built, then all four configurations are signed off, both
+# grades of one outline side by side on SIGNOFF_JOBS cores each, so that the
+# pair stays within 15 cores. Each run's lines go to a log beside its folder
+# and are printed when the pair has ended.
+SIGNOFF_JOBS ?= 7
+SIGNOFF_PAIRS := kloten_ecc+kloten_ecc_1250 kloten_ecc_c+kloten_ecc_c_1250
 
-signoff: eco
+signoff:
+	$(MAKE) --no-print-directory OUTLINE=block eco
+	$(MAKE) --no-print-directory OUTLINE=compact eco
+	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for pair in $(SIGNOFF_PAIRS); do \
+	    runs=""; \
+	    for config in $${pair//+/ }; do \
+	        signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	            > $(BUILD)/signoff/$$config.log 2>&1 & \
+	        runs="$$runs $$!"; \
+	    done; \
+	    for run in $$runs; do wait $$run || status=1; done; \
+	    for config in $${pair//+/ }; do cat $(BUILD)/signoff/$$config.log; done; \
 	done; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory OUTLINE=block own-checks || status=1; \
+	$(MAKE) --no-print-directory OUTLINE=compact own-checks OWN_CHECKS="$(OWN_CHECKS_COMPACT)" || status=1; \
 	exit $$status
 
 clean-layout:
@@ -737,11 +819,11 @@ SPARE_USED_CASES := used_input_tied used_scan_enable
 
 .PHONY: spare-table check-spares check-spares-broken check-spares-used-broken decap-report decap-report-broken
 
-SPARE_TABLE ?= doc/spare_cells.csv
+SPARE_TABLE ?= doc/spare_cells$(OUTPUT_SUFFIX).csv
 
 spare-table:
 	@mkdir -p $(CHECK_DIR)
-	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --table $(SPARE_TABLE) --table-only
+	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --table $(SPARE_TABLE) --table-only --command "$(MAKE_COMMAND) spare-table"
 
 check-spares:
 	@mkdir -p $(CHECK_DIR)
@@ -772,7 +854,7 @@ check-spares-used-broken:
 # it, compares every other net with the final DEF and finds the new vias in
 # the stream; check-eco-route-broken then runs the checks on broken copies of
 # its result, which must fail. Both read the layout as it stands.
-ECO_ROUTE_DIR := $(BUILD)/eco_route
+ECO_ROUTE_DIR := $(BUILD)/eco_route$(OUTPUT_SUFFIX)
 
 .PHONY: eco-route check-eco-route check-eco-route-broken
 
@@ -810,7 +892,7 @@ check-eco-route-broken:
 
 # The kit's Liberty has no decap model, so the cells are simulated from the
 # kit's netlists. DECAP_SIGNOFF is the folder of a sign-off run with power.
-DECAP_SIGNOFF ?= $(BUILD)/signoff/kloten_ecc
+DECAP_SIGNOFF ?= $(SIGNOFF_RUN)
 DECAP_DIR := $(CHECK_DIR)/decap
 DECAP_REPORT = python3 scripts/decap_report.py --def $(LAYOUT_DIR)/final.def --pdk $(PDK_ROOT)/asap7 \
     --platform $(FLOW_HOME)/platforms/asap7
@@ -818,7 +900,8 @@ DECAP_CASES := no_power no_typical_model cut_output
 
 decap-report:
 	@mkdir -p $(DECAP_DIR)
-	$(DECAP_REPORT) --signoff $(DECAP_SIGNOFF) --work $(DECAP_DIR)/decks --output runs/decap_report.rst \
+	$(DECAP_REPORT) --signoff $(DECAP_SIGNOFF) --work $(DECAP_DIR)/decks --output runs/decap_report$(OUTPUT_SUFFIX).rst \
+	    --command "$(MAKE_COMMAND) decap-report" \
 	    2>&1 | tee $(DECAP_DIR)/report.log
 	grep -q "^PASS decap report" $(DECAP_DIR)/report.log
 
