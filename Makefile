@@ -152,7 +152,23 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/2_place.odb scripts/check_floorp
 	if CHECK_ODB=$(LAYOUT_DIR)/floorplan_broken.odb $(PNR) scripts/check_floorplan.tcl > $(LAYOUT_DIR)/floorplan_broken_check.log 2>&1; then \
 	    echo "floorplan check passed a broken floorplan"; exit 1; fi
 	grep -c "^FAIL" $(LAYOUT_DIR)/floorplan_broken_check.log
+	while read -r line; do \
+	    grep -qF -- "$$line" $(LAYOUT_DIR)/floorplan_broken_check.log || { echo "missing: $$line"; exit 1; }; \
+	done < $(LAYOUT_DIR)/floorplan_broken_expected.txt
 	touch $@
+
+# The derivative's regions: rows, the units planned for each with release
+# 3.0's placed area, and the placement as it landed. The broken inputs must
+# each be refused.
+.PHONY: region-table region-table-broken
+
+region-table: $(LAYOUT_DIR)/2_place.odb
+	python3 scripts/region_table.py --regions $(LAYOUT_DIR)/regions.txt --floorplan $(LAYOUT_DIR)/1_floorplan.def \
+	    --netlist $(BUILD)/layout/final.v --placed $(LAYOUT_DIR)/2_place.def --output doc/region_table.rst
+
+region-table-broken: $(LAYOUT_DIR)/2_place.odb
+	python3 tests/cases/region_table_broken.py $(LAYOUT_DIR)/regions.txt $(LAYOUT_DIR)/1_floorplan.def \
+	    $(BUILD)/layout/final.v $(CHECK_DIR)/region_table_broken
 
 # The routed layout with the reserved M7 bands, drawn by the layout viewer
 LAYOUT_PICTURE := doc/images/kloten_ecc$(OUTPUT_SUFFIX).png
@@ -728,7 +744,7 @@ OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-eq
 
 # The derivative's own checks are those that differ by outline or grade. The
 # rest read the RTL and benches, which the two outlines share.
-OWN_CHECKS_COMPACT := check-floorplan equiv-final check-scan check-mbist-faults-netlist check-spares check-spares-broken spare-table \
+OWN_CHECKS_COMPACT := check-floorplan region-table region-table-broken equiv-final check-scan check-mbist-faults-netlist check-spares check-spares-broken spare-table \
     decap-report check-targets check-targets-broken ir-report ir-report-1250 timing-paths timing-paths-1250 check-axi-paths \
     handoff check-handoff-broken
 

@@ -257,8 +257,9 @@ foreach {name x y orientation} $macro_plan {
 close $plan
 
 # Regions of the column plan, each as rectangles of the core, for the region
-# table: the south band below the bank and the column, the west channel, and
-# each lane channel with the notches beside its position tables
+# table: the south band below the bank and the column, and each lane channel
+# with the notches beside its position tables. The west channel between the
+# column and the bank is too narrow for a row and carries wires only.
 if {$floorplan(macro_plan) eq "column"} {
     set inner_x [expr {$bank_west + $syndrome_width + $lane_channel}]
     set east_x [expr {$core_x1 - $syndrome_width}]
@@ -267,7 +268,6 @@ if {$floorplan(macro_plan) eq "column"} {
     set region_boxes [list \
         south_band [list $core_x0 $core_y0 $column_x1 $column_y] \
         south_band [list $column_x1 $core_y0 $core_x1 $bank_y] \
-        west_channel [list $column_x1 $bank_y $bank_west $core_y1] \
         lane_channel_0 [list [expr {$bank_west + $syndrome_width}] $syndrome_y $inner_x $core_y1] \
         lane_channel_0 [list [expr {$bank_west + $position_width}] $bank_y [expr {$inner_x + $notch}] $syndrome_y] \
         lane_channel_1 [list [expr {$inner_x + 2.0 * $syndrome_width}] $syndrome_y $east_x $core_y1] \

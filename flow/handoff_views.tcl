@@ -6,10 +6,10 @@ set mode [setting HANDOFF_MODE func]
 
 # The mode's files, as sign-off reads them for the grade
 # A mode named 1250_func is the 1.25 GHz grade's func, and so on.
-set config signoff/kloten_ecc.toml
+set config [setting HANDOFF_CONFIG signoff/kloten_ecc.toml]
 set config_mode $mode
 if {[regexp {^1250_(.*)$} $mode -> config_mode]} {
-    set config signoff/kloten_ecc_1250.toml
+    set config [setting HANDOFF_CONFIG_1250 signoff/kloten_ecc_1250.toml]
 }
 set channel [open $config]
 set configuration [read $channel]

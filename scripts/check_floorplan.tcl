@@ -248,7 +248,10 @@ if {$flow_outline eq "block"} {
         {$touching && [pin_side $inner_west] eq "west" && [pin_side $inner_east] eq "east"} \
         "[$inner_west getName] [$inner_west getOrient], [$inner_east getName] [$inner_east getOrient]"
 
-    # West channel between the column and the bank, with rows in it
+    # West channel between the column and the bank
+    # It is too narrow for a row once the halos are cut, as the block's
+    # channel between its upper line-buffer pair is, so it carries only the
+    # column's wires. A row there would crowd the pins that it serves.
     set column_east [tcl::mathfunc::max {*}[lmap inst $line_buffers {[$inst getBBox] xMax}]]
     set bank_west [tcl::mathfunc::min {*}[lmap inst [concat $syndrome_tables $position_tables] {[$inst getBBox] xMin}]]
     set west_channel [um [expr {$bank_west - $column_east}]]
@@ -262,7 +265,7 @@ if {$flow_outline eq "block"} {
             incr channel_rows
         }
     }
-    check "west channel: holds rows" {$channel_rows > 0} "$channel_rows rows"
+    check "west channel: free of rows" {$channel_rows == 0} "$channel_rows rows"
 }
 
 # Keep-outs

@@ -3,6 +3,8 @@
 # SLACK_DEF and SLACK_SPEF name a layout and its slow-corner extraction,
 # SLACK_GRADE the grade file (1125 or 1250) and SLACK_MODE the mode. The
 # functional constraints are read as sign-off lists them for that mode.
+# SLACK_ODB names a database before the clock tree instead, which is read with
+# placement parasitics and ideal clocks.
 
 source flow/settings.tcl
 
@@ -14,27 +16,34 @@ proc need {name} {
 }
 
 set status [catch {
-    set def [need SLACK_DEF]
-    set spef [need SLACK_SPEF]
     set grade [need SLACK_GRADE]
     set mode [need SLACK_MODE]
+    set placed [expr {[info exists ::env(SLACK_ODB)] && $::env(SLACK_ODB) ne ""}]
 
     # Views and parasitics
     set_thread_count 4
-    read_lef $tech_lef
-    foreach lef [concat $cell_lefs $macro_lefs] {
-        read_lef $lef
-    }
     foreach file [corner_libraries SS] {
         read_liberty $file
     }
-    read_def $def
-    read_spef $spef
+    if {$placed} {
+        read_db $::env(SLACK_ODB)
+    } else {
+        read_lef $tech_lef
+        foreach lef [concat $cell_lefs $macro_lefs] {
+            read_lef $lef
+        }
+        read_def [need SLACK_DEF]
+        read_spef [need SLACK_SPEF]
+        set ::clock_tree_built 1
+    }
 
-    # Constraints of the mode, with the tree built
-    set ::clock_tree_built 1
+    # Constraints of the mode
     foreach file [list grade_$grade $mode clocks ports exceptions] {
         read_sdc constraints/$file.sdc
+    }
+    if {$placed} {
+        set_wire_values
+        estimate_parasitics -placement
     }
 
     # Every failing end, once
