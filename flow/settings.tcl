@@ -209,17 +209,21 @@ set route(power_activity) 0.2
 # buffer stands in a column at the west edge and the trial bank's inner
 # slices abut back to back, since the block's plan is 222 um wide against a
 # 181.98 um core. The M8 and M9 straps run on into the margin, so that the
-# last VSS strap of each, 0.55 um past the core edge, stays. The spare
-# lattice is drawn again for the smaller rows: at the block's 16 um pitch it
-# gives about 60 clusters, 1.2% to 1.3% of the logic's area.
+# last VSS strap of each, 0.55 um past the core edge, stays. Placement packs
+# to 70%, which shortens the wires from the column enough to keep repair
+# within the cell budget (placed logic went from 74,092 cells at 60% to
+# 73,576, runs 65 and 67). The spare lattice is drawn again for the smaller
+# rows: at the block's 16 um pitch it gives about 60 clusters, 1.2% to 1.3%
+# of the logic's area.
 set flow_outline [setting OUTLINE block]
 if {$flow_outline eq "compact"} {
     set floorplan(utilization) 0.65
     set floorplan(aspect) 1.0
     set floorplan(macro_plan) column
     set power(straps_to_die_edge) 1
-    set place(density) 0.60
+    set place(density) 0.70
     set spares(lattice_pitch) 12.5
+    set spares(placement_reach) 16.0
 } elseif {$flow_outline eq "block"} {
     set floorplan(macro_plan) pairs
     set power(straps_to_die_edge) 0
