@@ -185,6 +185,23 @@ $(MACRO_PLAN_PICTURE): $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/pictu
 	    PICTURE_LABELS=1 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 	python3 flow/picture_scale.py $(LAYOUT_DIR)/macro_plan_full.png $@
 
+# Gcell edges over the router's adjusted capacity, as the route stage's
+# report leaves them, with the macros' outlines. The broken inputs must each
+# be refused.
+CONGESTION_PICTURE := doc/images/congestion$(OUTPUT_SUFFIX).png
+CONGESTION_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram7_256x32.lef fakeram7_64x256.lef)
+
+$(CONGESTION_PICTURE): $(LAYOUT_DIR)/4_route.odb scripts/congestion_map.py
+	@mkdir -p doc/images
+	python3 scripts/congestion_map.py --def $(LAYOUT_DIR)/4_route.def --report $(LAYOUT_DIR)/reports/4_route_congestion.rpt \
+	    $(addprefix --lef ,$(CONGESTION_LEFS)) --output $@
+
+.PHONY: congestion-map-broken
+
+congestion-map-broken: $(LAYOUT_DIR)/4_route.odb
+	python3 tests/cases/congestion_broken.py $(LAYOUT_DIR)/4_route.def $(LAYOUT_DIR)/reports/4_route_congestion.rpt \
+	    $(CHECK_DIR)/congestion_broken
+
 .PHONY: all synth floorplan place cts route finish eco signoff early check-floorplan picture size-report ci-model ci-signoff ci-flow ci-early-1250 ci-signoff-1250 equiv-final ci clean-layout
 
 all: eco
@@ -197,7 +214,7 @@ route: $(LAYOUT_DIR)/4_route.odb
 finish: $(LAYOUT_DIR)/5_finish.odb
 eco: $(LAYOUT_DIR)/6_final.odb
 check-floorplan: $(LAYOUT_DIR)/floorplan_check.ok
-picture: $(LAYOUT_PICTURE) $(MACRO_PLAN_PICTURE)
+picture: $(LAYOUT_PICTURE) $(MACRO_PLAN_PICTURE) $(CONGESTION_PICTURE)
 size-report: $(SIZE_REPORT_FILE)
 
 early: $(LAYOUT_DIR)/2_place.odb
@@ -736,7 +753,7 @@ timing-paths-broken:
 # all of them run even when one fails. The hand-off comes last, since its
 # SPEF is the sign-off run's extraction.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
+OWN_CHECKS := equiv-final congestion-map-broken check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
     check-targets check-targets-broken check-axi-paths check-axi-paths-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
     ir-report ir-report-broken ir-report-1250 timing-paths timing-paths-1250 timing-paths-broken check-eco-route check-eco-route-broken \
@@ -744,7 +761,7 @@ OWN_CHECKS := equiv-final check-ungate-broken check-poison-equal check-poison-eq
 
 # The derivative's own checks are those that differ by outline or grade. The
 # rest read the RTL and benches, which the two outlines share.
-OWN_CHECKS_COMPACT := check-floorplan region-table region-table-broken equiv-final check-scan check-mbist-faults-netlist check-spares check-spares-broken spare-table \
+OWN_CHECKS_COMPACT := check-floorplan region-table region-table-broken congestion-map-broken equiv-final check-scan check-mbist-faults-netlist check-spares check-spares-broken spare-table \
     decap-report check-targets check-targets-broken ir-report ir-report-1250 timing-paths timing-paths-1250 check-axi-paths \
     handoff check-handoff-broken
 
