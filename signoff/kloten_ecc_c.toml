@@ -43,11 +43,11 @@ to_ns = "workload_end_ns"
 
 # Release 4.0's own goals at this grade, beside the specification's
 # At most 74,000 placed logic cells. Sign-off's count includes the spare
-# cells, so the bound is 74,000 plus the spares that the derivative's layout
-# places (16 a cluster).
+# cells, so the bound is 74,000 plus the derivative's 1,328 spares (83
+# clusters of 16).
 [[goal]]
 figure = "placed_cells"
-max = 75376
+max = 75328
 
 # Standard cells at most 30 mW on the workload, the block at most 66 mW
 [[goal]]

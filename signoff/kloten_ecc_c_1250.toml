@@ -44,7 +44,7 @@ to_ns = "workload_end_ns"
 # At most 74,000 placed logic cells, spares apart, as at the 1.125 GHz grade
 [[goal]]
 figure = "placed_cells"
-max = 75376
+max = 75328
 
 # Standard cells at most 40 mW on the grade's workload, the block at most 80 mW
 [[goal]]
