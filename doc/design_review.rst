@@ -288,3 +288,61 @@ off at both grades (see the plan, section "Release 3.0").
      - The integration notes let the top skew the two clock pins by 7 ps, taken from the worst hold slack, which is a ``clk`` to ``clk`` path that pin skew does not touch.
      - The 10 ps granted to the top is in the constraints between the two clocks (G2), and the notes quote it.
      - Sign-off's ``slack`` with the uncertainty between the clocks, in both grades
+
+Release 4.0
+-----------
+
+A review of the plan of the compact derivative found five faults (K1 to K5), and a review of
+release 3.0's records and layout three more (L1 to L3). Release 4.0 adds the derivative, a
+184.14 um square with release 3.0's netlist, beside release 3.0's block (see the plan, section
+"Release 4.0: the compact derivative"). The runs named below are in ``runs/runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - medium
+     - The plan offered two ways to fit the 181.98 um core, a column of the line buffer's macros or trial-bank slices that abut, and neither fits alone. With the slices apart the column needs 189.3 um, and abutted slices beside the block's group of two over one need 208 um.
+     - Both together. The line buffer's three macros stand in a column at the west edge and the two inner tables of the trial bank stand back to back, which needs 174.7 um. The 7.3 um left widens the two lane channels to 33.6 um.
+     - The macro plan to scale (``doc/images/macro_plan_c.png``) and the floorplan check on the derivative (``make OUTLINE=compact check-floorplan``, in CI)
+   * - K2
+     - high
+     - The column is 141.4 um tall against the bank's 126 um, and west of the bank only a 14.58 um channel of rows was left, about 1,800 um2 against 7,980 um2 in release 3.0. The line buffer's logic alone is about 3,100 um2 placed, and with the decoder, egress, registers and AXI slave about 5,500 um2, and the plan did not say where it would go.
+     - A table of regions with their rows and the placed area assigned to each, at most about 70% in any, before the first placement (``doc/region_table.rst``). The west channel is a routing channel without rows, as the block's buffer channel is, so the line buffer's logic is split between the south band (55%) and the two lane channels (20% and 25%). The M6 tracks over the bank are counted against the line buffer's 1,563 signal pins at global route, and the worst paths by unit are read at 800 ps on the first placement.
+     - ``make OUTLINE=compact region-table`` and its broken inputs, the congestion map at global route (``doc/images/congestion_c.png``), and the worst paths by unit at 800 ps (runs 65 to 68)
+   * - K3
+     - medium
+     - The spare lattice follows the row area. At about 21,100 um2 of rows the block's 16 um lattice gives about 60 clusters, 1.2% to 1.3% of the logic's area, under the 1.5% floor.
+     - The derivative's lattice has a pitch of 12.5 um, and clusters are added until every row point lies within 16 um of one. That gives 83 clusters of 16 cells, 1.60% of the logic's area, and a reach of 18.95 um. The derivative has its own spare table, ``doc/spare_cells_c.csv``.
+     - ``make OUTLINE=compact check-spares`` and ``spare-table`` on the derivative's layout (runs 67 and 69)
+   * - K4
+     - low
+     - The M8 and M9 VSS straps sit at 7.8125 + 6.25k um. At 184.14 um the last one crosses the core edge at 183.06 um and the grid generator drops it, as it dropped release 3.0's north M8 VSS strap, so the VSS bumps at x = 175 um would feed two straps, not three.
+     - The derivative's M8 and M9 straps run on into the margin to the die edge, so the strap at 182.8125 um stays and every bump of both rails feeds three straps of its net.
+     - Sign-off's ``grid`` and ``ir`` checks in both derivative configurations (run 69), the floorplan check's three straps at every bump, and ``make OUTLINE=compact ir-report`` and ``ir-report-1250``
+   * - K5
+     - low
+     - Instances sit at the phase of the bump grid, so a 184.14 um square takes a pitch of 200 um, and the area saving cannot be counted as tiles of 184.14 um.
+     - The integration notes state the 50 um placement rule and the 200 um pitch, and count the saving as the outline's area.
+     - The integration notes, section "The compact derivative"
+   * - L1
+     - low
+     - The record file held release 2.0's 26.02 mW as the 1.125 GHz grade's standard-cell power, while release 3.0's layout draws 26.19 mW (run 59). The record check passed on its tolerance, on a figure from another layout.
+     - Every record figure of the four configurations comes from a whole ``--record`` run on the release's layout (run 69), the 1.125 GHz grade's standard-cell power included.
+     - Sign-off's ``record`` check in release 4.0's release run, against run 69
+   * - L2
+     - low
+     - The README told a new user to check out releases by the tags ``v1.0`` to ``v3.0``. A clean clone holds no tags, so the command failed.
+     - The README names each release by its commit, and says that tags exist only in the clone that made them.
+     - A clean clone of the repository, which has no tags and checks out each named commit
+   * - L3
+     - low
+     - The MBIST synchronizers' first stages were bounded to the grade's core period in every mode. In shift both ends run on ``tck``, so an 800 ps bound held a path of the 20 ns clock, while the reset bounds beside it follow the mode.
+     - ``constraints/exceptions.sdc`` bounds the first stages by mode, as it does the resets, with the reason beside it. In shift the bound is one ``tck`` period, 20 ns.
+     - Sign-off's ``exceptions`` and ``slack`` in shift at both grades of both outlines (run 69)
