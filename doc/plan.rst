@@ -434,7 +434,7 @@ Release 1.2
 
 Release 1.2 fixes four faults of release 1.1's RTL (E1 to E4 in the design review) with the
 spare cells of release 1.1's masks, changing metal and vias only, as a block that has taped out
-is fixed. At release 1.2's commit (``bef39de``, tag ``v1.2``) release 1.1's RTL, testbench,
+is fixed. At release 1.2's commit (``bef39de``) release 1.1's RTL, testbench,
 constraints and scripts stay as they are, so ``make`` there still builds release 1.1. The RTL and
 testbench changes are the patch ``eco/release_1.2.patch``, which make applies to a copy in
 ``build/eco1/src``. The copy is synthesized on its own, and its netlist is the reference that the
@@ -725,6 +725,223 @@ draws 71.6 mW, 32.7 mW of it in the standard cells, against 61.3 and 26.2 mW on 
 at 1.125 GHz. The drop at 1.25 times each grade's power is within the frozen grid's margin (see
 ``doc/integration.rst``).
 
+Release 4.0: the compact derivative
+-----------------------------------
+
+The next processor places its subchannel PHYs at a tighter pitch, and its floorplan gives each
+instance a square slot at 65% starting utilization. Release 4.0 adds a derivative for that slot
+beside release 3.0's block. It keeps release 3.0's RTL, synthesis netlist, constraints, ports,
+port edges and pin order along each edge, and gets a new outline, pin places, macro plan, power
+grid and layout, closed at 1.25 GHz like the block. It is signed off at both grades with
+``signoff/kloten_ecc_c.toml`` (1.125 GHz, the locked workload) and ``signoff/kloten_ecc_c_1250.toml``
+(1.25 GHz, ``workload_9600``). The only change to the constraints is the MBIST synchronizers'
+bound in shift (section Timing exceptions), which both outlines take. The layout scripts serve both
+outlines, and ``OUTLINE=compact`` selects the derivative. Release 3.0's block is built from the
+same files and stays as it was.
+
+=======================================  ==============================  ==============================
+item                                     release 3.0 block               compact derivative
+=======================================  ==============================  ==============================
+sign-off configurations                  ``kloten_ecc``,                 ``kloten_ecc_c``,
+                                         ``kloten_ecc_1250``             ``kloten_ecc_c_1250``
+outline                                  3:2 at 50%, 256.77 x 171.18     1:1 at 65%, 184.14 x 184.14
+                                         um, 43,953.9 um2                um, 33,907.5 um2
+core (1.08 um margins)                   254.61 x 169.02 um, start       181.98 x 181.98 um, start
+                                         49.8%                           64.8%
+bumps on the block, VDD / VSS            15, 8 / 7                       16, 8 / 8
+M7 bands reserved for the top            21                              15
+macros                                   11, release 2.0's places        the same 11, placed afresh
+layout folder                            ``build/layout``                ``build/layout_c``
+=======================================  ==============================  ==============================
+
+The starting utilization counts the cell area pinned at RTL freeze (9,759.5 um2) and the macros
+(11,690.7 um2), 21,450.2 um2 in all. At 65% that asks for a core of 33,000 um2, or 181.66 um
+square, and the floorplan rounds the side up to a multiple of 0.54 um, which gives 181.98 um.
+With the 1.08 um margins the die is 184.14 um square, and the start is 64.8%. The locked limits
+of both derivative configurations hold the die area to 33,905 to 33,910 um2. The bump rule, the
+M7 track rule, the layers, the IR limit per rail and every timing limit are the block's. The 24
+instances give back 0.24 mm2 of the processor's area against the block.
+
+Budget
+~~~~~~
+
+The derivative has about 23% less area for the same cells, so its risks are congestion in the
+south band and the lane channels, longer wires from the line buffer to the decoder and egress, and
+fewer free sites for spares and decap. We judged each at placement and global route, from the
+congestion map, the density by region and the worst paths, before detailed routing.
+
+==========================================  ========================  ========================
+figure                                      release 3.0 (run 64)      derivative budget
+==========================================  ========================  ========================
+setup at SS, every mode, 1.25 / 1.125 GHz   +28.1 / +117.1 ps         at least 0 at each grade
+hold at SS and FF, every mode               +11.3 / +7.1 ps           at least 0
+placed logic cells, spares apart            70,579                    at most 74,000
+block / standard cells, 1.125 GHz workload  61.3 / 26.2 mW            at most 66 / 30 mW
+block / standard cells, 1.25 GHz workload   71.6 / 32.7 mW            at most 80 / 40 mW
+static IR at 1.25 times each grade's        1.05 / 1.03%,             at most 3%
+workload, VDD / VSS                         1.19 / 1.22%
+registers of ``clk`` and ``clk_ctrl``       within 19.9 ps            within 30 ps
+spares                                      1.82% of the logic's      1.5% to 2%, within about
+                                            area, within 19.12 um     20 um
+global route                                no overflow               no overflow before
+                                                                      detailed routing
+==========================================  ========================  ========================
+
+Macro plan
+~~~~~~~~~~
+
+The block's macro plan does not fit. Its trial bank is two slices, each a pair of 256x128 macros
+(2 x 16.72 um) around a lane channel of about 33.6 um, with 14.58 um of rows between the slices.
+Its line buffer is a group of two over one, 66.5 um wide, with a 14.5 um channel. That row is 222
+um long against a core of 182 um. A column of the three 64x256 macros still needs 189 um with the
+slices apart, and slices whose inner tables abut still need 208 um beside the group of two over
+one. So we take both changes (review K1). With lane channels of 30 um the row is 33.25 + 14.58 +
+2 x (33.44 + 30) = 174.7 um. The 7.3 um left widens the lane channels to 33.588 um each, a whole
+number of sites, and the remainder widens the west channel to 14.674 um.
+
+==========================================================  ==================  ===========
+from west to east                                           x (um)              width (um)
+==========================================================  ==================  ===========
+line buffer's column, three 64x256 facing east (MY)         1.080 to 34.330     33.250
+west channel                                                34.330 to 49.004    14.674
+slice 0's west table, facing east (MY)                      49.004 to 65.724    16.720
+lane channel 0                                              65.724 to 99.312    33.588
+slice 0's east table (R0) and slice 1's west table (MY),    99.312 to 132.752   33.440
+back to back
+lane channel 1                                              132.752 to 166.340  33.588
+slice 1's east table, facing west (R0)                      166.340 to 183.060  16.720
+core                                                        1.080 to 183.060    181.980
+==========================================================  ==================  ===========
+
+Every table faces its slice's lane channel, as in the block, and each 256x32 stands under its
+256x128 with the back edges aligned, so the two inner slices abut from top to bottom. The bank is
+84 + 42 = 126 um tall and stands flush with the north core edge, from y = 57.024 um. The column is
+3 x 46.8 + 2 x 0.48 = 141.4 um tall, also flush with the north edge, and its bottom is at 41.664
+um. The macros are 0.48 um apart in the column, as the block's stacked pair is, because the upper
+macro's lowest pins sit at its bottom edge. Below them the south band runs across the whole core,
+55.944 um tall under the bank and 40.584 um under the column.
+
+.. image:: images/macro_plan_c.png
+   :alt: the derivative's macro plan to scale, with the instance names
+
+The pins keep the block's edges and their order along each edge, and only their places are new.
+The read-return pins spread over the south edge. On the north edge the interrupt and AXI pins lie
+over the column, and the read-data-out and credit pins over the west channel, slice 0's west
+table and lane channel 0. The column reaches the north edge, so both groups of west pins (scan
+inputs, ``scan_en``, ``scan_mode``, ``rst_n`` and ``clk``, then ``clk_ctrl``, the resets, the TAP
+and the scan outputs) stand below it.
+
+Regions
+~~~~~~~
+
+The layout tool leaves the 14.674 um west channel without rows, as it does the block's 14.58 um
+buffer channel, so that channel carries the column's wires only. In the block 7,980 um2 of rows lay
+west of the bank and above the band, where the line buffer's logic sat. In the derivative that
+logic must go elsewhere, and
+before the first placement we assigned every unit to a region of rows with release 3.0's placed
+area of the unit, at most about 70% in any region (review K2). The read-return pins with the
+ingress, syndrome unit and in-line corrector stay in the south band, and the egress, registers
+and AXI slave go to lane channel 0 under the north pins. The line buffer is split by the units it
+talks to, 55% of its area in the south band next to the in-line corrector that fills it, 20% in
+lane channel 0 next to the egress and 25% in lane channel 1 next to the decoder. The trial bank is
+split by slice, each slice's lanes and half of the search control in its own lane channel.
+
+==============  ==========  =========================================  ========  =============
+region          rows (um2)  units                                      planned   placed at 70%
+==============  ==========  =========================================  ========  =============
+south band         9,637.8  ingress, syndrome, in-line corrector,      60.4%     53.6%
+                            line buffer (55%), memory BIST, TAP,
+                            clock muxes, reset synchronizers
+lane channel 0     4,851.3  line buffer (20%), trial bank slice 0,     52.9%     41.0%
+                            egress, AXI slave, registers
+lane channel 1     4,853.6  line buffer (25%), trial bank slice 1,     48.9%     58.9%
+                            decoder, tables
+total             19,342.8                                             55.6%
+==============  ==========  =========================================  ========  =============
+
+The regions are a plan for the table and not fences, so placement is free to move cells between
+them, and it put more of the line buffer next to the decoder than planned. Every region stayed
+under 70%. ``doc/region_table.rst`` (``make OUTLINE=compact region-table``) gives the rectangles'
+rows, the area of each unit in each region as placed, and the spares by region.
+
+The column's wires to the decoder and egress cross the trial bank. The macros block M1 to M4
+only, so the horizontal M6 tracks run over them. Over the bank's 126 um there are 1,969 M6
+tracks, the supply straps take 276, and the 1,693 left are 1.08 for each of the line buffer's
+1,563 signal pins. At 800 ps on the first placement (run 65) the derivative failed 5,362 ends
+against 3,881 on release 3.0's placement, and the line buffer's own paths and its MBIST inputs
+took most of the difference. The first global route had no overflow, and most of its 809 gcell
+edges over the adjusted capacity were horizontal edges over slice 0's west table, where the
+column's wires cross the bank toward the lane channels.
+
+.. image:: images/congestion_c.png
+   :alt: gcell edges over the adjusted capacity at global route, over the die and macro outlines
+
+Placement density
+~~~~~~~~~~~~~~~~~
+
+The first layout, at the block's placement density of 60%, routed with no overflow and met timing
+at sign-off (+6.4 ps of setup at 800 ps), but it held 74,092 placed logic cells against the goal
+of 74,000. The extra cells were repair buffers on the long wires out of the column. We tried two
+changes at that cause (runs 66 and 67). A 20 um west channel that holds rows gained slack but cost
+718 cells and crowded the column's pins. Placing at 70% density shortens the wires instead.
+
+==============================  ===========  ===========  ===========
+placement density               60%          70%          75%
+run                             65           67           67
+==============================  ===========  ===========  ===========
+placed logic cells              74,092       73,576       73,319
+gcell edges over capacity       809          1,509        840
+setup by sign-off, 800 ps       +6.4 ps      +10.1 ps     +5.8 ps
+hold by sign-off, FF            +3.4 ps      +6.5 ps      +6.4 ps
+==============================  ===========  ===========  ===========
+
+We kept 70% (run 67, with the spare lattice below), which had the best slack. Every trial routed
+with no overflow.
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the block's, with the 16 bumps that land on the square (8 VDD, 8 VSS) at block
+coordinates (25 + 50i, 25 + 50j) um for i and j from 0 to 3, and the M7 straps on the block's
+own tracks between the 15 bands. The M8 and M9 straps keep the block's pitch and offsets, so the VSS straps lie at 7.8125 +
+6.25k um. At 184.14 um the last of them, at 182.8125 um, crosses the core edge at 183.06 um, and
+the grid generator drops a strap that leaves the core, as it dropped the block's north M8 VSS
+strap. The VSS bumps at x = 175 um and at y = 175 um would then feed two straps and not three
+(review K4). The derivative's M8 and M9 straps therefore run on into the margin to the die edge
+(``-extend_to_boundary -allow_out_of_core``), and every bump's 16 um square holds three straps of
+its own net.
+
+The block's spare lattice (a 16 um checkerboard, with centres added until no row point is more
+than 17.5 um from one) follows the row area, and on the derivative's rows it gives about 60
+clusters, 1.2% to 1.3% of the logic's area, under the 1.5% floor (review K3). Even a 12.5 um
+lattice with the block's 17.5 um rule gave only 76 clusters on the first layout, 1.47% of the
+logic's area, with a row point 20.2 um from a spare. The derivative therefore takes a 12.5 um
+lattice and adds centres until every row point is within 16 um of one. The clusters hold the
+block's 16 cells each.
+
+==================================  =======================  =======================
+figure                              release 3.0 block        derivative (run 67)
+==================================  =======================  =======================
+clusters                            92                       83
+spare cells with their ties         1,472                    1,328
+share of the logic's area           1.82%                    1.60%, 176.68 um2
+farthest row point from a spare     19.12 um                 18.95 um
+==================================  =======================  =======================
+
+``doc/spare_cells_c.csv`` lists the derivative's spares (``make OUTLINE=compact spare-table``).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built afresh with the block's settings. On run 68's placement it has 766 leaf buffers
+and 1,647 clock buffers, against 811 and 1,530 in the block. ``clk``'s root drives its sinks
+through 337 leaves of 14.65 sinks each (332 of 14.87 in the block). The builder gives ``clk``
+416.3 to 432.9 ps of latency and 16.6 ps of skew (377.6 to 394.1 ps and 16.5 ps in the block),
+and the flow's timer at the tree stage reads 436.9 to 482.2 ps at the ``clk`` registers and
+461.4 to 462.5 ps at those of ``clk_ctrl``. A tree whose root leaves hold well under 15 sinks each
+has taken the split form, and would be tried once at the next cluster size through routing. These
+leaves hold 14.65 sinks, not well under 15, so the next size was not tried (run 68).
+
 Power grid
 ----------
 
@@ -779,7 +996,9 @@ exception                          reason
 ``set_max_delay`` to the first     The MBIST run bit and the MBIST status cross between ``tck`` and
 stages of ``u_mbist.u_run_sync``   ``clk`` through two-flop synchronizers. Each crossing is bounded to
 and ``u_tap.u_status_sync``,       one core period of the grade, and the first stage may capture
-with hold false                    either value, so it has no hold check.
+with hold false                    either value, so it has no hold check. In shift both ends run on
+                                   ``tck``, so the bound there is one ``tck`` period, as the
+                                   resets' is (review L3).
 =================================  ==================================================================
 
 In ``func`` and ``mbist`` the synchronizer paths join unrelated clocks. In ``shift`` both ends run
