@@ -906,10 +906,10 @@ coordinates (25 + 50i, 25 + 50j) um for i and j from 0 to 3, and the M7 straps o
 own tracks between the 15 bands. The M8 and M9 straps keep the block's pitch and offsets, so the VSS straps lie at 7.8125 +
 6.25k um. At 184.14 um the last of them, at 182.8125 um, crosses the core edge at 183.06 um, and
 the grid generator drops a strap that leaves the core, as it dropped the block's north M8 VSS
-strap. The VSS bumps at x = 175 um and at y = 175 um would then feed two straps and not three
-(review K4). The derivative's M8 and M9 straps therefore run on into the margin to the die edge
-(``-extend_to_boundary -allow_out_of_core``), and every bump's 16 um square holds three straps of
-its own net.
+strap. A bump feeds the M9 straps in its square, so the VSS bumps at x = 175 um would then feed
+two straps and not three (review K4). The derivative's M8 and M9 straps therefore run on into the
+margin to the die edge (``-extend_to_boundary -allow_out_of_core``), and every bump's 16 um square
+holds three straps of its own net on each layer.
 
 The block's spare lattice (a 16 um checkerboard, with centres added until no row point is more
 than 17.5 um from one) follows the row area, and on the derivative's rows it gives about 60
