@@ -606,6 +606,12 @@ handoff:
 	klayout -zz -rd gds_path=$(HANDOFF_DIR)/kloten_ecc.gds -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef \
 	    -rd bands_path=$(HANDOFF_DIR)/work/m7_bands.txt -r scripts/check_handoff_gds.py 2>&1 | tee $(HANDOFF_DIR)/work/gds.log
 	grep -q "^PASS handoff GDS$$" $(HANDOFF_DIR)/work/gds.log
+	$(SPARE_CHECK) --def $(LAYOUT_DIR)/final.def --table $(HANDOFF_DIR)/work/spare_cells.csv --table-only \
+	    --command "$(MAKE_COMMAND) spare-table"
+	cmp $(HANDOFF_DIR)/work/spare_cells.csv $(HANDOFF_DIR)/spare_cells.csv
+	for report in ir_report ir_report_1250; do \
+	    for rail in VDD VSS; do grep -E "^$$rail: worst [0-9.]+ mV \([0-9.]+%\)" $(HANDOFF_DIR)/$$report.txt; done; \
+	done
 
 handoff-views: handoff-copies $(HANDOFF_SDC) $(HANDOFF_MODELS)
 
@@ -615,6 +621,9 @@ handoff-copies:
 	cp $(LAYOUT_DIR)/kloten_ecc.lef $(HANDOFF_DIR)/kloten_ecc.lef
 	cp $(LAYOUT_DIR)/final.v $(HANDOFF_DIR)/kloten_ecc.v
 	cp $(LAYOUT_DIR)/pin_order.txt $(HANDOFF_DIR)/pin_order.txt
+	cp $(SPARE_TABLE) $(HANDOFF_DIR)/spare_cells.csv
+	cp $(IR_DIR)/report/ir_report.txt $(HANDOFF_DIR)/ir_report.txt
+	cp $(IR_DIR_1250)/report/ir_report.txt $(HANDOFF_DIR)/ir_report_1250.txt
 
 handoff-parasitics:
 	@mkdir -p $(HANDOFF_DIR)/work
