@@ -788,27 +788,20 @@ own-checks:
 	done; \
 	exit $$status
 
-# Both outlines are built, then all four configurations are signed off, both
-# grades of one outline side by side on SIGNOFF_JOBS cores each, so that the
-# pair stays within 15 cores. Each run's lines go to a log beside its folder
-# and are printed when the pair has ended.
-SIGNOFF_JOBS ?= 7
-SIGNOFF_PAIRS := kloten_ecc+kloten_ecc_1250 kloten_ecc_c+kloten_ecc_c_1250
+# Both outlines are built, then all four configurations are signed off one
+# after the other: two whole runs side by side ran out of the machine's
+# 48 GB. Each run's lines go to a log beside its folder.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_CONFIGS := kloten_ecc kloten_ecc_1250 kloten_ecc_c kloten_ecc_c_1250
 
 signoff:
 	$(MAKE) --no-print-directory OUTLINE=block eco
 	$(MAKE) --no-print-directory OUTLINE=compact eco
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
-	for pair in $(SIGNOFF_PAIRS); do \
-	    runs=""; \
-	    for config in $${pair//+/ }; do \
-	        signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	            > $(BUILD)/signoff/$$config.log 2>&1 & \
-	        runs="$$runs $$!"; \
-	    done; \
-	    for run in $$runs; do wait $$run || status=1; done; \
-	    for config in $${pair//+/ }; do cat $(BUILD)/signoff/$$config.log; done; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	        2>&1 | tee $(BUILD)/signoff/$$config.log || status=1; \
 	done; \
 	$(MAKE) --no-print-directory OUTLINE=block own-checks || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=compact own-checks OWN_CHECKS="$(OWN_CHECKS_COMPACT)" || status=1; \
