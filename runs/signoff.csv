@@ -45,3 +45,49 @@ kloten_ecc_1250,standard_cell_power_mw,32.6943
 kloten_ecc_1250,synth_cells,61928
 kloten_ecc_1250,timed_endpoints,64546
 kloten_ecc_1250,wire_length_um,796230
+kloten_ecc_c,bench_clean_latency_cycles,7
+kloten_ecc_c,bench_codewords_per_kcycle,1000
+kloten_ecc_c,bench_cycles,71479
+kloten_ecc_c,bench_search_cycles,4656
+kloten_ecc_c,bench_trial_lanes,2
+kloten_ecc_c,bench_workload_end_ns,58158
+kloten_ecc_c,bench_workload_start_ns,51041
+kloten_ecc_c,cell_area_um2,11230.8
+kloten_ecc_c,core_area_um2,33116.7
+kloten_ecc_c,die_area_um2,33907.5
+kloten_ecc_c,excepted_endpoints,4478
+kloten_ecc_c,exceptions,14
+kloten_ecc_c,hold_slack_ns,0.006493
+kloten_ecc_c,max_delays_ns,22.667
+kloten_ecc_c,period_ns,0.889
+kloten_ecc_c,power_mw,63.1467
+kloten_ecc_c,search_overhead_cycles,48
+kloten_ecc_c,setup_slack_ns,0.099108
+kloten_ecc_c,standard_cell_power_mw,27.9978
+kloten_ecc_c,synth_cells,61928
+kloten_ecc_c,timed_endpoints,64546
+kloten_ecc_c,wire_length_um,887422
+kloten_ecc_c_1250,bench_clean_latency_cycles,7
+kloten_ecc_c_1250,bench_codewords_per_kcycle,1000
+kloten_ecc_c_1250,bench_cycles,71489
+kloten_ecc_c_1250,bench_search_cycles,4656
+kloten_ecc_c_1250,bench_trial_lanes,2
+kloten_ecc_c_1250,bench_workload_duty_pct,96
+kloten_ecc_c_1250,bench_workload_end_ns,52492
+kloten_ecc_c_1250,bench_workload_searches,1
+kloten_ecc_c_1250,bench_workload_start_ns,46092
+kloten_ecc_c_1250,cell_area_um2,11230.8
+kloten_ecc_c_1250,core_area_um2,33116.7
+kloten_ecc_c_1250,die_area_um2,33907.5
+kloten_ecc_c_1250,excepted_endpoints,4478
+kloten_ecc_c_1250,exceptions,14
+kloten_ecc_c_1250,hold_slack_ns,0.006493
+kloten_ecc_c_1250,max_delays_ns,22.4
+kloten_ecc_c_1250,period_ns,0.8
+kloten_ecc_c_1250,power_mw,74.0244
+kloten_ecc_c_1250,search_overhead_cycles,48
+kloten_ecc_c_1250,setup_slack_ns,0.010108
+kloten_ecc_c_1250,standard_cell_power_mw,35.0661
+kloten_ecc_c_1250,synth_cells,61928
+kloten_ecc_c_1250,timed_endpoints,64546
+kloten_ecc_c_1250,wire_length_um,887422
