@@ -204,6 +204,153 @@ DEF of release 1.2's outline, rows, tracks, SRAMs and pins that ``scripts/frozen
 from its ``final.def``. The check cannot keep the cells, nets or supply wiring, which release 2.0
 changes on purpose, so a top that was built on release 1.2's abstract needs only the new views.
 
+The compact derivative
+----------------------
+
+The compact derivative is the same design in a square outline, for a processor that places its
+subchannel PHYs at a tighter pitch. It has the block's ports, port edges and pin order along each
+edge, and the block's function, clocks, resets, port budgets, test and software view, so the
+sections above hold for it unless this section says otherwise. Its outline, pin places, macro
+plan, power grid and layout are its own, and it is signed off at both grades like the block
+(``kloten_ecc_c`` at 1.125 GHz and ``kloten_ecc_c_1250`` at 1.25 GHz). A top uses either the
+block or the derivative.
+
+Placement
+~~~~~~~~~
+
+The derivative is 184.14 x 184.14 um (33,907.5 um2) with its origin at the lower-left corner of
+the die outline, and its core lies 1.08 um inside each edge. It is placed as the block is, at the
+phase of the C4 bump grid, so that the chip's bumps fall at block coordinates (25 + 50i, 25 + 50j)
+um with VDD where i + j is even. Instances therefore sit a multiple of 50 um apart, and a 184.14
+um square takes a pitch of 200 um, where the block takes 300 um along its 256.77 um edge. The
+15.86 um between two derivatives belongs to the top. The saving is the outline's area, 10,046.4
+um2 an instance or 0.24 mm2 over the 24, and not a count of 184.14 um tiles.
+
+The pins stand on the block's edges in the block's order along each edge, at new places, on M5 on
+the south and north edges and on M4 on the west edge. The read-return pins spread over the south
+edge. On the north edge the interrupt and AXI4-Lite pins come first from the west, over the line
+buffer's SRAMs, and the output and credit pins follow up to x = 99.4 um. Clocks, resets, TAP and
+scan lie on the west edge between y = 2.5 and 40.3 um, below the SRAMs, which reach the north
+core edge. ``build/handoff_c/pin_order.txt`` lists every pin with its edge, layer and position.
+Sign-off's frozen check holds the derivative's ports and pin order along each edge to release
+1.2's DEF, the same one that holds the block's.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+Sixteen bumps land on the derivative (i and j from 0 to 3), eight VDD and eight VSS. The M8 and M9
+straps have the block's width, pitch and offsets, VDD at 4.6875 + 6.25k um and VSS at 7.8125 +
+6.25k um, and on the derivative they run on to the die edge. The last VSS strap of each layer, at
+182.8125 um, passes the core edge and stays, so every bump's 16 um pad square covers three straps
+of its own net on each layer. A bump feeds the M9 straps in its square, so the VSS bumps at x = 175
+um feed three straps, as every other bump does. The abstract's M9 supply pins run from edge to
+edge.
+
+The top's M7 tracks follow the block's rule. Track k at x = 0.016 + 0.064k um from the
+derivative's west edge is the top's when k mod 192 is below 64, with one guard track on each side
+of every band. On 184.14 um that gives 15 bands, and the abstract leaves all of them open.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The figures come from run 69, the whole sign-off run of both derivative configurations on the
+derivative's layout, and from ``make OUTLINE=compact ir-report`` and ``ir-report-1250`` on its
+tables. The workloads are the block's, and power is at the typical corner and 0.7 V. The block's
+columns are release 3.0's (run 64).
+
+=========================  ===============  ===============  ===============  ===============
+figure                     block,           derivative,      block,           derivative,
+                           1.125 GHz        1.125 GHz        1.25 GHz         1.25 GHz
+=========================  ===============  ===============  ===============  ===============
+block                      61.3 mW          63.1 mW          71.6 mW          74.0 mW
+current a rail             87.6 mA          90.2 mA          102.4 mA         105.7 mA
+standard cells             26.2 mW          28.0 mW          32.7 mW          35.1 mW
+clock network              6.2 mW           6.1 mW           6.9 mW           6.7 mW
+registers                  9.6 mW           9.6 mW           11.4 mW          11.5 mW
+logic                      10.5 mW          12.3 mW          14.4 mW          16.8 mW
+SRAMs                      35.1 mW          35.1 mW          39.0 mW          39.0 mW
+=========================  ===============  ===============  ===============  ===============
+
+The derivative draws 1.8 mW more than the block at 1.125 GHz and 2.4 mW more at 1.25 GHz, nearly
+all of it in the logic, whose wires are longer (887,422 um of signal wire against the block's
+796,230 um) and whose repair added more buffers. Both grades stay within their caps of 66 and 80
+mW, and 30 and 40 mW for the standard cells.
+
+The limit is the block's, 3% of the supply on each rail at 1.25 times each grade's workload power,
+or 21.0 mV, and the report scales sign-off's tables by exactly 1.25 as it does for the block.
+
+=========  ======  =============  ========  ==============================================  ===============
+grade      rail    drop at 1.25x  of 0.7 V  worst pin                                       at sign-off
+=========  ======  =============  ========  ==============================================  ===============
+1.125 GHz  VDD     7.84 mV        1.12%     ``clkbuf_leaf_123__010965_``, (83.97, 9.99)     6.27 mV, 0.90%
+1.125 GHz  VSS     7.09 mV        1.01%     ``_108099_``, (121.74, 21.06)                   5.67 mV, 0.81%
+1.25 GHz   VDD     10.73 mV       1.53%     ``remap21514``, (86.05, 14.85)                  8.59 mV, 1.23%
+1.25 GHz   VSS     9.61 mV        1.37%     ``_115180_``, (119.53, 19.98)                   7.69 mV, 1.10%
+=========  ======  =============  ========  ==============================================  ===============
+
+The derivative draws more power on a smaller outline and drops more than the block, whose figures
+are 1.05% and 1.03% at 1.125 GHz and 1.19% and 1.22% at 1.25 GHz. Its worst pins lie in the south
+band, between the first row of bumps and the south edge. Weighted by each cell's current, the mean
+drop at 1.25 times the power is 4.7 mV on VDD and 4.6 mV on VSS at 1.125 GHz, and 5.7 and 5.5 mV
+at 1.25 GHz.
+By the report's estimate the bumps with M9 and M8 take 47 to 50% of the grid's loss, the M7 to M5
+mesh 40 to 43% and the stacks and rails 10%, against 51 to 55%, 35 to 38% and 10 to 11% in the
+block.
+
+Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (132.2 mA a
+rail). At 1.125 GHz (112.8 mA a rail) the bumps carry 6.6 to 19.8 mA. The VSS bumps at x = 175
+um, which the straps to the die edge feed, carry 8.1 and 14.1 mA. The rows run from north to
+south, and the coordinates are the bump centres in the derivative's coordinates.
+
+=========  ================  ================  ================  ================
+y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um
+=========  ================  ================  ================  ================
+175        VSS 11.5 mA       VDD 12.4 mA       VSS 14.3 mA       VDD 9.9 mA
+125        VDD 17.6 mA       VSS 18.8 mA       VDD 22.2 mA       VSS 14.1 mA
+75         VSS 18.9 mA       VDD 19.9 mA       VSS 20.6 mA       VDD 11.1 mA
+25         VDD 16.7 mA       VSS 26.0 mA       VDD 22.5 mA       VSS 8.1 mA
+=========  ================  ================  ================  ================
+
+The drop maps of each rail and grade are in ``build/ir_c/report`` and ``build/ir_c_1250/report``,
+and the hand-off folder holds both reports.
+
+Clocks
+~~~~~~
+
+The derivative's constraints are the block's, so its clocks, periods and port budgets are those
+of section Clocks and section Port budgets, and the top may skew the ``clk`` and ``clk_ctrl`` pins
+by up to 10 ps in either grade, as it may the block's. The tree is the derivative's own. At the
+slow corner its ``clk`` registers sit 430.0 to 476.5 ps after the pin and its ``clk_ctrl``
+registers 447.5 to 453.7 ps after theirs, within 29.0 ps of each other against the 30 ps target
+(``make OUTLINE=compact check-targets`` in run 69). The block's are 382.3 to 414.1 ps, 396.9 to
+402.2 ps and 19.9 ps. The Liberty views give the latency per corner.
+
+The timing models are the derivative's own, from its own extraction, and the hand-off check holds
+them to its timing as section Timing models describes. At the slow corner the top may change
+``rd_valid`` until 138.4 ps after the clock edge at ``clk`` and must hold it for 243.3 ps after
+that edge, where the block needs 161.1 and 249.2 ps.
+
+Telling the abstracts apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's views keep the cell name ``kloten_ecc`` and the block's file names, so a top
+cannot hold both in one library. ``make handoff`` writes the block's views into ``build/handoff``
+and ``make OUTLINE=compact handoff`` the derivative's into ``build/handoff_c``, with the same list
+of files as section Hand-off views gives, each read back by the same check. The two differ in
+their outline. The LEF's ``SIZE`` is 256.77 BY 171.18 for the block and 184.14 BY 184.14 for the
+derivative, and the GDS's outline has the same sizes. The derivative's spare table is
+``doc/spare_cells_c.csv``, and its IR reports are in ``build/ir_c/report`` and
+``build/ir_c_1250/report``.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 83 clusters of the block's 16 cells, 1,328 with the ties, named and tied as
+section Spare cells and metal-only fixes describes. They take 1.60% of the logic's area, and no
+point of the rows is more than 18.95 um from a spare of each function (``make OUTLINE=compact
+check-spares`` in run 69). ``doc/spare_cells_c.csv`` lists every spare with its function, centre
+and cluster.
+
 Release 1.2
 -----------
 
