@@ -770,22 +770,31 @@ south band and the lane channels, longer wires from the line buffer to the decod
 fewer free sites for spares and decap. We judged each at placement and global route, from the
 congestion map, the density by region and the worst paths, before detailed routing.
 
-==========================================  ========================  ========================
-figure                                      release 3.0 (run 64)      derivative budget
-==========================================  ========================  ========================
-setup at SS, every mode, 1.25 / 1.125 GHz   +28.1 / +117.1 ps         at least 0 at each grade
-hold at SS and FF, every mode               +11.3 / +7.1 ps           at least 0
-placed logic cells, spares apart            70,579                    at most 74,000
-block / standard cells, 1.125 GHz workload  61.3 / 26.2 mW            at most 66 / 30 mW
-block / standard cells, 1.25 GHz workload   71.6 / 32.7 mW            at most 80 / 40 mW
-static IR at 1.25 times each grade's        1.05 / 1.03%,             at most 3%
-workload, VDD / VSS                         1.19 / 1.22%
-registers of ``clk`` and ``clk_ctrl``       within 19.9 ps            within 30 ps
-spares                                      1.82% of the logic's      1.5% to 2%, within about
-                                            area, within 19.12 um     20 um
-global route                                no overflow               no overflow before
-                                                                      detailed routing
-==========================================  ========================  ========================
+==========================================  ======================  ======================  ======================
+figure                                      release 3.0 (run 64)    derivative budget       derivative (run 69)
+==========================================  ======================  ======================  ======================
+setup at SS, every mode, 1.25 / 1.125 GHz   +28.1 / +117.1 ps       at least 0 at each      +10.1 / +99.1 ps
+                                                                    grade
+hold at SS and FF, every mode               +11.3 / +7.1 ps         at least 0              +20.4 / +6.5 ps
+placed logic cells, spares apart            70,579                  at most 74,000          73,576
+block / standard cells, 1.125 GHz workload  61.3 / 26.2 mW          at most 66 / 30 mW      63.1 / 28.0 mW
+block / standard cells, 1.25 GHz workload   71.6 / 32.7 mW          at most 80 / 40 mW      74.0 / 35.1 mW
+static IR at 1.25 times each grade's        1.05 / 1.03%,           at most 3%              1.12 / 1.01%,
+workload, VDD / VSS                         1.19 / 1.22%                                    1.53 / 1.37%
+registers of ``clk`` and ``clk_ctrl``       within 19.9 ps          within 30 ps            within 29.0 ps
+spares                                      1.82% of the logic's    1.5% to 2%, within      1.60%, within
+                                            area, within 19.12 um   about 20 um             18.95 um
+decap                                       65.9 pF                 in the free sites       65.9 pF
+final utilization, signal wire              52.6%, 796,230 um       stated                  69.2%, 887,422 um
+global route                                no overflow             no overflow before      no overflow
+                                                                    detailed routing
+==========================================  ======================  ======================  ======================
+
+The derivative's column comes from run 69, the whole sign-off run of both derivative
+configurations on its layout with ``--record``, and from the own checks of that run. Both
+configurations gave SIGNOFF PASS, and the integration notes give the power and drop by rail and
+grade. The decap target is the block's million fins, which the derivative places in 32,067 cells
+against the block's 30,540.
 
 Macro plan
 ~~~~~~~~~~
