@@ -111,13 +111,17 @@ def main():
     (target / "kloten_ecc_fast.spef").write_text('*SPEF "ieee 1481-1999"\n*DESIGN "kloten_ecc"\n')
 
     # Slow model with rd_valid's setup 10 ps above the block's
+    # Both edges move, since the check reads whichever edge is worse, and
+    # that is the rising one on one outline and the falling one on the other.
     model = (source / "kloten_ecc_slow.lib").read_text()
     start = model.index('pin("rd_valid")')
     setup = model.index("timing_type : setup_rising;", start)
-    values = model.index("values(", setup)
-    end = model.index(");", values)
-    shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + 10:g}", model[values:end])
-    (target / "kloten_ecc_slow.lib").write_text(model[:values] + shifted + model[end:])
+    for constraint in ("rise_constraint(", "fall_constraint("):
+        values = model.index("values(", model.index(constraint, setup))
+        end = model.index(");", values)
+        shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + 10:g}", model[values:end])
+        model = model[:values] + shifted + model[end:]
+    (target / "kloten_ecc_slow.lib").write_text(model)
 
     # Slow shift model with the hold of scan_in[1] 10 ps below the block's
     model = (source / "kloten_ecc_shift_slow.lib").read_text()
