@@ -885,8 +885,8 @@ column's wires cross the bank toward the lane channels.
 On the layout kept (run 68) the route stage's report has 1,524 gcell edges over the adjusted
 capacity against the block's 338, and still no overflow. The picture below shades each gcell by
 its usage over capacity, from yellow at 1.0 to red at 1.3. Most of the edges lie along the pin
-side of slice 0's west table and in the notch below it, with a lighter patch at the foot of lane
-channel 0.
+side of slice 0's west syndrome table and over the position table and notch below it, with a
+lighter patch across lane channel 0 just above the position tables.
 
 .. image:: images/congestion_c.png
    :alt: gcell edges over the adjusted capacity at global route, over the die and macro outlines
