@@ -345,4 +345,4 @@ release 3.0's records and layout three more (L1 to L3). Release 4.0 adds the der
      - low
      - The MBIST synchronizers' first stages were bounded to the grade's core period in every mode. In shift both ends run on ``tck``, so an 800 ps bound held a path of the 20 ns clock, while the reset bounds beside it follow the mode.
      - ``constraints/exceptions.sdc`` bounds the first stages by mode, as it does the resets, with the reason beside it. In shift the bound is one ``tck`` period, 20 ns.
-     - Sign-off's ``exceptions`` and ``slack`` in shift at both grades. In run 69 they pass in the block's 1.125 GHz configuration and in both derivative configurations. The worst setup in shift at the slow corner is the ``tdo`` output, at +3.58 ns on the block and +3.72 ns on the derivative, and the worst register path has +9.57 and +9.50 ns.
+     - Sign-off's ``exceptions`` and ``slack`` in shift at both grades. In run 69 they pass in all four configurations. The worst setup in shift at the slow corner is the ``tdo`` output, at +3.58 ns on the block and +3.72 ns on the derivative in both grades, and the worst register path has +9.57 and +9.50 ns.
