@@ -256,7 +256,7 @@ Power and IR drop
 The figures come from run 69, the whole sign-off run of both derivative configurations on the
 derivative's layout, and from ``make OUTLINE=compact ir-report`` and ``ir-report-1250`` on its
 tables. The workloads are the block's, and power is at the typical corner and 0.7 V. The block's
-columns are release 3.0's (run 64).
+columns are release 3.0's, which run 69 measured again with the same figures as run 64.
 
 =========================  ===============  ===============  ===============  ===============
 figure                     block,           derivative,      block,           derivative,
