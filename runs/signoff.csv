@@ -6,7 +6,7 @@ kloten_ecc,bench_search_cycles,4656
 kloten_ecc,bench_trial_lanes,2
 kloten_ecc,bench_workload_end_ns,58158
 kloten_ecc,bench_workload_start_ns,51041
-kloten_ecc,cell_area_um2,10835.3
+kloten_ecc,cell_area_um2,10956.2
 kloten_ecc,core_area_um2,43034.2
 kloten_ecc,die_area_um2,43953.9
 kloten_ecc,excepted_endpoints,4478
@@ -17,7 +17,7 @@ kloten_ecc,period_ns,0.889
 kloten_ecc,power_mw,61.3369
 kloten_ecc,search_overhead_cycles,48
 kloten_ecc,setup_slack_ns,0.117099
-kloten_ecc,standard_cell_power_mw,26.0186
+kloten_ecc,standard_cell_power_mw,26.1927
 kloten_ecc,synth_cells,61928
 kloten_ecc,timed_endpoints,64546
 kloten_ecc,wire_length_um,796230
