@@ -120,53 +120,6 @@ if {$floorplan(macro_plan) eq "pairs"} {
     }
     set buffer_channel [expr {ceil($row_channel / $site_width) * $site_width}]
     set slice_gap $buffer_channel
-
-    # Heights: the bank stands on the south band and reaches the north edge.
-    # Macro origins are rounded down to the M4 pitch, so that the macros' M4
-    # pins lie on tracks.
-    set track_step [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
-    set syndrome_y [snap [expr {$core_y1 - $syndrome_height}] $track_step]
-    set bank_y [expr {$syndrome_y - $position_height}]
-    set south_band [expr {$bank_y - $core_y0}]
-    if {$south_band < $floorplan(min_south_band)} {
-        error "core height [format %.2f $core_height] um leaves a south band of [format %.2f $south_band] um"
-    }
-
-    # Trial bank, from the east edge: slice 1 then slice 0. Each slice is a
-    # mirrored pair of syndrome tables whose pins face the lane channel, and each
-    # position table stands under its syndrome table with its back edge aligned,
-    # so the bank's outer edges stay straight and no short rows are left.
-    set x [expr {$core_x1 - $syndrome_width}]
-    set bank_places {}
-    foreach {east west} {3 2 1 0} {
-        lappend bank_places $east R0 $x
-        set x [expr {$x - $lane_channel - $syndrome_width}]
-        lappend bank_places $west MY $x
-        set bank_west $x
-        set x [expr {$x - $slice_gap - $syndrome_width}]
-    }
-    set macro_plan {}
-    foreach {index orientation syndrome_x} $bank_places {
-        lappend macro_plan [lindex $syndrome_tables $index] $syndrome_x $syndrome_y $orientation
-        if {$orientation eq "R0"} {
-            set position_x [expr {$syndrome_x + $syndrome_width - $position_width}]
-        } else {
-            set position_x $syndrome_x
-        }
-        lappend macro_plan [lindex $position_tables $index] $position_x $bank_y $orientation
-    }
-    set central_channel [expr {$bank_west - $core_x0 - 2.0 * $buffer_width - $buffer_channel}]
-
-    # Line buffer: two over one at the west edge. The upper pair faces its own
-    # channel, which runs up to the egress, and the lower one faces east toward
-    # the decoder. The stacked pair is kept 0.48 um apart, too little for a row,
-    # because the upper macro's lowest pins sit right at its bottom edge and a
-    # wire to them would touch the lower macro's obstruction.
-    lassign $line_buffers buffer_upper_west buffer_upper_east buffer_lower
-    set upper_y [expr {$bank_y + $buffer_height + $floorplan(stack_gap)}]
-    lappend macro_plan $buffer_lower $core_x0 $bank_y MY
-    lappend macro_plan $buffer_upper_west $core_x0 $upper_y MY
-    lappend macro_plan $buffer_upper_east [expr {$core_x0 + $buffer_width + $buffer_channel}] $upper_y R0
 } else {
     # The derivative's column plan. Widths across the die, west to east: the
     # line buffer's column, the west channel, then the trial bank: slice 0's
@@ -183,39 +136,60 @@ if {$floorplan(macro_plan) eq "pairs"} {
         error "core width [format %.2f $core_width] um leaves lane channels of [format %.2f $lane_channel] um"
     }
     set slice_gap 0.0
+}
 
-    # Heights: the bank and the column stand flush with the north core edge
-    set track_step [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
-    set syndrome_y [snap [expr {$core_y1 - $syndrome_height}] $track_step]
-    set bank_y [expr {$syndrome_y - $position_height}]
-    set south_band [expr {$bank_y - $core_y0}]
-    if {$south_band < $floorplan(min_south_band)} {
-        error "core height [format %.2f $core_height] um leaves a south band of [format %.2f $south_band] um"
-    }
+# Heights: the bank stands on the south band and reaches the north edge.
+# Macro origins are rounded down to the M4 pitch, so that the macros' M4
+# pins lie on tracks.
+set track_step [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
+set syndrome_y [snap [expr {$core_y1 - $syndrome_height}] $track_step]
+set bank_y [expr {$syndrome_y - $position_height}]
+set south_band [expr {$bank_y - $core_y0}]
+if {$south_band < $floorplan(min_south_band)} {
+    error "core height [format %.2f $core_height] um leaves a south band of [format %.2f $south_band] um"
+}
 
-    # Trial bank from the east edge. Each table faces its slice's lane
-    # channel, and the position tables stand under the syndrome tables with
-    # their back edges aligned, as in the block, so the two inner slices' back
-    # edges abut from top to bottom.
-    set x [expr {$core_x1 - $syndrome_width}]
-    set bank_places [list 3 R0 $x]
+# Trial bank, from the east edge: slice 1 then slice 0. Each slice is a
+# mirrored pair of syndrome tables whose pins face the lane channel, and each
+# position table stands under its syndrome table with its back edge aligned,
+# so the bank's outer edges stay straight and no short rows are left. In the
+# column plan the slices have no gap, so their inner tables stand back to
+# back from top to bottom.
+set x [expr {$core_x1 - $syndrome_width}]
+set bank_places {}
+foreach {east west} {3 2 1 0} {
+    lappend bank_places $east R0 $x
     set x [expr {$x - $lane_channel - $syndrome_width}]
-    lappend bank_places 2 MY $x
-    set x [expr {$x - $syndrome_width}]
-    lappend bank_places 1 R0 $x
-    set x [expr {$x - $lane_channel - $syndrome_width}]
-    lappend bank_places 0 MY $x
+    lappend bank_places $west MY $x
     set bank_west $x
-    set macro_plan {}
-    foreach {index orientation syndrome_x} $bank_places {
-        lappend macro_plan [lindex $syndrome_tables $index] $syndrome_x $syndrome_y $orientation
-        if {$orientation eq "R0"} {
-            set position_x [expr {$syndrome_x + $syndrome_width - $position_width}]
-        } else {
-            set position_x $syndrome_x
-        }
-        lappend macro_plan [lindex $position_tables $index] $position_x $bank_y $orientation
+    set x [expr {$x - $slice_gap - $syndrome_width}]
+}
+set macro_plan {}
+foreach {index orientation syndrome_x} $bank_places {
+    lappend macro_plan [lindex $syndrome_tables $index] $syndrome_x $syndrome_y $orientation
+    if {$orientation eq "R0"} {
+        set position_x [expr {$syndrome_x + $syndrome_width - $position_width}]
+    } else {
+        set position_x $syndrome_x
     }
+    lappend macro_plan [lindex $position_tables $index] $position_x $bank_y $orientation
+}
+
+# Line buffer
+if {$floorplan(macro_plan) eq "pairs"} {
+    set central_channel [expr {$bank_west - $core_x0 - 2.0 * $buffer_width - $buffer_channel}]
+
+    # Line buffer: two over one at the west edge. The upper pair faces its own
+    # channel, which runs up to the egress, and the lower one faces east toward
+    # the decoder. The stacked pair is kept 0.48 um apart, too little for a row,
+    # because the upper macro's lowest pins sit right at its bottom edge and a
+    # wire to them would touch the lower macro's obstruction.
+    lassign $line_buffers buffer_upper_west buffer_upper_east buffer_lower
+    set upper_y [expr {$bank_y + $buffer_height + $floorplan(stack_gap)}]
+    lappend macro_plan $buffer_lower $core_x0 $bank_y MY
+    lappend macro_plan $buffer_upper_west $core_x0 $upper_y MY
+    lappend macro_plan $buffer_upper_east [expr {$core_x0 + $buffer_width + $buffer_channel}] $upper_y R0
+} else {
     set central_channel [expr {$bank_west - $core_x0 - $buffer_width}]
     if {$central_channel < $row_channel} {
         error "the west channel is [format %.2f $central_channel] um"

@@ -10,6 +10,17 @@ from pathlib import Path
 BAND = 7
 
 
+def shift_arc(source, target, name, pin, timing_type, picoseconds):
+    model = (source / name).read_text()
+    arc = model.index(f"timing_type : {timing_type};", model.index(f'pin("{pin}")'))
+    for constraint in ("rise_constraint(", "fall_constraint("):
+        values = model.index("values(", model.index(constraint, arc))
+        end = model.index(");", values)
+        shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + picoseconds:g}", model[values:end])
+        model = model[:values] + shifted + model[end:]
+    (target / name).write_text(model)
+
+
 def link(source, target, name):
     path = target / name
     if path.is_symlink() or path.exists():
@@ -113,26 +124,10 @@ def main():
     # Slow model with rd_valid's setup 10 ps above the block's
     # Both edges move, since the check reads whichever edge is worse, and
     # that is the rising one on one outline and the falling one on the other.
-    model = (source / "kloten_ecc_slow.lib").read_text()
-    start = model.index('pin("rd_valid")')
-    setup = model.index("timing_type : setup_rising;", start)
-    for constraint in ("rise_constraint(", "fall_constraint("):
-        values = model.index("values(", model.index(constraint, setup))
-        end = model.index(");", values)
-        shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + 10:g}", model[values:end])
-        model = model[:values] + shifted + model[end:]
-    (target / "kloten_ecc_slow.lib").write_text(model)
+    shift_arc(source, target, "kloten_ecc_slow.lib", "rd_valid", "setup_rising", 10)
 
     # Slow shift model with the hold of scan_in[1] 10 ps below the block's
-    model = (source / "kloten_ecc_shift_slow.lib").read_text()
-    start = model.index('pin("scan_in[1]")')
-    hold = model.index("timing_type : hold_rising;", start)
-    for constraint in ("rise_constraint(", "fall_constraint("):
-        values = model.index("values(", model.index(constraint, hold))
-        end = model.index(");", values)
-        shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) - 10:g}", model[values:end])
-        model = model[:values] + shifted + model[end:]
-    (target / "kloten_ecc_shift_slow.lib").write_text(model)
+    shift_arc(source, target, "kloten_ecc_shift_slow.lib", "scan_in[1]", "hold_rising", -10)
 
     # Fast model with irq cut down to its first lines
     model = (source / "kloten_ecc_fast.lib").read_text()
