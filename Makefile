@@ -1,6 +1,7 @@
 # Kloten-ECC build: synthesis, layout stage by stage, sign-off
 
 include tools/tools.mk
+include bench_2k.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c

@@ -1,7 +1,10 @@
 // Kloten-ECC top level: one flat level of the units, clock muxes and reset synchronizers
 
 module kloten_ecc #(
-  parameter int LANES = 2
+  parameter int          LANES = 2,
+  parameter int          ENTRIES = 1024,
+  parameter logic [31:0] ID_VALUE = 32'h4B45_0100,
+  parameter logic [31:0] IDCODE_VALUE = 32'h04B4_5001
 ) (
   // clocks and resets
   input  logic         clk,

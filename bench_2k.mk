@@ -1,0 +1,1 @@
+# Benches of the 2K-pattern derivative
