@@ -21,7 +21,9 @@ module kecc_line_buffer
   import kecc_pkg::ST_CORRECTED;
   import kecc_pkg::ST_TRIAL;
   import kecc_pkg::ST_POISON;
-(
+#(
+  parameter int PATTERN_BITS = 10
+) (
   input  logic                 clk,
   input  logic                 rst_sync_n,
   input  logic                 scan_en,
@@ -90,7 +92,7 @@ module kecc_line_buffer
   input  logic                 trial_done_hit,
   input  logic                 trial_done_multi,
   input  logic [239:0]         trial_done_corr,
-  input  logic [9:0]           trial_done_pattern,
+  input  logic [PATTERN_BITS-1:0] trial_done_pattern,
   input  logic [3:0]           trial_done_device,
   output logic                 trial_abort,
 
@@ -137,6 +139,7 @@ module kecc_line_buffer
 
   // Outcome field: {info[15:0], device[3:0], source[2:0], status[1:0]}
   localparam int OUTCOME_BITS = 25;
+  localparam int TRIAL_OUTCOME_BITS = PATTERN_BITS + 9;
 
   typedef enum logic [1:0] {
     MODE_RUN,
@@ -523,7 +526,7 @@ module kecc_line_buffer
   logic [5:0]              trial_slot_entry;
   logic                    trial_slot_fix;
   logic [239:0]            trial_slot_corr;
-  logic [OUTCOME_BITS-7:0] trial_slot_outcome;
+  logic [TRIAL_OUTCOME_BITS-1:0] trial_slot_outcome;
 
   engine_t                 engine;
   logic                    engine_trial;
@@ -554,9 +557,9 @@ module kecc_line_buffer
   // Each engine has at most one job between dispatch and the end of its correction, so a slot
   // is always free when its done pulse comes.
   // The decoder's outcome is rebuilt from the slot's fix bit and count. No trial outcome uses the
-  // top six info bits, so the trial slot leaves them out.
-  logic                    trial_tables_fill;
-  logic [OUTCOME_BITS-7:0] trial_outcome;
+  // info bits above the pattern index, so the trial slot leaves them out.
+  logic                          trial_tables_fill;
+  logic [TRIAL_OUTCOME_BITS-1:0] trial_outcome;
 
   always_comb begin
     if (decoder_slot_fix) begin
@@ -565,13 +568,13 @@ module kecc_line_buffer
       decoder_slot_outcome = {16'd0, NO_DEVICE, SRC_DECODER_FAIL, ST_POISON};
     end
     if (trial_tables_fill) begin
-      trial_outcome = {8'd0, CAUSE_TABLES, NO_DEVICE, SRC_PENDING, ST_POISON};
+      trial_outcome = {(PATTERN_BITS-2)'(0), CAUSE_TABLES, NO_DEVICE, SRC_PENDING, ST_POISON};
     end else if (trial_done_multi) begin
       trial_outcome = {trial_done_pattern, NO_DEVICE, SRC_TRIAL_MULTI, ST_POISON};
     end else if (trial_done_hit) begin
       trial_outcome = {trial_done_pattern, trial_done_device, SRC_TRIAL, ST_TRIAL};
     end else begin
-      trial_outcome = {10'd0, NO_DEVICE, SRC_TRIAL_NONE, ST_POISON};
+      trial_outcome = {PATTERN_BITS'(0), NO_DEVICE, SRC_TRIAL_NONE, ST_POISON};
     end
   end
 
@@ -625,7 +628,7 @@ module kecc_line_buffer
   logic [BEAT_BITS-1:0] hold_q;
 
   assign engine_corr = engine_trial ? trial_slot_corr : decoder_slot_corr;
-  assign engine_outcome = engine_trial ? {6'd0, trial_slot_outcome} : decoder_slot_outcome;
+  assign engine_outcome = engine_trial ? OUTCOME_BITS'(trial_slot_outcome) : decoder_slot_outcome;
   assign engine_entry = engine_trial ? trial_slot_entry : decoder_slot_entry;
 
   assign engine_write = (engine == ENGINE_WRITE) && !line_busy;

@@ -7,7 +7,10 @@
 // two logs and the interrupt status in the same cycle. A write of TBL_POS raises tbl_commit and
 // holds its ack back until the tables report the entry written.
 
-module kecc_regs (
+module kecc_regs #(
+  parameter logic [31:0] ID_VALUE = 32'h4B45_0100,
+  parameter int          INDEX_BITS = 10
+) (
   input  logic              clk,
   input  logic              rst_sync_n,
   input  logic              scan_en,
@@ -40,7 +43,7 @@ module kecc_regs (
 
   // table staging
   output logic              tbl_commit,
-  output logic [9:0]        tbl_index,
+  output logic [INDEX_BITS-1:0] tbl_index,
   output logic [127:0]      tbl_contrib,
   output logic [31:0]       tbl_pos,
   input  logic              tbl_done,
@@ -94,7 +97,6 @@ module kecc_regs (
   localparam logic [13:0] A_TBL_CONTRIB0 = 14'h041;
   localparam logic [13:0] A_TBL_POS      = 14'h045;
 
-  localparam logic [31:0] ID_VALUE = 32'h4B45_0100;
 
   // Counter numbers, in address order
   localparam int C_CLEAN    = 0;
@@ -227,7 +229,7 @@ module kecc_regs (
       A_CLOG_DATA:    read_value = (log_count[0] != 4'd0) ? {1'b1, log_entry[0][log_head[0]]} : 32'h0;
       A_ULOG_STATUS:  read_value = {23'h0, log_overflow[1], 4'h0, log_count[1]};
       A_ULOG_DATA:    read_value = (log_count[1] != 4'd0) ? {1'b1, log_entry[1][log_head[1]]} : 32'h0;
-      A_TBL_INDEX:    read_value = {22'h0, tbl_index};
+      A_TBL_INDEX:    read_value = 32'(tbl_index);
       A_TBL_POS:      read_value = tbl_pos;
       A_INJECT_BIT0,
       A_INJECT_BIT0 + 14'd1,
@@ -299,9 +301,9 @@ module kecc_regs (
       tbl_pos <= '0;
     end else begin
       if (write_strobe && word_addr == A_TBL_INDEX) begin
-        tbl_index <= req_wdata[9:0];
+        tbl_index <= req_wdata[INDEX_BITS-1:0];
       end else if (commit_end) begin
-        tbl_index <= tbl_index + 10'd1;
+        tbl_index <= tbl_index + 1'b1;
       end
       for (int n = 0; n < 4; n++) begin
         if (write_strobe && word_addr == A_TBL_CONTRIB0 + 14'(n)) begin

@@ -1,6 +1,7 @@
 // 256-word memory with its clock gate, BIST mux and comparator. WIDTH selects
-// the macro: 128 gives fakeram_256x128 (syndrome tables), 32 gives
-// fakeram7_256x32 (position tables); no other width has a macro.
+// the macro: 128 gives fakeram_256x128 and 32 fakeram7_256x32 (the block's
+// tables), 256 gives fakeram7_256x256 and 64 fakeram_256x64 (the 2K
+// derivative's); no other width has a macro.
 
 module kecc_sram_256 #(
   parameter int WIDTH = 128
@@ -62,6 +63,24 @@ module kecc_sram_256 #(
     );
   end else if (WIDTH == 32) begin : g_256x32
     fakeram7_256x32 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (macro_ce),
+      .we_in   (macro_we),
+      .addr_in (macro_addr),
+      .wd_in   (macro_wdata),
+      .rd_out  (rdata)
+    );
+  end else if (WIDTH == 256) begin : g_256x256
+    fakeram7_256x256 u_macro (
+      .clk     (macro_clk),
+      .ce_in   (macro_ce),
+      .we_in   (macro_we),
+      .addr_in (macro_addr),
+      .wd_in   (macro_wdata),
+      .rd_out  (rdata)
+    );
+  end else if (WIDTH == 64) begin : g_256x64
+    fakeram_256x64 u_macro (
       .clk     (macro_clk),
       .ce_in   (macro_ce),
       .we_in   (macro_we),

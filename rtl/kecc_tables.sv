@@ -1,51 +1,64 @@
 // Pattern tables of the trial bank and their load path
 //
-// Pattern k lives at address k / 4 of syndrome memory k % 4 and of position memory k % 4. A staged
-// entry is written into both memories in one cycle, but only while no search runs, and
-// tbl_write_waiting tells the bank to hold its next search until the write is done.
+// Pattern k lives in memory pair k % 4, at row (k % 1024) / 4, in the low half of the row below
+// entry 1024 and in the high half above it (the block's tables have only the low half). A staged
+// entry is written only while no search runs, and tbl_write_waiting tells the bank to hold its
+// next search until the write is done. The memories have no write mask, so with two entries a row
+// we read the row in the search's last cycle, merge the entry beside each macro and write the row
+// back in the next cycle, where the block's single write lands.
 
-module kecc_tables (
-  input  logic                clk,
-  input  logic                rst_sync_n,
-  input  logic                scan_en,
+module kecc_tables #(
+  parameter int ENTRIES = 1024,
+  localparam int HALVES = ENTRIES / 1024,
+  localparam int INDEX_BITS = $clog2(ENTRIES),
+  localparam int CONTRIB_BITS = 128 * HALVES,
+  localparam int POS_BITS = 32 * HALVES
+) (
+  input  logic                         clk,
+  input  logic                         rst_sync_n,
+  input  logic                         scan_en,
 
   // Load path from the registers
-  input  logic                tbl_commit,
-  input  logic [9:0]          tbl_index,
-  input  logic [127:0]        tbl_contrib,
-  input  logic [31:0]         tbl_pos,
-  output logic                tbl_done,
+  input  logic                         tbl_commit,
+  input  logic [INDEX_BITS-1:0]        tbl_index,
+  input  logic [127:0]                 tbl_contrib,
+  input  logic [31:0]                  tbl_pos,
+  output logic                         tbl_done,
 
   // Trial bank
-  input  logic                search_active,
-  output logic                tbl_write_waiting,
-  input  logic                rd_en,
-  input  logic [7:0]          rd_addr,
-  output logic [3:0][127:0]   rd_contrib,
-  output logic [3:0][31:0]    rd_pos,
+  input  logic                         search_active,
+  input  logic                         search_ending,
+  output logic                         tbl_write_waiting,
+  input  logic                         rd_en,
+  input  logic                         rd_fetch,
+  input  logic [7:0]                   rd_addr,
+  output logic [3:0][CONTRIB_BITS-1:0] rd_contrib,
+  output logic [3:0][POS_BITS-1:0]     rd_pos,
 
   // Memory BIST (bist_fail[3:0] from u_syn0..3, bist_fail[7:4] from u_pos0..3)
-  input  logic                bist_sel,
-  input  logic                bist_ce,
-  input  logic                bist_we,
-  input  logic [7:0]          bist_addr,
-  input  logic                bist_value,
-  input  logic                bist_compare,
-  input  logic                bist_clear,
-  output logic [7:0]          bist_fail
+  input  logic                         bist_sel,
+  input  logic                         bist_ce,
+  input  logic                         bist_we,
+  input  logic [7:0]                   bist_addr,
+  input  logic                         bist_value,
+  input  logic                         bist_compare,
+  input  logic                         bist_clear,
+  output logic [7:0]                   bist_fail
 );
 
-  logic        written;
-  logic        write_go;
-  logic [3:0]  write_select;
-  logic [3:0]  memory_ce;
-  logic [7:0]  memory_addr;
+  logic                          written;
+  logic                          write_go;
+  logic [3:0]                    write_select;
+  logic [3:0]                    memory_ce;
+  logic [3:0]                    position_ce;
+  logic [7:0]                    memory_addr;
+  logic [3:0][CONTRIB_BITS-1:0]  contrib_wdata;
+  logic [3:0][POS_BITS-1:0]      pos_wdata;
 
   // Write handshake
   // The registers drop tbl_commit only after they see tbl_done, so we remember the write until
   // then to avoid writing the entry twice.
   assign tbl_write_waiting = tbl_commit & ~written;
-  assign write_go = rst_sync_n & tbl_write_waiting & ~search_active;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -58,22 +71,62 @@ module kecc_tables (
   end
 
   // Memory ports
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      write_select[i] = write_go & (tbl_index[1:0] == 2'(i));
-      memory_ce[i] = rd_en | write_select[i];
+  if (HALVES == 1) begin : g_single
+    assign write_go = rst_sync_n & tbl_write_waiting & ~search_active;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        write_select[i] = write_go & (tbl_index[1:0] == 2'(i));
+        memory_ce[i] = rd_en | write_select[i];
+        position_ce[i] = memory_ce[i];
+        contrib_wdata[i] = tbl_contrib;
+        pos_wdata[i] = tbl_pos;
+      end
     end
+
+    assign memory_addr = write_go ? tbl_index[9:2] : rd_addr;
+  end else begin : g_merge
+    logic       merge_read;
+    logic       merge_read_q;
+    logic [3:0] read_select;
+    logic       high;
+
+    // Read the row, then write it back merged. The read may take the search's last cycle,
+    // since the bank has fetched its hit by then and reads nothing more.
+    assign merge_read = rst_sync_n & tbl_write_waiting & ~merge_read_q
+                      & (~search_active | search_ending);
+    assign write_go = rst_sync_n & merge_read_q;
+    assign high = tbl_index[10];
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        merge_read_q <= 1'b0;
+      end else begin
+        merge_read_q <= merge_read;
+      end
+    end
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        read_select[i] = merge_read & (tbl_index[1:0] == 2'(i));
+        write_select[i] = write_go & (tbl_index[1:0] == 2'(i));
+        memory_ce[i] = rd_en | read_select[i] | write_select[i];
+        position_ce[i] = rd_fetch | read_select[i] | write_select[i];
+        contrib_wdata[i] = high ? {tbl_contrib, rd_contrib[i][127:0]} : {rd_contrib[i][255:128], tbl_contrib};
+        pos_wdata[i] = high ? {tbl_pos, rd_pos[i][31:0]} : {rd_pos[i][63:32], tbl_pos};
+      end
+    end
+
+    assign memory_addr = (merge_read | write_go) ? tbl_index[9:2] : rd_addr;
   end
 
-  assign memory_addr = write_go ? tbl_index[9:2] : rd_addr;
-
-  kecc_sram_256 #(.WIDTH(128)) u_syn0 (
+  kecc_sram_256 #(.WIDTH(CONTRIB_BITS)) u_syn0 (
     .clk          (clk),
     .scan_en      (scan_en),
     .ce           (memory_ce[0]),
     .we           (write_select[0]),
     .addr         (memory_addr),
-    .wdata        (tbl_contrib),
+    .wdata        (contrib_wdata[0]),
     .rdata        (rd_contrib[0]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -85,13 +138,13 @@ module kecc_tables (
     .bist_fail    (bist_fail[0])
   );
 
-  kecc_sram_256 #(.WIDTH(128)) u_syn1 (
+  kecc_sram_256 #(.WIDTH(CONTRIB_BITS)) u_syn1 (
     .clk          (clk),
     .scan_en      (scan_en),
     .ce           (memory_ce[1]),
     .we           (write_select[1]),
     .addr         (memory_addr),
-    .wdata        (tbl_contrib),
+    .wdata        (contrib_wdata[1]),
     .rdata        (rd_contrib[1]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -103,13 +156,13 @@ module kecc_tables (
     .bist_fail    (bist_fail[1])
   );
 
-  kecc_sram_256 #(.WIDTH(128)) u_syn2 (
+  kecc_sram_256 #(.WIDTH(CONTRIB_BITS)) u_syn2 (
     .clk          (clk),
     .scan_en      (scan_en),
     .ce           (memory_ce[2]),
     .we           (write_select[2]),
     .addr         (memory_addr),
-    .wdata        (tbl_contrib),
+    .wdata        (contrib_wdata[2]),
     .rdata        (rd_contrib[2]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -121,13 +174,13 @@ module kecc_tables (
     .bist_fail    (bist_fail[2])
   );
 
-  kecc_sram_256 #(.WIDTH(128)) u_syn3 (
+  kecc_sram_256 #(.WIDTH(CONTRIB_BITS)) u_syn3 (
     .clk          (clk),
     .scan_en      (scan_en),
     .ce           (memory_ce[3]),
     .we           (write_select[3]),
     .addr         (memory_addr),
-    .wdata        (tbl_contrib),
+    .wdata        (contrib_wdata[3]),
     .rdata        (rd_contrib[3]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -139,13 +192,13 @@ module kecc_tables (
     .bist_fail    (bist_fail[3])
   );
 
-  kecc_sram_256 #(.WIDTH(32)) u_pos0 (
+  kecc_sram_256 #(.WIDTH(POS_BITS)) u_pos0 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .ce           (memory_ce[0]),
+    .ce           (position_ce[0]),
     .we           (write_select[0]),
     .addr         (memory_addr),
-    .wdata        (tbl_pos),
+    .wdata        (pos_wdata[0]),
     .rdata        (rd_pos[0]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -157,13 +210,13 @@ module kecc_tables (
     .bist_fail    (bist_fail[4])
   );
 
-  kecc_sram_256 #(.WIDTH(32)) u_pos1 (
+  kecc_sram_256 #(.WIDTH(POS_BITS)) u_pos1 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .ce           (memory_ce[1]),
+    .ce           (position_ce[1]),
     .we           (write_select[1]),
     .addr         (memory_addr),
-    .wdata        (tbl_pos),
+    .wdata        (pos_wdata[1]),
     .rdata        (rd_pos[1]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -175,13 +228,13 @@ module kecc_tables (
     .bist_fail    (bist_fail[5])
   );
 
-  kecc_sram_256 #(.WIDTH(32)) u_pos2 (
+  kecc_sram_256 #(.WIDTH(POS_BITS)) u_pos2 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .ce           (memory_ce[2]),
+    .ce           (position_ce[2]),
     .we           (write_select[2]),
     .addr         (memory_addr),
-    .wdata        (tbl_pos),
+    .wdata        (pos_wdata[2]),
     .rdata        (rd_pos[2]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),
@@ -193,13 +246,13 @@ module kecc_tables (
     .bist_fail    (bist_fail[6])
   );
 
-  kecc_sram_256 #(.WIDTH(32)) u_pos3 (
+  kecc_sram_256 #(.WIDTH(POS_BITS)) u_pos3 (
     .clk          (clk),
     .scan_en      (scan_en),
-    .ce           (memory_ce[3]),
+    .ce           (position_ce[3]),
     .we           (write_select[3]),
     .addr         (memory_addr),
-    .wdata        (tbl_pos),
+    .wdata        (pos_wdata[3]),
     .rdata        (rd_pos[3]),
     .bist_sel     (bist_sel),
     .bist_ce      (bist_ce),

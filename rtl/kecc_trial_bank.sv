@@ -1,9 +1,10 @@
 // Trial bank, which searches the pattern table for the one pattern that explains a line
 //
 // We first move the line's syndromes so that the marked device sits at device 0. The lanes then
-// walk all 1024 patterns over the nine other devices, in two slices that each read two of the four
+// walk all patterns over the nine other devices, in two slices that each read two of the four
 // table memories, and a lane keeps one pattern for a block of cycles while the next read waits in
-// its staging register. A single hit is read back from the tables after the walk and turned into
+// its staging register. With two entries a row, a slice reads each row twice and takes the low
+// halves in the first block and the high halves in the second. A single hit is read back from the tables after the walk and turned into
 // a correction list with the marked device's erasure values, and a line with no hit or several
 // hits is returned poisoned.
 
@@ -11,7 +12,12 @@ module kecc_trial_bank
   import kecc_pkg::*;
   import kecc_trial_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 4,
+  parameter int ENTRIES = 1024,
+  localparam int HALVES = ENTRIES / 1024,
+  localparam int INDEX_BITS = $clog2(ENTRIES),
+  localparam int CONTRIB_BITS = 128 * HALVES,
+  localparam int POS_BITS = 32 * HALVES
 ) (
   input  logic                clk,
   input  logic                rst_sync_n,
@@ -28,17 +34,19 @@ module kecc_trial_bank
   output logic                trial_done_hit,
   output logic                trial_done_multi,
   output logic [239:0]        trial_done_corr,
-  output logic [9:0]          trial_done_pattern,
+  output logic [INDEX_BITS-1:0] trial_done_pattern,
   output logic [3:0]          trial_done_device,
   input  logic                trial_abort,
 
   // Tables
   input  logic                tbl_write_waiting,
   output logic                search_active,
+  output logic                search_ending,
   output logic                rd_en,
+  output logic                rd_fetch,
   output logic [7:0]          rd_addr,
-  input  logic [3:0][127:0]   rd_contrib,
-  input  logic [3:0][31:0]    rd_pos
+  input  logic [3:0][CONTRIB_BITS-1:0] rd_contrib,
+  input  logic [3:0][POS_BITS-1:0]     rd_pos
 );
 
   // Walk geometry
@@ -48,7 +56,7 @@ module kecc_trial_bank
   localparam int STRIDE = (SLICE_LANES == 3) ? 3 : 1;
   localparam int BLOCK_PATTERNS = SLICE_LANES / STRIDE;
   localparam int BLOCK_CYCLES = 9 / STRIDE;
-  localparam int BLOCKS = 512 / BLOCK_PATTERNS;
+  localparam int BLOCKS = ENTRIES / 2 / BLOCK_PATTERNS;
   localparam int BLOCK_READS = (BLOCK_PATTERNS + 1) / 2;
   localparam int FIRST_READ = BLOCK_CYCLES - 2 - BLOCK_READS;
   localparam int SHIFT_CYCLES = 9;
@@ -104,8 +112,8 @@ module kecc_trial_bank
   logic [1:0]    hit_lane;
   logic [8:0]    hit_block;
   logic [3:0]    hit_position;
-  logic [8:0]    hit_number;
-  logic [9:0]    hit_pattern;
+  logic [INDEX_BITS-2:0] hit_number;
+  logic [INDEX_BITS-1:0] hit_pattern;
   logic [4:0]    hit_walk;
   logic [4:0]    hit_sum;
   logic [3:0]    hit_device;
@@ -113,9 +121,12 @@ module kecc_trial_bank
   logic [3:0]    cycle_hits;
   logic [10:0]   hit_total;
   logic [9:0]    hit_count;
-  logic [9:0]    result_pattern;
+  logic [INDEX_BITS-1:0] result_pattern;
   logic [3:0]    result_device;
 
+  logic [1:0][SLICE_LANES-1:0][127:0] lane_pattern;
+  logic [127:0]  hit_contrib;
+  logic [31:0]   hit_fields;
   logic [127:0]  shifted;
   logic [63:0]   check_target;
   logic [63:0]   fetched_low;
@@ -133,6 +144,7 @@ module kecc_trial_bank
   assign trial_req_ready = rst_sync_n & (state == IDLE) & ~tbl_write_waiting & ~trial_abort;
   assign accept = trial_req_valid & trial_req_ready;
   assign search_active = (state != IDLE);
+  assign search_ending = (state == FINISH);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -208,7 +220,7 @@ module kecc_trial_bank
   assign walk_read = (state == WALK) & (fetch_block != 10'(BLOCKS))
                    & (position - 4'(FIRST_READ) < 4'(BLOCK_READS));
   assign read_number = (position != 4'(FIRST_READ));
-  assign walk_address = 8'(fetch_block * BLOCK_PATTERNS / 2) + {7'd0, read_number};
+  assign walk_address = 8'(fetch_block * BLOCK_PATTERNS / (2 * HALVES)) + {7'd0, read_number};
   assign fetch_read = (state == FETCH) & (count == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -222,6 +234,20 @@ module kecc_trial_bank
       rd_addr <= fetch_read ? hit_pattern[9:2] : walk_address;
       read_walk <= ~trial_abort & walk_read;
       read_number_q <= read_number;
+    end
+  end
+
+  // The position words are read only for the hit, where the block's tables read them with
+  // every walk read
+  if (HALVES == 1) begin : g_fetch_shared
+    assign rd_fetch = rd_en;
+  end else begin : g_fetch_own
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        rd_fetch <= 1'b0;
+      end else begin
+        rd_fetch <= ~trial_abort & fetch_read;
+      end
     end
   end
 
@@ -271,6 +297,44 @@ module kecc_trial_bank
     end
   endgenerate
 
+  // Lane patterns
+  // Each lane takes its slice's memory by its place in the block, and with two entries a row the
+  // half by the block's parity.
+  if (HALVES == 1) begin : g_full_rows
+    always_comb begin
+      for (int s = 0; s < 2; s++) begin
+        for (int l = 0; l < SLICE_LANES; l++) begin
+          lane_pattern[s][l] = rd_contrib[2*s + 32'(1'(l / STRIDE % 2) ^ data_select)];
+        end
+      end
+    end
+  end else begin : g_half_rows
+    logic half_read;
+    logic data_half;
+
+    if (BLOCK_PATTERNS != 2) begin : g_unsupported
+      $error("kecc_trial_bank: two entries a row need two patterns a block (LANES = 4)");
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_sync_n) begin
+        half_read <= 1'b0;
+        data_half <= 1'b0;
+      end else begin
+        half_read <= fetch_block[0];
+        data_half <= half_read;
+      end
+    end
+
+    always_comb begin
+      for (int s = 0; s < 2; s++) begin
+        for (int l = 0; l < SLICE_LANES; l++) begin
+          lane_pattern[s][l] = rd_contrib[2*s + l][128*data_half +: 128];
+        end
+      end
+    end
+  end
+
   generate
     for (genvar s = 0; s < 2; s++) begin : g_slice
       for (genvar l = 0; l < SLICE_LANES; l++) begin : g_lane
@@ -284,7 +348,7 @@ module kecc_trial_bank
           .clk           (lane_clk),
           .rst_sync_n    (rst_sync_n),
           .stage_request (read_walk & (read_number_q == 1'(GROUP / 2))),
-          .pattern       (rd_contrib[2*s + 32'(1'(GROUP % 2) ^ data_select)]),
+          .pattern       (lane_pattern[s][l]),
           .load_request  (load_early),
           .wrap_request  (wrap_early[OFFSET]),
           .check_target  (check_target),
@@ -373,8 +437,15 @@ module kecc_trial_bank
   end
 
   // Pattern and device of the hit
-  assign hit_number = 9'(hit_block * BLOCK_PATTERNS) + 9'(hit_lane / STRIDE);
-  assign hit_pattern = {hit_number[8:1], hit_slice, hit_number[0]};
+  // A block's patterns sit in one row of the slice's two pairs, and with two entries a row the
+  // blocks take the low and the high half of each row in turn
+  assign hit_number = (INDEX_BITS-1)'(hit_block * BLOCK_PATTERNS) + (INDEX_BITS-1)'(hit_lane / STRIDE);
+
+  if (HALVES == 1) begin : g_full_index
+    assign hit_pattern = {hit_number[8:1], hit_slice, hit_number[0]};
+  end else begin : g_half_index
+    assign hit_pattern = {hit_number[1], hit_number[9:2], hit_slice, hit_number[0]};
+  end
   assign hit_walk = 5'(hit_lane % STRIDE) + 5'(STRIDE) * 5'(hit_position);
   assign hit_sum = 5'(mark) + 5'd1 + hit_walk;
   assign hit_device = (hit_sum >= 5'd10) ? 4'(hit_sum - 5'd10) : 4'(hit_sum);
@@ -411,8 +482,16 @@ module kecc_trial_bank
   // Erasure values of the hit
   // The hit's contribution is read back and moved from the marked device to the hit device,
   // one device per cycle, then added to the moved line syndromes S0..S3 of each codeword.
-  assign fetched_low = {rd_contrib[result_pattern[1:0]][95:64], rd_contrib[result_pattern[1:0]][31:0]};
-  assign fetched_fields = rd_pos[result_pattern[1:0]][20:0];
+  if (HALVES == 1) begin : g_full_fetch
+    assign hit_contrib = rd_contrib[result_pattern[1:0]];
+    assign hit_fields = rd_pos[result_pattern[1:0]];
+  end else begin : g_half_fetch
+    assign hit_contrib = rd_contrib[result_pattern[1:0]][128*result_pattern[10] +: 128];
+    assign hit_fields = rd_pos[result_pattern[1:0]][32*result_pattern[10] +: 32];
+  end
+
+  assign fetched_low = {hit_contrib[95:64], hit_contrib[31:0]};
+  assign fetched_fields = hit_fields[20:0];
 
   always_comb begin
     for (int c = 0; c < 2; c++) begin
@@ -444,7 +523,7 @@ module kecc_trial_bank
   assign trial_done_hit = hit_single;
   assign trial_done_multi = hit_multi;
   // With several hits the pattern field carries the hit count instead, for the line's log entry
-  assign trial_done_pattern = hit_multi ? hit_count : result_pattern;
+  assign trial_done_pattern = hit_multi ? INDEX_BITS'(hit_count) : result_pattern;
   assign trial_done_device = result_device;
 
   // Correction list

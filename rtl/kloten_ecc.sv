@@ -4,7 +4,9 @@ module kloten_ecc #(
   parameter int          LANES = 2,
   parameter int          ENTRIES = 1024,
   parameter logic [31:0] ID_VALUE = 32'h4B45_0100,
-  parameter logic [31:0] IDCODE_VALUE = 32'h04B4_5001
+  parameter logic [31:0] IDCODE_VALUE = 32'h04B4_5001,
+  localparam int         HALVES = ENTRIES / 1024,
+  localparam int         INDEX_BITS = $clog2(ENTRIES)
 ) (
   // clocks and resets
   input  logic         clk,
@@ -265,7 +267,7 @@ module kloten_ecc #(
   logic         trial_done_hit;
   logic         trial_done_multi;
   logic [239:0] trial_done_corr;
-  logic [9:0]   trial_done_pattern;
+  logic [INDEX_BITS-1:0] trial_done_pattern;
   logic [3:0]   trial_done_device;
   logic         trial_abort;
 
@@ -300,7 +302,9 @@ module kloten_ecc #(
   logic         ev_credit_overflow;
   logic [6:0]   entries_used;
 
-  kecc_line_buffer u_line_buffer (
+  kecc_line_buffer #(
+    .PATTERN_BITS (INDEX_BITS)
+  ) u_line_buffer (
     .clk                (core_clk),
     .rst_sync_n         (rst_sync_n),
     .scan_en            (scan_en),
@@ -441,18 +445,21 @@ module kloten_ecc #(
   // Trial bank and tables
   logic               tbl_write_waiting;
   logic               search_active;
+  logic               search_ending;
   logic               table_rd_en;
+  logic               table_rd_fetch;
   logic [7:0]         table_rd_addr;
-  logic [3:0][127:0]  table_rd_contrib;
-  logic [3:0][31:0]   table_rd_pos;
+  logic [3:0][128*HALVES-1:0] table_rd_contrib;
+  logic [3:0][32*HALVES-1:0]  table_rd_pos;
   logic               tbl_commit;
-  logic [9:0]         tbl_index;
+  logic [INDEX_BITS-1:0] tbl_index;
   logic [127:0]       tbl_contrib;
   logic [31:0]        tbl_pos;
   logic               tbl_done;
 
   kecc_trial_bank #(
-    .LANES (LANES)
+    .LANES   (LANES),
+    .ENTRIES (ENTRIES)
   ) u_trial_bank (
     .clk                (core_clk),
     .rst_sync_n         (rst_sync_n),
@@ -472,13 +479,17 @@ module kloten_ecc #(
     .trial_abort        (trial_abort),
     .tbl_write_waiting  (tbl_write_waiting),
     .search_active      (search_active),
+    .search_ending      (search_ending),
     .rd_en              (table_rd_en),
+    .rd_fetch           (table_rd_fetch),
     .rd_addr            (table_rd_addr),
     .rd_contrib         (table_rd_contrib),
     .rd_pos             (table_rd_pos)
   );
 
-  kecc_tables u_tables (
+  kecc_tables #(
+    .ENTRIES (ENTRIES)
+  ) u_tables (
     .clk               (core_clk),
     .rst_sync_n        (rst_sync_n),
     .scan_en           (scan_en),
@@ -488,8 +499,10 @@ module kloten_ecc #(
     .tbl_pos           (tbl_pos),
     .tbl_done          (tbl_done),
     .search_active     (search_active),
+    .search_ending     (search_ending),
     .tbl_write_waiting (tbl_write_waiting),
     .rd_en             (table_rd_en),
+    .rd_fetch          (table_rd_fetch),
     .rd_addr           (table_rd_addr),
     .rd_contrib        (table_rd_contrib),
     .rd_pos            (table_rd_pos),
@@ -515,7 +528,10 @@ module kloten_ecc #(
   logic        core_reset_active;
   logic        irq_level;
 
-  kecc_regs u_regs (
+  kecc_regs #(
+    .ID_VALUE   (ID_VALUE),
+    .INDEX_BITS (INDEX_BITS)
+  ) u_regs (
     .clk                (core_clk),
     .rst_sync_n         (rst_sync_n),
     .scan_en            (scan_en),
@@ -628,7 +644,9 @@ module kloten_ecc #(
     .mbist_fail    (mbist_fail)
   );
 
-  kecc_tap u_tap (
+  kecc_tap #(
+    .IDCODE_VALUE (IDCODE_VALUE)
+  ) u_tap (
     .tck           (tck),
     .trst_n        (trst_n),
     .tms           (tms),
