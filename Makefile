@@ -751,11 +751,17 @@ timing-paths-1250:
 	python3 scripts/timing_excerpt.py $(TIMING_SIGNOFF_1250) $(TIMING_FILE_1250) --run "$(TIMING_RUN), 1.25 GHz grade" \
 	    --command "$(MAKE_COMMAND) timing-paths-1250"
 
+# Each case breaks one report and must give its own FAIL line
+TIMING_CASES := slack cut_stage no_required no_capture_edge
+
 timing-paths-broken:
-	python3 tests/cases/timing_broken.py $(TIMING_SIGNOFF) $(CHECK_DIR)/timing_broken
-	if python3 scripts/timing_excerpt.py $(CHECK_DIR)/timing_broken $(CHECK_DIR)/timing_broken/paths.rst --run broken \
-	    > $(CHECK_DIR)/timing_broken.log 2>&1; then echo "timing excerpt passed a broken report"; exit 1; fi
-	grep "^FAIL timing excerpt: .*unparsed slack line" $(CHECK_DIR)/timing_broken.log
+	for case in $(TIMING_CASES); do \
+	    copy=$(CHECK_DIR)/timing_broken/$$case; rm -rf $$copy; mkdir -p $$copy; \
+	    python3 tests/cases/timing_broken.py $(TIMING_SIGNOFF) $$copy $$case || exit 1; \
+	    if python3 scripts/timing_excerpt.py $$copy $$copy/paths.rst --run broken > $$copy/excerpt.log 2>&1; then \
+	        echo "timing excerpt passed $$case"; exit 1; fi; \
+	    grep -E -f $$copy/expected $$copy/excerpt.log || exit 1; \
+	done
 
 # The whole sign-off, then the project's own checks of what it does not measure
 # The own checks read the layout and the sign-off run's folder as they stand.
