@@ -957,6 +957,175 @@ and the flow's timer at the tree stage reads 436.9 to 482.2 ps at the ``clk`` re
 has taken the split form, and would be tried once at the next cluster size through routing. These
 leaves hold 14.65 sinks, not well under 15, so the next size was not tried (run 68).
 
+Release 5.0: the 2K-pattern derivative
+--------------------------------------
+
+The trial bank can only correct what its tables hold. The next processor generation qualifies
+DRAM whose on-die code aliases a double-bit cell error into up to 2,048 patterns within a device's
+64 line bits, twice what the block's tables hold. Release 5.0 adds a derivative for those parts,
+``kloten_ecc_2k``, whose tables hold 2,048 patterns in the kit's larger SRAMs and whose bank has
+four lanes, so that a full search takes no longer than the block's. It is a top level of its own
+with the block's ports, so its GDS, LEF abstract and Liberty cell carry their own name and a chip
+library can hold both. It is closed at 1.25 GHz and signed off at both grades, as
+``kloten_ecc_2k`` and ``kloten_ecc_2k_1250``, against locked limits of its own. The block and its
+compact outline stay on the main line exactly as release 4.0 built them, with the same synthesis
+netlist and the same ``final.def``.
+
+=====================================  ==============================  ==============================
+item                                   release 4.0 block               2K derivative
+=====================================  ==============================  ==============================
+top level                              ``kloten_ecc``                  ``kloten_ecc_2k``
+table entries                          1,024                           2,048
+syndrome table                         four fakeram_256x128,           four fakeram7_256x256,
+                                       16.72 x 84 um, one entry a row  33.25 x 84 um, two entries a
+                                                                       row
+position table                         four fakeram7_256x32,           four fakeram_256x64,
+                                       8.36 x 42 um, one entry a row   16.72 x 42 um, two entries a
+                                                                       row
+line buffer                            three fakeram7_64x256           the same
+macro area                             11,690.7 um2                    18,649.3 um2
+``LANES``                              2                               4
+full walk                              9 x 1024 / 2 = 4,608 cycles     9 x 2048 / 4 = 4,608 cycles
+search limit                           4,758 cycles                    9 x 2048 / ``LANES`` + 150,
+                                                                       and at most 4,758 cycles
+SRAM estimates, 1.125 / 1.25 GHz       256x128 4.0 / 4.45,             256x256 7.4 / 8.23,
+                                       256x32 1.5 / 1.67,              256x64 2.4 / 2.67,
+                                       64x256 3.0 / 3.34 mW            64x256 3.0 / 3.34 mW
+``ID`` register, TAP IDCODE            0x4B45_0100, 0x04B4_5001        0x4B45_0200, 0x04B4_6001
+outline                                3:2 at 50%, 256.77 x 171.18 um  3:2 at 50% of its own cells
+                                                                       and macros, about 298 x 199
+                                                                       um
+=====================================  ==============================  ==============================
+
+The SRAM estimates follow the block's, which grow with the bits read. A fit through the block's
+figures gives 0.67 mW a macro plus 0.026 mW a bit, so 7.4 mW at 256 bits and 2.4 mW at 64 bits,
+rounded up, and both scale by 889 / 800 at the faster grade.
+
+The RTL is shared. The lane count, the table depth, the SRAM wrappers' width, the ID and the
+IDCODE are parameters whose defaults build the block, and ``scripts/derive_top.py`` writes
+``rtl/kloten_ecc_2k.sv`` from the block's top with the derivative's values. Ports, clocks, modes,
+port budgets, latencies, throughput, the decoder, the in-line path, MBIST with its 11 fail bits,
+scan and the constraints are release 4.0's. Beside the tables and the bank, only the pattern index
+changes. It is 11 bits wide from the bank through the line buffer's trial slot to the corrected
+log and ``TBL_INDEX`` (review N2). Every list of SRAM masters in the constraints and scripts, the
+10% derate of the typical-only views among them, selects the macros by class and not by name, so
+that the new macros are derated and counted like the old ones (review N4).
+
+Tables
+~~~~~~
+
+Each table pair is a syndrome memory and a position memory, and each row of a pair holds two
+entries. Entry 4r + m sits in the low half of row r of pair m, bits [127:0] of the syndrome word
+and [31:0] of the position word, where the block keeps it. Entry 1024 + 4r + m sits in the high
+half, bits [255:128] and [63:32]. Entry 1,029, for example, is the high half of row 1 of pair 1.
+One read of a row in all four pairs gives eight patterns, four to each slice.
+
+Firmware loads an entry as before, with ``TBL_INDEX`` (now [10:0]), the four contribution words
+and the position word, whose write commits the entry. It loads all 2,048 entries before it sets
+``tables_valid`` and writes zeros where it has no pattern. A zero entry never hits, because the
+bank only takes lines that the in-line corrector could not fix with the device marked, and a zero
+trial leaves a line's syndromes as they were. The SRAMs power up unknown, so the testbench loads
+every entry too. The kit's simulation models of both new macros OR each write into the stored
+word, as those of the block's table macros do, so we make write-correct copies of them by the
+same rule and use them in every simulation, MBIST's included (review N3).
+
+The memories have no write mask, so a commit reads the row and writes it back merged. The row is
+read in the search's last cycle, or at once when no search runs, and written in the next cycle.
+That is the cycle in which the block writes its entry, so the commit lands where the block's did
+and a searched line sees the same lead. The read may take the search's last cycle because the bank
+has fetched its hit by then and reads nothing more. Only the pair that the index names (index mod
+4) is read and written. The merge sits beside each macro in its slice and puts the staged entry
+into its half of the row just read. Only the staged 160 bits (128 contribution bits and the 32-bit
+position word), the index and the controls cross the bank, never the 1,280 bits of write data.
+
+Trial bank
+~~~~~~~~~~
+
+Each slice keeps its two table pairs and two lanes, and each lane walks one pattern over the nine
+unmarked devices in a block of nine cycles. A slice reads one row of its two pairs every nine
+cycles. The first block of a row takes the low halves, one pattern for each lane, and the second
+block takes the high halves. We read each row twice so that the bank holds no extra copy of a
+read. A slice's row thus gives four patterns, 36 trials, which its two lanes share in 18 cycles.
+The walk is 256 rows of two blocks, 512 blocks of nine cycles, which is 4,608 cycles or 9 x 2048 /
+``LANES``. The position words are read back only after the walk, for the one hit, so the held
+reads carry contributions alone.
+
+The locked limits hold ``search_cycles`` within 9 x 2048 / ``LANES`` + 150 and within the block's
+4,758 cycles, so the derivative needs at least four lanes (review N1). The bank's overhead outside
+the walk is budgeted at 100 cycles as in the block. If it stays at the block's 48 cycles, a search
+ends 4,656 cycles after capture, which the derivative's search run will measure.
+
+Size
+~~~~
+
+We estimate from release 3.0's placed cells by unit. The trial bank grows by about 4,000 cells
+for two more lanes (its placed lanes are 2,005 and 1,907 cells) and by about 1,500 for the wider
+held reads. The tables grow by about 1,300 for the merge, a select on each of the 1,280
+write-data bits, and the memory wrappers by about 300 for the wider comparators. That makes about
+78,000 placed logic cells against the block's 70,579 (review N5). The derivative's goal is at
+most 82,000 placed logic cells with spares apart, and the locked ceiling is twice the estimate,
+156,000. The synthesized and placed counts by unit will be measured at the first synthesis and
+placement.
+
+Floorplan
+~~~~~~~~~
+
+Data flows from south to north as in the block. The bank is as tall as the block's, 84 um of
+256x256 over 42 um of 256x64, and twice as wide. Each slice is a mirrored pair of 256x256 macros
+around its lane channel, with its 256x64 macros below them on the same pin edge. A 256x256 has 520
+signal pins on its west edge at the M4 pitch, as many as a line-buffer macro, so a lane channel
+faces about 1,300 pins. Both slices' lanes stay in their own channels, held there by a region or a
+bound if placement moves them, because in release 4.0's compact derivative placement gathered both
+slices' lanes into one channel (review M1).
+
+The cell area is pinned at RTL freeze, and the outline is the 3:2 rectangle that puts it and the
+macros at 50%, rounded by the floorplan's 0.54 um step. At the estimate that is about 298 x 199
+um, and the die area then goes into both derivative limits files. The bumps, straps and M7 bands
+follow the specification's rules on the new outline, which gives about 24 bumps and 24 or 25 bands,
+and every bump feeds three straps of its net. At about 60,000 um2 the grid carries about 1.4 times
+the block's current over 1.6 times its bumps. The macro plan is drawn to scale with a table of
+regions at the first synthesis, as release 4.0's was, at most about 70% in any region and with
+the lanes counted by slice. It is judged at placement and global route by the density by region,
+the congestion map and the worst paths by unit at 800 ps. The outline, macro places and region
+table will be measured at the first synthesis and placement.
+
+Budget
+~~~~~~
+
+=============================================  =====================  =====================
+figure                                         release 4.0 block      2K derivative budget
+                                               (run 69)
+=============================================  =====================  =====================
+setup at SS, every mode, 1.25 / 1.125 GHz      +28.1 / +117.1 ps      at least 0 at each
+                                                                      grade
+hold at SS and FF, every mode                  +11.3 / +7.1 ps        at least 0
+placed logic cells, spares apart               70,579                 at most 82,000
+block / standard cells, 1.125 GHz workload     61.3 / 26.2 mW         at most 88 / 33 mW
+block / standard cells, 1.25 GHz workload      71.6 / 32.7 mW         at most 103 / 44 mW
+static IR at 1.25 times each grade's           1.05 / 1.03%,          at most 3%
+workload, VDD / VSS                            1.19 / 1.22%
+registers of ``clk`` and ``clk_ctrl``          within 19.9 ps         within 30 ps
+spares                                         1.82% of the logic's   1.5% to 2%, within
+                                               area, within 19.12 um  about 20 um
+decap                                          65.9 pF                in the free sites,
+                                                                      stated
+global route                                   no overflow            no overflow before
+                                                                      detailed routing
+=============================================  =====================  =====================
+
+The block's power is its standard cells, the SRAM views' own 4.1 mW and the SRAM estimates (31.0
+mW at 1.125 GHz). The derivative's estimates add up to 48.2 mW at 1.125 GHz and 53.6 mW at 1.25
+GHz, and its block budget is the standard cells' budget with those and the views' own power on
+top. The derivative's figures will be measured at its first synthesis, placement and sign-off run.
+
+The main risks are routing in the lane channels and across the bank, where each 256x256 has 520
+signal pins, about twice a 256x128's, and the block's netlist moved by the new parameters, which
+the block's synthesis netlist and ``final.def`` must show unchanged. The testbench measures the
+commit's lead before a searched line's last beat again, and meets the unknown SRAM rows by loading
+every entry. Run time grows too. ``make signoff`` runs six configurations, about three and a half
+hours from a clean checkout, while CI keeps its 20-minute aim with the derivative's flow through
+placement.
+
 Power grid
 ----------
 
