@@ -22,8 +22,8 @@ proc without_scan_out {source target} {
     set channel [open $source]
     set text [read $channel]
     close $channel
-    if {![regexp -indices {module\s+kloten_ecc\s*\(([^;]*)\);} $text -> ports]} {
-        fail "no module kloten_ecc in $source"
+    if {![regexp -indices "module\\s+$::top\\s*\\((\[^;\]*)\\);" $text -> ports]} {
+        fail "no module $::top in $source"
     }
     set header [string range $text {*}$ports]
     set header [join [lsearch -all -inline -not -regexp [split $header ,] {^\s*scan_out\s*$}] ,]
@@ -44,8 +44,8 @@ proc write_job {file golden candidate lines} {
     puts $channel "input_paths:"
     puts $channel "  - \[[join [lmap path $golden { string cat ' $path ' }] {, }]\]"
     puts $channel "  - \[[join [lmap path $candidate { string cat ' $path ' }] {, }]\]"
-    puts $channel "verilog_design1_top: 'kloten_ecc'"
-    puts $channel "verilog_design2_top: 'kloten_ecc'"
+    puts $channel "verilog_design1_top: '$::top'"
+    puts $channel "verilog_design2_top: '$::top'"
     puts $channel "liberty_files: \[$quoted\]"
     puts $channel "clock: \['clk', 'clk_ctrl', 'tck'\]"
     puts $channel "constants: {scan_mode: 0, scan_en: 0}"
@@ -59,8 +59,9 @@ proc write_job {file golden candidate lines} {
 }
 
 lassign $argv netlist folder
+set top [setting DESIGN_TOP kloten_ecc]
 set synth_dir [setting SYNTH_DIR build/synth]
-set synthesized $synth_dir/kloten_ecc.v
+set synthesized $synth_dir/$top.v
 foreach file [list $netlist $synthesized] {
     if {$file eq "" || ![file exists $file]} {
         fail "no netlist '$file'"
@@ -85,7 +86,7 @@ set parameters {}
 if {[setting LANES ""] ne ""} {
     lappend parameters -G LANES=[setting LANES ""]
 }
-run gatesyn ref --top kloten_ecc {*}$parameters {*}$library_words \
+run gatesyn ref --top $top {*}$parameters {*}$library_words \
     --findings $work/in/reference.found -o $work/in/reference.v {*}$sources
 
 # Netlists

@@ -9,6 +9,11 @@ foreach vt {RVT LVT SLVT} {
         lappend libraries [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
     }
 }
-foreach memory {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
+# The design's own SRAMs, as make takes them from its design description
+set memories {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+if {[info exists ::env(MEMORY_MASTERS)] && $::env(MEMORY_MASTERS) ne ""} {
+    set memories $::env(MEMORY_MASTERS)
+}
+foreach memory $memories {
     lappend libraries $nldm/$memory.lib
 }

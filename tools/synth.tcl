@@ -1,10 +1,12 @@
-# Synthesis of kloten_ecc at the slow corner, run from the project's root
+# Synthesis of a top level at the slow corner, run from the project's root
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
 }
 
+# DESIGN_TOP names the top, kloten_ecc or the 2K derivative's kloten_ecc_2k
+set top [setting DESIGN_TOP kloten_ecc]
 set out [setting SYNTH_DIR build/synth]
 file mkdir $out
 
@@ -62,7 +64,7 @@ set parameters {}
 if {[setting LANES ""] ne ""} {
     lappend parameters -parameter LANES=[setting LANES ""]
 }
-read_rtl -top kloten_ecc {*}$parameters {*}$sources
+read_rtl -top $top {*}$parameters {*}$sources
 
 # Constraints of the functional mode, at the 1.25 GHz grade
 # The grade file only sets the periods, which the SDC reader here would keep
@@ -80,13 +82,13 @@ set_clock_latency 0 [all_clocks]
 # Results
 if {$keep_modules} {
     synthesize
-    write_netlist $out/kloten_ecc.v
+    write_netlist $out/$top.v
     report_results > $out/results.rpt
     report_cell_usage > $out/cells.rpt
     report_design_area > $out/area.rpt
 } else {
     synthesize -stages $out/stages
-    write_netlist -flat $out/kloten_ecc.v
+    write_netlist -flat $out/$top.v
     report_results > $out/results.rpt
     report_cell_usage -flat > $out/cells.rpt
     report_design_area > $out/area.rpt

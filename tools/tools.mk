@@ -1,6 +1,7 @@
 # Team tools and their options, with versions in tools/README.rst
 
-# Synthesis: $(SYNTH) $(SYNTH_SCRIPT), with SYNTH_DIR, RTL_FILES and LANES (else the RTL default) in the environment
+# Synthesis: $(SYNTH) $(SYNTH_SCRIPT), with DESIGN_TOP, SYNTH_DIR, MEMORY_MASTERS, RTL_FILES and LANES
+# (else the RTL default) in the environment
 SYNTH = gatesyn
 SYNTH_SCRIPT = tools/synth.tcl
 
