@@ -381,3 +381,43 @@ trst_n        Puts the TAP in Test-Logic-Reset at once. A running MBIST stops, a
 ============  ==============================================================================
 
 An access in the first cycle after any reset ends is served normally.
+
+2K-pattern derivative
+---------------------
+
+``kloten_ecc_2k`` holds 2,048 table patterns where the block holds 1,024. It has the block's ports,
+line format, status codes, protocol, latencies, registers, logs and TAP, and everything above
+holds for it but for the differences below.
+
+===========================  ==============================  ====================================
+item                         ``kloten_ecc``                  ``kloten_ecc_2k``
+===========================  ==============================  ====================================
+``ID`` (0x0000)              0x4B45_0100                     0x4B45_0200
+TAP IDCODE                   0x04B4_5001, part number        0x04B4_6001, part number 0x4B46
+                             0x4B45
+``TBL_INDEX`` (0x0100)       [9:0], wraps at 1,024           [10:0], wraps at 2,048
+corrected log, source 3,     entry index 0 to 1,023          entry index 0 to 2,047 (11 bits)
+info field
+full trial search            at most 4,758 cycles            at most 4,758 cycles
+                             (``LANES`` = 2)                 (``LANES`` = 4)
+entries loaded before        every entry                     every entry, 2,048
+``tables_valid``
+===========================  ==============================  ====================================
+
+Entry k sits in memory pair k mod 4, at row (k mod 1024) / 4, in the low half of the row for k
+below 1,024 and in the high half from 1,024 on (half k / 1024). The low half is bits [127:0] of
+the syndrome memory and [31:0] of the position memory, the high half bits [255:128] and [63:32].
+Entry 1,029, for example, is the high half of row 1 of pair 1. An entry keeps the block's format
+of contribution and position word, and MBIST fail bits 0 to 3 and 4 to 7 name the same pairs.
+
+Firmware must load all 2,048 entries before it sets ``tables_valid``, after power-up and after
+MBIST alike, because an entry that was never written holds unknown bits. Where it has no pattern,
+it writes zeros. A zero entry never hits, because a zero trial leaves a line's syndromes as they
+were, and the bank only takes lines whose syndromes the in-line corrector could not fit with the
+device marked.
+
+The memories have no write mask, so a commit reads the entry's row and writes it back in the next
+cycle with the staged entry merged into its half. The write lands in the same cycle as the block's
+single write, so a commit waits for a running search as in the block and lands the same 9 ``clk``
+cycles before the searched line's last beat leaves on ``rdo_*``. The derivative's testbench
+measures this lead.
