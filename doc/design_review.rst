@@ -346,3 +346,61 @@ release 3.0's records and layout three more (L1 to L3). Release 4.0 adds the der
      - The MBIST synchronizers' first stages were bounded to the grade's core period in every mode. In shift both ends run on ``tck``, so an 800 ps bound held a path of the 20 ns clock, while the reset bounds beside it follow the mode.
      - ``constraints/exceptions.sdc`` bounds the first stages by mode, as it does the resets, with the reason beside it. In shift the bound is one ``tck`` period, 20 ns.
      - Sign-off's ``exceptions`` and ``slack`` in shift at both grades. In run 69 they pass in all four configurations. The worst setup in shift at the slow corner is the ``tdo`` output, at +3.58 ns on the block and +3.72 ns on the derivative in both grades, and the worst register path has +9.57 and +9.50 ns.
+
+Release 5.0
+-----------
+
+A review of the plan of the 2K-pattern derivative found five faults (N1 to N5), and a review of
+release 4.0's records and layout three more (M1 to M3). Release 5.0 adds the derivative beside the
+block (see the plan, section "Release 5.0: the 2K-pattern derivative"). A cover marked planned or
+open has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - N1
+     - medium
+     - The search limit scales with the table, 9 x 2048 / ``LANES`` + 150. A derivative that kept two lanes would pass it with a search of 9,366 cycles, twice the block's, and nothing held the plan's four lanes.
+     - The derivative's locked limits also hold ``search_cycles`` to the block's 4,758 cycles, so it needs at least four lanes. It has four.
+     - The testbench's ``search`` run in both derivative configurations, against both limits. Planned.
+   * - N2
+     - medium
+     - The pattern index was 10 bits from the bank through the top and the line buffer's trial slot to the corrected log. A line corrected by entry 1,029 (row 1 of pair 1, high half) would be logged as pattern 5, and firmware that counts hits by pattern would blame the wrong one.
+     - The index is 11 bits from the bank through the line buffer's trial slot to the log's pattern field, which has 16 bits, and ``TBL_INDEX`` is [10:0].
+     - A case of the derivative's testbench that hits a high-half entry in every table pair and reads the corrected log back. Planned.
+   * - N3
+     - medium
+     - The kit's models of fakeram7_256x256 and fakeram_256x64 OR each write into the stored word, as those of the block's table macros do, and we made write-correct copies of the old two only. March C- would fail on all eight table memories, and a zero written over an unknown row would stay unknown.
+     - Write-correct copies of both new models, made by the block's rule and used in every simulation of the derivative, MBIST's included.
+     - MBIST on the derivative's RTL and final netlist, and the testbench's full table load of 2,048 entries. Planned.
+   * - N4
+     - medium
+     - The constraints derate the typical-only SRAM views by 10% through a list of three masters, and a master missing from the list is skipped without a message. Eight of the derivative's 11 macros would be timed at 218 ps where the plan counts 240 ps at 800 ps.
+     - The derate and every other list of masters (power, IR, congestion, pictures) select the macros by class, not by name.
+     - Sign-off's timing report of a path through a 256x256 read, read to carry the derate. Open, since ``constraints/clocks.sdc`` still names the block's three masters.
+   * - N5
+     - low
+     - The estimate of 76,000 cells costed two lanes at 2,500 cells, where release 3.0's placed lanes are 2,005 and 1,907, and the merge at 500 cells, where it needs a select on each of 1,280 write-data bits. Recounted, it is about 78,400, 1,600 under the 80,000 goal.
+     - The estimate is about 78,000, the goal at most 82,000 placed logic cells and the locked ceiling 156,000. The held reads keep only the contributions that wait, since the position words are read back at a hit.
+     - The size report by unit at the first synthesis and placement, against the 78,000 estimate. Planned. [To be filled: the synthesized and placed counts by unit, with their run.]
+   * - M1
+     - medium
+     - The compact derivative's region table plans half the trial bank in each lane channel, and each lane reads only its own slice's tables. On its placement 267 of the 268 flip-flops of each slice's lanes sit in lane channel 1 and the last in the south band, none in lane channel 0, so slice 0's 320 read bits cross the two inner tables to reach their lanes, under the congestion that the map shows there. The block's lanes sit in their own channels.
+     - In the 2K derivative each slice's lanes are held in their own channel by a region or a bound, and the region table counts the lanes by slice. Release 4.0's compact derivative keeps its layout, with both slices' lanes in lane channel 1 as placed. [To be filled: what that costs on the compact derivative's layout, as measured, with its run.]
+     - The region table by slice on the 2K derivative's first placement, and its congestion map. Planned. The measurement on the compact derivative's layout is open.
+   * - M2
+     - low
+     - The timing excerpts gave the three largest stage delays of each worst path, but not the launch and capture clock arrivals, the data arrival, the required time or the stage count. With 45 ps between the compact derivative's earliest and latest ``clk`` registers, a reader could not tell how much of +10.1 ps is skew.
+     - Each worst path's excerpt also gives its launch and capture clock arrival with the edge each follows, its data arrival and required times and its stage count. The excerpt fails on any report line that it cannot read, where it used to skip it.
+     - The excerpts of all four configurations, ``runs/timing_paths*.rst``, made again from run 70. On the compact derivative at 1.25 GHz the worst setup path's launch clock arrives at 436.7 ps and its capture clock 379.5 ps after its edge, so the capture clock comes 57.2 ps earlier in the cycle. ``make timing-paths-broken`` gives the excerpt four broken reports, and it refuses each with its own FAIL line.
+   * - M3
+     - medium
+     - The hand-off check compares four arcs a corner at the edge of the block's worst path, so a Liberty model that is wrong elsewhere passes, as the release's own broken copy did on the compact derivative until it moved both edges.
+     - The check compares every arc of each model (every port, both edges, setup, hold and clock to output) with the timer at each corner and mode, and its broken copy moves one arc away from the worst path.
+     - The hand-off check of every outline with its broken copy (``make handoff`` and ``make check-handoff-broken``). Open, since the extended check has not run yet.
