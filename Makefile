@@ -440,6 +440,22 @@ check-base-broken: base-digest
 	    rm -f $$copy/final.def; \
 	done
 
+# The derivative's top is written from the block's, so it must match what the
+# generator makes of the current block top. The broken case is a derivative
+# top edited by hand.
+.PHONY: check-top check-top-broken
+
+check-top:
+	python3 scripts/derive_top.py --check
+
+check-top-broken:
+	@mkdir -p $(BUILD)/checks
+	sed 's/LANES = 4,/LANES = 6,/' rtl/kloten_ecc_2k.sv > $(BUILD)/checks/top_broken.sv
+	grep -q "LANES = 6," $(BUILD)/checks/top_broken.sv
+	if python3 scripts/derive_top.py --out $(BUILD)/checks/top_broken.sv --check > $(BUILD)/checks/top_broken.log 2>&1; then \
+	    echo "top check passed a hand-edited derivative top"; exit 1; fi
+	grep "is not derived from rtl/kloten_ecc.sv" $(BUILD)/checks/top_broken.log
+
 check-targets:
 	@mkdir -p $(CHECK_DIR)
 	LAYOUT_DIR=$(LAYOUT_DIR) $(PNR_ENV) $(PNR) scripts/check_targets.tcl 2>&1 | tee $(CHECK_DIR)/targets.log
