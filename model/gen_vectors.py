@@ -353,6 +353,7 @@ def generate(seed=1):
     twice = duplicate_table(table, copies)
     files["tables_duplicate.hex"] = table_lines(twice)
     files["lines_duplicate.hex"] = vector_lines(duplicated(Builder(seed + 1), patterns, copies), twice)
+    files["tables_2k.hex"] = table_lines(trial.build_table(size=trial.DERIVATIVE_TABLE_SIZE))
     return files
 
 

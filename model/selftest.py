@@ -206,6 +206,66 @@ def check_trial(table):
     assert result.status == line.POISONED and result.hits == []
 
 
+def check_tables_2k(table, table_2k):
+    assert len(table_2k) == trial.DERIVATIVE_TABLE_SIZE
+    assert table_2k[:trial.TABLE_SIZE] == table
+    patterns = trial.select_patterns(size=trial.DERIVATIVE_TABLE_SIZE)
+    assert len(patterns) == 1620 and len(set(patterns)) == 1620
+    assert table_2k[len(patterns):] == [(0, 0)] * (trial.DERIVATIVE_TABLE_SIZE - len(patterns))
+
+    # entry 4r + m in the low half of row r of pair m, entry 1024 + 4r + m in the high half
+    assert [trial.entry_place(k) for k in (0, 5, 1023, 1024, 1029, 2047)] == [
+        (0, 0, 0), (1, 1, 0), (3, 255, 0), (0, 0, 1), (1, 1, 1), (3, 255, 1)]
+    rows = trial.memory_rows(table_2k)
+    for index in rng.sample(range(trial.DERIVATIVE_TABLE_SIZE), 200) + [0, 1023, 1024, 2047]:
+        pair, row, half = trial.entry_place(index)
+        contribs, positions = rows[pair][row]
+        assert (contribs >> (128 * half)) & ((1 << 128) - 1) == table_2k[index][0], index
+        assert (positions >> (32 * half)) & ((1 << 32) - 1) == table_2k[index][1], index
+    assert max(c.bit_length() for pair in rows for c, _ in pair) > 128
+    assert max(p.bit_length() for pair in rows for _, p in pair) > 32
+    assert trial.memory_rows(table) == [[(c & ((1 << 128) - 1), p & ((1 << 32) - 1)) for c, p in pair] for pair in rows]
+
+
+def check_trial_2k(table_2k):
+    patterns = trial.select_patterns(size=trial.DERIVATIVE_TABLE_SIZE)
+    banked = [k for k, p in enumerate(patterns) if trial.needs_bank(p)]
+    assert max(banked) < trial.TABLE_SIZE
+
+    # A bank pattern in each half of one row of every pair. Entries are swapped, so every
+    # pattern stays in the table once.
+    for pair in range(trial.PAIRS):
+        row = rng.randrange(trial.ROWS)
+        low = trial.PAIRS * row + pair
+        high = trial.TABLE_SIZE + low
+        table = list(table_2k)
+        sources = rng.sample([k for k in banked if k != low], 2)
+        table[low], table[sources[0]] = table[sources[0]], table[low]
+        table[high], table[sources[1]] = table[sources[1]], table[high]
+        placed = {low: patterns[sources[0]], high: patterns[sources[1]]}
+        rows = trial.memory_rows(table)
+        assert rows[pair][row][0] == table[low][0] | table[high][0] << 128
+        for index, pattern in placed.items():
+            assert trial.needs_bank(pattern)
+            mark = rng.randrange(rs.DEVICES)
+            device = rng.choice([d for d in range(rs.DEVICES) if d != mark])
+            codewords, received = trial_line([pattern], 0, device, mark)
+            result = line.expected([rs.symbols_to_half(c) for c in received], mark, table)
+            assert (result.path, result.status) == (line.PATH_TRIAL, line.TRIAL_CORRECTED), (pair, index)
+            assert result.hits == [(index, device)], (pair, index, result.hits)
+            assert result.beats == [rs.data_beat(c) for c in codewords]
+
+    # a table of zeros never hits
+    zeros = [(0, 0)] * trial.DERIVATIVE_TABLE_SIZE
+    for index in rng.sample(banked, 24):
+        mark = rng.randrange(rs.DEVICES)
+        device = rng.choice([d for d in range(rs.DEVICES) if d != mark])
+        codewords, received = trial_line(patterns, index, device, mark)
+        result = line.expected([rs.symbols_to_half(c) for c in received], mark, zeros)
+        assert (result.path, result.status, result.hits) == (line.PATH_TRIAL, line.POISONED, []), index
+        assert line.expected([rs.symbols_to_half(c) for c in received], mark, table_2k).hits == [(index, device)]
+
+
 def check_line(table):
     codewords = [random_codeword() for _ in range(2)]
     halves = [rs.symbols_to_half(c) for c in codewords]
@@ -261,6 +321,7 @@ def main():
 
     files = gen_vectors.generate()
     table = trial.build_table()
+    table_2k = trial.build_table(size=trial.DERIVATIVE_TABLE_SIZE)
     if args.corrupt_table is not None:
         contribution, position = table[args.corrupt_table]
         table[args.corrupt_table] = (contribution ^ (1 << 77), position)
@@ -274,6 +335,8 @@ def main():
         ("decoder", check_decoder),
         ("tables", lambda: check_tables(table)),
         ("trial bank", lambda: check_trial(table)),
+        ("2,048-entry tables", lambda: check_tables_2k(table, table_2k)),
+        ("2,048-entry trial bank", lambda: check_trial_2k(table_2k)),
         ("line paths", lambda: check_line(table)),
         ("sweep", check_sweep),
         ("committed vectors", lambda: check_committed(files)),

@@ -17,6 +17,9 @@ INNER_CHECKS = 8
 INNER_DATA = 128
 LINE_BITS = 64
 TABLE_SIZE = 1024
+DERIVATIVE_TABLE_SIZE = 2048
+PAIRS = 4
+ROWS = 256
 
 
 def _inner_columns():
@@ -73,13 +76,15 @@ def aliasing_candidates():
     return {"triple": triple, "hidden": hidden, "unmatched": unmatched}
 
 
-def select_patterns(candidates=None):
-    """The 1024 table patterns in table order.
+def select_patterns(candidates=None, size=TABLE_SIZE):
+    """The table patterns in table order, at most `size` of them.
 
     Patterns that the in-line corrector cannot fix with a device marked come first (triple, then
     hidden, then unmatched, each in ascending position order). There are fewer than 1024 of them,
     so the rest of the table is filled with the other patterns in the same group order. Those
     are harmless, because a line that one of them explains never leaves the in-line path.
+    The block's 1024 entries take the first 1024 patterns. The derivative's 2048 take all 1620,
+    so its first 1024 entries are the block's table.
     """
     if candidates is None:
         candidates = aliasing_candidates()
@@ -87,7 +92,7 @@ def select_patterns(candidates=None):
     ordered = [p for group in groups for p in group if needs_bank(p)]
     ordered += [p for group in groups for p in group if not needs_bank(p)]
     assert len(ordered) >= TABLE_SIZE
-    return ordered[:TABLE_SIZE]
+    return ordered[:size]
 
 
 # table entries
@@ -123,11 +128,36 @@ def word_positions(word):
     return positions
 
 
-def build_table(patterns=None):
-    """List of (contribution, position word), one per pattern index."""
+def build_table(patterns=None, size=TABLE_SIZE):
+    """List of (contribution, position word), one per pattern index.
+
+    Entries beyond the patterns hold zeros, which never hit: a zero trial leaves the line's
+    syndromes as they were, and a line that already fits the marked device is fixed in line.
+    """
+    assert size in (TABLE_SIZE, DERIVATIVE_TABLE_SIZE)
     if patterns is None:
-        patterns = select_patterns()
-    return [(contribution(p), position_word(p)) for p in patterns]
+        patterns = select_patterns(size=size)
+    assert len(patterns) <= size
+    return [(contribution(p), position_word(p)) for p in patterns] + [(0, 0)] * (size - len(patterns))
+
+
+# memory layout
+
+def entry_place(index):
+    """(pair, row, half) of a table entry: entry 4r + m in the low half of row r of pair m, and
+    entry 1024 + 4r + m in the high half."""
+    return index % PAIRS, (index % (PAIRS * ROWS)) // PAIRS, index // (PAIRS * ROWS)
+
+
+def memory_rows(table):
+    """Row words of each pair, [pair][row] = (syndrome word, position word), with entry halves
+    of 128 and 32 bits side by side, low half first."""
+    rows = [[(0, 0) for _ in range(ROWS)] for _ in range(PAIRS)]
+    for index, (contrib, position) in enumerate(table):
+        pair, row, half = entry_place(index)
+        contribs, positions = rows[pair][row]
+        rows[pair][row] = (contribs | contrib << (128 * half), positions | position << (32 * half))
+    return rows
 
 
 def scale_contribution(word, device):
