@@ -40,11 +40,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The SRAM macros have a typical view only, so they take 10%
-foreach memory {fakeram_256x128 fakeram7_256x32 fakeram7_64x256} {
-    set cells [get_lib_cells -quiet */$memory]
-    if {[llength $cells]} {
-        set_timing_derate -early -cell_delay 0.90 $cells
-        set_timing_derate -late -cell_delay 1.10 $cells
-    }
+# The SRAM macros have a typical view only, so they take 10%. Their cells
+# are those of the instances whose Liberty describes a memory, so that every
+# macro of either top is derated, whatever its master.
+set memories {}
+foreach instance [get_cells -quiet -hierarchical -filter "is_memory"] {
+    lappend memories [get_property $instance liberty_cell]
+}
+if {[llength $memories]} {
+    set_timing_derate -early -cell_delay 0.90 $memories
+    set_timing_derate -late -cell_delay 1.10 $memories
 }
