@@ -22,9 +22,9 @@ LIBERTY_PIN = re.compile(r"^\s*(pin|bus)\s*\(\s*\"?([\w\[\]:]+)\"?\s*\)")
 LIBERTY_AREA = re.compile(r"^\s*area\s*:\s*([\d.eE+-]+)")
 LIBERTY_DIRECTION = re.compile(r"^\s*direction\s*:\s*\"?(\w+)\"?")
 LIBERTY_CLOCK = re.compile(r"^\s*clock\s*:\s*true\b")
+LIBERTY_MEMORY = re.compile(r"^\s*memory\s*\(\s*\)")
 
 REGISTER = re.compile(r"^(DFF|SDF)")
-MACRO = re.compile(r"^fakeram")
 PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SPARE = re.compile(r"^spare_c\d+_")
 
@@ -69,8 +69,8 @@ PARTS = {
         ("walk", "MBIST entry walk", r"(mode|walk)$"),
     ],
     "u_trial_bank": [
-        ("lane0", "lane of slice 0", r"g_slice\[0\]\.g_lane\[\d+\]\."),
-        ("lane1", "lane of slice 1", r"g_slice\[1\]\.g_lane\[\d+\]\."),
+        ("lane0", "lanes of slice 0", r"g_slice\[0\]\.g_lane\[\d+\]\."),
+        ("lane1", "lanes of slice 1", r"g_slice\[1\]\.g_lane\[\d+\]\."),
         ("control", "search control, staging, hit read-back", r""),
     ],
     "u_inline_fix": [
@@ -83,8 +83,8 @@ KEPT_PARTS = {
     "u_line_buffer": [("u_poison", "pending-poison vector"), ("u_queues", "entry queues"),
                       ("u_mem0 u_mem1 u_mem2", "memory wrappers (BIST mux, comparator)"),
                       ("", "the unit's own logic")],
-    "u_trial_bank": [("g_slice[0].g_lane[0].u_lane", "lane of slice 0"),
-                     ("g_slice[1].g_lane[0].u_lane", "lane of slice 1"),
+    "u_trial_bank": [(" ".join(f"g_slice[0].g_lane[{lane}].u_lane" for lane in range(4)), "lanes of slice 0"),
+                     (" ".join(f"g_slice[1].g_lane[{lane}].u_lane" for lane in range(4)), "lanes of slice 1"),
                      ("", "search control, staging, hit read-back")],
     "u_inline_fix": [("u_fast_decoder", "two-symbol decoder"), ("", "device tests, marked device plus one, correction")],
 }
@@ -134,9 +134,13 @@ def read_liberty(paths):
                 if match:
                     cell = match.group(1)
                     pin = None
-                    cells.setdefault(cell, {"area": None, "pins": {}, "clocks": set()})
+                    cells.setdefault(cell, {"area": None, "pins": {}, "clocks": set(), "memory": False})
                     continue
                 if cell is None:
+                    continue
+                # Macros are the cells whose Liberty describes a memory
+                if pin is None and LIBERTY_MEMORY.match(line):
+                    cells[cell]["memory"] = True
                     continue
                 match = LIBERTY_PIN.match(line)
                 if match:
@@ -157,6 +161,10 @@ def read_liberty(paths):
     return cells
 
 
+def is_macro(liberty, cell):
+    return liberty.get(cell, {}).get("memory", False)
+
+
 def default_liberty():
     # The slow-corner files that synthesis reads
     flow = os.environ.get("FLOW_HOME")
@@ -168,10 +176,12 @@ def default_liberty():
         paths += [str(p) for p in folder.glob(f"asap7sc7p5t_SEQ_{vt}_SS_nldm_220123.lib")]
         for group in ("AO", "INVBUF", "OA", "SIMPLE"):
             paths += [str(p) for p in folder.glob(f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib.gz")]
-    paths += [str(folder / f"{memory}.lib") for memory in ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256")]
+    # The design's own SRAMs, as make passes them, else the block's
+    memories = os.environ.get("MEMORY_MASTERS", "").split() or ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
+    paths += [str(folder / f"{memory}.lib") for memory in memories]
     missing = [p for p in paths if not Path(p).exists()]
-    if missing or len(paths) != 18:
-        fail(f"expected 18 Liberty files under {folder}, found {len(paths) - len(missing)}")
+    if missing or len(paths) != 15 + len(memories):
+        fail(f"expected {15 + len(memories)} Liberty files under {folder}, found {len(paths) - len(missing)}")
     return paths
 
 
@@ -340,7 +350,7 @@ class Netlist:
         count = len(self.instances)
         named = ["." in name for _, name, _ in self.instances]
         for index, (cell, name, _) in enumerate(self.instances):
-            if (REGISTER.match(cell) or MACRO.match(cell)) and not named[index]:
+            if (REGISTER.match(cell) or is_macro(self.liberty, cell)) and not named[index]:
                 fail(f"register or macro {name} has no hierarchical name")
         unit = [unit_of(name) if named[index] else None for index, (_, name, _) in enumerate(self.instances)]
         part = [part_of(unit[index], name) if named[index] else None
@@ -429,7 +439,7 @@ class Netlist:
                 clocks = self.liberty[cell]["clocks"]
                 if clocks and not any(net in pins.get(pin, []) for pin in clocks):
                     continue
-                if REGISTER.match(cell) or MACRO.match(cell) or reader in reached:
+                if REGISTER.match(cell) or is_macro(self.liberty, cell) or reader in reached:
                     continue
                 reached.add(reader)
                 for output in self.nets(reader, True):
@@ -499,7 +509,7 @@ def gather(netlist, key, holding=frozenset(), polarity=frozenset()):
         if label is None:
             continue
         entry = figures[label]
-        if MACRO.match(cell):
+        if is_macro(netlist.liberty, cell):
             entry["macros"] += 1
             continue
         entry["cells"] += 1
@@ -514,17 +524,17 @@ def gather(netlist, key, holding=frozenset(), polarity=frozenset()):
     return figures, areas
 
 
-def kept_figures(path):
+def kept_figures(path, top, liberty):
     modules = read_modules(path)
-    if "kloten_ecc" not in modules:
-        fail(f"no module kloten_ecc in {path}")
+    if top not in modules:
+        fail(f"no module {top} in {path}")
 
     def total(module):
         counts = collections.Counter()
         for cell, _, _ in modules[module]:
             if cell in modules:
                 counts.update(total(cell))
-            elif MACRO.match(cell):
+            elif is_macro(liberty, cell):
                 counts["macros"] += 1
             else:
                 counts["cells"] += 1
@@ -533,7 +543,7 @@ def kept_figures(path):
 
     units = collections.Counter()
     parts = collections.defaultdict(collections.Counter)
-    for cell, name, _ in modules["kloten_ecc"]:
+    for cell, name, _ in modules[top]:
         unit = "top" if name in TOP_INSTANCES or cell not in modules else name
         counts = total(cell) if cell in modules else collections.Counter(cells=1)
         units[unit] += counts["cells"]
@@ -545,7 +555,7 @@ def kept_figures(path):
                         key = names
                 if child_cell in modules:
                     parts[unit][key] += total(child_cell)["cells"]
-                elif not MACRO.match(child_cell):
+                elif not is_macro(liberty, child_cell):
                     parts[unit][key] += 1
     return units, parts
 
@@ -621,13 +631,14 @@ def main():
     parser.add_argument("--kept", help="the netlist of a synthesis that kept every module")
     parser.add_argument("--power", help="sign-off's power table of the placed netlist (instances.tsv)")
     parser.add_argument("--liberty", nargs="*", help="Liberty files, else the slow corner of the kit")
+    parser.add_argument("--top", default="kloten_ecc", help="the top module")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     if arguments.power and not arguments.placed:
         fail("--power needs the placed netlist (--placed)")
 
     liberty = read_liberty(arguments.liberty or default_liberty())
-    synthesized = Netlist(read_flat(arguments.netlist, "kloten_ecc"), liberty)
+    synthesized = Netlist(read_flat(arguments.netlist, arguments.top), liberty)
     (total_cells, total_area), report_counts, report_registers = read_reports(arguments.cells, arguments.results)
 
     # The netlist must be the one the reports describe
@@ -653,7 +664,7 @@ def main():
     placed = None
     power = None
     if arguments.placed:
-        placed_instances = read_flat(arguments.placed, "kloten_ecc")
+        placed_instances = read_flat(arguments.placed, arguments.top)
         if arguments.power:
             power, power_total = read_power(arguments.power)
             match_power(power, placed_instances, arguments.power)
@@ -661,7 +672,7 @@ def main():
         placed_found = placed.attribute()
         placed_units, _ = gather(placed, lambda i: placed.unit[i])
         placed_parts, _ = gather(placed, lambda i: (placed.unit[i], placed.part[i]) if placed.part[i] else None)
-    kept = kept_figures(arguments.kept) if arguments.kept else None
+    kept = kept_figures(arguments.kept, arguments.top, liberty) if arguments.kept else None
 
     command = " ".join(["python3", "scripts/size_report.py"] + [word for word in sys.argv[1:]])
     lines = [f".. Generated by scripts/size_report.py from {arguments.netlist}"
@@ -753,7 +764,7 @@ def main():
         synthesized_names = {name for _, name, _ in synthesized.instances}
         steps = collections.Counter()
         for cell, name, _ in placed.instances:
-            if MACRO.match(cell):
+            if is_macro(liberty, cell):
                 continue
             if name in synthesized_names:
                 steps["kept"] += 1
@@ -793,7 +804,7 @@ def main():
                 group[name] = "physical"
             elif SPARE.match(name):
                 group[name] = "spares"
-            elif MACRO.match(cell):
+            elif is_macro(liberty, cell):
                 group[name] = "macros"
             elif name in clock_names:
                 group[name] = "clock"
