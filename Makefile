@@ -611,15 +611,12 @@ HANDOFF_SIGNOFF ?= $(BUILD)/signoff*/$(SIGNOFF_NAME)/parasitics $(BUILD)/signoff
 export HANDOFF_CONFIG := $(SIGNOFF_CONFIG)
 export HANDOFF_CONFIG_1250 := $(SIGNOFF_CONFIG_1250)
 
-.PHONY: handoff handoff-views handoff-copies handoff-parasitics check-handoff-broken $(HANDOFF_MODELS) $(HANDOFF_SDC)
+.PHONY: handoff handoff-views handoff-copies handoff-parasitics check-handoff check-handoff-broken $(HANDOFF_MODELS) $(HANDOFF_SDC)
 
-# The check reads each mode's constraints back in a fresh session of its own,
-# which it starts with HANDOFF_SESSION. The GDS is read back by KLayout, since
-# the router reads no GDS.
+# The GDS is read back by KLayout, since the router reads no GDS.
 handoff:
 	$(MAKE) --no-print-directory -j 4 handoff-views
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION="$(PNR)" $(PNR_ENV) $(PNR) scripts/check_handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/work/check.log
-	grep -q "^PASS handoff$$" $(HANDOFF_DIR)/work/check.log
+	$(MAKE) --no-print-directory check-handoff
 	klayout -zz -rd gds_path=$(HANDOFF_DIR)/kloten_ecc.gds -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef \
 	    -rd bands_path=$(HANDOFF_DIR)/work/m7_bands.txt -r scripts/check_handoff_gds.py 2>&1 | tee $(HANDOFF_DIR)/work/gds.log
 	grep -q "^PASS handoff GDS$$" $(HANDOFF_DIR)/work/gds.log
@@ -629,6 +626,14 @@ handoff:
 	for report in ir_report ir_report_1250; do \
 	    for rail in VDD VSS; do grep -E "^$$rail: worst [0-9.]+ mV \([0-9.]+%\)" $(HANDOFF_DIR)/$$report.txt; done; \
 	done
+
+# The check reads each mode's constraints back in a fresh session of its own,
+# and takes the block's timing of each mode and corner in another, four of
+# them side by side on one thread each. It starts them with HANDOFF_SESSION.
+check-handoff:
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SESSION="$(PNR)" HANDOFF_JOBS=4 $(PNR_ENV) $(PNR) scripts/check_handoff.tcl 2>&1 \
+	    | tee $(HANDOFF_DIR)/work/check.log
+	grep -q "^PASS handoff$$" $(HANDOFF_DIR)/work/check.log
 
 handoff-views: handoff-copies $(HANDOFF_SDC) $(HANDOFF_MODELS)
 
@@ -653,9 +658,11 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/kloten_ecc_%.sdc: handoff-parasitics
 # abstract pin, an M7 shape in a reserved band, a moved pin, a port without
 # constraints, a constraint that names no port, an escaped name left bare and
 # a renamed pin in the constraints read back, a tap cell and a missing flop in
-# the logical netlist, a SPEF without nets, a model arc off the block's timing
-# in each mode, an output without arcs, and M7 in a band of the GDS. A model
-# must not be written on a SPEF that lacks most nets.
+# the logical netlist, a SPEF without nets, one edge of one arc off the block's
+# timing in each mode's slow model, on a port away from the worst paths, an
+# output without arcs, and M7 in a band of the GDS. The arcs of the typical
+# and fast models cannot be compared on the broken SPEFs, and that must fail
+# too. A model must not be written on a SPEF that lacks most nets.
 check-handoff-broken:
 	rm -rf $(CHECK_DIR)/handoff_broken
 	python3 tests/cases/handoff_broken.py $(HANDOFF_DIR) $(CHECK_DIR)/handoff_broken
@@ -673,9 +680,14 @@ check-handoff-broken:
 	grep "^FAIL logical netlist: 1 tap, fill or decap instance, such as PHY_EDGE_ROW_0_Left_2027 " $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL logical netlist: 1 instance of the physical netlist missing, such as .*u_mbist" $(CHECK_DIR)/handoff_broken.log
 	grep "^FAIL fast SPEF: " $(CHECK_DIR)/handoff_broken.log
-	grep "^FAIL slow arc rd_valid setup .* over " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL slow arc s_axi_wdata\[13\] hold fall at clk_ctrl rise: .* over " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL slow arcs: 1 of [0-9]* arcs off the block's timing$$" $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL shift slow arc tck rise to rdo_data\[77\] early rise: .* over " $(CHECK_DIR)/handoff_broken.log
+	grep "^FAIL shift slow arcs: 1 of [0-9]* arcs off the block's timing$$" $(CHECK_DIR)/handoff_broken.log
+	for label in typical fast "shift typical" "shift fast"; do \
+	    grep "^FAIL $$label arcs: the block's timing could not be taken, " $(CHECK_DIR)/handoff_broken.log; \
+	done
 	grep "^FAIL fast: irq has no Reg Clk to Q arc" $(CHECK_DIR)/handoff_broken.log
-	grep "^FAIL shift slow arc scan_in\[1\] hold .* over " $(CHECK_DIR)/handoff_broken.log
 	klayout -zz -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef -rd gds_path=$(CHECK_DIR)/handoff_broken/kloten_ecc.gds \
 	    -r tests/cases/handoff_broken_gds.py
 	if klayout -zz -rd gds_path=$(CHECK_DIR)/handoff_broken/kloten_ecc.gds -rd abstract_path=$(HANDOFF_DIR)/kloten_ecc.lef \

@@ -10,6 +10,9 @@ set failures 0
 # Output arcs are looked up between points of the load axis.
 set arc_tolerance 2.0
 
+# Sessions that take the block's timing side by side, one thread each
+set session_jobs [setting HANDOFF_JOBS 4]
+
 proc fail {message} {
     global failures
     puts "FAIL $message"
@@ -28,100 +31,6 @@ proc read_text {file} {
 
 proc near {a b} {
     return [expr {abs($a - $b) < 0.0005}]
-}
-
-# Liberty text of one group, from its opening brace to the matching one
-proc group_text {text start} {
-    set open [string first "\{" $text $start]
-    set depth 0
-    set length [string length $text]
-    for {set index $open} {$index < $length} {incr index} {
-        switch -- [string index $text $index] {
-            "\{" { incr depth }
-            "\}" {
-                incr depth -1
-                if {$depth == 0} {
-                    return [string range $text $open $index]
-                }
-            }
-        }
-    }
-    error "unbalanced group at $start"
-}
-
-proc interpolate {axis values x} {
-    if {[llength $axis] == 1} {
-        return [lindex $values 0]
-    }
-    set last [expr {[llength $axis] - 2}]
-    for {set i 0} {$i < $last && $x > [lindex $axis $i+1]} {incr i} {}
-    set x0 [lindex $axis $i]
-    set x1 [lindex $axis $i+1]
-    set y0 [lindex $values $i]
-    set y1 [lindex $values $i+1]
-    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
-}
-
-# Value of a table at the given operating point: a dict from the template's
-# variable names to values
-proc table_value {templates template body point} {
-    set rows {}
-    foreach {match row} [regexp -all -inline {"([^"]*)"} [lindex [regexp -inline {values\s*\(([^;]*)\)} $body] 1]] {
-        lappend rows [split [string map {" " ""} $row] ,]
-    }
-    if {$template eq "scalar"} {
-        return [lindex $rows 0 0]
-    }
-    if {![dict exists $templates $template]} {
-        error "no template $template"
-    }
-    set axes {}
-    set inputs {}
-    foreach {variable axis} [dict get $templates $template] {
-        if {![dict exists $point $variable]} {
-            error "no value for $variable"
-        }
-        if {[regexp "index_[expr {[llength $axes] + 1}]\\s*\\(\"(\[^\"\]*)\"\\)" $body -> own]} {
-            set axis [split [string map {" " ""} $own] ,]
-        }
-        lappend axes $axis
-        lappend inputs [dict get $point $variable]
-    }
-    if {[llength $axes] == 1} {
-        return [interpolate [lindex $axes 0] [lindex $rows 0] [lindex $inputs 0]]
-    }
-    set column {}
-    foreach row $rows {
-        lappend column [interpolate [lindex $axes 1] $row [lindex $inputs 1]]
-    }
-    return [interpolate [lindex $axes 0] $column [lindex $inputs 0]]
-}
-
-# Worst value over the timing groups of a pin that match related pin and type:
-# the largest for setup, hold and late delays, the smallest for early delays
-proc arc_value {model templates clock pin type table point worst} {
-    set start [string first "pin(\"$pin\")" $model]
-    if {$start < 0} {
-        error "no pin $pin"
-    }
-    set found {}
-    set pin_text [group_text $model $start]
-    set at 0
-    while {[set at [string first "timing()" $pin_text $at]] >= 0} {
-        set timing [group_text $pin_text $at]
-        incr at [string length $timing]
-        if {![regexp "related_pin\\s*:\\s*\"$clock\"" $timing] || ![regexp "timing_type\\s*:\\s*$type\\s*;" $timing]} {
-            continue
-        }
-        if {[regexp "$table\\((\\w+)\\)" $timing -> template]} {
-            set body [group_text $timing [string first "$table\($template\)" $timing]]
-            lappend found [table_value $templates $template $body $point]
-        }
-    }
-    if {[llength $found] == 0} {
-        error "$pin has no $type $table table"
-    }
-    return [tcl::mathfunc::$worst {*}$found]
 }
 
 # Instances of a flat netlist, as a dict from name to master
@@ -216,12 +125,203 @@ proc read_back {mode} {
     }
 }
 
+# The block's own timing of every port, for the models of one mode and corner
+# This runs in a session of its own with that corner alone, as the model
+# was written: the last stage's database, the handed-off SPEF and the
+# model's constraints. An input's figure is the setup or hold that the pin
+# needs, counted from the clock's edge at its clock pin, the worst over the
+# input's endpoints. An output's figure is its arrival after that edge.
+# Times are in ps, slews in ps and loads in fF.
+proc block_figures {mode corner file} {
+    global handoff_dir layout_dir sdc_files
+    set process [dict get {slow SS typical TT fast FF} $corner]
+    set sdc_files [list $handoff_dir/work/model_$mode.sdc]
+    set_thread_count 1
+    define_corners $corner
+    foreach library [corner_libraries $process] {
+        read_liberty $library
+    }
+    set ::clock_tree_built 1
+    read_db $layout_dir/6_final.odb
+    read_constraints
+    set_wire_values
+    if {[catch {read_spef $handoff_dir/kloten_ecc_$corner.spef} message]} {
+        error "kloten_ecc_$corner.spef cannot be read: $message"
+    }
+
+    # Parasitics on every net that has a load, as the model session asks
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set annotation [sta::redirect_string_end]
+    if {![regexp {Found \d+ unannotated drivers} $annotation]
+        || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+        error "parasitics partly missing in kloten_ecc_$corner.spef"
+    }
+    set loaded 0
+    foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+        set terminal [$block findITerm $name]
+        if {$terminal eq "NULL"} {
+            incr loaded
+        } elseif {[set net [$terminal getNet]] ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr loaded
+        }
+    }
+    if {$loaded > 0} {
+        error "$loaded drivers with loads have no parasitics in kloten_ecc_$corner.spef"
+    }
+
+    set channel [open $file.part w]
+    set edges {^ rise v fall}
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set port [get_full_name $source]
+            lappend clock_ports $port
+            set clock_slew($port) [expr {[get_property $source slew_max] * 1.0}]
+        }
+    }
+    set count 0
+
+    # Inputs, by data edge, capturing clock and clock edge
+    # A reset pin is bounded by set_max_delay -ignore_clock_latency, which
+    # the model states as a setup against the clock with the tree's latency
+    # counted in, so its figure is taken the same way and marked bound.
+    foreach port [lsort -dictionary [lmap pin [all_inputs] {get_full_name $pin}]] {
+        if {$port in $clock_ports} {
+            continue
+        }
+        set data_slew [expr {[get_property [get_ports $port] slew_max] * 1.0}]
+        foreach {check kind} {setup max hold min} {
+            foreach edge {rise fall} {
+                set worst {}
+                foreach path_end [find_timing_paths -${edge}_from [get_ports $port] -path_delay $kind \
+                                      -group_path_count 1000000 -endpoint_path_count 1] {
+                    set endpoint [get_full_name [$path_end pin]]
+                    set clock_edge [$path_end target_clk_edge]
+                    if {$clock_edge eq "NULL"} {
+                        puts $channel "unclocked $port $check $edge $endpoint"
+                        continue
+                    }
+                    # The path end's arrival holds the launching edge's offset on
+                    # paths between clocks, while the points do not
+                    set points [$path_end points]
+                    set data_delay [expr {[[lindex $points end] arrival] - [[lindex $points 0] arrival]}]
+                    if {[$path_end is_path_delay]} {
+                        set method bound
+                        set latency [expr {[$path_end target_clk_arrival] - [$path_end target_clk_time]}]
+                    } else {
+                        set method check
+                        set latency [$path_end target_clk_delay]
+                    }
+                    if {$kind eq "max"} {
+                        set figure [expr {($data_delay + [$path_end margin] - $latency - [$path_end crpr]) * 1e12}]
+                    } else {
+                        set figure [expr {($latency - [$path_end crpr] + [$path_end margin] - $data_delay) * 1e12}]
+                    }
+                    set clock [lindex [get_property [$clock_edge clock] sources] 0]
+                    set key [list [get_full_name $clock] [dict get $edges [$clock_edge transition]] $method]
+                    if {![dict exists $worst $key] || $figure > [lindex [dict get $worst $key] 0]} {
+                        dict set worst $key [list $figure $endpoint]
+                    }
+                }
+                dict for {key value} $worst {
+                    lassign $key clock clock_edge method
+                    lassign $value figure endpoint
+                    puts $channel [format "%s %s %s %s %s %s %.3f %g %g %s" $check $port $edge $clock $clock_edge \
+                        $method $figure $data_slew $clock_slew($clock) $endpoint]
+                    incr count
+                }
+            }
+        }
+    }
+
+    # Outputs, by edge and launching clock edge
+    # The path tag names the launching clock and its edge, such as
+    # "0 slow ^max tck v crpr_pin null" for tck's falling edge. A path's
+    # arrival counts from that clock's first rising edge.
+    foreach port [lsort -dictionary [lmap pin [all_outputs] {get_full_name $pin}]] {
+        sta::redirect_string_begin
+        report_net -digits 4 $port
+        set report [sta::redirect_string_end]
+        if {![regexp {Total capacitance:\s*([0-9.]+)} $report -> load]} {
+            error "no capacitance for $port in: $report"
+        }
+        foreach {kind side} {max late min early} {
+            foreach edge {rise fall} {
+                foreach path_end [find_timing_paths -${edge}_to [get_ports $port] -path_delay $kind] {
+                    set tag [[$path_end path] tag]
+                    if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v]) } $tag -> clock_name clock_edge]} {
+                        error "cannot read the launching clock of $port from the path tag '$tag'"
+                    }
+                    set clock [lindex [get_property [get_clocks $clock_name] sources] 0]
+                    set edge_time [lindex [[get_clocks $clock_name] waveform] [expr {$clock_edge eq "v"}]]
+                    set arrival [expr {[[lindex [$path_end points] end] arrival] - $edge_time}]
+                    set start [get_full_name [get_property $path_end startpoint]]
+                    if {[llength [get_ports -quiet $start]] > 0} {
+                        error "$port $side $edge: the worst path starts at the port $start, which the model has no arc for"
+                    }
+                    puts $channel [format "%s %s %s %s %s %.3f %s %g %s" $side $port $edge [get_full_name $clock] \
+                        [dict get $edges $clock_edge] [expr {$arrival * 1e12}] $load \
+                        $clock_slew([get_full_name $clock]) $start]
+                    incr count
+                }
+            }
+        }
+    }
+
+    # Clock latency at the register and macro clock pins, by source and
+    # register edge, and each clock's least period
+    sta::redirect_string_begin
+    report_clock_latency -digits 3
+    set report [sta::redirect_string_end]
+    set clock ""
+    set latencies 0
+    foreach line [split $report \n] {
+        if {[regexp {^Clock (\S+)$} $line -> clock]} {
+        } elseif {[regexp {^(rise|fall) -> (rise|fall)$} $line -> source_edge sink_edge]} {
+        } elseif {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+            set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+            puts $channel "latency $port $source_edge $sink_edge $early $late $clock_slew($port)"
+            incr latencies
+        }
+    }
+    if {$latencies == 0} {
+        error "no clock latency in: $report"
+    }
+    sta::redirect_string_begin
+    report_clock_min_period
+    set report [sta::redirect_string_end]
+    set periods 0
+    foreach {line clock period} [regexp -all -inline -line {^(\S+) period_min = ([0-9.]+) } $report] {
+        puts $channel "period [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]] $period"
+        incr periods
+    }
+    if {$periods != [llength [all_clocks]]} {
+        error "[llength [all_clocks]] clocks, but $periods least periods in: $report"
+    }
+    puts $channel "end [expr {$count + $latencies + $periods}] figures"
+    close $channel
+    file rename -force $file.part $file
+    puts "$mode $corner: [expr {$count + $latencies + $periods}] figures of the block in $file"
+}
+
 set read_back_mode [setting HANDOFF_READBACK ""]
 if {$read_back_mode ne ""} {
     if {[catch {read_back $read_back_mode} message]} {
         fail "$read_back_mode read-back could not run: $message"
     }
     exit [expr {$failures > 0}]
+}
+
+set figures_run [setting HANDOFF_FIGURES ""]
+if {$figures_run ne ""} {
+    lassign $figures_run mode corner
+    if {[catch {block_figures $mode $corner $handoff_dir/work/figures_${mode}_$corner.txt} message]} {
+        puts "FAIL $mode $corner figures could not run: $message"
+        exit 1
+    }
+    exit 0
 }
 
 if {[catch {
@@ -644,7 +744,7 @@ if {[catch {
         }
     }
 
-    foreach {mode prefix clock arcs_name} {func kloten_ecc clk arcs shift kloten_ecc_shift tck arcs_shift} {
+    foreach {mode prefix} {func kloten_ecc shift kloten_ecc_shift} {
         set clocks [dict get $mode_clocks $mode]
         set constant [dict get $mode_constant $mode]
         set setup_only [dict get $mode_setup_only $mode]
@@ -714,60 +814,77 @@ if {[catch {
             if {$failures == $model_faults} {
                 puts "PASS $label$corner model: $ports ports, $arcs arc sets, every port with the arcs its constraints ask for"
             }
+        }
+    }
 
-            # Arcs against the block's own timing in the session that wrote the model
-            # Setup and hold arcs carry the block's derates. Clock-to-output arcs
-            # are nominal and take the top's cell derate, as the block's do.
-            set model [read_text $handoff_dir/$library.lib]
-            if {![regexp {time_unit\s*:\s*"1ps"} $model]} {
-                error "$library is not in ps"
+    # Arcs against the block's own timing
+    # Each mode and corner is timed in a session of its own, as its model was
+    # written, with at most session_jobs side by side. Every arc of each
+    # model, and every figure of the block, must have its counterpart, and
+    # they must agree within arc_tolerance. The setup and hold arcs carry the
+    # block's derates. Clock-to-output and latency arcs are nominal and take
+    # the top's cell derate, as the block's do.
+    set runs {}
+    foreach mode {func shift} {
+        foreach corner $corners {
+            lappend runs [list $mode $corner]
+            file delete $handoff_dir/work/figures_${mode}_$corner.txt
+        }
+    }
+    set session [setting HANDOFF_SESSION ""]
+    set pending [expr {$session eq "" ? {} : $runs}]
+    # Run and channel of each session started
+    set running {}
+    set ended {}
+    while {[llength $pending] + [llength $running] > 0} {
+        if {[llength $pending] > 0 && [llength $running] < 2 * $session_jobs} {
+            set run [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            set ::env(HANDOFF_FIGURES) $run
+            lappend running $run [open |[list {*}$session $check_script >& $handoff_dir/work/figures_[join $run _].log] w]
+            unset ::env(HANDOFF_FIGURES)
+            continue
+        }
+        set running [lassign $running run channel]
+        dict set ended $run [catch {close $channel}]
+    }
+
+    set compare [file join [file dirname $check_script] handoff_arcs.py]
+    foreach run $runs {
+        lassign $run mode corner
+        set label [expr {$mode eq "func" ? $corner : "$mode $corner"}]
+        set figures $handoff_dir/work/figures_${mode}_$corner.txt
+        if {$session eq ""} {
+            fail "$label arcs: HANDOFF_SESSION names no session to take the block's timing in"
+            continue
+        }
+        if {[dict get $ended $run] || ![file exists $figures]} {
+            set log [split [string trim [read_text $handoff_dir/work/figures_[join $run _].log]] \n]
+            set verdict [lsearch -inline -regexp $log {^FAIL }]
+            if {$verdict ne ""} {
+                set reason [string range $verdict 5 end]
+            } else {
+                set reason "the session ended without a verdict, last lines: [join [lrange $log end-2 end] { | }]"
             }
-            set templates {}
-            foreach {match name body} [regexp -all -inline {lu_table_template\((\w+)\)\s*\{([^\}]*)\}} $model] {
-                set template {}
-                foreach {match variable} [regexp -all -inline {variable_\d\s*:\s*(\w+)} $body] {line index} [regexp -all -inline {index_\d\s*\("([^"]*)"\)} $body] {
-                    lappend template $variable [split [string map {" " ""} $index] ,]
-                }
-                dict set templates $name $template
+            fail "$label arcs: the block's timing could not be taken, $reason"
+            continue
+        }
+        set library [dict get {func kloten_ecc shift kloten_ecc_shift} $mode]_$corner
+        catch {exec python3 $compare --model $handoff_dir/$library.lib --figures $figures --label $label \
+            --late-derate [dict get $derates $mode late] --early-derate [dict get $derates $mode early] \
+            --tolerance $arc_tolerance 2>@1} output
+        set verdicts 0
+        foreach line [split $output \n] {
+            if {[string match "FAIL *" $line]} {
+                fail [string range $line 5 end]
+                incr verdicts
+            } else {
+                puts $line
+                incr verdicts [string match "PASS *" $line]
             }
-            set lines {}
-            foreach line [split [read_text $handoff_dir/work/${arcs_name}_$corner.txt] \n] {
-                if {[string trim $line] ne ""} {
-                    lappend lines $line
-                }
-            }
-            if {[llength $lines] != 4} {
-                fail "$label$corner arcs: expected 4 figures of the block in $handoff_dir/work/${arcs_name}_$corner.txt, found [llength $lines]"
-            }
-            foreach line $lines {
-                lassign $line port check edge block
-                set conditions [lrange $line 4 end]
-                set point [dict create related_pin_transition [dict get $conditions clock_slew] \
-                    input_net_transition [dict get $conditions clock_slew]]
-                if {$check in {setup hold}} {
-                    dict set point constrained_pin_transition [dict get $conditions data_slew]
-                    set raw [arc_value $model $templates $clock $port ${check}_rising ${edge}_constraint $point max]
-                    set model_value $raw
-                    set arc "$port $check $edge"
-                } else {
-                    dict set point total_output_net_capacitance [dict get $conditions load]
-                    set side [dict get {max late min early} $check]
-                    set raw [arc_value $model $templates $clock $port rising_edge cell_$edge $point $check]
-                    set model_value [expr {$raw * [dict get $derates $mode $side]}]
-                    set arc "$clock to $port $check $edge"
-                }
-                set difference [expr {$model_value - $block}]
-                set text [format "%s%s arc %s: model %.2f ps" $label $corner $arc $raw]
-                if {$check in {max min}} {
-                    append text [format ", with the %s derate %s %.2f ps" $side [dict get $derates $mode $side] $model_value]
-                }
-                append text [format ", block %.2f ps, difference %+.2f ps" $block $difference]
-                if {abs($difference) > $arc_tolerance} {
-                    fail "$text, over $arc_tolerance ps"
-                } else {
-                    puts "PASS $text"
-                }
-            }
+        }
+        if {$verdicts == 0} {
+            fail "$label arcs: the comparison ended without a verdict: [lrange [split $output \n] end-2 end]"
         }
     }
 } message]} {

@@ -10,15 +10,34 @@ from pathlib import Path
 BAND = 7
 
 
-def shift_arc(source, target, name, pin, timing_type, picoseconds):
+def group_end(text, start):
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        depth += {"{": 1, "}": -1}.get(text[index], 0)
+        if depth == 0:
+            return index + 1
+    sys.exit(f"unbalanced group at {start}")
+
+
+def shift_arc(source, target, name, pin, timing_type, table, picoseconds, early=False):
+    """Move one table of one timing group, so one edge of one arc"""
     model = (source / name).read_text()
-    arc = model.index(f"timing_type : {timing_type};", model.index(f'pin("{pin}")'))
-    for constraint in ("rise_constraint(", "fall_constraint("):
-        values = model.index("values(", model.index(constraint, arc))
-        end = model.index(");", values)
-        shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + picoseconds:g}", model[values:end])
-        model = model[:values] + shifted + model[end:]
-    (target / name).write_text(model)
+    start = model.index(f'pin("{pin}")')
+    end = group_end(model, start)
+    groups = []
+    at = model.find("timing()", start, end)
+    while at >= 0:
+        stop = group_end(model, at)
+        group = model[at:stop]
+        if f"timing_type : {timing_type};" in group and ("sdf_cond" in group) == early:
+            groups.append((at, stop))
+        at = model.find("timing()", stop, end)
+    if len(groups) != 1:
+        sys.exit(f"{len(groups)} {timing_type} groups of {pin} in {name}")
+    values = model.index("values(", model.index(f"{table}(", *groups[0]))
+    values_end = model.index(");", values)
+    shifted = re.sub(r"-?\d+(\.\d+)?", lambda number: f"{float(number.group(0)) + picoseconds:g}", model[values:values_end])
+    (target / name).write_text(model[:values] + shifted + model[values_end:])
 
 
 def link(source, target, name):
@@ -49,14 +68,12 @@ def main():
 
     # Unchanged views
     for name in ["kloten_ecc.v", "kloten_ecc_slow.spef", "parasitics.txt", "work/model_func.sdc",
-                 "work/arcs_slow.txt", "work/arcs_fast.txt", "kloten_ecc_shift_typical.lib",
-                 "kloten_ecc_shift_fast.lib"] + [f"work/arcs_shift_{corner}.txt" for corner in ["slow", "typical", "fast"]] \
+                 "work/model_shift.sdc", "kloten_ecc_shift_typical.lib", "kloten_ecc_shift_fast.lib"] \
                 + [f"kloten_ecc_1250_{mode}.sdc" for mode in ["func", "shift", "mbist"]]:
         link(source, target, name)
 
-    # Copies, not links, of what a model session on this copy would write
-    for name in ["kloten_ecc_typical.lib", "work/arcs_typical.txt"]:
-        shutil.copyfile(source / name, target / name)
+    # A copy, not a link, of what a model session on this copy would write
+    shutil.copyfile(source / "kloten_ecc_typical.lib", target / "kloten_ecc_typical.lib")
 
     # Abstract with rd_valid renamed and an M7 shape in a reserved band
     abstract = (source / "kloten_ecc.lef").read_text()
@@ -121,13 +138,13 @@ def main():
     # Fast SPEF without nets
     (target / "kloten_ecc_fast.spef").write_text('*SPEF "ieee 1481-1999"\n*DESIGN "kloten_ecc"\n')
 
-    # Slow model with rd_valid's setup 10 ps above the block's
-    # Both edges move, since the check reads whichever edge is worse, and
-    # that is the rising one on one outline and the falling one on the other.
-    shift_arc(source, target, "kloten_ecc_slow.lib", "rd_valid", "setup_rising", 10)
+    # Slow model with the falling edge's hold of s_axi_wdata[13] 5 ps below
+    # the block's, on a port away from the worst paths
+    shift_arc(source, target, "kloten_ecc_slow.lib", "s_axi_wdata[13]", "hold_rising", "fall_constraint", -5)
 
-    # Slow shift model with the hold of scan_in[1] 10 ps below the block's
-    shift_arc(source, target, "kloten_ecc_shift_slow.lib", "scan_in[1]", "hold_rising", -10)
+    # Slow shift model with the early rising delay from tck to rdo_data[77]
+    # 5 ps above the block's
+    shift_arc(source, target, "kloten_ecc_shift_slow.lib", "rdo_data[77]", "rising_edge", "cell_rise", 5, early=True)
 
     # Fast model with irq cut down to its first lines
     model = (source / "kloten_ecc_fast.lib").read_text()
