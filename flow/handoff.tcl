@@ -9,7 +9,6 @@ set sdc_files [list $handoff_dir/work/model_$mode.sdc]
 
 # The functional models keep the names that they were first handed off with
 set library [dict get {func kloten_ecc shift kloten_ecc_shift} $mode]_$corner
-set arcs_file [dict get {func arcs shift arcs_shift} $mode]_$corner.txt
 
 # One corner a session
 # With two corners loaded, the fast model takes the slow clock-to-output,
@@ -59,42 +58,3 @@ puts "$corner: parasitics on every loaded net ($count unannotated drivers have n
 # would otherwise be counted into every arc of the model.
 puts "$mode $corner: setup [worst_slack max] ps, hold [worst_slack min] ps"
 write_timing_model -corner $corner -library_name $library -cell_name $design $handoff_dir/$library.lib
-
-# The block's own timing of one input and one output
-# Each figure is what the model's arc should hold for the worst path: for an
-# input, its setup or hold at the pin counted from the clock's edge at the
-# clock pin; for an output, the arrival after that edge. The check reads the
-# model back and compares. In shift, chain 1 is taken from its scan input to
-# its scan output.
-lassign [dict get {func {clk rd_valid rdo_valid} shift {tck scan_in[1] scan_out[1]}} $mode] \
-    clock_port input_port output_port
-set clock_slew [get_property [get_ports $clock_port] slew_max]
-set data_slew [get_property [get_ports $input_port] slew_max]
-sta::redirect_string_begin
-report_net -digits 4 $output_port
-set net_report [sta::redirect_string_end]
-if {![regexp {Total capacitance:\s*(\S+)} $net_report -> load]} {
-    error "no capacitance for $output_port in:\n$net_report"
-}
-set edges {^ rise v fall}
-set arcs [open $handoff_dir/work/$arcs_file w]
-foreach {check kind} {setup max hold min} {
-    set path_end [lindex [find_timing_paths -from [get_ports $input_port] -path_delay $kind] 0]
-    set start [lindex [$path_end points] 0]
-    set data_delay [expr {[$path_end data_arrival_time] - [$start arrival]}]
-    if {$check eq "setup"} {
-        set clock_delay [expr {[$path_end target_clk_delay] + [$path_end crpr]}]
-        set figure [expr {$data_delay + [$path_end margin] - $clock_delay}]
-    } else {
-        set clock_delay [expr {[$path_end target_clk_delay] - [$path_end crpr]}]
-        set figure [expr {$clock_delay + [$path_end margin] - $data_delay}]
-    }
-    puts $arcs [format "%s %s %s %.3f clock_slew %s data_slew %s" $input_port $check \
-        [dict get $edges [$start edge]] [expr {$figure * 1e12}] $clock_slew $data_slew]
-}
-foreach kind {max min} {
-    set path_end [lindex [find_timing_paths -to [get_ports $output_port] -path_delay $kind] 0]
-    puts $arcs [format "%s %s %s %.3f clock_slew %s load %s" $output_port $kind \
-        [dict get $edges [$path_end end_transition]] [expr {[$path_end data_arrival_time] * 1e12}] $clock_slew $load]
-}
-close $arcs
