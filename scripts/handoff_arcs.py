@@ -387,7 +387,7 @@ def main():
     left = ", ".join(f"{count} {name} tables" for name, count in sorted(ignored.items()))
     notes = f"{left} not compared" if left else "every table compared"
     if unclocked:
-        notes += f", {unclocked} input edges reach only unclocked bounds, which no arc states"
+        notes += f", {unclocked} input edges with paths to unclocked ends of a bound, which no arc states"
     if faults:
         print(f"FAIL {label} arcs: {len(faults)} of {len(set(arcs) | set(figures))} arcs off the block's timing")
         return 1
