@@ -453,7 +453,8 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the last stage's database and the
 files beside it, and then reads each one back. It runs four sessions of one thread side by side
-and takes about a minute and a half.
+and takes about a minute and a half for the views. ``make check-handoff`` reads back views that
+are already written, in about half a minute.
 
 ===============================  ================================================================
 file                             content
@@ -524,9 +525,12 @@ The check reads every view back:
 refuse it: a renamed pin, an M7 shape in band 7 of the abstract and of the GDS, a pin moved
 by 0.5 um in the pin order, an input left without a delay, an output delay on a port that does
 not exist, an escaped name left bare and a renamed pin in the MBIST constraints, a tap cell kept
-and a flop missing in the logical netlist, a SPEF without nets, a functional setup arc 10 ps
-high, a shift hold arc 10 ps low and an output without arcs. A model session must also stop on a
-SPEF that holds only the first 1,000 nets.
+and a flop missing in the logical netlist, a SPEF without nets, and an output without arcs. The
+slow functional model has the hold of ``s_axi_wdata[13]`` 5 ps low on its falling edge alone, and
+the slow shift model the early delay to ``rdo_data[77]`` 5 ps high on its rising edge alone, both
+ports away from the worst paths. Each must be the only arc that fails in its model. The typical
+and fast arcs cannot be compared on the broken SPEFs, and that must fail too. A model session
+must also stop on a SPEF that holds only the first 1,000 nets.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -570,15 +574,52 @@ The top must time the models with its own 5% cell derate, as every level has at 
 derate brings the clock-to-output arcs to the block's figures, and it leaves the setup and hold
 arcs alone, as a cell delay derate does not touch timing checks.
 
-The check holds one input and one output of each model to the block's own timing, taken from
-the worst paths that the timer finds in the session that wrote the model, on the same
-parasitics. For the input (``rd_valid``, or ``scan_in[1]`` in shift) the block's figure is the
-setup or hold that the pin needs, counted from the clock's edge at ``clk`` (``tck`` in shift),
-on the worst path: for setup, the period less the uncertainty, the slack and the arrival at the
-pin. For the output (``rdo_valid``, or ``scan_out[1]`` in shift, the end of chain 1) it is the
-arrival after that edge, with a 4 fF load and an ideal clock edge. The models are read at the
-same points, and the output arcs with the derate of the mode's constraints. They must agree
-within 2 ps, the margin for reading the output tables between their load points.
+The check holds every arc of each model to the block's own timing. For each mode and corner it
+times the block in a run of its own, loaded as the model's was: that corner alone, the last
+stage's database, the handed-off SPEF and the model's constraints. Four such runs go side by side
+on one thread each. The timer gives these figures of the block:
+
+* For each timed input, both data edges, setup and hold, against each capturing clock and edge:
+  the setup or hold that the pin needs, counted from the clock's edge at its clock pin, the
+  worst over all the input's endpoints.
+* For each output, both edges, late and early: the arrival after the launching clock edge at
+  the clock pin, with the port's load of 4 fF and an ideal clock edge.
+* For each clock, the earliest and latest latency at the register and memory clock pins for
+  each source and register edge, and its least period.
+
+Every figure must have its arc in the model, and every arc its figure. The models are read at
+the same slews and loads, the clock-to-output and latency arcs with the derate of the mode's
+constraints, since they are nominal. Each arc must agree with its figure within 2 ps, the margin
+for reading the output tables between their load points. The check fails if a model, arc or
+figure is missing, if a line of a model or of the timer's figures cannot be read, or if a timing
+run stops.
+
+The reset pins ``rst_n``, ``ctrl_rst_n`` and ``trst_n`` are bounded in the block by
+``set_max_delay -ignore_clock_latency``, while the model states them as setup arcs against the
+clock with the tree's latency counted in. Their figures are taken from the same paths in the
+model's way, so these arcs are held to the block's timing too. In the functional mode both edges
+of ``rst_n`` and ``ctrl_rst_n`` reach an unclocked end of their bound, which no arc can state,
+and their falling edges reach nothing else, so they have no arc. The minimum pulse widths and
+the output transition tables are read but not compared.
+
+On release 4.0's views (``make check-handoff`` at commit 8506ce9) every arc of both outlines was
+within the rule. Each functional model has 3,007 arcs and each shift model 2,999. The largest
+differences over the three corners and both modes were:
+
+=======================  ===========  ============  =========  ==============
+class                    arcs (func)  arcs (shift)  block, ps  derivative, ps
+=======================  ===========  ============  =========  ==============
+setup                    836          836           -0.02      -0.01
+setup of the reset pins  4            6             +0.01      +0.00
+hold                     836          836           ±0.01      ±0.01
+clock to output, late    656          656           +0.80      +1.02
+clock to output, early   656          656           -0.49      -0.70
+clock latency            16           8             0.00       0.00
+least period             3            1             +0.02      +0.01
+=======================  ===========  ============  =========  ==============
+
+For example, the functional models give these figures for ``rd_valid`` and ``rdo_valid`` at
+``clk``.
 
 =======  ======================================  =========  ===============  =========  ==========
 corner   arc                                     model, ps  with derate, ps  block, ps  difference
