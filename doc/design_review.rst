@@ -402,5 +402,5 @@ open has not run yet.
    * - M3
      - medium
      - The hand-off check compares four arcs a corner at the edge of the block's worst path, so a Liberty model that is wrong elsewhere passes, as the release's own broken copy did on the compact derivative until it moved both edges.
-     - The check compares every arc of each model (every port, both edges, setup, hold and clock to output) with the timer at each corner and mode, and its broken copy moves one arc away from the worst path.
-     - The hand-off check of every outline with its broken copy (``make handoff`` and ``make check-handoff-broken``). Open, since the extended check has not run yet.
+     - The check compares every arc of each model with the timer at each corner and mode, in a timing run of its own for each: every port with both edges of setup, hold and clock to output, and each clock's latency and least period. Its broken copy moves one edge of one arc on ports away from the worst paths.
+     - The hand-off check of both outlines on release 4.0's views (``make check-handoff`` at commit 8506ce9): 3,007 arcs in each functional model and 2,999 in each shift model, all within the unchanged 2 ps rule, at most +1.02 ps. ``make check-handoff-broken`` on both outlines fails the hold of ``s_axi_wdata[13]`` 5 ps low on its falling edge and the early delay to ``rdo_data[77]`` 5 ps high on its rising edge, each as the only fault of its model. ``make handoff``, which writes the views again, has not run since.
