@@ -210,23 +210,24 @@ package kecc_bench_2k_pkg;
         reg_write(REG_TBL_CONTRIB0 + 16'(4*n), contrib[32*n +: 32]);
     endtask
 
-    // Zeros in entries 1024 to 2047, where the block's runs load nothing
-    task write_high_zeros();
-      reg_write(REG_TBL_INDEX, 32'd1024);
+    // Zeros from entry `first` to 2047. The block's runs load entries 0 to
+    // 1023 at most.
+    task write_zeros(input int first);
+      reg_write(REG_TBL_INDEX, 32'(first));
       write_staged('0);
-      for (int k = 1024; k < ENTRIES; k++) begin
+      for (int k = first; k < ENTRIES; k++) begin
         reg_write(REG_TBL_POS, 32'd0);
         model_2k.set_entry(k, '0);
       end
       reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after entry 2047");
     endtask
 
-    // The SRAMs power up unknown, so a block's run that searches starts on
-    // tables whose high halves are zero. The core reset that follows keeps
-    // the memories.
-    task zero_high_halves();
+    // The SRAMs power up unknown, and firmware loads every entry before it
+    // sets tables_valid, so the block's runs that set it start on zeros from
+    // `first` on. The core reset that follows keeps the memories.
+    task zero_tables(input int first);
       power_on(1'b0);
-      write_high_zeros();
+      write_zeros(first);
       core_reset_now();
       cycles(4);
     endtask
@@ -1155,7 +1156,7 @@ package kecc_bench_2k_pkg;
       if (held >= 1 && entry[held - 1][1:0] !== 2'd3)
         fail($sformatf("tables-invalid entry %h has the wrong cause", entry[held - 1]));
       load_tables(64);
-      write_high_zeros();
+      write_zeros(1024);
       set_config(1'b1, mark, 1'b1);
       for (int n = 0; n < 2; n++) begin
         line = model.trial_line(mark, 1'b1, device, index);
@@ -1479,27 +1480,27 @@ package kecc_bench_2k_pkg;
         "decoder": run_decoder();
         "search": run_search_2k();
         "tables": begin
-          zero_high_halves();
+          zero_tables(1024);
           run_tables();
           run_tables_2k();
         end
         "starve": run_starve();
         "resets": begin
-          zero_high_halves();
+          zero_tables(1024);
           run_resets_2k();
         end
         "mbist": begin
-          zero_high_halves();
+          zero_tables(0);
           run_mbist_2k();
         end
         "regs": run_regs_2k();
         "poison": run_poison();
         "workload": begin
-          zero_high_halves();
+          zero_tables(1024);
           run_workload();
         end
         "workload_9600": begin
-          zero_high_halves();
+          zero_tables(1024);
           run_workload_9600();
         end
         default: fail($sformatf("unknown test %s", test_name));
