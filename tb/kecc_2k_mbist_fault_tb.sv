@@ -1,5 +1,4 @@
-// MBIST of the 2K-pattern derivative through the TAP with stuck bits forced
-// on the memories' read data
+// MBIST of the 2K-pattern derivative with stuck bits forced on the memories' read data
 
 module kecc_2k_mbist_fault_tb;
 
