@@ -9,10 +9,11 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
 STAMP_DIR := $(BUILD)/stamps
-# Outline: block is release 3.0's 3:2 block, compact the square derivative.
-# Both read the one synthesis; each has its own layout, stamps and checks.
+# Outline: block is release 3.0's 3:2 block, compact the square derivative,
+# 2k the 2K-pattern derivative. The block and the compact outline read one
+# synthesis of kloten_ecc; the 2K derivative is a top of its own with its own
+# synthesis. Each outline has its own layout, stamps and checks.
 OUTLINE ?= block
 ifeq ($(OUTLINE),block)
 LAYOUT_DIR := $(BUILD)/layout
@@ -22,13 +23,40 @@ else ifeq ($(OUTLINE),compact)
 LAYOUT_DIR := $(BUILD)/layout_c
 LAYOUT_STAMPS := $(STAMP_DIR)/compact
 CHECK_DIR := $(BUILD)/checks_c
+else ifeq ($(OUTLINE),2k)
+LAYOUT_DIR := $(BUILD)/layout_2k
+LAYOUT_STAMPS := $(STAMP_DIR)/2k
+CHECK_DIR := $(BUILD)/checks_2k
 else
-$(error OUTLINE is block or compact, not $(OUTLINE))
+$(error OUTLINE is block, compact or 2k, not $(OUTLINE))
 endif
 
+# Top level, its synthesis and its design description
+ifeq ($(OUTLINE),2k)
+DESIGN_TOP := kloten_ecc_2k
+SYNTH_DIR := $(BUILD)/synth_2k
+SYNTH_STAMPS := $(STAMP_DIR)/2k
+DESIGN_JSON := design_2k.json
+LANES ?= 4
+else
+DESIGN_TOP := kloten_ecc
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_STAMPS := $(STAMP_DIR)
+DESIGN_JSON := design.json
+LANES ?= 2
+endif
+
+# The SRAM masters whose views every step reads are the design's own list.
+# Steps that pick the macros out of a netlist or layout go by their class.
+MEMORY_MASTERS := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["macros"])' $(DESIGN_JSON))
+ifeq ($(MEMORY_MASTERS),)
+$(error no macros in $(DESIGN_JSON))
+endif
+MEMORY_LEFS := $(foreach memory,$(MEMORY_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(memory).lef)
+
 # Sign-off configurations, run folders and own output files of the outline.
-# The block's keep their names, and the derivative's take the suffix _c.
-OUTPUT_SUFFIX := $(if $(filter compact,$(OUTLINE)),_c)
+# The block's keep their names, and the derivatives' take the suffix _c or _2k.
+OUTPUT_SUFFIX := $(if $(filter compact,$(OUTLINE)),_c)$(if $(filter 2k,$(OUTLINE)),_2k)
 SIGNOFF_NAME := kloten_ecc$(OUTPUT_SUFFIX)
 SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
 SIGNOFF_CONFIG_1250 := signoff/$(SIGNOFF_NAME)_1250.toml
@@ -38,15 +66,20 @@ EQUIV_DIR := $(BUILD)/equiv$(OUTPUT_SUFFIX)
 # The command that makes an output file, as the file states it
 MAKE_COMMAND := make$(if $(OUTPUT_SUFFIX), OUTLINE=$(OUTLINE))
 
-NETLIST := $(SYNTH_DIR)/kloten_ecc.v
-LANES ?= 2
+NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
 # Clock gates for shared register enables, 0 to build without them
 CLOCK_GATING ?= 1
 # Outline frozen with the RTL: the synthesized cell area of run 9, which gives
-# a die of 256.77 x 171.18 um (43,954 um2)
+# a die of 256.77 x 171.18 um (43,954 um2). The 2K derivative's is the cell
+# area of its first synthesis, at 07ac986, which gives 294.84 x 196.56 um
+# (57,954 um2).
+ifeq ($(OUTLINE),2k)
+FLOORPLAN_CELL_AREA ?= 9776.3
+else
 FLOORPLAN_CELL_AREA ?= 9759.5
+endif
 
-export OUTLINE SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_ARGS
+export OUTLINE DESIGN_TOP SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_ARGS MEMORY_MASTERS
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC := constraints/grade_1250.sdc constraints/func.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
@@ -55,7 +88,7 @@ SETTINGS := flow/settings.tcl tools/tools.mk tools/layout.tcl
 
 # Inputs of each stage, and values that count as inputs
 synth_inputs := $(RTL) $(SYNTH_SCRIPT) tools/libraries.tcl $(SYNTH_SDC) tools/tools.mk
-synth_values := LANES=$(LANES) CLOCK_GATING=$(CLOCK_GATING)
+synth_values := LANES=$(LANES) CLOCK_GATING=$(CLOCK_GATING) DESIGN_TOP=$(DESIGN_TOP) MEMORY_MASTERS=$(MEMORY_MASTERS)
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETTINGS) $(FLOW_SDC)
 floorplan_values := FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) OUTLINE=$(OUTLINE)
 place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(FLOW_SDC)
@@ -73,8 +106,11 @@ stamp = @mkdir -p $(@D); { sha256sum $($*_inputs); echo "$($*_values)"; } | sha2
 $(STAMP_DIR)/%.sum: FORCE
 	$(stamp)
 
-# The derivative's layout stamps, in a folder of their own
+# The derivatives' stamps, in folders of their own
 $(STAMP_DIR)/compact/%.sum: FORCE
+	$(stamp)
+
+$(STAMP_DIR)/2k/%.sum: FORCE
 	$(stamp)
 
 # Stamps wait for the stage results they hash
@@ -88,14 +124,15 @@ $(LAYOUT_STAMPS)/eco.sum: $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef
 FORCE:
 
 # Synthesis
-$(NETLIST): $(STAMP_DIR)/synth.sum
+$(NETLIST): $(SYNTH_STAMPS)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Size split by unit: a second synthesis that keeps every module, and the
 # generated tables from both netlists and the final layout's
-SIZE_DIR := $(BUILD)/size
-$(SIZE_DIR)/synth/kloten_ecc.v: $(STAMP_DIR)/synth.sum
+SIZE_DIR := $(BUILD)/size$(if $(filter 2k,$(OUTLINE)),_2k)
+KEPT_NETLIST := $(SIZE_DIR)/synth/$(DESIGN_TOP).v
+$(KEPT_NETLIST): $(SYNTH_STAMPS)/synth.sum
 	@mkdir -p $(SIZE_DIR)/synth
 	KEEP_MODULES=1 SYNTH_DIR=$(SIZE_DIR)/synth SYNTH_THREADS=2 $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(SIZE_DIR)/synth/synth.log
 
@@ -103,17 +140,28 @@ $(SIZE_DIR)/synth/kloten_ecc.v: $(STAMP_DIR)/synth.sum
 # layout, which must list exactly the placed netlist's instances
 SIZE_SIGNOFF ?= $(SIGNOFF_RUN)
 SIZE_POWER := $(SIZE_SIGNOFF)/power/instances.tsv
+SIZE_TOP := $(if $(filter 2k,$(OUTLINE)),--top $(DESIGN_TOP))
 SIZE_REPORT = python3 scripts/size_report.py --netlist $(NETLIST) --cells $(SYNTH_DIR)/cells.rpt --results $(SYNTH_DIR)/results.rpt \
-    --placed $(LAYOUT_DIR)/final.v --kept $(SIZE_DIR)/synth/kloten_ecc.v
+    --placed $(LAYOUT_DIR)/final.v --kept $(KEPT_NETLIST) $(SIZE_TOP)
 SIZE_CASES := cut_line missing_instance unknown_instance wrong_total
 SIZE_REPORT_FILE := runs/size_report$(OUTPUT_SUFFIX).rst
 
-$(SIZE_REPORT_FILE): $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER) scripts/size_report.py
+$(SIZE_REPORT_FILE): $(NETLIST) $(KEPT_NETLIST) $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER) scripts/size_report.py
 	$(SIZE_REPORT) --power $(SIZE_POWER) --output $@
+
+# The same split from synthesis to the first placement, before any layout
+# is finished
+SIZE_PLACE_FILE := runs/size_report_place$(OUTPUT_SUFFIX).rst
+
+.PHONY: size-report-place
+
+size-report-place: $(NETLIST) $(KEPT_NETLIST) $(LAYOUT_DIR)/2_place.odb scripts/size_report.py
+	python3 scripts/size_report.py --netlist $(NETLIST) --cells $(SYNTH_DIR)/cells.rpt --results $(SYNTH_DIR)/results.rpt \
+	    --placed $(LAYOUT_DIR)/2_place.v --kept $(KEPT_NETLIST) $(SIZE_TOP) --output $(SIZE_PLACE_FILE)
 
 # Each case breaks a copy of the power table and must give its own failure
 .PHONY: size-report-broken
-size-report-broken: $(NETLIST) $(SIZE_DIR)/synth/kloten_ecc.v $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER)
+size-report-broken: $(NETLIST) $(KEPT_NETLIST) $(LAYOUT_DIR)/6_final.odb $(SIZE_POWER)
 	for case in $(SIZE_CASES); do \
 	    copy=$(CHECK_DIR)/size_broken/$$case; rm -rf $$copy; mkdir -p $$copy; \
 	    python3 tests/cases/power_broken.py $(SIZE_POWER) $$copy $$case; \
@@ -135,6 +183,11 @@ $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_STAMPS)/cts.sum
 
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_STAMPS)/route.sum
 	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
+
+# The route stage up to its repaired global routes (4_groute), for judging a
+# layout before detailed routing
+$(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_STAMPS)/route.sum
+	ROUTE_STOP=global $(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/groute.log
 
 $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef &: $(LAYOUT_STAMPS)/finish.sum
 	$(PNR_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log
@@ -158,18 +211,47 @@ $(LAYOUT_DIR)/floorplan_check.ok: $(LAYOUT_DIR)/2_place.odb scripts/check_floorp
 	done < $(LAYOUT_DIR)/floorplan_broken_expected.txt
 	touch $@
 
-# The derivative's regions: rows, the units planned for each with release
-# 3.0's placed area, and the placement as it landed. The broken inputs must
-# each be refused.
+# The derivatives' regions: rows, the units planned for each with their
+# area, and the placement as it landed. The compact derivative's plan takes
+# release 3.0's placed area by unit, the 2K derivative's its own synthesized
+# area. The broken inputs must each be refused.
 .PHONY: region-table region-table-broken
+
+ifeq ($(OUTLINE),2k)
+REGION_TABLE := doc/region_table_2k.rst
+REGION_NETLIST := $(NETLIST)
+else
+REGION_TABLE := doc/region_table.rst
+REGION_NETLIST := $(BUILD)/layout/final.v
+endif
+REGION_OPTIONS := $(if $(filter 2k,$(OUTLINE)),--outline 2k --top $(DESIGN_TOP))
 
 region-table: $(LAYOUT_DIR)/2_place.odb
 	python3 scripts/region_table.py --regions $(LAYOUT_DIR)/regions.txt --floorplan $(LAYOUT_DIR)/1_floorplan.def \
-	    --netlist $(BUILD)/layout/final.v --placed $(LAYOUT_DIR)/2_place.def --output doc/region_table.rst
+	    --netlist $(REGION_NETLIST) --placed $(LAYOUT_DIR)/2_place.def $(REGION_OPTIONS) --output $(REGION_TABLE)
 
 region-table-broken: $(LAYOUT_DIR)/2_place.odb
 	python3 tests/cases/region_table_broken.py $(LAYOUT_DIR)/regions.txt $(LAYOUT_DIR)/1_floorplan.def \
-	    $(BUILD)/layout/final.v $(CHECK_DIR)/region_table_broken
+	    $(REGION_NETLIST) $(CHECK_DIR)/region_table_broken $(REGION_OPTIONS)
+
+# The typical-only SRAM views carry their 10% derate in the flow's
+# constraints, every macro found by its LEF class, on the synthesized
+# netlist. A copy of the clocks that selects the macros by name and leaves
+# out the line buffer's must fail on those three.
+.PHONY: check-memory-derate check-memory-derate-broken
+
+check-memory-derate: $(NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	$(PNR) scripts/check_memory_derate.tcl 2>&1 | tee $(CHECK_DIR)/memory_derate.log
+	grep -q "^PASS memory derate$$" $(CHECK_DIR)/memory_derate.log
+
+check-memory-derate-broken: $(NETLIST)
+	@mkdir -p $(CHECK_DIR)/memory_derate_broken
+	python3 tests/cases/memory_derate_broken.py constraints/clocks.sdc $(CHECK_DIR)/memory_derate_broken/clocks.sdc
+	if DERATE_CLOCKS=$(CHECK_DIR)/memory_derate_broken/clocks.sdc $(PNR) scripts/check_memory_derate.tcl \
+	    > $(CHECK_DIR)/memory_derate_broken/check.log 2>&1; then echo "derate check passed a macro without the derate"; exit 1; fi
+	grep "^FAIL memory derate: u_line_buffer.u_mem0.u_macro (fakeram7_64x256) is timed at 1.050 of its view" \
+	    $(CHECK_DIR)/memory_derate_broken/check.log
 
 # The routed layout with the reserved M7 bands, drawn by the layout viewer
 LAYOUT_PICTURE := doc/images/kloten_ecc$(OUTPUT_SUFFIX).png
@@ -190,14 +272,36 @@ $(MACRO_PLAN_PICTURE): $(LAYOUT_DIR)/1_floorplan.odb flow/picture.tcl flow/pictu
 # report leaves them, with the macros' outlines. The broken inputs must each
 # be refused.
 CONGESTION_PICTURE := doc/images/congestion$(OUTPUT_SUFFIX).png
-CONGESTION_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram7_256x32.lef fakeram7_64x256.lef)
+CONGESTION_LEFS := $(MEMORY_LEFS)
 
 $(CONGESTION_PICTURE): $(LAYOUT_DIR)/4_route.odb scripts/congestion_map.py
 	@mkdir -p doc/images
 	python3 scripts/congestion_map.py --def $(LAYOUT_DIR)/4_route.def --report $(LAYOUT_DIR)/reports/4_route_congestion.rpt \
 	    $(addprefix --lef ,$(CONGESTION_LEFS)) --output $@
 
-.PHONY: congestion-map-broken
+# The same map from the global routes alone, before detailed routing
+.PHONY: congestion-map-broken congestion-groute
+
+congestion-groute: $(LAYOUT_DIR)/4_groute.odb
+	@mkdir -p doc/images
+	python3 scripts/congestion_map.py --def $(LAYOUT_DIR)/4_groute.def --report $(LAYOUT_DIR)/reports/4_route_congestion.rpt \
+	    $(addprefix --lef ,$(CONGESTION_LEFS)) --output $(CONGESTION_PICTURE)
+
+# Setup ends by clock pair and by unit at the 1.25 GHz grade in the
+# functional mode, down to SLACK_MAX ps: on the placement with ideal clocks,
+# and on the global routes with the built trees
+SLACK_MAX ?= 50
+SLACK_RUN = SLACK_GRADE=1250 SLACK_MODE=func SLACK_MAX=$(SLACK_MAX) $(PNR_ENV) $(PNR) scripts/slack_by_group.tcl
+
+.PHONY: slack-place slack-groute
+
+slack-place: $(LAYOUT_DIR)/2_place.odb
+	@mkdir -p $(CHECK_DIR)
+	SLACK_ODB=$(LAYOUT_DIR)/2_place.odb $(SLACK_RUN) 2>&1 | tee $(CHECK_DIR)/slack_place.txt
+
+slack-groute: $(LAYOUT_DIR)/4_groute.odb
+	@mkdir -p $(CHECK_DIR)
+	SLACK_ODB=$(LAYOUT_DIR)/4_groute.odb SLACK_ROUTES=global $(SLACK_RUN) 2>&1 | tee $(CHECK_DIR)/slack_groute.txt
 
 congestion-map-broken: $(LAYOUT_DIR)/4_route.odb
 	python3 tests/cases/congestion_broken.py $(LAYOUT_DIR)/4_route.def $(LAYOUT_DIR)/reports/4_route_congestion.rpt \
@@ -256,6 +360,17 @@ ci-compact-early-1250:
 
 ci-compact-lock:
 	$(MAKE) --no-print-directory OUTLINE=compact ci-lock
+
+# The 2K derivative in CI: its own synthesis and flow through global
+# placement with the floorplan and derate checks and the placed netlist
+# against the RTL, and its lock item at both grades
+.PHONY: ci-2k-flow ci-2k-lock
+
+ci-2k-flow:
+	$(MAKE) --no-print-directory OUTLINE=2k place check-floorplan check-memory-derate check-memory-derate-broken equiv-place
+
+ci-2k-lock:
+	$(MAKE) --no-print-directory OUTLINE=2k ci-lock
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/2_place.def -j $(CI_EARLY_JOBS) --out $(BUILD)/signoff_early$(OUTPUT_SUFFIX)
@@ -719,7 +834,7 @@ $(HANDOFF_SHIFT_MODELS): $(HANDOFF_DIR)/kloten_ecc_shift_%.lib: $(HANDOFF_DIR)/w
 # by default, or one of `signoff run $(SIGNOFF_CONFIG) --only ir --out DIR`.
 IR_DIR := $(BUILD)/ir$(OUTPUT_SUFFIX)
 IR_SIGNOFF ?= $(SIGNOFF_RUN)
-IR_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef fakeram_256x128.lef fakeram7_256x32.lef fakeram7_64x256.lef)
+IR_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(MEMORY_LEFS)
 IR_CONFIG ?= $(SIGNOFF_CONFIG)
 IR_REPORT = python3 scripts/ir_report.py --config $(IR_CONFIG) --def $(LAYOUT_DIR)/final.def $(addprefix --lef ,$(IR_LEFS))
 IR_CASES := missing_table renamed_column cut_line no_drop_item over_limit

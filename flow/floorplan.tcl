@@ -70,10 +70,12 @@ close $outline
 puts "outline [format %.3f $die_width] x [format %.3f $die_height] um for [format %.0f $cell_area] um2 of cells"
 
 # Macros
-proc macros_of {master_name} {
+# Macros are the instances of LEF class BLOCK, and each one's place in the
+# plan follows from its wrapper: syndrome and position tables, line buffer.
+proc macros_of {pattern} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master_name} {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
             lappend found [$inst getName]
         }
     }
@@ -84,21 +86,29 @@ proc snap {value grid} {
     return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
-set syndrome_tables [macros_of fakeram_256x128]
-set position_tables [macros_of fakeram7_256x32]
-set line_buffers [macros_of fakeram7_64x256]
-if {[llength $syndrome_tables] != 4 || [llength $position_tables] != 4 || [llength $line_buffers] != 3} {
-    error "expected 4, 4 and 3 memories, found [llength $syndrome_tables], [llength $position_tables] and [llength $line_buffers]"
+set syndrome_tables [macros_of {^u_tables\.u_syn[0-9]}]
+set position_tables [macros_of {^u_tables\.u_pos[0-9]}]
+set line_buffers [macros_of {^u_line_buffer\.u_mem[0-9]}]
+set all_macros [macros_of {}]
+if {[llength $syndrome_tables] != 4 || [llength $position_tables] != 4 || [llength $line_buffers] != 3 ||
+    [llength $all_macros] != 11} {
+    error "expected 4, 4 and 3 memories of 11, found [llength $syndrome_tables], [llength $position_tables] and\
+        [llength $line_buffers] of [llength $all_macros]"
 }
 
-proc master_size {master_name} {
-    set master [[ord::get_db] findMaster $master_name]
+# Each group has one master, whose size the plan takes
+proc master_size {names} {
+    set masters [lsort -unique [lmap name $names {[[[ord::get_db_block] findInst $name] getMaster] getName}]]
+    if {[llength $masters] != 1} {
+        error "macros [join $names {, }] have the masters $masters"
+    }
+    set master [[ord::get_db] findMaster $masters]
     set dbu [[ord::get_db_block] getDefUnits]
     return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
-lassign [master_size fakeram_256x128] syndrome_width syndrome_height
-lassign [master_size fakeram7_256x32] position_width position_height
-lassign [master_size fakeram7_64x256] buffer_width buffer_height
+lassign [master_size $syndrome_tables] syndrome_width syndrome_height
+lassign [master_size $position_tables] position_width position_height
+lassign [master_size $line_buffers] buffer_width buffer_height
 
 if {$floorplan(macro_plan) eq "pairs"} {
     # Widths across the die, west to east: line buffer pair with its channel,
@@ -106,9 +116,11 @@ if {$floorplan(macro_plan) eq "pairs"} {
     # between them. Every channel beside a macro holds at least the minimum row
     # width plus the halos; the lane channels take what is left, and space beyond
     # their target goes half to the lanes and half to the central channel.
+    # The 2K derivative's slices stand back to back, with no rows between.
     set site_width 0.054
     set row_channel [expr {$floorplan(min_row_width) + 2.0 * $floorplan(halo)}]
-    set fixed_width [expr {2.0 * $buffer_width + 4.0 * $syndrome_width + 3.0 * $row_channel}]
+    set row_channels [expr {$floorplan(slice_gap) eq "rows" ? 3.0 : 2.0}]
+    set fixed_width [expr {2.0 * $buffer_width + 4.0 * $syndrome_width + $row_channels * $row_channel}]
     set spare [expr {$core_width - $fixed_width - 2.0 * $floorplan(lane_channel)}]
     if {$spare >= 0} {
         set lane_channel [snap [expr {$floorplan(lane_channel) + $spare / 4.0}] $site_width]
@@ -119,7 +131,7 @@ if {$floorplan(macro_plan) eq "pairs"} {
         error "core width [format %.2f $core_width] um leaves lane channels of [format %.2f $lane_channel] um"
     }
     set buffer_channel [expr {ceil($row_channel / $site_width) * $site_width}]
-    set slice_gap $buffer_channel
+    set slice_gap [expr {$floorplan(slice_gap) eq "rows" ? $buffer_channel : 0.0}]
 } else {
     # The derivative's column plan. Widths across the die, west to east: the
     # line buffer's column, the west channel, then the trial bank: slice 0's
@@ -230,22 +242,32 @@ foreach {name x y orientation} $macro_plan {
 }
 close $plan
 
-# Regions of the column plan, each as rectangles of the core, for the region
-# table: the south band below the bank and the column, and each lane channel
-# with the notches beside its position tables. The west channel between the
-# column and the bank is too narrow for a row and carries wires only.
-if {$floorplan(macro_plan) eq "column"} {
+# Regions of the column plan and of the 2K derivative, each as rectangles of
+# the core, for the region table: the south band below the bank, and each
+# lane channel with the notches beside its position tables. In the column
+# plan the south band also runs below the line buffer's column, and the west
+# channel between the column and the bank is too narrow for a row and
+# carries wires only. In the 2K derivative's plan the line buffer, its
+# channel and the central channel form the west region.
+if {$floorplan(macro_plan) eq "column" || $floorplan(lane_bounds)} {
     set inner_x [expr {$bank_west + $syndrome_width + $lane_channel}]
     set east_x [expr {$core_x1 - $syndrome_width}]
     set notch [expr {$syndrome_width - $position_width}]
-    set column_x1 [expr {$core_x0 + $buffer_width}]
-    set region_boxes [list \
-        south_band [list $core_x0 $core_y0 $column_x1 $column_y] \
-        south_band [list $column_x1 $core_y0 $core_x1 $bank_y] \
+    if {$floorplan(macro_plan) eq "column"} {
+        set column_x1 [expr {$core_x0 + $buffer_width}]
+        set region_boxes [list \
+            south_band [list $core_x0 $core_y0 $column_x1 $column_y] \
+            south_band [list $column_x1 $core_y0 $core_x1 $bank_y]]
+    } else {
+        set region_boxes [list \
+            south_band [list $core_x0 $core_y0 $core_x1 $bank_y] \
+            west [list $core_x0 $bank_y $bank_west $core_y1]]
+    }
+    lappend region_boxes \
         lane_channel_0 [list [expr {$bank_west + $syndrome_width}] $syndrome_y $inner_x $core_y1] \
         lane_channel_0 [list [expr {$bank_west + $position_width}] $bank_y [expr {$inner_x + $notch}] $syndrome_y] \
         lane_channel_1 [list [expr {$inner_x + 2.0 * $syndrome_width}] $syndrome_y $east_x $core_y1] \
-        lane_channel_1 [list [expr {$inner_x + 2.0 * $syndrome_width - $notch}] $bank_y [expr {$east_x + $notch}] $syndrome_y]]
+        lane_channel_1 [list [expr {$inner_x + 2.0 * $syndrome_width - $notch}] $bank_y [expr {$east_x + $notch}] $syndrome_y]
     set regions [open $layout_dir/regions.txt w]
     puts $regions "# region x0_um y0_um x1_um y1_um, one rectangle a line, written by flow/floorplan.tcl"
     foreach {name box} $region_boxes {
@@ -369,6 +391,125 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Taps
 tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $floorplan(tap_distance) \
     -halo_width_x $floorplan(halo) -halo_width_y $floorplan(halo) -row_min_width $floorplan(min_row_width)
+
+# Lane bounds
+# Each slice's lanes and the logic at its tables' pins are bound to its own
+# lane channel, because on the compact derivative the placer gathered both
+# slices' lanes into one channel and slice 0's table reads crossed the bank.
+# Global placement keeps every other cell out of a region, so a slice's
+# group holds its registers, the logic in front of them back to the
+# registers, macros and ports that feed them, and the logic in front of its
+# tables' inputs. Cells that both slices need stay out of either.
+proc fan_in_cone {pins} {
+    set cone [dict create]
+    set queue $pins
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue iterm]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [regexp {^(DFF|SDF|ICG|DLL|DHL)} [$master getName]] || [dict exists $cone $inst]} {
+                continue
+            }
+            dict set cone $inst 1
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend queue $input
+                }
+            }
+        }
+    }
+    return [dict keys $cone]
+}
+
+if {$floorplan(lane_bounds)} {
+    foreach slice {0 1} {
+        set registers {}
+        foreach inst [$block getInsts] {
+            set name [string map [list \\ {}] [$inst getName]]
+            if {[string first "u_trial_bank.g_slice\[$slice\]." $name] == 0} {
+                lappend registers $inst
+            }
+        }
+        if {[llength $registers] == 0} {
+            error "no registers of slice $slice to bind"
+        }
+        set lane_pins [lmap inst $registers {expr {[set pin [$inst findITerm D]] eq "NULL" ? [continue] : $pin}}]
+        set lane_logic [fan_in_cone $lane_pins]
+
+        # The tables that feed the slice's lanes must be the ones that face
+        # its channel
+        set fed {}
+        foreach inst $lane_logic {
+            foreach input [$inst getITerms] {
+                set net [$input getNet]
+                if {![$input isInputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+                        lappend fed [[$driver getInst] getName]
+                    }
+                }
+            }
+        }
+        set own_tables [lsort [concat [lrange $syndrome_tables [expr {2 * $slice}] [expr {2 * $slice + 1}]] \
+            [lrange $position_tables [expr {2 * $slice}] [expr {2 * $slice + 1}]]]]
+        set fed_syndromes [lsort -unique [lsearch -all -inline $fed u_tables.u_syn*]]
+        set own_syndromes [lsearch -all -inline $own_tables u_tables.u_syn*]
+        if {$fed_syndromes ne $own_syndromes} {
+            error "slice $slice's lanes read [join $fed_syndromes {, }], the plan puts [join $own_syndromes {, }] at its channel"
+        }
+        set table_pins {}
+        foreach name $own_tables {
+            foreach iterm [[$block findInst $name] getITerms] {
+                if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+                    lappend table_pins $iterm
+                }
+            }
+        }
+        set members($slice) [lsort -unique [concat $registers $lane_logic [fan_in_cone $table_pins]]]
+    }
+    set shared [dict create]
+    foreach inst $members(0) {
+        dict set shared $inst 0
+    }
+    foreach inst $members(1) {
+        if {[dict exists $shared $inst]} {
+            dict set shared $inst 1
+        }
+    }
+    foreach slice {0 1} {
+        set region [odb::dbRegion_create $block lanes_$slice]
+        $region setRegionType INCLUSIVE
+        foreach {name box} $region_boxes {
+            if {$name eq "lane_channel_$slice"} {
+                lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+                odb::dbBox_create $region $x0 $y0 $x1 $y1
+            }
+        }
+        set count 0
+        set area 0.0
+        foreach inst $members($slice) {
+            if {[dict exists $shared $inst] && [dict get $shared $inst] == 1} {
+                continue
+            }
+            $region addInst $inst
+            incr count
+            set master [$inst getMaster]
+            set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        }
+        puts "lane bound $slice: $count cells, [format %.1f $area] um2"
+    }
+    puts "lane bounds: [llength [lsearch -all [dict values $shared] 1]] cells shared by both slices left free"
+}
 
 # Power grid
 source [file join [file dirname [info script]] pdn.tcl]

@@ -13,6 +13,16 @@ global_placement {*}$place(options) -density $place(density) -random_seed $place
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_placement -incremental {*}$place(options) -density $place(density) -random_seed $place(seed)
 
+# Lane bounds released
+# Global placement has put each slice's registers in its own lane channel.
+# The detailed placer keeps every cell outside a group out of a region, which
+# would push the lanes' own logic and the tables' merge out of the channels,
+# so the bounds go before legalization.
+foreach region [$block getRegions] {
+    puts "placement: bound [$region getName] released with [llength [$region getRegionInsts]] cells"
+    odb::dbRegion_destroy $region
+}
+
 # Spare cells, after the chains so that they stay out of them
 source [file join [file dirname [info script]] spares.tcl]
 

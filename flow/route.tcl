@@ -50,6 +50,12 @@ if {$worst_setup < $route(least_setup_slack)} {
 }
 save_stage 4_groute
 
+# ROUTE_STOP=global ends the stage here, to judge a layout before detailed
+# routing
+if {[setting ROUTE_STOP ""] eq "global"} {
+    exit
+}
+
 # Decap where the grid drops most, fed at the bumps
 # Activity propagated without vectors multiplies through the syndrome's XOR
 # trees to toggle rates far beyond one a cycle, so a flat activity stands in

@@ -8,11 +8,11 @@ proc setting {name default} {
 }
 
 # Design and kit
-set design kloten_ecc
+set design [setting DESIGN_TOP kloten_ecc]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set layout_dir [setting LAYOUT_DIR build/layout]
-set netlist [setting NETLIST build/synth/kloten_ecc.v]
+set netlist [setting NETLIST build/synth/$design.v]
 set sdc_files {
     constraints/grade_1250.sdc
     constraints/layout.sdc
@@ -29,7 +29,9 @@ set cell_lefs {}
 foreach vt $vt_tags {
     lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-set memory_masters {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+# The design's SRAM masters, which make takes from its design description.
+# Steps that pick macros out of the layout go by their LEF class instead.
+set memory_masters [setting MEMORY_MASTERS {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}]
 set macro_lefs [lmap memory $memory_masters {string cat $platform/lef/$memory.lef}]
 
 # Corners
@@ -77,6 +79,8 @@ set floorplan(lane_channel) 34.0
 set floorplan(min_lane_channel) 30.0
 set floorplan(min_south_band) 30.0
 set floorplan(stack_gap) 0.48
+set floorplan(slice_gap) rows
+set floorplan(lane_bounds) 0
 
 # Pins
 set pins(horizontal_layers) {M4}
@@ -227,8 +231,18 @@ if {$flow_outline eq "compact"} {
 } elseif {$flow_outline eq "block"} {
     set floorplan(macro_plan) pairs
     set power(straps_to_die_edge) 0
+} elseif {$flow_outline eq "2k"} {
+    # The 2K derivative (OUTLINE=2k): the block's 3:2 outline at 50% of its
+    # own cell and macro areas, and the block's plan with tables twice as
+    # wide. The slices stand back to back, since a row channel between them
+    # would narrow the lane channels to about 26 um. Each slice's lane
+    # registers are bound to their own lane channel.
+    set floorplan(macro_plan) pairs
+    set floorplan(slice_gap) 0
+    set floorplan(lane_bounds) 1
+    set power(straps_to_die_edge) 0
 } else {
-    error "OUTLINE is block or compact, not $flow_outline"
+    error "OUTLINE is block, compact or 2k, not $flow_outline"
 }
 
 # Finish

@@ -53,7 +53,7 @@ set target(halo) 0.27
 set target(straps_per_bump) 3
 set target(pin_order) [setting PIN_ORDER_REFERENCE build/layout/pin_order.txt]
 
-# The derivative's own outline, bands, bumps and line-buffer plan
+# The derivatives' own outlines, bands, bumps and line-buffer plans
 if {$flow_outline eq "compact"} {
     set target(utilization) 0.65
     set target(aspect) 1.0
@@ -62,6 +62,12 @@ if {$flow_outline eq "compact"} {
     set target(die_area) {33905.0 33910.0}
     set target(m7_bands) 15
     set target(bumps) 16
+} elseif {$flow_outline eq "2k"} {
+    set target(aspect_name) 3:2
+    set target(die) {294.84 196.56}
+    set target(die_area) {57951.0 57956.0}
+    set target(m7_bands) 24
+    set target(bumps) 24
 } else {
     set target(aspect_name) 3:2
     set target(die) {256.77 171.18}
@@ -125,14 +131,20 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-proc macros_of {master_name} {
-    return [lmap inst $::macros {expr {[[$inst getMaster] getName] eq $master_name ? $inst : [continue]}}]
+# Each macro's part in the plan follows from its wrapper, and each part has
+# one master
+proc macros_of {pattern} {
+    return [lmap inst $::macros {expr {[regexp $pattern [string map [list \\ {}] [$inst getName]]] ? $inst : [continue]}}]
 }
-set syndrome_tables [macros_of fakeram_256x128]
-set position_tables [macros_of fakeram7_256x32]
-set line_buffers [macros_of fakeram7_64x256]
-check "macros: 4, 4 and 3" {[llength $syndrome_tables] == 4 && [llength $position_tables] == 4 && [llength $line_buffers] == 3} \
-    "[llength $syndrome_tables] [llength $position_tables] [llength $line_buffers]"
+set syndrome_tables [macros_of {^u_tables\.u_syn[0-9]}]
+set position_tables [macros_of {^u_tables\.u_pos[0-9]}]
+set line_buffers [macros_of {^u_line_buffer\.u_mem[0-9]}]
+check "macros: 4, 4 and 3 of 11" {[llength $syndrome_tables] == 4 && [llength $position_tables] == 4 && [llength $line_buffers] == 3 &&
+    [llength $macros] == 11} "[llength $syndrome_tables] [llength $position_tables] [llength $line_buffers] of [llength $macros]"
+foreach group {syndrome_tables position_tables line_buffers} {
+    set masters [lsort -unique [lmap inst [set $group] {[$inst getMaster] getName}]]
+    check "macros: one master for the $group" {[llength $masters] == 1} $masters
+}
 
 # A macro's pins are on its west edge in R0 and its east edge in MY
 proc pin_side {inst} {
@@ -207,7 +219,7 @@ foreach syndrome $syndrome_tables {
 }
 
 set orientations [lsort -unique [lmap inst $line_buffers {$inst getOrient}]]
-if {$flow_outline eq "block"} {
+if {$flow_outline in {block 2k}} {
     check "line buffers: R0 and MY" {$orientations eq {MY R0}} $orientations
 } else {
     # Column at the west core edge, top flush with the north core edge to
@@ -237,17 +249,6 @@ if {$flow_outline eq "block"} {
     check "line buffers: a column at the west core edge, flush with the north edge, facing east" {[llength $faults] == 0} \
         [join $faults ", "]
 
-    # The inner tables of both slices stand back to back, and so do their
-    # position tables
-    lassign [lrange $by_x 1 2] inner_west inner_east
-    set touching [expr {[[$inner_east getBBox] xMin] == [[$inner_west getBBox] xMax]}]
-    set inner_positions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $position_tables]
-    lassign [lrange $inner_positions 1 2] position_west position_east
-    set touching [expr {$touching && [[$position_east getBBox] xMin] == [[$position_west getBBox] xMax]}]
-    check "slices 0 and 1: inner tables back to back" \
-        {$touching && [pin_side $inner_west] eq "west" && [pin_side $inner_east] eq "east"} \
-        "[$inner_west getName] [$inner_west getOrient], [$inner_east getName] [$inner_east getOrient]"
-
     # West channel between the column and the bank
     # It is too narrow for a row once the halos are cut, as the block's
     # channel between its upper line-buffer pair is, so it carries only the
@@ -266,6 +267,63 @@ if {$flow_outline eq "block"} {
         }
     }
     check "west channel: free of rows" {$channel_rows == 0} "$channel_rows rows"
+}
+
+# The inner tables of both slices stand back to back in both derivatives,
+# and so do their position tables
+if {$flow_outline in {compact 2k}} {
+    lassign [lrange $by_x 1 2] inner_west inner_east
+    set touching [expr {[[$inner_east getBBox] xMin] == [[$inner_west getBBox] xMax]}]
+    set inner_positions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $position_tables]
+    lassign [lrange $inner_positions 1 2] position_west position_east
+    set touching [expr {$touching && [[$position_east getBBox] xMin] == [[$position_west getBBox] xMax]}]
+    check "slices 0 and 1: inner tables back to back" \
+        {$touching && [pin_side $inner_west] eq "west" && [pin_side $inner_east] eq "east"} \
+        "[$inner_west getName] [$inner_west getOrient], [$inner_east getName] [$inner_east getOrient]"
+}
+
+# Lane bounds
+# Each slice's registers stand in its own lane channel, the rectangles that
+# the floorplan wrote for the region table and bound them to
+if {$floorplan(lane_bounds)} {
+    set regions_file [file join [file dirname $database] regions.txt]
+    set channels [dict create]
+    if {[file exists $regions_file]} {
+        set listing [open $regions_file]
+        foreach line [split [read $listing] \n] {
+            if {[regexp {^(lane_channel_[01]) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+) ([-0-9.]+)$} $line -> name x0 y0 x1 y1]} {
+                dict lappend channels $name [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+            }
+        }
+        close $listing
+    }
+    foreach slice {0 1} {
+        set boxes [expr {[dict exists $channels lane_channel_$slice] ? [dict get $channels lane_channel_$slice] : {}}]
+        set registers 0
+        set outside {}
+        foreach inst [$block getInsts] {
+            if {[string first "u_trial_bank.g_slice\[$slice\]." [string map [list \\ {}] [$inst getName]]] != 0} {
+                continue
+            }
+            incr registers
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set inside 0
+            foreach bound $boxes {
+                lassign $bound x0 y0 x1 y1
+                if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                    set inside 1
+                }
+            }
+            if {!$inside} {
+                lappend outside [$inst getName]
+            }
+        }
+        check "lanes: slice $slice's registers in lane channel $slice" \
+            {[llength $boxes] > 0 && $registers > 0 && [llength $outside] == 0} \
+            "[llength $boxes] rectangles in $regions_file, $registers registers, [llength $outside] outside, such as [lindex $outside 0]"
+    }
 }
 
 # Keep-outs

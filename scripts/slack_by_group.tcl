@@ -4,7 +4,10 @@
 # SLACK_GRADE the grade file (1125 or 1250) and SLACK_MODE the mode. The
 # functional constraints are read as sign-off lists them for that mode.
 # SLACK_ODB names a database before the clock tree instead, which is read with
-# placement parasitics and ideal clocks.
+# placement parasitics and ideal clocks. With SLACK_ROUTES=global it names a
+# database with built trees, which is routed globally again for its
+# parasitics. SLACK_MAX (ps, 0 by default) takes in every end up to that
+# slack.
 
 source flow/settings.tcl
 
@@ -19,6 +22,8 @@ set status [catch {
     set grade [need SLACK_GRADE]
     set mode [need SLACK_MODE]
     set placed [expr {[info exists ::env(SLACK_ODB)] && $::env(SLACK_ODB) ne ""}]
+    set routed [expr {[setting SLACK_ROUTES ""] eq "global"}]
+    set slack_max [setting SLACK_MAX 0]
 
     # Views and parasitics
     set_thread_count 4
@@ -27,6 +32,9 @@ set status [catch {
     }
     if {$placed} {
         read_db $::env(SLACK_ODB)
+        if {$routed} {
+            set ::clock_tree_built 1
+        }
     } else {
         read_lef $tech_lef
         foreach lef [concat $cell_lefs $macro_lefs] {
@@ -41,15 +49,21 @@ set status [catch {
     foreach file [list grade_$grade $mode clocks ports exceptions] {
         read_sdc constraints/$file.sdc
     }
-    if {$placed} {
+    if {$placed && $routed} {
+        set_wire_values
+        set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+        set_global_routing_layer_adjustment $route(signal_layers) $route(adjustment)
+        global_route
+        estimate_parasitics -global_routing
+    } elseif {$placed} {
         set_wire_values
         estimate_parasitics -placement
     }
 
-    # Every failing end, once
-    set ends [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+    # Every end at or below the limit, once
+    set ends [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
     if {[llength $ends] == 0} {
-        puts "no failing setup end"
+        puts "no setup end at or below $slack_max ps"
     }
     set groups {}
     set units {}
@@ -65,7 +79,7 @@ set status [catch {
         set finish_name [get_full_name $to_pin]
         set key "$launch -> $capture"
         if {![dict exists $groups $key]} {
-            dict set groups $key [list 0 0.0 0.0 "" ""]
+            dict set groups $key [list 0 0.0 1e30 "" ""]
         }
         lassign [dict get $groups $key] count total worst worst_start worst_end
         if {$slack < $worst} {
@@ -79,14 +93,14 @@ set status [catch {
         }]
         set unit [join $unit " -> "]
         if {![dict exists $units $unit]} {
-            dict set units $unit [list 0 0.0 0.0]
+            dict set units $unit [list 0 0.0 1e30]
         }
         lassign [dict get $units $unit] count total worst
         dict set units $unit [list [incr count] [expr {$total + $slack}] [expr {min($worst, $slack)}]]
     }
 
     # Tables
-    puts [format "failing setup ends: %d, total %.1f ps" [llength $ends] \
+    puts [format "setup ends at or below %s ps: %d, total %.1f ps" $slack_max [llength $ends] \
               [tcl::mathop::+ 0.0 {*}[lmap {key value} $groups {lindex $value 1}]]]
     puts "by clock pair: ends, total ps, worst ps, worst path"
     foreach {key value} $groups {

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # A syndrome table turned so that its pins face away from its lanes
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "R0"} {
+    if {[[$inst getMaster] isBlock] && [string match u_tables.u_syn* [$inst getName]] && [$inst getOrient] eq "R0"} {
         $inst setPlacementStatus PLACED
         $inst setOrient MY
         break
@@ -52,6 +52,21 @@ if {$flow_outline eq "compact"} {
     }
     lappend expected "FAIL line buffers: a column at the west core edge" "FAIL west channel: at least " \
         "FAIL M8 and M9: 3 straps of its net across every bump's square"
+}
+
+# The 2K derivative's first register of slice 0 moved into slice 1's channel
+if {$flow_outline eq "2k"} {
+    set listing [open $layout_dir/regions.txt]
+    regexp -line {^lane_channel_1 ([-0-9.]+) ([-0-9.]+) } [read $listing] -> x y
+    close $listing
+    set dbu [$block getDefUnits]
+    foreach inst [$block getInsts] {
+        if {[string first "u_trial_bank.g_slice\[0\]." [string map [list \\ {}] [$inst getName]]] == 0} {
+            $inst setLocation [expr {round(($x + 1.0) * $dbu)}] [expr {round(($y + 1.0) * $dbu)}]
+            break
+        }
+    }
+    lappend expected "FAIL lanes: slice 0's registers in lane channel 0"
 }
 
 write_db $layout_dir/floorplan_broken.odb
