@@ -1,0 +1,60 @@
+# Sign-off settings that both grades of the 2K-pattern derivative share:
+# memories, crossings, scan and the extra benches
+
+# Memories
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit ships no model for this one
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func", "mbist"]
+reason = "asynchronous assertion, released through u_rst_sync_core and u_rst_sync_ctrl"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizers are bypassed and the tester drives the resets directly"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "IEEE 1149.1 TAP reset, clears the TAP flops directly and is released with tck stopped or TMS high"
+
+# TAP and core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_run"]
+reason = "MBIST run bit from tck into the core, two flops in u_mbist.u_run_sync"
+
+# Scan is stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement, and the RTL leaves scan_in unread and scan_out low"
+
+# Extra benches
+# None yet. The block's extra benches drive two lanes and the block's
+# tables, so the derivative's own join here with its testbench.
+
+# MBIST status
+# The capture takes done one tck cycle after it left its synchronizer, ANDed
+# with the synchronizer's output, so done rises a cycle after pass and fail and
+# falls at once. Each bit is still a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.mbist_running", "u_mbist.mbist_done", "u_mbist.mbist_pass", "u_mbist.mbist_fail"]
+reason = "MBIST status from the core into tck, two flops a bit in u_tap.u_status_sync, with done taken into the capture one tck cycle late through u_tap.done_late, so that a capture never reads done ahead of pass and fail"
