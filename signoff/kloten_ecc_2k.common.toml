@@ -46,9 +46,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement, and the RTL leaves scan_in unread and scan_out low"
 
-# Extra benches
-# None yet. The block's extra benches drive two lanes and the block's
-# tables, so the derivative's own join here with its testbench.
+# MBIST with stuck bits forced on the macros' read data, which the ports
+# cannot make. The default step sticks every 51st bit of each memory to keep
+# the run short; the own checks stick all 2,048.
+[[extra_bench]]
+top = "kecc_2k_mbist_fault_tb"
+files = ["tb/kecc_2k_mbist_fault_tb.sv"]
+plusargs = ["+bit_step=51"]
+
+# The block's release 2.0 bench drives two lanes over the block's 1,024
+# entries and leaves the derivative's high halves unloaded, so it does not
+# run here, and its entry race and trial mask runs have no derivative twin yet.
 
 # MBIST status
 # The capture takes done one tck cycle after it left its synchronizer, ANDed
