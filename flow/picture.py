@@ -9,7 +9,8 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 vt_tags = ["R", "L", "SL"]
-memories = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
+# The design's own SRAMs, as make passes them, else the block's
+memories = os.environ.get("MEMORY_MASTERS", "").split() or ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
 
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))

@@ -7,7 +7,8 @@ import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 vt_tags = ["R", "L", "SL"]
-memories = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
+# The design's own SRAMs, as make passes them, else the block's
+memories = os.environ.get("MEMORY_MASTERS", "").split() or ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
 
 # The platform's technology gives the LEF/DEF layer map. Its own LEF paths
 # count from the DEF's folder, so the LEF files are named here in full.

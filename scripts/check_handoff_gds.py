@@ -1,11 +1,14 @@
 # Hand-off GDS read back: klayout -zz -rd gds_path=GDS -rd abstract_path=LEF -rd bands_path=BANDS -r scripts/check_handoff_gds.py
 
+import os
 import re
 import sys
+from pathlib import Path
 
 import pya
 
-memories = {"fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"}
+# The top level, as make passes it
+top_name = os.environ.get("DESIGN_TOP", "kloten_ecc")
 failures = []
 
 
@@ -27,8 +30,8 @@ def check():
     layout = pya.Layout()
     layout.read(gds_path)
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != ["kloten_ecc"]:
-        raise RuntimeError(f"top cells {tops}, not kloten_ecc alone")
+    if tops != [top_name]:
+        raise RuntimeError(f"top cells {tops}, not {top_name} alone")
     top = layout.top_cell()
 
     # Outline
@@ -40,9 +43,16 @@ def check():
         print(f"PASS GDS outline: {width} x {height} um, as the abstract")
 
     # Cell drawings
-    # The memories have no drawing in the kit and stay empty.
+    # The memories have no drawing in the kit and stay empty. They are the
+    # masters of class BLOCK in the kit's LEF files, whatever their names.
+    lef_folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+
+    def is_macro(name):
+        lef = lef_folder / f"{name}.lef"
+        return lef.is_file() and re.search(r"^\s*CLASS\s+BLOCK\b", lef.read_text(), re.M) is not None
+
     empty = sorted(layout.cell(index).name for index in top.each_child_cell()
-                   if layout.cell(index).bbox().empty() and layout.cell(index).name not in memories)
+                   if layout.cell(index).bbox().empty() and not is_macro(layout.cell(index).name))
     if empty:
         fail(f"GDS: {len(empty)} cells have no drawing, such as {', '.join(empty[:5])}")
     else:

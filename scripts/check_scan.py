@@ -16,7 +16,11 @@ MARGIN = 64
 # Every ASAP7 scan flop has QN alone, so each stage inverts in shift.
 SCAN_FLOP = re.compile(r"SDF[HL]x\d+(p\d+)?_ASAP7_75t_(R|L|SL)$")
 EMPTY_CELL = re.compile(r"(FILLER|FILLERxp5|DECAP\w*|TAPCELL\w*)_ASAP7_75t_(R|L|SL)$")
-MEMORIES = ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
+# The top level, as make passes it
+TOP = os.environ.get("DESIGN_TOP", "kloten_ecc")
+# The design's own SRAMs, as make passes them, else the block's. A master
+# without a model stops the check.
+MEMORIES = os.environ.get("MEMORY_MASTERS", "").split() or ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 PORT = re.compile(r"^\s*(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
 
@@ -91,7 +95,7 @@ def read_netlist(path, stripped):
                 masters[name] = match.group(1)
                 if EMPTY_CELL.match(match.group(1)):
                     continue
-            if line.startswith("module kloten_ecc"):
+            if re.match(rf"module {TOP}\b", line):
                 in_top = True
             port = PORT.match(line)
             if in_top and port:
@@ -99,7 +103,7 @@ def read_netlist(path, stripped):
                 ports.append((port.group(1), port.group(5), width))
             target.write(line)
     if not in_top:
-        fail(f"{path}: no module kloten_ecc")
+        fail(f"{path}: no module {TOP}")
     return masters, ports
 
 
@@ -191,7 +195,7 @@ def write_bench(work, ports, cycles, patterns):
         kind = "logic" if direction == "input" else "wire"
         lines.append(f"  {kind} [{width - 1}:0] {name};")
     lines.append("  logic [15:0] pattern [0:{}];".format(cycles - 1))
-    lines.append("  kloten_ecc dut (.*);")
+    lines.append(f"  {TOP} dut (.*);")
     for name, half in clocks.items():
         lines.append(f"  initial begin {name} = 0; forever #{half} {name} = ~{name}; end")
     lines.append("  initial begin")

@@ -44,7 +44,7 @@ set status [catch {
     set_thread_count 3
     set layout_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "build/layout"}]
     set platform $::env(FLOW_HOME)/platforms/asap7
-    set memories {fakeram_256x128 fakeram7_256x32 fakeram7_64x256}
+    set memories $memory_masters
 
     # Views at the slow corner
     read_lef [need $platform/lef/asap7_tech_1x_201209.lef]
@@ -137,8 +137,8 @@ set status [catch {
     foreach clock $clocks {
         set arrivals {}
         foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-            set master [get_property [get_cells -of_objects $pin] ref_name]
-            if {[string match fakeram* $master] || [string match ICG* $master]} {
+            set cell [get_cells -of_objects $pin]
+            if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
                 continue
             }
             set arrival [get_property $pin arrival_max_rise]

@@ -16,9 +16,9 @@ GATE = re.compile(r"^ICG")
 TREE_MASTER = re.compile(r"^(BUF|INV)")
 TREE_NAME = re.compile(r"^clkbuf_")
 LEAF_NAME = re.compile(r"^clkbuf_leaf_")
-MACRO = re.compile(r"^fakeram")
-LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-        "fakeram_256x128.lef", "fakeram7_256x32.lef", "fakeram7_64x256.lef")
+CELL_LEFS = ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
+# The design's own SRAMs, as make passes them, else the block's
+MEMORIES = os.environ.get("MEMORY_MASTERS", "").split() or ["fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256"]
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)")
 PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
@@ -45,7 +45,9 @@ def read_lefs(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                macros[name] = {"size": (0.0, 0.0), "pins": {}}
+                macros[name] = {"size": (0.0, 0.0), "pins": {}, "block": False}
+            elif name and not pin and words[0] == "CLASS":
+                macros[name]["block"] = words[1] == "BLOCK"
             elif name and words[0] == "SIZE":
                 macros[name]["size"] = (float(words[1]), float(words[3]))
             elif name and words[0] == "PIN":
@@ -134,7 +136,7 @@ class Design:
 
     def kind(self, inst, pin):
         master = self.master(inst)
-        if MACRO.match(master):
+        if self.macros[master]["block"]:
             return "macro"
         if GATE.match(master):
             return "gate" if pin == "CLK" else "other"
@@ -331,7 +333,7 @@ def main():
     parser.add_argument("--against", type=Path, help="an earlier table, to list the nets whose leaves changed")
     parser.add_argument("--changes", type=int, default=10)
     args = parser.parse_args()
-    macros = read_lefs([args.lef_dir / name for name in LEFS])
+    macros = read_lefs([args.lef_dir / name for name in CELL_LEFS] + [args.lef_dir / f"{name}.lef" for name in MEMORIES])
     rows, totals = report(args.place or args.layout / "2_place.def", args.layout / "3_cts.def", macros)
     write_rows(rows, args.output)
 

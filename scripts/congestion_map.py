@@ -13,6 +13,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ir_report  # noqa: E402
 
 MEMORIES = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_64x256")
+# Fixed cells that are no macro and need no LEF here
+PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 MARGIN = 8
 
 BACKGROUND = (244, 243, 238)
@@ -27,6 +29,8 @@ UNITS_LINE = re.compile(r"^UNITS DISTANCE MICRONS (\d+) ;")
 DIE_LINE = re.compile(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;")
 COMPONENT = re.compile(r"^- (\S+) (\S+)")
 PLACEMENT = re.compile(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)")
+FIXED = re.compile(r"\+ (?:FIXED|COVER) \(")
+LEF_MACRO = re.compile(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\b", re.M | re.S)
 
 TYPE_LINE = re.compile(r"^violation type: (Horizontal|Vertical) congestion$")
 SOURCES_LINE = re.compile(r"^\tsrcs:( net:\S+)*\s*$")
@@ -39,7 +43,22 @@ def fail(message):
     sys.exit(1)
 
 
-def read_def(path):
+def read_classes(paths):
+    """Masters that the LEF files describe, and those of class BLOCK among them."""
+    known, blocks = set(), set()
+    for path in paths:
+        if not Path(path).is_file():
+            fail(f"no file {path}")
+        for name, body in LEF_MACRO.findall(Path(path).read_text()):
+            known.add(name)
+            if re.search(r"^\s*CLASS\s+BLOCK\b", body, re.M):
+                blocks.add(name)
+    return known, blocks
+
+
+def read_def(path, known, blocks):
+    # Macros are the instances of class BLOCK. A fixed instance of a master
+    # that no LEF describes stops the map, so that no macro goes missing.
     if not path.is_file():
         fail(f"no file {path}")
     units, die, macros = 1000, None, []
@@ -62,7 +81,10 @@ def read_def(path):
             if not statement.endswith(";"):
                 continue
             component, placement = COMPONENT.match(statement), PLACEMENT.search(statement)
-            if component and component[2].startswith("fakeram"):
+            if component and FIXED.search(statement) and component[2] not in known \
+                    and not PHYSICAL.match(component[2]):
+                fail(f"{path}: fixed instance {component[1]} of {component[2]} is in no LEF")
+            if component and component[2] in blocks:
                 if not placement:
                     fail(f"{path}: macro {component[1]} is not placed")
                 macros.append((component[1], component[2], int(placement[1]), int(placement[2]), placement[3]))
@@ -155,10 +177,12 @@ def main():
 
     lefs = arguments.lef
     if not lefs:
+        # The design's own SRAMs, as make passes them, else the block's
         flow = os.environ.get("FLOW_HOME") or fail("FLOW_HOME is not set and no --lef was given")
-        lefs = [Path(flow) / "platforms/asap7/lef" / f"{memory}.lef" for memory in MEMORIES]
+        memories = os.environ.get("MEMORY_MASTERS", "").split() or MEMORIES
+        lefs = [Path(flow) / "platforms/asap7/lef" / f"{memory}.lef" for memory in memories]
     edges = read_report(arguments.report)
-    die, macros = read_def(arguments.layout)
+    die, macros = read_def(arguments.layout, *read_classes(lefs))
     try:
         _, _, sizes = ir_report.read_lefs([Path(lef) for lef in lefs])
     except ir_report.ReportError as error:

@@ -1,15 +1,16 @@
 #!/usr/bin/env python3
 # Inputs of the congestion map with one fault each, and the FAIL line that the map must give
 
+import os
 import re
 import subprocess
 import sys
 from pathlib import Path
 
 
-def run(work, layout, report, name):
+def run(work, layout, report, name, lefs=()):
     command = ["python3", "scripts/congestion_map.py", "--def", str(layout), "--report", str(report),
-               "--output", str(work / f"{name}.png")]
+               "--output", str(work / f"{name}.png")] + [word for lef in lefs for word in ("--lef", str(lef))]
     return subprocess.run(command, capture_output=True, text=True)
 
 
@@ -40,6 +41,13 @@ def main():
             if line.startswith("END COMPONENTS"):
                 break
 
+    # The LEF files of every macro master but the line buffer's
+    masters = sorted(set(re.findall(r"^\s*- \S+ (\S+) .*\+ FIXED", layout.read_text(), re.M)) - {"TAPCELL_ASAP7_75t_R"})
+    folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    partial = [folder / f"{master}.lef" for master in masters if master != "fakeram7_64x256"]
+    if len(partial) != len(masters) - 1:
+        sys.exit(f"no line-buffer macro among the fixed masters {masters} of {layout}")
+
     empty = work / "congestion_empty.rpt"
     empty.write_text("")
     missing = work / "congestion_missing.rpt"
@@ -52,6 +60,8 @@ def main():
          r"^FAIL congestion map: .*final_without_die\.def: no DIEAREA$"),
         ("missing report", run(work, layout, missing, "missing"),
          r"^FAIL congestion map: no file .*congestion_missing\.rpt$"),
+        ("layout with a macro whose LEF is missing", run(work, layout, report, "partial", partial),
+         r"^FAIL congestion map: .*: fixed instance u_line_buffer\.u_mem\d\.u_macro of fakeram7_64x256 is in no LEF$"),
     ]
     failures = 0
     for name, result, expected in refused:
