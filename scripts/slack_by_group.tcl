@@ -89,7 +89,7 @@ set status [catch {
         }
         dict set groups $key [list [incr count] [expr {$total + $slack}] $worst $worst_start $worst_end]
         set unit [lmap name [list $start_name $finish_name] {
-            regsub {^clockgate\$.*} [lindex [split $name ./] 0] {clock gates}
+            regsub {^clockgate\$.*} [regsub {\[[0-9]+\]$} [lindex [split $name ./] 0] {}] {clock gates}
         }]
         set unit [join $unit " -> "]
         if {![dict exists $units $unit]} {
@@ -108,7 +108,7 @@ set status [catch {
         puts [format "  %-22s %5d %10.1f %7.1f  %s -> %s" $key $count $total $worst $worst_start $worst_end]
     }
     puts "by unit, start -> end: ends, total ps, worst ps"
-    foreach {key value} [lsort -stride 2 -index {1 1} -real $units] {
+    foreach {key value} [lsort -stride 2 -index {1 2} -real $units] {
         lassign $value count total worst
         puts [format "  %-40s %5d %10.1f %7.1f" $key $count $total $worst]
     }
