@@ -26,8 +26,8 @@ report_stage 6_eco_before
 proc clock_arrivals {clock} {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {![string match fakeram* $master] && ![string match ICG* $master]} {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_memory] && ![get_property $cell is_clock_gate]} {
             lappend arrivals [get_property $pin arrival_max_rise]
         }
     }

@@ -11,8 +11,8 @@ estimate_parasitics -placement
 foreach clock {clk clk_ctrl} {
     set arrivals {}
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match fakeram* $master] || [string match ICG* $master]} {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
             continue
         }
         lappend arrivals [get_property $pin arrival_max_rise]
