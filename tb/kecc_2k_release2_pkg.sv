@@ -1,0 +1,162 @@
+// Release 2.0 runs of the 2K-pattern derivative, on the block's release 2.0 bench
+
+package kecc_2k_release2_pkg;
+  import kecc_ref_pkg::*;
+  import kecc_bench_pkg::*;
+  import kecc_bench_2k_pkg::*;
+  import kecc_release2_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  class kecc_2k_release2_bench extends kecc_release2_bench;
+
+    kecc_model_2k model_2k;
+    logic [31:0] entry_position [ENTRIES];
+
+    // The block's runs scale their waits by 9216 / lanes, a walk over 1,024
+    // entries. The derivative walks 2,048 entries in the same time with twice
+    // the lanes, so those runs get half of +lanes.
+    function new();
+      super.new();
+      lanes = lanes * 1024 / ENTRIES;
+      model_2k = new();
+      model = model_2k;
+      for (int k = 0; k < ENTRIES; k++)
+        entry_position[k] = '0;
+    endfunction
+
+    task write_staged(input logic [127:0] contrib);
+      for (int n = 0; n < 4; n++)
+        reg_write(REG_TBL_CONTRIB0 + 16'(4*n), contrib[32*n +: 32]);
+    endtask
+
+    // All 2,048 entries from the model and entry_position. A contribution
+    // equal to the staged one is not written again, so a zero entry costs
+    // one write.
+    task load_entries();
+      logic [127:0] staged = '0;
+      reg_write(REG_TBL_INDEX, 32'd0);
+      write_staged('0);
+      for (int k = 0; k < ENTRIES; k++) begin
+        for (int n = 0; n < 4; n++)
+          if (model_2k.entry_contrib[k][32*n +: 32] != staged[32*n +: 32])
+            reg_write(REG_TBL_CONTRIB0 + 16'(4*n), model_2k.entry_contrib[k][32*n +: 32]);
+        staged = model_2k.entry_contrib[k];
+        reg_write(REG_TBL_POS, entry_position[k]);
+      end
+      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after 2,048 commits");
+    endtask
+
+    // The block's entry race loads entries 0 to 1023 and nothing else. The
+    // SRAMs power up unknown, so the high halves get zeros first, which the
+    // core resets that follow leave in place. The reset at the end also
+    // clears the controller's credit count, which power_on leaves alone.
+    task zero_high_halves();
+      power_on(1'b0);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_2K, "ID");
+      reg_write(REG_TBL_INDEX, 32'd1024);
+      write_staged('0);
+      for (int k = 1024; k < ENTRIES; k++) begin
+        reg_write(REG_TBL_POS, 32'd0);
+        model_2k.set_entry(k, '0);
+        entry_position[k] = '0;
+      end
+      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after entry 2047");
+      core_reset_now();
+      cycles(4);
+    endtask
+
+    task run_entry_race_2k();
+      zero_high_halves();
+      run_entry_race();
+    endtask
+
+    // Entry k of the run sits in pair k mod 4, half (k / 4) mod 2 and row
+    // 37k mod 256, so the 72 entries cover every pair, both halves and rows
+    // over the whole depth, and the logged index uses all 11 bits
+    function int entry_place(int k);
+      return 1024 * ((k / 4) % 2) + 4 * ((37 * k) % 256) + k % 4;
+    endfunction
+
+    // The block's trial-mask run over 2,048 entries: eight lines a device,
+    // each hitting an entry of its own whose position fields name its three
+    // bits in the order that placed_bits gives
+    task run_trial_mask_2k();
+      int mark = 5;
+      int index [10][8];
+      int loaded = 0;
+      int tags [$];
+      int held;
+      bit overflow;
+      logic [31:0] entry [$];
+
+      power_on(1'b0);
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_2K, "ID");
+
+      // One entry a line, zeros elsewhere
+      model_2k.clear_entries();
+      for (int k = 0; k < ENTRIES; k++)
+        entry_position[k] = '0;
+      for (int d = 0; d < 10; d++) begin
+        if (d != mark) begin
+          for (int r = 0; r < 8; r++) begin
+            int place = entry_place(loaded);
+            index[d][r] = place;
+            model_2k.set_entry(place, placed_bits(d, r, entry_position[place]));
+            loaded++;
+          end
+        end
+      end
+      load_entries();
+      set_config(1'b1, mark, 1'b1);
+      clear_logs();
+
+      // Eight searches a device, then its eight log entries
+      for (int d = 0; d < 10; d++) begin
+        if (d == mark)
+          continue;
+        tags.delete();
+        for (int r = 0; r < 8; r++) begin
+          line_t line = model.alias_line(mark, d, model_2k.entry_mask[index[d][r]]);
+          verdict_t v = model_2k.judge_2k(line);
+          int tag;
+          if (v.path != PATH_TRIAL || v.device != d || v.info != index[d][r] || v.wrong)
+            fail($sformatf("model: device %0d line %0d takes path %0d, device %0d, entry %0d", d, r, v.path,
+                           v.device, v.info));
+          push_tagged(line, tag);
+          line_expect[tag] = v;
+          tags.push_back(tag);
+        end
+        drain(8 * (9216 / lanes + 200));
+        read_log(REG_CLOG_STATUS, held, overflow, entry);
+        if (held != 8 || overflow)
+          fail($sformatf("device %0d: %0d corrected-log entries, overflow %b, after eight trial hits", d, held, overflow));
+        for (int n = 0; n < held && n < 8; n++)
+          check_entry(entry[n], 3, d, tags[n], index[d][n], 1'b1, $sformatf("device %0d line %0d", d, n));
+      end
+      check_counters("trial mask");
+    endtask
+
+    task run_2k_release2();
+      kecc_code::init();
+      fork
+        watchdog2();
+      join_none
+      case (test_name)
+        "entry_race": run_entry_race_2k();
+        "trial_mask": run_trial_mask_2k();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      cycles(20);
+      $display("FIGURE cycles %0d", cycle);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
