@@ -3,7 +3,8 @@
 BENCH_2K_DIR := build/bench_2k
 BENCH_2K_MACROS := $(BENCH_2K_DIR)/macros/fakeram7_256x256.v $(BENCH_2K_DIR)/macros/fakeram_256x64.v
 
-.PHONY: bench-2k bench-2k-1250 bench-2k-broken check-mbist-faults-2k check-mbist-faults-2k-broken
+.PHONY: bench-2k bench-2k-1250 bench-2k-broken check-mbist-faults-2k check-mbist-faults-2k-broken \
+    bench-2k-release2 bench-2k-release2-broken
 
 # The kit's models of both table macros OR each write into the stored word,
 # so every simulation of the derivative reads copies that write it, made by
@@ -67,6 +68,56 @@ $(BENCH_2K_BROKEN): bench-2k-broken-%: $(BENCH_2K_MACROS)
 	    +test=$(BENCH_2K_RUN_$*) +lanes=4 +period_ns=0.889) > $(BENCH_2K_DIR)/$*/run.log 2>&1; then \
 	    echo "derivative's bench passed $*"; exit 1; fi
 	grep -m 1 -E "$(BENCH_2K_FAIL_$*)" $(BENCH_2K_DIR)/$*/run.log
+
+# The block's release 2.0 runs of a freed entry raced by two lines and of
+# trial corrections at every pattern-bit place, on the derivative at both
+# grades' periods
+BENCH_2K_RELEASE2_RUNS := entry_race trial_mask
+BENCH_2K_RELEASE2_PERIODS := 0.889 0.8
+
+bench-2k-release2: $(BENCH_2K_MACROS)
+	rm -rf $(BENCH_2K_DIR)/release2; mkdir -p $(BENCH_2K_DIR)/release2
+	failed=0; \
+	for period in $(BENCH_2K_RELEASE2_PERIODS); do \
+	    for run in $(BENCH_2K_RELEASE2_RUNS); do \
+	        log=$(BENCH_2K_DIR)/release2/$${run}_$$period.log; \
+	        if CHECK_MACROS=$(abspath $(BENCH_2K_DIR))/macros $(SIM) -f tools/bench_2k_release2.f \
+	            +test=$$run +lanes=4 +period_ns=$$period > $$log 2>&1 \
+	            && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	            echo "PASS $$run $$period"; \
+	        else \
+	            echo "FAIL $$run $$period"; grep -m 5 "ERROR" $$log || true; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$failed
+
+# The block's broken line buffers of its release 2.0 runs, each of which
+# must fail the derivative's run given with the line given: a freed entry
+# not offered to the line decided in the next cycle, an entry offered
+# twice, and one bit of the trial correction mask stuck at 1 (entry 4 of
+# the list, symbol 10, beat 1)
+BENCH_2K_RELEASE2_CASES := race_entry_not_offered race_entry_offered_twice mutant_mask_stuck
+BENCH_2K_RELEASE2_RUN_race_entry_not_offered := entry_race
+BENCH_2K_RELEASE2_RUN_race_entry_offered_twice := entry_race
+BENCH_2K_RELEASE2_RUN_mutant_mask_stuck := trial_mask
+BENCH_2K_RELEASE2_FAIL_race_entry_not_offered := A needs the buffer and was decided 1 cycles after one entry of a full buffer was freed
+BENCH_2K_RELEASE2_FAIL_race_entry_offered_twice := beat for tag [0-9]+, which is not outstanding
+BENCH_2K_RELEASE2_FAIL_mutant_mask_stuck := tag [0-9]+ beat [01] status 2: data [0-9a-f]+, expected [0-9a-f]+
+BENCH_2K_RELEASE2_BROKEN := $(addprefix bench-2k-release2-broken-,$(BENCH_2K_RELEASE2_CASES))
+
+.PHONY: $(BENCH_2K_RELEASE2_BROKEN)
+
+bench-2k-release2-broken: $(BENCH_2K_RELEASE2_BROKEN)
+
+$(BENCH_2K_RELEASE2_BROKEN): bench-2k-release2-broken-%: $(BENCH_2K_MACROS)
+	rm -rf $(BENCH_2K_DIR)/release2_$*; mkdir -p $(BENCH_2K_DIR)/release2_$*/tools
+	cp -r rtl tb tests $(BENCH_2K_DIR)/release2_$*/; cp tools/bench_2k_release2.f tools/rtl.f $(BENCH_2K_DIR)/release2_$*/tools/
+	patch -s -p1 -d $(BENCH_2K_DIR)/release2_$* < tests/cases/$*.patch
+	if (cd $(BENCH_2K_DIR)/release2_$* && CHECK_MACROS=$(abspath $(BENCH_2K_DIR))/macros $(SIM) -f tools/bench_2k_release2.f \
+	    +test=$(BENCH_2K_RELEASE2_RUN_$*) +lanes=4 +period_ns=0.889) > $(BENCH_2K_DIR)/release2_$*/run.log 2>&1; then \
+	    echo "derivative's release 2.0 bench passed $*"; exit 1; fi
+	grep -m 1 -E "$(BENCH_2K_RELEASE2_FAIL_$*)" $(BENCH_2K_DIR)/release2_$*/run.log
 
 # MBIST with each of the 2,048 read data bits stuck in turn
 check-mbist-faults-2k: $(BENCH_2K_MACROS)
