@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Copy of a netlist with the clock gates that synthesis added turned back into register enables."""
 import argparse
+import os
 import re
 import sys
 
@@ -22,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
+    parser.add_argument("--top", default=os.environ.get("DESIGN_TOP", "kloten_ecc"), help="the top module")
     parser.add_argument("--gates", default=r"clockgate\$_\d+",
                         help="instance names of the gates to undo, as a regular expression")
     args = parser.parse_args()
@@ -76,10 +78,10 @@ def main():
     pieces.append(text[last:])
     result = "".join(pieces)
 
-    top = re.search(r"^module\s+kloten_ecc\b", result, re.M)
+    top = re.search(rf"^module\s+{re.escape(args.top)}\b", result, re.M)
     end = result.find("endmodule", top.end()) if top else -1
     if end < 0:
-        fail(f"no module kloten_ecc in {args.netlist}")
+        fail(f"no module {args.top} in {args.netlist}")
     # The wires go ahead of the first instance, since a net used before its
     # declaration counts as declared twice
     result = result[:end] + "".join(assigns) + result[end:]
