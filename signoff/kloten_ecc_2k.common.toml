@@ -54,9 +54,16 @@ top = "kecc_2k_mbist_fault_tb"
 files = ["tb/kecc_2k_mbist_fault_tb.sv"]
 plusargs = ["+bit_step=51"]
 
-# The block's release 2.0 bench drives two lanes over the block's 1,024
-# entries and leaves the derivative's high halves unloaded, so it does not
-# run here, and its entry race and trial mask runs have no derivative twin yet.
+# The block's release 2.0 runs on the derivative: a freed entry of a full
+# buffer raced by a line for the trial bank and a second line, with zeros in
+# the high halves, and trial corrections at every pattern-bit place of the
+# mask, on entries spread over both halves of every pair. The bench loads
+# all 2,048 entries before it sets tables_valid.
+[[extra_bench]]
+top = "kecc_2k_release2_tb"
+files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_grade_pkg.sv", "tb/kecc_bench_2k_pkg.sv",
+         "tb/kecc_release2_pkg.sv", "tb/kecc_2k_release2_pkg.sv", "tb/kecc_2k_release2_tb.sv"]
+plusargs = ["+test=entry_race +lanes=4", "+test=trial_mask +lanes=4"]
 
 # MBIST status
 # The capture takes done one tck cycle after it left its synchronizer, ANDed
