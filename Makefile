@@ -363,11 +363,18 @@ ci-compact-lock:
 
 # The 2K derivative in CI: its own synthesis and flow through global
 # placement with the floorplan and derate checks and the placed netlist
-# against the RTL, and its lock item at both grades
-.PHONY: ci-2k-flow ci-2k-lock
+# against the RTL, its early runs at both grades on that placement, and its
+# lock item at both grades
+.PHONY: ci-2k-flow ci-2k-early ci-2k-early-1250 ci-2k-lock
 
 ci-2k-flow:
 	$(MAKE) --no-print-directory OUTLINE=2k place check-floorplan check-memory-derate check-memory-derate-broken equiv-place
+
+ci-2k-early:
+	$(MAKE) --no-print-directory OUTLINE=2k ci-early
+
+ci-2k-early-1250:
+	$(MAKE) --no-print-directory OUTLINE=2k ci-early-1250
 
 ci-2k-lock:
 	$(MAKE) --no-print-directory OUTLINE=2k ci-lock
@@ -398,12 +405,12 @@ ci-model:
 # The flow lane takes at most 9 cores (8 in synthesis and placement, then the
 # early runs' nine timing sessions), and the other lane 1 for the short checks
 # and proofs and 6 for sign-off's, so CI stays within 15 cores. The flow lane
-# places both outlines, so the two proofs run in the other lane to even out
+# places all three outlines, so the two proofs run in the other lane to even out
 # their lengths.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-signoff-1250 ci-model+ci-compact-lock+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+ci-signoff
+CI_STEPS ?= ci-flow+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250+ci-signoff-1250 ci-model+ci-compact-lock+ci-2k-lock+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+ci-signoff
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
