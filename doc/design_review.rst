@@ -368,17 +368,17 @@ open has not run yet.
      - medium
      - The search limit scales with the table, 9 x 2048 / ``LANES`` + 150. A derivative that kept two lanes would pass it with a search of 9,366 cycles, twice the block's, and nothing held the plan's four lanes.
      - The derivative's locked limits also hold ``search_cycles`` to the block's 4,758 cycles, so it needs at least four lanes. It has four.
-     - The testbench's ``search`` run in both derivative configurations, against both limits. Planned.
+     - The testbench's ``search`` run in both derivative configurations, against both limits: 4,656 cycles at four lanes in each (sign-off's ``bench`` check, runs 78 to 80).
    * - N2
      - medium
      - The pattern index was 10 bits from the bank through the top and the line buffer's trial slot to the corrected log. A line corrected by entry 1,029 (row 1 of pair 1, high half) would be logged as pattern 5, and firmware that counts hits by pattern would blame the wrong one.
      - The index is 11 bits from the bank through the line buffer's trial slot to the log's pattern field, which has 16 bits, and ``TBL_INDEX`` is [10:0].
-     - A case of the derivative's testbench that hits a high-half entry in every table pair and reads the corrected log back. Planned.
+     - The derivative's ``search`` run hits entries 1,024, 1,365, 1,706 and 2,047, one high-half entry in each pair, and reads each 11-bit index back from the corrected log. ``make bench-2k-broken`` cuts the index to 10 bits, and the run fails.
    * - N3
      - medium
      - The kit's models of fakeram7_256x256 and fakeram_256x64 OR each write into the stored word, as those of the block's table macros do, and we made write-correct copies of the old two only. March C- would fail on all eight table memories, and a zero written over an unknown row would stay unknown.
      - Write-correct copies of both new models, made by the block's rule and used in every simulation of the derivative, MBIST's included.
-     - MBIST on the derivative's RTL and final netlist, and the testbench's full table load of 2,048 entries. Planned.
+     - MBIST on the derivative's RTL with each of its 2,048 read bits stuck in turn (``make check-mbist-faults-2k``), sign-off's runs of the testbench, which load all 2,048 entries, on the RTL and the final netlist, and its extra run of the fault bench. The fault bench on the final netlist is open.
    * - N4
      - medium
      - The constraints derate the typical-only SRAM views by 10% through a list of three masters, and a master missing from the list is skipped without a message. Eight of the derivative's 11 macros would be timed at 218 ps where the plan counts 240 ps at 800 ps.
@@ -388,12 +388,12 @@ open has not run yet.
      - low
      - The estimate of 76,000 cells costed two lanes at 2,500 cells, where release 3.0's placed lanes are 2,005 and 1,907, and the merge at 500 cells, where it needs a select on each of 1,280 write-data bits. Recounted, it is about 78,400, 1,600 under the 80,000 goal.
      - The estimate is about 78,000, the goal at most 82,000 placed logic cells and the locked ceiling 156,000. The held reads keep only the contributions that wait, since the position words are read back at a hit.
-     - The size report by unit at the first synthesis and placement, against the 78,000 estimate. Planned. [To be filled: the synthesized and placed counts by unit, with their run.]
+     - The size report by unit at the first placement (``runs/size_report_place_2k.rst``, run 73): 68,653 cells at synthesis and 74,057 at the first placement, with the trial bank 3,819 and the tables 2,002 cells above the block's. At global route the layout held 80,420 placed logic cells (run 74), 2,420 over the estimate and 1,580 under the goal.
    * - M1
      - medium
      - The compact derivative's region table plans half the trial bank in each lane channel, and each lane reads only its own slice's tables. On its placement 267 of the 268 flip-flops of each slice's lanes sit in lane channel 1 and the last in the south band, none in lane channel 0, so slice 0's 320 read bits cross the two inner tables to reach their lanes, under the congestion that the map shows there. The block's lanes sit in their own channels.
-     - In the 2K derivative each slice's lanes are held in their own channel by a region or a bound, and the region table counts the lanes by slice. Release 4.0's compact derivative keeps its layout, with both slices' lanes in lane channel 1 as placed. [To be filled: what that costs on the compact derivative's layout, as measured, with its run.]
-     - The region table by slice on the 2K derivative's first placement, and its congestion map. Planned. The measurement on the compact derivative's layout is open.
+     - In the 2K derivative each slice's lanes are held in their own channel by a bound, and the region table counts the lanes by slice. Release 4.0's compact derivative keeps its layout, with both slices' lanes in lane channel 1 as placed. Measured on its final layout (run 76), slice 0's paths from its tables to its lanes' staging registers keep 293.7 and 304.8 ps of setup slack at 800 ps, against 372.7 and 401.4 ps in slice 1 and 315.5 to 370.2 ps in the block, and the read nets of slice 0's outer table carry 9,287 um of wire, twice those of its inner one. The cost is wire and margin, not a failing path.
+     - The region table by slice on the 2K derivative's placement (``doc/region_table_2k.rst``, runs 73 and 74): all 536 lane registers of each slice in its own channel, still so at global route, and no crowded gcell edge in the lane channels on its congestion map.
    * - M2
      - low
      - The timing excerpts gave the three largest stage delays of each worst path, but not the launch and capture clock arrivals, the data arrival, the required time or the stage count. With 45 ps between the compact derivative's earliest and latest ``clk`` registers, a reader could not tell how much of +10.1 ps is skew.
@@ -403,4 +403,4 @@ open has not run yet.
      - medium
      - The hand-off check compares four arcs a corner at the edge of the block's worst path, so a Liberty model that is wrong elsewhere passes, as the release's own broken copy did on the compact derivative until it moved both edges.
      - The check compares every arc of each model with the timer at each corner and mode, in a timing run of its own for each: every port with both edges of setup, hold and clock to output, and each clock's latency and least period. Its broken copy moves one edge of one arc on ports away from the worst paths.
-     - The hand-off check of both outlines on release 4.0's views (``make check-handoff`` at commit 8506ce9): 3,007 arcs in each functional model and 2,999 in each shift model, all within the unchanged 2 ps rule, at most +1.02 ps. ``make check-handoff-broken`` on both outlines fails the hold of ``s_axi_wdata[13]`` 5 ps low on its falling edge and the early delay to ``rdo_data[77]`` 5 ps high on its rising edge, each as the only fault of its model. ``make handoff``, which writes the views again, has not run since.
+     - The hand-off check of both outlines on release 4.0's views (``make check-handoff`` at commit 8506ce9, run 77): 3,007 arcs in each functional model and 2,999 in each shift model, all within the unchanged 2 ps rule, at most +1.02 ps. ``make check-handoff-broken`` on both outlines fails the hold of ``s_axi_wdata[13]`` 5 ps low on its falling edge and the early delay to ``rdo_data[77]`` 5 ps high on its rising edge, each as the only fault of its model. ``make handoff``, which writes the views again, has not run since.
