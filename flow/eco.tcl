@@ -14,6 +14,11 @@ set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach corner [dict keys $corner_process] {
     read_spef -corner $corner $layout_dir/5_finish.spef
 }
+
+# Outline's own ECO margins, on top of the flow's constraints
+foreach sdc [dict get {block {} compact {} 2k {flow/eco_ports_2k.sdc}} $flow_outline] {
+    read_sdc $sdc
+}
 report_stage 6_eco_before
 
 # clk_ctrl against clk on the extracted wires
