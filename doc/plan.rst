@@ -1058,14 +1058,20 @@ ends 4,656 cycles after capture, which the derivative's search run will measure.
 Size
 ~~~~
 
-We estimate from release 3.0's placed cells by unit. The trial bank grows by about 4,000 cells
-for two more lanes (its placed lanes are 2,005 and 1,907 cells) and by about 1,500 for the wider
-held reads. The tables grow by about 1,300 for the merge, a select on each of the 1,280
-write-data bits, and the memory wrappers by about 300 for the wider comparators. That makes about
-78,000 placed logic cells against the block's 70,579 (review N5). The derivative's goal is at
-most 82,000 placed logic cells with spares apart, and the locked ceiling is twice the estimate,
-156,000. The synthesized and placed counts by unit will be measured at the first synthesis and
-placement.
+We estimated from release 3.0's placed cells by unit. The trial bank grows by about 4,000 cells
+for two more lanes (its placed lanes are 2,005 and 1,907 cells) and would grow by about 1,500 for
+wider held reads, which the walk above does without. The tables grow by about 1,300 for the
+merge, a select on each of the 1,280 write-data bits, and the memory wrappers by about 300 for the
+wider comparators. That made about 78,000 placed logic cells against the block's 70,579 (review
+N5). The derivative's goal is at most 82,000 placed logic cells with spares apart, and the locked
+ceiling is twice the estimate, 156,000.
+
+The first synthesis gave 68,653 cells and 9,776.3 um2 against the block's 61,928 cells. The trial
+bank came to 10,274 cells (3,819 more than the block's, each slice's two lanes about 3,600) and the
+tables to 2,644 (2,002 more), since the merge and the wider BIST data and comparators each take a
+cell a bit. The layout adds about 17% for repair, ports and the clock tree (14% in the block).
+The routed layout holds 80,423 placed logic cells, 2,423 over the estimate and 1,577 under the
+goal. ``runs/size_report_place_2k.rst`` splits the first placement by unit.
 
 Floorplan
 ~~~~~~~~~
@@ -1079,15 +1085,20 @@ bound if placement moves them, because in release 4.0's compact derivative place
 slices' lanes into one channel (review M1).
 
 The cell area is pinned at RTL freeze, and the outline is the 3:2 rectangle that puts it and the
-macros at 50%, rounded by the floorplan's 0.54 um step. At the estimate that is about 298 x 199
-um, and the die area then goes into both derivative limits files. The bumps, straps and M7 bands
-follow the specification's rules on the new outline, which gives about 24 bumps and 24 or 25 bands,
-and every bump feeds three straps of its net. At about 60,000 um2 the grid carries about 1.4 times
-the block's current over 1.6 times its bumps. The macro plan is drawn to scale with a table of
-regions at the first synthesis, as release 4.0's was, at most about 70% in any region and with
-the lanes counted by slice. It is judged at placement and global route by the density by region,
-the congestion map and the worst paths by unit at 800 ps. The outline, macro places and region
-table will be measured at the first synthesis and placement.
+macros at 50%, rounded by the floorplan's 0.54 um step. The synthesized cell area of 9,776.3 um2
+and the macros' 18,649.3 um2 give a die of 294.84 x 196.56 um (57,953.8 um2) with a core of
+292.68 x 194.40 um at 50.0%, and that die area goes into both derivative limits files. The bumps,
+straps and M7 bands follow the specification's rules on the new outline, which gives 24 bumps (12
+of each net) and 24 bands, and every bump feeds three straps of its net. The grid carries about
+1.4 times the block's current over 1.6 times its bumps.
+
+The macro plan (``doc/images/macro_plan_2k.png``) puts the two slices back to back at the north
+of the east side, with lane channels of 32.02 um, and the line buffer's three macros on the west
+as in the block. The region table (``doc/region_table_2k.rst``) plans at most 49.8% in any region
+and counts the lanes by slice. On the first placement the south band was 35.6% full, the west
+region 42.0% and the lane channels 13.8% and 12.9%, every lane register in its own slice's
+channel, and global route ended with no overflow. Its crowded gcell edges lie along the line
+buffer's upper west macro, none in the lane channels (``doc/images/congestion_2k.png``).
 
 Budget
 ~~~~~~
