@@ -963,6 +963,22 @@ own-checks:
 SIGNOFF_JOBS ?= 12
 SIGNOFF_CONFIGS := kloten_ecc kloten_ecc_1250 kloten_ecc_c kloten_ecc_c_1250
 
+# The 2K derivative's layout and its two configurations, apart from the
+# released outlines until it closes
+SIGNOFF_CONFIGS_2K := kloten_ecc_2k kloten_ecc_2k_1250
+
+.PHONY: signoff-2k
+
+signoff-2k:
+	$(MAKE) --no-print-directory OUTLINE=2k eco
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	for config in $(SIGNOFF_CONFIGS_2K); do \
+	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	        2>&1 | tee $(BUILD)/signoff/$$config.log || status=1; \
+	done; \
+	exit $$status
+
 signoff:
 	$(MAKE) --no-print-directory OUTLINE=block eco
 	$(MAKE) --no-print-directory OUTLINE=compact eco
