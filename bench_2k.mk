@@ -126,6 +126,16 @@ check-mbist-faults-2k: $(BENCH_2K_MACROS)
 	    | tee $(BENCH_2K_DIR)/mbist/rtl.log
 	grep -q "^PASS mbist faults: 11 memories, 2048 of 2048 read data bits" $(BENCH_2K_DIR)/mbist/rtl.log
 
+# The same on the 2K derivative's final netlist at 800 ps, every bit stuck
+.PHONY: check-mbist-faults-2k-netlist
+
+check-mbist-faults-2k-netlist: $(BENCH_2K_MACROS)
+	@mkdir -p $(BENCH_2K_DIR)/mbist
+	python3 scripts/check_scan.py --models-only --work $(BENCH_2K_DIR)/models
+	CHECK_MODELS=$(BENCH_2K_DIR)/models CHECK_MACROS=$(abspath $(BENCH_2K_DIR))/macros CHECK_NETLIST=build/layout_2k/final.v \
+	    $(SIM) -f tools/check_mbist_faults_2k_netlist.f +bit_step=1 +period_ns=0.8 2>&1 | tee $(BENCH_2K_DIR)/mbist/netlist.log
+	grep -q "^PASS mbist faults: 11 memories, 2048 of 2048 read data bits" $(BENCH_2K_DIR)/mbist/netlist.log
+
 # A comparator that ignores the top bit of the 256-word memories (bit 255 of
 # the syndrome tables, bit 63 of the position tables) must leave a stuck
 # bit unreported
