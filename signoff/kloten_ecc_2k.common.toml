@@ -63,6 +63,7 @@ plusargs = ["+bit_step=51"]
 top = "kecc_2k_release2_tb"
 files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_grade_pkg.sv", "tb/kecc_bench_2k_pkg.sv",
          "tb/kecc_release2_pkg.sv", "tb/kecc_2k_release2_pkg.sv", "tb/kecc_2k_release2_tb.sv"]
+inc = ["tb"]
 plusargs = ["+test=entry_race +lanes=4", "+test=trial_mask +lanes=4"]
 
 # MBIST status

@@ -52,9 +52,9 @@ module kecc_2k_mbist_fault_tb;
 
   kloten_ecc_2k dut (.*);
 
-  bind fakeram7_256x256 kecc_2k_stuck_256x256 u_stuck ();
-  bind fakeram_256x64 kecc_2k_stuck_256x64 u_stuck ();
-  bind fakeram7_64x256 kecc_2k_stuck_64x256 u_stuck ();
+  bind fakeram7_256x256 kecc_2k_stuck_fakeram7_256x256 u_stuck ();
+  bind fakeram_256x64 kecc_2k_stuck_fakeram_256x64 u_stuck ();
+  bind fakeram7_64x256 kecc_2k_stuck_fakeram7_64x256 u_stuck ();
 
   // Clocks: clk_ctrl is clk divided by two with rising edges aligned, and
   // tck runs on its own
@@ -324,51 +324,28 @@ module kecc_2k_mbist_fault_tb;
 endmodule
 
 // Each module is bound into every macro of its type and forces one bit of
-// the read data while its memory is stuck
-module kecc_2k_stuck_256x256;
-  int memory = -1;
-
-  initial
-    memory = kecc_2k_mbist_fault_tb.place($sformatf("%m"));
-
-  for (genvar b = 0; b < 256; b++) begin : g_bit
-    always @(kecc_2k_mbist_fault_tb.stuck or kecc_2k_mbist_fault_tb.position or memory)
-      case (kecc_2k_mbist_fault_tb.stuck_level(memory, b))
-        2'd0: force fakeram7_256x256.rd_out[b] = 1'b0;
-        2'd1: force fakeram7_256x256.rd_out[b] = 1'b1;
-        default: release fakeram7_256x256.rd_out[b];
-      endcase
-  end
+// the read data while its memory is stuck. The force reaches the memory by
+// its module name, upwards, so the three modules come from one text macro
+// with that name as its argument.
+`define KECC_2K_STUCK(MACRO, WIDTH) \
+module kecc_2k_stuck_``MACRO; \
+  int memory = -1; \
+ \
+  initial \
+    memory = kecc_2k_mbist_fault_tb.place($sformatf("%m")); \
+ \
+  for (genvar b = 0; b < WIDTH; b++) begin : g_bit \
+    always @(kecc_2k_mbist_fault_tb.stuck or kecc_2k_mbist_fault_tb.position or memory) \
+      case (kecc_2k_mbist_fault_tb.stuck_level(memory, b)) \
+        2'd0: force MACRO.rd_out[b] = 1'b0; \
+        2'd1: force MACRO.rd_out[b] = 1'b1; \
+        default: release MACRO.rd_out[b]; \
+      endcase \
+  end \
 endmodule
 
-module kecc_2k_stuck_256x64;
-  int memory = -1;
+`KECC_2K_STUCK(fakeram7_256x256, 256)
+`KECC_2K_STUCK(fakeram_256x64, 64)
+`KECC_2K_STUCK(fakeram7_64x256, 256)
 
-  initial
-    memory = kecc_2k_mbist_fault_tb.place($sformatf("%m"));
-
-  for (genvar b = 0; b < 64; b++) begin : g_bit
-    always @(kecc_2k_mbist_fault_tb.stuck or kecc_2k_mbist_fault_tb.position or memory)
-      case (kecc_2k_mbist_fault_tb.stuck_level(memory, b))
-        2'd0: force fakeram_256x64.rd_out[b] = 1'b0;
-        2'd1: force fakeram_256x64.rd_out[b] = 1'b1;
-        default: release fakeram_256x64.rd_out[b];
-      endcase
-  end
-endmodule
-
-module kecc_2k_stuck_64x256;
-  int memory = -1;
-
-  initial
-    memory = kecc_2k_mbist_fault_tb.place($sformatf("%m"));
-
-  for (genvar b = 0; b < 256; b++) begin : g_bit
-    always @(kecc_2k_mbist_fault_tb.stuck or kecc_2k_mbist_fault_tb.position or memory)
-      case (kecc_2k_mbist_fault_tb.stuck_level(memory, b))
-        2'd0: force fakeram7_64x256.rd_out[b] = 1'b0;
-        2'd1: force fakeram7_64x256.rd_out[b] = 1'b1;
-        default: release fakeram7_64x256.rd_out[b];
-      endcase
-  end
-endmodule
+`undef KECC_2K_STUCK

@@ -12,7 +12,6 @@ package kecc_2k_release2_pkg;
   class kecc_2k_release2_bench extends kecc_release2_bench;
 
     kecc_model_2k model_2k;
-    logic [31:0] entry_position [ENTRIES];
 
     // The block's runs scale their waits by 9216 / lanes, a walk over 1,024
     // entries. The derivative walks 2,048 entries in the same time with twice
@@ -22,31 +21,15 @@ package kecc_2k_release2_pkg;
       lanes = lanes * 1024 / ENTRIES;
       model_2k = new();
       model = model_2k;
-      for (int k = 0; k < ENTRIES; k++)
-        entry_position[k] = '0;
     endfunction
 
-    task write_staged(input logic [127:0] contrib);
-      for (int n = 0; n < 4; n++)
-        reg_write(REG_TBL_CONTRIB0 + 16'(4*n), contrib[32*n +: 32]);
-    endtask
-
-    // All 2,048 entries from the model and entry_position. A contribution
-    // equal to the staged one is not written again, so a zero entry costs
-    // one write.
-    task load_entries();
-      logic [127:0] staged = '0;
-      reg_write(REG_TBL_INDEX, 32'd0);
-      write_staged('0);
-      for (int k = 0; k < ENTRIES; k++) begin
-        for (int n = 0; n < 4; n++)
-          if (model_2k.entry_contrib[k][32*n +: 32] != staged[32*n +: 32])
-            reg_write(REG_TBL_CONTRIB0 + 16'(4*n), model_2k.entry_contrib[k][32*n +: 32]);
-        staged = model_2k.entry_contrib[k];
-        reg_write(REG_TBL_POS, entry_position[k]);
-      end
-      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after 2,048 commits");
-    endtask
+    // The shared top calls step() alone. The block's step() is not virtual,
+    // so this one, reached through the top's handle, adds the output watch
+    // that the block's release 2.0 top calls after it.
+    function void step();
+      super.step();
+      watch();
+    endfunction
 
     // The block's entry race loads entries 0 to 1023 and nothing else. The
     // SRAMs power up unknown, so the high halves get zeros first, which the
@@ -55,14 +38,7 @@ package kecc_2k_release2_pkg;
     task zero_high_halves();
       power_on(1'b0);
       reg_expect(REG_ID, 32'hFFFF_FFFF, ID_2K, "ID");
-      reg_write(REG_TBL_INDEX, 32'd1024);
-      write_staged('0);
-      for (int k = 1024; k < ENTRIES; k++) begin
-        reg_write(REG_TBL_POS, 32'd0);
-        model_2k.set_entry(k, '0);
-        entry_position[k] = '0;
-      end
-      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after entry 2047");
+      write_zeros(this, model_2k, 1024);
       core_reset_now();
       cycles(4);
     endtask
@@ -96,19 +72,19 @@ package kecc_2k_release2_pkg;
 
       // One entry a line, zeros elsewhere
       model_2k.clear_entries();
-      for (int k = 0; k < ENTRIES; k++)
-        entry_position[k] = '0;
       for (int d = 0; d < 10; d++) begin
         if (d != mark) begin
           for (int r = 0; r < 8; r++) begin
             int place = entry_place(loaded);
+            logic [31:0] position;
+            logic [63:0] mask = placed_bits(d, r, position);
             index[d][r] = place;
-            model_2k.set_entry(place, placed_bits(d, r, entry_position[place]));
+            model_2k.place_entry(place, mask, position);
             loaded++;
           end
         end
       end
-      load_entries();
+      load_entries(this, model_2k);
       set_config(1'b1, mark, 1'b1);
       clear_logs();
 
@@ -148,13 +124,7 @@ package kecc_2k_release2_pkg;
         "trial_mask": run_trial_mask_2k();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
-      cycles(20);
-      $display("FIGURE cycles %0d", cycle);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL");
-      $finish;
+      close_run(this);
     endtask
 
   endclass

@@ -25,6 +25,7 @@ package kecc_bench_2k_pkg;
 
     logic [63:0] entry_mask [ENTRIES];
     logic [127:0] entry_contrib [ENTRIES];
+    logic [31:0] entry_position [ENTRIES];
     logic [63:0] file_mask [ENTRIES];
     int entry_hits [logic [63:0]];
     int entry_first [logic [63:0]];
@@ -46,8 +47,14 @@ package kecc_bench_2k_pkg;
     endfunction
 
     function void set_entry(int index, logic [63:0] mask);
+      place_entry(index, mask, position_word(mask));
+    endfunction
+
+    // An entry whose position fields name its bits in an order of the caller's
+    function void place_entry(int index, logic [63:0] mask, logic [31:0] position);
       entry_mask[index] = mask;
       entry_contrib[index] = contribution(mask);
+      entry_position[index] = position;
       entries_dirty = 1'b1;
     endfunction
 
@@ -166,6 +173,52 @@ package kecc_bench_2k_pkg;
 
   endclass
 
+  // Shared by both bench classes of the derivative
+
+  // A run's last lines, which sign-off reads
+  task automatic close_run(kecc_bench bench);
+    bench.cycles(20);
+    $display("FIGURE cycles %0d", bench.cycle);
+    if (bench.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic write_staged(kecc_bench bench, logic [127:0] contrib);
+    for (int n = 0; n < 4; n++)
+      bench.reg_write(REG_TBL_CONTRIB0 + 16'(4*n), contrib[32*n +: 32]);
+  endtask
+
+  // Every entry from the model, each pattern in six writes and each zero in
+  // one, as the staged words that stay equal are not written again
+  task automatic load_entries(kecc_bench bench, kecc_model_2k model);
+    logic [127:0] staged = '0;
+    bench.reg_write(REG_TBL_INDEX, 32'd0);
+    write_staged(bench, '0);
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int n = 0; n < 4; n++)
+        if (model.entry_contrib[k][32*n +: 32] != staged[32*n +: 32])
+          bench.reg_write(REG_TBL_CONTRIB0 + 16'(4*n), model.entry_contrib[k][32*n +: 32]);
+      staged = model.entry_contrib[k];
+      bench.reg_write(REG_TBL_POS, model.entry_position[k]);
+    end
+    bench.reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after 2,048 commits");
+  endtask
+
+  // Zeros from entry `first` to 2047. The block's runs load entries 0 to
+  // 1023 at most.
+  task automatic write_zeros(kecc_bench bench, kecc_model_2k model, int first);
+    bench.reg_write(REG_TBL_INDEX, 32'(first));
+    write_staged(bench, '0);
+    for (int k = first; k < ENTRIES; k++) begin
+      bench.reg_write(REG_TBL_POS, 32'd0);
+      model.set_entry(k, '0);
+    end
+    bench.reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after entry 2047");
+  endtask
+
   class kecc_bench_2k extends kecc_grade_bench;
 
     kecc_model_2k model_2k;
@@ -189,45 +242,12 @@ package kecc_bench_2k_pkg;
       line_expect[tag] = model_2k.judge_2k(line);
     endtask
 
-    // Every entry from the model, each pattern in six writes and each zero in
-    // one, as the staged words that stay equal are not written again
-    task load_entries();
-      logic [127:0] staged = '0;
-      reg_write(REG_TBL_INDEX, 32'd0);
-      write_staged('0);
-      for (int k = 0; k < ENTRIES; k++) begin
-        for (int n = 0; n < 4; n++)
-          if (model_2k.entry_contrib[k][32*n +: 32] != staged[32*n +: 32])
-            reg_write(REG_TBL_CONTRIB0 + 16'(4*n), model_2k.entry_contrib[k][32*n +: 32]);
-        staged = model_2k.entry_contrib[k];
-        reg_write(REG_TBL_POS, model_2k.position_word(model_2k.entry_mask[k]));
-      end
-      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after 2,048 commits");
-    endtask
-
-    task write_staged(input logic [127:0] contrib);
-      for (int n = 0; n < 4; n++)
-        reg_write(REG_TBL_CONTRIB0 + 16'(4*n), contrib[32*n +: 32]);
-    endtask
-
-    // Zeros from entry `first` to 2047. The block's runs load entries 0 to
-    // 1023 at most.
-    task write_zeros(input int first);
-      reg_write(REG_TBL_INDEX, 32'(first));
-      write_staged('0);
-      for (int k = first; k < ENTRIES; k++) begin
-        reg_write(REG_TBL_POS, 32'd0);
-        model_2k.set_entry(k, '0);
-      end
-      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd0, "index after entry 2047");
-    endtask
-
     // The SRAMs power up unknown, and firmware loads every entry before it
     // sets tables_valid, so the block's runs that set it start on zeros from
     // `first` on. The core reset that follows keeps the memories.
     task zero_tables(input int first);
       power_on(1'b0);
-      write_zeros(first);
+      write_zeros(this, model_2k, first);
       core_reset_now();
       cycles(4);
     endtask
@@ -376,7 +396,7 @@ package kecc_bench_2k_pkg;
         model_2k.set_entry(high, model_2k.file_mask[source]);
         model_2k.set_entry(source, '0);
       end
-      load_entries();
+      load_entries(this, model_2k);
       set_config(1'b1, mark, 1'b1);
       clear_logs();
 
@@ -440,7 +460,7 @@ package kecc_bench_2k_pkg;
       if (line_expect[multi_tag].path != PATH_TRIAL_MULTI || line_expect[multi_tag].info != 2)
         fail($sformatf("model: a copy in entry %0d gives path %0d", other, line_expect[multi_tag].path));
       reg_write(REG_TBL_INDEX, 32'(other));
-      write_staged(model_2k.entry_contrib[other]);
+      write_staged(this, model_2k.entry_contrib[other]);
       axi_write_begin(REG_TBL_POS, model_2k.position_word(model_2k.entry_mask[other]));
       axi_write_handshake(50, done);
       axi_write_response(2 * SEARCH_LIMIT, resp);
@@ -498,7 +518,7 @@ package kecc_bench_2k_pkg;
       push_2k(search_line, tag);
       wait_status(32'h100, 32'h100, "search before rst_n");
       reg_write(REG_TBL_INDEX, 32'(index));
-      write_staged(kecc_code::contribution(mask));
+      write_staged(this, kecc_code::contribution(mask));
       axi_write_begin(REG_TBL_POS, model_2k.position_word(mask));
       axi_write_handshake(50, done);
       if (!done)
@@ -581,7 +601,7 @@ package kecc_bench_2k_pkg;
       // One pattern in all 2,048 entries: 2,048 hits on one device, logged as
       // 1,023
       reg_write(REG_TBL_INDEX, 32'd0);
-      write_staged(kecc_code::contribution(model_2k.file_mask[5]));
+      write_staged(this, kecc_code::contribution(model_2k.file_mask[5]));
       for (int k = 0; k < ENTRIES; k++) begin
         reg_write(REG_TBL_POS, model_2k.position_word(model_2k.file_mask[5]));
         model_2k.set_entry(k, model_2k.file_mask[5]);
@@ -604,7 +624,7 @@ package kecc_bench_2k_pkg;
 
       // A table of zeros never hits, whatever the line
       model_2k.clear_entries();
-      load_entries();
+      load_entries(this, model_2k);
       set_config(1'b1, mark, 1'b1);
       clear_logs();
       for (int n = 0; n < 3; n++) begin
@@ -660,7 +680,7 @@ package kecc_bench_2k_pkg;
       push_2k(search_line, tag);
       wait_status(32'h100, 32'h100, "search before the timed table write");
       reg_write(REG_TBL_INDEX, 32'd1900);
-      write_staged('0);
+      write_staged(this, '0);
       axi_write_begin(REG_TBL_POS, 32'd0);
       axi_write_handshake(50, done);
       axi_write_response(2 * SEARCH_LIMIT, resp);
@@ -695,6 +715,20 @@ package kecc_bench_2k_pkg;
         fail($sformatf("table write lands %0d cycles before the searched line's last beat, not %0d", lead, COMMIT_LEAD));
       drain();
       check_counters("tables of 2,048 entries");
+    endtask
+
+    // A read of ID held until the slave takes it, for a reset to overtake
+    task id_read_accepted();
+      bit accepted_read = 1'b0;
+      axi_busy = 1'b1;
+      ctrl_drive();
+      axi_read_begin(REG_ID);
+      for (int waited = 0; waited < 50 && !accepted_read; waited++) begin
+        ctrl_sample();
+        accepted_read = (pins.s_axi_arready === 1'b1);
+      end
+      if (!accepted_read)
+        fail("read of ID not accepted");
     endtask
 
     // The block's run of each reset alone, with the derivative's ID and IDCODE
@@ -775,16 +809,7 @@ package kecc_bench_2k_pkg;
           for (int k = 0; k < 8; k++) begin
             logic [15:0] next_addr = (k % 2 == 0) ? REG_CONFIG : REG_IRQ_ENABLE;
             logic [31:0] next_value = (k % 2 == 0) ? {23'd0, 1'b1, 4'(mark), 3'd0, 1'b1} : 32'h1;
-            bit accepted_read = 1'b0;
-            axi_busy = 1'b1;
-            ctrl_drive();
-            axi_read_begin(REG_ID);
-            for (int waited = 0; waited < 50 && !accepted_read; waited++) begin
-              ctrl_sample();
-              accepted_read = (pins.s_axi_arready === 1'b1);
-            end
-            if (!accepted_read)
-              fail("read of ID not accepted");
+            id_read_accepted();
             ctrl_drive();
             pins.s_axi_arvalid = 1'b0;
             cycles(k);
@@ -911,16 +936,7 @@ package kecc_bench_2k_pkg;
       // register or with SLVERR and zero
       note("rst_n during reads");
       for (int k = 0; k < 8; k++) begin
-        bit accepted_read = 1'b0;
-        axi_busy = 1'b1;
-        ctrl_drive();
-        axi_read_begin(REG_ID);
-        for (int waited = 0; waited < 50 && !accepted_read; waited++) begin
-          ctrl_sample();
-          accepted_read = (pins.s_axi_arready === 1'b1);
-        end
-        if (!accepted_read)
-          fail("read of ID not accepted");
+        id_read_accepted();
         axi_answered = 1'b0;
         ctrl_drive();
         pins.s_axi_arvalid = 1'b0;
@@ -980,6 +996,17 @@ package kecc_bench_2k_pkg;
       drain();
       check_counters("after scan mode");
       reset_axi_phases();
+    endtask
+
+    // The end of an MBIST that must pass
+    task mbist_finish(input string which);
+      logic [15:0] result;
+      mbist_wait_done(result);
+      if (result[4] !== 1'b1 || result[15:5] !== 11'd0)
+        fail($sformatf("%s MBIST fails, status %h", which, result));
+      mbist_stop();
+      wait_status(32'h200, 32'h0, {which, " MBIST end"});
+      drain();
     endtask
 
     // The block's MBIST run with the derivative's IDCODE. The reload after
@@ -1080,12 +1107,7 @@ package kecc_bench_2k_pkg;
       mbist_start();
       cycles(300);
       credit_hold = 1'b0;
-      mbist_wait_done(result);
-      if (result[4] !== 1'b1 || result[15:5] !== 11'd0)
-        fail($sformatf("second MBIST fails, status %h", result));
-      mbist_stop();
-      wait_status(32'h200, 32'h0, "second MBIST end");
-      drain();
+      mbist_finish("second");
 
       // MBIST with a held line half sent (design review S5). A decoder line
       // waits while in-line lines fill every output cycle, takes the one
@@ -1126,12 +1148,7 @@ package kecc_bench_2k_pkg;
       wait_status(32'h200, 32'h200, "MBIST start with a line half sent");
       cut_after_tag = -1;
       credit_hold = 1'b0;
-      mbist_wait_done(result);
-      if (result[4] !== 1'b1 || result[15:5] !== 11'd0)
-        fail($sformatf("third MBIST fails, status %h", result));
-      mbist_stop();
-      wait_status(32'h200, 32'h0, "third MBIST end");
-      drain();
+      mbist_finish("third");
       if (line_beats[half_tag] != 2 || line_got_status[half_tag] != line_expect[half_tag].status)
         fail($sformatf("half-sent tag %0d: %0d beats, status %0d", half_tag, line_beats[half_tag], line_got_status[half_tag]));
       cycles(200);
@@ -1156,7 +1173,7 @@ package kecc_bench_2k_pkg;
       if (held >= 1 && entry[held - 1][1:0] !== 2'd3)
         fail($sformatf("tables-invalid entry %h has the wrong cause", entry[held - 1]));
       load_tables(64);
-      write_zeros(1024);
+      write_zeros(this, model_2k, 1024);
       set_config(1'b1, mark, 1'b1);
       for (int n = 0; n < 2; n++) begin
         line = model.trial_line(mark, 1'b1, device, index);
@@ -1276,30 +1293,20 @@ package kecc_bench_2k_pkg;
       wait_line(tag);
 
       // Protocol errors: a first half alone, then a second half alone
-      tag = free_tag();
-      line_expect[tag].status = ST_POISON;
-      line_expect[tag].path = PATH_PENDING;
-      line_may_poison[tag] = 1'b0;
-      line_beats[tag] = 0;
-      line_open[tag] = 1'b1;
-      lines_open++;
-      rd_queue.push_back({1'b1, 1'b0, 8'(tag), kecc_code::to_half(kecc_code::random_codeword())});
-      rd_queue.push_back('0);
-      tags.push_back(tag);
-      protocol++;
-      wait_line(tag);
-      tag = free_tag();
-      line_expect[tag].status = ST_POISON;
-      line_expect[tag].path = PATH_PENDING;
-      line_may_poison[tag] = 1'b0;
-      line_beats[tag] = 0;
-      line_open[tag] = 1'b1;
-      lines_open++;
-      rd_queue.push_back({1'b1, 1'b1, 8'(tag), kecc_code::to_half(kecc_code::random_codeword())});
-      rd_queue.push_back('0);
-      tags.push_back(tag);
-      protocol++;
-      wait_line(tag);
+      for (int half = 0; half < 2; half++) begin
+        tag = free_tag();
+        line_expect[tag].status = ST_POISON;
+        line_expect[tag].path = PATH_PENDING;
+        line_may_poison[tag] = 1'b0;
+        line_beats[tag] = 0;
+        line_open[tag] = 1'b1;
+        lines_open++;
+        rd_queue.push_back({1'b1, 1'(half), 8'(tag), kecc_code::to_half(kecc_code::random_codeword())});
+        rd_queue.push_back('0);
+        tags.push_back(tag);
+        protocol++;
+        wait_line(tag);
+      end
 
       read_log(REG_CLOG_STATUS, held, overflow, entry);
       if (held != 3 || overflow)
@@ -1505,13 +1512,7 @@ package kecc_bench_2k_pkg;
         end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
-      cycles(20);
-      $display("FIGURE cycles %0d", cycle);
-      if (errors == 0)
-        $display("BENCH PASS");
-      else
-        $display("BENCH FAIL");
-      $finish;
+      close_run(this);
     endtask
 
   endclass
