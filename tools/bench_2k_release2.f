@@ -5,6 +5,7 @@ rtl/kloten_ecc_2k.sv
 -v ${CHECK_MACROS}/fakeram7_256x256.v
 -v ${CHECK_MACROS}/fakeram_256x64.v
 -v rtl/models/fakeram7_64x256.sv
++incdir+tb
 tb/kecc_ref_pkg.sv
 tb/kecc_bench_pkg.sv
 tb/kecc_grade_pkg.sv
