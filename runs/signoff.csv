@@ -45,6 +45,54 @@ kloten_ecc_1250,standard_cell_power_mw,32.6943
 kloten_ecc_1250,synth_cells,61928
 kloten_ecc_1250,timed_endpoints,64546
 kloten_ecc_1250,wire_length_um,796230
+kloten_ecc_2k,bench_clean_latency_cycles,7
+kloten_ecc_2k,bench_codewords_per_kcycle,1000
+kloten_ecc_2k,bench_commit_lead_cycles,9
+kloten_ecc_2k,bench_cycles,87941
+kloten_ecc_2k,bench_search_cycles,4656
+kloten_ecc_2k,bench_trial_lanes,4
+kloten_ecc_2k,bench_workload_end_ns,72793
+kloten_ecc_2k,bench_workload_start_ns,65676
+kloten_ecc_2k,cell_area_um2,12167.3
+kloten_ecc_2k,core_area_um2,56897
+kloten_ecc_2k,die_area_um2,57953.8
+kloten_ecc_2k,excepted_endpoints,4498
+kloten_ecc_2k,exceptions,14
+kloten_ecc_2k,hold_slack_ns,0.001512
+kloten_ecc_2k,max_delays_ns,22.667
+kloten_ecc_2k,period_ns,0.889
+kloten_ecc_2k,power_mw,79.7616
+kloten_ecc_2k,search_overhead_cycles,48
+kloten_ecc_2k,setup_slack_ns,0.11858
+kloten_ecc_2k,standard_cell_power_mw,28.7592
+kloten_ecc_2k,synth_cells,68653
+kloten_ecc_2k,timed_endpoints,69862
+kloten_ecc_2k,wire_length_um,1.0802e+06
+kloten_ecc_2k_1250,bench_clean_latency_cycles,7
+kloten_ecc_2k_1250,bench_codewords_per_kcycle,1000
+kloten_ecc_2k_1250,bench_commit_lead_cycles,9
+kloten_ecc_2k_1250,bench_cycles,87951
+kloten_ecc_2k_1250,bench_search_cycles,4656
+kloten_ecc_2k_1250,bench_trial_lanes,4
+kloten_ecc_2k_1250,bench_workload_duty_pct,96
+kloten_ecc_2k_1250,bench_workload_end_ns,65662
+kloten_ecc_2k_1250,bench_workload_searches,1
+kloten_ecc_2k_1250,bench_workload_start_ns,59262
+kloten_ecc_2k_1250,cell_area_um2,12167.3
+kloten_ecc_2k_1250,core_area_um2,56897
+kloten_ecc_2k_1250,die_area_um2,57953.8
+kloten_ecc_2k_1250,excepted_endpoints,4498
+kloten_ecc_2k_1250,exceptions,14
+kloten_ecc_2k_1250,hold_slack_ns,0.001512
+kloten_ecc_2k_1250,max_delays_ns,22.4
+kloten_ecc_2k_1250,period_ns,0.8
+kloten_ecc_2k_1250,power_mw,92.5278
+kloten_ecc_2k_1250,search_overhead_cycles,48
+kloten_ecc_2k_1250,setup_slack_ns,0.02958
+kloten_ecc_2k_1250,standard_cell_power_mw,35.9501
+kloten_ecc_2k_1250,synth_cells,68653
+kloten_ecc_2k_1250,timed_endpoints,69862
+kloten_ecc_2k_1250,wire_length_um,1.0802e+06
 kloten_ecc_c,bench_clean_latency_cycles,7
 kloten_ecc_c,bench_codewords_per_kcycle,1000
 kloten_ecc_c,bench_cycles,71479
