@@ -957,18 +957,24 @@ own-checks:
 	done; \
 	exit $$status
 
-# Both outlines are built, then all four configurations are signed off one
-# after the other: two whole runs side by side ran out of the machine's
-# 48 GB. Each run's lines go to a log beside its folder.
+# The three layouts are built, then all six configurations are signed off
+# one after the other: two whole runs side by side ran out of the machine's
+# 48 GB. Each run's lines go to a log beside its folder. Then each layout's
+# own checks run.
 SIGNOFF_JOBS ?= 12
-SIGNOFF_CONFIGS := kloten_ecc kloten_ecc_1250 kloten_ecc_c kloten_ecc_c_1250
-
-# The 2K derivative's layout and its two configurations, apart from the
-# released outlines until it closes
+SIGNOFF_CONFIGS_RELEASED := kloten_ecc kloten_ecc_1250 kloten_ecc_c kloten_ecc_c_1250
 SIGNOFF_CONFIGS_2K := kloten_ecc_2k kloten_ecc_2k_1250
+SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_RELEASED) $(SIGNOFF_CONFIGS_2K)
+
+# The 2K derivative's own checks: those that read its outline, netlist or
+# benches. The shared RTL's checks run with the block's.
+OWN_CHECKS_2K := check-floorplan region-table equiv-final check-scan check-memory-derate check-memory-derate-broken \
+    check-top check-top-broken bench-2k bench-2k-1250 bench-2k-broken bench-2k-release2 bench-2k-release2-broken \
+    check-mbist-faults-2k check-mbist-faults-2k-broken check-mbist-faults-2k-netlist
 
 .PHONY: signoff-2k
 
+# The 2K derivative alone: its layout and its two configurations
 signoff-2k:
 	$(MAKE) --no-print-directory OUTLINE=2k eco
 	@mkdir -p $(BUILD)/signoff
@@ -982,6 +988,7 @@ signoff-2k:
 signoff:
 	$(MAKE) --no-print-directory OUTLINE=block eco
 	$(MAKE) --no-print-directory OUTLINE=compact eco
+	$(MAKE) --no-print-directory OUTLINE=2k eco
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -990,6 +997,7 @@ signoff:
 	done; \
 	$(MAKE) --no-print-directory OUTLINE=block own-checks || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=compact own-checks OWN_CHECKS="$(OWN_CHECKS_COMPACT)" || status=1; \
+	$(MAKE) --no-print-directory OUTLINE=2k own-checks OWN_CHECKS="$(OWN_CHECKS_2K)" || status=1; \
 	exit $$status
 
 clean-layout:
