@@ -378,12 +378,12 @@ open has not run yet.
      - medium
      - The kit's models of fakeram7_256x256 and fakeram_256x64 OR each write into the stored word, as those of the block's table macros do, and we made write-correct copies of the old two only. March C- would fail on all eight table memories, and a zero written over an unknown row would stay unknown.
      - Write-correct copies of both new models, made by the block's rule and used in every simulation of the derivative, MBIST's included.
-     - MBIST on the derivative's RTL with each of its 2,048 read bits stuck in turn (``make check-mbist-faults-2k``), sign-off's runs of the testbench, which load all 2,048 entries, on the RTL and the final netlist, and its extra run of the fault bench. The fault bench on the final netlist is open.
+     - MBIST on the derivative's RTL with each of its 2,048 read bits stuck in turn (``make check-mbist-faults-2k``), sign-off's runs of the testbench, which load all 2,048 entries, on the RTL and the final netlist, and its extra run of the fault bench. The fault bench on the final netlist at 800 ps with each of the 2,048 bits stuck in turn passed on run 80's layout (``make check-mbist-faults-2k-netlist``).
    * - N4
      - medium
      - The constraints derate the typical-only SRAM views by 10% through a list of three masters, and a master missing from the list is skipped without a message. Eight of the derivative's 11 macros would be timed at 218 ps where the plan counts 240 ps at 800 ps.
      - The derate and every other list of masters (power, IR, congestion, pictures) select the macros by class, not by name.
-     - Sign-off's timing report of a path through a 256x256 read, read to carry the derate. Open, since ``constraints/clocks.sdc`` still names the block's three masters.
+     - ``constraints/clocks.sdc`` finds the macros by their Liberty class. ``make check-memory-derate`` reads 1.10 of the view on all 11 macros of either top, where release 4.0's list gave 1.05 on the eight table macros, and ``make check-memory-derate-broken`` refuses a copy that misses the line buffer's (run 75). In sign-off's slow-corner ``func`` timing of run 80, the read arc of ``u_tables.u_syn0.g_256x256.u_macro`` from its clock to ``rd_out[164]`` takes 239.8 ps, 1.10 times the view's 218 ps.
    * - N5
      - low
      - The estimate of 76,000 cells costed two lanes at 2,500 cells, where release 3.0's placed lanes are 2,005 and 1,907, and the merge at 500 cells, where it needs a select on each of 1,280 write-data bits. Recounted, it is about 78,400, 1,600 under the 80,000 goal.

@@ -1127,7 +1127,35 @@ global route                                   no overflow            no overflo
 The block's power is its standard cells, the SRAM views' own 4.1 mW and the SRAM estimates (31.0
 mW at 1.125 GHz). The derivative's estimates add up to 48.2 mW at 1.125 GHz and 53.6 mW at 1.25
 GHz, and its block budget is the standard cells' budget with those and the views' own power on
-top. The derivative's figures will be measured at its first synthesis, placement and sign-off run.
+top.
+
+At the first full pass (runs 80 and 81, sign-off's whole runs of both grades on the routed layout
+after the ECO stage) the derivative measured:
+
+=============================================  =====================  =====================
+figure                                         2K derivative budget   first full pass
+=============================================  =====================  =====================
+setup at SS, every mode, 1.25 / 1.125 GHz      at least 0 at each     +29.6 / +118.6 ps
+                                               grade
+hold at SS and FF, every mode                  at least 0             +1.5 ps (FF, shift)
+placed logic cells, spares apart               at most 82,000         80,448
+block / standard cells, 1.125 GHz workload     at most 88 / 33 mW     79.8 / 28.8 mW
+block / standard cells, 1.25 GHz workload      at most 103 / 44 mW    92.5 / 36.0 mW
+static IR at each grade's workload, VDD / VSS  at most 2.4% (3% at    0.61 / 0.72%,
+                                               1.25 times)            0.80 / 0.87%
+registers of ``clk`` and ``clk_ctrl``          within 30 ps           within 53.9 ps, open
+spares                                         1.5% to 2%, within     1,648 cells; share and
+                                               about 20 um            reach not measured
+decap                                          in the free sites,     not measured
+                                               stated
+global route                                   no overflow before     no overflow
+                                               detailed routing
+=============================================  =====================  =====================
+
+The static drop is sign-off's, at each grade's workload against the 2.4% that the 3% rule gives
+there. The IR report at 1.25 times the workload, the spare-cell checks and the decap report have
+not run on the derivative. Sign-off's ``clocks`` check fails at both grades on the port skew of
+``clk``, 50.7 ps against 5% of the period, which the budget did not list.
 
 The main risks are routing in the lane channels and across the bank, where each 256x256 has 520
 signal pins, about twice a 256x128's, and the block's netlist moved by the new parameters, which
