@@ -37,13 +37,13 @@ DESIGN_TOP := kloten_ecc_2k
 SYNTH_DIR := $(BUILD)/synth_2k
 SYNTH_STAMPS := $(STAMP_DIR)/2k
 DESIGN_JSON := design_2k.json
-LANES ?= 4
+LANES := 4
 else
 DESIGN_TOP := kloten_ecc
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_STAMPS := $(STAMP_DIR)
 DESIGN_JSON := design.json
-LANES ?= 2
+LANES := 2
 endif
 
 # The SRAM masters whose views every step reads are the design's own list.
@@ -72,11 +72,13 @@ CLOCK_GATING ?= 1
 # Outline frozen with the RTL: the synthesized cell area of run 9, which gives
 # a die of 256.77 x 171.18 um (43,954 um2). The 2K derivative's is the cell
 # area of its first synthesis, at 07ac986, which gives 294.84 x 196.56 um
-# (57,954 um2).
+# (57,954 um2). LANES and the cell area are set by outline, not taken from
+# the environment, since a make of one outline exports its own to the makes
+# of another (make signoff, make ci). A value on the command line still wins.
 ifeq ($(OUTLINE),2k)
-FLOORPLAN_CELL_AREA ?= 9776.3
+FLOORPLAN_CELL_AREA := 9776.3
 else
-FLOORPLAN_CELL_AREA ?= 9759.5
+FLOORPLAN_CELL_AREA := 9759.5
 endif
 
 export OUTLINE DESIGN_TOP SYNTH_DIR LAYOUT_DIR NETLIST LANES CLOCK_GATING FLOORPLAN_CELL_AREA CTS_ARGS MEMORY_MASTERS
