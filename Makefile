@@ -419,12 +419,13 @@ ci-model:
 # The flow lane takes at most 9 cores (8 in synthesis and placement, then the
 # early runs' nine timing sessions), and the other lane 1 for the short checks
 # and proofs and 6 for sign-off's, so CI stays within 15 cores. The flow lane
-# places all three outlines, so the two proofs, the 2K derivative's benches and
-# both designs' mutants run in the other lane to even out their lengths.
+# places all three outlines and makes their six early runs, so the two proofs,
+# the 2K derivative's benches and sign-off's function checks of both designs
+# at both grades run in the other lane to even out their lengths.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250+ci-signoff-1250+ci-2k-signoff-1250 ci-model+ci-compact-lock+ci-2k-lock+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff
+CI_STEPS ?= ci-flow+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250 ci-model+ci-compact-lock+ci-2k-lock+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff+ci-signoff-1250+ci-2k-signoff-1250
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
