@@ -77,7 +77,7 @@ module kecc_decoder
   logic [5:0] entry;
   logic [63:0] second_syndrome;
 
-  assign dec_req_ready = rst_sync_n && !busy;
+  assign dec_req_ready = !busy;
   assign accept = dec_req_valid && dec_req_ready;
 
   always_ff @(posedge gated_clk) begin

@@ -166,34 +166,45 @@ module kecc_regs #(
   assign commit_start = write_strobe && (word_addr == A_TBL_POS);
   assign commit_end = (state == H_COMMIT) && tbl_done;
 
+  handshake_t state_next;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      H_IDLE: begin
+        if (commit_start) begin
+          state_next = H_COMMIT;
+        end else if (req) begin
+          state_next = H_ACK;
+        end
+      end
+      H_COMMIT: begin
+        if (tbl_done) begin
+          state_next = H_ACK;
+        end
+      end
+      default: begin
+        if (!req) begin
+          state_next = H_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // The slave on clk_ctrl reads ack and regs_busy, so each is a flop of its
+  // own: the core reset, which asserts at any moment, can only clear ack and
+  // set regs_busy, and never shows the slave a state in between.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       state <= H_DRAIN;
+      ack <= 1'b0;
+      regs_busy <= 1'b1;
     end else begin
-      case (state)
-        H_IDLE: begin
-          if (commit_start) begin
-            state <= H_COMMIT;
-          end else if (req) begin
-            state <= H_ACK;
-          end
-        end
-        H_COMMIT: begin
-          if (tbl_done) begin
-            state <= H_ACK;
-          end
-        end
-        default: begin
-          if (!req) begin
-            state <= H_IDLE;
-          end
-        end
-      endcase
+      state <= state_next;
+      ack <= (state_next == H_ACK);
+      regs_busy <= (state_next != H_IDLE);
     end
   end
-
-  assign ack = (state == H_ACK);
-  assign regs_busy = (state != H_IDLE);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -203,11 +214,9 @@ module kecc_regs #(
     end
   end
 
+  // Read with ack alone, so they take no reset
   always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      ack_rdata <= '0;
-      ack_error <= 1'b0;
-    end else if (access_start) begin
+    if (access_start) begin
       ack_rdata <= req_write ? 32'h0 : read_value;
       ack_error <= !mapped;
     end
@@ -293,9 +302,30 @@ module kecc_regs #(
   end
 
   // Table staging and commit
+  // The tables write the staged entry from a flop that the core reset clears,
+  // and that reset asserts at any moment. The staging registers clear from a
+  // registered copy of it, one edge later at the earliest, so a write that
+  // escapes the reset still writes the entry as staged.
+  logic staging_rst_n;
+
+  always_ff @(posedge clk) begin
+    staging_rst_n <= rst_sync_n;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       tbl_commit <= 1'b0;
+    end else begin
+      if (commit_start) begin
+        tbl_commit <= 1'b1;
+      end else if (commit_end) begin
+        tbl_commit <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!staging_rst_n) begin
       tbl_index <= '0;
       tbl_contrib <= '0;
       tbl_pos <= '0;
@@ -312,9 +342,6 @@ module kecc_regs #(
       end
       if (commit_start) begin
         tbl_pos <= req_wdata;
-        tbl_commit <= 1'b1;
-      end else if (commit_end) begin
-        tbl_commit <= 1'b0;
       end
     end
   end

@@ -5,7 +5,13 @@
 // entry is written only while no search runs, and tbl_write_waiting tells the bank to hold its
 // next search until the write is done. The memories have no write mask, so with two entries a row
 // we read the row in the search's last cycle, merge the entry beside each macro and write the row
-// back in the next cycle, where the block's single write lands.
+// back two cycles later.
+//
+// The memories keep their contents through the core reset, which asserts at any moment. So the
+// write is decided by one flop that the reset clears, write_q, and every memory pin of the write
+// comes from registers: write_q, the staged entry (which clears one edge after the reset at the
+// earliest) and, with two entries a row, the row read back. The flop is loaded at the edge where
+// the entry was written before it existed, so a reset before that edge still stops the write.
 
 module kecc_tables #(
   parameter int ENTRIES = 1024,
@@ -48,6 +54,7 @@ module kecc_tables #(
 
   logic                          written;
   logic                          write_go;
+  logic                          write_q;
   logic [3:0]                    write_select;
   logic [3:0]                    memory_ce;
   logic [3:0]                    position_ce;
@@ -58,25 +65,31 @@ module kecc_tables #(
   // Write handshake
   // The registers drop tbl_commit only after they see tbl_done, so we remember the write until
   // then to avoid writing the entry twice.
-  assign tbl_write_waiting = tbl_commit & ~written;
+  // The bank waits until the write has landed.
+  logic pending;
+
+  assign pending = tbl_commit & ~written;
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       written <= 1'b0;
+      write_q <= 1'b0;
       tbl_done <= 1'b0;
     end else begin
       written <= tbl_commit & (written | write_go);
-      tbl_done <= write_go;
+      write_q <= write_go;
+      tbl_done <= write_q;
     end
   end
 
   // Memory ports
   if (HALVES == 1) begin : g_single
-    assign write_go = rst_sync_n & tbl_write_waiting & ~search_active;
+    assign write_go = pending & ~search_active;
+    assign tbl_write_waiting = pending | write_q;
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
-        write_select[i] = write_go & (tbl_index[1:0] == 2'(i));
+        write_select[i] = write_q & (tbl_index[1:0] == 2'(i));
         memory_ce[i] = rd_en | write_select[i];
         position_ce[i] = memory_ce[i];
         contrib_wdata[i] = tbl_contrib;
@@ -84,18 +97,19 @@ module kecc_tables #(
       end
     end
 
-    assign memory_addr = write_go ? tbl_index[9:2] : rd_addr;
+    assign memory_addr = write_q ? tbl_index[9:2] : rd_addr;
   end else begin : g_merge
     logic       merge_read;
     logic       merge_read_q;
     logic [3:0] read_select;
     logic       high;
 
-    // Read the row, then write it back merged. The read may take the search's last cycle,
-    // since the bank has fetched its hit by then and reads nothing more.
-    assign merge_read = rst_sync_n & tbl_write_waiting & ~merge_read_q
-                      & (~search_active | search_ending);
-    assign write_go = rst_sync_n & merge_read_q;
+    // Read the row, hold it a cycle with the memories idle, then write it back merged. The
+    // read may take the search's last cycle, since the bank has fetched its hit by then and
+    // reads nothing more.
+    assign merge_read = pending & ~merge_read_q & (~search_active | search_ending);
+    assign write_go = merge_read_q;
+    assign tbl_write_waiting = pending | write_q;
     assign high = tbl_index[10];
 
     always_ff @(posedge clk) begin
@@ -109,7 +123,7 @@ module kecc_tables #(
     always_comb begin
       for (int i = 0; i < 4; i++) begin
         read_select[i] = merge_read & (tbl_index[1:0] == 2'(i));
-        write_select[i] = write_go & (tbl_index[1:0] == 2'(i));
+        write_select[i] = write_q & (tbl_index[1:0] == 2'(i));
         memory_ce[i] = rd_en | read_select[i] | write_select[i];
         position_ce[i] = rd_fetch | read_select[i] | write_select[i];
         contrib_wdata[i] = high ? {tbl_contrib, rd_contrib[i][127:0]} : {rd_contrib[i][255:128], tbl_contrib};
@@ -117,7 +131,7 @@ module kecc_tables #(
       end
     end
 
-    assign memory_addr = (merge_read | write_go) ? tbl_index[9:2] : rd_addr;
+    assign memory_addr = (merge_read | write_q) ? tbl_index[9:2] : rd_addr;
   end
 
   kecc_sram_256 #(.WIDTH(CONTRIB_BITS)) u_syn0 (

@@ -141,7 +141,7 @@ module kecc_trial_bank
   logic          lane_clk;
 
   // Request and state
-  assign trial_req_ready = rst_sync_n & (state == IDLE) & ~tbl_write_waiting & ~trial_abort;
+  assign trial_req_ready = (state == IDLE) & ~tbl_write_waiting & ~trial_abort;
   assign accept = trial_req_valid & trial_req_ready;
   assign search_active = (state != IDLE);
   assign search_ending = (state == FINISH);

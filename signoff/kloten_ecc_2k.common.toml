@@ -20,7 +20,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous assertion, released through u_rst_sync_core and u_rst_sync_ctrl"
+reason = "each pin asserts its synchronizer, u_rst_sync_core or u_rst_sync_ctrl, at once and is released through its two flops; the output is the synchronous reset of the flops of its own clock. The fall of rst_n reaches clk_ctrl only at u_axi_slave.take_write and take_read, each a flop that alone decides whether an access starts, and no memory input (make check-reset-paths)"
 
 [[crossing]]
 scheme = "other"
