@@ -1,11 +1,15 @@
 // In-line corrector for an error within one device, else the marked device plus one symbol,
-// else (with no mark) up to two symbol errors found by the fast decoder beside it. Stage 1 tests
-// the syndromes against all ten devices and forms the marked device's modified syndromes T0..T3.
-// Stage 2 gives the verdict, finds the extra symbol i where T1 = alpha^i T0 and solves the
-// erasure values, and stage 3 adds the extra symbol's share or the two decoded symbols to the
-// beat. The stage 3 constants depend only on the offset of i from the marked device, so we move
-// T0 onto device 0 (T0 alpha^(-16m)) before it is used there. The raw copy for the line buffer
-// is taken only around a codeword that the buffer may need uncorrected.
+// else (with no mark) up to two symbol errors found by the fast decoder beside it. With a mark,
+// a codeword that fits one unmarked device and also the marked device plus one symbol outside
+// that device is not corrected here: a codeword of weight nine joins the two fits, and either
+// may be wrong. With the extra symbol inside the fitting device the two fits are one word,
+// since two codewords that differ only within two devices are equal, and it is corrected.
+// Stage 1 tests the syndromes against all ten devices and forms the marked device's modified
+// syndromes T0..T3. Stage 2 gives the verdict, finds the extra symbol i where T1 = alpha^i T0
+// and solves the erasure values, and stage 3 adds the extra symbol's share or the two decoded
+// symbols to the beat. The stage 3 constants depend only on the offset of i from the marked
+// device, so we move T0 onto device 0 (T0 alpha^(-16m)) before it is used there. The raw copy
+// for the line buffer is taken only around a codeword that the buffer may need uncorrected.
 
 module kecc_inline_fix
   import kecc_pkg::*;
@@ -212,6 +216,9 @@ module kecc_inline_fix
     pair_fix = !mark_en_s1 && pair_found;
     if (zero_s1) begin
       kind = KIND_CLEAN;
+      device = '0;
+    end else if (any_fit && marked_fix && (fit_device != extra_symbol[5:2])) begin
+      kind = KIND_NONE;
       device = '0;
     end else if (any_fit) begin
       kind = KIND_DEVICE;
@@ -420,11 +427,12 @@ module kecc_inline_fix
   // The buffer reads the raw beat and syndromes of a codeword only when its line needs the
   // decoder or the bank, that is when the codeword or the one before or after it is judged
   // uncorrectable. The codeword after it is still in stage 2, where a nonzero syndrome without
-  // a device fit stands in for its verdict. The check symbols are never read and stay zero.
+  // a device fit, or any nonzero syndrome with a mark, stands in for its verdict. The check
+  // symbols are never read and stay zero.
   logic                 raw_load;
   logic [BEAT_BITS-1:0] raw_beat;
 
-  assign raw_load = (fix_kind == KIND_NONE) || (kind_s2 == KIND_NONE) || (!zero_s1 && !any_fit);
+  assign raw_load = (fix_kind == KIND_NONE) || (kind_s2 == KIND_NONE) || (!zero_s1 && (!any_fit || mark_en_s1));
 
   always_ff @(posedge clk) begin
     if (raw_load) begin

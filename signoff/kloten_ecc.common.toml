@@ -20,7 +20,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 scheme = "reset"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["func", "mbist"]
-reason = "asynchronous assertion, released through u_rst_sync_core and u_rst_sync_ctrl"
+reason = "each pin asserts its synchronizer, u_rst_sync_core or u_rst_sync_ctrl, at once and is released through its two flops; the output is the synchronous reset of the flops of its own clock. The fall of rst_n reaches clk_ctrl only at u_axi_slave.take_write and take_read, each a flop that alone decides whether an access starts, and no memory input (make check-reset-paths)"
 
 [[crossing]]
 scheme = "other"
@@ -61,6 +61,13 @@ plusargs = ["+test=mbist_fault"]
 top = "kecc_release2_tb"
 files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_release2_pkg.sv", "tb/kecc_release2_tb.sv"]
 plusargs = ["+test=entry_race +lanes=2", "+test=trial_mask +lanes=2"]
+
+# With a mark, words that fit one unmarked device and also the marked device
+# plus one symbol outside it, which must not leave corrected
+[[extra_bench]]
+top = "kecc_grade_tb"
+files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_grade_pkg.sv", "tb/kecc_grade_tb.sv"]
+plusargs = ["+test=both_fit +lanes=2"]
 
 # MBIST status
 # The capture takes done one tck cycle after it left its synchronizer, ANDed

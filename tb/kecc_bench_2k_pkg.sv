@@ -1510,6 +1510,7 @@ package kecc_bench_2k_pkg;
           zero_tables(1024);
           run_workload_9600();
         end
+        "both_fit": run_both_fit();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       close_run(this);

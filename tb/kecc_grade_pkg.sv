@@ -199,8 +199,65 @@ package kecc_grade_pkg;
       check_counters("workload_9600");
     endtask
 
+    // With device 9 marked, a codeword that fits both device 0 alone and the
+    // marked device plus symbol 12, since a codeword of weight nine joins the
+    // two fits (interface, "What is corrected"). The same received word is
+    // sent twice: once as the marked device plus one symbol in error on the
+    // zero codeword, and once as the whole device 0 in error on the
+    // weight-nine codeword. Neither may leave corrected; with tables_valid
+    // low both are poisoned, pending, and the corrected log stays empty.
+    task run_both_fit();
+      word_t zero;
+      word_t nine;
+      word_t got;
+      line_t line;
+      verdict_t v;
+      int tag;
+      int held;
+      bit overflow;
+      logic [31:0] entries [$];
+      power_on(1'b0);
+      cycles(10);
+      set_config(1'b1, 9, 1'b0);
+      zero = '0;
+      nine = '0;
+      nine[0] = 8'h20;
+      nine[1] = 8'h49;
+      nine[2] = 8'h63;
+      nine[3] = 8'h03;
+      nine[12] = 8'h01;
+      nine[36] = 8'h94;
+      nine[37] = 8'h99;
+      nine[38] = 8'h3C;
+      nine[39] = 8'h39;
+      if (kecc_code::syndromes(nine) != '0)
+        fail("bench: the word of weight nine is not a codeword");
+      got = nine;
+      for (int q = 0; q < 4; q++)
+        got[q] = 8'h00;
+      for (int n = 0; n < 2; n++) begin
+        line.sent0 = (n == 0) ? zero : nine;
+        line.got0 = got;
+        line.sent1 = zero;
+        line.got1 = zero;
+        v = model.judge(line);
+        if (v.status != ST_POISON || v.path != PATH_PENDING)
+          fail($sformatf("model: the word that fits both gives status %0d, path %0d", v.status, v.path));
+        push_tagged(line, tag);
+        wait_line(tag, 200);
+        if (line_got_status[tag] != ST_POISON)
+          fail($sformatf("tag %0d (%s): a word that fits both one device and the marked device plus one symbol left with status %0d",
+                         tag, (n == 0) ? "marked device plus one" : "whole device 0", line_got_status[tag]));
+      end
+      read_log(REG_CLOG_STATUS, held, overflow, entries);
+      if (held != 0)
+        fail($sformatf("%0d corrected-log entries after the words that fit both", held));
+      drain();
+      check_counters("both_fit");
+    endtask
+
     task run3();
-      if (test_name != "workload_9600") begin
+      if (test_name != "workload_9600" && test_name != "both_fit") begin
         run();
         return;
       end
@@ -208,7 +265,10 @@ package kecc_grade_pkg;
       fork
         watchdog();
       join_none
-      run_workload_9600();
+      if (test_name == "both_fit")
+        run_both_fit();
+      else
+        run_workload_9600();
       cycles(20);
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0)

@@ -225,27 +225,23 @@ package kecc_ref_pkg;
 
     // In-line corrector: 0 clean, 1 one device alone, 2 beyond one device (the
     // marked device plus one symbol, or up to two symbols with no mark), 3 not
-    // fixable in line
+    // fixable in line. With a mark, a word that fits both one unmarked device
+    // and the marked device plus one symbol is not fixed in line, because a
+    // codeword of weight nine joins the two fits and either may be wrong.
     static function int inline_fix(word_t r, syn_t s, bit mark_en, int mark_dev,
                                       output word_t fixed, output int device);
       int pos [8];
       gf_t value [8];
+      bit marked_fit;
+      word_t marked_fixed;
+      int marked_device;
       fixed = r;
       device = 15;
+      marked_fit = 1'b0;
+      marked_fixed = r;
+      marked_device = 15;
       if (s == '0)
         return 0;
-
-      for (int d = 0; d < 10; d++) begin
-        if (erased(s, d) == 32'd0) begin
-          for (int q = 0; q < 4; q++)
-            pos[q] = 4*d + q;
-          if (fit_values(s, pos, 4, value)) begin
-            fixed = apply(r, pos, 4, value);
-            device = d;
-            return 1;
-          end
-        end
-      end
 
       if (mark_en) begin
         logic [31:0] t = erased(s, mark_dev);
@@ -260,13 +256,35 @@ package kecc_ref_pkg;
               pos[q] = 4*mark_dev + q;
             pos[4] = extra;
             if (fit_values(s, pos, 5, value)) begin
-              fixed = apply(r, pos, 5, value);
-              device = extra / 4;
-              return 2;
+              marked_fit = 1'b1;
+              marked_fixed = apply(r, pos, 5, value);
+              marked_device = extra / 4;
             end
           end
         end
-      end else begin
+      end
+
+      for (int d = 0; d < 10; d++) begin
+        if (erased(s, d) == 32'd0) begin
+          for (int q = 0; q < 4; q++)
+            pos[q] = 4*d + q;
+          if (fit_values(s, pos, 4, value)) begin
+            if (marked_fit && d != mark_dev)
+              return 3;
+            fixed = apply(r, pos, 4, value);
+            device = d;
+            return 1;
+          end
+        end
+      end
+
+      if (marked_fit) begin
+        fixed = marked_fixed;
+        device = marked_device;
+        return 2;
+      end
+
+      if (!mark_en) begin
         word_t pair;
         int count;
         int lowest;
