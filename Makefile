@@ -134,10 +134,12 @@ $(LAYOUT_STAMPS)/eco.sum: $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef
 
 FORCE:
 
-$(REF_PKG): tb/kecc_ref_pkg.sv tests/cases/ref_fit_one_word.patch
+REF_PATCH := tests/cases/ref_fit_one_word.patch
+
+$(REF_PKG): tb/kecc_ref_pkg.sv $(REF_PATCH)
 	@mkdir -p $(@D)
 	cp tb/kecc_ref_pkg.sv $@.new
-	patch -s $@.new < tests/cases/ref_fit_one_word.patch
+	$(if $(REF_PATCH),patch -s $@.new < $(REF_PATCH))
 	mv $@.new $@
 
 # Synthesis
@@ -960,7 +962,7 @@ OWN_CHECKS_COMPACT := check-floorplan region-table region-table-broken congestio
     decap-report check-targets check-targets-broken ir-report ir-report-1250 timing-paths timing-paths-1250 check-axi-paths \
     handoff check-handoff-broken
 
-.PHONY: bench-fit-rule check-reset-paths check-reset-paths-broken
+.PHONY: bench-fit-rule bench-fit-rule-broken check-reset-paths check-reset-paths-broken
 
 # The locked bench's runs of both grades, and the runs of marked-device words
 # that fit two ways, on the RTL with the project's model (see REF_PKG). It
@@ -972,13 +974,21 @@ bench-fit-rule: $(MBIST_MACROS) $(REF_PKG)
 	    [print('bench_grade', a) for a in json.load(open('design_1250.json'))['bench']['plusargs']]; print('bench_grade +test=both_fit +lanes=2')" \
 	    > $(BENCH_FIT_DIR)/runs.txt
 	n=0; while read -r list args; do \
-	    n=$$((n + 1)); ( CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/$$list.f $$args > $(BENCH_FIT_DIR)/run_$$n.log 2>&1; \
+	    n=$$((n + 1)); ( CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/$$list.f $$args > $(BENCH_FIT_DIR)/run_$$n.log 2>&1 || true; \
 	        if grep -q "^BENCH PASS" $(BENCH_FIT_DIR)/run_$$n.log; then echo "PASS $$list $$args"; else echo "FAIL $$list $$args"; fi \
 	        > $(BENCH_FIT_DIR)/run_$$n.verdict ) & \
 	    while [ $$(jobs -r | wc -l) -ge 4 ]; do sleep 1; done; \
 	done < $(BENCH_FIT_DIR)/runs.txt; wait
 	cat $(BENCH_FIT_DIR)/run_*.verdict
 	test $$(cat $(BENCH_FIT_DIR)/run_*.verdict | grep -c "^PASS") -eq $$(wc -l < $(BENCH_FIT_DIR)/runs.txt)
+
+# With the locked model unchanged, the stand-in must fail the inline run
+bench-fit-rule-broken:
+	@mkdir -p $(CHECK_DIR)
+	if $(MAKE) --no-print-directory bench-fit-rule REF_PATCH= REF_PKG=$(abspath $(BUILD))/ref_model_locked/kecc_ref_pkg.sv \
+	    BENCH_FIT_DIR=$(CHECK_DIR)/bench_fit_rule_broken > $(CHECK_DIR)/bench_fit_rule_broken.log 2>&1; then \
+	    echo "the stand-in bench passed the locked model"; exit 1; fi
+	grep "^FAIL bench +test=inline" $(CHECK_DIR)/bench_fit_rule_broken.log
 
 # Where the asynchronous fall of each reset pin goes, on the synthesised
 # netlist. First stages on another clock, each a flop that alone takes the
