@@ -404,3 +404,34 @@ open has not run yet.
      - The hand-off check compares four arcs a corner at the edge of the block's worst path, so a Liberty model that is wrong elsewhere passes, as the release's own broken copy did on the compact derivative until it moved both edges.
      - The check compares every arc of each model with the timer at each corner and mode, in a timing run of its own for each: every port with both edges of setup, hold and clock to output, and each clock's latency and least period. Its broken copy moves one edge of one arc on ports away from the worst paths.
      - The hand-off check of both outlines on release 4.0's views (``make check-handoff`` at commit 8506ce9, run 77): 3,007 arcs in each functional model and 2,999 in each shift model, all within the unchanged 2 ps rule, at most +1.02 ps. ``make check-handoff-broken`` on both outlines fails the hold of ``s_axi_wdata[13]`` 5 ps low on its falling edge and the early delay to ``rdo_data[77]`` 5 ps high on its rising edge, each as the only fault of its model. ``make handoff``, which writes the views again, has not run since.
+
+Release 5.0, RTL faults
+-----------------------
+
+Two faults were found in the RTL that the block and both derivatives share (P1, P2), and one in
+the locked reference model that the fix of P1 came with (P3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 25 25
+
+   * - id
+     - severity
+     - fault
+     - fix
+     - cover
+   * - P1
+     - high
+     - With a device marked, the in-line corrector took a fit of one device alone before a fit of the marked device plus one symbol. A codeword of weight nine (four symbols on an unmarked device, four on the marked one, one elsewhere) joins the two, so the marked device plus one symbol in error could leave with that unmarked device changed and status 1, about once in 10^9 such errors.
+     - A codeword that fits an unmarked device alone and also the marked device plus one symbol outside that device is not corrected in line and goes on as uncorrectable in line. With the symbol inside that device the two fits are one word and it is corrected.
+     - The ``both_fit`` run of the grade bench and of the 2K bench sends the received word as both truths and fails unless both leave poisoned with an empty corrected log. It failed on release 4.0's RTL and passes now (run 86); it is an extra bench of the block's and compact outline's configurations and a run of the 2K configurations' benches.
+   * - P2
+     - high
+     - The core and control resets assert at any moment, and three places took that fall as data: the AXI slave's readies and state (a write taken and never answered, or answered twice), the table memories' enables and address select (half a pair written, or the wrong row), and the slave's request beside its address and data (a write with cleared data).
+     - The slave's start of a write and of a read is each one flop, which drives the readies; the request's data take no reset; the core registers give ack and regs_busy from flops of their own. The tables decide a write in one flop and drive every memory pin from registers; the staged entry clears an edge after the reset.
+     - ``make check-reset-paths`` on the synthesised netlist of each top, with ``check-reset-paths-broken``. On release 4.0's netlist it fails on the six slave flops and the eight table memories' pins (run 86). The locked bench's ``resets`` run, the release 2.0 twin's ``reset_lengths`` run and the reset four-state check pass on the new RTL. The check does not see flops that take one reset synchronously at different edges; the request's data and the handshake flops are held by design, not by it.
+   * - P3
+     - high
+     - The locked reference model leaves uncorrected in line every codeword that fits an unmarked device and the marked device plus one symbol, also when the symbol lies in that device, where the two fits are one word: every one-symbol error on an unmarked device while a device is marked. The interface and plan correct it in line, and the locked bench's ``inline`` run stops on its own check that such a line is correctable.
+     - None in the locked copy, which the project cannot change. The design corrects the one-symbol case. Sign-off's runs that meet it stand as pending items, and the own benches read the model with the one condition changed (``tests/cases/ref_fit_one_word.patch``).
+     - ``make bench-fit-rule``: the locked bench's runs at both grades and the ``both_fit`` run, with that model, pass (run 86). Sign-off's ``bench`` check fails its ``inline``, ``resets`` and ``workload`` runs on the locked model with any of the RTL.

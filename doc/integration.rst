@@ -67,14 +67,18 @@ Resets
 
 ``rst_n`` and ``ctrl_rst_n`` are asynchronous, active low, and synchronized inside the block.
 Each asserts at once and releases through a two-flop synchronizer on its own clock, so ``clk``
-and ``clk_ctrl`` must run for the release to take effect. ``trst_n`` resets the TAP
+and ``clk_ctrl`` must run for the release to take effect. The flops of each clock take the
+synchronizer's output as a synchronous reset. The fall of ``rst_n`` reaches ``clk_ctrl`` only at
+the AXI slave's two start flops, each of which alone decides whether an access starts, and the
+memories only through registers, so that the table memories keep their contents. ``trst_n`` resets the TAP
 asynchronously and must be asserted at power-up, with or without ``tck`` running.
 
 At power-up all three resets must be asserted. They are independent and may be released in any
 order. The AXI slave accepts nothing until the core is out of reset, and the core raises
-``rdo_ready`` in the first cycle after its reset ends. The controller's read-return side must be
-reset together with ``rst_n``, because lines in flight are lost, and it must return its whole
-credit once ``rdo_ready`` rises. ``doc/interface.rst`` gives what each reset clears.
+``rdo_ready`` at the third ``clk`` edge after ``rst_n`` is released. The controller's read-return
+side must be reset together with ``rst_n``, because lines in flight are lost, must keep
+``rd_valid`` low until ``rdo_ready`` is high, and must return its whole credit once ``rdo_ready``
+rises. ``doc/interface.rst`` gives what each reset clears.
 
 Port budgets
 ------------
@@ -365,9 +369,9 @@ The errata of release 1.1, and what software sees of each fix:
 id     release 1.1                                 release 1.2                                  workaround on release 1.1
 =====  ==========================================  ===========================================  ========================================
 E1     A line that needs the buffer, decided in    The line is held and corrected. A line       None in the block. The line is poisoned,
-       the cycle after a held line's first beat    decided in the same cycle as the freeing     never returned wrong. A log entry of
-       leaves a full buffer, is poisoned (log      beat is still poisoned, since its entry is   source 7 and cause 0 while STATUS reads
-       source 7, cause 0) while STATUS reads 63.   in use then.                                 less than 64 entries is this erratum.
+       the cycle after a held line's first beat    decided in the cycle before the freeing      never returned wrong. A log entry of
+       leaves a full buffer, is poisoned (log      beat is on ``rdo_*`` is still poisoned,      source 7 and cause 0 while STATUS reads
+       source 7, cause 0) while STATUS reads 63.   since its entry is in use then.              less than 64 entries is this erratum.
 E2     A held line that is poisoned because        ``IRQ_STATUS`` bit 4 is set for such a       After clearing ``tables_valid``, read
        ``tables_valid`` was cleared while it       line too, when its first beat leaves.        ``CNT_PENDING`` or the uncorrectable log
        waited sets no ``IRQ_STATUS`` bit 4.                                                     rather than wait for bit 4.

@@ -113,6 +113,9 @@ With a device marked (``CONFIG.mark_en``):
 
 * An error confined to one device, marked or not, is corrected in line.
 * An error in the marked device plus exactly one other symbol is corrected in line.
+* A codeword that fits both an unmarked device alone and the marked device plus one symbol outside
+  that device is not corrected in line, since a codeword of weight nine joins the two fits and
+  either may be wrong. With the symbol inside that device the two fits are one word.
 * Otherwise the line goes to the trial bank. The bank tries every table pattern on each of the
   nine unmarked devices. If exactly one trial leaves a remainder that fits the marked device, the
   line is corrected (status 2). No fit or several fits make the line poisoned.
@@ -125,26 +128,28 @@ Read-data output and credits
 ----------------------------
 
 The block sends a beat only with credit. Each cycle in which ``rdo_credit`` is high returns one
-beat of credit. The credit count starts at zero after ``rst_n``.
-``rdo_ready`` is low while the core is in reset and rises in the first cycle after the reset
-ends. The controller then returns its whole credit, one ``rdo_credit`` pulse per beat. Pulses
-while ``rdo_ready`` is low are ignored. The count holds up to 255 beats, and a pulse that would
+beat of credit. A pulse in cycle n adds its credit to the count from cycle n + 2, and a beat takes
+its credit in the cycle before it is on ``rdo_*``. The credit count starts at zero after ``rst_n``.
+``rdo_ready`` is low while the core is in reset and rises at the third ``clk`` edge after
+``rst_n`` is released. The controller then returns its whole credit, one ``rdo_credit`` pulse per
+beat. Pulses while ``rdo_ready`` is low are ignored. The count holds up to 255 beats, and a pulse that would
 exceed it is ignored and counted as a protocol error.
 
 A line whose second half-burst is captured at the end of cycle 0 and which is corrected in line
-leaves with its first beat on ``rdo_*`` in cycle 6 and its second in cycle 7, if two credits are
-free in cycle 5. These in-line beats have priority over all others and never contend with each
-other. A line that cannot be corrected in line, or that finds fewer than two credits, is held in
+leaves with its first beat on ``rdo_*`` in cycle 6 and its second in cycle 7, if the count holds
+two credits in cycle 5. In-line beats have priority for the output cycle and never contend with
+each other; a credit already taken by a held or pending beat is not given back. A line that cannot be corrected in line, or that finds fewer than two credits, is held in
 the 64-entry line buffer. Held lines leave in cycles that the in-line stream leaves free. Beats of
 a held line may interleave with in-line beats, but never with the beats of another held line.
 Lines can therefore leave out of order.
 
 No line is dropped. A line that needs the buffer when all 64 entries are in use has its tag set in
 the pending-poison vector, and two poisoned beats are sent for that tag later. An entry is free
-from the cycle after its line's first beat leaves, so a line decided in that cycle is stored. The same applies to
+from the cycle in which its line's first beat is on ``rdo_*``, so a line decided in that cycle is
+stored. The same applies to
 lines that arrive during MBIST, lines held when MBIST starts, and lines with a protocol error. When
 held lines and pending-poison tags both wait, the egress alternates between them. Pending-poison
-tags leave lowest tag first.
+tags leave lowest tag first among those pending when the egress takes its next line.
 
 Read-return protocol errors
 ---------------------------
@@ -156,7 +161,9 @@ The link has no backpressure. These are protocol errors:
 * a second half-burst with no first half-burst in the previous cycle (poisoned under its own tag).
 
 Each error is counted in ``CNT_PROTOCOL``, sets ``IRQ_STATUS.protocol`` and sends the tag's line
-poisoned through the pending-poison vector. A tag must not be reused until its line has returned;
+poisoned through the pending-poison vector. A second error on a tag whose poisoned line has not
+left yet joins it (one poisoned line, one log entry); one after that line has left sends a second
+poisoned line for the tag. A tag must not be reused until its line has returned;
 the block does not check this.
 
 Latency
@@ -185,12 +192,14 @@ addr     name            access  fields
 0x0000   ID              RO      0x4B45_0100
 0x0004   CONFIG          RW      [0] mark_en, [7:4] mark_dev, [8] tables_valid
 0x0008   STATUS          RO      [6:0] buffer entries in use, [8] search active,
-                                 [9] MBIST active, [10] table write waiting,
-                                 [23:16] credits held
+                                 [9] MBIST active, [10] table write waiting
+                                 (never reads 1 over AXI4-Lite),
+                                 [23:16] the credit count
 0x000C   IRQ_STATUS      RW1C    [0] corrected, [1] uncorrectable,
                                  [2] corrected log overflow,
                                  [3] uncorrectable log overflow, [4] pending poison,
-                                 [5] protocol error, [6] injection done
+                                 [5] protocol error or credit overflow,
+                                 [6] injection done
 0x0010   IRQ_ENABLE      RW      same bits as IRQ_STATUS
 0x0014   INJECT_CTRL     RW      [0] arm, [1] continuous
 0x0018   INJECT_BIT0     RW      [15] enable, [9:0] line bit
@@ -218,11 +227,15 @@ addr     name            access  fields
 =======  ==============  ======  ======================================================
 
 An access to any other address is answered SLVERR, and a read returns 0. An access whose address
-is not a multiple of 4 is answered SLVERR.
+is not a multiple of 4 is answered SLVERR. A write to a read-only register (ID, STATUS, CLOG_DATA,
+ULOG_DATA) is answered OKAY and changes nothing, so a write removes no log entry. Every register
+but ID reads 0 after ``rst_n``, the table staging registers included.
 
 ``CONFIG.mark_dev`` names the failed device (0 to 9). A write with ``mark_en`` = 1 and
-``mark_dev`` above 9 leaves ``mark_en`` at 0. ``tables_valid`` is set by firmware after it has
-loaded the tables and is cleared by the hardware when MBIST starts. While it is 0, a line that
+``mark_dev`` above 9 leaves ``mark_en`` at 0 and keeps ``mark_dev`` as written. ``tables_valid``
+is set by firmware after it has loaded the tables and is cleared by the hardware when MBIST
+starts. It is taken in the cycle a line is decided (cycle 5 of the latency) and again when a held
+line reaches the head of the trial queue, not when the second half-burst enters as the mark is. While it is 0, a line that
 needs the trial bank is poisoned at once (log cause 3). A line already held in the trial queue when
 the bit is cleared is poisoned when it reaches the head of the queue, after any search that is
 running, with the same log entry. Either way the line counts in ``CNT_PENDING`` and sets
@@ -242,10 +255,12 @@ Fault injection
 Injection proves the report path, as the reference document "Automotive chip functional safety
 mechanisms, from lockstep to fault injection" describes in section 6.1. Each enabled
 ``INJECT_BITn`` names one bit of the incoming line: bits 0 to 319 are ``rd_data`` of the first
-half-burst and 320 to 639 of the second. The bits are flipped after the input flops and before the
+half-burst and 320 to 639 of the second. A slot that names a bit from 640 to 1023 flips nothing. The bits are flipped after the input flops and before the
 syndrome unit, so the line is corrected and reported as if it had arrived with those errors. With
-``arm`` set, the next line that enters is injected and ``arm`` clears itself, which also sets
-``IRQ_STATUS.injection``. With ``continuous`` set, every line is injected until it is cleared.
+``arm`` set, the next first half-burst that enters is injected, also one that turns out to be a
+lone first half (the line after it is then not injected), and ``arm`` clears itself, which also
+sets ``IRQ_STATUS.injection``. With ``continuous`` set, every line is injected until it is
+cleared; with both set, ``arm`` clears after the first line.
 Slots that name the same bit flip it once. A line that arrives with errors at exactly the
 injected bits is therefore reported clean.
 
@@ -270,9 +285,10 @@ bits     field
 ======  ==============  ==================================================  ===================
 source  log             event                                               info
 ======  ==============  ==================================================  ===================
-0       corrected       in line, error within one device                    symbols corrected
-1       corrected       in line, beyond one device (marked device plus one  symbols corrected
-                        symbol, or two symbols with no mark)
+0       corrected       in line, each codeword within one device            symbols corrected
+1       corrected       in line, a codeword beyond one device (marked       symbols corrected
+                        device plus one symbol, or two symbols with no
+                        mark)
 2       corrected       decoder                                             symbols corrected
 3       corrected       trial bank, one hit                                 pattern index
 4       uncorrectable   decoder failure                                     0
@@ -284,23 +300,35 @@ source  log             event                                               info
                                                                             3 tables not valid
 ======  ==============  ==================================================  ===================
 
+"Symbols corrected" counts the symbols whose value changed, check symbols included, over both
+codewords. A line corrected in line logs source 1 when either codeword needed the marked device
+plus one symbol or two symbols, else source 0, also when each codeword was within a different
+device. Its device is that of codeword 0's correction, or codeword 1's when codeword 0 was clean:
+the device corrected, the device of the extra symbol with a mark, or the device of the lower of the
+two symbols without one. Source 3 gives the device on which the pattern hit.
+
 Trial tables
 ------------
 
 The tables hold 1,024 patterns. Pattern k sits in memory pair k mod 4 at address k / 4. An entry
 is a 128-bit syndrome contribution and a 32-bit position word:
 
-* The contribution is the 16 syndrome bytes (codeword 0's S_0 to S_7 in bits [63:0], codeword 1's
-  in [127:64]) of the pattern's bit errors placed in device 0.
+* The contribution is the 16 syndrome bytes of the pattern's bit errors placed in device 0, S_j
+  of codeword c in bits [64c + 8j + 7 : 64c + 8j].
 * The position word names up to three bits in fields {valid, pos[5:0]} at [6:0], [13:7] and
   [20:14]. Line bit p of a device is codeword p / 32, beat (p mod 32) / 4 and DQ p mod 4.
 
 Firmware writes ``TBL_INDEX``, the four ``TBL_CONTRIBn`` words and then ``TBL_POS``. The write to
 ``TBL_POS`` commits the staged entry: both memories are written in the same cycle, at the next gap
 between searches, and the write response comes after that. A commit therefore waits for a running
-search to end (up to 4,708 cycles), and it lands 9 ``clk`` cycles before the searched line's
-last beat leaves on ``rdo_*``. ``TBL_INDEX`` then steps by one, so a table loads as
-six writes an entry after one write of ``TBL_INDEX``.
+search to end (up to 4,708 cycles). It is decided 9 ``clk`` cycles before the searched line's last
+beat leaves on ``rdo_*`` and written in the next cycle: ``rst_n`` falling before the decision
+drops it, and after it does not. ``TBL_INDEX`` then steps by one, so a table loads as six writes an
+entry after one write of ``TBL_INDEX``. The slave passes one access at a time and a ``TBL_POS``
+write holds it until the entry is written, so every access issued behind a waiting commit waits
+with it, up to 4,708 cycles, and STATUS[10] never reads 1 over AXI4-Lite. A commit that waits for
+a search when MBIST stops it, or that is written while MBIST runs, is answered OKAY, and its entry
+is lost with the rest of the tables.
 
 TAP and memory BIST
 -------------------
@@ -324,8 +352,10 @@ March C- on all 11 memories at ``clk``. Fail bits 0 to 3 are the syndrome tables
 position tables and 8 to 10 the line-buffer memories. The memory BIST that section 4.1 of
 "Automotive chip functional safety mechanisms, from lockstep to fault injection" describes is the
 same March algorithm. Run must return to 0 before another run can
-start. ``rst_n`` stops a running BIST and clears the edge detector, so a run bit that is already 1
-after reset starts nothing.
+start. Run returning to 0 while MBIST runs stops the walk at once, as ``trst_n`` does, and running,
+done and pass read 0. ``rst_n`` stops a running BIST and clears the edge detector, so a run bit
+that is already 1 after reset starts nothing; the MBIST register then reads running, done and
+pass 0, and run keeps its value.
 
 When MBIST starts, the trial bank stops its search, and every held line whose first beat has not
 left has its tag moved to the pending-poison vector. A held line whose first beat has left sends
@@ -348,8 +378,9 @@ mark written or cleared with lines in flight    each line keeps the mark it ente
 MBIST started with lines held                   held lines poisoned, except a line half sent
 log full                                        new entry dropped, overflow set
 AXI access during a core reset                  not accepted (ready low); one already accepted,
-                                                or whose ready was high when the reset
-                                                asserted, is answered SLVERR
+                                                or whose ready was high or rose within one
+                                                ``clk`` period of the reset's assertion, is
+                                                answered SLVERR
 protocol error on the read-return link          the tag is poisoned (see above)
 two AXI reads or writes at once                 the order between them is free
 ==============================================  =================================================
@@ -365,17 +396,24 @@ reset         effect of this reset alone
 ============  ==============================================================================
 rst_n         Clears the datapath, line buffer, decoder, trial bank, MBIST sequencer,
               configuration (``tables_valid`` included), counters and logs. The memories keep
-              their contents, and a table commit still waiting for a search is dropped. Lines in flight are lost, so the controller's
-              read-return side must be reset with it. ``rdo_ready`` falls, ``rd_valid`` and
-              ``rdo_credit`` are ignored and no beat leaves. The credit count restarts at 0. An
-              AXI access that was already accepted is answered SLVERR, and no ready rises until the
-              reset ends. A ready that is high when ``rst_n`` falls stays high until the next
-              ``clk_ctrl`` edge, and that access is answered SLVERR.
+              their contents, and a table commit still waiting for a search is dropped. Lines
+              in flight are lost, so the controller's read-return side must be reset with it.
+              ``rdo_ready`` falls, ``rd_valid`` and ``rdo_credit`` are ignored and no beat leaves.
+              The credit count restarts at 0. An AXI access that was already accepted is
+              answered SLVERR. No ready rises at a ``clk_ctrl`` edge more than one ``clk``
+              period after ``rst_n`` falls, until the reset ends. A ready that is high when
+              ``rst_n`` falls, or that rises within that period, stays high for one ``clk_ctrl``
+              cycle, and that access is answered SLVERR. ``rdo_ready`` rises at
+              the third ``clk`` edge after ``rst_n`` is released, and the read-return side keeps
+              ``rd_valid`` low until ``rdo_ready`` is high.
 ctrl_rst_n    Clears the AXI slave and ``irq``. An access in progress is abandoned without a
               response, but a response that is already valid when ``ctrl_rst_n`` falls stays
               valid until the next ``clk_ctrl`` edge and completes there if the master takes it.
               The slave accepts nothing new until the core has finished or cancelled
-              the old access. Configuration, counters and logs are kept, and traffic continues.
+              the old access, and a request that the reset does not stop in time reaches the
+              core with the address and data that the master sent. Configuration, counters,
+              logs, ``IRQ_STATUS`` and ``IRQ_ENABLE`` are kept, so ``irq`` returns when the
+              reset ends, and traffic continues.
 trst_n        Puts the TAP in Test-Logic-Reset at once. A running MBIST stops, and the memories
               return to the datapath with undefined contents, as after any MBIST.
 ============  ==============================================================================
@@ -416,8 +454,7 @@ it writes zeros. A zero entry never hits, because a zero trial leaves a line's s
 were, and the bank only takes lines whose syndromes the in-line corrector could not fit with the
 device marked.
 
-The memories have no write mask, so a commit reads the entry's row and writes it back in the next
-cycle with the staged entry merged into its half. The write lands in the same cycle as the block's
-single write, so a commit waits for a running search as in the block and lands the same 9 ``clk``
-cycles before the searched line's last beat leaves on ``rdo_*``. The derivative's testbench
-measures this lead.
+The memories have no write mask, so a commit reads the entry's row and writes it back two cycles
+later with the staged entry merged into its half. A commit waits for a running search as in the
+block and is decided the same 9 ``clk`` cycles before the searched line's last beat leaves on
+``rdo_*``. The derivative's testbench measures this lead.

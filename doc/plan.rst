@@ -122,9 +122,14 @@ Exactly one hit is corrected: the pattern's bits are flipped and the marked devi
 values are written. No hit or several hits are poisoned and logged. With a device marked we never
 accept two extra symbols beside the erasures, because that would return wrong data as corrected
 for about 1.4% of the lines with three flipped bits (design review R1; our model's sweep gives
-2,746 of 200,000). The in-line corrector's own marked-plus-one test returned no wrong data in the
-same sweep, because a false fit there needs a codeword of weight eight or less and the code's
-minimum distance is nine.
+2,746 of 200,000). The in-line corrector's own marked-plus-one test alone cannot return wrong
+data, since a false fit there needs a codeword of weight eight or less and the code's minimum
+distance is nine. Against the single-device test it can: a codeword of weight nine, four symbols
+on an unmarked device, four on the marked one and one elsewhere, joins a fit of that device alone
+and a fit of the marked device plus one symbol, so either answer may be wrong (about one in 10^9
+errors of a dead marked device plus one symbol). The corrector therefore corrects neither and
+sends the codeword on as uncorrectable in line. When the extra symbol lies in the fitting device,
+the two fits differ within two devices only, which leaves them one word, and it is corrected.
 
 The search budget is 9 x 1024 / ``LANES`` + 150 cycles from capture to the last beat, which is
 4,758 at the two lanes we build (see Size below). The walk takes 4,608 cycles. The rest (buffer
