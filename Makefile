@@ -434,14 +434,15 @@ ci-model:
 # or FAIL line.
 # The flow lane takes at most 9 cores (8 in synthesis and placement, then the
 # early runs' nine timing sessions), and the other lane 1 for the short checks
-# and proofs and 6 for sign-off's, so CI stays within 15 cores. The flow lane
+# and proofs, 4 for the stand-in bench's runs and 6 for sign-off's, so CI stays
+# within 15 cores. The flow lane
 # places all three outlines and makes their six early runs, so the two proofs,
 # the 2K derivative's benches and sign-off's function checks of both designs
 # at both grades run in the other lane to even out their lengths.
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250 ci-model+ci-compact-lock+ci-2k-lock+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff+ci-signoff-1250+ci-2k-signoff-1250
+CI_STEPS ?= ci-flow+check-reset-paths+check-reset-paths-broken+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250 ci-model+ci-compact-lock+ci-2k-lock+bench-fit-rule+bench-fit-rule-broken+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff+ci-signoff-1250+ci-2k-signoff-1250
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
@@ -950,7 +951,7 @@ timing-paths-broken:
 # all of them run even when one fails. The hand-off comes last, since its
 # SPEF is the sign-off run's extraction.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := equiv-final congestion-map-broken check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
+OWN_CHECKS := check-reset-paths check-reset-paths-broken bench-fit-rule bench-fit-rule-broken equiv-final congestion-map-broken check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
     check-targets check-targets-broken check-axi-paths check-axi-paths-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
     ir-report ir-report-broken ir-report-1250 timing-paths timing-paths-1250 timing-paths-broken check-eco-route check-eco-route-broken \
@@ -1041,7 +1042,7 @@ SIGNOFF_CONFIGS := $(SIGNOFF_CONFIGS_RELEASED) $(SIGNOFF_CONFIGS_2K)
 
 # The 2K derivative's own checks: those that read its outline, netlist or
 # benches. The shared RTL's checks run with the block's.
-OWN_CHECKS_2K := check-floorplan region-table equiv-final check-scan check-memory-derate check-memory-derate-broken \
+OWN_CHECKS_2K := check-reset-paths check-floorplan region-table equiv-final check-scan check-memory-derate check-memory-derate-broken \
     check-top check-top-broken bench-2k bench-2k-1250 bench-2k-broken bench-2k-release2 bench-2k-release2-broken \
     check-mbist-faults-2k check-mbist-faults-2k-broken check-mbist-faults-2k-netlist
 
