@@ -306,15 +306,10 @@ def main():
             for index, pin in sinks.get(net, []):
                 cell, name, pins = instances[index]
                 kind = kinds.get(cell, "logic")
-                if kind == "logic":
-                    for out_pin, nets in pins.items():
-                        if directions[cell][out_pin] == "output":
-                            for out in nets:
-                                if out not in seen:
-                                    seen.add(out)
-                                    queue.append(out)
-                elif kind in ("flop", "latch") and pin in async_pins:
-                    cleared.add(index)
+                passes = kind == "logic" or (kind in ("flop", "latch") and pin in async_pins)
+                if passes:
+                    if kind != "logic":
+                        cleared.add(index)
                     for out_pin, nets in pins.items():
                         if directions[cell][out_pin] == "output":
                             for out in nets:
