@@ -18,8 +18,24 @@ global_placement -incremental {*}$place(options) -density $place(density) -rando
 # The detailed placer keeps every cell outside a group out of a region, which
 # would push the lanes' own logic and the tables' merge out of the channels,
 # so the bounds go before legalization.
+# Each bound's rectangles and its slice's registers are kept for the check
+# after legalization.
+set bound_boxes [dict create]
+set bound_registers [dict create]
 foreach region [$block getRegions] {
     puts "placement: bound [$region getName] released with [llength [$region getRegionInsts]] cells"
+    set boxes {}
+    foreach box [$region getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict set bound_boxes [$region getName] $boxes
+    set registers {}
+    foreach inst [$region getRegionInsts] {
+        if {[string first "u_trial_bank.g_slice" [string map [list \\ {}] [$inst getName]]] == 0} {
+            lappend registers $inst
+        }
+    }
+    dict set bound_registers [$region getName] $registers
     odb::dbRegion_destroy $region
 }
 
@@ -75,6 +91,76 @@ global_connect
 
 # Legal placement
 detailed_placement
+
+# Legalization may leave a lane register of a released bound a row outside
+# its channel, and legalizing again puts it back there. Each such register
+# moves to the nearest site two rows in from the channel's edge and is held
+# there while the placement is legalized again around it.
+proc into_bound {inst boxes} {
+    set block [ord::get_db_block]
+    set box [$inst getBBox]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach bound $boxes {
+        lassign $bound x0 y0 x1 y1
+        if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+            return 0
+        }
+    }
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set best {}
+    foreach row [$block getRows] {
+        set site [$row getSite]
+        set row_box [$row getBBox]
+        set ry [$row_box yMin]
+        set height [$site getHeight]
+        set pitch [$site getWidth]
+        foreach bound $boxes {
+            lassign $bound x0 y0 x1 y1
+            if {$ry < $y0 + 2 * $height || $ry + $height > $y1 - 2 * $height} {
+                continue
+            }
+            set lo [expr {max($x0, [$row_box xMin])}]
+            set hi [expr {min($x1, [$row_box xMax]) - $width}]
+            if {$hi < $lo} {
+                continue
+            }
+            set want [expr {min(max($cx - $width / 2, $lo), $hi)}]
+            set ox [$row_box xMin]
+            set x [expr {$ox + int(ceil(double($want - $ox) / $pitch)) * $pitch}]
+            if {$x > $hi} {
+                set x [expr {$ox + int(floor(double($want - $ox) / $pitch)) * $pitch}]
+            }
+            set distance [expr {abs($x + $width / 2 - $cx) + abs($ry + $height / 2 - $cy)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $x $ry [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "placement: no row inside the channel for [$inst getName]"
+    }
+    lassign $best distance x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    puts "placement: [$inst getName] moved [expr {$distance / 1000.0}] um into its channel"
+    return 1
+}
+set moved {}
+dict for {name registers} $bound_registers {
+    foreach inst $registers {
+        if {[into_bound $inst [dict get $bound_boxes $name]]} {
+            lappend moved $inst
+        }
+    }
+}
+if {[llength $moved] > 0} {
+    detailed_placement
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+}
 optimize_mirroring
 check_placement -verbose
 
