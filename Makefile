@@ -106,7 +106,7 @@ cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(SE
 route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
 finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
 eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC) \
-    $(if $(filter 2k,$(OUTLINE)),flow/eco_ports_2k.sdc)
+    $(if $(filter 2k compact,$(OUTLINE)),flow/eco_ports.sdc)
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is

@@ -19,7 +19,7 @@ $(BENCH_2K_DIR)/macros/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
 # figures.txt. A run passes with exit status 0, BENCH PASS and no BENCH FAIL.
 define bench_2k_runs
 	rm -rf $(2); mkdir -p $(2)
-	python3 -c "import json; d = json.load(open('$(1)')); print(d['clocks'][0]['period_ns']); print('\n'.join(d['bench']['plusargs']))" > $(2)/runs.txt
+	python3 -c "import json; d = json.load(open('$(1)')); print(d['clocks'][0]['period_ns']); print('\n'.join(d['bench']['plusargs'])); print('+test=both_fit +lanes=4')" > $(2)/runs.txt
 	failed=0; period=$$(head -1 $(2)/runs.txt); \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \

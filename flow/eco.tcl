@@ -16,7 +16,7 @@ foreach corner [dict keys $corner_process] {
 }
 
 # Outline's own ECO margins, on top of the flow's constraints
-foreach sdc [dict get {block {} compact {} 2k {flow/eco_ports_2k.sdc}} $flow_outline] {
+foreach sdc [dict get {block {} compact {flow/eco_ports.sdc} 2k {flow/eco_ports.sdc}} $flow_outline] {
     read_sdc $sdc
 }
 report_stage 6_eco_before
