@@ -424,7 +424,7 @@ the locked reference model that the fix of P1 came with (P3).
      - high
      - With a device marked, the in-line corrector took a fit of one device alone before a fit of the marked device plus one symbol. A codeword of weight nine (four symbols on an unmarked device, four on the marked one, one elsewhere) joins the two, so the marked device plus one symbol in error could leave with that unmarked device changed and status 1, about once in 10^9 such errors.
      - A codeword that fits an unmarked device alone and also the marked device plus one symbol outside that device is not corrected in line and goes on as uncorrectable in line. With the symbol inside that device the two fits are one word and it is corrected.
-     - The ``both_fit`` run of the grade bench and of the 2K bench sends the received word as both truths and fails unless both leave poisoned with an empty corrected log. It failed on release 4.0's RTL and passes now (run 86); it is an extra bench of the block's and compact outline's configurations and a run of the 2K configurations' benches.
+     - The ``both_fit`` run of the grade bench and of the 2K bench sends the received word as both truths and fails unless both leave poisoned with an empty corrected log. It failed on release 4.0's RTL and passes now (run 86); it is an extra bench of all six configurations.
    * - P2
      - high
      - The core and control resets assert at any moment, and three places took that fall as data: the AXI slave's readies and state (a write taken and never answered, or answered twice), the table memories' enables and address select (half a pair written, or the wrong row), and the slave's request beside its address and data (a write with cleared data).
