@@ -105,8 +105,8 @@ place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tc
 cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(SETTINGS) $(FLOW_SDC)
 route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
 finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
-eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC) \
-    $(if $(filter 2k compact,$(OUTLINE)),flow/eco_ports.sdc)
+eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/eco_views.tcl \
+    flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC) constraints/shift.sdc
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is
@@ -212,9 +212,15 @@ $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef &: $(LAYOUT_STAMPS)/finis
 	$(PNR_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log
 
 # The ECO stage is the last: sign-off, the own checks and the hand-off read
-# its database and views
+# its database and views. Its sessions: functional repair, hold in scan
+# shift at each corner in turn, then the views.
+# The corners in the order of eco(shift_corners) in flow/settings.tcl
+ECO_SHIFT_CORNERS := SS FF TT
 $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/final.gds &: $(LAYOUT_STAMPS)/eco.sum
 	$(PNR_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(LAYOUT_DIR)/eco.log
+	for corner in $(ECO_SHIFT_CORNERS); do \
+	    ECO_SHIFT_CORNER=$$corner $(PNR_ENV) $(PNR) flow/eco_shift.tcl 2>&1 | tee $(LAYOUT_DIR)/eco_shift_$$corner.log || exit 1; done
+	$(PNR_ENV) $(PNR) flow/eco_views.tcl 2>&1 | tee $(LAYOUT_DIR)/eco_views.log
 	klayout -zz -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$(LAYOUT_DIR)/final.gds -r flow/stream.py
 
 # Checks of the placed design

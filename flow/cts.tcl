@@ -237,7 +237,7 @@ foreach {clock mux_name pin_name reference} $cts(balance) {
 # Timing repair at both corners
 repair_clock_nets
 repair_timing -setup -setup_margin $cts(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin) {*}$hold_options
+repair_hold $cts(hold_margin)
 detailed_placement
 check_placement -verbose
 

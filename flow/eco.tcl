@@ -1,24 +1,18 @@
-# ECO: the last stage of the chain. It reads only the finished layout and the
-# flow's extraction of it. Where the flow's timer reads less setup or hold
-# slack than the ECO's margins at either corner, it repairs timing, places the
-# new cells and routes the touched nets again; with nothing to repair it says
-# so and keeps the routing as it was. Either way it writes the views that sign-off, the own checks and
-# the hand-off read: 6_final.odb, final.def, final.v, final.sdc, final.spef
-# and the abstract.
+# ECO, functional part: the first session of the last stage. It reads the
+# finished layout and the flow's extraction of it, sets the clk_ctrl delay
+# cells against the extracted clk tree, and where the flow's timer reads less
+# setup or hold slack than the ECO's margins at either corner, it repairs
+# timing, places the new cells and routes the touched nets again; with
+# nothing to repair it keeps the routing as it was. It writes 6_eco.odb and
+# 6_eco.spef, which the shift session (eco_shift.tcl) reads.
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] eco_repair.tcl]
 
 set ::clock_tree_built 1
-open_stage $layout_dir/5_finish.odb
+open_stage $layout_dir/5_finish.odb $layout_dir/5_finish.spef
 set block [ord::get_db_block]
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
-foreach corner [dict keys $corner_process] {
-    read_spef -corner $corner $layout_dir/5_finish.spef
-}
 
-# Outline's own ECO margins, on top of the flow's constraints
-foreach sdc [dict get {block {} compact {flow/eco_ports.sdc} 2k {flow/eco_ports.sdc}} $flow_outline] {
-    read_sdc $sdc
-}
 report_stage 6_eco_before
 
 # clk_ctrl against clk on the extracted wires
@@ -90,57 +84,9 @@ if {!$repaired} {
 } else {
     puts "ECO: repairing (worst setup $setup_slack ps, worst hold $hold_slack ps)"
 
-    # Filler goes, but the decaps stay where the route stage put them, since
-    # remove_fillers would take them too and only filler comes back.
-    foreach inst [$block getInsts] {
-        if {[string match FILLER* [[$inst getMaster] getName]]} {
-            odb::dbInst_destroy $inst
-        }
-    }
-
-    # Cells that were placed before the edit are locked, so that only new
-    # and resized cells move when the placement is made legal again.
-    set before {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            lappend before [$inst getName]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $eco(setup_margin)
-    repair_timing -hold -hold_margin $eco(hold_margin) {*}$hold_options
-    detailed_placement
-    foreach name $before {
-        set inst [$block findInst $name]
-        if {$inst ne "NULL"} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
-        -output_drc $layout_dir/reports/6_eco_drc.rpt -verbose 1
-    filler_placement $finish(fill_cells)
-    global_connect
-    check_placement -verbose
+    eco_repair_and_route 1
 }
 
-# Final views
-save_stage 6_final
-file copy -force $layout_dir/6_final.def $layout_dir/final.def
-write_verilog $layout_dir/final.v
-write_sdc $layout_dir/final.sdc
-if {$repaired} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $layout_dir/final.spef
-    foreach corner [dict keys $corner_process] {
-        read_spef -corner $corner $layout_dir/final.spef
-    }
-} else {
-    file copy -force $layout_dir/5_finish.spef $layout_dir/final.spef
-}
-report_stage 6_final
-
-# Abstract for the top
-source [file join [file dirname [info script]] abstract.tcl]
-write_block_abstract $layout_dir
+# Views for the shift session
+save_stage 6_eco
+write_eco_parasitics $repaired $layout_dir/5_finish.spef $layout_dir/6_eco.spef

@@ -34,7 +34,7 @@ proc repair_on_routes {} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $route(setup_margin)
-    repair_timing -hold -hold_margin $route(hold_margin) {*}$hold_options
+    repair_hold $route(hold_margin)
     detailed_placement
     global_route -end_incremental
     estimate_parasitics -global_routing

@@ -20,6 +20,14 @@ set sdc_files {
     constraints/ports.sdc
     constraints/exceptions.sdc
 }
+# Sign-off's scan shift mode, which the ECO stage's shift session times
+set shift_sdc_files {
+    constraints/grade_1250.sdc
+    constraints/shift.sdc
+    constraints/clocks.sdc
+    constraints/ports.sdc
+    constraints/exceptions.sdc
+}
 set thread_count 8
 
 # Views
@@ -187,6 +195,11 @@ set cts(hold_margin) 10
 # Options of every hold repair. The router's own options stand in the hook
 # that LAYOUT_HOOKS names, which open_stage reads after these settings.
 set hold_options {}
+# Hold repair alone may use the kit's delay cells, which the fractional-size
+# pattern of dont_use_cells bars. Without them it strings x2 and x4 buffers:
+# 536 of the compact derivative's 1,112 hold buffers stood second to fourth
+# in a chain (run 87).
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
 # Routing
 set route(signal_layers) M2-M7
@@ -257,6 +270,8 @@ foreach vt $vt_tags {
 set eco(setup_margin) [setting ECO_SETUP_MARGIN 0]
 set eco(hold_margin) [setting ECO_HOLD_MARGIN 5]
 set eco(clock_vts) {L SL}
+# Corners of the shift sessions, in their order: sign-off's three
+set eco(shift_corners) {SS FF TT}
 
 # Session procedures, used by every stage
 
@@ -299,17 +314,34 @@ proc set_wire_values {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
-proc open_stage {checkpoint} {
-    global thread_count dont_use_cells
+# With parasitics given, each corner reads them before the constraints, so
+# that the port budgets count from the register at the mean clock arrival on
+# the extracted wires, as in sign-off; read after, the budgets keep the
+# register of the routed database's estimates (in shift on the compact
+# derivative 16.5 ps from the mean at the slow corner, run 89).
+proc open_stage {checkpoint {parasitics ""}} {
+    global thread_count dont_use_cells corner_process
     set_thread_count $thread_count
     read_corners
     read_db $checkpoint
+    if {$parasitics ne ""} {
+        foreach corner [dict keys $corner_process] {
+            read_spef -corner $corner $parasitics
+        }
+    }
     read_constraints
     set_wire_values
     set_dont_use $dont_use_cells
     foreach hook [setting LAYOUT_HOOKS ""] {
         uplevel #0 [list source $hook]
     }
+}
+
+proc repair_hold {margin} {
+    global hold_options hold_cells
+    unset_dont_use $hold_cells
+    repair_timing -hold -hold_margin $margin {*}$hold_options
+    set_dont_use $hold_cells
 }
 
 proc worst_slack {kind} {

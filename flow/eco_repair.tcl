@@ -1,0 +1,58 @@
+# Procedures of the ECO stage's sessions
+
+# Repair on the routed layout, then legal placement and routing of what
+# changed. Filler goes, but the decaps stay where the route stage put them,
+# since remove_fillers would take them too and only filler comes back. Cells
+# that were placed before the edit are locked, so that only new and resized
+# cells move when the placement is made legal again. With_setup 0 repairs
+# hold alone.
+proc eco_repair_and_route {with_setup} {
+    global eco route finish layout_dir
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[string match FILLER* [[$inst getMaster] getName]]} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set before {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend before [$inst getName]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    global_route -start_incremental
+    if {$with_setup} {
+        repair_timing -setup -setup_margin $eco(setup_margin)
+    }
+    repair_hold $eco(hold_margin)
+    detailed_placement
+    foreach name $before {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
+        -output_drc $layout_dir/reports/6_eco_drc.rpt -verbose 1
+    filler_placement $finish(fill_cells)
+    global_connect
+    check_placement -verbose
+}
+
+# The session's parasitics: extracted again after a repair, else the file
+# that the session read, since its wires are unchanged. Both corners then
+# read them.
+proc write_eco_parasitics {repaired from to} {
+    global platform corner_process
+    if {$repaired} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $to
+    } else {
+        file copy -force $from $to
+    }
+    foreach corner [dict keys $corner_process] {
+        read_spef -corner $corner $to
+    }
+}
