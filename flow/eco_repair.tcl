@@ -5,7 +5,7 @@
 # since remove_fillers would take them too and only filler comes back. Cells
 # that were placed before the edit are locked, so that only new and resized
 # cells move when the placement is made legal again. With_setup 0 repairs
-# hold alone.
+# hold alone, with buffers only (see repair_hold).
 proc eco_repair_and_route {with_setup} {
     global eco route finish layout_dir
     set block [ord::get_db_block]
@@ -25,7 +25,7 @@ proc eco_repair_and_route {with_setup} {
     if {$with_setup} {
         repair_timing -setup -setup_margin $eco(setup_margin)
     }
-    repair_hold $eco(hold_margin)
+    repair_hold $eco(hold_margin) $with_setup
     detailed_placement
     foreach name $before {
         set inst [$block findInst $name]

@@ -337,9 +337,14 @@ proc open_stage {checkpoint {parasitics ""}} {
     }
 }
 
-proc repair_hold {margin} {
+# With delay_cells 0 the repair keeps to the buffers: the ECO's shift
+# sessions time no functional setup, and one HB1xp67 there put 95 ps on a
+# functional half-cycle path of the 2K derivative (run 89).
+proc repair_hold {margin {delay_cells 1}} {
     global hold_options hold_cells
-    unset_dont_use $hold_cells
+    if {$delay_cells} {
+        unset_dont_use $hold_cells
+    }
     repair_timing -hold -hold_margin $margin {*}$hold_options
     set_dont_use $hold_cells
 }
