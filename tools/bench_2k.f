@@ -6,7 +6,7 @@ rtl/kloten_ecc_2k.sv
 -v ${CHECK_MACROS}/fakeram_256x64.v
 -v rtl/models/fakeram7_64x256.sv
 +incdir+tb
-${REF_PKG}
+tb/kecc_ref_pkg.sv
 tb/kecc_bench_pkg.sv
 tb/kecc_grade_pkg.sv
 tb/kecc_bench_2k_pkg.sv

@@ -4,7 +4,7 @@
 -v ${CHECK_MACROS}/fakeram_256x128.v
 -v ${CHECK_MACROS}/fakeram7_256x32.v
 -v rtl/models/fakeram7_64x256.sv
-${REF_PKG}
+tb/kecc_ref_pkg.sv
 tb/kecc_bench_pkg.sv
 tb/kecc_grade_pkg.sv
 tb/kecc_grade_tb.sv
