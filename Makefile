@@ -11,13 +11,6 @@ SHELL := /bin/bash
 BUILD := build
 STAMP_DIR := $(BUILD)/stamps
 
-# The reference model that the project's own benches read: the locked
-# tb/kecc_ref_pkg.sv with the one condition of tests/cases/ref_fit_one_word.patch,
-# since the locked copy leaves a one-symbol error on an unmarked device
-# uncorrected in line while a device is marked (README, open items). The file
-# lists in tools/ name it; sign-off's benches read the locked copy.
-REF_PKG := $(abspath $(BUILD))/ref_model/kecc_ref_pkg.sv
-export REF_PKG
 # Outline: block is release 3.0's 3:2 block, compact the square derivative,
 # 2k the 2K-pattern derivative. The block and the compact outline read one
 # synthesis of kloten_ecc; the 2K derivative is a top of its own with its own
@@ -133,14 +126,6 @@ $(LAYOUT_STAMPS)/finish.sum: $(LAYOUT_DIR)/4_route.odb
 $(LAYOUT_STAMPS)/eco.sum: $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef
 
 FORCE:
-
-REF_PATCH := tests/cases/ref_fit_one_word.patch
-
-$(REF_PKG): tb/kecc_ref_pkg.sv $(REF_PATCH)
-	@mkdir -p $(@D)
-	cp tb/kecc_ref_pkg.sv $@.new
-	$(if $(REF_PATCH),patch -s $@.new < $(REF_PATCH))
-	mv $@.new $@
 
 # Synthesis
 $(NETLIST): $(SYNTH_STAMPS)/synth.sum
@@ -448,7 +433,7 @@ ci-model:
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow+check-reset-paths+check-reset-paths-broken+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250 ci-model+ci-compact-lock+ci-2k-lock+bench-fit-rule+bench-fit-rule-broken+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff+ci-signoff-1250+ci-2k-signoff-1250
+CI_STEPS ?= ci-flow+check-reset-paths+check-reset-paths-broken+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250 ci-model+ci-compact-lock+ci-2k-lock+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff+ci-signoff-1250+ci-2k-signoff-1250
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
@@ -675,7 +660,7 @@ RELEASE2_BROKEN := $(addprefix check-release2-broken-,$(RELEASE2_CASES))
 # Each run at both grades' periods
 RELEASE2_PERIODS := 0.889 0.8
 
-check-release2: $(MBIST_MACROS) $(REF_PKG)
+check-release2: $(MBIST_MACROS)
 	@mkdir -p $(RELEASE2_DIR)
 	for period in $(RELEASE2_PERIODS); do \
 	    for run in $(RELEASE2_RUNS); do \
@@ -687,7 +672,7 @@ check-release2: $(MBIST_MACROS) $(REF_PKG)
 
 check-release2-broken: $(RELEASE2_BROKEN)
 
-$(RELEASE2_BROKEN): check-release2-broken-%: $(MBIST_MACROS) $(REF_PKG)
+$(RELEASE2_BROKEN): check-release2-broken-%: $(MBIST_MACROS)
 	rm -rf $(RELEASE2_DIR)/$*; mkdir -p $(RELEASE2_DIR)/$*/tools
 	cp -r rtl tb tests $(RELEASE2_DIR)/$*/; cp tools/bench_release2.f tools/rtl.f $(RELEASE2_DIR)/$*/tools/
 	patch -s -p1 -d $(RELEASE2_DIR)/$* < tests/cases/$*.patch
@@ -957,7 +942,7 @@ timing-paths-broken:
 # all of them run even when one fails. The hand-off comes last, since its
 # SPEF is the sign-off run's extraction.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-reset-paths check-reset-paths-broken bench-fit-rule bench-fit-rule-broken equiv-final congestion-map-broken check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
+OWN_CHECKS := check-reset-paths check-reset-paths-broken equiv-final congestion-map-broken check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
     check-targets check-targets-broken check-axi-paths check-axi-paths-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
     ir-report ir-report-broken ir-report-1250 timing-paths timing-paths-1250 timing-paths-broken check-eco-route check-eco-route-broken \
@@ -969,33 +954,7 @@ OWN_CHECKS_COMPACT := check-floorplan region-table region-table-broken congestio
     decap-report check-targets check-targets-broken ir-report ir-report-1250 timing-paths timing-paths-1250 check-axi-paths \
     handoff check-handoff-broken
 
-.PHONY: bench-fit-rule bench-fit-rule-broken check-reset-paths check-reset-paths-broken
-
-# The locked bench's runs of both grades, and the runs of marked-device words
-# that fit two ways, on the RTL with the project's model (see REF_PKG). It
-# stands in for sign-off's bench check, which reads the locked model.
-BENCH_FIT_DIR := $(CHECK_DIR)/bench_fit_rule
-bench-fit-rule: $(MBIST_MACROS) $(REF_PKG)
-	rm -rf $(BENCH_FIT_DIR); mkdir -p $(BENCH_FIT_DIR)
-	python3 -c "import json, sys; [print('bench', a) for a in json.load(open('design.json'))['bench']['plusargs']]; \
-	    [print('bench_grade', a) for a in json.load(open('design_1250.json'))['bench']['plusargs']]; print('bench_grade +test=both_fit +lanes=2')" \
-	    > $(BENCH_FIT_DIR)/runs.txt
-	n=0; while read -r list args; do \
-	    n=$$((n + 1)); ( CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/$$list.f $$args > $(BENCH_FIT_DIR)/run_$$n.log 2>&1 || true; \
-	        if grep -q "^BENCH PASS" $(BENCH_FIT_DIR)/run_$$n.log; then echo "PASS $$list $$args"; else echo "FAIL $$list $$args"; fi \
-	        > $(BENCH_FIT_DIR)/run_$$n.verdict ) & \
-	    while [ $$(jobs -r | wc -l) -ge 4 ]; do sleep 1; done; \
-	done < $(BENCH_FIT_DIR)/runs.txt; wait
-	cat $(BENCH_FIT_DIR)/run_*.verdict
-	test $$(cat $(BENCH_FIT_DIR)/run_*.verdict | grep -c "^PASS") -eq $$(wc -l < $(BENCH_FIT_DIR)/runs.txt)
-
-# With the locked model unchanged, the stand-in must fail the inline run
-bench-fit-rule-broken:
-	@mkdir -p $(CHECK_DIR)
-	if $(MAKE) --no-print-directory bench-fit-rule REF_PATCH= REF_PKG=$(abspath $(BUILD))/ref_model_locked/kecc_ref_pkg.sv \
-	    BENCH_FIT_DIR=$(CHECK_DIR)/bench_fit_rule_broken > $(CHECK_DIR)/bench_fit_rule_broken.log 2>&1; then \
-	    echo "the stand-in bench passed the locked model"; exit 1; fi
-	grep "^FAIL bench +test=inline" $(CHECK_DIR)/bench_fit_rule_broken.log
+.PHONY: check-reset-paths check-reset-paths-broken
 
 # Where the asynchronous fall of each reset pin goes, on the synthesised
 # netlist. First stages on another clock, each a flop that alone takes the

@@ -37,10 +37,10 @@ endef
 
 # The derivative's bench at 1.125 GHz, and at 1.25 GHz with the 38.4 GB/s
 # workload
-bench-2k: $(BENCH_2K_MACROS) $(REF_PKG)
+bench-2k: $(BENCH_2K_MACROS)
 	$(call bench_2k_runs,design_2k.json,$(BENCH_2K_DIR)/rtl)
 
-bench-2k-1250: $(BENCH_2K_MACROS) $(REF_PKG)
+bench-2k-1250: $(BENCH_2K_MACROS)
 	$(call bench_2k_runs,design_2k_1250.json,$(BENCH_2K_DIR)/rtl_1250)
 
 # Each case patches a copy of the RTL, and the run given for it must fail
@@ -60,7 +60,7 @@ BENCH_2K_BROKEN := $(addprefix bench-2k-broken-,$(BENCH_2K_CASES))
 
 bench-2k-broken: $(BENCH_2K_BROKEN)
 
-$(BENCH_2K_BROKEN): bench-2k-broken-%: $(BENCH_2K_MACROS) $(REF_PKG)
+$(BENCH_2K_BROKEN): bench-2k-broken-%: $(BENCH_2K_MACROS)
 	rm -rf $(BENCH_2K_DIR)/$*; mkdir -p $(BENCH_2K_DIR)/$*/tools
 	cp -r rtl tb tests $(BENCH_2K_DIR)/$*/; cp tools/bench_2k.f tools/rtl.f $(BENCH_2K_DIR)/$*/tools/
 	patch -s -p1 -d $(BENCH_2K_DIR)/$* < tests/cases/$*.patch
@@ -75,7 +75,7 @@ $(BENCH_2K_BROKEN): bench-2k-broken-%: $(BENCH_2K_MACROS) $(REF_PKG)
 BENCH_2K_RELEASE2_RUNS := entry_race trial_mask
 BENCH_2K_RELEASE2_PERIODS := 0.889 0.8
 
-bench-2k-release2: $(BENCH_2K_MACROS) $(REF_PKG)
+bench-2k-release2: $(BENCH_2K_MACROS)
 	rm -rf $(BENCH_2K_DIR)/release2; mkdir -p $(BENCH_2K_DIR)/release2
 	failed=0; \
 	for period in $(BENCH_2K_RELEASE2_PERIODS); do \
@@ -110,7 +110,7 @@ BENCH_2K_RELEASE2_BROKEN := $(addprefix bench-2k-release2-broken-,$(BENCH_2K_REL
 
 bench-2k-release2-broken: $(BENCH_2K_RELEASE2_BROKEN)
 
-$(BENCH_2K_RELEASE2_BROKEN): bench-2k-release2-broken-%: $(BENCH_2K_MACROS) $(REF_PKG)
+$(BENCH_2K_RELEASE2_BROKEN): bench-2k-release2-broken-%: $(BENCH_2K_MACROS)
 	rm -rf $(BENCH_2K_DIR)/release2_$*; mkdir -p $(BENCH_2K_DIR)/release2_$*/tools
 	cp -r rtl tb tests $(BENCH_2K_DIR)/release2_$*/; cp tools/bench_2k_release2.f tools/rtl.f $(BENCH_2K_DIR)/release2_$*/tools/
 	patch -s -p1 -d $(BENCH_2K_DIR)/release2_$* < tests/cases/$*.patch

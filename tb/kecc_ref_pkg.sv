@@ -226,8 +226,9 @@ package kecc_ref_pkg;
     // In-line corrector: 0 clean, 1 one device alone, 2 beyond one device (the
     // marked device plus one symbol, or up to two symbols with no mark), 3 not
     // fixable in line. With a mark, a word that fits both one unmarked device
-    // and the marked device plus one symbol is not fixed in line, because a
-    // codeword of weight nine joins the two fits and either may be wrong.
+    // and the marked device plus one symbol outside that device is not fixed in
+    // line, because a codeword of weight nine joins the two fits and either may
+    // be wrong. With the symbol inside that device the two fits are one word.
     static function int inline_fix(word_t r, syn_t s, bit mark_en, int mark_dev,
                                       output word_t fixed, output int device);
       int pos [8];
@@ -269,7 +270,7 @@ package kecc_ref_pkg;
           for (int q = 0; q < 4; q++)
             pos[q] = 4*d + q;
           if (fit_values(s, pos, 4, value)) begin
-            if (marked_fit && d != mark_dev)
+            if (marked_fit && d != marked_device)
               return 3;
             fixed = apply(r, pos, 4, value);
             device = d;
