@@ -148,8 +148,14 @@ the pending-poison vector, and two poisoned beats are sent for that tag later. A
 from the cycle in which its line's first beat is on ``rdo_*``, so a line decided in that cycle is
 stored. The same applies to
 lines that arrive during MBIST, lines held when MBIST starts, and lines with a protocol error. When
-held lines and pending-poison tags both wait, the egress alternates between them. Pending-poison
-tags leave lowest tag first among those pending when the egress takes its next line.
+held lines and pending-poison tags both wait, the egress alternates between them. The egress takes
+its next held or pending line into its two-beat output stage once that stage is free, that is in
+the cycle in which the previous held or pending line's last beat is on ``rdo_*`` (or as soon as a
+line waits, with the stage empty), without waiting for credit; the line then waits in the stage
+for its credit. A line taken in cycle t leaves with its beats in cycles t + 2 and t + 3 if the
+count holds a credit in cycle t + 1. A pending-poison tag is taken no earlier than two cycles after
+its bit is set, and no take follows another within three cycles. Pending-poison tags leave lowest
+tag first among those whose bits were set two cycles before the cycle of the take.
 
 Read-return protocol errors
 ---------------------------
@@ -161,9 +167,15 @@ The link has no backpressure. These are protocol errors:
 * a second half-burst with no first half-burst in the previous cycle (poisoned under its own tag).
 
 Each error is counted in ``CNT_PROTOCOL``, sets ``IRQ_STATUS.protocol`` and sends the tag's line
-poisoned through the pending-poison vector. A second error on a tag whose poisoned line has not
-left yet joins it (one poisoned line, one log entry); one after that line has left sends a second
-poisoned line for the tag. A tag must not be reused until its line has returned;
+poisoned through the pending-poison vector. The tag's bit is set from the third cycle after a lone
+second half-burst is on ``rd_*``, and from the fourth after a lone first half-burst. A second error
+on a tag joins its poisoned line (one poisoned line, one log entry) while the tag still waits in
+the vector, that is when its half-burst is on ``rd_*`` at least three cycles (a lone second half)
+or four cycles (a lone first half) before the cycle in which the egress takes the tag. A later one,
+also while the taken line still waits in the output stage for credit, sends a second poisoned
+line for the tag. For example, with credit in hand and the egress idle, a lone first half-burst
+of tag T in cycle 0 is taken in cycle 6 and its poisoned beats are on ``rdo_*`` in cycles 8 and 9;
+a lone second half of T in cycle 2 or 3 joins it, and one in cycle 4 or later sends a second line. A tag must not be reused until its line has returned;
 the block does not check this.
 
 Latency

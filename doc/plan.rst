@@ -1035,11 +1035,11 @@ word, as those of the block's table macros do, so we make write-correct copies o
 same rule and use them in every simulation, MBIST's included (review N3).
 
 The memories have no write mask, so a commit reads the row and writes it back merged. The row is
-read in the search's last cycle, or at once when no search runs, and written in the next cycle.
-That is the cycle in which the block writes its entry, so the commit lands where the block's did
-and a searched line sees the same lead. The read may take the search's last cycle because the bank
-has fetched its hit by then and reads nothing more. Only the pair that the index names (index mod
-4) is read and written. The merge sits beside each macro in its slice and puts the staged entry
+read in the search's last cycle, or at once when no search runs, held for a cycle and written two
+cycles after the read. That is the cycle in which the block writes its entry, so the commit lands
+where the block's did and a searched line sees the same lead. The read may take the search's last
+cycle because the bank has fetched its hit by then and reads nothing more. Only the pair that the
+index names (index mod 4) is read and written. The merge sits beside each macro in its slice and puts the staged entry
 into its half of the row just read. Only the staged 160 bits (128 contribution bits and the 32-bit
 position word), the index and the controls cross the bank, never the 1,280 bits of write data.
 
