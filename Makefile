@@ -89,17 +89,30 @@ SYNTH_SDC := constraints/grade_1250.sdc constraints/func.sdc constraints/clocks.
 FLOW_SDC := constraints/grade_1250.sdc constraints/layout.sdc constraints/clocks.sdc constraints/ports.sdc constraints/exceptions.sdc
 SETTINGS := flow/settings.tcl tools/tools.mk tools/layout.tcl
 
+# The compact derivative's placed-cell goal binds, so there the tree stage's
+# setup repair gives the slack beyond its target for area and power, and the
+# route stage, which finds that setting in the design, turns it off for the
+# stages after. The block and the 2K derivative keep their slack.
+CTS_HOOKS := $(if $(filter compact,$(OUTLINE)),tools/spend_slack.tcl)
+ROUTE_HOOKS := $(if $(filter compact,$(OUTLINE)),tools/keep_slack.tcl)
+
 # Inputs of each stage, and values that count as inputs
 synth_inputs := $(RTL) $(SYNTH_SCRIPT) tools/libraries.tcl $(SYNTH_SDC) tools/tools.mk
 synth_values := LANES=$(LANES) CLOCK_GATING=$(CLOCK_GATING) DESIGN_TOP=$(DESIGN_TOP) MEMORY_MASTERS=$(MEMORY_MASTERS)
 floorplan_inputs := $(NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(SETTINGS) $(FLOW_SDC)
 floorplan_values := FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) OUTLINE=$(OUTLINE)
 place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(FLOW_SDC)
-cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(SETTINGS) $(FLOW_SDC)
-route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC)
+cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(SETTINGS) $(FLOW_SDC) $(CTS_HOOKS)
+route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC) $(ROUTE_HOOKS)
 finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
 eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/eco_views.tcl \
     flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC) constraints/shift.sdc
+# The ECO stage's aim for the gap between the clk and clk_ctrl registers, in
+# ps, under the targets' 30 ps; none on the 2K derivative, whose clock tree
+# closure is a release item of its own.
+ECO_CLOCK_GAP_AIM := $(if $(filter 2k,$(OUTLINE)),,25)
+export ECO_CLOCK_GAP_AIM
+eco_values := ECO_CLOCK_GAP_AIM=$(ECO_CLOCK_GAP_AIM)
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is
@@ -183,15 +196,16 @@ $(LAYOUT_DIR)/2_place.odb: $(LAYOUT_STAMPS)/place.sum
 	$(PNR_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(LAYOUT_DIR)/place.log
 
 $(LAYOUT_DIR)/3_cts.odb: $(LAYOUT_STAMPS)/cts.sum
-	$(PNR_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
+	LAYOUT_HOOKS="$(strip $(LAYOUT_HOOKS) $(CTS_HOOKS))" $(PNR_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(LAYOUT_DIR)/cts.log
 
 $(LAYOUT_DIR)/4_route.odb: $(LAYOUT_STAMPS)/route.sum
-	$(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
+	LAYOUT_HOOKS="$(strip $(LAYOUT_HOOKS) $(ROUTE_HOOKS))" $(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/route.log
 
 # The route stage up to its repaired global routes (4_groute), for judging a
 # layout before detailed routing
 $(LAYOUT_DIR)/4_groute.odb: $(LAYOUT_STAMPS)/route.sum
-	ROUTE_STOP=global $(PNR_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(LAYOUT_DIR)/groute.log
+	ROUTE_STOP=global LAYOUT_HOOKS="$(strip $(LAYOUT_HOOKS) $(ROUTE_HOOKS))" $(PNR_ENV) $(PNR) flow/route.tcl 2>&1 \
+	    | tee $(LAYOUT_DIR)/groute.log
 
 $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef &: $(LAYOUT_STAMPS)/finish.sum
 	$(PNR_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(LAYOUT_DIR)/finish.log

@@ -76,6 +76,138 @@ lassign $best_choice vt count
 set_delay_cells $vt $count
 puts "ECO: clk_ctrl delay cells [llength $delay_cells], $count of them in $vt, clk to clk_ctrl gap [format %.1f [clock_gap]] ps"
 
+# The ends of the gap
+# Where the gap is still over the aim (ECO_CLOCK_GAP_AIM, none if unset),
+# one clock cell at a time takes another threshold voltage: a faster one on
+# the way from the root to the register that ends the gap late, or a slower
+# one on the way to the register that ends it early, whichever cell narrows
+# the gap most. This goes on while the gap narrows, and it keeps footprints
+# and pins, so no wire changes. Repair below then meets the margins with the
+# new arrivals.
+set gap_aim [setting ECO_CLOCK_GAP_AIM ""]
+if {$gap_aim ne ""} {
+    set vt_order {R L SL}
+    foreach clock {clk clk_ctrl} {
+        set register_pins($clock) {}
+        foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+            set cell [get_cells -of_objects $pin]
+            if {![get_property $cell is_memory] && ![get_property $cell is_clock_gate]} {
+                lappend register_pins($clock) $pin
+            }
+        }
+    }
+
+    # Earliest and latest register pin of a clock, with their arrivals
+    proc clock_ends {clock} {
+        global register_pins
+        set pins $register_pins($clock)
+        set low [set high [get_property [lindex $pins 0] arrival_max_rise]]
+        set low_pin [set high_pin [lindex $pins 0]]
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival < $low} {
+                set low $arrival
+                set low_pin $pin
+            }
+            if {$arrival > $high} {
+                set high $arrival
+                set high_pin $pin
+            }
+        }
+        return [list $low $low_pin $high $high_pin]
+    }
+
+    # The gap, and the late and early register pins that set it
+    proc gap_ends {} {
+        lassign [clock_ends clk] clk_low clk_low_pin clk_high clk_high_pin
+        lassign [clock_ends clk_ctrl] ctrl_low ctrl_low_pin ctrl_high ctrl_high_pin
+        if {$clk_high - $ctrl_low >= $ctrl_high - $clk_low} {
+            return [list [expr {$clk_high - $ctrl_low}] $clk_high_pin $ctrl_low_pin]
+        }
+        return [list [expr {$ctrl_high - $clk_low}] $ctrl_high_pin $clk_low_pin]
+    }
+
+    # Buffers, inverters and delay cells from a register's clock pin up to
+    # the first cell of another kind (a clock mux) or a port; clock gates are
+    # passed through but keep their voltage, since their enables are timed.
+    proc clock_way {pin} {
+        set cells {}
+        set net [get_nets -of_objects $pin]
+        while {1} {
+            set driver [get_pins -of_objects $net -filter "direction == output"]
+            if {[llength $driver] != 1} {
+                break
+            }
+            set cell [get_cells -of_objects $driver]
+            set master [get_property $cell ref_name]
+            if {[regexp {^ICG} $master]} {
+                set input CLK
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                set input A
+                lappend cells [get_full_name $cell]
+            } else {
+                break
+            }
+            set net [get_nets -of_objects [get_pins [get_full_name $cell]/$input]]
+        }
+        return $cells
+    }
+
+    # The master of an instance in the threshold voltage one step faster
+    # (step 1) or slower (step -1), if the kit has it
+    proc other_vt {inst step} {
+        global vt_order
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_([A-Z]+)$} $master -> base vt]} {
+            return ""
+        }
+        set index [lsearch -exact $vt_order $vt]
+        if {$index < 0} {
+            return ""
+        }
+        incr index $step
+        if {$index < 0 || $index >= [llength $vt_order]} {
+            return ""
+        }
+        set other [[ord::get_db] findMaster ${base}_[lindex $vt_order $index]]
+        return [expr {$other eq "NULL" ? "" : $other}]
+    }
+
+    set swaps 0
+    lassign [gap_ends] gap late_pin early_pin
+    while {$gap > $gap_aim} {
+        set best_gap $gap
+        set best ""
+        foreach {pin step} [list $late_pin 1 $early_pin -1] {
+            foreach name [clock_way $pin] {
+                set inst [$block findInst $name]
+                set master [$inst getMaster]
+                set other [other_vt $inst $step]
+                if {$other eq ""} {
+                    continue
+                }
+                $inst swapMaster $other
+                set trial [lindex [gap_ends] 0]
+                $inst swapMaster $master
+                if {$trial < $best_gap - 0.05} {
+                    set best_gap $trial
+                    set best [list $inst $other]
+                }
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        lassign $best inst other
+        puts [format "ECO: clock cell %s to %s, gap %.1f ps" [$inst getName] [$other getName] $best_gap]
+        $inst swapMaster $other
+        incr swaps
+        lassign [gap_ends] gap late_pin early_pin
+    }
+    puts [format "ECO: %d clock cells in another threshold voltage, clk to clk_ctrl gap %.1f ps (aim %s ps)" \
+              $swaps $gap $gap_aim]
+}
+
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
 set repaired [expr {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin)}]
