@@ -112,7 +112,13 @@ eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tc
 # closure is a release item of its own.
 ECO_CLOCK_GAP_AIM := $(if $(filter 2k,$(OUTLINE)),,25)
 export ECO_CLOCK_GAP_AIM
-eco_values := ECO_CLOCK_GAP_AIM=$(ECO_CLOCK_GAP_AIM)
+# On the compact derivative sign-off's hold in shift at the slow corner read
+# 7.9 ps under the flow's on the AXI write-data inputs (run 91): its port
+# budgets counted from a register 3.9 ps earlier, and the input path was 5.1
+# ps faster on its own extraction. Its shift session there repairs to 12 ps.
+ECO_SHIFT_HOLD_MARGIN_SS := $(if $(filter compact,$(OUTLINE)),12)
+export ECO_SHIFT_HOLD_MARGIN_SS
+eco_values := ECO_CLOCK_GAP_AIM=$(ECO_CLOCK_GAP_AIM) ECO_SHIFT_HOLD_MARGIN_SS=$(ECO_SHIFT_HOLD_MARGIN_SS)
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is
@@ -439,8 +445,7 @@ ci-model:
 # or FAIL line.
 # The flow lane takes at most 9 cores (8 in synthesis and placement, then the
 # early runs' nine timing sessions), and the other lane 1 for the short checks
-# and proofs, 4 for the stand-in bench's runs and 6 for sign-off's, so CI stays
-# within 15 cores. The flow lane
+# and proofs and 6 for sign-off's runs, so CI stays within 15 cores. The flow lane
 # places all three outlines and makes their six early runs, so the two proofs,
 # the 2K derivative's benches and sign-off's function checks of both designs
 # at both grades run in the other lane to even out their lengths.
