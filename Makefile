@@ -452,7 +452,7 @@ ci-model:
 CI_DIR := $(BUILD)/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_EARLY_JOBS ?= 9
-CI_STEPS ?= ci-flow+check-reset-paths+check-reset-paths-broken+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250 ci-model+ci-compact-lock+ci-2k-lock+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff+ci-signoff-1250+ci-2k-signoff-1250
+CI_STEPS ?= ci-flow+check-reset-paths+check-reset-paths-broken+ci-early-1250+ci-compact-flow+ci-compact-early+ci-compact-early-1250+ci-2k-flow+ci-2k-early+ci-2k-early-1250 ci-model+ci-compact-lock+ci-2k-lock+check-top+check-top-broken+check-poison-equal+check-line-buffer-equal+check-reset+check-reset-broken+check-mbist-faults+check-status-skew+check-release2+check-grade+check-mbist-faults-broken+check-mbist-faults-2k+bench-2k-release2+bench-2k-broken+ci-signoff+ci-2k-signoff+ci-signoff-1250+ci-2k-signoff-1250
 ci:
 	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR)
 	@for lane in $(CI_STEPS); do \
@@ -699,6 +699,39 @@ $(RELEASE2_BROKEN): check-release2-broken-%: $(MBIST_MACROS)
 	    +test=$(RELEASE2_RUN_$*) +lanes=2 +period_ns=0.889) > $(RELEASE2_DIR)/$*/run.log 2>&1; then \
 	    echo "release 2 bench passed $*"; exit 1; fi
 	grep -E "$(RELEASE2_FAIL_$*)" $(RELEASE2_DIR)/$*/run.log | head -1
+
+# The runs that sign-off adds from the 1.25 GHz grade's bench, at both
+# grades' periods, and each broken case with the run and the line it must
+# fail with: a table index that resets to 256
+GRADE_DIR := $(CHECK_DIR)/grade
+GRADE_RUNS := both_fit staging_reset
+GRADE_CASES := table_index_reset_256
+GRADE_RUN_table_index_reset_256 := staging_reset
+GRADE_FAIL_table_index_reset_256 := staging after power-on: register 0100 reads 00000100, expected 00000000
+GRADE_BROKEN := $(addprefix check-grade-broken-,$(GRADE_CASES))
+
+.PHONY: check-grade check-grade-broken $(GRADE_BROKEN)
+
+check-grade: $(MBIST_MACROS)
+	@mkdir -p $(GRADE_DIR)
+	for period in $(RELEASE2_PERIODS); do \
+	    for run in $(GRADE_RUNS); do \
+	        CHECK_MACROS=$(MBIST_DIR)/macros $(SIM) -f tools/bench_grade.f +test=$$run +lanes=2 +period_ns=$$period \
+	            2>&1 | tee $(GRADE_DIR)/$${run}_$$period.log; \
+	        grep -q "^BENCH PASS" $(GRADE_DIR)/$${run}_$$period.log; \
+	    done; \
+	done
+
+check-grade-broken: $(GRADE_BROKEN)
+
+$(GRADE_BROKEN): check-grade-broken-%: $(MBIST_MACROS)
+	rm -rf $(GRADE_DIR)/$*; mkdir -p $(GRADE_DIR)/$*/tools
+	cp -r rtl tb tests $(GRADE_DIR)/$*/; cp tools/bench_grade.f tools/rtl.f $(GRADE_DIR)/$*/tools/
+	patch -s -p1 -d $(GRADE_DIR)/$* < tests/cases/$*.patch
+	if (cd $(GRADE_DIR)/$* && CHECK_MACROS=$(abspath $(MBIST_DIR))/macros $(SIM) -f tools/bench_grade.f \
+	    +test=$(GRADE_RUN_$*) +lanes=2 +period_ns=0.889) > $(GRADE_DIR)/$*/run.log 2>&1; then \
+	    echo "grade bench passed $*"; exit 1; fi
+	grep -m 1 -E "$(GRADE_FAIL_$*)" $(GRADE_DIR)/$*/run.log
 
 # The same bench on the layout netlist, forcing the macros' output pins, with
 # clk at the 1.25 GHz grade's 800 ps
@@ -962,7 +995,7 @@ timing-paths-broken:
 # SPEF is the sign-off run's extraction.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-reset-paths check-reset-paths-broken equiv-final congestion-map-broken check-ungate-broken check-poison-equal check-poison-equal-broken check-line-buffer-equal check-line-buffer-equal-broken check-base-broken check-scan check-scan-broken check-reset check-reset-netlist check-reset-broken \
-    check-targets check-targets-broken check-axi-paths check-axi-paths-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
+    check-targets check-targets-broken check-axi-paths check-axi-paths-broken check-mbist-faults check-status-skew check-release2 check-release2-broken check-grade check-grade-broken check-mbist-faults-netlist check-status-skew-netlist check-status-skew-netlist-broken check-mbist-faults-broken \
     check-spares check-spares-broken spare-table decap-report decap-report-broken \
     ir-report ir-report-broken ir-report-1250 timing-paths timing-paths-1250 timing-paths-broken check-eco-route check-eco-route-broken \
     handoff check-handoff-broken

@@ -19,7 +19,7 @@ $(BENCH_2K_DIR)/macros/%.v: $(FLOW_HOME)/platforms/asap7/verilog/%.v
 # figures.txt. A run passes with exit status 0, BENCH PASS and no BENCH FAIL.
 define bench_2k_runs
 	rm -rf $(2); mkdir -p $(2)
-	python3 -c "import json; d = json.load(open('$(1)')); print(d['clocks'][0]['period_ns']); print('\n'.join(d['bench']['plusargs'])); print('+test=both_fit +lanes=4')" > $(2)/runs.txt
+	python3 -c "import json; d = json.load(open('$(1)')); print(d['clocks'][0]['period_ns']); print('\n'.join(d['bench']['plusargs'])); print('+test=both_fit +lanes=4'); print('+test=staging_reset +lanes=4')" > $(2)/runs.txt
 	failed=0; period=$$(head -1 $(2)/runs.txt); \
 	while read -r args; do \
 	    name=$$(echo "$$args" | sed 's/^+test=\([a-z0-9_]*\).*/\1/'); \
@@ -45,15 +45,17 @@ bench-2k-1250: $(BENCH_2K_MACROS)
 
 # Each case patches a copy of the RTL, and the run given for it must fail
 # with the line given: the corrected log's entry index cut to 10 bits, a
-# commit that clears the other half of its row, and a commit that lands one
-# cycle later
-BENCH_2K_CASES := bench_2k_index_ten_bits bench_2k_merge_loses_half bench_2k_commit_late
+# commit that clears the other half of its row, a commit that lands one
+# cycle later, and a table index that resets to 256
+BENCH_2K_CASES := bench_2k_index_ten_bits bench_2k_merge_loses_half bench_2k_commit_late table_index_reset_256
 BENCH_2K_RUN_bench_2k_index_ten_bits := search
 BENCH_2K_RUN_bench_2k_merge_loses_half := tables
 BENCH_2K_RUN_bench_2k_commit_late := tables
+BENCH_2K_RUN_table_index_reset_256 := staging_reset
 BENCH_2K_FAIL_bench_2k_index_ten_bits := hit in a high half, entry 1024: log entry [0-9a-f]+, expected info 1024
 BENCH_2K_FAIL_bench_2k_merge_loses_half := both halves of a row: no corrected-log entry for tag [0-9]+, a hit in entry 149
 BENCH_2K_FAIL_bench_2k_commit_late := table write lands 8 cycles before the searched line's last beat, not 9
+BENCH_2K_FAIL_table_index_reset_256 := staging after power-on: register 0100 reads 00000100, expected 00000000
 BENCH_2K_BROKEN := $(addprefix bench-2k-broken-,$(BENCH_2K_CASES))
 
 .PHONY: $(BENCH_2K_BROKEN)

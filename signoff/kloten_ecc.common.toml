@@ -63,11 +63,12 @@ files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_release2_pkg.sv"
 plusargs = ["+test=entry_race +lanes=2", "+test=trial_mask +lanes=2"]
 
 # With a mark, words that fit one unmarked device and also the marked device
-# plus one symbol outside it, which must not leave corrected
+# plus one symbol outside it, which must not leave corrected, and the table
+# staging registers, which read 0 after power-on and after rst_n alone
 [[extra_bench]]
 top = "kecc_grade_tb"
 files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_grade_pkg.sv", "tb/kecc_grade_tb.sv"]
-plusargs = ["+test=both_fit +lanes=2"]
+plusargs = ["+test=both_fit +lanes=2", "+test=staging_reset +lanes=2"]
 
 # MBIST status
 # The capture takes done one tck cycle after it left its synchronizer, ANDed

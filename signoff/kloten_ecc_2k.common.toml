@@ -67,13 +67,14 @@ inc = ["tb"]
 plusargs = ["+test=entry_race +lanes=4", "+test=trial_mask +lanes=4"]
 
 # With a mark, words that fit one unmarked device and also the marked device
-# plus one symbol outside it, which must not leave corrected (the design
-# description's bench holds at most 12 runs)
+# plus one symbol outside it, which must not leave corrected, and the table
+# staging registers, which read 0 after power-on and after rst_n alone (the
+# design description's bench holds at most 12 runs)
 [[extra_bench]]
 top = "kecc_2k_tb"
 files = ["tb/kecc_ref_pkg.sv", "tb/kecc_bench_pkg.sv", "tb/kecc_grade_pkg.sv", "tb/kecc_bench_2k_pkg.sv", "tb/kecc_2k_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=both_fit +lanes=4"]
+plusargs = ["+test=both_fit +lanes=4", "+test=staging_reset +lanes=4"]
 
 # MBIST status
 # The capture takes done one tck cycle after it left its synchronizer, ANDed

@@ -1511,6 +1511,7 @@ package kecc_bench_2k_pkg;
           run_workload_9600();
         end
         "both_fit": run_both_fit();
+        "staging_reset": run_staging_reset(32'h7FF);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       close_run(this);

@@ -256,8 +256,46 @@ package kecc_grade_pkg;
       check_counters("both_fit");
     endtask
 
+    // Every table staging register reads 0 after rst_n, at power-on and after
+    // a core reset alone with all of them staged, and the first commit after
+    // the reset goes into entry 0 (interface, "Registers" and "Trial tables")
+    task expect_staging(input logic [31:0] index, input logic [127:0] contrib, input logic [31:0] position,
+                        input string what);
+      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, index, what);
+      for (int n = 0; n < 4; n++)
+        reg_expect(REG_TBL_CONTRIB0 + 16'(4*n), 32'hFFFF_FFFF, contrib[32*n +: 32], what);
+      reg_expect(REG_TBL_POS, 32'hFFFF_FFFF, position, what);
+    endtask
+
+    task run_staging_reset(input logic [31:0] index_mask);
+      logic [127:0] contrib = 128'hA5A5_0004_A5A5_0003_A5A5_0002_A5A5_0001;
+      logic [31:0] position = 32'h001A_5A5A;
+
+      power_on(1'b0);
+      expect_staging(32'd0, '0, 32'd0, "staging after power-on");
+
+      // Every field staged, the position word through a commit that steps
+      // the index to its top value
+      reg_write(REG_TBL_INDEX, index_mask - 32'd1);
+      write_entry(contrib, position);
+      expect_staging(index_mask, contrib, position, "staging before rst_n");
+
+      // Core reset alone
+      core_reset_now();
+      cycles(8);
+      pins.rst_n = 1'b1;
+      core_reset = 1'b0;
+      while (!ready_seen)
+        @(tick);
+      expect_staging(32'd0, '0, 32'd0, "staging after rst_n");
+
+      reg_write(REG_TBL_POS, 32'd0);
+      reg_expect(REG_TBL_INDEX, 32'hFFFF_FFFF, 32'd1, "TBL_INDEX after the first commit after rst_n");
+      check_counters("staging_reset");
+    endtask
+
     task run3();
-      if (test_name != "workload_9600" && test_name != "both_fit") begin
+      if (test_name != "workload_9600" && test_name != "both_fit" && test_name != "staging_reset") begin
         run();
         return;
       end
@@ -267,6 +305,8 @@ package kecc_grade_pkg;
       join_none
       if (test_name == "both_fit")
         run_both_fit();
+      else if (test_name == "staging_reset")
+        run_staging_reset(32'h3FF);
       else
         run_workload_9600();
       cycles(20);
