@@ -432,6 +432,6 @@ the locked reference model that the fix of P1 came with (P3).
      - ``make check-reset-paths`` on the synthesised netlist of each top, with ``check-reset-paths-broken``. On release 4.0's netlist it fails on the six slave flops and the eight table memories' pins (run 86). The locked bench's ``resets`` run, the release 2.0 twin's ``reset_lengths`` run and the reset four-state check pass on the new RTL. The check does not see flops that take one reset synchronously at different edges; the request's data and the handshake flops are held by design, not by it.
    * - P3
      - high
-     - The locked reference model leaves uncorrected in line every codeword that fits an unmarked device and the marked device plus one symbol, also when the symbol lies in that device, where the two fits are one word: every one-symbol error on an unmarked device while a device is marked. The interface and plan correct it in line, and the locked bench's ``inline`` run stops on its own check that such a line is correctable.
-     - None in the locked copy, which the project cannot change. The design corrects the one-symbol case. Sign-off's runs that meet it stand as pending items, and the own benches read the model with the one condition changed (``tests/cases/ref_fit_one_word.patch``).
-     - ``make bench-fit-rule``: the locked bench's runs at both grades and the ``both_fit`` run, with that model, pass (run 86). Sign-off's ``bench`` check fails its ``inline``, ``resets`` and ``workload`` runs on the locked model with any of the RTL.
+     - The locked reference model that came with the fix of P1 left uncorrected in line every codeword that fits an unmarked device and the marked device plus one symbol, also when the symbol lies in that device, where the two fits are one word: every one-symbol error on an unmarked device while a device is marked. The interface and plan correct it in line, and the locked bench's ``inline`` run stopped on its own check that such a line is correctable.
+     - The locked model is corrected: it refuses a codeword only where the fitting device is not the one that holds the extra symbol. The design corrects the one-symbol case, as before.
+     - Sign-off's ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power``, ``ir`` and ``goals`` with the corrected model, in the whole runs of all six configurations (run 90).

@@ -50,14 +50,14 @@ The block times every path between ``clk`` and ``clk_ctrl`` in one core cycle, w
 uncertainty than inside either clock, for setup and hold at both corners. The top may therefore
 skew the two clock pins' arrivals by up to 10 ps in either grade. Release 2.0 allowed 7 ps, taken
 from a hold slack inside ``clk`` that pin skew does not touch. The block's trees put the
-``clk`` registers 382.3 to 414.1 ps after the pin at the slow corner and the ``clk_ctrl`` registers
-396.9 to 402.2 ps after theirs, within 19.9 ps of each other (``make check-targets`` in run 64);
+``clk`` registers 400.1 to 431.4 ps after the pin at the slow corner and the ``clk_ctrl`` registers
+415.1 to 419.6 ps after theirs, within 19.5 ps of each other (``make check-targets`` in run 92);
 the Liberty views give the latency per corner.
 
 Release 2.0 gates many register clocks and each SRAM's clock inside the block. The gates' test
 enable is ``scan_en``, so in shift every gate passes the clock. The SRAMs' gates stand in the
-tree at the level where their SRAMs see the clock within 16 ps of the registers of their leaf,
-by the clock tree step's estimate at the slow corner.
+tree at the level where their SRAMs see the clock within 14.4 ps of the registers of their leaf,
+by the clock tree step's estimate at the slow corner in run 89, which built the layout.
 
 ``scan_mode`` must be static in mission mode. The clock muxes are built from an inverter and an
 AO22, since the kit has no mux cell, and are not glitch-free.
@@ -98,9 +98,9 @@ TAP and scan                              ``tck``       30% of the period
 Power and IR drop
 -----------------
 
-The figures in this section come from release 3.0's release run (run 64 in ``runs/runs.rst``),
-whose sign-off power equals runs 59 and 60, and from ``make ir-report`` and ``make
-ir-report-1250`` on its tables.
+The figures in this section come from sign-off's whole runs of both grades on the current layout
+(run 91) and from ``make ir-report`` and ``make ir-report-1250`` on their tables (run 92). The
+release 2.0 column is run 49's.
 Each grade has its own workload: at 1.125 GHz the locked one (25.6 GB/s, 5 lines in 14 cycles), at
 1.25 GHz the subchannel's 38.4 GB/s (12 lines in 25 cycles). Both carry a marked device and
 back-to-back searches. Power is at the typical corner and 0.7 V.
@@ -108,12 +108,12 @@ back-to-back searches. Power is at the typical corner and 0.7 V.
 =========================  =================  =================  =================
 figure                     release 2.0        1.125 GHz grade    1.25 GHz grade
 =========================  =================  =================  =================
-block                      61.2 mW            61.3 mW            71.6 mW
-current a rail             87.4 mA            87.6 mA            102.4 mA
-standard cells             26.0 mW            26.2 mW            32.7 mW
-clock network              6.3 mW             6.2 mW             6.9 mW
-registers                  8.8 mW             9.6 mW             11.4 mW
-logic                      10.9 mW            10.5 mW            14.4 mW
+block                      61.2 mW            64.2 mW            75.0 mW
+current a rail             87.4 mA            91.7 mA            107.2 mA
+standard cells             26.0 mW            29.0 mW            36.1 mW
+clock network              6.3 mW             8.1 mW             9.0 mW
+registers                  8.8 mW             10.1 mW            12.2 mW
+logic                      10.9 mW            10.8 mW            14.9 mW
 SRAMs                      35.1 mW            35.1 mW            39.0 mW
 =========================  =================  =================  =================
 
@@ -134,28 +134,28 @@ sign-off's own figures at the workload's power.
 =========  ======  =============  ========  ==============================================  ===============
 grade      rail    drop at 1.25x  of 0.7 V  worst pin                                       at sign-off
 =========  ======  =============  ========  ==============================================  ===============
-1.125 GHz  VDD     7.4 mV         1.05%     ``clkbuf_leaf_19__010965_``, (83.05, 137.43)    5.9 mV, 0.84%
-1.125 GHz  VSS     7.2 mV         1.03%     ``clkbuf_5_2__f__010965_``, (100.55, 54.54)     5.8 mV, 0.82%
-1.25 GHz   VDD     8.3 mV         1.19%     ``clkbuf_leaf_19__010965_``, (83.05, 137.43)    6.7 mV, 0.95%
-1.25 GHz   VSS     8.6 mV         1.22%     ``clkbuf_5_2__f__010965_``, (100.55, 54.54)     6.9 mV, 0.98%
+1.125 GHz  VDD     9.02 mV        1.29%     ``clkbuf_leaf_3__010967_``, (83.05, 133.11)     7.21 mV, 1.03%
+1.125 GHz  VSS     7.44 mV        1.06%     ``clkbuf_leaf_6__010967_``, (110.70, 61.02)     5.95 mV, 0.85%
+1.25 GHz   VDD     10.19 mV       1.46%     ``clkbuf_leaf_3__010967_``, (83.05, 133.11)     8.15 mV, 1.16%
+1.25 GHz   VSS     9.48 mV        1.35%     ``clkbuf_leaf_45__010967_``, (113.08, 24.30)    7.58 mV, 1.08%
 =========  ======  =============  ========  ==============================================  ===============
 
-Release 2.0 dropped 0.94% on VDD and 1.03% on VSS at 1.25 times its 61.2 mW. The plan expected
-about 1.4% at 80 mW, and the faster grade's 71.6 mW gives 1.22%. The worst pins of both rails lie
-in the logic between the bumps, on clock buffers of M1. Weighted by each cell's current, the mean
-drop at 1.25 times the power is 4.4 mV on VDD and 4.7 mV on VSS at 1.125 GHz, and 5.1 and 5.5 mV
-at 1.25 GHz.
+Release 2.0 dropped 0.94% on VDD and 1.03% on VSS at 1.25 times its 61.2 mW (run 49). The plan
+expected about 1.4% at 80 mW, and the faster grade's 75.0 mW gives 1.46%. The worst pins of both
+rails lie in the logic between the bumps, on clock buffers of M1. Weighted by each cell's current,
+the mean drop at 1.25 times the power is 4.5 mV on VDD and 5.0 mV on VSS at 1.125 GHz, and 5.3 and
+5.8 mV at 1.25 GHz.
 
-Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (127.9 mA a
-rail). At 1.125 GHz (109.5 mA a rail) the bumps carry 8.1 to 18.1 mA. The rows run from north to
+Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (134.0 mA a
+rail). At 1.125 GHz (114.6 mA a rail) the bumps carry 7.3 to 19.1 mA. The rows run from north to
 south, as on the block, and the coordinates are the bump centres in block coordinates.
 
 =========  ================  ================  ================  ================  ================
 y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um        x = 225 um
 =========  ================  ================  ================  ================  ================
-125        VDD 14.3 mA       VSS 20.4 mA       VDD 19.5 mA       VSS 20.3 mA       VDD 17.0 mA
-75         VSS 16.7 mA       VDD 18.9 mA       VSS 20.1 mA       VDD 18.4 mA       VSS 17.2 mA
-25         VDD 10.2 mA       VSS 18.7 mA       VDD 19.9 mA       VSS 14.6 mA       VDD 9.8 mA
+125        VDD 15.2 mA       VSS 21.6 mA       VDD 20.8 mA       VSS 21.3 mA       VDD 18.1 mA
+75         VSS 18.2 mA       VDD 20.4 mA       VSS 21.5 mA       VDD 18.5 mA       VSS 17.3 mA
+25         VDD 10.8 mA       VSS 20.0 mA       VDD 21.8 mA       VSS 14.2 mA       VDD 8.4 mA
 =========  ================  ================  ================  ================  ================
 
 ``make ir-report`` also draws a map of each rail (``build/ir/report/ir_VDD.png`` and
@@ -176,19 +176,19 @@ M1 rails. Sign-off's tables give the current in each segment of the grid but nei
 resistance nor the voltage of its nodes, so this split is not measured. The report estimates it
 from the grid's loss, which the tables give exactly as each cell's current times its drop, split
 by group with resistances rebuilt from the layout (the wires' widths and cuts, and sign-off's
-sheet and cut resistances). By that estimate, in both grades, the bumps with M9 and M8 take 51 to
-55% of the loss, the M7 to M5 mesh 35 to 38% and the stacks and rails 10 to 11%, against 36%, 36%
-and 29% in the plan. The rebuilt resistances give 1.18 times the loss that the pins imply, and doubling the strap or via
-resistances moves the shares by up to 15 points, so the estimate shows where the loss lies but is
-no measured split. The block is one level, so all of this drop lies below the bumps.
+sheet and cut resistances). By that estimate, in both grades (run 92), the bumps with M9 and M8
+take 52 to 55% of the loss, the M7 to M5 mesh 35 to 38% and the stacks and rails 10%, against
+36%, 36% and 29% in the plan. The rebuilt resistances give 1.17 to 1.18 times the loss that the
+pins imply, so the estimate shows where the loss lies but is no measured split. The block is one
+level, so all of this drop lies below the bumps.
 
 Spare cells and metal-only fixes
 --------------------------------
 
 The block carries 92 clusters of spare cells for fixes that change metal and vias only. Each
 cluster holds two INVx1, a BUFx2, two NAND2x1, a NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
-XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.82% of the
-logic's area in run 64), and no point of the rows is more than 19.12 um from a spare of each
+XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.80% of the
+logic's area in run 92), and no point of the rows is more than 18.85 um from a spare of each
 function.
 Release 1.1 had two SDFHx1 a cluster, which the smaller logic of release 2.0 would have taken to
 2.13% of its area. ``doc/spare_cells.csv`` lists every spare with its function,
@@ -257,62 +257,62 @@ of every band. On 184.14 um that gives 15 bands, and the abstract leaves all of 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The figures come from run 69, the whole sign-off run of both derivative configurations on the
-derivative's layout, and from ``make OUTLINE=compact ir-report`` and ``ir-report-1250`` on its
-tables. The workloads are the block's, and power is at the typical corner and 0.7 V. The block's
-columns are release 3.0's, which run 69 measured again with the same figures as run 64.
+The figures come from run 91, sign-off's whole runs of both derivative configurations on the
+derivative's layout, and from ``make OUTLINE=compact ir-report`` and ``ir-report-1250`` on their
+tables in run 92. The workloads are the block's, and power is at the typical corner and 0.7 V.
+The block's columns are those of section Power and IR drop, from the same runs.
 
 =========================  ===============  ===============  ===============  ===============
 figure                     block,           derivative,      block,           derivative,
                            1.125 GHz        1.125 GHz        1.25 GHz         1.25 GHz
 =========================  ===============  ===============  ===============  ===============
-block                      61.3 mW          63.1 mW          71.6 mW          74.0 mW
-current a rail             87.6 mA          90.2 mA          102.4 mA         105.7 mA
-standard cells             26.2 mW          28.0 mW          32.7 mW          35.1 mW
-clock network              6.2 mW           6.1 mW           6.9 mW           6.7 mW
-registers                  9.6 mW           9.6 mW           11.4 mW          11.5 mW
-logic                      10.5 mW          12.3 mW          14.4 mW          16.8 mW
-SRAMs                      35.1 mW          35.1 mW          39.0 mW          39.0 mW
+block                      64.2 mW          64.6 mW          75.0 mW          75.8 mW
+current a rail             91.7 mA          92.3 mA          107.2 mA         108.2 mA
+standard cells             29.0 mW          29.5 mW          36.1 mW          36.8 mW
+clock network              8.1 mW           7.2 mW           9.0 mW           8.0 mW
+registers                  10.1 mW          10.2 mW          12.2 mW          12.3 mW
+logic                      10.8 mW          12.0 mW          14.9 mW          16.5 mW
+SRAMs                      35.1 mW          35.2 mW          39.0 mW          39.0 mW
 =========================  ===============  ===============  ===============  ===============
 
-The derivative draws 1.8 mW more than the block at 1.125 GHz and 2.4 mW more at 1.25 GHz, nearly
-all of it in the logic, whose wires are longer (887,422 um of signal wire against the block's
-796,230 um) and whose repair added more buffers. Both grades stay within their caps of 66 and 80
-mW, and 30 and 40 mW for the standard cells.
+The derivative's logic draws 1.2 mW more than the block's at 1.125 GHz and 1.6 mW more at 1.25
+GHz, because its wires are longer (898,880 um of signal wire against the block's 845,993 um) and
+its repair added more buffers. Its clock network draws 0.9 and 1.0 mW less. Both grades stay
+within their caps of 66 and 80 mW, and 30 and 40 mW for the standard cells.
 
 The limit is the block's, 3% of the supply on each rail at 1.25 times each grade's workload power,
 or 21.0 mV, and the report scales sign-off's tables by exactly 1.25 as it does for the block.
 
-=========  ======  =============  ========  ==============================================  ===============
-grade      rail    drop at 1.25x  of 0.7 V  worst pin                                       at sign-off
-=========  ======  =============  ========  ==============================================  ===============
-1.125 GHz  VDD     7.84 mV        1.12%     ``clkbuf_leaf_123__010965_``, (83.97, 9.99)     6.27 mV, 0.90%
-1.125 GHz  VSS     7.09 mV        1.01%     ``_108099_``, (121.74, 21.06)                   5.67 mV, 0.81%
-1.25 GHz   VDD     10.73 mV       1.53%     ``remap21514``, (86.05, 14.85)                  8.59 mV, 1.23%
-1.25 GHz   VSS     9.61 mV        1.37%     ``_115180_``, (119.53, 19.98)                   7.69 mV, 1.10%
-=========  ======  =============  ========  ==============================================  ===============
+=========  ======  =============  ========  ================================================  ===============
+grade      rail    drop at 1.25x  of 0.7 V  worst pin                                         at sign-off
+=========  ======  =============  ========  ================================================  ===============
+1.125 GHz  VDD     7.86 mV        1.12%     ``u_ingress.data_q[84]$_DFF_P_``, (69.88, 14.85)  6.29 mV, 0.90%
+1.125 GHz  VSS     7.13 mV        1.02%     ``clkbuf_leaf_71__010967_``, (83.21, 63.18)       5.70 mV, 0.81%
+1.25 GHz   VDD     10.76 mV       1.54%     ``rebuffer13355``, (75.36, 16.47)                 8.61 mV, 1.23%
+1.25 GHz   VSS     8.84 mV        1.26%     ``clkbuf_leaf_287__010967_``, (43.90, 10.26)      7.07 mV, 1.01%
+=========  ======  =============  ========  ================================================  ===============
 
-The derivative draws more power on a smaller outline and drops more than the block, whose figures
-are 1.05% and 1.03% at 1.125 GHz and 1.19% and 1.22% at 1.25 GHz. Its worst pins lie in the south
-band, between the first row of bumps and the south edge. Weighted by each cell's current, the mean
-drop at 1.25 times the power is 4.7 mV on VDD and 4.6 mV on VSS at 1.125 GHz, and 5.7 and 5.5 mV
-at 1.25 GHz.
-By the report's estimate the bumps with M9 and M8 take 47 to 50% of the grid's loss, the M7 to M5
-mesh 40 to 43% and the stacks and rails 10%, against 51 to 55%, 35 to 38% and 10 to 11% in the
-block.
+The derivative draws a little more power than the block on a smaller outline. The block drops
+1.29% and 1.06% at 1.125 GHz and 1.46% and 1.35% at 1.25 GHz, so the derivative's drop is the
+lower at 1.125 GHz, and at 1.25 GHz it is higher on VDD and lower on VSS. Three of its four worst
+pins lie between the first row of bumps and the south edge. Weighted by each cell's current, the
+mean drop at 1.25 times the power is 4.9 mV on VDD and 4.7 mV on VSS at 1.125 GHz, and 5.9 and
+5.6 mV at 1.25 GHz.
+By the report's estimate the bumps with M9 and M8 take 48 to 50% of the grid's loss, the M7 to M5
+mesh 40 to 42% and the stacks and rails 10%, against 52 to 55%, 35 to 38% and 10% in the block.
 
-Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (132.2 mA a
-rail). At 1.125 GHz (112.8 mA a rail) the bumps carry 6.6 to 19.8 mA. The VSS bumps at x = 175
-um, which the straps to the die edge feed, carry 8.1 and 14.1 mA. The rows run from north to
+Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (135.3 mA a
+rail). At 1.125 GHz (115.4 mA a rail) the bumps carry 5.7 to 20.6 mA. The VSS bumps at x = 175
+um, which the straps to the die edge feed, carry 6.8 and 13.9 mA. The rows run from north to
 south, and the coordinates are the bump centres in the derivative's coordinates.
 
 =========  ================  ================  ================  ================
 y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um
 =========  ================  ================  ================  ================
-175        VSS 11.5 mA       VDD 12.4 mA       VSS 14.3 mA       VDD 9.9 mA
-125        VDD 17.6 mA       VSS 18.8 mA       VDD 22.2 mA       VSS 14.1 mA
-75         VSS 18.9 mA       VDD 19.9 mA       VSS 20.6 mA       VDD 11.1 mA
-25         VDD 16.7 mA       VSS 26.0 mA       VDD 22.5 mA       VSS 8.1 mA
+175        VSS 11.8 mA       VDD 13.3 mA       VSS 15.1 mA       VDD 10.2 mA
+125        VDD 18.2 mA       VSS 20.8 mA       VDD 22.7 mA       VSS 13.9 mA
+75         VSS 20.4 mA       VDD 22.0 mA       VSS 19.4 mA       VDD 10.6 mA
+25         VDD 18.6 mA       VSS 27.1 mA       VDD 19.7 mA       VSS 6.8 mA
 =========  ================  ================  ================  ================
 
 The drop maps of each rail and grade are in ``build/ir_c/report`` and ``build/ir_c_1250/report``,
@@ -324,15 +324,15 @@ Clocks
 The derivative's constraints are the block's, so its clocks, periods and port budgets are those
 of section Clocks and section Port budgets, and the top may skew the ``clk`` and ``clk_ctrl`` pins
 by up to 10 ps in either grade, as it may the block's. The tree is the derivative's own. At the
-slow corner its ``clk`` registers sit 430.0 to 476.5 ps after the pin and its ``clk_ctrl``
-registers 447.5 to 453.7 ps after theirs, within 29.0 ps of each other against the 30 ps target
-(``make OUTLINE=compact check-targets`` in run 69). The block's are 382.3 to 414.1 ps, 396.9 to
-402.2 ps and 19.9 ps. The Liberty views give the latency per corner.
+slow corner its ``clk`` registers sit 373.7 to 419.6 ps after the pin and its ``clk_ctrl``
+registers 394.1 to 397.7 ps after theirs, within 25.5 ps of each other against the 30 ps target
+(``make OUTLINE=compact check-targets`` in run 92). The block's are 400.1 to 431.4 ps, 415.1 to
+419.6 ps and 19.5 ps. The Liberty views give the latency per corner.
 
 The timing models are the derivative's own, from its own extraction, and the hand-off check holds
 them to its timing as section Timing models describes. At the slow corner the top may change
-``rd_valid`` until 138.4 ps after the clock edge at ``clk`` and must hold it for 243.3 ps after
-that edge, where the block needs 161.1 and 249.2 ps.
+``rd_valid`` until 114.3 ps after the clock edge at ``clk`` and must hold it for 213.5 ps after
+that edge, where the block needs 212.3 and 299.0 ps (run 92).
 
 Telling the abstracts apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,9 +350,9 @@ Spare cells
 ~~~~~~~~~~~
 
 The derivative carries 83 clusters of the block's 16 cells, 1,328 with the ties, named and tied as
-section Spare cells and metal-only fixes describes. They take 1.60% of the logic's area, and no
-point of the rows is more than 18.95 um from a spare of each function (``make OUTLINE=compact
-check-spares`` in run 69). ``doc/spare_cells_c.csv`` lists every spare with its function, centre
+section Spare cells and metal-only fixes describes. They take 1.61% of the logic's area, and no
+point of the rows is more than 18.82 um from a spare of each function (``make OUTLINE=compact
+check-spares`` in run 92). ``doc/spare_cells_c.csv`` lists every spare with its function, centre
 and cluster.
 
 Release 1.2
@@ -606,20 +606,20 @@ of ``rst_n`` and ``ctrl_rst_n`` reach an unclocked end of their bound, which no 
 and their falling edges reach nothing else, so they have no arc. The minimum pulse widths and
 the output transition tables are read but not compared.
 
-On release 4.0's views (``make check-handoff`` at commit 8506ce9) every arc of both outlines was
-within the rule. Each functional model has 3,007 arcs and each shift model 2,999. The largest
-differences over the three corners and both modes were:
+On the views of run 92 (``make handoff`` and ``make OUTLINE=compact handoff``) every arc of both
+outlines was within the rule. Each functional model has 3,007 arcs and each shift model 2,999.
+The largest differences over the three corners and both modes were:
 
 =======================  ===========  ============  =========  ==============
 class                    arcs (func)  arcs (shift)  block, ps  derivative, ps
 =======================  ===========  ============  =========  ==============
-setup                    836          836           -0.02      -0.01
-setup of the reset pins  4            6             +0.01      +0.00
+setup                    836          836           -0.02      ±0.01
+setup of the reset pins  4            6             0.00       0.00
 hold                     836          836           ±0.01      ±0.01
-clock to output, late    656          656           +0.80      +1.02
-clock to output, early   656          656           -0.49      -0.70
-clock latency            16           8             0.00       0.00
-least period             3            1             +0.02      +0.01
+clock to output, late    656          656           +0.87      +1.07
+clock to output, early   656          656           -0.54      -0.67
+clock latency            16           8             +0.01      0.00
+least period             3            1             +0.04      0.00
 =======================  ===========  ============  =========  ==============
 
 For example, the functional models give these figures for ``rd_valid`` and ``rdo_valid`` at
@@ -628,18 +628,18 @@ For example, the functional models give these figures for ``rd_valid`` and ``rdo
 =======  ======================================  =========  ===============  =========  ==========
 corner   arc                                     model, ps  with derate, ps  block, ps  difference
 =======  ======================================  =========  ===============  =========  ==========
-slow     setup of ``rd_valid`` (rise)            -161.09                     -161.09    +0.00
-slow     hold of ``rd_valid`` (fall)             249.20                      249.20     +0.00
-slow     ``clk`` to ``rdo_valid``, late (rise)   542.43     569.55           569.35     +0.20
-slow     ``clk`` to ``rdo_valid``, early (fall)  521.16     495.10           495.12     -0.03
-typical  setup of ``rd_valid`` (fall)            -126.96                     -126.96    -0.00
-typical  hold of ``rd_valid`` (fall)             192.58                      192.58     +0.00
-typical  ``clk`` to ``rdo_valid``, late (fall)   401.48     421.55           420.79     +0.76
-typical  ``clk`` to ``rdo_valid``, early (rise)  384.79     365.55           365.81     -0.26
-fast     setup of ``rd_valid`` (fall)            -105.86                     -105.86    +0.00
-fast     hold of ``rd_valid`` (fall)             160.37                      160.37     -0.00
-fast     ``clk`` to ``rdo_valid``, late (fall)   320.45     336.48           336.21     +0.26
-fast     ``clk`` to ``rdo_valid``, early (rise)  307.54     292.16           292.38     -0.22
+slow     setup of ``rd_valid`` (fall)            -212.35                     -212.34    -0.00
+slow     hold of ``rd_valid`` (fall)             299.05                      299.05     +0.00
+slow     ``clk`` to ``rdo_valid``, late (fall)   565.35     593.62           592.99     +0.63
+slow     ``clk`` to ``rdo_valid``, early (rise)  537.42     510.55           510.58     -0.03
+typical  setup of ``rd_valid`` (fall)            -156.99                     -156.99    +0.00
+typical  hold of ``rd_valid`` (fall)             222.80                      222.80     +0.00
+typical  ``clk`` to ``rdo_valid``, late (fall)   424.30     445.51           444.71     +0.80
+typical  ``clk`` to ``rdo_valid``, early (rise)  402.45     382.33           382.61     -0.29
+fast     setup of ``rd_valid`` (fall)            -125.10                     -125.10    -0.00
+fast     hold of ``rd_valid`` (fall)             179.95                      179.95     +0.00
+fast     ``clk`` to ``rdo_valid``, late (fall)   343.49     360.66           360.05     +0.62
+fast     ``clk`` to ``rdo_valid``, early (rise)  326.42     310.10           310.33     -0.23
 =======  ======================================  =========  ===============  =========  ==========
 
 The shift models give these figures for chain 1, from ``scan_in[1]`` to ``scan_out[1]`` at ``tck``.
@@ -647,27 +647,27 @@ The shift models give these figures for chain 1, from ``scan_in[1]`` to ``scan_o
 =======  ========================================  =========  ===============  =========  ==========
 corner   arc                                       model, ps  with derate, ps  block, ps  difference
 =======  ========================================  =========  ===============  =========  ==========
-slow     setup of ``scan_in[1]`` (rise)            -243.35                     -243.35    -0.00
-slow     hold of ``scan_in[1]`` (fall)             350.33                      350.33     +0.00
-slow     ``tck`` to ``scan_out[1]``, late (fall)   556.77     584.60           583.95     +0.66
-slow     ``tck`` to ``scan_out[1]``, early (rise)  525.40     499.13           499.46     -0.33
-typical  setup of ``scan_in[1]`` (rise)            -187.61                     -187.61    -0.00
-typical  hold of ``scan_in[1]`` (fall)             264.49                      264.49     +0.00
-typical  ``tck`` to ``scan_out[1]``, late (fall)   415.94     436.74           436.12     +0.62
-typical  ``tck`` to ``scan_out[1]``, early (rise)  395.16     375.41           375.61     -0.21
-fast     setup of ``scan_in[1]`` (rise)            -155.53                     -155.53    +0.00
-fast     hold of ``scan_in[1]`` (fall)             216.81                      216.81     -0.00
-fast     ``tck`` to ``scan_out[1]``, late (fall)   335.63     352.42           352.04     +0.38
-fast     ``tck`` to ``scan_out[1]``, early (rise)  320.75     304.71           304.91     -0.20
+slow     setup of ``scan_in[1]`` (rise)            -258.76                     -258.76    +0.00
+slow     hold of ``scan_in[1]`` (fall)             368.76                      368.76     +0.00
+slow     ``tck`` to ``scan_out[1]``, late (fall)   592.47     622.09           621.38     +0.71
+slow     ``tck`` to ``scan_out[1]``, early (rise)  560.15     532.14           532.53     -0.39
+typical  setup of ``scan_in[1]`` (rise)            -200.67                     -200.67    +0.00
+typical  hold of ``scan_in[1]`` (fall)             278.97                      278.97     +0.00
+typical  ``tck`` to ``scan_out[1]``, late (fall)   430.96     452.50           451.86     +0.65
+typical  ``tck`` to ``scan_out[1]``, early (rise)  410.44     389.91           390.15     -0.24
+fast     setup of ``scan_in[1]`` (rise)            -168.26                     -168.26    +0.00
+fast     hold of ``scan_in[1]`` (fall)             229.64                      229.64     +0.00
+fast     ``tck`` to ``scan_out[1]``, late (fall)   340.67     357.71           357.32     +0.38
+fast     ``tck`` to ``scan_out[1]``, early (rise)  325.94     309.64           309.85     -0.20
 =======  ========================================  =========  ===============  =========  ==========
 
-The figures are from sign-off's extraction of the final layout. Read without the derate, the
-clock-to-output arcs would be 28 ps early in the late case and 26 ps late in the early case at the
-slow corner, which is the block's own 5% of the path. The setup of ``rd_valid`` is negative,
-because the tree delays the clock at the ingress register by more than the input path delays the
-data. At the slow corner the top may therefore change ``rd_valid`` until 161.1 ps after the clock
-edge at ``clk`` and must hold it for 249.2 ps after that edge (run 64, release 3.0's release run;
-release 2.0 gave 158.1 and 263.8 ps).
+The figures are from sign-off's extraction of the final layout (run 91), read by the hand-off
+check of run 92. Read without the derate, the clock-to-output arcs would be 28 ps early in the
+late case and 27 ps late in the early case at the slow corner, which is the block's own 5% of the
+path. The setup of ``rd_valid`` is negative, because the tree delays the clock at the ingress
+register by more than the input path delays the data. At the slow corner the top may therefore
+change ``rd_valid`` until 212.3 ps after the clock edge at ``clk`` and must hold it for 299.0 ps
+after that edge (run 92).
 
 Test
 ----
@@ -680,11 +680,11 @@ reset synchronizers and the first stages of the crossing synchronizers are not s
 =========  ============  ======  =====================================================
 chain      domain        flops   ports
 =========  ============  ======  =====================================================
-0          ``clk_ctrl``  94      ``scan_in[0]``, ``scan_out[0]``
-1 to 15    ``clk``       624     ``scan_in[k]``, ``scan_out[k]``; 625 in chains 2 to 14 even and 15
+0          ``clk_ctrl``  92      ``scan_in[0]``, ``scan_out[0]``
+1 to 15    ``clk``       624     ``scan_in[k]``, ``scan_out[k]``; 625 in all but chains 1, 6 and 11
 =========  ============  ======  =====================================================
 
-In run 64 the chains hold 9,462 flops, so a full load takes 625 ``tck`` cycles. The flow writes the order
+In run 92 the chains hold 9,464 flops, so a full load takes 625 ``tck`` cycles. The flow writes the order
 of every chain to ``scan_chains.txt`` beside the layout, and ``make check-scan`` shifts a pattern
 through each chain of the final netlist.
 
