@@ -244,6 +244,7 @@ check_placement -verbose
 # Reports
 estimate_parasitics -placement
 report_stage 3_cts
+require_slack "tree stage" $cts(least_setup_slack) $cts(least_hold_slack)
 report_clock_skew > $layout_dir/reports/3_cts_skew.rpt
 
 save_stage 3_cts

@@ -39,6 +39,18 @@ proc clock_gap {} {
     return [expr {max([lindex $clk end] - [lindex $ctrl 0], [lindex $ctrl end] - [lindex $clk 0])}]
 }
 
+# Swaps below may not take the worst setup or hold slack below the ECO's
+# margins, or below what it was before the swaps where it was already less
+# (at a thin setup margin, swaps toward the gap aim took one layout from
+# +0.6 ps to -3.8 ps and hold from +7.5 ps to -0.29 ps, and repair did not
+# win it back). Slack is read only for a swap that narrows the gap.
+set least_setup [expr {min($eco(setup_margin), [worst_slack max])}]
+set least_hold [expr {min($eco(hold_margin), [worst_slack min])}]
+proc slack_kept {} {
+    global least_setup least_hold
+    return [expr {[worst_slack max] >= $least_setup && [worst_slack min] >= $least_hold}]
+}
+
 set delay_cells {}
 foreach name [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
     if {[string match clkdelay_* $name]} {
@@ -66,7 +78,7 @@ foreach vt $eco(clock_vts) {
     for {set count 1} {$count <= [llength $delay_cells]} {incr count} {
         set_delay_cells $vt $count
         set gap [clock_gap]
-        if {$gap < $best_gap - 0.05} {
+        if {$gap < $best_gap - 0.05 && [slack_kept]} {
             set best_gap $gap
             set best_choice [list $vt $count]
         }
@@ -81,9 +93,8 @@ puts "ECO: clk_ctrl delay cells [llength $delay_cells], $count of them in $vt, c
 # one clock cell at a time takes another threshold voltage: a faster one on
 # the way from the root to the register that ends the gap late, or a slower
 # one on the way to the register that ends it early, whichever cell narrows
-# the gap most. This goes on while the gap narrows, and it keeps footprints
-# and pins, so no wire changes. Repair below then meets the margins with the
-# new arrivals.
+# the gap most while keeping the slack (slack_kept). This goes on while the
+# gap narrows, and it keeps footprints and pins, so no wire changes.
 set gap_aim [setting ECO_CLOCK_GAP_AIM ""]
 if {$gap_aim ne ""} {
     set vt_order {R L SL}
@@ -176,8 +187,9 @@ if {$gap_aim ne ""} {
     set swaps 0
     lassign [gap_ends] gap late_pin early_pin
     while {$gap > $gap_aim} {
-        set best_gap $gap
-        set best ""
+        # Every swap that narrows the gap, narrowest first; the first that
+        # keeps the slack is taken
+        set trials {}
         foreach {pin step} [list $late_pin 1 $early_pin -1] {
             foreach name [clock_way $pin] {
                 set inst [$block findInst $name]
@@ -189,10 +201,21 @@ if {$gap_aim ne ""} {
                 $inst swapMaster $other
                 set trial [lindex [gap_ends] 0]
                 $inst swapMaster $master
-                if {$trial < $best_gap - 0.05} {
-                    set best_gap $trial
-                    set best [list $inst $other]
+                if {$trial < $gap - 0.05} {
+                    lappend trials [list $trial $inst $other]
                 }
+            }
+        }
+        set best ""
+        foreach trial [lsort -real -index 0 $trials] {
+            lassign $trial best_gap inst other
+            set master [$inst getMaster]
+            $inst swapMaster $other
+            set kept [slack_kept]
+            $inst swapMaster $master
+            if {$kept} {
+                set best [list $inst $other]
+                break
             }
         }
         if {$best eq ""} {
@@ -208,6 +231,9 @@ if {$gap_aim ne ""} {
               $swaps $gap $gap_aim]
 }
 
+# Repair where the flow's timer reads less than the margins. The stage
+# stops where it still does on the extracted wires of the repaired layout
+# (require_slack).
 set setup_slack [worst_slack max]
 set hold_slack [worst_slack min]
 set repaired [expr {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin)}]
@@ -215,10 +241,10 @@ if {!$repaired} {
     puts "ECO: nothing to repair (worst setup $setup_slack ps, worst hold $hold_slack ps); the routing is kept as it was"
 } else {
     puts "ECO: repairing (worst setup $setup_slack ps, worst hold $hold_slack ps)"
-
     eco_repair_and_route 1
 }
 
 # Views for the shift session
 save_stage 6_eco
 write_eco_parasitics $repaired $layout_dir/5_finish.spef $layout_dir/6_eco.spef
+require_slack ECO $eco(setup_margin) $eco(hold_margin)

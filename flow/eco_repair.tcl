@@ -5,9 +5,11 @@
 # since remove_fillers would take them too and only filler comes back. Cells
 # that were placed before the edit are locked, so that only new and resized
 # cells move when the placement is made legal again. With_setup 0 repairs
-# hold alone, with buffers only (see repair_hold).
+# hold alone. Hold repair keeps to the buffers and may not take setup below
+# the ECO's setup margin (see repair_hold). The detailed router runs on one
+# thread, as in the route stage, so that it repeats exactly.
 proc eco_repair_and_route {with_setup} {
-    global eco route finish layout_dir
+    global eco route finish layout_dir thread_count
     set block [ord::get_db_block]
     foreach inst [$block getInsts] {
         if {[string match FILLER* [[$inst getMaster] getName]]} {
@@ -25,7 +27,7 @@ proc eco_repair_and_route {with_setup} {
     if {$with_setup} {
         repair_timing -setup -setup_margin $eco(setup_margin)
     }
-    repair_hold $eco(hold_margin) $with_setup
+    repair_hold $eco(hold_margin) 0 $eco(setup_margin)
     detailed_placement
     foreach name $before {
         set inst [$block findInst $name]
@@ -34,8 +36,10 @@ proc eco_repair_and_route {with_setup} {
         }
     }
     global_route -end_incremental
+    use_threads 1
     detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
         -output_drc $layout_dir/reports/6_eco_drc.rpt -verbose 1
+    use_threads $thread_count
     filler_placement $finish(fill_cells)
     global_connect
     check_placement -verbose

@@ -8,8 +8,9 @@
 # budgets count from the register at the mean clock arrival, and with several
 # corners loaded that register is another one. Each session repairs hold where
 # the flow's timer reads less than the ECO's margin and routes what changed;
-# the next corner's session reads its result. Setup in shift has the test
-# clock's 20 ns; the views session reads functional setup again.
+# the next corner's session reads its result, and stops where its timer
+# still reads less. Setup in shift has the test clock's 20 ns; the views
+# session reads functional setup again.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
 
@@ -44,3 +45,4 @@ if {!$repaired} {
 save_stage $stage
 write_eco_parasitics $repaired $layout_dir/$from.spef $layout_dir/$stage.spef
 report_stage $stage
+require_slack "ECO shift $process" $eco(setup_margin) $eco(hold_margin)

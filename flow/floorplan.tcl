@@ -1,7 +1,7 @@
 # Floorplan: outline, macros, pins, M7 keep-outs, scan flops, taps and power grid
 source [file join [file dirname [info script]] settings.tcl]
 
-set_thread_count $thread_count
+use_threads $thread_count
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef

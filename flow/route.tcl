@@ -44,10 +44,7 @@ repair_on_routes
 report_stage 4_groute
 
 # Detailed routing goes ahead only with timing nearly met
-set worst_setup [worst_slack max]
-if {$worst_setup < $route(least_setup_slack)} {
-    error "setup misses by [format %.1f [expr {-$worst_setup}]] ps after global routing"
-}
+require_slack "global route" $route(least_setup_slack) $route(least_hold_slack)
 save_stage 4_groute
 
 # ROUTE_STOP=global ends the stage here, to judge a layout before detailed
@@ -76,10 +73,10 @@ puts "decap: $decaps cells"
 # On several threads the router's last repair windows finish in a different
 # order from run to run, and a few nets come out routed differently. On one
 # thread it repeats exactly, for about a minute more.
-set_thread_count 1
+use_threads 1
 detailed_route -bottom_routing_layer $route(bottom_layer) -top_routing_layer $route(top_layer) \
     -output_drc $layout_dir/reports/4_route_drc.rpt -verbose 1
-set_thread_count $thread_count
+use_threads $thread_count
 check_antennas -report_file $layout_dir/reports/4_route_antenna.rpt
 
 save_stage 4_route

@@ -28,7 +28,14 @@ set shift_sdc_files {
     constraints/ports.sdc
     constraints/exceptions.sdc
 }
-set thread_count 8
+# Threads
+# The layout tool's placement and repair can give another layout on another
+# thread count, and where it finds fewer CPUs than it is asked for it takes
+# fewer threads: a clean build of the compact derivative's tree stage gave
+# 9,334 setup repair buffers on eight threads and 7,483 on four. So every
+# stage runs on this count, and use_threads stops a stage where the tool
+# does not get it. Detailed routing runs on one thread (route.tcl).
+set thread_count 4
 
 # Views
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -191,6 +198,11 @@ set cts(delay_cell) BUFx2_ASAP7_75t_R
 set cts(max_delay_cells) 24
 set cts(setup_margin) 0
 set cts(hold_margin) 10
+# The least slack that the tree stage's repair may leave on placement
+# estimates (require_slack): the route stage repairs again on global routes,
+# and stops at the same floor.
+set cts(least_setup_slack) -25
+set cts(least_hold_slack) 0
 
 # Options of every hold repair. The router's own options stand in the hook
 # that LAYOUT_HOOKS names, which open_stage reads after these settings.
@@ -210,7 +222,11 @@ set route(adjustment) 0.25
 set route(layer_adjustments) {}
 set route(setup_margin) 0
 set route(hold_margin) 5
+# The least slack that the route stage's repair may leave on the global
+# routes (require_slack): the ECO stage repairs again on extracted wires and
+# stops below its own margins.
 set route(least_setup_slack) -25
+set route(least_hold_slack) 0
 
 # Decap before detailed routing
 # Each cell's value is its fin count (n and p together), to which its
@@ -321,7 +337,7 @@ proc set_wire_values {} {
 # derivative 16.5 ps from the mean at the slow corner, run 89).
 proc open_stage {checkpoint {parasitics ""}} {
     global thread_count dont_use_cells corner_process
-    set_thread_count $thread_count
+    use_threads $thread_count
     read_corners
     read_db $checkpoint
     if {$parasitics ne ""} {
@@ -330,6 +346,13 @@ proc open_stage {checkpoint {parasitics ""}} {
         }
     }
     read_constraints
+    # The ports' driving cells and loads that the constraints set after the
+    # parasitics are timed on the wires only once these are read again
+    if {$parasitics ne ""} {
+        foreach corner [dict keys $corner_process] {
+            read_spef -corner $corner $parasitics
+        }
+    }
     set_wire_values
     set_dont_use $dont_use_cells
     foreach hook [setting LAYOUT_HOOKS ""] {
@@ -337,15 +360,48 @@ proc open_stage {checkpoint {parasitics ""}} {
     }
 }
 
-# With delay_cells 0 the repair keeps to the buffers: the ECO's shift
-# sessions time no functional setup, and one HB1xp67 there put 95 ps on a
-# functional half-cycle path of the 2K derivative (run 89).
-proc repair_hold {margin {delay_cells 1}} {
+# Sets the tool's thread count and stops where the tool takes fewer, which
+# it does where it finds fewer CPUs free to its process.
+proc use_threads {count} {
+    set_thread_count $count
+    set used [thread_count]
+    if {$used != $count} {
+        error "the layout tool runs $used thread(s), not the flow's $count: it finds $used CPU(s) free to this process, and on another thread count repair gives another layout. Run the flow where $count CPUs are free."
+    }
+}
+
+# A stage's stop: the worst setup and hold slack that its own timer reads
+# after repair, over every corner loaded, against the least that the stage
+# may leave (ps). Below either, the stage ends with an error and writes
+# nothing after this point.
+proc require_slack {stage least_setup least_hold} {
+    set setup [worst_slack max]
+    set hold [worst_slack min]
+    set misses {}
+    if {$setup < $least_setup} {
+        lappend misses "setup $setup ps below $least_setup ps"
+    }
+    if {$hold < $least_hold} {
+        lappend misses "hold $hold ps below $least_hold ps"
+    }
+    if {[llength $misses] > 0} {
+        error "$stage: after repair the timer reads [join $misses {, }]"
+    }
+    puts "$stage: worst setup $setup ps (least $least_setup ps), worst hold $hold ps (least $least_hold ps)"
+}
+
+# With delay_cells 0 the repair keeps to the buffers, as every ECO session
+# does: one HB1xp67 in a shift session put 95 ps on a functional half-cycle
+# path of the 2K derivative (run 89), and one in the functional session put
+# 163.6 ps at the slow corner on a read-return input path of the compact
+# derivative for a hold miss of 0.3 ps (a build on eight threads). Setup_margin is
+# the setup slack that the repair may not take a path below.
+proc repair_hold {margin {delay_cells 1} {setup_margin 0}} {
     global hold_options hold_cells
     if {$delay_cells} {
         unset_dont_use $hold_cells
     }
-    repair_timing -hold -hold_margin $margin {*}$hold_options
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$hold_options
     set_dont_use $hold_cells
 }
 
