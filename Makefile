@@ -1048,10 +1048,11 @@ own-checks:
 	done; \
 	exit $$status
 
-# The three layouts are built, then all six configurations are signed off
-# one after the other: two whole runs side by side ran out of the machine's
-# 48 GB. Each run's lines go to a log beside its folder. Then each layout's
-# own checks run.
+# The three layouts are built, then all six configurations are signed off,
+# then each layout's own checks run. Each run's lines go to a log beside its
+# folder. make -j3 signoff SIGNOFF_JOBS=5 builds the layouts side by side and
+# runs three whole runs at a time, which fit the machine's 48 GB; two at
+# twelve jobs each did not. On its own, make signoff runs them one by one.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_CONFIGS_RELEASED := kloten_ecc kloten_ecc_1250 kloten_ecc_c kloten_ecc_c_1250
 SIGNOFF_CONFIGS_2K := kloten_ecc_2k kloten_ecc_2k_1250
@@ -1076,16 +1077,39 @@ signoff-2k:
 	done; \
 	exit $$status
 
-signoff:
-	$(MAKE) --no-print-directory OUTLINE=block eco
-	$(MAKE) --no-print-directory OUTLINE=compact eco
-	$(MAKE) --no-print-directory OUTLINE=2k eco
+# Layouts and whole runs, one target each, so that make -j runs them side by
+# side: a configuration's run starts once its outline's layout is built. The
+# block and the compact derivative read one synthesis, made first.
+SIGNOFF_OUTLINE_kloten_ecc := block
+SIGNOFF_OUTLINE_kloten_ecc_1250 := block
+SIGNOFF_OUTLINE_kloten_ecc_c := compact
+SIGNOFF_OUTLINE_kloten_ecc_c_1250 := compact
+SIGNOFF_OUTLINE_kloten_ecc_2k := 2k
+SIGNOFF_OUTLINE_kloten_ecc_2k_1250 := 2k
+SIGNOFF_RUNS := $(addprefix signoff-run-,$(SIGNOFF_CONFIGS))
+
+.PHONY: synth-shared layout-block layout-compact layout-2k signoff-runs $(SIGNOFF_RUNS)
+
+synth-shared:
+	$(MAKE) --no-print-directory OUTLINE=block synth
+
+layout-block layout-compact: synth-shared
+
+layout-block layout-compact layout-2k:
+	$(MAKE) --no-print-directory OUTLINE=$(patsubst layout-%,%,$@) eco
+
+$(foreach config,$(SIGNOFF_CONFIGS),$(eval signoff-run-$(config): layout-$(SIGNOFF_OUTLINE_$(config))))
+
+$(SIGNOFF_RUNS):
 	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(patsubst signoff-run-%,%,$@).toml --out $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@) \
+	    -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff/$(patsubst signoff-run-%,%,$@).log
+
+signoff-runs: $(SIGNOFF_RUNS)
+
+signoff:
 	status=0; \
-	for config in $(SIGNOFF_CONFIGS); do \
-	    signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	        2>&1 | tee $(BUILD)/signoff/$$config.log || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k signoff-runs || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=block own-checks || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=compact own-checks OWN_CHECKS="$(OWN_CHECKS_COMPACT)" || status=1; \
 	$(MAKE) --no-print-directory OUTLINE=2k own-checks OWN_CHECKS="$(OWN_CHECKS_2K)" || status=1; \
