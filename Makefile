@@ -123,8 +123,11 @@ eco_values := ECO_CLOCK_GAP_AIM=$(ECO_CLOCK_GAP_AIM) ECO_SHIFT_HOLD_MARGIN_SS=$(
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is
 # rewritten only when that checksum changes, so make's date test follows content.
-stamp = @mkdir -p $(@D); { sha256sum $($*_inputs); echo "$($*_values)"; } | sha256sum > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The new checksum's file has the shell's process number in its name, since
+# the block's and the compact derivative's makes both test the shared
+# synthesis stamp when they run side by side.
+stamp = @mkdir -p $(@D); { sha256sum $($*_inputs); echo "$($*_values)"; } | sha256sum > $@.new$$$$; \
+	if cmp -s $@.new$$$$ $@; then rm $@.new$$$$; else mv $@.new$$$$ $@; fi
 
 $(STAMP_DIR)/%.sum: FORCE
 	$(stamp)
