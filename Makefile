@@ -104,21 +104,15 @@ floorplan_values := FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) OUTLINE=$(OUTLINE
 place_inputs := $(LAYOUT_DIR)/1_floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SETTINGS) $(FLOW_SDC)
 cts_inputs := $(LAYOUT_DIR)/2_place.odb flow/cts.tcl flow/scan_restitch.tcl $(SETTINGS) $(FLOW_SDC) $(CTS_HOOKS)
 route_inputs := $(LAYOUT_DIR)/3_cts.odb flow/route.tcl $(SETTINGS) $(FLOW_SDC) $(ROUTE_HOOKS)
-finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
-eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/eco_views.tcl \
+finish_inputs := $(LAYOUT_DIR)/4_route.odb flow/finish.tcl flow/extract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC)
+eco_inputs := $(LAYOUT_DIR)/5_finish.odb $(LAYOUT_DIR)/5_finish.spef flow/eco.tcl flow/eco_repair.tcl flow/eco_shift.tcl flow/eco_views.tcl flow/extract.tcl \
     flow/abstract.tcl flow/stream.py $(SETTINGS) $(FLOW_SDC) constraints/shift.sdc
 # The ECO stage's aim for the gap between the clk and clk_ctrl registers, in
 # ps, under the targets' 30 ps; none on the 2K derivative, whose clock tree
 # closure is a release item of its own.
 ECO_CLOCK_GAP_AIM := $(if $(filter 2k,$(OUTLINE)),,25)
 export ECO_CLOCK_GAP_AIM
-# On the compact derivative sign-off's hold in shift at the slow corner read
-# 7.9 ps under the flow's on the AXI write-data inputs (run 91): its port
-# budgets counted from a register 3.9 ps earlier, and the input path was 5.1
-# ps faster on its own extraction. Its shift session there repairs to 12 ps.
-ECO_SHIFT_HOLD_MARGIN_SS := $(if $(filter compact,$(OUTLINE)),12)
-export ECO_SHIFT_HOLD_MARGIN_SS
-eco_values := ECO_CLOCK_GAP_AIM=$(ECO_CLOCK_GAP_AIM) ECO_SHIFT_HOLD_MARGIN_SS=$(ECO_SHIFT_HOLD_MARGIN_SS)
+eco_values := ECO_CLOCK_GAP_AIM=$(ECO_CLOCK_GAP_AIM)
 
 # A stage runs again when the content of its inputs changes, not their dates.
 # Each stage keeps a stamp with the checksum of its inputs, and the stamp is

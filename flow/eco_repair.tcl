@@ -45,14 +45,13 @@ proc eco_repair_and_route {with_setup} {
     check_placement -verbose
 }
 
-# The session's parasitics: extracted again after a repair, else the file
-# that the session read, since its wires are unchanged. Both corners then
-# read them.
+# The session's parasitics: the saved DEF extracted again after a repair
+# (extract_spef), else the file that the session read, since its wires are
+# unchanged. Both corners then read them.
 proc write_eco_parasitics {repaired from to} {
-    global platform corner_process
+    global corner_process
     if {$repaired} {
-        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-        write_spef $to
+        extract_spef [file rootname $to].def $to
     } else {
         file copy -force $from $to
     }

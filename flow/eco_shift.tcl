@@ -29,10 +29,6 @@ open_stage $layout_dir/$from.odb $layout_dir/$from.spef
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 report_stage ${stage}_before
 
-# Hold margin of this corner's session, the ECO's unless the outline sets its
-# own (ECO_SHIFT_HOLD_MARGIN_SS and so on)
-set eco(hold_margin) [setting ECO_SHIFT_HOLD_MARGIN_$process $eco(hold_margin)]
-
 set hold_slack [worst_slack min]
 set repaired [expr {$hold_slack < $eco(hold_margin)}]
 if {!$repaired} {

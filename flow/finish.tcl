@@ -11,15 +11,12 @@ filler_placement $finish(fill_cells)
 global_connect
 check_placement -verbose
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
 save_stage 5_finish
 
 # Parasitics and timing on them
-# The extracted file is read back for each corner, so that both corners are
-# timed on the same wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $layout_dir/5_finish.spef
+# The saved DEF is extracted (extract_spef), and the file is read back for
+# each corner, so that both corners are timed on the same wires.
+extract_spef $layout_dir/5_finish.def $layout_dir/5_finish.spef
 foreach corner [dict keys $corner_process] {
     read_spef -corner $corner $layout_dir/5_finish.spef
 }

@@ -245,9 +245,14 @@ set route(power_activity) 0.2
 # last VSS strap of each, 0.55 um past the core edge, stays. Placement packs
 # to 70%, which shortens the wires from the column enough to keep repair
 # within the cell budget (placed logic went from 74,092 cells at 60% to
-# 73,576, runs 65 and 67). The spare lattice is drawn again for the smaller
-# rows: at the block's 16 um pitch it gives about 60 clusters, 1.2% to 1.3%
-# of the logic's area.
+# 73,576, runs 65 and 67). Global placement is driven by timing here: the
+# compact placement misses by about 110 ps more than the block's, and on
+# wire length alone the tree stage's repair put in 9,334 buffers; driven by
+# timing, from the same floorplan, the layout held 74,443 placed cells at
+# global route against 76,046, with setup at +10.0 ps against -8.4 ps and
+# 912 gcell edges over the adjusted capacity against 2,118 (run 96). The
+# spare lattice is drawn again for the smaller rows: at the block's 16 um
+# pitch it gives about 60 clusters, 1.2% to 1.3% of the logic's area.
 set flow_outline [setting OUTLINE block]
 if {$flow_outline eq "compact"} {
     set floorplan(utilization) 0.65
@@ -255,6 +260,7 @@ if {$flow_outline eq "compact"} {
     set floorplan(macro_plan) column
     set power(straps_to_die_edge) 1
     set place(density) 0.70
+    set place(options) [setting PLACE_OPTIONS -timing_driven]
     set spares(lattice_pitch) 12.5
     set spares(placement_reach) 16.0
 } elseif {$flow_outline eq "block"} {
@@ -346,13 +352,6 @@ proc open_stage {checkpoint {parasitics ""}} {
         }
     }
     read_constraints
-    # The ports' driving cells and loads that the constraints set after the
-    # parasitics are timed on the wires only once these are read again
-    if {$parasitics ne ""} {
-        foreach corner [dict keys $corner_process] {
-            read_spef -corner $corner $parasitics
-        }
-    }
     set_wire_values
     set_dont_use $dont_use_cells
     foreach hook [setting LAYOUT_HOOKS ""] {
@@ -403,6 +402,24 @@ proc repair_hold {margin {delay_cells 1} {setup_margin 0}} {
     }
     repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$hold_options
     set_dont_use $hold_cells
+}
+
+# Extraction of a saved stage's DEF into SPEF by flow/extract.tcl, in a
+# session of its own (see there for why)
+set extract_command {openroad -no_splash -no_init -threads 1 -exit}
+set flow_dir [file normalize [file dirname [info script]]]
+proc extract_spef {def spef} {
+    global extract_command flow_dir
+    set script $flow_dir/extract.tcl
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    file delete $spef
+    if {[catch {exec {*}$extract_command $script >@ stdout 2>@ stderr} message]} {
+        error "extraction of $def failed: $message"
+    }
+    if {![file exists $spef]} {
+        error "extraction of $def wrote no $spef"
+    }
 }
 
 proc worst_slack {kind} {
