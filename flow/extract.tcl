@@ -4,7 +4,7 @@
 # same rules: on a compact layout a median 9.6% over all nets, about 1.45
 # times the ground capacitance on the AXI port nets, which put the driving
 # cells' delay 5 ps late and left scan-shift hold at the slow corner 8 ps
-# better in the flow than in sign-off (run 95). So the flow extracts here,
+# better in the flow than in sign-off (run 97). So the flow extracts here,
 # with the kit's rules and via resistances.
 source [file join [file dirname [info script]] settings.tcl]
 
