@@ -231,20 +231,8 @@ if {$gap_aim ne ""} {
               $swaps $gap $gap_aim]
 }
 
-# Repair where the flow's timer reads less than the margins. The stage
-# stops where it still does on the extracted wires of the repaired layout
-# (require_slack).
-set setup_slack [worst_slack max]
-set hold_slack [worst_slack min]
-set repaired [expr {$setup_slack < $eco(setup_margin) || $hold_slack < $eco(hold_margin)}]
-if {!$repaired} {
-    puts "ECO: nothing to repair (worst setup $setup_slack ps, worst hold $hold_slack ps); the routing is kept as it was"
-} else {
-    puts "ECO: repairing (worst setup $setup_slack ps, worst hold $hold_slack ps)"
-    eco_repair_and_route 1
-}
-
-# Views for the shift session
-save_stage 6_eco
-write_eco_parasitics $repaired $layout_dir/5_finish.spef $layout_dir/6_eco.spef
+# Repair where the flow's timer reads less than the margins, in rounds on
+# the extracted wires (eco_repair_rounds). The stage stops where it still
+# does (require_slack).
+eco_repair_rounds ECO 1 6_eco $layout_dir/5_finish.spef
 require_slack ECO $eco(setup_margin) $eco(hold_margin)

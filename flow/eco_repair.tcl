@@ -45,17 +45,37 @@ proc eco_repair_and_route {with_setup} {
     check_placement -verbose
 }
 
-# The session's parasitics: the saved DEF extracted again after a repair
-# (extract_spef), else the file that the session read, since its wires are
-# unchanged. Both corners then read them.
-proc write_eco_parasitics {repaired from to} {
-    global corner_process
-    if {$repaired} {
-        extract_spef [file rootname $to].def $to
-    } else {
-        file copy -force $from $to
+# Repair in rounds, each saved as the stage and extracted (extract_spef),
+# while the flow's timer reads less than the margins on the extracted wires
+# (setup only with with_setup), at most eco(rounds) times: the repair
+# judges new wires by estimates, and on one layout's shift session at the
+# slow corner hold read 4.2 ps after one round against a 5 ps margin. With
+# nothing to repair the stage is saved with the parasitics that the session
+# read, since its wires are unchanged. Both corners read the stage's
+# parasitics. Returns the number of rounds.
+proc eco_repair_rounds {label with_setup stage from} {
+    global eco layout_dir corner_process
+    set rounds 0
+    while {1} {
+        set setup [worst_slack max]
+        set hold [worst_slack min]
+        set short [expr {$hold < $eco(hold_margin) || ($with_setup && $setup < $eco(setup_margin))}]
+        if {!$short || $rounds == $eco(rounds)} {
+            break
+        }
+        incr rounds
+        puts "$label: repair round $rounds (worst setup $setup ps, worst hold $hold ps)"
+        eco_repair_and_route $with_setup
+        save_stage $stage
+        extract_spef $layout_dir/$stage.def $layout_dir/$stage.spef
+        foreach corner [dict keys $corner_process] {
+            read_spef -corner $corner $layout_dir/$stage.spef
+        }
     }
-    foreach corner [dict keys $corner_process] {
-        read_spef -corner $corner $to
+    if {$rounds == 0} {
+        puts "$label: nothing to repair (worst setup $setup ps, worst hold $hold ps); the routing is kept as it was"
+        save_stage $stage
+        file copy -force $from $layout_dir/$stage.spef
     }
+    return $rounds
 }

@@ -6,10 +6,10 @@
 # registers. So these sessions time the layout in sign-off's shift mode, with
 # the same constraint files, one corner a session as sign-off does: the port
 # budgets count from the register at the mean clock arrival, and with several
-# corners loaded that register is another one. Each session repairs hold where
-# the flow's timer reads less than the ECO's margin and routes what changed;
-# the next corner's session reads its result, and stops where its timer
-# still reads less. Setup in shift has the test clock's 20 ns; the views
+# corners loaded that register is another one. Each session repairs hold,
+# in rounds on the extracted wires, where the flow's timer reads less than
+# the ECO's margin, and routes what changed; the next corner's session reads
+# its result. A session stops where its timer still reads less. Setup in shift has the test clock's 20 ns; the views
 # session reads functional setup again.
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] eco_repair.tcl]
@@ -29,16 +29,6 @@ open_stage $layout_dir/$from.odb $layout_dir/$from.spef
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 report_stage ${stage}_before
 
-set hold_slack [worst_slack min]
-set repaired [expr {$hold_slack < $eco(hold_margin)}]
-if {!$repaired} {
-    puts "ECO shift $process: nothing to repair (worst hold $hold_slack ps); the routing is kept as it was"
-} else {
-    puts "ECO shift $process: repairing hold (worst hold $hold_slack ps)"
-    eco_repair_and_route 0
-}
-
-save_stage $stage
-write_eco_parasitics $repaired $layout_dir/$from.spef $layout_dir/$stage.spef
+eco_repair_rounds "ECO shift $process" 0 $stage $layout_dir/$from.spef
 report_stage $stage
 require_slack "ECO shift $process" $eco(setup_margin) $eco(hold_margin)

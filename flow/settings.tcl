@@ -292,6 +292,8 @@ foreach vt $vt_tags {
 set eco(setup_margin) [setting ECO_SETUP_MARGIN 0]
 set eco(hold_margin) [setting ECO_HOLD_MARGIN 5]
 set eco(clock_vts) {L SL}
+# Most repair rounds of an ECO session (eco_repair_rounds)
+set eco(rounds) 3
 # Corners of the shift sessions, in their order: sign-off's three
 set eco(shift_corners) {SS FF TT}
 
