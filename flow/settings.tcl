@@ -29,12 +29,14 @@ set shift_sdc_files {
     constraints/exceptions.sdc
 }
 # Threads
-# The layout tool's placement and repair can give another layout on another
-# thread count, and where it finds fewer CPUs than it is asked for it takes
-# fewer threads: a clean build of the compact derivative's tree stage gave
-# 9,334 setup repair buffers on eight threads and 7,483 on four. So every
-# stage runs on this count, and use_threads stops a stage where the tool
-# does not get it. Detailed routing runs on one thread (route.tcl).
+# Where the layout tool finds fewer CPUs than the threads it is asked for,
+# it takes fewer threads, and its repair gives another layout: the compact
+# derivative's tree stage at d992c09 inserted 9,334 setup repair buffers
+# asked for eight threads on fifteen CPUs and 7,483 on four. Asked for four,
+# it inserted 9,334 on four CPUs and on fifteen, and the finished layouts
+# were the same (run 95). So every stage asks for this count, and
+# use_threads stops a stage where the tool does not get it. Detailed routing
+# runs on one thread (route.tcl).
 set thread_count 4
 
 # Views
@@ -395,8 +397,9 @@ proc require_slack {stage least_setup least_hold} {
 # does: one HB1xp67 in a shift session put 95 ps on a functional half-cycle
 # path of the 2K derivative (run 89), and one in the functional session put
 # 163.6 ps at the slow corner on a read-return input path of the compact
-# derivative for a hold miss of 0.3 ps (a build on eight threads). Setup_margin is
-# the setup slack that the repair may not take a path below.
+# derivative for a hold miss of 0.3 ps (d992c09's build on eight threads,
+# run 94). Setup_margin is the setup slack that the repair may not take a
+# path below.
 proc repair_hold {margin {delay_cells 1} {setup_margin 0}} {
     global hold_options hold_cells
     if {$delay_cells} {
