@@ -26,7 +26,8 @@ COLUMNS = ["Fanout", "Cap", "Slew", "Delay", "Time", "Description"]
 CLOCK_STEPS = {"clock source latency", "clock network delay (propagated)", "clock network delay (ideal)"}
 BOUNDS = {"max_delay", "min_delay"}
 CHECK_STEPS = {"clock uncertainty", "inter-clock uncertainty", "clock reconvergence pessimism",
-               "library setup time", "library hold time", "output external delay"}
+               "library setup time", "library hold time", "library recovery time",
+               "library removal time", "output external delay"}
 
 # Report times have four decimals, so a sum may be off by two roundings
 ROUNDING = 0.00015
