@@ -434,4 +434,4 @@ the locked reference model that the fix of P1 came with (P3).
      - high
      - The locked reference model that came with the fix of P1 left uncorrected in line every codeword that fits an unmarked device and the marked device plus one symbol, also when the symbol lies in that device, where the two fits are one word: every one-symbol error on an unmarked device while a device is marked. The interface and plan correct it in line, and the locked bench's ``inline`` run stopped on its own check that such a line is correctable.
      - The locked model is corrected: it refuses a codeword only where the fitting device is not the one that holds the extra symbol. The design corrects the one-symbol case, as before.
-     - Sign-off's ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power``, ``ir`` and ``goals`` with the corrected model, in the whole runs of all six configurations (run 90).
+     - Sign-off's ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``power``, ``ir`` and ``goals`` with the corrected model, in the whole runs of all six configurations (runs 91 and 99).

@@ -50,8 +50,8 @@ The block times every path between ``clk`` and ``clk_ctrl`` in one core cycle, w
 uncertainty than inside either clock, for setup and hold at both corners. The top may therefore
 skew the two clock pins' arrivals by up to 10 ps in either grade. Release 2.0 allowed 7 ps, taken
 from a hold slack inside ``clk`` that pin skew does not touch. The block's trees put the
-``clk`` registers 400.1 to 431.4 ps after the pin at the slow corner and the ``clk_ctrl`` registers
-415.1 to 419.6 ps after theirs, within 19.5 ps of each other (``make check-targets`` in run 92);
+``clk`` registers 398.7 to 430.5 ps after the pin at the slow corner and the ``clk_ctrl`` registers
+413.8 to 417.9 ps after theirs, within 19.1 ps of each other (``make check-targets`` in run 99);
 the Liberty views give the latency per corner.
 
 Release 2.0 gates many register clocks and each SRAM's clock inside the block. The gates' test
@@ -99,7 +99,7 @@ Power and IR drop
 -----------------
 
 The figures in this section come from sign-off's whole runs of both grades on the current layout
-(run 91) and from ``make ir-report`` and ``make ir-report-1250`` on their tables (run 92). The
+and from ``make ir-report`` and ``make ir-report-1250`` on their tables, both in run 99. The
 release 2.0 column is run 49's.
 Each grade has its own workload: at 1.125 GHz the locked one (25.6 GB/s, 5 lines in 14 cycles), at
 1.25 GHz the subchannel's 38.4 GB/s (12 lines in 25 cycles). Both carry a marked device and
@@ -176,7 +176,7 @@ M1 rails. Sign-off's tables give the current in each segment of the grid but nei
 resistance nor the voltage of its nodes, so this split is not measured. The report estimates it
 from the grid's loss, which the tables give exactly as each cell's current times its drop, split
 by group with resistances rebuilt from the layout (the wires' widths and cuts, and sign-off's
-sheet and cut resistances). By that estimate, in both grades (run 92), the bumps with M9 and M8
+sheet and cut resistances). By that estimate, in both grades (run 99), the bumps with M9 and M8
 take 52 to 55% of the loss, the M7 to M5 mesh 35 to 38% and the stacks and rails 10%, against
 36%, 36% and 29% in the plan. The rebuilt resistances give 1.17 to 1.18 times the loss that the
 pins imply, so the estimate shows where the loss lies but is no measured split. The block is one
@@ -188,7 +188,7 @@ Spare cells and metal-only fixes
 The block carries 92 clusters of spare cells for fixes that change metal and vias only. Each
 cluster holds two INVx1, a BUFx2, two NAND2x1, a NOR2x1, AOI21x1, OAI21x1, AOI22x1, OAI22x1,
 XOR2x1, XNOR2x1, one SDFHx1 and one DFFASRHQNx1, all RVT (1,472 cells with the ties, 1.80% of the
-logic's area in run 92), and no point of the rows is more than 18.85 um from a spare of each
+logic's area in run 99), and no point of the rows is more than 18.85 um from a spare of each
 function.
 Release 1.1 had two SDFHx1 a cluster, which the smaller logic of release 2.0 would have taken to
 2.13% of its area. ``doc/spare_cells.csv`` lists every spare with its function,
@@ -257,62 +257,62 @@ of every band. On 184.14 um that gives 15 bands, and the abstract leaves all of 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-The figures come from run 91, sign-off's whole runs of both derivative configurations on the
+The figures come from run 99, sign-off's whole runs of both derivative configurations on the
 derivative's layout, and from ``make OUTLINE=compact ir-report`` and ``ir-report-1250`` on their
-tables in run 92. The workloads are the block's, and power is at the typical corner and 0.7 V.
-The block's columns are those of section Power and IR drop, from the same runs.
+tables in the same run. The workloads are the block's, and power is at the typical corner and 0.7 V.
+The block's columns are those of section Power and IR drop, from the same run.
 
 =========================  ===============  ===============  ===============  ===============
 figure                     block,           derivative,      block,           derivative,
                            1.125 GHz        1.125 GHz        1.25 GHz         1.25 GHz
 =========================  ===============  ===============  ===============  ===============
-block                      64.2 mW          64.6 mW          75.0 mW          75.8 mW
-current a rail             91.7 mA          92.3 mA          107.2 mA         108.2 mA
-standard cells             29.0 mW          29.5 mW          36.1 mW          36.8 mW
-clock network              8.1 mW           7.2 mW           9.0 mW           8.0 mW
-registers                  10.1 mW          10.2 mW          12.2 mW          12.3 mW
-logic                      10.8 mW          12.0 mW          14.9 mW          16.5 mW
-SRAMs                      35.1 mW          35.2 mW          39.0 mW          39.0 mW
+block                      64.2 mW          63.7 mW          75.0 mW          74.4 mW
+current a rail             91.7 mA          91.0 mA          107.2 mA         106.3 mA
+standard cells             29.0 mW          28.5 mW          36.1 mW          35.5 mW
+clock network              8.1 mW           7.6 mW           9.0 mW           8.4 mW
+registers                  10.1 mW          10.3 mW          12.2 mW          12.4 mW
+logic                      10.8 mW          10.7 mW          14.9 mW          14.6 mW
+SRAMs                      35.1 mW          35.1 mW          39.0 mW          39.0 mW
 =========================  ===============  ===============  ===============  ===============
 
-The derivative's logic draws 1.2 mW more than the block's at 1.125 GHz and 1.6 mW more at 1.25
-GHz, because its wires are longer (898,880 um of signal wire against the block's 845,993 um) and
-its repair added more buffers. Its clock network draws 0.9 and 1.0 mW less. Both grades stay
-within their caps of 66 and 80 mW, and 30 and 40 mW for the standard cells.
+The derivative's logic draws 0.1 mW less than the block's at 1.125 GHz and 0.3 mW less at 1.25
+GHz, although its wires are longer (895,271 um of signal wire against the block's 845,993 um).
+Its clock network draws 0.5 and 0.6 mW less. Both grades stay within their caps of 66 and 80 mW,
+and 30 and 40 mW for the standard cells.
 
 The limit is the block's, 3% of the supply on each rail at 1.25 times each grade's workload power,
 or 21.0 mV, and the report scales sign-off's tables by exactly 1.25 as it does for the block.
 
-=========  ======  =============  ========  ================================================  ===============
-grade      rail    drop at 1.25x  of 0.7 V  worst pin                                         at sign-off
-=========  ======  =============  ========  ================================================  ===============
-1.125 GHz  VDD     7.86 mV        1.12%     ``u_ingress.data_q[84]$_DFF_P_``, (69.88, 14.85)  6.29 mV, 0.90%
-1.125 GHz  VSS     7.13 mV        1.02%     ``clkbuf_leaf_71__010967_``, (83.21, 63.18)       5.70 mV, 0.81%
-1.25 GHz   VDD     10.76 mV       1.54%     ``rebuffer13355``, (75.36, 16.47)                 8.61 mV, 1.23%
-1.25 GHz   VSS     8.84 mV        1.26%     ``clkbuf_leaf_287__010967_``, (43.90, 10.26)      7.07 mV, 1.01%
-=========  ======  =============  ========  ================================================  ===============
+=========  ======  =============  ========  =========================================================  ===============
+grade      rail    drop at 1.25x  of 0.7 V  worst pin                                                  at sign-off
+=========  ======  =============  ========  =========================================================  ===============
+1.125 GHz  VDD     7.60 mV        1.09%     ``clkbuf_leaf_41__010967_``, (73.49, 16.47)                6.08 mV, 0.87%
+1.125 GHz  VSS     7.23 mV        1.03%     ``u_syndrome.out_syndrome_n[14]$_DFF_P_``, (25.08, 27.54)  5.79 mV, 0.83%
+1.25 GHz   VDD     10.19 mV       1.46%     ``_117143_``, (83.08, 5.67)                                8.15 mV, 1.16%
+1.25 GHz   VSS     9.40 mV        1.34%     ``u_syndrome.out_syndrome_n[2]$_DFF_P_``, (37.88, 15.12)   7.52 mV, 1.07%
+=========  ======  =============  ========  =========================================================  ===============
 
-The derivative draws a little more power than the block on a smaller outline. The block drops
+The derivative draws a little less power than the block on a smaller outline. The block drops
 1.29% and 1.06% at 1.125 GHz and 1.46% and 1.35% at 1.25 GHz, so the derivative's drop is the
-lower at 1.125 GHz, and at 1.25 GHz it is higher on VDD and lower on VSS. Three of its four worst
-pins lie between the first row of bumps and the south edge. Weighted by each cell's current, the
-mean drop at 1.25 times the power is 4.9 mV on VDD and 4.7 mV on VSS at 1.125 GHz, and 5.9 and
-5.6 mV at 1.25 GHz.
-By the report's estimate the bumps with M9 and M8 take 48 to 50% of the grid's loss, the M7 to M5
-mesh 40 to 42% and the stacks and rails 10%, against 52 to 55%, 35 to 38% and 10% in the block.
+lower at 1.125 GHz, and at 1.25 GHz it equals the block's on VDD (10.19 mV) and is lower on VSS.
+Three of its four worst pins lie between the first row of bumps and the south edge. Weighted by
+each cell's current, the mean drop at 1.25 times the power is 4.7 mV on VDD and 4.6 mV on VSS at
+1.125 GHz, and 5.6 and 5.5 mV at 1.25 GHz.
+By the report's estimate the bumps with M9 and M8 take 47 to 51% of the grid's loss, the M7 to M5
+mesh 39 to 43% and the stacks and rails 10%, against 52 to 55%, 35 to 38% and 10% in the block.
 
-Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (135.3 mA a
-rail). At 1.125 GHz (115.4 mA a rail) the bumps carry 5.7 to 20.6 mA. The VSS bumps at x = 175
-um, which the straps to the die edge feed, carry 6.8 and 13.9 mA. The rows run from north to
+Each bump carries the current below at 1.25 times the 1.25 GHz workload's power (132.9 mA a
+rail). At 1.125 GHz (113.7 mA a rail) the bumps carry 6.7 to 20.1 mA. The VSS bumps at x = 175
+um, which the straps to the die edge feed, carry 8.0 and 14.0 mA. The rows run from north to
 south, and the coordinates are the bump centres in the derivative's coordinates.
 
 =========  ================  ================  ================  ================
 y (um)     x = 25 um         x = 75 um         x = 125 um        x = 175 um
 =========  ================  ================  ================  ================
-175        VSS 11.8 mA       VDD 13.3 mA       VSS 15.1 mA       VDD 10.2 mA
-125        VDD 18.2 mA       VSS 20.8 mA       VDD 22.7 mA       VSS 13.9 mA
-75         VSS 20.4 mA       VDD 22.0 mA       VSS 19.4 mA       VDD 10.6 mA
-25         VDD 18.6 mA       VSS 27.1 mA       VDD 19.7 mA       VSS 6.8 mA
+175        VSS 11.6 mA       VDD 12.6 mA       VSS 14.9 mA       VDD 10.4 mA
+125        VDD 17.7 mA       VSS 18.9 mA       VDD 21.8 mA       VSS 14.0 mA
+75         VSS 20.5 mA       VDD 19.4 mA       VSS 18.9 mA       VDD 10.6 mA
+25         VDD 19.4 mA       VSS 26.2 mA       VDD 20.9 mA       VSS 8.0 mA
 =========  ================  ================  ================  ================
 
 The drop maps of each rail and grade are in ``build/ir_c/report`` and ``build/ir_c_1250/report``,
@@ -324,15 +324,15 @@ Clocks
 The derivative's constraints are the block's, so its clocks, periods and port budgets are those
 of section Clocks and section Port budgets, and the top may skew the ``clk`` and ``clk_ctrl`` pins
 by up to 10 ps in either grade, as it may the block's. The tree is the derivative's own. At the
-slow corner its ``clk`` registers sit 373.7 to 419.6 ps after the pin and its ``clk_ctrl``
-registers 394.1 to 397.7 ps after theirs, within 25.5 ps of each other against the 30 ps target
-(``make OUTLINE=compact check-targets`` in run 92). The block's are 400.1 to 431.4 ps, 415.1 to
-419.6 ps and 19.5 ps. The Liberty views give the latency per corner.
+slow corner its ``clk`` registers sit 397.0 to 428.2 ps after the pin and its ``clk_ctrl``
+registers 406.2 to 418.1 ps after theirs, within 22.0 ps of each other against the 30 ps target
+(``make OUTLINE=compact check-targets`` in run 99). The block's are 398.7 to 430.5 ps, 413.8 to
+417.9 ps and 19.1 ps. The Liberty views give the latency per corner.
 
 The timing models are the derivative's own, from its own extraction, and the hand-off check holds
 them to its timing as section Timing models describes. At the slow corner the top may change
-``rd_valid`` until 114.3 ps after the clock edge at ``clk`` and must hold it for 213.5 ps after
-that edge, where the block needs 212.3 and 299.0 ps (run 92).
+``rd_valid`` until 184.9 ps after the clock edge at ``clk`` and must hold it for 288.2 ps after
+that edge, where the block needs 212.3 and 299.0 ps (run 99).
 
 Telling the abstracts apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -350,9 +350,9 @@ Spare cells
 ~~~~~~~~~~~
 
 The derivative carries 83 clusters of the block's 16 cells, 1,328 with the ties, named and tied as
-section Spare cells and metal-only fixes describes. They take 1.61% of the logic's area, and no
-point of the rows is more than 18.82 um from a spare of each function (``make OUTLINE=compact
-check-spares`` in run 92). ``doc/spare_cells_c.csv`` lists every spare with its function, centre
+section Spare cells and metal-only fixes describes. They take 1.63% of the logic's area, and no
+point of the rows is more than 19.12 um from a spare of each function (``make OUTLINE=compact
+check-spares`` in run 99). ``doc/spare_cells_c.csv`` lists every spare with its function, centre
 and cluster.
 
 Release 1.2
@@ -606,7 +606,7 @@ of ``rst_n`` and ``ctrl_rst_n`` reach an unclocked end of their bound, which no 
 and their falling edges reach nothing else, so they have no arc. The minimum pulse widths and
 the output transition tables are read but not compared.
 
-On the views of run 92 (``make handoff`` and ``make OUTLINE=compact handoff``) every arc of both
+On the views of run 99 (``make handoff`` and ``make OUTLINE=compact handoff``) every arc of both
 outlines was within the rule. Each functional model has 3,007 arcs and each shift model 2,999.
 The largest differences over the three corners and both modes were:
 
@@ -614,10 +614,10 @@ The largest differences over the three corners and both modes were:
 class                    arcs (func)  arcs (shift)  block, ps  derivative, ps
 =======================  ===========  ============  =========  ==============
 setup                    836          836           -0.02      ±0.01
-setup of the reset pins  4            6             0.00       0.00
+setup of the reset pins  4            6             0.00       ±0.01
 hold                     836          836           ±0.01      ±0.01
-clock to output, late    656          656           +0.87      +1.07
-clock to output, early   656          656           -0.54      -0.67
+clock to output, late    656          656           +0.87      +1.13
+clock to output, early   656          656           -0.54      -0.73
 clock latency            16           8             +0.01      0.00
 least period             3            1             +0.04      0.00
 =======================  ===========  ============  =========  ==============
@@ -661,13 +661,13 @@ fast     ``tck`` to ``scan_out[1]``, late (fall)   340.67     357.71           3
 fast     ``tck`` to ``scan_out[1]``, early (rise)  325.94     309.64           309.85     -0.20
 =======  ========================================  =========  ===============  =========  ==========
 
-The figures are from sign-off's extraction of the final layout (run 91), read by the hand-off
-check of run 92. Read without the derate, the clock-to-output arcs would be 28 ps early in the
+The figures are from sign-off's extraction of the final layout (run 99), read by the hand-off
+check of the same run. Read without the derate, the clock-to-output arcs would be 28 ps early in the
 late case and 27 ps late in the early case at the slow corner, which is the block's own 5% of the
 path. The setup of ``rd_valid`` is negative, because the tree delays the clock at the ingress
 register by more than the input path delays the data. At the slow corner the top may therefore
 change ``rd_valid`` until 212.3 ps after the clock edge at ``clk`` and must hold it for 299.0 ps
-after that edge (run 92).
+after that edge (run 99).
 
 Test
 ----
@@ -684,7 +684,7 @@ chain      domain        flops   ports
 1 to 15    ``clk``       624     ``scan_in[k]``, ``scan_out[k]``; 625 in all but chains 1, 6 and 11
 =========  ============  ======  =====================================================
 
-In run 92 the chains hold 9,464 flops, so a full load takes 625 ``tck`` cycles. The flow writes the order
+In run 99 the chains hold 9,464 flops, so a full load takes 625 ``tck`` cycles. The flow writes the order
 of every chain to ``scan_chains.txt`` beside the layout, and ``make check-scan`` shifts a pattern
 through each chain of the final netlist.
 
